@@ -10,7 +10,9 @@ model are written from it.
 Conventions
 -----------
 
-All ports of ``vpu_top`` except the register port are on ``clk``. A transfer
+The operation link, line bus and status ports of ``vpu_top`` are on ``clk``,
+the register port is on ``host_clk``, the resets are asynchronous and the scan
+ports belong to the shift mode. A transfer
 on a valid/ready pair happens at a rising edge of ``clk`` at which both are
 high. Cycle numbers count rising edges of ``clk``. Pixels are 16-bit words.
 PE *p* (0 to 15) belongs to quad *q* = *p* div 4 and is its local PE *p* mod 4.
@@ -438,9 +440,10 @@ these conditions is accepted at one operation per cycle.
 Line-transfer unit
 ------------------
 
-Input and output each keep a circular buffer of line slots in the column
-memories: a base row, a slot count and a slot stride (rows per slot), set
-through the register port while the unit is idle. Input line *n* (counted from
+Input and output each keep line slots in the column memories, given by a
+base row and a slot stride (rows per slot) and, for input, a slot count that
+makes the input slots a circular buffer. They are set through the register
+port while the unit is idle. Input line *n* (counted from
 0 after a core reset) goes to slot *n* mod ``LIN_SLOTS``, which starts at row
 ``LIN_BASE`` + (*n* mod ``LIN_SLOTS``) × ``LIN_STRIDE``. Row address
 arithmetic wraps modulo 512.
@@ -456,7 +459,9 @@ only while *n* < released + ``LIN_SLOTS``, where released counts
 ``RELEASE_LINE`` operations. ``RELEASE_LINE`` takes effect after every earlier
 ``LOAD`` has passed E4. With ``LIN_SLOTS`` = 0 the input is never ready.
 
-**Output.** ``SEND_LINE`` queues output slot ``imm[3:0]`` (up to four queued).
+**Output.** ``SEND_LINE`` queues output slot ``imm[3:0]`` (up to four queued),
+which starts at row ``LOUT_BASE`` + ``imm[3:0]`` × ``LOUT_STRIDE``. The
+program chooses the slot, so there is no output slot count.
 The unit reads the slot's rows only after every earlier ``STORE`` has passed
 E4, and sends ``LOUT_BEATS`` beats, four per row, with ``lout_last`` on the
 last. ``lout_valid`` stays high with the same data until ``lout_ready`` is
@@ -469,11 +474,13 @@ has left.
 has reserved neither port of the SRAMs for the array, so a line access and an
 array access never meet on one word. Their order on one row is free, and
 software orders them with ``WAIT_LINE``, ``RELEASE_LINE``, ``SEND_LINE`` and
-``WAIT_SENT``. Each direction has two row buffers. A row that has waited two
-cycles for an SRAM cycle claims the next one that is not yet reserved, and the
-issue stage then holds a ``LOAD``, ``STORE`` or ``IMEM_WRITE`` that would use
-it. So the line bus keeps one beat per cycle in each direction under any
-operation stream.
+``WAIT_SENT``. Input has two row buffers and output three. A row claims an SRAM cycle when
+waiting longer would stall the line bus: an input row once the next row has
+received a beat, an output read once seven or fewer beats are buffered or in
+flight. A claim takes the first cycle that is not yet reserved, at most four
+cycles ahead, and the issue stage then holds a ``LOAD``, ``STORE``,
+``IMEM_WRITE`` or ``START`` that would use it. So the line bus keeps one beat
+per cycle in each direction under any operation stream.
 
 The unit runs only in SIMD mode. In MIMD mode ``lin_ready`` is low and
 ``lout_valid`` stays low after any beat that is in flight has been accepted.
@@ -504,7 +511,8 @@ RV32E, and register numbers 16 to 31 are illegal.
 
 Registers: ``x``\ *n* is held in PEs 0 and 1 (local) when bit 4 of *n* is 0,
 in PEs 2 and 3 when it is 1, at register-file entry *n*\ [3:0], with bits 15:0
-in the even PE and bits 31:16 in the odd PE. ``x0`` reads as zero whatever the
+in the even PE and bits 31:16 in the odd PE. With ``RF_DEPTH`` = 8, bit 3
+selects the PE pair and bits 2:0 the entry. ``x0`` reads as zero whatever the
 entry holds. The register files keep their contents across mode switches,
 so SIMD operations can pass values to the cores and read their results.
 
@@ -641,7 +649,7 @@ and ignores writes. Unused bits read zero.
      - ``RING_CIRCUIT``
      - R/W
      - 0
-     - Bits 4\ *q* + 3 to 4\ *q*: circuits of quad *q*, loaded at ``START``
+     - Bits 4\ *q* + 1 and 4\ *q*: circuits of quad *q*, loaded at ``START``; bits 4\ *q* + 3 and 4\ *q* + 2 are stored and have no function
    * - 0x0050
      - ``OPS_ACCEPTED``
      - R

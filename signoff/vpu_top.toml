@@ -1,16 +1,124 @@
 include = "signoff/vpu_top.limits.toml"
 design = "designs/vpu_top.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/vpu_top.sdc"]
+vars = { VPU_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vpu_top.sdc"]
+vars = { VPU_MODE = "shift" }
+
 [files]
 synth = "build/vpu_top/results/1_synth.v"
 odb = "build/vpu_top/results/6_final.odb"
 gds = "build/vpu_top/results/6_final.gds"
 
+# The layout is built with these run-time LEF copies, which add an antenna gate
+# area to every input pin (flow/vpu_top/rules.mk).
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/vpu_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "vpu_quad"
-lef = "build/vpu_quad/results/vpu_quad.lef"
+lef = "build/vpu_top/views/vpu_quad.lef"
 gds = "build/vpu_quad/results/6_final.gds"
 lib = { slow = "build/vpu_quad/results/vpu_quad_slow.lib", fast = "build/vpu_quad/results/vpu_quad_fast.lib" }
+
+[[timing.macro_pin]]
+name = ["u_sram_*.u_macro/addr0*", "u_sram_*.u_macro/addr1*", "u_sram_*.u_macro/wmask0*"]
+reason = "the SRAM view limits these pins to 0.04 ns, the edge of its characterised range, which no driving cell meets; they are held to the SDC's 0.75 ns"
+
+# Ports the locked budgets leave open: drivers and loads, status and scan, and
+# the functional ports in shift, which keep their func shares of the 50 ns period.
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["stat_*"]
+modes = ["func"]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["op_*", "stat_*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["lin_*", "lout_*", "cfg_*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.host_request"]
+reason = "request level of the four-phase handshake, host_clk to clk (u_request_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.clk_ack"]
+reason = "acknowledge level of the four-phase handshake, clk to host_clk (u_ack_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_we", "u_cfg_port.held_addr", "u_cfg_port.held_wdata"]
+reason = "held on host_clk from the request until the acknowledge returns; used on clk only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.clk_rdata"]
+reason = "loaded on clk with the acknowledge and held until the request falls; taken on host_clk only once the synchronized acknowledge is high"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "host_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through two-stage synchronizers (u_core_reset, u_host_reset, u_host_reset_clk)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "host_rst_n"]
+modes = ["shift"]
+reason = "scan_mode routes both reset pins around their synchronizers to every register they clear; the tester holds them high while shifting"
+
+# The chip connects the top grid at both ends of its met5 straps. Every fourth
+# strap of each net is fed here, about every 109 um up the die.
+[power]
+sources.VDD = [
+  ["met5", 12.0, 38.08], ["met5", 2588.0, 38.08], ["met5", 12.0, 146.88], ["met5", 2588.0, 146.88],
+  ["met5", 12.0, 255.68], ["met5", 2588.0, 255.68], ["met5", 12.0, 364.48], ["met5", 2588.0, 364.48],
+  ["met5", 12.0, 473.28], ["met5", 2588.0, 473.28], ["met5", 12.0, 582.08], ["met5", 2588.0, 582.08],
+  ["met5", 12.0, 690.88], ["met5", 2588.0, 690.88], ["met5", 12.0, 799.68], ["met5", 2588.0, 799.68],
+  ["met5", 12.0, 908.48], ["met5", 2588.0, 908.48], ["met5", 12.0, 1017.28], ["met5", 2588.0, 1017.28],
+  ["met5", 12.0, 1126.08], ["met5", 2588.0, 1126.08], ["met5", 12.0, 1234.88], ["met5", 2588.0, 1234.88],
+  ["met5", 12.0, 1343.68], ["met5", 2588.0, 1343.68], ["met5", 12.0, 1452.48], ["met5", 2588.0, 1452.48],
+  ["met5", 12.0, 1561.28], ["met5", 2588.0, 1561.28], ["met5", 12.0, 1670.08], ["met5", 2588.0, 1670.08],
+  ["met5", 12.0, 1778.88], ["met5", 2588.0, 1778.88], ["met5", 12.0, 1887.68], ["met5", 2588.0, 1887.68],
+  ["met5", 12.0, 1996.48], ["met5", 2588.0, 1996.48],
+]
+sources.VSS = [
+  ["met5", 12.0, 24.48], ["met5", 2588.0, 24.48], ["met5", 12.0, 133.28], ["met5", 2588.0, 133.28],
+  ["met5", 12.0, 242.08], ["met5", 2588.0, 242.08], ["met5", 12.0, 350.88], ["met5", 2588.0, 350.88],
+  ["met5", 12.0, 459.68], ["met5", 2588.0, 459.68], ["met5", 12.0, 568.48], ["met5", 2588.0, 568.48],
+  ["met5", 12.0, 677.28], ["met5", 2588.0, 677.28], ["met5", 12.0, 786.08], ["met5", 2588.0, 786.08],
+  ["met5", 12.0, 894.88], ["met5", 2588.0, 894.88], ["met5", 12.0, 1003.68], ["met5", 2588.0, 1003.68],
+  ["met5", 12.0, 1112.48], ["met5", 2588.0, 1112.48], ["met5", 12.0, 1221.28], ["met5", 2588.0, 1221.28],
+  ["met5", 12.0, 1330.08], ["met5", 2588.0, 1330.08], ["met5", 12.0, 1438.88], ["met5", 2588.0, 1438.88],
+  ["met5", 12.0, 1547.68], ["met5", 2588.0, 1547.68], ["met5", 12.0, 1656.48], ["met5", 2588.0, 1656.48],
+  ["met5", 12.0, 1765.28], ["met5", 2588.0, 1765.28], ["met5", 12.0, 1874.08], ["met5", 2588.0, 1874.08],
+  ["met5", 12.0, 1982.88], ["met5", 2588.0, 1982.88],
+]

@@ -1,0 +1,287 @@
+Owatonna-VPU design review
+==========================
+
+The plan was reviewed against the requirements before design work began. Each
+finding is a concrete case worked step by step through the plan until it
+failed, and the plan was then fixed. A finding is serious when the case gives
+a wrong result, a hang or a missed target, and minor when it costs margin or
+leaves a rule unstated. The status says whether the covering run exists yet.
+
+Findings of the first reading
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 17 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - serious
+     - A ``MUL`` accepted in cycle 0 and an ``ADD`` in cycle 1 reach the one
+       register-file write port in the same cycle, and a ``LOAD`` followed
+       three cycles later by an ALU operation clashes the same way. One
+       result is lost in all 16 PEs.
+     - Every operation writes ``rd`` at E6, the load's stage, and results are
+       forwarded from the execute stage, the E4 and E5 registers and the read
+       data.
+     - Bench run ``simd_arith``
+     - planned
+   * - DR-2
+     - serious
+     - A ring shift reaches the neighbour's register at E4, but the next
+       operation reads its destination at E3, and the scoreboard tracked only
+       loads and multiplies.
+     - The shift reads its source at E2 to E3, loads the ring output register
+       of every PE at E3 and the receiving register at E4. Shifts are in the
+       scoreboard and the forwarding, with a distance of two.
+     - Bench run ``ring``
+     - planned
+   * - DR-3
+     - serious
+     - With *x* mod 16 = *p*, a right shift gives PE 0 the pixel of column
+       16\ *r* + 15 at the same row address and not column 16\ *r* - 1 of the
+       previous one. Columns 16\ *r* and 16\ *r* + 15 are wrong on every line.
+     - A shift names a wrap register (``rs3``), which the wrap PE drives onto
+       the wrap link in place of ``rs1``.
+     - Bench run ``ring``, a 3-tap filter checked at columns 16\ *r* and
+       16\ *r* + 15
+     - planned
+   * - DR-4
+     - serious
+     - The operation stream cannot tell that a line has arrived or that
+       results may leave. A filter loads stale rows and the next line
+       overwrites live ones.
+     - Circular line slots with line counts. ``WAIT_LINE`` is held at issue,
+       and a slot queued by ``SEND_LINE`` is read only after every earlier
+       ``STORE`` has passed E4.
+     - Bench run ``workload``, with the line bus stalled and gapped
+     - planned
+   * - DR-5
+     - serious
+     - All cores start at one address and cannot learn their number, so they
+       take the same branch and a message exchange deadlocks.
+     - ``CORE_ID`` is readable at a fixed address, and the PE number is an
+       operand source in SIMD mode.
+     - Bench run ``mimd``
+     - planned
+   * - DR-6
+     - serious
+     - A core reset during a register-port access clears the acknowledge and
+       read data while the host still waits. A short reset repeats the access,
+       and a second acknowledge answers the next request. A host reset clears
+       the address and data while the ``clk`` side uses them.
+     - The ``clk`` side of the handshake is reset from ``host_rst_n`` through
+       its own synchronizer. The held address, data and write enable have no
+       reset and load per request. An access waits while the core is in reset.
+     - Bench runs ``reset_core`` and ``reset_host``, each reset alone in
+       mid-access with an access in the first cycle after it
+     - planned
+   * - DR-7
+     - serious
+     - The line unit took whichever SRAM port the schedule left free, so a
+       line write on port 0 could meet a SIMD load of the same word on port 1.
+       The macro's result is then undefined.
+     - The line unit uses an SRAM cycle only where neither port is reserved.
+       The order of a line access and an array access on one row is free, and
+       software sets it with the line operations.
+     - Bench run ``line_mem``
+     - planned
+   * - DR-8
+     - serious
+     - A core reset in mid-line clears the beat count while the source keeps
+       sending the rest of the line. Every later pixel lands in the wrong PE.
+     - ``lin_last`` and ``lout_last`` mark the line end. After a reset the unit
+       discards input up to and including the next ``lin_last``, and output
+       starts with a new line.
+     - Bench run ``reset_core``, core reset in mid-line with the next line
+       checked
+     - planned
+   * - DR-9
+     - serious
+     - Core 1 sends two words, core 2 halts without reading them, the credits
+       of core 1 stay at zero and the next MIMD run hangs. A word still in
+       flight at the halt lands after any clear.
+     - START clears every receive buffer, link register and pass-through
+       register, sets the credits full and loads the circuits.
+     - Bench run ``mode_switch``, two MIMD runs back to back with unread
+       messages
+     - planned
+   * - DR-10
+     - serious
+     - In shift mode a 0 shifted into the last stage of the reset synchronizer
+       resets every flip-flop of the top and the quads in mid-shift.
+     - With ``scan_mode`` high the reset wrapper passes the reset pins around
+       the synchronizers.
+     - Scan shift simulation through every chain (later work)
+     - planned
+   * - DR-11
+     - serious
+     - Logic channels of 60 um carry 230 to 290 vertical signals against
+       about 146 usable met2 and met4 tracks.
+     - Logic channels of about 200 um (about 490 usable tracks). Beat
+       registers sit beside each quad's SRAMs, so a column carries one write
+       bus and one read bus.
+     - Placed top, global-route overflow and congestion map
+     - planned
+   * - DR-12
+     - serious
+     - The top SRAM of each column has ``dout1`` on its north edge with no
+       rows above, and the 27.6 fF load limit of those pins forbids a route to
+       the logic channel.
+     - A 60 um row strip above each column holds the read registers.
+     - Routed top, electrical check on the SRAM pins
+     - planned
+   * - DR-13
+     - minor
+     - Gaps of 45 um between SRAMs fill to about 87% at their mouths.
+     - Gaps of 60 um.
+     - Placed top, congestion map
+     - planned
+   * - DR-14
+     - minor
+     - A quad of 470 x 760 um is 45% utilization for 16,000 cells of
+       10 um\ :sup:`2`, not the 50% that the plan claimed.
+     - The quad outline is sized at 50% from the first synthesis (400 x 800 um
+       on the planning figure).
+     - Floorplan target script
+     - planned
+   * - DR-15
+     - minor
+     - Circuits written while START crosses into the quads change the switches
+       under running cores.
+     - ``RING_CIRCUIT`` is a shadow register, loaded into the switches only at
+       START.
+     - Bench run ``mode_switch``
+     - planned
+   * - DR-16
+     - minor
+     - A last row of two beats writes stale beats over PEs 8 to 15.
+     - Only the SRAMs whose beats arrived are written.
+     - Bench run ``line_mem``, with a line width that is not a multiple of 16
+     - planned
+   * - DR-17
+     - minor
+     - A core reset can clear the SRAM chip selects inside the setup window
+       and write a random word.
+     - The interface specification (section Resets) states that SRAM contents
+       are not guaranteed across a core reset.
+     - Specification
+     - in place
+   * - DR-18
+     - minor
+     - A 32-bit store to the send register of a 16-bit link was undefined, and
+       two buffer entries cannot cover a three-cycle credit loop.
+     - Message words of 16 bits with one credit each, and four-entry receive
+       buffers.
+     - Bench run ``mimd``, at full message rate
+     - planned
+   * - DR-19
+     - minor
+     - With ``RF_DEPTH`` = 8 the register rule used entries 8 to 15, which do
+       not exist.
+     - Registers are mapped by their bits. Bit 4 selects the PE pair, or
+       bit 3 for RV32E, and the remaining low bits select the entry.
+     - Bench run ``mimd`` at ``RF_DEPTH`` = 8
+     - not yet run
+
+Findings of the second reading
+------------------------------
+
+A second reading of the plan found five more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 17 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-20
+     - serious
+     - Lines keep arriving while the array is still reading an earlier one.
+       With every slot full, the next input line overwrites a slot that the
+       array has not finished with.
+     - ``RELEASE_LINE`` frees the oldest input slot after every earlier
+       ``LOAD`` has passed E4. ``lin_ready`` is held low while the unreleased
+       lines equal the slot count.
+     - Bench run ``line_flow``
+     - planned
+   * - DR-21
+     - serious
+     - Software stores new results into a slot whose line is queued but not
+       yet sent, or MIMD stores after START overwrite it. The line goes out
+       with the wrong pixels.
+     - ``WAIT_SENT`` is held at issue until the output line count reaches its
+       operand, and must be used before a slot is reused and before START.
+       ``SEND_LINE`` is held while its four-entry queue is full.
+     - Bench run ``line_flow``
+     - planned
+   * - DR-22
+     - serious
+     - A stream with a ``LOAD`` or ``STORE`` in every cycle reserves the SRAMs
+       continuously, and the line unit never gets a cycle. The line bus stops.
+     - Two row buffers per direction, and a row that has waited two cycles
+       claims the next unreserved SRAM cycle. The workload reports line beats
+       per cycle.
+     - Bench runs ``mem_heavy`` and ``workload``
+     - planned
+   * - DR-23
+     - serious
+     - The SRAM has only a typical view, and a 10% derate on it is far short
+       of the roughly twofold slowdown of the standard cells at the slow
+       corner. The read half cycle looked safer than it is.
+     - The top constraints scale the SRAM arcs at the slow corner by the
+       measured typical-to-slow ratio of the standard cells and add 10%. The
+       resulting figures are marked as estimates.
+     - Top timing at the slow corner
+     - planned
+   * - DR-24
+     - serious
+     - The top IR-drop check had no power for the four quads, so the top grid
+       was judged with most of the load missing.
+     - ``vpu_quad`` gets a macro power in the top sign-off configuration, taken
+       from the quad's workload power run.
+     - Top IR-drop check
+     - planned
+
+Budgets rechecked
+-----------------
+
+The main budgets of the plan were recomputed in the same reading and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Budget
+     - Available
+     - Planned use or estimate
+   * - Ring hop, each side inside the quad
+     - 3.975 ns
+     - Register, switch and pin
+   * - SRAM read half cycle, slow corner
+     - 5.80 ns
+     - About 1.6 ns, leaving about 4.2 ns (estimate)
+   * - Address path to the SRAM
+     - 11.7 ns
+     - Under 3 ns
+   * - SIMD load, accept to register file
+     - 7 cycles
+     - 6 cycles
+   * - Clock insertion
+     - 6.0 ns
+     - About 3.5 ns
+   * - Static IR drop
+     - 3%
+     - 1.0% quad and 2.0% top
+   * - Central channel, one ring link
+     - 20 um
+     - 36 wires

@@ -1,0 +1,870 @@
+Owatonna-VPU design plan
+========================
+
+Owatonna-VPU is the vision processor array of an automotive rear-camera chip.
+It has 16 processing elements (PEs), each with a 16-bit datapath, and each PE
+owns a strip of image columns. The chip's control processor sends one decoded
+64-bit operation per cycle, and the array executes it in all 16 PEs at once, so
+it retires 16 pixel operations per cycle. A START operation folds each group of
+four PEs (a quad) into one RV32I core, and the four cores then run separate
+programs and pass messages over the ring until they halt. A line-transfer unit
+moves camera lines between the chip's 64-bit line bus and eight 512x32 SRAMs,
+two per quad.
+
+We build the array in sky130 (sky130hd cells) at 81 MHz, three times the
+camera's 27 MHz pixel clock. Everything seen at the ports, the operation
+encoding, the register map and the resets are given in the interface
+specification. This plan covers how the design is built to meet it. The
+faults found when the plan was reviewed, and their fixes, are listed in the
+Owatonna-VPU design review.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Name
+     - What it is
+   * - ``vpu_top``
+     - Top level. Four ``vpu_quad`` instances, eight SRAMs, the operation front
+       end, the line-transfer unit, the register port and the status outputs.
+   * - ``vpu_quad``
+     - Hardened partition, placed four times. Four PEs, the quad controller that
+       makes them one RV32I core, the ring switch and the memory port registers.
+   * - ``clk``
+     - Core clock, 81 MHz (12.345 ns), used by both levels.
+   * - ``host_clk``
+     - Host clock, 20 MHz (50 ns), asynchronous to ``clk``. It clocks the host
+       side of the register port and nothing else.
+   * - ``func``
+     - Functional mode, with ``scan_mode`` and ``scan_en`` low.
+   * - ``shift``
+     - Scan shift, with ``scan_mode`` and ``scan_en`` high and both clocks at
+       20 MHz (50 ns).
+
+Setup uncertainty is 0.37 ns and hold uncertainty 0.05 ns in both modes. Setup
+is signed off at the slow corner (ss, 1.60 V, 100 C, maximum RC), and hold also
+at the fast corner (ff, 1.95 V, -40 C, minimum RC). The reset behaviour of each
+clock domain is specified in the interface specification, section Resets. In
+the design it comes down to two synchronizers at the top. The core reset is
+released through a two-stage synchronizer in the south strip, and the quads
+receive the synchronized copy on their ``rst_n`` pin. The clk-side registers of
+the register-port handshake take their reset from ``host_rst_n`` through a
+separate synchronizer, so a core reset cannot lose an access that the host
+is still waiting for.
+
+Units and pipeline
+------------------
+
+Operation front end
+~~~~~~~~~~~~~~~~~~~
+
+``op_data`` is caught in the operation input register in the south strip (E0).
+The issue stage decodes the operation, keeps a scoreboard of results that are
+not yet produced (loads, multiplies and ring shifts), keeps a reservation table
+of SRAM port cycles and drives the broadcast to the four quads from the issue
+register (E1). The conditions under which it holds an operation are listed in
+the interface specification, section Issue rules. The important design choice
+is that an issued operation never stalls inside the array. No stall signal has
+to run back across 16 PEs and four quads, and the issue stage is the only
+place that decides.
+
+Pipeline
+~~~~~~~~
+
+All operations follow the same schedule, counted from the edge that accepts
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Edge
+     - Register
+     - Where it is placed
+   * - E0
+     - Operation input register
+     - South strip, at the ``op_*`` pins
+   * - E1
+     - Issue register, broadcast to the quads
+     - South strip
+   * - E2
+     - Quad operation register
+     - Quad
+   * - E3
+     - Operand registers, quad memory address and write-data registers, ring
+       output registers
+     - Quad
+   * - E4
+     - ALU result and flag, SRAM clock edge, ring receiving registers, first
+       multiplier stage
+     - Quad, SRAM
+   * - E5
+     - Top read register (SRAM read data), multiplier result
+     - Gap or row strip beside the SRAM ``dout1`` pins, quad
+   * - E6
+     - Register file write
+     - Quad
+
+A SIMD load thus reaches the register file six cycles after the accepting edge,
+on the seventh edge counting E0. This meets the limit of seven cycles from
+accept to PE register with one cycle in hand, which we keep for a repeater
+stage on the broadcast if the placed wires need it. All operations that write
+``rd`` do so at E6, so the single write port of the register file is not
+contended, and results are forwarded from the execute stage, the E4 and E5
+registers and the read data. The resulting distances (1 for ALU operations,
+2 for ring shifts, 3 for multiplies and loads) are in the interface
+specification, section Pipeline and forwarding.
+
+PE
+~~
+
+Each of the four PEs in a quad has a 16-bit ALU (add, subtract, logic, compare,
+minimum and maximum), a barrel shifter, a 16x16 multiplier in two stages, a
+register file of ``RF_DEPTH`` 16-bit entries with two read ports and one write
+port, and a condition flag for masked execution. ``RF_DEPTH`` is 16. It may be
+set from 8 to 16, and it moves the quad area more than anything else.
+Register-file entries are written through clock gates. One operand source
+gives the PE number (4 x ``quad_id`` + local PE), so software can treat PEs
+differently.
+
+Quad controller and the RV32I core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In SIMD mode the quad controller decodes the broadcast operation into PE
+controls. In MIMD mode it is the front end of one in-order RV32I core, with the
+program counter, a sequential prefetch, decode, branch and the load and store
+unit. We build the core from the four PEs rather than adding one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Core resource
+     - Built from
+   * - Registers ``x0`` to ``x31``
+     - The four register files. Bit 4 of the register number selects PEs 0
+       and 1 or PEs 2 and 3, and bits 3:0 the entry. Bits 15:0 are held in the
+       even PE and bits 31:16 in the odd PE.
+   * - Registers with ``RF_DEPTH`` = 8 (RV32E)
+     - Bit 3 of the register number selects the PE pair and bits 2:0 the
+       entry, so ``x8`` to ``x15`` land in PEs 2 and 3.
+   * - 32-bit adder
+     - The adders of PE 0 and PE 1, chained
+   * - 32-bit shifter and comparator
+     - The quad controller
+   * - Instruction memory
+     - SRAM *q*.0, port 1
+   * - Data memory
+     - SRAM *q*.1, port 1 for loads and port 0 for stores
+
+The register files keep their contents across mode switches, so SIMD code can
+pass values to the cores and read their results back. The core's treatment of
+``ECALL``, illegal instructions, ``FENCE`` and misaligned accesses is given in
+the interface specification, section Core.
+
+Ring
+~~~~
+
+Each quad has two ring links, link A on its north edge and link B on its east
+edge (in the quad's N orientation). A link carries 16 data bits and a valid bit
+in each direction and one credit wire per direction, 36 wires in all. Stage 1
+of the ring is the PE-to-PE switch inside the quad, and stage 2 is the boundary
+switch at the link pins. A hop between quads is one cycle, register to
+register. The word leaves a register, passes the stage-2 switch, the output
+pin, the channel wire and the receiving pin and switch, and is caught in the
+neighbour's receiving register.
+
+In SIMD mode a shift reads its source between E2 and E3, loads the ring output
+register of every PE at E3 and the receiving registers at E4. We load the
+output registers of the PEs inside a quad at the same edge as those at the
+edge of the quad, so all 16 results arrive together and the shift is forwarded
+from E4 like any other result. The wrap PE (PE 15 on ``RSHR``, PE 0 on
+``RSHL``) drives its ``rs3`` onto the wrap link. For example, a 3-tap
+horizontal filter over a 64-pixel line (four row addresses) puts the pixel of
+column 16\ *r* - 1 into ``rs3`` of PE 15 with a load from the previous row
+address, and PE 0 then receives the correct left neighbour.
+
+The quads are placed mirrored (see `Quad group`_), so they run their PE chains
+in opposite directions. The strap ``quad_id`` tells each quad which of its
+links is downstream (link B when ``quad_id[0]`` is 0, link A when it is 1).
+
+In MIMD mode each direction of a link carries one 16-bit message word per cycle
+under credit flow control. The receiver has a four-entry buffer, and the sender
+starts with four credits. The credit loop is three cycles (the word hop, the
+registered credit pulse, and the update of the sender's counter), so four
+entries keep a link at one word per cycle. A quad that passes a word through
+registers it once, and a passed word has priority over the core's own send.
+The core reaches the ring through memory-mapped send and receive registers.
+Circuits are written to ``RING_CIRCUIT`` and loaded into the switches at START.
+
+Line-transfer unit
+~~~~~~~~~~~~~~~~~~
+
+PE *p* owns the image columns *x* with *x* mod 16 = *p*. One 64-bit beat holds
+four pixels and belongs to the four PEs of one quad, beat *j* of a row goes to
+quad *j*, and four beats make one row at one address across all eight SRAMs.
+Input beats are collected in a beat register beside each quad's SRAM pair and
+a full row is written in one cycle. Output reads a row in one cycle and streams
+it in four beats. Each direction has two row buffers.
+
+The unit uses an SRAM cycle only where the issue stage has reserved neither
+port of the SRAMs, so a line access and an array access never meet on one
+word. At full rate each direction needs one SRAM cycle in every four. A row
+that has waited two cycles claims the next unreserved cycle, and the issue
+stage then holds a ``LOAD``, ``STORE`` or ``IMEM_WRITE`` that would have used
+it. With two row buffers this keeps the line bus at one beat per cycle in each
+direction whatever the operation stream does.
+
+Software orders the two streams. ``WAIT_LINE`` holds the stream until a line
+has arrived, ``RELEASE_LINE`` frees the oldest input slot once the array has
+finished reading it, ``SEND_LINE`` queues an output slot (up to four), and
+``WAIT_SENT`` holds the stream until a queued line has left. ``lin_ready`` is
+low while all input slots hold an unreleased line, and a slot may be reused
+for output, or the array may enter MIMD mode, only after ``WAIT_SENT`` has
+confirmed that its line has gone. The slot arithmetic is in the interface
+specification, section Line-transfer unit.
+
+Mode switch
+~~~~~~~~~~~
+
+``START`` issues once the pipeline is empty. It starts the four cores at one
+program counter, loads the ring circuits, clears every receive buffer, link
+register and pass-through register and sets the credit counters full. Clearing
+at START is needed because a core may halt with words unread, and the next
+MIMD run must not see them. ``op_ready`` stays low while the cores run. The
+array returns to SIMD mode in the cycle after all four cores have halted,
+either by themselves or after the host writes ``HALT``. ``IMEM_WRITE`` writes
+one 32-bit word at the same address of all four instruction SRAMs, which is how
+programs are loaded.
+
+Register port
+~~~~~~~~~~~~~
+
+The host uses a four-phase ``cfg_req``/``cfg_ack`` handshake on ``host_clk``.
+The request crosses into ``clk`` through a synchronizer wrapper, the access is
+done there, and the acknowledge crosses back. The address, data and write
+enable are held stable by the handshake, so they cross without synchronizers
+and need no reset. An access takes about three ``host_clk`` cycles and four
+``clk`` cycles each way, which is of no concern for a port used only for set-up
+and status. The register map is in the interface specification, section
+Register port.
+
+Memories
+--------
+
+The eight SRAMs are ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (512 words of
+32 bits, port 0 read-write, port 1 read-only, 683.1 x 416.5 um) behind one
+wrapper module. Quad *q* owns SRAMs *q*.0 and *q*.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - SRAM
+     - SIMD mode
+     - MIMD mode
+   * - *q*.0
+     - Pixels of PEs 4\ *q* (bits 15:0) and 4\ *q* + 1 (bits 31:16)
+     - Instructions
+   * - *q*.1
+     - Pixels of PEs 4\ *q* + 2 and 4\ *q* + 3
+     - Data
+
+Loads and fetches use port 1. Stores and ``IMEM_WRITE`` use port 0. The macro
+drives its read data after the falling edge of its clock, and we catch it in a
+top read register placed beside the ``dout`` pins at the next rising edge. The
+pins can drive at most 27.6 fF, which rules out any route to the logic channel,
+so each ``dout`` edge faces a row of standard cells. Addresses and write data
+come straight from quad registers across the channel through the top port
+multiplexer.
+
+The macro has only a typical Liberty view. For timing at the slow corner we
+scale its arcs by the typical-to-slow ratio measured on standard cells and add
+10% on top (see `SRAM read half cycle`_). Figures that rest on this
+scaling are estimates.
+
+Ports and budgets
+-----------------
+
+The port lists are in the interface specification. Here we give where each
+group sits and its delay budget, as a share of its clock period. Minimum input
+and output delays are 0 ns. Ports are driven by ``sky130_fd_sc_hd__buf_2`` and
+loaded with 20 fF.
+
+.. list-table:: Top-level interfaces
+   :header-rows: 1
+   :widths: 20 15 15 25 25
+
+   * - Interface
+     - Clock
+     - Edge
+     - Input and output delay
+     - Left for the path inside
+   * - Operation link
+     - ``clk``
+     - South
+     - 45%, 5.56 ns
+     - 6.42 ns
+   * - Status
+     - ``clk``
+     - South
+     - 45% output, 5.56 ns
+     - 6.42 ns
+   * - Line bus in
+     - ``clk``
+     - West, south end
+     - 40%, 4.94 ns
+     - 7.04 ns
+   * - Line bus out
+     - ``clk``
+     - East, south end
+     - 40%, 4.94 ns
+     - 7.04 ns
+   * - Register port
+     - ``host_clk``
+     - South
+     - 40%, 20.0 ns
+     - 29.63 ns
+   * - Scan
+     - shift clock
+     - South
+     - 40% of 50 ns, 20.0 ns
+     - 29.63 ns
+
+The path inside is the period less the budget and the setup uncertainty, for
+example 12.345 - 5.556 - 0.37 = 6.42 ns for the operation link. The operation
+link gets the larger share because its source is across the die.
+
+The quad has one netlist and one constraint set for all four placed contexts.
+Its ring budgets are fixed by the neighbour quad and never move. The other
+budgets are first written from this floorplan, revised once from flat timing,
+and both versions are kept in the quad constraint set with a reason for each
+change. The first budgets are these.
+
+.. list-table:: Quad interfaces (first budgets)
+   :header-rows: 1
+   :widths: 30 15 25 30
+
+   * - Interface
+     - Edge (N)
+     - Budget outside the quad
+     - Reason
+   * - Ring A, ring B
+     - North, east
+     - 8.0 ns in, 8.0 ns out
+     - Fixed, see `Ring hop`_
+   * - Broadcast ``op_*``
+     - West
+     - 4.0 ns in
+     - Up to about 1.5 mm of repeated wire from the south strip
+   * - Memory address, enables, write data
+     - West
+     - 5.0 ns out
+     - Channel wire, port multiplexer, SRAM setup
+   * - Memory read data
+     - West
+     - 3.5 ns in
+     - From the read register beside the SRAM
+   * - ``ctl_*``, ``st_*``, ``quad_id``, ``rst_n``
+     - West
+     - 4.0 ns
+     - Registers in the south strip, as for the broadcast
+   * - Scan
+     - West
+     - 40% of the period
+     - As at the top
+   * - ``clk``
+     - North-east corner
+     -
+     - Meets the other quads' clock pins at the group centre
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Operations and the register port arrive
+at the south edge, lines come in on the west and leave on the east, and each
+quad sits between its two SRAMs and its ring neighbours.
+
+.. list-table:: Regions, west to east and south to north
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - South strip, about 150 um high across the die
+     - Operation front end, register port, status, reset synchronizers and the
+       control of the line-transfer unit. ``lin`` pins at its west end,
+       ``lout`` pins at its east end, all other pins on the south edge.
+   * - SRAM columns, west and east
+     - Four SRAMs each, with 60 um gaps between them and a 60 um row strip
+       above each column. The gaps and strips hold the read registers.
+   * - Logic channels, about 200 um
+     - One between each SRAM column and the quads. Port multiplexers, beat and
+       row registers and broadcast repeaters for the two quads on that side.
+   * - Quad group
+     - Four quads in a 2x2 group with 20 um plain channels between them.
+
+Quad outline
+~~~~~~~~~~~~
+
+The quad is sized at 50% utilization. We plan with 16,000 cells at about
+10 um\ :sup:`2` each, which gives 16,000 x 10 / 0.50 = 320,000 um\ :sup:`2`,
+and take 400 x 800 um (aspect 2) so that the long west edge faces the two
+SRAMs of the quad. The measured cell area replaces the planning figure at the
+first synthesis, and the die outline is fixed at RTL freeze at about 1.3:1.
+
+Die size
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - SRAM columns, 2 x 683.1
+     - 1,366.2
+     -
+   * - Logic channels, 2 x 200
+     - 400
+     -
+   * - Quads, 2 x 400 wide
+     - 800
+     -
+   * - Central channel
+     - 20
+     -
+   * - South strip
+     -
+     - 150
+   * - SRAMs, 4 x 416.5
+     -
+     - 1,666.2
+   * - Gaps between SRAMs, 3 x 60
+     -
+     - 180
+   * - Row strip above the column
+     -
+     - 60
+   * - Sum
+     - 2,586.2
+     - 2,056.2
+   * - First cut with edge margins
+     - about 2,600
+     - about 2,080
+
+The first cut is 1.25:1. The quad group is 2 x 800 + 20 = 1,620 um high, which
+leaves about 286 um of the 1,906 um above the south strip. We centre the group
+there, so about 140 um above and below it are left for the broadcast repeaters
+and for the turn of the line buses into the logic channels.
+
+The top has about 11,000 cells (110,000 um\ :sup:`2`), which is small against
+the regions above. The sizes of those regions come from wiring and from the
+SRAM pins, not from cell area.
+
+Quad group
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Quad
+     - Position
+     - Orientation
+     - Faces
+   * - 0
+     - South-west
+     - N
+     - Link B east to quad 1, link A north to quad 3
+   * - 1
+     - South-east
+     - FN
+     - Link B west to quad 0, link A north to quad 2
+   * - 2
+     - North-east
+     - S
+     - Link A south to quad 1, link B west to quad 3
+   * - 3
+     - North-west
+     - FS
+     - Link B east to quad 2, link A south to quad 0
+
+With these orientations the north and east edges of all four quads face the
+central cross, and the west edge faces the SRAM column on its side. The ring
+closes between abutting pins (0 to 1 on the B edges, 1 to 2 on A, 2 to 3 on B,
+3 to 0 on A), which matches the downstream rule of ``quad_id[0]``. The
+clock pin at the north-east corner of the N quad lands at the centre of the
+group in all four orientations.
+
+Neighbours are mirror images across the channel, so each ring pin faces the
+pin of the same name in the neighbour (``ring_b_out[i]`` faces
+``ring_b_out[i]``). We place ``ring_*_out[i]`` and ``ring_*_in[i]`` on
+neighbouring tracks, and each link wire then crosses the 20 um channel with one
+jog of one track. The central channels carry only these 36 wires a link and the
+clock trunk, which is why they can stay plain and well under the 25 um limit.
+
+Each quad uses the two SRAMs of its column that lie beside it. In the column
+the SRAMs occupy about y = 150 to 1,043 um (lower pair) and 1,103 to 1,996 um
+(upper pair), and the quads about 293 to 1,093 um and 1,113 to 1,913 um, so
+the two SRAMs of a quad are at different distances from its memory pins.
+
+The west column is flipped (FN) so that the port-0 control pins (``clk0``,
+``csb0``, ``web0``, ``addr0``) face the quads, and the east column stands N for
+the same reason. ``dout1`` is on the north edge of the macro and ``dout0`` on
+its south edge. The port-1 read registers of an SRAM therefore sit in the gap
+above it, or in the row strip for the top SRAM of a column, and those of
+port 0 in the gap below it, or in the south strip for the bottom SRAM.
+
+Logic channels
+~~~~~~~~~~~~~~
+
+Each logic channel carries the 64-bit line write bus, the 64-bit line read
+bus, the 65-bit broadcast and the control and scan of the upper quad, about
+230 vertical signals. Vertical routing in the top is on met2 (pitch 0.46 um)
+and met4 (pitch 0.92 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 15 15
+
+   * - Channel width
+     - met2 tracks
+     - met4 tracks
+     - Total
+     - Usable (75%)
+     - Use by 230 signals
+   * - 200 um (plan)
+     - 434
+     - 217
+     - 651
+     - about 490
+     - 47%
+   * - 60 um (first draft)
+     - 130
+     - 65
+     - 195
+     - about 146
+     - over 150%
+
+We count 75% of the tracks as usable after the met4 power straps, cell pins and
+vias. The beat registers sit beside each quad's SRAM pair, so a column carries
+one write bus and one read bus and not a copy for each quad.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Group
+     - Pins
+     - Edge
+   * - ``op_*``
+     - 66
+     - South
+   * - ``cfg_*``
+     - 83
+     - South
+   * - ``stat_*``
+     - 7
+     - South
+   * - ``scan_*``
+     - 18
+     - South
+   * - Clocks and resets
+     - 4
+     - South, ``clk`` at the middle
+   * - ``lin_*``
+     - 67
+     - West, within the south strip
+   * - ``lout_*``
+     - 67
+     - East, within the south strip
+
+The 67 line pins fit on the 150 um of edge beside the strip with room to spare
+(220 met3 tracks). The quad has 263 pins on its 800 um west edge, 36 on the
+north edge (link A), 36 on the east edge (link B) and its clock pin.
+
+Timing budgets
+--------------
+
+Ring hop
+~~~~~~~~
+
+The ring ports have 8.0 ns input and output delay (65% of the period). Each
+side of a hop therefore has 12.345 - 8.0 - 0.37 = 3.975 ns inside its quad,
+from the sending register to the pin or from the pin to the receiving
+register. The two sides use at most 7.95 ns of the 11.975 ns available, and the
+remaining 4.0 ns covers the 20 um channel wire (a few tens of picoseconds) and
+the skew between neighbouring quads (at most 0.6 ns). The margin is deliberate,
+because this budget does not move and a hop that fails cannot be fixed by a
+pipeline stage.
+
+SRAM read half cycle
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM drives ``dout`` after the falling edge, so the path to the top read
+register has half a period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Half period
+     - 6.17
+   * - Less setup uncertainty
+     - 5.80
+   * - Clock to ``dout``, typical view at 27.6 fF
+     - 0.53
+   * - Typical-to-slow ratio of ``sky130_fd_sc_hd__dfxtp_1`` clock to Q
+     - 2.18
+   * - Clock to ``dout`` at the slow corner, 0.53 x 2.18 x 1.10
+     - 1.27
+   * - Read register setup at the slow corner
+     - about 0.3
+   * - Left for the wire from pin to register (estimate)
+     - about 4.2
+
+The ratio is read at the middle entry of the flip-flop's delay table in the
+ss 1.60 V 100 C and tt 1.80 V 25 C Liberty files. Buffers, inverters and NAND
+gates give 2.0 to 2.1 at the same entry, so we plan with the largest. The top
+constraints use the ratio as measured there. The register sits within the
+60 um gap or strip, and the wire takes well under 0.1 ns.
+
+Other paths
+~~~~~~~~~~~
+
+The address path runs from the quad memory register (E3) to the SRAM edge (E4)
+and has a full period, 12.345 - 0.37 - 0.25 (SRAM setup, scaled) = 11.7 ns. The
+broadcast runs from the issue register in the south strip to the quad operation
+register, up to about 1.5 mm with repeaters. We estimate both under 3 ns at the
+slow corner. If the broadcast does not fit once placed, the spare pipeline cycle
+takes a repeater register.
+
+Clock
+-----
+
+``clk`` enters at the middle of the south edge. A trunk runs up the central
+vertical channel, about 1,100 um, to the centre of the quad group, where the
+four quad clock pins meet. The four quads see equal top wire, and because they
+share one netlist and one clock tree, the skew between neighbouring quads'
+ring registers comes mainly from variation and is small against the 0.6 ns
+limit.
+
+Top registers and the 16 SRAM clock pins (``clk0`` and ``clk1`` of eight
+macros) hang on separate branches. We balance these branches against the
+latency from the quad clock pin to the quad's port registers, as given by the
+quad's timing view, so that the top registers that talk to the quads see the
+same clock as the quad registers at the other end. ``host_clk`` has a small
+separate tree in the south strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Limit
+     - Estimate
+   * - Insertion from ``clk`` to any register
+     - 6.0 ns
+     - about 3.5 ns
+   * - Skew between neighbouring quads' ring registers
+     - 0.6 ns
+     -
+
+The estimate is about 1.5 ns of repeated trunk and about 2 ns of quad tree at
+the slow corner. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind a
+wrapper, with their test enable on ``scan_en``.
+
+Power
+-----
+
+Static IR drop is limited to 3% per rail. Because the drops of the two levels
+add, we share the limit out as 1.0% inside the quad and 2.0% in the top grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Level
+     - Share
+     - At 1.8 V
+   * - ``vpu_quad``
+     - 1.0%
+     - 18 mV
+   * - ``vpu_top``
+     - 2.0%
+     - 36 mV
+   * - Total
+     - 3.0%
+     - 54 mV
+
+Each SRAM is counted at 5 mW (40 mW, about 22 mA, for the eight). The quad
+grid has met1 rails and met4 straps and brings its power pins out on the met4
+straps. The top carries power on met4 and met5, with met5 crossing the quads
+and the SRAMs and dropping onto their met4. The top grid is fed where the
+chip's grid would feed it, given as the sources of the top's sign-off
+configuration, and not over every strap. In the top's IR check each quad is a
+macro with the power measured in the quad's workload power run.
+
+Scan
+----
+
+The design has full scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Level
+     - Chains
+     - Contents
+   * - ``vpu_quad``
+     - 4
+     - The quad's flip-flops, ``scan_in[3:0]`` to ``scan_out[3:0]``
+   * - ``vpu_top``
+     - 8
+     - The 16 quad chains and the top flip-flops, ``scan_in[7:0]`` to
+       ``scan_out[7:0]``. The ``host_clk`` registers form a separate
+       chain.
+
+A lockup latch is inserted wherever a chain changes clock or level. With
+``scan_mode`` high the reset wrapper passes ``rst_n`` and ``host_rst_n``
+around their synchronizers to the top and the quads, so a pattern shifted
+through a synchronizer cannot reset the design in mid-shift. No chain ends on
+the first stage of a synchronizer. Scan ports are declared in the RTL of both
+levels so that LEF and RTL agree, and their outputs are low until the flow
+stitches the chains.
+
+Sign-off configuration
+----------------------
+
+Each level has a sign-off configuration that includes its locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Setting
+     - ``vpu_quad``
+     - ``vpu_top``
+   * - Clocks, ``func``
+     - ``clk`` 12.345 ns
+     - ``clk`` 12.345 ns, ``host_clk`` 50 ns
+   * - Clocks, ``shift``
+     - 50 ns
+     - 50 ns
+   * - Uncertainty (hold, setup)
+     - 0.05, 0.37 ns
+     - 0.05, 0.37 ns
+   * - Cell ceiling
+     - 32,000 (twice 16,000)
+     - 22,000 (twice 11,000)
+   * - IR drop
+     - 1.0%
+     - 2.0%
+   * - Signal routing
+     - met1 to met4
+     - met1 to met4
+   * - Power routing
+     - met4
+     - met4 and met5
+   * - Port budgets
+     - Not locked, set by the project
+     - Operation link 45%, line bus 40%, register port 40%
+   * - Macro power
+     -
+     - 5 mW per SRAM, ``vpu_quad`` from its workload power run
+   * - Goal
+     -
+     - ``bench_ops_per_cycle`` at least 16.0
+
+The bench workload prints ``FIGURE ops_per_cycle N``, where N is 16 times the
+operations accepted per cycle over a window of at least 1,000 cycles. In that
+window ``op_valid`` is held high with a stream free of true dependences on
+unproduced results, and the line-transfer unit runs. The goal of 16.0 means
+that no cycle in the window may stall, so the workload leaves SRAM cycles for
+the line unit. The top constraints scale the SRAM arcs at the slow corner as
+described under `SRAM read half cycle`_. Quad port budgets, utilization, skew
+between quads, insertion and the ring hop are checked by project scripts.
+
+Verification
+------------
+
+The interface specification and the reference model come first, and the RTL
+follows them. The top-level testbench is self-checking, is written from the
+specification by someone other than the author of the RTL, and takes its
+expected results from the reference model. It is one bench with a run per
+subject, selected by ``+test=NAME``.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it checks
+   * - ``simd_arith``
+     - All arithmetic operations, the masks and operand sources, and
+       back-to-back operations of mixed latency with dependent uses at the
+       shortest distance
+   * - ``ring``
+     - Shifts across every quad boundary and the wrap in both directions, a
+       dependent use right after a shift, and a 3-tap filter checked at
+       columns 16\ *r* and 16\ *r* + 15
+   * - ``line_mem``
+     - Line transfer during loads and stores at the same row slots, and a line
+       width that is not a multiple of 16
+   * - ``line_flow``
+     - Input held by unreleased slots, output held by a full queue, and slot
+       reuse after ``WAIT_SENT``
+   * - ``mem_heavy``
+     - An operation stream that uses the SRAMs in most cycles while lines move
+       at full rate, with the line beats per cycle measured
+   * - ``mimd``
+     - A program with message exchange between cores at full message rate,
+       using the core number
+   * - ``mode_switch``
+     - Two MIMD runs back to back with unread messages, ``HALT`` from the host,
+       and circuits written while START is pending
+   * - ``reset_core``
+     - A core reset in mid-traffic, in mid-line and in mid-access, with an
+       operation, a beat and an access in the first cycle after it
+   * - ``reset_host``
+     - A host reset in mid-access, with an access in the first cycle after it
+   * - ``workload``
+     - The sustained workload, with the line bus stalled and gapped. It prints
+       ``ops_per_cycle`` and the line beats per cycle, and gives the activity
+       for power.
+
+The ``mimd`` run is also done once with ``RF_DEPTH`` = 8. Mutants run from the
+first landing at which the bench passes, and coverage from RTL freeze. Project
+scripts cover what the sign-off command does not.
+
+.. list-table:: Project scripts
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - What it checks
+   * - Scan shift simulation
+     - A pattern through all chains of both levels in ``shift`` mode
+   * - Four-state simulation
+     - No control output is unknown after reset (Icarus)
+   * - Flat timing
+     - The four placed quad contexts with extracted parasitics, ring hop and
+       skew between neighbouring quads
+   * - Floorplan targets
+     - Utilization, keep-outs, pin sides, macro orientation, chains and
+       routing layers of the placed design
+
+CI runs the lock, design and bench checks of the sign-off command, the quad
+flow through global placement and the early sign-off check of each level on
+each landing. The full build to GDS and the complete sign-off run outside CI.

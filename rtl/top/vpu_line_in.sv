@@ -1,0 +1,304 @@
+// Line input control: beat placement, row buffers, slot arithmetic and input line counts.
+// Beats are registered at the pins, with one skid register behind, and the oldest beat is
+// written into the row buffer beside the quad it belongs to. A complete row (or the short
+// last row of a line) asks the issue stage for an SRAM cycle and is written to every SRAM
+// whose beat arrived. After a core reset the beats up to and including the next lin_last
+// are dropped.
+module vpu_line_in (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // line bus
+  input  logic        lin_valid,
+  input  logic        lin_last,
+  input  logic [63:0] lin_data,
+  output logic        lin_ready,
+
+  // set-up and control
+  input  logic        mimd_next,
+  input  logic [8:0]  lin_base,
+  input  logic [3:0]  lin_slots,
+  input  logic [8:0]  lin_stride,
+  input  logic        release_line,
+
+  // SRAM cycles
+  output logic        in_request,
+  output logic        in_urgent,
+  input  logic        grant_in,
+
+  // row buffers beside the quads
+  output logic [63:0] beat_data,
+  output logic        beat_write,
+  output logic [1:0]  beat_quad,
+  output logic        beat_buffer,
+  output logic [3:0]  row_write_quads,
+  output logic [8:0]  row_write_address,
+  output logic        row_write_buffer,
+
+  // counts
+  output logic [15:0] lin_count,
+  output logic [15:0] lin_released,
+  output logic        busy
+);
+
+  // pin register and skid register
+  logic        pin_valid;
+  logic        pin_last;
+  logic [63:0] pin_data;
+  logic        skid_valid;
+  logic        skid_last;
+  logic [63:0] skid_data;
+  logic        head_valid;
+  logic        head_last;
+  logic        place;
+  logic        pin_stays;
+  logic        pin_valid_next;
+  logic        skid_valid_next;
+
+  assign head_valid = skid_valid || pin_valid;
+  assign head_last = skid_valid ? skid_last : pin_last;
+  assign beat_data = skid_valid ? skid_data : pin_data;
+  assign pin_stays = skid_valid && !place;
+
+  always_comb begin
+    if (lin_ready) begin
+      pin_valid_next = lin_valid;
+    end else if (pin_stays) begin
+      pin_valid_next = pin_valid;
+    end else begin
+      pin_valid_next = 1'b0;
+    end
+  end
+
+  always_comb begin
+    if (pin_stays) begin
+      skid_valid_next = skid_valid;
+    end else if (skid_valid || !place) begin
+      skid_valid_next = pin_valid;
+    end else begin
+      skid_valid_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+      pin_last <= 1'b0;
+      pin_data <= '0;
+      skid_valid <= 1'b0;
+      skid_last <= 1'b0;
+      skid_data <= '0;
+    end else begin
+      pin_valid <= pin_valid_next;
+      if (lin_ready) begin
+        pin_last <= lin_last;
+        pin_data <= lin_data;
+      end
+      skid_valid <= skid_valid_next;
+      if (!pin_stays && (skid_valid || !place)) begin
+        skid_last <= pin_last;
+        skid_data <= pin_data;
+      end
+    end
+  end
+
+  // line and row state
+  logic        discard;
+  logic        in_line;
+  logic [1:0]  beat_index;
+  logic [3:0]  fill_quads;
+  logic        fill_buffer;
+  logic [8:0]  row_address;
+  logic [3:0]  slot_index;
+  logic [8:0]  next_line_row;
+
+  // rows waiting for an SRAM cycle
+  logic [1:0]  pending;
+  logic [3:0]  pending_quads [2];
+  logic [8:0]  pending_row [2];
+  logic [1:0]  pending_last;
+  logic        drain_buffer;
+
+  logic        accept;
+  logic        complete;
+  logic        line_end;
+  logic [8:0]  row_now;
+  logic [3:0]  quads_now;
+  logic [3:0]  slot_next;
+  logic [3:0]  slot_after;
+  logic [8:0]  slot_offset;
+  logic        serve_pending;
+  logic        serve_complete;
+  logic [1:0]  pending_next;
+
+  // The first beat of a row waits while its buffer still holds a row that has
+  // not been written. Dropped beats never wait.
+  assign place = head_valid && (discard || (beat_index != 2'd0) || !pending[fill_buffer]);
+  assign accept = place && !discard;
+  assign complete = accept && (head_last || (beat_index == 2'd3));
+  assign line_end = accept && head_last;
+  assign row_now = in_line ? row_address : next_line_row;
+  assign quads_now = ((beat_index == 2'd0) ? 4'd0 : fill_quads) | (4'd1 << beat_index);
+  assign slot_next = ((slot_index + 4'd1) >= lin_slots) ? 4'd0 : slot_index + 4'd1;
+  assign slot_after = line_end ? slot_next : slot_index;
+  assign slot_offset = 9'(slot_after) * lin_stride;
+
+  assign beat_write = accept;
+  assign beat_quad = beat_index;
+  assign beat_buffer = fill_buffer;
+
+  // A waiting row claims an SRAM cycle once the row behind it holds a beat. A
+  // claim frees the buffer three cycles later, just before the first beat of
+  // the row after next can be placed at full rate.
+  assign in_request = pending[drain_buffer] || complete;
+  assign in_urgent = pending[drain_buffer] && ((fill_buffer == drain_buffer) || (beat_index != 2'd0));
+  assign serve_pending = grant_in && pending[drain_buffer];
+  assign serve_complete = grant_in && !pending[drain_buffer];
+
+  always_comb begin
+    row_write_buffer = drain_buffer;
+    if (pending[drain_buffer]) begin
+      row_write_quads = pending_quads[drain_buffer];
+      row_write_address = pending_row[drain_buffer];
+    end else begin
+      row_write_quads = quads_now;
+      row_write_address = row_now;
+    end
+  end
+
+  always_comb begin
+    pending_next = pending;
+    if (serve_pending) begin
+      pending_next[drain_buffer] = 1'b0;
+    end
+    if (complete && !serve_complete) begin
+      pending_next[fill_buffer] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard <= 1'b1;
+      in_line <= 1'b0;
+      beat_index <= '0;
+      fill_quads <= '0;
+      fill_buffer <= 1'b0;
+      row_address <= '0;
+      slot_index <= '0;
+      next_line_row <= '0;
+      pending <= '0;
+      pending_quads[0] <= '0;
+      pending_quads[1] <= '0;
+      pending_row[0] <= '0;
+      pending_row[1] <= '0;
+      pending_last <= '0;
+      drain_buffer <= 1'b0;
+    end else begin
+      if (place && discard && head_last) begin
+        discard <= 1'b0;
+      end
+
+      // beat placement
+      if (accept) begin
+        fill_quads <= complete ? 4'd0 : quads_now;
+        beat_index <= complete ? 2'd0 : beat_index + 2'd1;
+        in_line <= !head_last;
+        if (!in_line) begin
+          row_address <= next_line_row;
+        end
+        if (complete) begin
+          fill_buffer <= !fill_buffer;
+          row_address <= row_now + 9'd1;
+          pending_quads[fill_buffer] <= quads_now;
+          pending_row[fill_buffer] <= row_now;
+          pending_last[fill_buffer] <= head_last;
+        end
+      end
+
+      // slot of the next line
+      if (line_end) begin
+        slot_index <= slot_next;
+      end
+      next_line_row <= lin_base + slot_offset;
+
+      // rows waiting for the SRAMs
+      pending <= pending_next;
+      if (grant_in) begin
+        drain_buffer <= !drain_buffer;
+      end
+    end
+  end
+
+  // counts
+  logic grant_last;
+  logic last_written;
+
+  assign grant_last = pending[drain_buffer] ? pending_last[drain_buffer] : head_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_written <= 1'b0;
+      lin_count <= '0;
+      lin_released <= '0;
+    end else begin
+      last_written <= grant_in && grant_last;
+      if (last_written) begin
+        lin_count <= lin_count + 16'd1;
+      end
+      if (release_line) begin
+        lin_released <= lin_released + 16'd1;
+      end
+    end
+  end
+
+  // Line of the beat after the pin register. The partial line dropped after a
+  // reset needs no slot.
+  logic        arrive_discard;
+  logic [15:0] arrive_line;
+  logic        after_pin_discard;
+  logic [15:0] after_pin_line;
+  logic        pin_ends_line;
+
+  assign pin_ends_line = pin_valid && !pin_stays && pin_last;
+  assign after_pin_discard = arrive_discard && !pin_ends_line;
+  assign after_pin_line = arrive_line + {15'd0, pin_ends_line && !arrive_discard};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive_discard <= 1'b1;
+      arrive_line <= '0;
+    end else begin
+      arrive_discard <= after_pin_discard;
+      arrive_line <= after_pin_line;
+    end
+  end
+
+  // lin_ready for the next cycle
+  function automatic logic slot_open(input logic [15:0] line, input logic [15:0] released, input logic [3:0] slots);
+    return (slots != 4'd0) && (signed'(line - released) < signed'({12'd0, slots}));
+  endfunction
+
+  logic room;
+  logic open_same;
+  logic open_after;
+  logic pin_beat_last;
+
+  // The beat on the pins now decides which line the next accepted beat
+  // belongs to. lin_last only selects between two precomputed results, so
+  // the pin still sees a single multiplexer before the register.
+  assign room = !skid_valid_next || (!lin_ready && !pin_valid_next);
+  assign open_same = after_pin_discard || slot_open(after_pin_line, lin_released, lin_slots);
+  assign open_after = slot_open(after_pin_discard ? 16'd0 : after_pin_line + 16'd1, lin_released, lin_slots);
+  assign pin_beat_last = lin_valid && lin_ready && lin_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lin_ready <= 1'b0;
+    end else begin
+      lin_ready <= !mimd_next && room && (pin_beat_last ? open_after : open_same);
+    end
+  end
+
+  assign busy = in_line || (|pending) || head_valid || last_written;
+
+endmodule
