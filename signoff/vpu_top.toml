@@ -122,3 +122,10 @@ sources.VSS = [
   ["met5", 12.0, 1765.28], ["met5", 2588.0, 1765.28], ["met5", 12.0, 1874.08], ["met5", 2588.0, 1874.08],
   ["met5", 12.0, 1982.88], ["met5", 2588.0, 1982.88],
 ]
+
+# Scan is stitched by the flow; functional mode holds the test pins low
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after synthesis, so the RTL ties scan_out low and leaves scan_in unread"

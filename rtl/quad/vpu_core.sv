@@ -1,10 +1,8 @@
-// MIMD front end of the quad: an in-order RV32I core built around the four PEs.
-// Each instruction is decoded and its operands read in one cycle, executed in the next
-// (PE 0 and PE 1 add and do the logic, the shifter, comparator and target adder are here),
-// and its result is written to the register files from the write-back register one cycle
-// later, with a bypass to the following decode. Loads and stores take an access cycle and
-// loads wait for the SRAM. Sequential fetch runs ahead into a three-word buffer, which a taken
-// branch or jump flushes. With RF_DEPTH below 16 the core is RV32E.
+// MIMD front end of the quad: an in-order RV32I core (RV32E when RF_DEPTH is below 16) built
+// around the four PEs. An instruction is decoded with its registers read in one cycle and
+// executed in the next, on the adders of PE 0 and PE 1 or the shifter, comparator and target
+// adder here, and written back one cycle later with a bypass to the next decode. Sequential
+// fetch runs ahead into a three-word buffer that a taken branch or jump flushes.
 module vpu_core
   import vpu_pkg::*;
 #(
@@ -122,7 +120,7 @@ module vpu_core
   logic   decode_fire;
   logic [31:0] target;
 
-  // fetch: bit 0 of pending is the address register, bit 2 the cycle with data on the bus
+  // Bit 0 of pending_q marks a fetch in the address register, bit 2 one whose word is on the bus.
   logic [8:0]  fetch_address_q;
   logic [2:0]  pending_q;
   logic [31:0] buffer_q [3];
@@ -512,7 +510,11 @@ module vpu_core
         end
       end
       STATE_EXECUTE: begin
-        state_d = load_q || store_q ? STATE_ACCESS : STATE_DECODE;
+        if (load_q || store_q) begin
+          state_d = STATE_ACCESS;
+        end else begin
+          state_d = STATE_DECODE;
+        end
       end
       STATE_ACCESS: begin
         if (load_q && data_space) begin

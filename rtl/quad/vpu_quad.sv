@@ -244,8 +244,12 @@ module vpu_quad #(
 
   // PEs; the even PE of a pair holds the low half of a core register
   logic [3:0][15:0] load_half;
+  logic [3:0]       carry_chain;
+  logic [3:0]       carry_in;
 
   assign load_half = {mem1_rdata, mem0_rdata};
+  assign carry_chain = {2'b0, core_mode, 1'b0};
+  assign carry_in = {2'b0, carry_out[0], 1'b0};
 
   for (genvar i = 0; i < 4; i++) begin : g_pe
     vpu_pe #(
@@ -277,8 +281,8 @@ module vpu_quad #(
       .ring_op          (ring_op),
       .multiply_op      (multiply_op),
       .multiply_signed  (multiply_signed),
-      .carry_chain      (i == 1 && core_mode),
-      .carry_in         (i == 1 ? carry_out[0] : 1'b0),
+      .carry_chain      (carry_chain[i]),
+      .carry_in         (carry_in[i]),
       .ring_in          (ring_in[i]),
       .alu_result       (alu_result[i]),
       .carry_out        (carry_out[i]),
