@@ -37,11 +37,13 @@
       "+test=line_mem",
       "+test=ring",
       "+test=mimd",
+      "+test=ring_flow",
       "+test=mode_switch",
       "+test=reset_core",
       "+test=reset_host",
       "+test=line_flow",
       "+test=mem_heavy",
+      "+test=line_rate",
       "+test=workload"
     ]
   },

@@ -226,7 +226,8 @@ Operation encoding
 
 With ``RF_DEPTH`` below 16, register numbers are taken modulo ``RF_DEPTH``.
 Operand A is always ``rs1``. A masked-off PE does not write its register file,
-its flag or its half of a memory word, and its ring output register still
+its flag or its half of a memory word (and a store whose two PEs of one SRAM
+are both masked off does not select that SRAM), and its ring output register still
 loads (the shift is a transfer of every PE's value, and the mask applies to
 the write of the received value).
 
@@ -403,7 +404,9 @@ producer's result when *k* is at least 1 (ALU), 2 (ring shift) or 3
 distance is reached; a dependence is a read of ``rs1``, of operand B's
 ``rs2`` when ``bsel`` = 0, of ``rs2`` by a ``STORE`` or of ``rs3`` by a ring
 shift. The flag is written at E4 and forwarded in the same way as an ALU
-result.
+result, and a core reset clears it. A masked-off PE keeps the older value, so
+the issue stage holds an operation for every earlier writer of its registers
+that is still in flight, not only the latest.
 
 A ``STORE`` followed by a ``LOAD`` of the same row returns the stored value
 (the store's SRAM edge comes first). A ``LOAD`` is never reordered with a
@@ -464,7 +467,8 @@ which starts at row ``LOUT_BASE`` + ``imm[3:0]`` × ``LOUT_STRIDE``. The
 program chooses the slot, so there is no output slot count.
 The unit reads the slot's rows only after every earlier ``STORE`` has passed
 E4, and sends ``LOUT_BEATS`` beats, four per row, with ``lout_last`` on the
-last. ``lout_valid`` stays high with the same data until ``lout_ready`` is
+last. With ``LOUT_BEATS`` = 0 the line is counted as sent at once, with no
+beat. ``lout_valid`` stays high with the same data until ``lout_ready`` is
 high. The output line count (``LOUT_COUNT``) increases by one when the last
 beat has been transferred. ``WAIT_SENT`` holds the stream until a count is
 reached, so software can reuse a slot or enter MIMD mode only after its line
@@ -512,9 +516,12 @@ RV32E, and register numbers 16 to 31 are illegal.
 Registers: ``x``\ *n* is held in PEs 0 and 1 (local) when bit 4 of *n* is 0,
 in PEs 2 and 3 when it is 1, at register-file entry *n*\ [3:0], with bits 15:0
 in the even PE and bits 31:16 in the odd PE. With ``RF_DEPTH`` = 8, bit 3
-selects the PE pair and bits 2:0 the entry. ``x0`` reads as zero whatever the
+selects the PE pair and bits 2:0 the entry, and any depth below 16 runs RV32E.
+Writes to ``x0`` are dropped, so its entry keeps whatever SIMD left there. ``x0`` reads as zero whatever the
 entry holds. The register files keep their contents across mode switches,
 so SIMD operations can pass values to the cores and read their results.
+``START`` uses ``imm[10:2]`` as the first word address. The trap flag stays
+set until the next ``START``.
 
 Memory map
 ~~~~~~~~~~
@@ -547,7 +554,11 @@ use this map:
      - read
      - ``CORE_ID``: the core number *q* (0 to 3)
 
-Other addresses from 0x0800 upwards read zero and ignore writes. A data
+The ring registers are decoded on address bits 31:2. A load of any width from
+a receive register takes one word from its buffer and returns it through the
+usual byte or halfword extraction, and a store of any width to a send register
+sends bits 15:0 of the stored register. Other addresses from 0x0800 upwards
+read zero and ignore writes. A data
 access to 0x0000 to 0x07FF in the same instruction slot as a fetch never
 meets it, because the two use different SRAMs.
 
@@ -563,7 +574,11 @@ quad *q* + 1 instead of being delivered; with bit 1 set, words from quad
 *q* + 1 pass through toward quad *q* - 1. A passed word is registered once
 in each quad it crosses. Where a pass-through and the core's own send want
 the same link in one cycle, the passed word goes first. Words from one sender
-arrive in order.
+arrive in order. A passing quad spends its own credits on the onward link,
+parks passed words in that direction's receive buffer while it has none, and
+returns a credit when a passed word leaves. A receive from a direction that
+is set to pass through waits until the core is halted. In SIMD mode bit 16 of
+``ring_*_out`` is 0.
 
 Register port
 -------------
@@ -599,7 +614,7 @@ and ignores writes. Unused bits read zero.
      - ``HALT``
      - R/W
      - 0
-     - Bit 0: write 1 to halt every core; cleared when the array returns to SIMD mode
+     - Bit 0: write 1 to halt every core; cleared when the array returns to SIMD mode (the clear wins over a write in the same cycle)
    * - 0x0010
      - ``LIN_BASE``
      - R/W

@@ -343,6 +343,34 @@ def case_simd_arith():
             case.op(alu(CMPLTU, 14, 5, 2))
             dump_registers(case)
 
+    # a masked writer between a producer and its consumer: PEs that skip the write must see the
+    # producer's value, even where the writer's own result would be forwarded first
+    case.op(alu(CMPLTU, 9, 1, imm=7))
+    writers = (alu(ADD, 5, 3, imm=0x0303, mask=MASK_FLAG_SET), alu(MOV, 5, 0, imm=0x0505, mask=MASK_NONE),
+               load(5, 401, mask=MASK_FLAG_CLEAR), alu(MULHU, 5, 3, 4, mask=MASK_FLAG_SET),
+               shift(RSHL, 5, 3, 4, mask=MASK_FLAG_CLEAR))
+    results = 6
+    for producer in (load(5, 400), alu(MUL, 5, 2, 4), shift(RSHR, 5, 4, 2), alu(SUB, 5, 2, 3)):
+        for writer in writers:
+            for gap in range(2):
+                case.op(producer)
+                case.op(writer)
+                for filler in range(gap):
+                    case.op(alu(OR, 14, 1, imm=filler))
+                if gap:
+                    case.op(alu(SUB, results, 3, 5))
+                else:
+                    case.op(alu(ADD, results, 5, 2))
+                results += 1
+                if results == 14:
+                    dump_registers(case, [5, 6, 7, 8, 10, 11, 12, 13, 9, 1, 2, 3, 4, 14, 0, 15])
+                    results = 6
+    case.op(producer)
+    case.op(writers[0])
+    case.op(store(5, 402))
+    case.op(load(results, 402))
+    dump_registers(case, [5, 6, 7, 8, 10, 11, 12, 13, 9, 1, 2, 3, 4, 14, 0, 15])
+
     # dependent chains across latencies, with holds
     case.op(load(5, 400))
     case.op(alu(ADD, 5, 5, imm=1))
@@ -964,6 +992,253 @@ done:
 """
 
 
+RING_FLOW_PROGRAM = """
+    li   t0, 0x1000
+    lw   s0, 0x10(t0)
+    lw   s1, 0x7F0(zero)      # role word
+    srli s2, s1, 8            # words per burst
+    li   s3, 0x400            # received words go to 0x400 upwards
+    slli s4, s0, 12           # own words carry the core number in bits 15:12
+    andi t1, s1, 16
+    bnez t1, sends
+receives:
+    li   t1, 70
+delay:
+    addi t1, t1, -1
+    bnez t1, delay
+    andi t1, s1, 4
+    beqz t1, receive_down
+    mv   t2, s2
+from_up:
+    lw   t3, 8(t0)
+    sw   t3, 0(s3)
+    addi s3, s3, 4
+    addi t2, t2, -1
+    bnez t2, from_up
+receive_down:
+    andi t1, s1, 8
+    beqz t1, received
+    mv   t2, s2
+from_down:
+    lw   t3, 12(t0)
+    sw   t3, 0(s3)
+    addi s3, s3, 4
+    addi t2, t2, -1
+    bnez t2, from_down
+received:
+    andi t1, s1, 16
+    bnez t1, finish
+sends:
+    andi t1, s1, 1
+    beqz t1, send_up
+    ori  t3, s4, 0x500
+    mv   t2, s2
+to_down:
+    sw   t3, 0(t0)
+    addi t3, t3, 1
+    addi t2, t2, -1
+    bnez t2, to_down
+send_up:
+    andi t1, s1, 2
+    beqz t1, sent
+    ori  t3, s4, 0x600
+    mv   t2, s2
+to_up:
+    sw   t3, 4(t0)
+    addi t3, t3, 1
+    addi t2, t2, -1
+    bnez t2, to_up
+sent:
+    andi t1, s1, 16
+    bnez t1, receives
+finish:
+    ecall
+"""
+
+# Core 3 keeps sending the same word until HALT, so the model can stop it at any point.
+RING_PARK_PROGRAM = """
+    li   t0, 0x1000
+    lw   s0, 0x10(t0)
+    li   t1, 3
+    bne  s0, t1, idle
+    li   t1, 0x3333
+park:
+    sw   t1, 0(t0)
+    j    park
+idle:
+    ecall
+"""
+
+FETCH_PROGRAM = """
+    li   t0, 0x1000
+    lw   s0, 0x10(t0)
+    li   s1, 0
+    li   s2, 0x4C0
+    addi t1, s0, 1
+    # taken and not-taken branches back to back
+    beq  t1, s0, f1
+    bne  t1, s0, f1
+    addi s1, s1, 1
+f1: beq  s0, s0, f2
+f2: bne  s0, s0, f3
+    blt  s0, t1, f3
+    addi s1, s1, 2
+f3: bge  s0, t1, f4
+    bltu s0, t1, f5
+f4: addi s1, s1, 4
+f5: addi s1, s1, 8
+    sw   s1, 0(s2)
+    # a store, a taken branch and a load of the same word, used at once
+    sw   s0, 0x4A0(zero)
+    beq  zero, zero, f6
+    addi s1, s1, 16
+f6: lw   t2, 0x4A0(zero)
+    add  s1, s1, t2
+    bne  t2, s0, f7
+    addi s1, s1, 32
+f7: jal  ra, f8
+    addi s1, s1, 64
+f8: jal  zero, f9
+f9: addi s1, s1, 128
+    sw   s1, 4(s2)
+    # short backward loops, one of them a lone branch
+    li   t3, 5
+f10:
+    addi s1, s1, 3
+    addi t3, t3, -1
+    bnez t3, f10
+    li   t3, 4
+f11:
+    addi t3, t3, -1
+    bnez t3, f11
+    sw   s1, 8(s2)
+    # path chosen by the core number, each arm ending in a load after a jump
+    andi t4, s0, 1
+    bnez t4, odd
+    andi t4, s0, 2
+    beqz t4, core0
+    addi s1, s1, 0x100
+    j    join
+core0:
+    addi s1, s1, 0x200
+    j    join
+odd:
+    andi t4, s0, 2
+    bnez t4, core3
+    addi s1, s1, 0x300
+    jal  zero, join
+core3:
+    addi s1, s1, 0x400
+join:
+    lw   t2, 0(s2)
+    add  s1, s1, t2
+    # jalr to a computed target a few words on, over code already fetched
+    auipc t5, 0
+    addi t5, t5, 16
+    jalr ra, 0(t5)
+    addi s1, s1, 0x500
+    addi s1, s1, 5
+    sub  t6, ra, t5
+    add  s1, s1, t6
+    sw   s1, 12(s2)
+    # branch on a loaded value straight after the load
+    lw   t2, 8(s2)
+    beq  t2, zero, f12
+    lw   t2, 4(s2)
+    blt  t2, s1, f12
+    addi s1, s1, 0x700
+f12:
+    lh   t2, 2(s2)
+    bge  t2, zero, f13
+    addi s1, s1, 0x70
+f13:
+    add  s1, s1, t2
+    sw   s1, 16(s2)
+    ecall
+"""
+
+
+# role word of RING_FLOW_PROGRAM, with the words per burst in bits 15:8
+SENDS_DOWN = 0x01
+SENDS_UP = 0x02
+RECEIVES_UP = 0x04
+RECEIVES_DOWN = 0x08
+SENDS_FIRST = 0x10
+
+
+def core_words(case, row, values):
+    """Writes values[q] to data word row of core q (SRAM q.1), through r12 to r14."""
+    case.op(alu(MOV, 13, 0, pe=True))
+    case.op(mov(14, 0))
+    for q, value in enumerate(values):
+        for half in range(2):
+            case.op(alu(CMPEQ, 12, 13, imm=4 * q + 2 + half))
+            case.op(alu(MOV, 14, 0, imm=(value >> (16 * half)) & MASK16, mask=MASK_FLAG_SET))
+    case.op(store(14, row))
+
+
+def case_ring_flow():
+    case = Case("ring_flow", seed=37)
+    set_output(case)
+    case.command(CMD_LOUT_READY, READY_MOSTLY)
+    load_program(case, rv32.assemble(RING_FLOW_PROGRAM), 0)
+    load_program(case, rv32.assemble(RING_PARK_PROGRAM, origin=0x200), 0x80)
+    load_program(case, rv32.assemble(FETCH_PROGRAM, origin=0x280), 0xA0)
+
+    # branches, jumps and loads packed together in the fetch buffer
+    clear_rows(case, range(296, 312))
+    start(case, 0x280)
+    case.settle()
+    case.command(CMD_CHECK_STATUS, 0, STATUS_MIMD | STATUS_TRAP)
+    readout(case, 296, 16)
+
+    # Bursts of ten words against four credits, with the receiver busy elsewhere at first.
+    # With 0x2121 quads 0 and 2 pass words going down and quads 1 and 3 words going up, and
+    # 0x1212 is the mirror image, so every quad passes in both directions once.
+    down, up = SENDS_DOWN | RECEIVES_UP, SENDS_UP | RECEIVES_DOWN
+    both = down | up
+    circuits = (
+        (0x0000, [both | SENDS_FIRST, both, both | SENDS_FIRST, both]),
+        (0x2121, [up | SENDS_FIRST, down, up, down | SENDS_FIRST]),
+        (0x1212, [down | SENDS_FIRST, up | SENDS_FIRST, down, up]),
+    )
+    for circuit, roles in circuits:
+        case.write(REG_RING_CIRCUIT, circuit)
+        clear_rows(case, range(256, 276))
+        core_words(case, 508, [role | 10 << 8 for role in roles])
+        start(case, 0)
+        case.settle()
+        case.command(CMD_CHECK_STATUS, 0, STATUS_MIMD | STATUS_TRAP)
+        readout(case, 256, 20)
+
+    # words left parked in quad 0's pass-through buffer and quad 1's receive buffer
+    case.write(REG_RING_CIRCUIT, 0x0001)
+    case.model.halt_ends_waits = True
+    start(case, 0x200)
+    case.launch()
+    case.command(CMD_WAIT_STATUS, STATUS_MIMD | 0x1C, STATUS_MIMD | STATUS_HALTED)
+    case.command(CMD_WAIT_CYCLES, 100)
+    case.command(CMD_CHECK_STATUS, STATUS_MIMD | 0x1C, STATUS_MIMD | STATUS_HALTED | STATUS_TRAP)
+    case.write(REG_HALT, 1)
+    case.command(CMD_WAIT_STATUS, 0, STATUS_MIMD)
+    case.model.halt_ends_waits = False
+
+    # the next START must deliver fresh words only
+    case.write(REG_RING_CIRCUIT, 0)
+    clear_rows(case, range(256, 258))
+    roles = [RECEIVES_UP | SENDS_DOWN, RECEIVES_UP, 0, SENDS_DOWN | SENDS_FIRST]
+    core_words(case, 508, [role | 1 << 8 if role else 0 for role in roles])
+    start(case, 0)
+    case.settle()
+    case.command(CMD_CHECK_STATUS, 0, STATUS_MIMD | STATUS_TRAP)
+    readout(case, 256, 2)
+    case.read(REG_RING_CIRCUIT)
+    case.read(REG_HALT)
+    case.command(CMD_CHECK_COUNTERS)
+    case.end()
+    return case
+
+
 def case_mode_switch():
     case = Case("mode_switch", seed=9)
     set_output(case)
@@ -1209,7 +1484,8 @@ def case_line_flow():
             case.read(REG_LIN_RELEASED)
     case.settle()
 
-    # lout_ready low: the queue fills, WAIT_SENT holds the slot's next contents back
+    # lout_ready low: the queue fills and holds the next SEND_LINE, WAIT_SENT holds the slot's
+    # next contents back
     case.command(CMD_LOUT_READY, READY_NEVER)
     sent = case.model.sends
     case.op(control(WAIT_SENT, sent))
@@ -1222,12 +1498,13 @@ def case_line_flow():
             case.op(alu(ADD, 10, 10, imm=0x0100))
         case.op(control(SEND_LINE, slot))
     case.op(control(SEND_LINE, 0))
-    case.op(control(WAIT_SENT, sent + 5))
+    case.op(control(SEND_LINE, 1))
+    case.op(control(WAIT_SENT, sent + 6))
     case.op(alu(SUB, 11, 9, pe=True))
     for row in range(4):
         case.op(store(11, 64 + row))
     case.op(control(SEND_LINE, 0))
-    case.op(control(WAIT_SENT, sent + 6))
+    case.op(control(WAIT_SENT, sent + 7))
     case.launch()
     case.command(CMD_WAIT_CYCLES, 400)
     case.command(CMD_CHECK_STATUS, STATUS_BUSY, STATUS_BUSY)
@@ -1242,15 +1519,12 @@ def case_line_flow():
 
 # Loads and stores every cycle while both line directions run at full rate
 
-def case_mem_heavy():
-    case = Case("mem_heavy", seed=23)
-    slots = 8
+def loop_back(case, widths, slots, window, accesses=6):
+    """Sends every input line back out of its own slot, with loads and stores between the line operations."""
     set_input(case, 0, slots, 4)
-    set_output(case, 0, 4, 16)
-    lines = 80
     case.primer_line()
-    for _ in range(lines):
-        case.random_line(64, 0)
+    for width in widths:
+        case.random_line(width, 0)
     fill_registers(case, [0x0100 * i + 1 for i in range(16)])
     for register in range(1, 15):
         case.op(alu(ADD, register, register, pe=True))
@@ -1258,14 +1532,12 @@ def case_mem_heavy():
         case.op(store(row % 14 + 1, 100 + row))
     case.launch()
 
-    window_first = 8
-    window_last = window_first + 66
+    lines = len(widths)
     step = 0
     for line in range(lines):
-        start = line == window_first
-        case.op(control(WAIT_LINE, line + 1, 15), window_start=start, window_end=line == window_last)
+        case.op(control(WAIT_LINE, line + 1, 15), window_start=line == window[0], window_end=line == window[1])
         case.op(control(SEND_LINE, line % slots, 15))
-        for index in range(6):
+        for index in range(accesses):
             row = 100 + (step * 5) % 32
             if index % 2 == 0:
                 case.op(store(1 + (step + 4) % 14, row, base=15))
@@ -1278,7 +1550,32 @@ def case_mem_heavy():
     case.op(control(WAIT_SENT, lines, 15))
     case.op(control(RELEASE_LINE, 0, 15))
     case.settle()
-    case.command(CMD_WINDOW_REPORT, 0, 900, 900)
+
+
+def case_mem_heavy():
+    case = Case("mem_heavy", seed=23)
+    set_output(case, 0, 4, 16)
+    loop_back(case, [64] * 80, 8, (8, 74))
+    case.command(CMD_WINDOW_REPORT, 0, 1000, 1000)
+    set_output(case)
+    dump_registers(case)
+    case.settle()
+    case.read(REG_LIN_COUNT)
+    case.read(REG_LOUT_COUNT)
+    case.end()
+    return case
+
+
+# Lines whose last row is short, at full rate both ways: the output read of a
+# short row must still be claimed in time when loads and stores take the SRAMs
+
+def case_line_rate():
+    case = Case("line_rate", seed=31)
+    slots = 8
+    set_output(case, 0, 4, 14)
+    widths = [54] * slots + [(50, 54, 58, 54)[line % 4] for line in range(82)]
+    loop_back(case, widths, slots, (8, 84))
+    case.command(CMD_WINDOW_REPORT, 0, 1000, 1000)
     set_output(case)
     dump_registers(case)
     case.settle()
@@ -1512,8 +1809,8 @@ def case_workload():
     return case
 
 
-CASES = [case_simd_arith, case_line_mem, case_ring, case_mimd, case_mode_switch, case_reset_core,
-         case_reset_host, case_line_flow, case_mem_heavy, case_workload]
+CASES = [case_simd_arith, case_line_mem, case_ring, case_mimd, case_ring_flow, case_mode_switch, case_reset_core,
+         case_reset_host, case_line_flow, case_mem_heavy, case_line_rate, case_workload]
 
 
 def main():

@@ -188,6 +188,10 @@ class Core:
 class Vpu:
     def __init__(self):
         self.pixels = [[None] * ROWS for _ in range(PES)]
+        # A test sets this when a core is meant to wait on the ring until HALT. The hardware can
+        # take more words than one receive buffer holds (pass-through buffers on the way), so such
+        # a program must send the same value from the same registers for as long as it waits.
+        self.halt_ends_waits = False
         self.core_reset()
 
     # resets
@@ -491,9 +495,11 @@ class Vpu:
                 self._leave_mimd()
                 return
             if not progress:
-                blocked = [core.quad for core in self.mimd if not core.halted and not core.spinning]
-                if blocked:
-                    raise ModelError(f"cores {blocked} deadlock on the ring")
+                blocked = [core for core in self.mimd if not core.halted and not core.spinning]
+                if blocked and not self.halt_ends_waits:
+                    raise ModelError(f"cores {[core.quad for core in blocked]} deadlock on the ring")
+                for core in blocked:
+                    core.spinning = True
                 return
         raise ModelError("MIMD run does not end")
 

@@ -572,10 +572,14 @@ module vpu_top_tb;
               $display("FIGURE ops_per_cycle %0.3f", ops_per_cycle);
               $display("FIGURE line_beats_per_cycle %0.3f", in_rate + out_rate);
             end
-            if (in_rate * 1000.0 < real'(b))
-              fail($sformatf("input beats per cycle %0.3f below %0.3f", in_rate, real'(b) / 1000.0));
-            if (out_rate * 1000.0 < real'(c))
-              fail($sformatf("output beats per cycle %0.3f below %0.3f", out_rate, real'(c) / 1000.0));
+            // Limits are in thousandths of a beat per cycle and compared in integers, so 1000
+            // means not one cycle of the window without a beat.
+            if (longint'(window_in_beats) * 1000 < longint'(b) * window_cycles)
+              fail($sformatf("input beats per cycle %0.3f below %0.3f (%0d beats in %0d cycles)", in_rate,
+                             real'(b) / 1000.0, window_in_beats, window_cycles));
+            if (longint'(window_out_beats) * 1000 < longint'(c) * window_cycles)
+              fail($sformatf("output beats per cycle %0.3f below %0.3f (%0d beats in %0d cycles)", out_rate,
+                             real'(c) / 1000.0, window_out_beats, window_cycles));
           end
         end
 
