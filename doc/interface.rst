@@ -689,7 +689,8 @@ synchronizer, so the logic leaves reset at the second rising edge of ``clk``
 after ``rst_n`` rises, and ``op_ready`` and ``lin_ready`` rise at the third.
 The first operation and the first input beat are accepted at the fourth edge.
 ``lout_valid`` is low throughout. SRAM contents are not guaranteed across a
-core reset. After the reset the line unit discards input beats up to and
+core reset, and the PE register files have no reset, so software must write a
+register before it reads it. After the reset the line unit discards input beats up to and
 including the next one with ``lin_last`` and treats the beat after it as the
 start of line 0; output starts with a new line. A register-port access that
 has already been acknowledged keeps ``cfg_ack`` and ``cfg_rdata``. A pending

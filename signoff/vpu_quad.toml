@@ -2,6 +2,61 @@ include = "signoff/vpu_quad.limits.toml"
 design = "designs/vpu_quad.json"
 
 [files]
-synth = "build/vpu_quad/results/1_synth.v"
+synth = "build/vpu_quad/results/1_2_yosys.v"
 odb = "build/vpu_quad/results/6_final.odb"
 gds = "build/vpu_quad/results/6_final.gds"
+
+# One SDC for both modes; TIMING_MODE sets the clock and holds the test pins.
+[[mode]]
+name = "func"
+sdc = ["constraints/vpu_quad.sdc"]
+vars = { TIMING_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vpu_quad.sdc"]
+vars = { TIMING_MODE = "shift" }
+
+# Port budgets of the partition, as constraints/vpu_quad.sdc writes them
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["ring_*"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["op_*", "ctl_*", "rst_n"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["quad_id*"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["mem0_*", "mem1_*"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["st_*"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# The bench runs the quad where it stands in the top, beside the SRAMs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# Scan is stitched by the flow; functional mode holds the test pins low
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after synthesis, so the RTL ties scan_out low and leaves scan_in unread"

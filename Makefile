@@ -1,0 +1,145 @@
+# Owatonna-VPU build
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+BUILD_DIR = $(PROJECT_DIR)/build
+
+# A fixed thread count keeps placement and repair repeatable.
+NUM_CORES = 8
+
+export TMPDIR ?= /tmp
+
+.PHONY: help
+help:
+	@echo "quad:     quad-synth quad-floorplan quad-place quad-cts quad-route quad-final quad-clean"
+	@echo "          quad-step STEP=<ORFS target>"
+	@echo "checks:   ci-flow (ci-quad-tests check-floorplan-tests ci-quad check-floorplan-quad at global placement)"
+	@echo "          early-quad quad-timing [QUAD_TIMING_STAGE=4_cts]"
+	@echo "top:      see flow/vpu_top/rules.mk"
+
+# Quad partition
+QUAD_WORK = $(BUILD_DIR)/vpu_quad
+QUAD_RESULTS = $(QUAD_WORK)/results
+QUAD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/vpu_quad/config.mk \
+	WORK_HOME=$(QUAD_WORK) \
+	RESULTS_DIR=$(QUAD_RESULTS) \
+	LOG_DIR=$(QUAD_WORK)/logs \
+	REPORTS_DIR=$(QUAD_WORK)/reports \
+	OBJECTS_DIR=$(QUAD_WORK)/objects \
+	NUM_CORES=$(NUM_CORES)
+
+.PHONY: quad-synth quad-floorplan quad-place quad-cts quad-route quad-final quad-step quad-clean
+quad-synth:
+	$(QUAD_ORFS) synth
+
+quad-floorplan:
+	$(QUAD_ORFS) floorplan
+
+quad-place:
+	$(QUAD_ORFS) place
+
+quad-cts:
+	$(QUAD_ORFS) cts
+
+quad-route:
+	$(QUAD_ORFS) route
+
+quad-final:
+	$(QUAD_ORFS) finish
+
+quad-step:
+	$(QUAD_ORFS) $(STEP)
+
+quad-clean:
+	rm -rf $(QUAD_WORK)
+
+# Checks
+LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+OPENROAD_CHECK = openroad -exit -no_init -threads 1
+KIT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SRAM_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SLOW_LIB = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+CASES = $(PROJECT_DIR)/tests/cases
+CHECK_LOGS = $(BUILD_DIR)/checks
+
+.PHONY: ci-flow ci-quad ci-quad-tests check-floorplan-quad check-floorplan-tests early-quad quad-timing
+
+ci-flow: ci-quad-tests check-floorplan-tests
+	$(MAKE) --no-print-directory ci-quad
+	$(MAKE) --no-print-directory check-floorplan-quad QUAD_FLOORPLAN_STAGE=3_3_place_gp
+
+# The quad through global placement, then its constraints, macros and supplies
+ci-quad:
+	$(QUAD_ORFS) 3_3_place_gp
+	CHECK_ODB=$(QUAD_RESULTS)/3_3_place_gp.odb CHECK_LIBS=$(SLOW_LIB) CHECK_GRID_OPTIONS=-floorplanning \
+	CHECK_SDC=$(PROJECT_DIR)/constraints/vpu_quad.sdc \
+	$(OPENROAD_CHECK) $(PROJECT_DIR)/flow/common/check_flow.tcl
+
+# Each flow check must pass on flow_tiny and fail on its own bad input.
+# $(call expect,NAME,EXPECTED CHECK OR pass,ENVIRONMENT,SCRIPT)
+define expect
+	@mkdir -p $(CHECK_LOGS)
+	@$(3) $(OPENROAD_CHECK) $(4) > $(CHECK_LOGS)/$(1).log 2>&1; status=$$?; \
+	if [ "$(2)" = pass ]; then \
+		if [ $$status -eq 0 ]; then echo "$(1): passes as expected"; \
+		else echo "$(1): should pass, see $(CHECK_LOGS)/$(1).log"; exit 1; fi; \
+	elif [ $$status -ne 0 ] && grep -q "check $(2): FAIL" $(CHECK_LOGS)/$(1).log; then \
+		echo "$(1): $(2) fails as expected"; \
+	else \
+		echo "$(1): $(2) should fail, see $(CHECK_LOGS)/$(1).log"; exit 1; \
+	fi
+endef
+
+TINY = CHECK_LIBS=$(SLOW_LIB) CHECK_LEFS="$(KIT_LEFS) $(SRAM_LEF)"
+FLOW_CHECK = $(PROJECT_DIR)/flow/common/check_flow.tcl
+
+ci-quad-tests:
+	$(call expect,flow_tiny,pass,$(TINY) CHECK_DEF=$(CASES)/flow_tiny.def CHECK_SDC=$(CASES)/flow_tiny.sdc,$(FLOW_CHECK))
+	$(call expect,flow_unconstrained,constrained,$(TINY) CHECK_DEF=$(CASES)/flow_tiny.def CHECK_SDC=$(CASES)/flow_unconstrained.sdc,$(FLOW_CHECK))
+	$(call expect,flow_empty_match,sdc_matches,$(TINY) CHECK_DEF=$(CASES)/flow_tiny.def CHECK_SDC=$(CASES)/flow_empty_match.sdc,$(FLOW_CHECK))
+	$(call expect,flow_bad_macro,macros,$(TINY) CHECK_DEF=$(CASES)/flow_bad_macro.def CHECK_SDC=$(CASES)/flow_tiny.sdc,$(FLOW_CHECK))
+	$(call expect,flow_unconnected_supply,supplies,$(TINY) CHECK_DEF=$(CASES)/flow_unconnected_supply.def CHECK_SDC=$(CASES)/flow_tiny.sdc,$(FLOW_CHECK))
+
+# Floorplan and scan targets
+FLOORPLAN_CHECK = $(PROJECT_DIR)/scripts/check_floorplan.tcl
+QUAD_FLOORPLAN_STAGE ?= 3_place
+
+check-floorplan-quad:
+	FLOORPLAN_DB=$(QUAD_RESULTS)/$(QUAD_FLOORPLAN_STAGE).odb \
+	FLOORPLAN_RULES=$(PROJECT_DIR)/flow/vpu_quad/floorplan_rules.tcl \
+	FLOORPLAN_CONFIG=$(PROJECT_DIR)/flow/vpu_quad/config.mk \
+	$(OPENROAD_CHECK) $(FLOORPLAN_CHECK)
+
+TINY_FLOORPLAN = FLOORPLAN_LEFS="$(KIT_LEFS)"
+
+check-floorplan-tests:
+	$(call expect,floorplan_tiny,pass,$(TINY_FLOORPLAN) FLOORPLAN_DEF=$(CASES)/flow_tiny.def FLOORPLAN_RULES=$(CASES)/floorplan_tiny_rules.tcl,$(FLOORPLAN_CHECK))
+	$(call expect,floorplan_bad_pins,pin_sides,$(TINY_FLOORPLAN) FLOORPLAN_DEF=$(CASES)/floorplan_bad.def FLOORPLAN_RULES=$(CASES)/floorplan_bad_rules.tcl,$(FLOORPLAN_CHECK))
+	$(call expect,floorplan_bad_layers,layers,$(TINY_FLOORPLAN) FLOORPLAN_DEF=$(CASES)/floorplan_bad.def FLOORPLAN_RULES=$(CASES)/floorplan_bad_rules.tcl,$(FLOORPLAN_CHECK))
+	$(call expect,floorplan_bad_keepout,keepouts,$(TINY_FLOORPLAN) FLOORPLAN_DEF=$(CASES)/floorplan_bad.def FLOORPLAN_RULES=$(CASES)/floorplan_bad_rules.tcl,$(FLOORPLAN_CHECK))
+	$(call expect,floorplan_bad_scan,scan,$(TINY_FLOORPLAN) FLOORPLAN_DEF=$(CASES)/floorplan_bad.def FLOORPLAN_RULES=$(CASES)/floorplan_bad_rules.tcl,$(FLOORPLAN_CHECK))
+
+# Placed timing of the quad at ss_100C_1v60 and ff_n40C_1v95
+QUAD_TIMING_STAGE ?= 3_place
+
+quad-timing:
+	@mkdir -p $(QUAD_WORK)/timing
+	REPORT_ODB=$(QUAD_RESULTS)/$(QUAD_TIMING_STAGE).odb \
+	REPORT_SDC=$(PROJECT_DIR)/constraints/vpu_quad.sdc \
+	REPORT_CLOCK_TREE=$(if $(filter 4_% 5_% 6_%,$(QUAD_TIMING_STAGE)),1,0) \
+	REPORT_SLOW_LIBS=$(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	REPORT_FAST_LIBS=$(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	FLOW_HOME=$(FLOW_HOME) \
+	openroad -exit -no_init -threads $(NUM_CORES) $(PROJECT_DIR)/flow/common/report_timing.tcl \
+		| tee $(QUAD_WORK)/timing/$(QUAD_TIMING_STAGE).rpt
+
+# Sign-off's early checks on the placed quad
+early-quad:
+	signoff run signoff/vpu_quad.toml --early $(QUAD_RESULTS)/3_place.odb --out $(BUILD_DIR)/signoff/vpu_quad.early
+
+# Top level
+-include $(PROJECT_DIR)/flow/vpu_top/rules.mk

@@ -1,0 +1,66 @@
+# vpu_quad partition, ORFS design configuration
+
+export PLATFORM = sky130hd
+export DESIGN_NAME = vpu_quad
+export DESIGN_NICKNAME = vpu_quad
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export QUAD_FLOW = $(PROJECT_DIR)/flow/vpu_quad
+export COMMON_FLOW = $(PROJECT_DIR)/flow/common
+
+# Sources and constraints
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/vpu_pkg.sv \
+                        $(PROJECT_DIR)/rtl/lib/vpu_clock_gate.sv \
+                        $(sort $(wildcard $(PROJECT_DIR)/rtl/quad/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/vpu_quad.sdc
+# SDC_FILE is no longer set when the clock tree hook runs
+export QUAD_SDC = $(SDC_FILE)
+
+# Corners
+LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 12345
+
+# Floorplan
+export CORE_UTILIZATION = 50
+export CORE_ASPECT_RATIO = 2
+export CORE_MARGIN = 2
+export POST_FLOORPLAN_TCL = $(QUAD_FLOW)/floorplan.tcl
+export PRE_IO_PLACEMENT_TCL = $(QUAD_FLOW)/pins.tcl
+export PLACE_PINS_ARGS = -annealing
+export PDN_TCL = $(QUAD_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(QUAD_FLOW)/scan.tcl
+export PRE_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
+# Left to itself, buffer_ports picks clkdlybuf4s15_1, a delay cell of 0.5 ns, for every port.
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/connect.tcl
+export POST_RESIZE_TCL = $(COMMON_FLOW)/connect.tcl
+export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(QUAD_FLOW)/place_repair.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(COMMON_FLOW)/padding.tcl
+export POST_CTS_TCL = $(QUAD_FLOW)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/padding.tcl

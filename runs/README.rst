@@ -1,0 +1,100 @@
+Runs
+====
+
+Each run that decided something has a record beside this file. Timing is at
+ss_100C_1v60 with 5% derates and 0.37 ns setup uncertainty, hold at
+ff_n40C_1v95, from ``make quad-timing`` (placement parasitics). Before the
+clock tree the clocks are ideal, so hold there is only a guide. Nothing has
+been routed yet, so overflow and DRC counts are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, run
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - vpu_quad, stock synthesis script
+     - floorplan
+     - -7.862
+     - -243.3
+     -
+     -
+     -
+     - 157,871
+     - quad_synthesis_script.rst
+   * - vpu_quad, ``-noabc`` script
+     - floorplan
+     - -1.281
+     - -34.0
+     -
+     -
+     -
+     - 186,261
+     - quad_synthesis_script.rst
+   * - vpu_quad, first budgets
+     - placement
+     - -2.823
+     - -95.092
+     - -0.126
+     -
+     -
+     - 216,038
+     - quad_place_1.rst
+   * - vpu_quad, ``quad_id`` budget, all flops stitched
+     - placement
+     - -0.861
+     - -12.596
+     - -0.185
+     -
+     -
+     - 215,573
+     - quad_place_1.rst
+   * - vpu_quad, supplies connected, setup repair at placement
+     - placement
+     - -0.141
+     - -0.733
+     - -0.188
+     -
+     -
+     - 215,672
+     - quad_place_2.rst
+   * - vpu_quad, same database
+     - clock tree
+     - -0.102
+     - -0.260
+     - 0.052
+     -
+     -
+     - 226,126
+     - quad_place_2.rst
+   * - vpu_quad, ``buf_4`` port buffers
+     - placement
+     - -0.019
+     - -0.020
+     - -0.204
+     -
+     -
+     - 214,454
+     - quad_place_3.rst
+   * - vpu_quad, same database
+     - clock tree
+     - -0.005
+     - -0.005
+     - 0.030
+     -
+     -
+     - 226,332
+     - quad_place_3.rst
+
+Run times of the last quad build on 8 threads, in seconds: synthesis 58,
+floorplan 29, tap cells and grid 7, first global placement and scan stitching
+40, pins 4, global placement 385, resizing 88, detailed placement with setup
+repair 117, clock tree with repair 115. The CI flow check (``make ci-flow``)
+took about 8.5 minutes from synthesis. Two builds from the same inputs gave
+databases with the same checksums at every stage.
