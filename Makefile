@@ -56,6 +56,19 @@ quad-step:
 quad-clean:
 	rm -rf $(QUAD_WORK)
 
+# Abstract views for the top: LEF and one Liberty view per corner, each corner
+# in a session of its own
+QUAD_ABSTRACT_SOURCE ?= 4_cts
+
+.PHONY: quad-abstract
+quad-abstract:
+	$(QUAD_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/vpu_quad/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
+		ABSTRACT_SOURCE=$(QUAD_ABSTRACT_SOURCE) ABSTRACT_CORNER=slow
+	$(QUAD_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/vpu_quad/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
+		ABSTRACT_SOURCE=$(QUAD_ABSTRACT_SOURCE) ABSTRACT_CORNER=fast
+	$(QUAD_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/vpu_quad/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
+		ABSTRACT_SOURCE=$(QUAD_ABSTRACT_SOURCE) ABSTRACT_CORNER=typical
+
 # Checks
 LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 OPENROAD_CHECK = openroad -exit -no_init -threads 1
@@ -143,3 +156,8 @@ early-quad:
 
 # Top level
 -include $(PROJECT_DIR)/flow/vpu_top/rules.mk
+
+# Continuous integration: the project's test command
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -40,7 +40,13 @@ if {$timing_mode eq "func"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+# The quad's timing view leaves the clock driver out, because write_timing_model
+# would add its delay to every arc and hide hold misses at the top.
+if {[info exists ::abstract_view] && $::abstract_view} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [delete_from_list [all_inputs] [get_ports clk]]
+} else {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # On-chip variation

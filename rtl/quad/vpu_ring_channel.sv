@@ -1,8 +1,8 @@
 // One direction of the MIMD ring through a quad: receive buffer, pass-through and own send.
-// A word from the neighbour lands in the input register. In delivery mode it moves on into
-// the four-entry buffer that the core reads. In pass-through mode it leaves on the far link in
-// the next cycle if a credit is there, and otherwise waits in the same buffer, so the
-// neighbour's four credits always find room. Passed words go ahead of the core's own send.
+// A word from the neighbour waits at the head of the channel, in the input register or in the
+// four-entry buffer behind it, until the core reads it or, in pass-through mode, it goes on
+// ahead of the core's own send. The next word for the far link is chosen a cycle early and
+// loaded into the output register, which drives the pin through the boundary switch only.
 module vpu_ring_channel (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,51 +28,51 @@ module vpu_ring_channel (
   logic [2:0]  count_q;
   logic        link_valid_q;
   logic [15:0] link_data_q;
+  logic        out_valid_q;
+  logic [15:0] out_data_q;
   logic [2:0]  credits_q;
   logic        credit_out_q;
 
-  // output selection
-  logic buffer_filled;
-  logic pass_from_buffer;
-  logic pass_from_input;
-  logic out_valid;
-  logic sent_buffer;
-  logic sent_input;
+  // head of the channel
+  // An arriving word is taken straight from the input register while the buffer is empty.
+  // This keeps the credit loop at four cycles, so four credits carry one word per cycle.
+  logic        buffer_filled;
+  logic        head_valid;
+  logic [15:0] head_data;
 
   assign buffer_filled = count_q != 3'd0;
-  assign pass_from_buffer = pass_q && buffer_filled;
-  assign pass_from_input = pass_q && !buffer_filled && input_valid_q;
-  assign out_valid = enable && credits_q != 3'd0
-                  && (pass_from_buffer || pass_from_input || link_valid_q);
-  assign sent_buffer = out_valid && pass_from_buffer;
-  assign sent_input = out_valid && pass_from_input;
+  assign head_valid = buffer_filled || input_valid_q;
+  assign head_data = buffer_filled ? buffer_q[0] : input_data_q;
 
-  always_comb begin
-    if (pass_from_buffer) begin
-      link_out = {out_valid, buffer_q[0]};
-    end else if (pass_from_input) begin
-      link_out = {out_valid, input_data_q};
-    end else begin
-      link_out = {out_valid, link_data_q};
-    end
-  end
+  // next link word
+  logic pass_valid;
+  logic out_load;
+  logic sent_pass;
+
+  assign pass_valid = pass_q && head_valid;
+  assign out_load = enable && credits_q != 3'd0 && (pass_valid || link_valid_q);
+  assign sent_pass = out_load && pass_valid;
+
+  assign link_out = {out_valid_q, out_data_q};
 
   // core side
   logic popped;
 
-  assign receive_valid = !pass_q && buffer_filled;
-  assign receive_data = buffer_q[0];
+  assign receive_valid = !pass_q && head_valid;
+  assign receive_data = head_data;
   assign popped = receive_pop && receive_valid;
   assign send_ready = !link_valid_q;
   assign credit_out = credit_out_q;
 
   // buffer
+  logic       head_taken;
   logic       push;
   logic       pop;
   logic [2:0] write_slot;
 
-  assign push = input_valid_q && !sent_input;
-  assign pop = sent_buffer || popped;
+  assign head_taken = sent_pass || popped;
+  assign push = input_valid_q && (buffer_filled || !head_taken);
+  assign pop = head_taken && buffer_filled;
   assign write_slot = count_q - {2'b0, pop};
 
   always_ff @(posedge clk) begin
@@ -85,12 +85,23 @@ module vpu_ring_channel (
     end
   end
 
+  // data registers
   always_ff @(posedge clk) begin
     input_data_q <= link_in[15:0];
     if (send_valid && send_ready) begin
       link_data_q <= send_data;
     end
+    out_data_q <= pass_valid ? head_data : link_data_q;
   end
+
+  // credit count
+  // The returned credit selects between two precomputed counts instead of entering the
+  // adder, because the credit pin has the same 8.0 ns input budget as the link.
+  logic       credit_returned;
+  logic [2:0] credits_left;
+
+  assign credit_returned = enable && credit_in;
+  assign credits_left = credits_q - {2'b0, out_load};
 
   // control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -113,11 +124,22 @@ module vpu_ring_channel (
       count_q       <= count_q + {2'b0, push} - {2'b0, pop};
       if (send_valid && send_ready) begin
         link_valid_q <= 1'b1;
-      end else if (out_valid && !pass_from_buffer && !pass_from_input) begin
+      end else if (out_load && !pass_valid) begin
         link_valid_q <= 1'b0;
       end
-      credits_q    <= credits_q - {2'b0, out_valid} + {2'b0, enable && credit_in};
-      credit_out_q <= enable && (sent_buffer || sent_input || popped);
+      credits_q    <= credit_returned ? credits_left + 3'd1 : credits_left;
+      credit_out_q <= enable && head_taken;
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+    end else if (clear) begin
+      out_valid_q <= 1'b0;
+    end else begin
+      out_valid_q <= out_load;
     end
   end
 
