@@ -571,8 +571,9 @@ four credits, spends one per word and gets one back for each word that leaves
 the receiver's buffer. ``RING_CIRCUIT`` bits 4\ *q* + 1 and 4\ *q* set quad
 *q*'s circuits: with bit 0 set, words from quad *q* - 1 pass through toward
 quad *q* + 1 instead of being delivered; with bit 1 set, words from quad
-*q* + 1 pass through toward quad *q* - 1. A passed word is registered once
-in each quad it crosses. Where a pass-through and the core's own send want
+*q* + 1 pass through toward quad *q* - 1. A passed word is registered twice
+in each quad it crosses (the link's input and output registers), so each
+pass-through quad adds two cycles. Where a pass-through and the core's own send want
 the same link in one cycle, the passed word goes first. Words from one sender
 arrive in order. A passing quad spends its own credits on the onward link,
 parks passed words in that direction's receive buffer while it has none, and
