@@ -91,6 +91,51 @@ been routed yet, so overflow and DRC counts are open.
      -
      - 226,332
      - quad_place_3.rst
+   * - vpu_top, stand-in quads, routability-driven placer
+     - global placement (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_place_1.rst
+   * - vpu_top, stand-in quads
+     - placement
+     - 1.238
+     - 0.0
+     - 0.057
+     -
+     -
+     - 143,912
+     - top_place_1.rst
+   * - vpu_top, same database
+     - clock tree
+     - 0.45
+     - 0.0
+     - 0.05
+     -
+     -
+     - 162,038
+     - top_place_1.rst
+   * - vpu_top, same database
+     - global route (stopped)
+     -
+     -
+     -
+     - 14,982
+     -
+     - 162,038
+     - top_place_1.rst
+   * - vpu_top, quad abstract from its clock tree
+     - placement
+     - 1.499
+     - 0.0
+     - -0.682
+     -
+     -
+     -
+     - top_place_1.rst
 
 Run times of the last quad build on 8 threads, in seconds: synthesis 58,
 floorplan 29, tap cells and grid 7, first global placement and scan stitching

@@ -39,11 +39,12 @@ so the die grew from 2,600 to 2,678.6 um to keep the 200 um logic channels
      - FS, S
 
 The SRAM tops lie at 580.40, 1056.50, 1532.60 and 2008.70 um, each 0.8 um
-above a multiple of 6.9 um (84, 153, 222 and 291 times), which is the grid on
-which the macro's met3 pins routed before. The column pitch of 476.1 um
+above a boundary of the global router's 6.9 um tiles (84, 153, 222 and 291
+tiles up), where the macro has routed before. The column pitch of 476.1 um
 (69 x 6.9) leaves gaps of 59.56 um. The south strip is 153 um and the strip
-above each column 61.2 um. Both SRAM columns and their ``dout1`` edges keep
-rows, and the columns stand flush with the core edge. The quad group is
+above each column 61.2 um. The columns stand flush with the core edge, so no
+row narrower than 14 um is left beside them, and every ``dout1`` edge faces
+rows (a gap or the top strip). The quad group is
 centred above the south strip, with 20.24 x 19.04 um central channels and
 logic channels of 200.56 (west) and 200.14 um (east).
 
@@ -114,14 +115,120 @@ Results
      - 20 s
      - stopped by hand at 9 min
      -
-     - PASS
+     - PARTIAL, nothing failed
    * - Placer without congestion estimate
      - 20 s
      - 4 min 43 s
-     - PLACED_WNS
-     - PASS (PARTIAL)
+     - 1.238
+     - PARTIAL, nothing failed
 
-PLACED_DETAIL
+Placed timing in func (``make vpu_top-timing``, placement parasitics, ideal
+clocks, the SDC's flow derates on the SRAM)::
+
+  worst slack max 1.238
+  tns max 0.000
+  worst slack min 0.057
+  depth  35  slack   1.238  u_line_out.beat_index[1]$_DFFE_PN0P_/Q -> u_op_input.skid_op[17]$_DFFE_PN0P_/D
+
+The worst paths run from the line-out beat counter through the issue hold to
+the operation skid register. The SRAM paths keep more: 2.104 ns from ``dout1``
+to the read register (``u_sram_2_1``), 3.52 ns into ``din0`` and 6.6 ns into
+``addr1``, and 0.44 ns of hold at the SRAM inputs at the fast corner. The
+placed database still has 27 slews of up to 0.81 ns against the 0.75 ns limit
+and five ``dout1`` loads just over 27.6 fF. These were not checked after the
+tree.
+
+After the tree and the repair in flow/vpu_top/cts.tcl, with both corners
+loaded and the scan controls free, the flow reports 0.45 ns of setup and
+0.05 ns of hold slack. The repair added 715 hold buffers for 659 endpoints.
+The tree builder put the 16 SRAM clock pins, the eight read-register clock
+gates and the four quad clock pins on one macro tree, which explains most of
+them.
+
+Global route
+~~~~~~~~~~~~
+
+The global router (6.9 um tiles, met1 to met4, the adjustments of
+flow/vpu_top/route.tcl) left overflow after its first passes and did not clear
+it. Its congestion reports gave 19,693 units of overflow after 5 extra
+iterations, 14,982 after 10, 20,219 after 15 and 16,578 after 25, when it
+dropped the clock nets' non-default rule and started over. We stopped it there.
+The report after ten extra iterations, sorted by region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Tiles over capacity, horizontal
+     - Tiles over capacity, vertical
+     - Overflow
+   * - Over the quads
+     - 8,988
+     - 704
+     - 10,186
+   * - Over the SRAMs
+     - 449
+     - 870
+     - 1,415
+   * - SRAM gaps
+     - 175
+     - 247
+     - 1,753
+   * - Logic channels
+     - 119
+     - 839
+     - 1,088
+   * - Central channels
+     - 266
+     - 37
+     - 447
+   * - South strip, strips above and below the quads
+     - 3
+     - 83
+     - 93
+   * - Total
+     - 10,000
+     - 2,780
+     - 14,982
+
+Most of it is nets that the router takes straight across the quads, where
+met1 and met3 have no capacity. They run between the two logic channels: the
+read data of the west SRAMs goes to the output row registers of the line-out
+lanes, which the placer put in the east channel beside the ``lout`` pins
+(``u_lane3.out_row``, driven from x = 785 um), and the input beats go the other
+way. The quad group leaves only the south strip and the 75 um strips above and
+below it for some 200 such signals. The logic channels themselves overflow
+mostly vertically (839 tiles), and the SRAM gaps at the pins of the macros.
+
+DR-11 is therefore not closed. The channels' own vertical load is close to
+their capacity, and the crossing traffic between the columns is a floorplan
+problem that the design review did not count. Keeping each lane's row
+registers beside its own SRAMs would remove most of the crossing; otherwise
+the strips above and below the quad group must be widened.
+
+Real quad abstract
+~~~~~~~~~~~~~~~~~~
+
+The quad's first abstract (435.58 x 867.16 um, from its clock-tree database)
+arrived at the end, and the same scripts placed the top with it unchanged
+(6 min 24 s to detailed placement)::
+
+  worst slack max 1.499
+  tns max 0.000
+  worst slack min -0.682
+  tns min -149.017
+  u_sram_3_0.read_taken$_DFF_PN0_/D (sky130_fd_sc_hd__dfrtp_1)    0.030   -0.652   -0.682 (VIOLATED)
+
+The hold misses start at quad outputs (``mem0_ren`` into the read-register
+enable), whose arc in the fast view arrives 0.652 ns before the clock edge.
+They are for the tree step to repair, but the negative arrival should be
+checked in the quad's view first. That run has not been taken through the
+tree or global routing.
+
+Run times on 4 threads: synthesis 30 s, floorplan 20 s, tap cells and grid
+7 s, global placement 283 s, resizing 44 s, detailed placement 60 s, clock
+tree with repair 74 s. Global routing spent 3 minutes on pin access and 21
+minutes in extra iterations before it was stopped.
 
 What was not checked
 --------------------

@@ -1,4 +1,4 @@
-include = "signoff/vpu_top.limits.toml"
+include = ["signoff/vpu_top.limits.toml", "signoff/vpu_top.faults.toml"]
 design = "designs/vpu_top.json"
 
 [[mode]]
@@ -26,7 +26,7 @@ lef = "build/vpu_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "vpu_quad"
 lef = "build/vpu_top/views/vpu_quad.lef"
 gds = "build/vpu_quad/results/6_final.gds"
-lib = { slow = "build/vpu_quad/results/vpu_quad_slow.lib", fast = "build/vpu_quad/results/vpu_quad_fast.lib" }
+lib = { slow = "build/vpu_quad/results/vpu_quad_slow.lib", typical = "build/vpu_quad/results/vpu_quad_typical.lib", fast = "build/vpu_quad/results/vpu_quad_fast.lib" }
 
 [[timing.macro_pin]]
 name = ["u_sram_*.u_macro/addr0*", "u_sram_*.u_macro/addr1*", "u_sram_*.u_macro/wmask0*"]
@@ -99,28 +99,28 @@ reason = "scan_mode routes both reset pins around their synchronizers to every r
 # strap of each net is fed here, about every 109 um up the die.
 [power]
 sources.VDD = [
-  ["met5", 12.0, 38.08], ["met5", 2588.0, 38.08], ["met5", 12.0, 146.88], ["met5", 2588.0, 146.88],
-  ["met5", 12.0, 255.68], ["met5", 2588.0, 255.68], ["met5", 12.0, 364.48], ["met5", 2588.0, 364.48],
-  ["met5", 12.0, 473.28], ["met5", 2588.0, 473.28], ["met5", 12.0, 582.08], ["met5", 2588.0, 582.08],
-  ["met5", 12.0, 690.88], ["met5", 2588.0, 690.88], ["met5", 12.0, 799.68], ["met5", 2588.0, 799.68],
-  ["met5", 12.0, 908.48], ["met5", 2588.0, 908.48], ["met5", 12.0, 1017.28], ["met5", 2588.0, 1017.28],
-  ["met5", 12.0, 1126.08], ["met5", 2588.0, 1126.08], ["met5", 12.0, 1234.88], ["met5", 2588.0, 1234.88],
-  ["met5", 12.0, 1343.68], ["met5", 2588.0, 1343.68], ["met5", 12.0, 1452.48], ["met5", 2588.0, 1452.48],
-  ["met5", 12.0, 1561.28], ["met5", 2588.0, 1561.28], ["met5", 12.0, 1670.08], ["met5", 2588.0, 1670.08],
-  ["met5", 12.0, 1778.88], ["met5", 2588.0, 1778.88], ["met5", 12.0, 1887.68], ["met5", 2588.0, 1887.68],
-  ["met5", 12.0, 1996.48], ["met5", 2588.0, 1996.48],
+  ["met5", 12.0, 38.08], ["met5", 2666.5, 38.08], ["met5", 12.0, 146.88], ["met5", 2666.5, 146.88],
+  ["met5", 12.0, 255.68], ["met5", 2666.5, 255.68], ["met5", 12.0, 364.48], ["met5", 2666.5, 364.48],
+  ["met5", 12.0, 473.28], ["met5", 2666.5, 473.28], ["met5", 12.0, 582.08], ["met5", 2666.5, 582.08],
+  ["met5", 12.0, 690.88], ["met5", 2666.5, 690.88], ["met5", 12.0, 799.68], ["met5", 2666.5, 799.68],
+  ["met5", 12.0, 908.48], ["met5", 2666.5, 908.48], ["met5", 12.0, 1017.28], ["met5", 2666.5, 1017.28],
+  ["met5", 12.0, 1126.08], ["met5", 2666.5, 1126.08], ["met5", 12.0, 1234.88], ["met5", 2666.5, 1234.88],
+  ["met5", 12.0, 1343.68], ["met5", 2666.5, 1343.68], ["met5", 12.0, 1452.48], ["met5", 2666.5, 1452.48],
+  ["met5", 12.0, 1561.28], ["met5", 2666.5, 1561.28], ["met5", 12.0, 1670.08], ["met5", 2666.5, 1670.08],
+  ["met5", 12.0, 1778.88], ["met5", 2666.5, 1778.88], ["met5", 12.0, 1887.68], ["met5", 2666.5, 1887.68],
+  ["met5", 12.0, 1996.48], ["met5", 2666.5, 1996.48],
 ]
 sources.VSS = [
-  ["met5", 12.0, 24.48], ["met5", 2588.0, 24.48], ["met5", 12.0, 133.28], ["met5", 2588.0, 133.28],
-  ["met5", 12.0, 242.08], ["met5", 2588.0, 242.08], ["met5", 12.0, 350.88], ["met5", 2588.0, 350.88],
-  ["met5", 12.0, 459.68], ["met5", 2588.0, 459.68], ["met5", 12.0, 568.48], ["met5", 2588.0, 568.48],
-  ["met5", 12.0, 677.28], ["met5", 2588.0, 677.28], ["met5", 12.0, 786.08], ["met5", 2588.0, 786.08],
-  ["met5", 12.0, 894.88], ["met5", 2588.0, 894.88], ["met5", 12.0, 1003.68], ["met5", 2588.0, 1003.68],
-  ["met5", 12.0, 1112.48], ["met5", 2588.0, 1112.48], ["met5", 12.0, 1221.28], ["met5", 2588.0, 1221.28],
-  ["met5", 12.0, 1330.08], ["met5", 2588.0, 1330.08], ["met5", 12.0, 1438.88], ["met5", 2588.0, 1438.88],
-  ["met5", 12.0, 1547.68], ["met5", 2588.0, 1547.68], ["met5", 12.0, 1656.48], ["met5", 2588.0, 1656.48],
-  ["met5", 12.0, 1765.28], ["met5", 2588.0, 1765.28], ["met5", 12.0, 1874.08], ["met5", 2588.0, 1874.08],
-  ["met5", 12.0, 1982.88], ["met5", 2588.0, 1982.88],
+  ["met5", 12.0, 24.48], ["met5", 2666.5, 24.48], ["met5", 12.0, 133.28], ["met5", 2666.5, 133.28],
+  ["met5", 12.0, 242.08], ["met5", 2666.5, 242.08], ["met5", 12.0, 350.88], ["met5", 2666.5, 350.88],
+  ["met5", 12.0, 459.68], ["met5", 2666.5, 459.68], ["met5", 12.0, 568.48], ["met5", 2666.5, 568.48],
+  ["met5", 12.0, 677.28], ["met5", 2666.5, 677.28], ["met5", 12.0, 786.08], ["met5", 2666.5, 786.08],
+  ["met5", 12.0, 894.88], ["met5", 2666.5, 894.88], ["met5", 12.0, 1003.68], ["met5", 2666.5, 1003.68],
+  ["met5", 12.0, 1112.48], ["met5", 2666.5, 1112.48], ["met5", 12.0, 1221.28], ["met5", 2666.5, 1221.28],
+  ["met5", 12.0, 1330.08], ["met5", 2666.5, 1330.08], ["met5", 12.0, 1438.88], ["met5", 2666.5, 1438.88],
+  ["met5", 12.0, 1547.68], ["met5", 2666.5, 1547.68], ["met5", 12.0, 1656.48], ["met5", 2666.5, 1656.48],
+  ["met5", 12.0, 1765.28], ["met5", 2666.5, 1765.28], ["met5", 12.0, 1874.08], ["met5", 2666.5, 1874.08],
+  ["met5", 12.0, 1982.88], ["met5", 2666.5, 1982.88],
 ]
 
 # Scan is stitched by the flow; functional mode holds the test pins low

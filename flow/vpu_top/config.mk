@@ -1,0 +1,87 @@
+# vpu_top, ORFS design configuration
+
+export PLATFORM = sky130hd
+export DESIGN_NAME = vpu_top
+export DESIGN_NICKNAME = vpu_top
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_FLOW = $(PROJECT_DIR)/flow/vpu_top
+
+# Hardened quad and SRAM views
+# TOP_VIEWS holds run-time copies made by flow/vpu_top/rules.mk: antenna
+# gate areas on macro inputs, and the SRAM Liberty without its 0.04 ns pin slew limit.
+export QUAD_VIEWS ?= $(PROJECT_DIR)/build/vpu_quad/results
+export TOP_VIEWS ?= $(PROJECT_DIR)/build/vpu_top/views
+export SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export ADDITIONAL_LEFS = $(TOP_VIEWS)/$(SRAM_NAME).lef $(TOP_VIEWS)/vpu_quad.lef
+export ADDITIONAL_LIBS = $(TOP_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib $(QUAD_VIEWS)/vpu_quad_slow.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(wildcard $(QUAD_VIEWS)/6_final.gds)
+
+# Sources and constraints
+# The quad RTL stays out: its Liberty view makes vpu_quad a black box here.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/vpu_pkg.sv \
+                        $(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.sv)) \
+                        $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/vpu_top.sdc
+# SDC_FILE is no longer set when the clock tree hook runs
+export TOP_SDC = $(SDC_FILE)
+
+# Corners
+LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                        $(TOP_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib \
+                        $(QUAD_VIEWS)/vpu_quad_slow.lib
+export FAST_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+                        $(TOP_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib \
+                        $(QUAD_VIEWS)/vpu_quad_fast.lib
+export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 12345
+
+# Floorplan
+# 1.29:1, with logic channels of 200 um beside quads of 435.6 x 867.1 um
+export DIE_AREA = 0 0 2678.58 2080
+export CORE_AREA = 10.12 10.88 2668.46 2069.92
+# The stock floorplan step runs repair_timing on the unbuffered netlist, where the
+# core reset's fanout of 800 alone kept it busy for hundreds of iterations.
+# Buffering is left to repair_design in placement.
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACE_HALO = 4 4
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# Placement
+export PLACE_DENSITY = 0.55
+# The placer's congestion estimate counts every net over the SRAMs and quads,
+# which block met1 to met4, and kept 67% of its tiles overflowed. It reverted
+# round after round without converging, so congestion is judged at global route.
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/connect.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/connect.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/connect.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW)/padding.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+
+export SKIP_REPORT_METRICS ?= 0

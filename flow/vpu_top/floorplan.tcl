@@ -1,0 +1,92 @@
+# vpu_top macro placement and keep-outs
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_llx [ord::dbu_to_microns [$core xMin]]
+set core_lly [ord::dbu_to_microns [$core yMin]]
+set core_urx [ord::dbu_to_microns [$core xMax]]
+set core_ury [ord::dbu_to_microns [$core yMax]]
+set site_width 0.46
+set row_height 2.72
+
+proc snap {value pitch {origin 0.0}} {
+  return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
+}
+
+proc instances_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# SRAM columns
+# Sorted by name, SRAM 2q and 2q+1 belong to quad q (q.0 then q.1).
+set srams [instances_of $block $::env(SRAM_NAME)]
+if {[llength $srams] != 8} {
+  error "expected 8 instances of $::env(SRAM_NAME), found [llength $srams]"
+}
+set sram_master [[$block findInst [lindex $srams 0]] getMaster]
+set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
+
+# The global router's tiles are 6.9 um square. SRAMs whose top edge lay 0.8 um
+# above a tile boundary routed, and 2.5 or 3.6 um above one they overflowed.
+set edge_grid 6.9
+set edge_offset 0.8
+set south_strip 150.0
+set sram_gap 60.0
+set sram_pitch [snap [expr {$sram_height + $sram_gap}] $edge_grid]
+set first_top [snap [expr {$core_lly + $south_strip + $sram_height}] $edge_grid $edge_offset]
+
+# Each column from the bottom: q.1 of the lower quad, q.0 of it, q.0 and q.1 of the upper quad.
+# q.0 feeds the MIMD fetch every cycle, so it takes the slot nearer its quad.
+set west_column [list [lindex $srams 1] [lindex $srams 0] [lindex $srams 6] [lindex $srams 7]]
+set east_column [list [lindex $srams 3] [lindex $srams 2] [lindex $srams 4] [lindex $srams 5]]
+set west_x $core_llx
+set east_x [expr {$core_urx - $sram_width}]
+
+set sram_bottoms {}
+for {set slot 0} {$slot < 4} {incr slot} {
+  set y [expr {$first_top + $slot * $sram_pitch - $sram_height}]
+  lappend sram_bottoms $y
+  place_macro -macro_name [lindex $west_column $slot] -location [list $west_x $y] -orientation MY -exact
+  place_macro -macro_name [lindex $east_column $slot] -location [list $east_x $y] -orientation R0 -exact
+}
+set column_bottom [lindex $sram_bottoms 0]
+
+# Quad group
+set quads [instances_of $block vpu_quad]
+if {[llength $quads] != 4} {
+  error "expected 4 instances of vpu_quad, found [llength $quads]"
+}
+set quad_master [[$block findInst [lindex $quads 0]] getMaster]
+set quad_width [ord::dbu_to_microns [$quad_master getWidth]]
+set quad_height [ord::dbu_to_microns [$quad_master getHeight]]
+
+# The group is centred in the height above the south strip. The central channels
+# carry only the abutting ring wires and the clock trunk.
+set channel_x [expr {44 * $site_width}]
+set channel_y [expr {7 * $row_height}]
+set center_x [expr {($core_llx + $core_urx) / 2.0}]
+set center_y [expr {($column_bottom + $core_ury) / 2.0}]
+set group_llx [snap [expr {$center_x - $channel_x / 2.0 - $quad_width}] $site_width $core_llx]
+set group_lly [snap [expr {$center_y - $channel_y / 2.0 - $quad_height}] $row_height $core_lly]
+set right_x [expr {$group_llx + $quad_width + $channel_x}]
+set upper_y [expr {$group_lly + $quad_height + $channel_y}]
+
+place_macro -macro_name [lindex $quads 0] -location [list $group_llx $group_lly] -orientation R0 -exact
+place_macro -macro_name [lindex $quads 1] -location [list $right_x $group_lly] -orientation MY -exact
+place_macro -macro_name [lindex $quads 2] -location [list $right_x $upper_y] -orientation R180 -exact
+place_macro -macro_name [lindex $quads 3] -location [list $group_llx $upper_y] -orientation MX -exact
+
+foreach name [concat $srams $quads] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+set logic_channel [expr {$group_llx - ($west_x + $sram_width)}]
+puts [format "Floorplan: SRAM tops from %.2f at a pitch of %.2f, logic channels %.2f um, quad group at (%.2f %.2f)" \
+  $first_top $sram_pitch $logic_channel $group_llx $group_lly]

@@ -1,0 +1,90 @@
+# vpu_top make targets, included by the root Makefile
+
+TOP_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_WORK = $(TOP_PROJECT)/build/vpu_top
+TOP_RESULTS = $(TOP_WORK)/results
+TOP_VIEWS = $(TOP_WORK)/views
+TOP_QUAD_VIEWS ?= $(TOP_PROJECT)/build/vpu_quad/results
+TOP_CORES ?= 4
+TOP_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+TOP_SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+TOP_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+TOP_TIMING_STAGE ?= 3_place
+
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_PROJECT)/flow/vpu_top/config.mk \
+  WORK_HOME=$(TOP_WORK) \
+  RESULTS_DIR=$(TOP_RESULTS) \
+  LOG_DIR=$(TOP_WORK)/logs \
+  OBJECTS_DIR=$(TOP_WORK)/objects \
+  REPORTS_DIR=$(TOP_WORK)/reports \
+  QUAD_VIEWS=$(TOP_QUAD_VIEWS) \
+  TOP_VIEWS=$(TOP_VIEWS) \
+  NUM_CORES=$(TOP_CORES)
+
+.PHONY: vpu_top-views vpu_top-synth vpu_top-floorplan vpu_top-place vpu_top-cts \
+        vpu_top-grt vpu_top-timing vpu_top-image vpu_top-early vpu_top-clean
+
+# Run-time views
+# The SRAM and the quad abstract carry no antenna data, so each input gets a gate
+# area and the flow repairs the nets into them. The SRAM Liberty loses its
+# 0.04 ns slew limit on addr0, addr1 and wmask0, which stops repair_design at
+# the slow corner; the SDC sets the limit that the flow works to.
+$(TOP_VIEWS)/$(TOP_SRAM).lef: $(TOP_SRAM_DIR)/lef/$(TOP_SRAM).lef
+	mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< \
+	  | sed 's/^VERSION 5.4 ;/VERSION 5.8 ;/' > $@
+
+$(TOP_VIEWS)/$(TOP_SRAM)_TT_1p8V_25C.lib: $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(TOP_VIEWS)/vpu_quad.lef: $(TOP_QUAD_VIEWS)/vpu_quad.lef
+	mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+vpu_top-views: $(TOP_VIEWS)/$(TOP_SRAM).lef $(TOP_VIEWS)/$(TOP_SRAM)_TT_1p8V_25C.lib $(TOP_VIEWS)/vpu_quad.lef
+
+# Flow stages
+vpu_top-synth: vpu_top-views
+	$(TOP_ORFS) synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+
+vpu_top-floorplan: vpu_top-synth
+	$(TOP_ORFS) floorplan
+
+vpu_top-place: vpu_top-floorplan
+	$(TOP_ORFS) place
+
+vpu_top-cts: vpu_top-place
+	$(TOP_ORFS) cts
+
+vpu_top-grt: vpu_top-cts
+	$(TOP_ORFS) grt
+
+# Timing of a stage in func, both corners in one session, placement parasitics
+vpu_top-timing:
+	mkdir -p $(TOP_WORK)/reports
+	REPORT_ODB=$(TOP_RESULTS)/$(TOP_TIMING_STAGE).odb \
+	REPORT_SDC=$(TOP_PROJECT)/constraints/vpu_top.sdc \
+	REPORT_SLOW_LIBS="$(TOP_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_VIEWS)/$(TOP_SRAM)_TT_1p8V_25C.lib $(TOP_QUAD_VIEWS)/vpu_quad_slow.lib" \
+	REPORT_FAST_LIBS="$(TOP_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(TOP_VIEWS)/$(TOP_SRAM)_TT_1p8V_25C.lib $(TOP_QUAD_VIEWS)/vpu_quad_fast.lib" \
+	VPU_MODE=func FLOW_HOME=$(FLOW_HOME) \
+	openroad -exit -no_init -threads $(TOP_CORES) $(TOP_PROJECT)/flow/common/report_timing.tcl \
+	  | tee $(TOP_WORK)/reports/$(TOP_TIMING_STAGE)_timing.rpt
+
+# Placed picture
+# OpenROAD writes the outline boxes and klayout draws them, about 800 pixels across.
+vpu_top-image: vpu_top-place
+	TOP_IMAGE_DB=$(TOP_RESULTS)/3_place.odb TOP_IMAGE_BOXES=$(TOP_WORK)/objects/placed_boxes.txt \
+	  openroad -no_init -exit $(TOP_PROJECT)/flow/vpu_top/image.tcl
+	TOP_IMAGE_BOXES=$(TOP_WORK)/objects/placed_boxes.txt TOP_IMAGE=$(TOP_PROJECT)/build/flow_top/vpu_top_placed.png \
+	  klayout -zz -r $(TOP_PROJECT)/flow/vpu_top/image.py
+
+# Early sign-off
+vpu_top-early: vpu_top-synth
+	cd $(TOP_PROJECT) && signoff run signoff/vpu_top.toml --early build/vpu_top/results/1_synth.v \
+	  --out build/signoff/vpu_top.early
+
+vpu_top-clean:
+	rm -rf $(TOP_WORK)
