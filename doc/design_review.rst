@@ -30,7 +30,7 @@ Findings of the first reading
        forwarded from the execute stage, the E4 and E5 registers and the read
        data.
      - Bench run ``simd_arith``
-     - planned
+     - passes; fails with fault ``dr1_alu_write_at_e4``
    * - DR-2
      - serious
      - A ring shift reaches the neighbour's register at E4, but the next
@@ -40,7 +40,7 @@ Findings of the first reading
        of every PE at E3 and the receiving register at E4. Shifts are in the
        scoreboard and the forwarding, with a distance of two.
      - Bench run ``ring``
-     - planned
+     - passes; fails with fault ``dr2_shift_not_scoreboarded``
    * - DR-3
      - serious
      - With *x* mod 16 = *p*, a right shift gives PE 0 the pixel of column
@@ -50,7 +50,7 @@ Findings of the first reading
        the wrap link in place of ``rs1``.
      - Bench run ``ring``, a 3-tap filter checked at columns 16\ *r* and
        16\ *r* + 15
-     - planned
+     - passes; fails with fault ``dr3_wrap_from_rs1``
    * - DR-4
      - serious
      - The operation stream cannot tell that a line has arrived or that
@@ -60,7 +60,7 @@ Findings of the first reading
        and a slot queued by ``SEND_LINE`` is read only after every earlier
        ``STORE`` has passed E4.
      - Bench run ``workload``, with the line bus stalled and gapped
-     - planned
+     - passes; fails with fault ``dr4_wait_line_not_held``
    * - DR-5
      - serious
      - All cores start at one address and cannot learn their number, so they
@@ -68,7 +68,7 @@ Findings of the first reading
      - ``CORE_ID`` is readable at a fixed address, and the PE number is an
        operand source in SIMD mode.
      - Bench run ``mimd``
-     - planned
+     - passes; fails with fault ``dr5_core_id_zero``
    * - DR-6
      - serious
      - A core reset during a register-port access clears the acknowledge and
@@ -80,7 +80,7 @@ Findings of the first reading
        reset and load per request. An access waits while the core is in reset.
      - Bench runs ``reset_core`` and ``reset_host``, each reset alone in
        mid-access with an access in the first cycle after it
-     - planned
+     - passes; ``reset_core`` fails with fault ``dr6_handshake_core_reset``, ``reset_host`` does not
    * - DR-7
      - serious
      - The line unit took whichever SRAM port the schedule left free, so a
@@ -90,7 +90,7 @@ Findings of the first reading
        The order of a line access and an array access on one row is free, and
        software sets it with the line operations.
      - Bench run ``line_mem``
-     - planned
+     - passes; fails with fault ``dr7_line_ignores_reservation``
    * - DR-8
      - serious
      - A core reset in mid-line clears the beat count while the source keeps
@@ -100,7 +100,7 @@ Findings of the first reading
        starts with a new line.
      - Bench run ``reset_core``, core reset in mid-line with the next line
        checked
-     - planned
+     - passes; fails with fault ``dr8_no_discard_after_reset`` (see below)
    * - DR-9
      - serious
      - Core 1 sends two words, core 2 halts without reading them, the credits
@@ -110,7 +110,7 @@ Findings of the first reading
        register, sets the credits full and loads the circuits.
      - Bench run ``mode_switch``, two MIMD runs back to back with unread
        messages
-     - planned
+     - passes; fails with fault ``dr9_start_keeps_ring_state``
    * - DR-10
      - serious
      - In shift mode a 0 shifted into the last stage of the reset synchronizer
@@ -127,7 +127,7 @@ Findings of the first reading
        registers sit beside each quad's SRAMs, so a column carries one write
        bus and one read bus.
      - Placed top, global-route overflow and congestion map
-     - planned
+     - open (see below)
    * - DR-12
      - serious
      - The top SRAM of each column has ``dout1`` on its north edge with no
@@ -141,7 +141,7 @@ Findings of the first reading
      - Gaps of 45 um between SRAMs fill to about 87% at their mouths.
      - Gaps of 60 um.
      - Placed top, congestion map
-     - planned
+     - open, with DR-11
    * - DR-14
      - minor
      - A quad of 470 x 760 um is 45% utilization for 16,000 cells of
@@ -149,7 +149,7 @@ Findings of the first reading
      - The quad outline is sized at 50% from the first synthesis (400 x 800 um
        on the planning figure).
      - Floorplan target script
-     - planned
+     - passes on the placed quad
    * - DR-15
      - minor
      - Circuits written while START crosses into the quads change the switches
@@ -157,13 +157,13 @@ Findings of the first reading
      - ``RING_CIRCUIT`` is a shadow register, loaded into the switches only at
        START.
      - Bench run ``mode_switch``
-     - planned
+     - passes
    * - DR-16
      - minor
      - A last row of two beats writes stale beats over PEs 8 to 15.
      - Only the SRAMs whose beats arrived are written.
      - Bench run ``line_mem``, with a line width that is not a multiple of 16
-     - planned
+     - passes
    * - DR-17
      - minor
      - A core reset can clear the SRAM chip selects inside the setup window
@@ -179,7 +179,7 @@ Findings of the first reading
      - Message words of 16 bits with one credit each, and four-entry receive
        buffers.
      - Bench run ``mimd``, at full message rate
-     - planned
+     - passes
    * - DR-19
      - minor
      - With ``RF_DEPTH`` = 8 the register rule used entries 8 to 15, which do
@@ -187,7 +187,7 @@ Findings of the first reading
      - Registers are mapped by their bits. Bit 4 selects the PE pair, or
        bit 3 for RV32E, and the remaining low bits select the entry.
      - Bench run ``mimd`` at ``RF_DEPTH`` = 8
-     - not yet run
+     - not run (see below)
 
 Findings of the second reading
 ------------------------------
@@ -213,7 +213,7 @@ A second reading of the plan found five more cases.
        ``LOAD`` has passed E4. ``lin_ready`` is held low while the unreleased
        lines equal the slot count.
      - Bench run ``line_flow``
-     - planned
+     - passes
    * - DR-21
      - serious
      - Software stores new results into a slot whose line is queued but not
@@ -223,7 +223,7 @@ A second reading of the plan found five more cases.
        operand, and must be used before a slot is reused and before START.
        ``SEND_LINE`` is held while its four-entry queue is full.
      - Bench run ``line_flow``
-     - planned
+     - passes
    * - DR-22
      - serious
      - A stream with a ``LOAD`` or ``STORE`` in every cycle reserves the SRAMs
@@ -231,8 +231,8 @@ A second reading of the plan found five more cases.
      - Two row buffers per direction, and a row that has waited two cycles
        claims the next unreserved SRAM cycle. The workload reports line beats
        per cycle.
-     - Bench runs ``mem_heavy`` and ``workload``
-     - planned
+     - Bench runs ``mem_heavy``, ``line_rate`` and ``workload``
+     - passes
    * - DR-23
      - serious
      - The SRAM has only a typical view, and a 10% derate on it is far short
@@ -242,7 +242,7 @@ A second reading of the plan found five more cases.
        measured typical-to-slow ratio of the standard cells and add 10%. The
        resulting figures are marked as estimates.
      - Top timing at the slow corner
-     - planned
+     - in place; placed top timing meets (estimate)
    * - DR-24
      - serious
      - The top IR-drop check had no power for the four quads, so the top grid
@@ -250,7 +250,36 @@ A second reading of the plan found five more cases.
      - ``vpu_quad`` gets a macro power in the top sign-off configuration, taken
        from the quad's workload power run.
      - Top IR-drop check
-     - planned
+     - in place; not yet run
+
+Status notes
+------------
+
+"Passes" means the covering run passes in ``signoff run --only bench`` on the
+current RTL (12 runs). Each fault named in the table is a patch in
+``tests/faults`` that takes the fix out again. Sign-off's ``faults`` check
+plants each one in a copy of the project and requires the covering run to
+fail, and all nine were caught.
+
+Where a test is weaker than the table suggests, it is listed here.
+
+* DR-6. The host-reset half of the fix (held address and data without reset,
+  an access that waits while the core is in reset) has no fault of its own,
+  and ``reset_host`` still passes with the DR-6 fault planted.
+* DR-8. With the fault planted, ``reset_core`` fails at the first line after
+  power-up, before its mid-line reset. A variant that keeps the discard after
+  power-up but drops it after later resets was caught only through
+  ``LIN_COUNT``, not through wrong pixels, because the program copies the
+  lines after they have all arrived. A case that sets up the slots and issues
+  the copies before the rest of the interrupted line arrives is still to be
+  added.
+* DR-11 and DR-13. The first global route of the placed top did not
+  converge: about 200 signals crossed between the west and east logic
+  channels, because the placer put the line unit's row registers beside the
+  line pins instead of beside their SRAMs. The records of the top's runs give
+  the figures.
+* DR-19. The bench may not override ``RF_DEPTH``, so the MIMD run at
+  ``RF_DEPTH`` = 8 has not been run as a project test.
 
 Budgets rechecked
 -----------------

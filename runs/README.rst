@@ -136,6 +136,24 @@ been routed yet, so overflow and DRC counts are open.
      -
      -
      - top_place_1.rst
+   * - vpu_quad, ring outputs from registers (commit 6ae758c)
+     - placement
+     - +0.025
+     - 0.000
+     - -0.218
+     -
+     -
+     - 216,454
+     - quad_ring_outputs.rst
+   * - vpu_quad, same database
+     - clock tree
+     - -0.154
+     - -0.266
+     - +0.010
+     -
+     -
+     -
+     - quad_ring_outputs.rst
 
 Run times of the last quad build on 8 threads, in seconds: synthesis 58,
 floorplan 29, tap cells and grid 7, first global placement and scan stitching

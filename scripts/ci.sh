@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Checks of every landing: sign-off's function and early checks at both levels,
+# and the quad's flow through global placement with its own checks.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOGS=build/ci
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
+
+# step NAME COMMAND...: runs one check, logs it, and records its verdict
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$LOGS/verdicts"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:" | tee -a "$LOGS/verdicts"
+    tail -n 25 "$LOGS/$name.log"
+  fi
+}
+
+# Function checks: bench, coverage and mutants on the RTL of both levels
+function_checks() {
+  step top_function signoff run signoff/vpu_top.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_top
+  step quad_function signoff run signoff/vpu_quad.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_quad
+}
+
+# Flow checks: the quad through global placement, then sign-off's early checks
+flow_checks() {
+  step quad_flow make --no-print-directory ci-flow
+  step quad_early signoff run signoff/vpu_quad.toml --early build/vpu_quad/results/3_3_place_gp.odb --out build/signoff/ci_quad.early
+  step quad_abstract make --no-print-directory quad-abstract QUAD_ABSTRACT_SOURCE=3_3_place_gp
+  step top_early make --no-print-directory ci-top-early
+}
+
+function_checks &
+flow_checks &
+wait
+
+passed=$(grep -c '^PASS' "$LOGS/verdicts")
+failed=$(grep -c '^FAIL' "$LOGS/verdicts")
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
