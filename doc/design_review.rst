@@ -80,7 +80,7 @@ Findings of the first reading
        reset and load per request. An access waits while the core is in reset.
      - Bench runs ``reset_core`` and ``reset_host``, each reset alone in
        mid-access with an access in the first cycle after it
-     - passes; ``reset_core`` fails with fault ``dr6_handshake_core_reset``, ``reset_host`` does not
+     - passes; ``reset_core`` fails with faults ``dr6_handshake_core_reset`` and ``dr6_access_in_core_reset``, ``reset_host`` with neither
    * - DR-7
      - serious
      - The line unit took whichever SRAM port the schedule left free, so a
@@ -100,7 +100,7 @@ Findings of the first reading
        starts with a new line.
      - Bench run ``reset_core``, core reset in mid-line with the next line
        checked
-     - passes; fails with fault ``dr8_no_discard_after_reset`` (see below)
+     - passes; fails with faults ``dr8_no_discard_after_reset`` and ``dr8_discard_only_at_power_up``
    * - DR-9
      - serious
      - Core 1 sends two words, core 2 halts without reading them, the credits
@@ -259,20 +259,20 @@ Status notes
 current RTL (12 runs). Each fault named in the table is a patch in
 ``tests/faults`` that takes the fix out again. Sign-off's ``faults`` check
 plants each one in a copy of the project and requires the covering run to
-fail, and all nine were caught.
+fail, and all eleven were caught.
 
 Where a test is weaker than the table suggests, it is listed here.
 
-* DR-6. The host-reset half of the fix (held address and data without reset,
-  an access that waits while the core is in reset) has no fault of its own,
-  and ``reset_host`` still passes with the DR-6 fault planted.
-* DR-8. With the fault planted, ``reset_core`` fails at the first line after
-  power-up, before its mid-line reset. A variant that keeps the discard after
-  power-up but drops it after later resets was caught only through
-  ``LIN_COUNT``, not through wrong pixels, because the program copies the
-  lines after they have all arrived. A case that sets up the slots and issues
-  the copies before the rest of the interrupted line arrives is still to be
-  added.
+* DR-6. The held address, data and write enable are cleared, if at all, in
+  the same instant as the ``clk`` side of the handshake, so no access can use
+  a cleared value. Their lack of reset cannot be seen at the ports and has no
+  fault. At 81 and 20 MHz the ``clk`` side also clears long before the host
+  side leaves reset, so ``reset_host`` cannot catch the handshake fault
+  either; ``reset_core`` catches both DR-6 faults.
+* DR-8. ``reset_core``'s third reset holds back the rest of the cut line until
+  the slots are set and the copies wait at ``WAIT_LINE``. With the
+  power-up-only variant the tail becomes line 0 and the output pixels are
+  wrong from beat 112 on.
 * DR-11 and DR-13. The first global route of the placed top did not
   converge: about 200 signals crossed between the west and east logic
   channels, because the placer put the line unit's row registers beside the

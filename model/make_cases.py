@@ -39,6 +39,9 @@ CMD_CHECK_COUNTERS = 0x16
 CMD_WINDOW_REPORT = 0x17
 CMD_CHECK_HELD_ACK = 0x18
 CMD_LABEL = 0x19
+CMD_CHECK_PENDING = 0x1A
+CMD_KEEP_HALTS = 0x1B
+CMD_CHECK_HALTS = 0x1C
 
 READY_ALWAYS = 0
 READY_MOSTLY = 1
@@ -73,6 +76,7 @@ class Case:
         self.lout_launched = 0
         self.lout_seen = 0
         self.discarding = True
+        self.input_hold = None
         self.step = 0
 
     def command(self, code, a=0, b=0, c=0):
@@ -104,9 +108,10 @@ class Case:
         self.lout_seen = len(beats)
 
     def launch(self):
-        if len(self.lin) > self.lin_launched:
-            self.command(CMD_LIN, len(self.lin) - self.lin_launched)
-            self.lin_launched = len(self.lin)
+        ready = len(self.lin) if self.input_hold is None else min(len(self.lin), self.input_hold)
+        if ready > self.lin_launched:
+            self.command(CMD_LIN, ready - self.lin_launched)
+            self.lin_launched = ready
         self._collect_lout()
         if len(self.lout) > self.lout_launched:
             self.command(CMD_LOUT, len(self.lout) - self.lout_launched)
@@ -174,6 +179,10 @@ class Case:
             if first > ended:
                 self.model.line_in(pixels)
         self.discarding = False
+
+    def hold_input(self, beat=None):
+        """Keeps input beats from beat onwards off the bus until called again with None."""
+        self.input_hold = beat
 
     def reset_release(self, held=3):
         self.launch()
@@ -1158,6 +1167,29 @@ f13:
 """
 
 
+# Each receive comes straight after its send, so the core waits for the word and its halt
+# cycle carries the link latency. A core whose role word is 0 halts at once.
+LINK_TIMING_PROGRAM = """
+    li   t0, 0x1000
+    lw   s1, 0x7F0(zero)
+    beqz s1, idle
+    lw   s0, 0x10(t0)
+    slli t1, s0, 8
+    sw   t1, 0(t0)
+    lw   a0, 8(t0)
+    addi t1, t1, 1
+    sw   t1, 4(t0)
+    lw   a1, 12(t0)
+    sw   a0, 0x400(zero)
+    sw   a1, 0x404(zero)
+idle:
+    ecall
+"""
+
+# cycles that a pass-through quad adds to a word
+PASS_CYCLES = 2
+
+
 # role word of RING_FLOW_PROGRAM, with the words per burst in bits 15:8
 SENDS_DOWN = 0x01
 SENDS_UP = 0x02
@@ -1175,6 +1207,11 @@ def core_words(case, row, values):
             case.op(alu(CMPEQ, 12, 13, imm=4 * q + 2 + half))
             case.op(alu(MOV, 14, 0, imm=(value >> (16 * half)) & MASK16, mask=MASK_FLAG_SET))
     case.op(store(14, row))
+
+
+def check_halts(case, record, cores, reference, core, extra):
+    """Every core in the mask must halt extra cycles after the given core of the reference run."""
+    case.command(CMD_CHECK_HALTS, record, cores, (extra << 16) | (core << 8) | reference)
 
 
 def case_ring_flow():
@@ -1234,6 +1271,25 @@ def case_ring_flow():
     readout(case, 256, 2)
     case.read(REG_RING_CIRCUIT)
     case.read(REG_HALT)
+
+    # Link timing. The quads are one netlist and every link has the same timing, so four cores
+    # that run the same code and exchange one word each way with both neighbours halt in the
+    # same cycle. With quads 0 and 2, then 1 and 3, passing both ways, the other two cores do
+    # the same exchange through one pass-through quad and must halt PASS_CYCLES later for each
+    # of their two waits.
+    load_program(case, rv32.assemble(LINK_TIMING_PROGRAM, origin=0x600), 0x180)
+    runs = ((0x0000, 0xF), (0x0303, 0xA), (0x3030, 0x5))
+    for record, (circuit, exchanging) in enumerate(runs):
+        case.write(REG_RING_CIRCUIT, circuit)
+        clear_rows(case, range(256, 258))
+        core_words(case, 508, [(exchanging >> q) & 1 for q in range(QUADS)])
+        start(case, 0x600)
+        case.settle()
+        case.command(CMD_KEEP_HALTS, record)
+        case.command(CMD_CHECK_STATUS, 0, STATUS_MIMD | STATUS_TRAP)
+        readout(case, 256, 2)
+        extra = 0 if circuit == 0 else 2 * PASS_CYCLES
+        check_halts(case, record, exchanging, reference=0, core=0, extra=extra)
     case.command(CMD_CHECK_COUNTERS)
     case.end()
     return case
@@ -1374,7 +1430,10 @@ def case_reset_core():
     case.command(CMD_CHECK_HELD_ACK, 0, 8)
     case.command(CMD_CFG_DROP)
     case.command(CMD_CFG_REQUEST, REG_LIN_BASE, 16, 1)
-    case.command(CMD_WAIT_CYCLES, 2)
+
+    # long enough for the request to cross and the acknowledge to come back, were it not held
+    case.command(CMD_WAIT_CYCLES, 30)
+    case.command(CMD_CHECK_PENDING)
     fill_registers(case, [0x0F0F] * 16)
     case.reset_release(6)
     case.command(CMD_CFG_ACK, 0, 0, 0)
@@ -1389,10 +1448,39 @@ def case_reset_core():
         case.op(control(WAIT_LINE, line + 1))
         copy_line(case, 16 + (line % 3) * 4, 96 + 4 * line, 4, line + 9)
         case.op(control(SEND_LINE, line))
+    case.op(control(WAIT_LINE, 3))
+    for _ in range(3):
+        case.op(control(RELEASE_LINE))
     case.settle()
     case.read(REG_LIN_COUNT)
     case.read(REG_LOUT_COUNT)
     case.command(CMD_CHECK_COUNTERS)
+
+    # The copies are waiting at issue before the rest of the cut line arrives. A line unit that
+    # kept that tail would count it as line 0 and send its pixels out in place of the next line's.
+    case.label()
+    cut_line = len(case.lin)
+    for _ in range(3):
+        case.random_line(64, 1)
+    case.hold_input(cut_line + 6)
+    case.reset_assert(cut_line + 6)
+    case.reset_release(3)
+    set_input(case, 128, 2, 4)
+    set_output(case, 160, 4, 16)
+    for line in range(2):
+        case.op(control(WAIT_LINE, line + 1))
+        copy_line(case, 128 + 4 * line, 160 + 4 * line, 4, line + 12)
+        case.op(control(SEND_LINE, line))
+        case.op(control(RELEASE_LINE))
+    case.launch()
+    case.command(CMD_WAIT_CYCLES, 40)
+    case.command(CMD_CFG_READ, REG_LIN_COUNT, 0, MASK32)
+    case.command(CMD_CFG_READ, REG_LOUT_COUNT, 0, MASK32)
+    case.hold_input()
+    case.settle()
+    case.read(REG_LIN_COUNT)
+    case.read(REG_LIN_RELEASED)
+    case.read(REG_LOUT_COUNT)
     case.end()
     return case
 

@@ -31,6 +31,11 @@ patch = "tests/faults/dr6_handshake_core_reset.patch"
 fails = "bench:run/test=reset_core"
 
 [[fault]]
+name = "dr6_access_in_core_reset"
+patch = "tests/faults/dr6_access_in_core_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
 name = "dr7_line_ignores_reservation"
 patch = "tests/faults/dr7_line_ignores_reservation.patch"
 fails = "bench:run/test=line_mem"
@@ -38,6 +43,11 @@ fails = "bench:run/test=line_mem"
 [[fault]]
 name = "dr8_no_discard_after_reset"
 patch = "tests/faults/dr8_no_discard_after_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+name = "dr8_discard_only_at_power_up"
+patch = "tests/faults/dr8_discard_only_at_power_up.patch"
 fails = "bench:run/test=reset_core"
 
 [[fault]]

@@ -36,6 +36,9 @@ module vpu_top_tb;
   localparam logic [31:0] CMD_WINDOW_REPORT = 32'h17;
   localparam logic [31:0] CMD_CHECK_HELD_ACK = 32'h18;
   localparam logic [31:0] CMD_LABEL = 32'h19;
+  localparam logic [31:0] CMD_CHECK_PENDING = 32'h1A;
+  localparam logic [31:0] CMD_KEEP_HALTS = 32'h1B;
+  localparam logic [31:0] CMD_CHECK_HALTS = 32'h1C;
 
   // lout_ready patterns
   localparam int READY_ALWAYS = 0;
@@ -316,6 +319,23 @@ module vpu_top_tb;
     last_lout_valid <= lout_valid;
   end
 
+  // halt cycle of each core, counted from the rise of stat_mimd, for the link timing checks
+  longint mimd_start = 0;
+  int halt_cycle [4] = '{-1, -1, -1, -1};
+  int kept_halts [8][4];
+  logic mimd_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && stat_mimd && !mimd_seen) begin
+      mimd_start = cycle;
+      halt_cycle = '{-1, -1, -1, -1};
+    end
+    for (int q = 0; q < 4; q++)
+      if (rst_n && (stat_mimd || mimd_seen) && stat_halted[q] && halt_cycle[q] < 0)
+        halt_cycle[q] = int'(cycle - mimd_start);
+    mimd_seen = stat_mimd && rst_n;
+  end
+
   // register port host
   int host_request = 0;
   int host_acked = 0;
@@ -511,6 +531,24 @@ module vpu_top_tb;
           else if (cfg_rdata !== b)
             fail($sformatf("held cfg_rdata %08h, expected %08h", cfg_rdata, b));
         end
+
+        CMD_CHECK_PENDING:
+          if (cfg_ack || !cfg_req) fail($sformatf("access not pending (cfg_req %b cfg_ack %b)", cfg_req, cfg_ack));
+
+        CMD_KEEP_HALTS: begin
+          kept_halts[a[2:0]] = halt_cycle;
+          $display("run %0d: cores halted %0d %0d %0d %0d cycles after stat_mimd rose", a[2:0], halt_cycle[0], halt_cycle[1],
+                   halt_cycle[2], halt_cycle[3]);
+        end
+
+        // Cores in mask b of record a must halt c[23:16] cycles after core c[15:8] of record c[7:0].
+        CMD_CHECK_HALTS:
+          for (int q = 0; q < 4; q++)
+            if (b[q] && (kept_halts[c[2:0]][c[9:8]] < 0
+                         || kept_halts[a[2:0]][q] != kept_halts[c[2:0]][c[9:8]] + int'(c[23:16])))
+              fail($sformatf("core %0d halted %0d cycles into run %0d, expected %0d (core %0d of run %0d, plus %0d)",
+                             q, kept_halts[a[2:0]][q], a[2:0], kept_halts[c[2:0]][c[9:8]] + int'(c[23:16]),
+                             c[9:8], c[2:0], c[23:16]));
 
         CMD_OPS: op_target += a;
         CMD_WAIT_OPS: while (op_index < op_target || op_valid) @(negedge clk);
