@@ -157,6 +157,9 @@ early-quad:
 # Top level
 -include $(PROJECT_DIR)/flow/vpu_top/rules.mk
 
+# Project checks beside sign-off: four-state, scan shift, flat timing
+-include $(PROJECT_DIR)/flow/checks.mk
+
 # Continuous integration: the project's test command
 .PHONY: ci
 ci:

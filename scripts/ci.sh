@@ -31,10 +31,19 @@ function_checks() {
 flow_checks() {
   step quad_flow make --no-print-directory ci-flow
   step quad_early signoff run signoff/vpu_quad.toml --early build/vpu_quad/results/3_3_place_gp.odb --out build/signoff/ci_quad.early
+  step scan_quad make --no-print-directory scan-quad SCAN_QUAD_DB=build/vpu_quad/results/3_3_place_gp.odb
+  step scan_quad_fails make --no-print-directory scan-quad-fails SCAN_QUAD_DB=build/vpu_quad/results/3_3_place_gp.odb
   step quad_abstract make --no-print-directory quad-abstract QUAD_ABSTRACT_SOURCE=3_3_place_gp
   step top_early make --no-print-directory ci-top-early
 }
 
+# Four-state reset simulation of the top RTL, and its check on a bad copy
+own_checks() {
+  step fourstate make --no-print-directory fourstate
+  step fourstate_fails make --no-print-directory fourstate-fails
+}
+
+own_checks
 function_checks &
 flow_checks &
 wait
