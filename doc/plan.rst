@@ -416,6 +416,49 @@ and take 400 x 800 um (aspect 2) so that the long west edge faces the two
 SRAMs of the quad. The measured cell area replaces the planning figure at the
 first synthesis, and the die outline is fixed at RTL freeze at about 1.3:1.
 
+Sizes at the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis replaced the planning figures (commit 6ae758c, flow
+reports of ``make quad-cts`` and the top's placement run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Planned cells
+     - Flow synthesis
+     - Area-mapped trial
+   * - ``vpu_quad``, ``RF_DEPTH`` = 16
+     - 16,000
+     - 31,850 (186,274 um\ :sup:`2`)
+     - 16,452 (140,167 um\ :sup:`2`)
+   * - ``vpu_quad``, ``RF_DEPTH`` = 8
+     -
+     -
+     - 14,513 (120,297 um\ :sup:`2`)
+   * - ``vpu_top`` logic
+     - 11,000
+     - 9,339
+     - 6,914
+
+The flow synthesizes the quad without ABC's technology mapping (``-noabc``),
+because ABC's area mapping with the stock adders left the placed quad 7.9 ns
+short of the period, against 1.3 ns without it. That netlist is built from
+small gates, so it counts about twice the cells of the area-mapped trial for
+a third more area. No register-file depth brings it near 16,000 cells (depth
+8 saves about 12%), so ``RF_DEPTH`` stays at 16 and the planned size is
+corrected instead: about 32,000 cells per quad in the flow's mapping (the
+locked ceiling) and about 137,000 for the whole array. The top logic comes in
+below its estimate, and nothing was added to reach it.
+
+The quad outline follows from the measured area: 186,992 um\ :sup:`2` at 50%
+is 374,000 um\ :sup:`2`, laid out as 435.6 x 867.1 um (core 431.0 x 862.2 um).
+The die then grows to 2,678.58 x 2,080 um (1.29:1) to keep the 200 um logic
+channels, with the quad group at x 893.78 to 1,785.26 um. The outline is
+fixed at RTL freeze.
+
 Die size
 ~~~~~~~~
 

@@ -136,6 +136,78 @@ been routed yet, so overflow and DRC counts are open.
      -
      -
      - top_place_1.rst
+   * - vpu_top, lane fences, quad views from the quad's clock tree
+     - placement
+     - 1.560
+     - 0.0
+     - -0.702
+     -
+     -
+     -
+     - top_place_2.rst
+   * - vpu_top, same database, SRAM and gate clock pins on the register tree
+     - clock tree
+     - 1.097
+     - 0.0
+     - 0.054
+     -
+     -
+     -
+     - top_place_2.rst
+   * - vpu_top, same database
+     - global route (stopped)
+     -
+     -
+     -
+     - 42,150
+     -
+     -
+     - top_place_2.rst
+   * - vpu_top, quad rows 97 um apart, lower layer adjustments
+     - clock tree, global route (stopped)
+     - 1.499
+     - 0.0
+     - -0.010
+     - 33,569
+     -
+     -
+     - top_place_2.rst
+   * - vpu_top, crossing repeaters on the far side only
+     - placement
+     - 1.564
+     - 0.0
+     - -0.737
+     -
+     -
+     - 177,207
+     - top_place_2.rst
+   * - vpu_top, same database
+     - clock tree, global route (stopped)
+     - 1.054
+     - 0.0
+     - -0.011
+     - 35,740
+     -
+     - 186,037
+     - top_place_2.rst
+   * - vpu_top, crossing repeaters in pairs
+     - placement
+     - 1.523
+     - 0.0
+     - -0.737
+     -
+     -
+     - 177,131
+     - top_place_2.rst
+   * - vpu_top, same database
+     - clock tree, global route (stopped)
+     - 1.040
+     - 0.0
+     - -0.010
+     - 26,882
+     -
+     - 185,961
+     - top_place_2.rst
    * - vpu_quad, ring outputs from registers (commit 6ae758c)
      - placement
      - +0.025

@@ -46,7 +46,7 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 12345
 
 # Floorplan
-# 1.29:1, with logic channels of 200 um beside quads of 435.6 x 867.1 um
+# 1.29:1, with logic channels of 200 um beside quads of 436.3 x 868.6 um
 export DIE_AREA = 0 0 2678.58 2080
 export CORE_AREA = 10.12 10.88 2668.46 2069.92
 # The stock floorplan step runs repair_timing on the unbuffered netlist, where the
@@ -69,19 +69,24 @@ export PLACE_DENSITY = 0.55
 # round after round without converging, so congestion is judged at global route.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/lanes.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/crossing.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/connect.tcl
+# The detailed improver moves cells out of their fences, which fails the
+# placement check, so legalisation is the last placement step.
+export ENABLE_DPO = 0
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/connect.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(TOP_FLOW)/padding.tcl
+export PRE_CTS_TCL = $(TOP_FLOW)/tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/routed.tcl
 
 export SKIP_REPORT_METRICS ?= 0

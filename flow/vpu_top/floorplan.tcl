@@ -67,16 +67,18 @@ set quad_master [[$block findInst [lindex $quads 0]] getMaster]
 set quad_width [ord::dbu_to_microns [$quad_master getWidth]]
 set quad_height [ord::dbu_to_microns [$quad_master getHeight]]
 
-# The group is centred in the height above the south strip. The central channels
-# carry only the abutting ring wires and the clock trunk.
+# The quads block met1 to met4, the top's signal layers, so every wire between
+# the two logic channels must pass below the group, above it or between its
+# rows. The lower row stands 40 um above the foot of the SRAM columns and the
+# upper row 30 um below the core edge, which leaves about 97 um between the rows
+# for the buses and clock branches that cross at mid height. The vertical
+# channel carries only the abutting ring wires and the clock trunk.
 set channel_x [expr {44 * $site_width}]
-set channel_y [expr {7 * $row_height}]
 set center_x [expr {($core_llx + $core_urx) / 2.0}]
-set center_y [expr {($column_bottom + $core_ury) / 2.0}]
 set group_llx [snap [expr {$center_x - $channel_x / 2.0 - $quad_width}] $site_width $core_llx]
-set group_lly [snap [expr {$center_y - $channel_y / 2.0 - $quad_height}] $row_height $core_lly]
+set group_lly [snap [expr {$column_bottom + 40.0}] $row_height $core_lly]
 set right_x [expr {$group_llx + $quad_width + $channel_x}]
-set upper_y [expr {$group_lly + $quad_height + $channel_y}]
+set upper_y [expr {$core_lly + floor(($core_ury - 30.0 - $quad_height - $core_lly) / $row_height) * $row_height}]
 
 place_macro -macro_name [lindex $quads 0] -location [list $group_llx $group_lly] -orientation R0 -exact
 place_macro -macro_name [lindex $quads 1] -location [list $right_x $group_lly] -orientation MY -exact
@@ -88,5 +90,5 @@ foreach name [concat $srams $quads] {
 }
 
 set logic_channel [expr {$group_llx - ($west_x + $sram_width)}]
-puts [format "Floorplan: SRAM tops from %.2f at a pitch of %.2f, logic channels %.2f um, quad group at (%.2f %.2f)" \
-  $first_top $sram_pitch $logic_channel $group_llx $group_lly]
+puts [format "Floorplan: SRAM tops from %.2f at a pitch of %.2f, logic channels %.2f um, quad rows at %.2f and %.2f, %.2f um apart" \
+  $first_top $sram_pitch $logic_channel $group_lly $upper_y [expr {$upper_y - $group_lly - $quad_height}]]

@@ -13,6 +13,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_WELLTAP"} continue
   set kind [expr {[$master isBlock] ? "macro" : "cell"}]
+  if {$kind eq "cell" && [info exists ::env(TOP_IMAGE_MACROS_ONLY)]} continue
   puts $out [box_line $kind [$inst getBBox]]
 }
 foreach blockage [$block getBlockages] {

@@ -59,3 +59,81 @@ foreach side {west east} {
     create_blockage -region $region -soft
   }
 }
+
+# Lane registers
+# Each lane's beat and row registers go beside its own SRAM pair, so that a
+# column carries one write bus and the read buses of its two lanes, and no SRAM
+# read data crosses the die. The placer's regions are not used here, because it
+# counted far more fixed area in a 60 um strip than the strip holds and
+# diverged. Instead the registers are set out in the strip and held FIRM
+# through global placement, and lanes.tcl then fences them there for
+# legalisation. Only registers keep their lane's name after synthesis.
+# Synthesis merges the line port registers that are equal in all lanes into one
+# copy, which serves all eight SRAMs and stays free.
+#
+# Row registers of SRAM s sit below the middle of the gap at its dout1 edge,
+# beat registers above the middle of the gap at its din0 edge, five to a row
+# on every other row, in order of bit.
+set lane_offset 8.0
+set lane_width 60.0
+set row_height 2.72
+set site_width 0.46
+set core_lly [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set sram_gap 59.56
+set ::lane_strips {}
+for {set quad 0} {$quad < 4} {incr quad} {
+  set strip_bottom 1e9
+  set strip_top -1e9
+  foreach half {0 1} {
+    set box [[$block findInst u_sram_${quad}_${half}.u_macro] getBBox]
+    set sram_left [ord::dbu_to_microns [$box xMin]]
+    set sram_right [ord::dbu_to_microns [$box xMax]]
+    set sram_bottom [ord::dbu_to_microns [$box yMin]]
+    set sram_top [ord::dbu_to_microns [$box yMax]]
+    if {$sram_left < $die_center} {
+      set left [expr {$sram_right + $lane_offset}]
+    } else {
+      set left [expr {$sram_left - $lane_offset - $lane_width}]
+    }
+    set left [expr {round($left / $site_width) * $site_width}]
+
+    set low [expr {$half * 32}]
+    set high [expr {$low + 31}]
+    set groups [list \
+      out_row [expr {$sram_top + $sram_gap / 2.0}] -1 \
+      in_row [expr {$sram_bottom - $sram_gap / 2.0}] 1]
+    foreach {kind start direction} $groups {
+      set members {}
+      set pattern [format {^u_lane%d\.%s\[(\d+)\]\[(\d+)\]} $quad $kind]
+      foreach inst [$block getInsts] {
+        if {[regexp $pattern [string map {\\ ""} [$inst getName]] -> buffer bit]
+            && $bit >= $low && $bit <= $high} {
+          lappend members [list $bit $buffer $inst]
+        }
+      }
+      set members [lsort -integer -index 0 [lsort -integer -index 1 $members]]
+      set start_row [expr {round(($start - $core_lly) / $row_height)}]
+      for {set index 0} {$index < [llength $members]} {incr index} {
+        set inst [lindex $members $index 2]
+        set row [expr {$start_row + $direction * (2 * ($index / 5) + 1)}]
+        set x [expr {$left + ($index % 5) * 12.42}]
+        set y [expr {$core_lly + $row * $row_height}]
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+        $inst setPlacementStatus FIRM
+        set strip_bottom [expr {min($strip_bottom, $y)}]
+        set strip_top [expr {max($strip_top, $y + $row_height)}]
+      }
+    }
+  }
+  set write_flag [$block findInst "u_lane$quad.line_write\$_DFF_PN0_"]
+  if {$write_flag ne "NULL"} {
+    set x [expr {$left + 2 * 12.42}]
+    set y [expr {$core_lly + round(($sram_bottom - $sram_gap / 2.0 - $core_lly) / $row_height) * $row_height}]
+    $write_flag setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $write_flag setPlacementStatus FIRM
+  }
+  lappend ::lane_strips [list $quad $left $strip_bottom [expr {$left + $lane_width}] $strip_top]
+  puts [format "Lane %d registers set out in %.2f %.2f %.2f %.2f" $quad $left $strip_bottom \
+    [expr {$left + $lane_width}] $strip_top]
+}

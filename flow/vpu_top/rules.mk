@@ -10,6 +10,10 @@ TOP_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 TOP_SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 TOP_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 TOP_TIMING_STAGE ?= 3_place
+TOP_SLOW_LIBS = $(TOP_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_VIEWS)/$(TOP_SRAM)_TT_1p8V_25C.lib \
+  $(TOP_QUAD_VIEWS)/vpu_quad_slow.lib
+TOP_FAST_LIBS = $(TOP_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(TOP_VIEWS)/$(TOP_SRAM)_TT_1p8V_25C.lib \
+  $(TOP_QUAD_VIEWS)/vpu_quad_fast.lib
 
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_PROJECT)/flow/vpu_top/config.mk \
@@ -23,7 +27,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   NUM_CORES=$(TOP_CORES)
 
 .PHONY: vpu_top-views vpu_top-synth vpu_top-floorplan vpu_top-place vpu_top-cts \
-        vpu_top-grt vpu_top-timing vpu_top-image vpu_top-early vpu_top-clean
+        vpu_top-grt vpu_top-timing vpu_top-clock vpu_top-image vpu_top-congestion vpu_top-early vpu_top-clean ci-top-early
 
 # Run-time views
 # The SRAM and the quad abstract carry no antenna data, so each input gets a gate
@@ -67,11 +71,21 @@ vpu_top-timing:
 	mkdir -p $(TOP_WORK)/reports
 	REPORT_ODB=$(TOP_RESULTS)/$(TOP_TIMING_STAGE).odb \
 	REPORT_SDC=$(TOP_PROJECT)/constraints/vpu_top.sdc \
-	REPORT_SLOW_LIBS="$(TOP_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_VIEWS)/$(TOP_SRAM)_TT_1p8V_25C.lib $(TOP_QUAD_VIEWS)/vpu_quad_slow.lib" \
-	REPORT_FAST_LIBS="$(TOP_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(TOP_VIEWS)/$(TOP_SRAM)_TT_1p8V_25C.lib $(TOP_QUAD_VIEWS)/vpu_quad_fast.lib" \
+	REPORT_SLOW_LIBS="$(TOP_SLOW_LIBS)" REPORT_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	REPORT_CLOCK_TREE=$(if $(filter 4_% 5_% 6_%,$(TOP_TIMING_STAGE)),1,0) \
 	VPU_MODE=func FLOW_HOME=$(FLOW_HOME) \
 	openroad -exit -no_init -threads $(TOP_CORES) $(TOP_PROJECT)/flow/common/report_timing.tcl \
 	  | tee $(TOP_WORK)/reports/$(TOP_TIMING_STAGE)_timing.rpt
+
+# Clock arrivals after the tree, both corners
+vpu_top-clock:
+	mkdir -p $(TOP_WORK)/reports
+	REPORT_ODB=$(TOP_RESULTS)/4_cts.odb \
+	REPORT_SDC=$(TOP_PROJECT)/constraints/vpu_top.sdc \
+	REPORT_SLOW_LIBS="$(TOP_SLOW_LIBS)" REPORT_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	FLOW_HOME=$(FLOW_HOME) \
+	openroad -exit -no_init -threads $(TOP_CORES) $(TOP_PROJECT)/flow/vpu_top/clock.tcl \
+	  | tee $(TOP_WORK)/reports/4_cts_clock.rpt
 
 # Placed picture
 # OpenROAD writes the outline boxes and klayout draws them, about 800 pixels across.
@@ -81,10 +95,29 @@ vpu_top-image: vpu_top-place
 	TOP_IMAGE_BOXES=$(TOP_WORK)/objects/placed_boxes.txt TOP_IMAGE=$(TOP_PROJECT)/build/flow_top/vpu_top_placed.png \
 	  klayout -zz -r $(TOP_PROJECT)/flow/vpu_top/image.py
 
+# Congestion picture and counts by region, from the heatmap that routed.tcl
+# writes after global routing, or from one of the router's congestion reports
+# (TOP_CONGESTION=.../congestion-10.rpt TOP_CONGESTION_DB=.../4_cts.odb) when it
+# did not finish.
+TOP_CONGESTION ?= $(TOP_WORK)/objects/congestion.csv
+TOP_CONGESTION_DB ?= $(TOP_RESULTS)/5_1_grt.odb
+
+vpu_top-congestion:
+	TOP_IMAGE_DB=$(TOP_CONGESTION_DB) TOP_IMAGE_BOXES=$(TOP_WORK)/objects/routed_boxes.txt TOP_IMAGE_MACROS_ONLY=1 \
+	  openroad -no_init -exit $(TOP_PROJECT)/flow/vpu_top/image.tcl
+	python3 $(TOP_PROJECT)/flow/vpu_top/congestion.py $(TOP_CONGESTION) $(TOP_WORK)/objects/routed_boxes.txt \
+	  | tee $(TOP_WORK)/reports/congestion_regions.rpt
+	TOP_IMAGE_BOXES=$(TOP_WORK)/objects/routed_boxes.txt TOP_IMAGE=$(TOP_PROJECT)/build/flow_top/vpu_top_congestion.png \
+	  klayout -zz -r $(TOP_PROJECT)/flow/vpu_top/image.py
+
 # Early sign-off
 vpu_top-early: vpu_top-synth
 	cd $(TOP_PROJECT) && signoff run signoff/vpu_top.toml --early build/vpu_top/results/1_synth.v \
 	  --out build/signoff/vpu_top.early
+
+# CI runs this after the quad's global placement and its abstract from there
+# (make quad-abstract QUAD_ABSTRACT_SOURCE=3_3_place_gp).
+ci-top-early: vpu_top-early
 
 vpu_top-clean:
 	rm -rf $(TOP_WORK)

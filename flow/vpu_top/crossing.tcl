@@ -1,0 +1,110 @@
+# vpu_top before resizing
+
+set block [ord::get_db_block]
+
+# Crossing repeaters
+# The quads block every signal layer, so a net with pins in both logic channels
+# must cross below the group or between its rows. Left to itself, the buffering
+# of timing-driven placement followed Steiner trees straight across the quads
+# and left some 300 nets between the channels at mid height, which global
+# routing could not clear. Each such net now gets a repeater in each channel at
+# the crossing height, the one on the driver's side driving the other, so that
+# every piece runs straight along a channel or across the crossing.
+set quad_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vpu_quad"} {
+    set box [$inst getBBox]
+    lappend quad_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+  }
+}
+set group_left [tcl::mathfunc::min {*}[lmap box $quad_boxes {lindex $box 0}]]
+set group_right [tcl::mathfunc::max {*}[lmap box $quad_boxes {lindex $box 2}]]
+set group_bottom [tcl::mathfunc::min {*}[lmap box $quad_boxes {lindex $box 1}]]
+set lower_top [tcl::mathfunc::min {*}[lmap box $quad_boxes {lindex $box 3}]]
+set upper_bottom [tcl::mathfunc::max {*}[lmap box $quad_boxes {lindex $box 1}]]
+set south_crossing [expr {$group_bottom - 20.0}]
+set middle_crossing [expr {($lower_top + $upper_bottom) / 2.0}]
+set west_x [expr {$group_left - 40.0}]
+set east_x [expr {$group_right + 40.0}]
+
+proc side_of {x left right} {
+  if {$x < $left + 1.0} {
+    return west
+  } elseif {$x > $right - 1.0} {
+    return east
+  }
+  return middle
+}
+
+set crossing_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+  set driver ""
+  set loads [dict create west {} east {} middle {}]
+  set heights {}
+  foreach pin [$net getITerms] {
+    set box [$pin getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set side [side_of $x $group_left $group_right]
+    if {[$pin isOutputSignal]} {
+      set driver [list $side $y]
+    } else {
+      dict lappend loads $side $pin
+      lappend heights $y
+    }
+  }
+  if {$driver eq ""} continue
+  set driver_side [lindex $driver 0]
+  set west [dict get $loads west]
+  set east [dict get $loads east]
+  switch $driver_side {
+    west { set crossing [expr {[llength $east] > 0}] }
+    east { set crossing [expr {[llength $west] > 0}] }
+    default { set crossing [expr {[llength $west] > 0 && [llength $east] > 0}] }
+  }
+  if {!$crossing} continue
+  set median [lindex [lsort -real $heights] [expr {[llength $heights] / 2}]]
+  lappend crossing_nets [list [$net getName] {*}$driver $west $east $median]
+}
+
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+}
+
+proc sta_pins {pins} {
+  return [lmap pin $pins {get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]
+}
+
+set count 0
+foreach crossing $crossing_nets {
+  lassign $crossing name driver_side driver_y west east median
+  if {$driver_y < $group_bottom || $median < $lower_top} {
+    set y $south_crossing
+  } else {
+    set y $middle_crossing
+  }
+  # The repeater on the far side goes in first, so that the near one drives it.
+  # A driver between the channels counts as west.
+  if {$driver_side eq "east"} {
+    set order [list west $west $west_x east $east $east_x]
+  } else {
+    set order [list east $east $east_x west $west $west_x]
+  }
+  lassign $order far_side far_pins far_x near_side near_pins near_x
+  set far_buffer crossing_${count}_$far_side
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $name -load_pins [sta_pins $far_pins] \
+    -location [list $far_x $y] -buffer_name $far_buffer -net_name ${far_buffer}_net
+  # The new buffer's name gets a number appended, so it is found from its load.
+  set far_input [[[driver_of [[lindex $far_pins 0] getNet]] getInst] findITerm A]
+  set near_buffer crossing_${count}_$near_side
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $name \
+    -load_pins [sta_pins [concat $near_pins [list $far_input]]] \
+    -location [list $near_x $y] -buffer_name $near_buffer -net_name ${near_buffer}_net
+  incr count
+}
+puts "Crossing repeaters: $count nets between the logic channels"
