@@ -16,6 +16,7 @@ module vpu_core
   input  logic             ctl_mimd,
   input  logic             ctl_halt,
   output logic             core_mode,
+  output logic             core_mode_next,
   output logic             halted,
   output logic             trap,
   output logic             running,
@@ -490,6 +491,7 @@ module vpu_core
   logic   decode_ready;
   logic   access_finish;
 
+  assign core_mode_next = state_d != STATE_IDLE;
   assign decode_ready = state_q == STATE_DECODE && count_q != 2'd0 && !ctl_halt;
   assign decode_fire = decode_ready && legal && !is_system;
   assign access_finish = accessing && access_done && !(load_q && data_space);
@@ -547,7 +549,7 @@ module vpu_core
       write_back_valid_q <= 1'b0;
     end else begin
       state_q   <= state_d;
-      core_mode <= state_d != STATE_IDLE;
+      core_mode <= core_mode_next;
       running   <= state_d != STATE_IDLE && state_d != STATE_HALTED;
       halted    <= state_d == STATE_HALTED;
       if (start) begin

@@ -12,7 +12,7 @@ module vpu_pe
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [3:0]  pe_number,
-  input  logic        core_mode,
+  input  logic        core_mode_next,
 
   // operand read, E2 to E3
   input  logic        issue,
@@ -33,7 +33,20 @@ module vpu_pe
   output logic        active,
 
   // execute, E3 to E4
-  input  logic [5:0]  alu_opcode,
+  input  logic        alu_subtract,
+  input  logic        alu_select_sum,
+  input  logic        alu_select_and,
+  input  logic        alu_select_or,
+  input  logic        alu_select_xor,
+  input  logic        alu_select_min,
+  input  logic        alu_select_max,
+  input  logic        alu_select_shift,
+  input  logic        alu_select_compare,
+  input  logic        alu_select_move,
+  input  logic        alu_shift_left,
+  input  logic        alu_shift_arithmetic,
+  input  logic        alu_compare_signed,
+  input  logic        alu_compare_unsigned,
   input  logic        compare_op,
   input  logic        ring_op,
   input  logic        multiply_op,
@@ -42,6 +55,7 @@ module vpu_pe
   input  logic        carry_in,
   input  logic [15:0] ring_in,
   output logic [15:0] alu_result,
+  output logic [15:0] core_result,
   output logic        carry_out,
   output logic [15:0] operand_a,
   output logic [15:0] operand_b,
@@ -60,6 +74,7 @@ module vpu_pe
   input  logic [15:0] core_write_data
 );
 
+  logic        core_mode;
   logic        enable3;
   logic        enable4;
   logic        enable5;
@@ -96,46 +111,62 @@ module vpu_pe
   );
 
   // forwarding, youngest producer first
-  logic [15:0] source0;
-  logic [15:0] source1;
+  // The execute result is the last to settle, so it enters each operand through a final 2:1
+  // multiplexer and the older sources are resolved beside the ALU.
+  logic        execute0;
+  logic        execute1;
+  logic [15:0] older0;
+  logic [15:0] older1;
+
+  assign execute0 = forward0[0] && enable3;
+  assign execute1 = forward1[0] && enable3;
 
   always_comb begin
-    if (forward0[0] && enable3) begin
-      source0 = alu_result;
-    end else if (forward0[1] && enable4) begin
-      source0 = result4_q;
+    if (forward0[1] && enable4) begin
+      older0 = result4_q;
     end else if (forward0[2] && enable5) begin
-      source0 = stage5_value;
+      older0 = stage5_value;
     end else begin
-      source0 = read_data0;
+      older0 = read_data0;
     end
   end
 
   always_comb begin
-    if (forward1[0] && enable3) begin
-      source1 = alu_result;
-    end else if (forward1[1] && enable4) begin
-      source1 = result4_q;
+    if (forward1[1] && enable4) begin
+      older1 = result4_q;
     end else if (forward1[2] && enable5) begin
-      source1 = stage5_value;
+      older1 = stage5_value;
     end else begin
-      source1 = read_data1;
+      older1 = read_data1;
     end
   end
 
-  assign store_data = source1;
+  assign store_data = execute1 ? alu_result : older1;
 
-  // operand B
-  logic [15:0] source_b;
+  // operand B without the execute result
+  logic [15:0] older_b;
 
   always_comb begin
     case (operand_b_select)
-      BSEL_RS2: source_b = source1;
-      BSEL_IMM: source_b = immediate;
-      BSEL_PE:  source_b = {12'b0, pe_number};
-      default:  source_b = 16'b0;
+      BSEL_RS2: older_b = older1;
+      BSEL_IMM: older_b = immediate;
+      BSEL_PE:  older_b = {12'b0, pe_number};
+      default:  older_b = 16'b0;
     endcase
   end
+
+  // operand inputs
+  logic        execute_a;
+  logic        execute_b;
+  logic [15:0] operand_a_d;
+  logic [15:0] operand_b_d;
+  logic [15:0] ring_out_d;
+
+  assign execute_a = !core_mode && execute0;
+  assign execute_b = !core_mode && operand_b_select == BSEL_RS2 && execute1;
+  assign operand_a_d = execute_a ? alu_result : core_mode ? core_operand_a : older0;
+  assign operand_b_d = execute_b ? alu_result : core_mode ? core_operand_b : older_b;
+  assign ring_out_d = execute0 ? alu_result : older0;
 
   // mask, with the flag of a compare in execute forwarded
   logic flag_now;
@@ -153,6 +184,16 @@ module vpu_pe
   end
 
   assign active = issue && mask_pass;
+
+  // Each PE keeps its own copy of the core's mode register. A single register drove about 250
+  // operand and write-port loads across the quad and its buffer tree failed setup.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_mode <= 1'b0;
+    end else begin
+      core_mode <= core_mode_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,11 +214,11 @@ module vpu_pe
   // operand and ring output registers, E3
   always_ff @(posedge clk) begin
     if (operand_load) begin
-      operand_a_q <= core_mode ? core_operand_a : source0;
-      operand_b_q <= core_mode ? core_operand_b : source_b;
+      operand_a_q <= operand_a_d;
+      operand_b_q <= operand_b_d;
     end
     if (ring_load) begin
-      ring_out_q <= source0;
+      ring_out_q <= ring_out_d;
     end
   end
 
@@ -187,14 +228,28 @@ module vpu_pe
 
   // execute
   vpu_pe_alu u_alu (
-    .opcode     (alu_opcode),
-    .operand_a  (operand_a_q),
-    .operand_b  (operand_b_q),
-    .carry_chain(carry_chain),
-    .carry_in   (carry_in),
-    .result     (alu_result),
-    .carry_out  (carry_out),
-    .compare    (alu_compare)
+    .subtract        (alu_subtract),
+    .select_sum      (alu_select_sum),
+    .select_and      (alu_select_and),
+    .select_or       (alu_select_or),
+    .select_xor      (alu_select_xor),
+    .select_min      (alu_select_min),
+    .select_max      (alu_select_max),
+    .select_shift    (alu_select_shift),
+    .select_compare  (alu_select_compare),
+    .select_move     (alu_select_move),
+    .shift_left      (alu_shift_left),
+    .shift_arithmetic(alu_shift_arithmetic),
+    .compare_signed  (alu_compare_signed),
+    .compare_unsigned(alu_compare_unsigned),
+    .operand_a       (operand_a_q),
+    .operand_b       (operand_b_q),
+    .carry_chain     (carry_chain),
+    .carry_in        (carry_in),
+    .result          (alu_result),
+    .chained_result  (core_result),
+    .carry_out       (carry_out),
+    .compare         (alu_compare)
   );
 
   vpu_multiplier u_multiplier (

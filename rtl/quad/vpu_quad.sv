@@ -71,7 +71,20 @@ module vpu_quad #(
   logic [2:0]       pe_forward1;
   logic [1:0]       pe_operand_b_select;
   logic [15:0]      pe_immediate;
-  logic [5:0]       alu_opcode;
+  logic             alu_subtract;
+  logic             alu_select_sum;
+  logic             alu_select_and;
+  logic             alu_select_or;
+  logic             alu_select_xor;
+  logic             alu_select_min;
+  logic             alu_select_max;
+  logic             alu_select_shift;
+  logic             alu_select_compare;
+  logic             alu_select_move;
+  logic             alu_shift_left;
+  logic             alu_shift_arithmetic;
+  logic             alu_compare_signed;
+  logic             alu_compare_unsigned;
   logic             compare_op;
   logic             ring_op;
   logic             ring_right;
@@ -91,6 +104,7 @@ module vpu_quad #(
   // The core uses the adders and operand registers of PE 0 and PE 1 only.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][15:0] alu_result;
+  logic [3:0][15:0] core_result;
   logic [3:0]       carry_out;
   logic [3:0][15:0] operand_a;
   logic [3:0][15:0] operand_b;
@@ -100,6 +114,7 @@ module vpu_quad #(
 
   // core
   logic        core_mode;
+  logic        core_mode_next;
   logic        start;
   logic [8:0]  start_word;
   logic        core_issue;
@@ -167,7 +182,20 @@ module vpu_quad #(
     .pe_immediate       (pe_immediate),
     .pe_store_data      (store_data),
     .pe_active          (active),
-    .alu_opcode         (alu_opcode),
+    .alu_subtract       (alu_subtract),
+    .alu_select_sum     (alu_select_sum),
+    .alu_select_and     (alu_select_and),
+    .alu_select_or      (alu_select_or),
+    .alu_select_xor     (alu_select_xor),
+    .alu_select_min     (alu_select_min),
+    .alu_select_max     (alu_select_max),
+    .alu_select_shift   (alu_select_shift),
+    .alu_select_compare (alu_select_compare),
+    .alu_select_move    (alu_select_move),
+    .alu_shift_left     (alu_shift_left),
+    .alu_shift_arithmetic(alu_shift_arithmetic),
+    .alu_compare_signed (alu_compare_signed),
+    .alu_compare_unsigned(alu_compare_unsigned),
     .compare_op         (compare_op),
     .ring_op            (ring_op),
     .ring_right         (ring_right),
@@ -203,6 +231,7 @@ module vpu_quad #(
     .ctl_mimd          (ctl_mimd),
     .ctl_halt          (ctl_halt),
     .core_mode         (core_mode),
+    .core_mode_next    (core_mode_next),
     .halted            (st_halted),
     .trap              (st_trap),
     .running           (st_busy),
@@ -223,7 +252,7 @@ module vpu_quad #(
     .alu_opcode        (core_alu_opcode),
     .issue_operand_a   (core_operand_a),
     .issue_operand_b   (core_operand_b),
-    .alu_result        ({alu_result[1], alu_result[0]}),
+    .alu_result        ({core_result[1], core_result[0]}),
     .operand_a         ({operand_a[1], operand_a[0]}),
     .operand_b         ({operand_b[1], operand_b[0]}),
     .write_enable      (core_write_enable),
@@ -259,7 +288,7 @@ module vpu_quad #(
       .rst_n            (rst_n),
       .scan_en          (scan_en),
       .pe_number        ({quad_id, 2'(i)}),
-      .core_mode        (core_mode),
+      .core_mode_next   (core_mode_next),
       .issue            (pe_issue),
       .mask_mode        (pe_mask_mode),
       .operand_load     (pe_operand_load),
@@ -276,7 +305,20 @@ module vpu_quad #(
       .read_data1       (read_data1[i]),
       .store_data       (store_data[i]),
       .active           (active[i]),
-      .alu_opcode       (alu_opcode),
+      .alu_subtract     (alu_subtract),
+      .alu_select_sum   (alu_select_sum),
+      .alu_select_and   (alu_select_and),
+      .alu_select_or    (alu_select_or),
+      .alu_select_xor   (alu_select_xor),
+      .alu_select_min   (alu_select_min),
+      .alu_select_max   (alu_select_max),
+      .alu_select_shift (alu_select_shift),
+      .alu_select_compare(alu_select_compare),
+      .alu_select_move  (alu_select_move),
+      .alu_shift_left   (alu_shift_left),
+      .alu_shift_arithmetic(alu_shift_arithmetic),
+      .alu_compare_signed(alu_compare_signed),
+      .alu_compare_unsigned(alu_compare_unsigned),
       .compare_op       (compare_op),
       .ring_op          (ring_op),
       .multiply_op      (multiply_op),
@@ -285,6 +327,7 @@ module vpu_quad #(
       .carry_in         (carry_in[i]),
       .ring_in          (ring_in[i]),
       .alu_result       (alu_result[i]),
+      .core_result      (core_result[i]),
       .carry_out        (carry_out[i]),
       .operand_a        (operand_a[i]),
       .operand_b        (operand_b[i]),

@@ -45,7 +45,20 @@ module vpu_quad_control
   input  logic [3:0]       pe_active,
 
   // PE execute and write stages
-  output logic [5:0]       alu_opcode,
+  output logic             alu_subtract,
+  output logic             alu_select_sum,
+  output logic             alu_select_and,
+  output logic             alu_select_or,
+  output logic             alu_select_xor,
+  output logic             alu_select_min,
+  output logic             alu_select_max,
+  output logic             alu_select_shift,
+  output logic             alu_select_compare,
+  output logic             alu_select_move,
+  output logic             alu_shift_left,
+  output logic             alu_shift_arithmetic,
+  output logic             alu_compare_signed,
+  output logic             alu_compare_unsigned,
   output logic             compare_op,
   output logic             ring_op,
   output logic             ring_right,
@@ -140,7 +153,6 @@ module vpu_quad_control
   // control registers following the operation
   logic       s3_write;
   logic [3:0] s3_rd;
-  logic [5:0] s3_opcode;
   logic       s3_compare;
   logic       s3_ring;
   logic       s3_ring_right;
@@ -183,10 +195,35 @@ module vpu_quad_control
     end
   end
 
+  // ALU selects, decoded a stage early so that no opcode decode sits in execute
+  logic [5:0] execute_opcode;
+
+  assign execute_opcode = core_mode ? core_alu_opcode : opcode;
+
   always_ff @(posedge clk) begin
     if (!core_mode || core_issue) begin
-      s3_opcode <= core_mode ? core_alu_opcode : opcode;
+      alu_subtract <= execute_opcode == OP_SUB || execute_opcode == OP_MIN
+                   || execute_opcode == OP_MAX || execute_opcode == OP_CMPLT
+                   || execute_opcode == OP_CMPLTU;
+      alu_select_sum <= execute_opcode == OP_ADD || execute_opcode == OP_SUB;
+      alu_select_and <= execute_opcode == OP_AND;
+      alu_select_or <= execute_opcode == OP_OR;
+      alu_select_xor <= execute_opcode == OP_XOR;
+      alu_select_min <= execute_opcode == OP_MIN;
+      alu_select_max <= execute_opcode == OP_MAX;
+      alu_select_shift <= execute_opcode == OP_SHL || execute_opcode == OP_SHR
+                       || execute_opcode == OP_SRA;
+      alu_select_compare <= execute_opcode == OP_CMPEQ || execute_opcode == OP_CMPLT
+                         || execute_opcode == OP_CMPLTU;
+      alu_select_move <= execute_opcode == OP_MOV;
+      alu_shift_left <= execute_opcode == OP_SHL;
+      alu_shift_arithmetic <= execute_opcode == OP_SRA;
+      alu_compare_signed <= execute_opcode == OP_CMPLT;
+      alu_compare_unsigned <= execute_opcode == OP_CMPLTU;
     end
+  end
+
+  always_ff @(posedge clk) begin
     s3_rd              <= rd_index;
     s3_ring_right      <= opcode == OP_RSHR;
     s3_multiply_signed <= opcode == OP_MULH;
@@ -196,7 +233,6 @@ module vpu_quad_control
     s5_rd              <= s4_rd;
   end
 
-  assign alu_opcode = s3_opcode;
   assign compare_op = s3_compare;
   assign ring_op = s3_ring;
   assign ring_right = s3_ring_right;
