@@ -15,7 +15,7 @@ help:
 	@echo "quad:     quad-synth quad-floorplan quad-place quad-cts quad-route quad-final quad-clean"
 	@echo "          quad-step STEP=<ORFS target>"
 	@echo "checks:   ci-flow (ci-quad-tests check-floorplan-tests ci-quad check-floorplan-quad at global placement)"
-	@echo "          early-quad quad-timing [QUAD_TIMING_STAGE=4_cts]"
+	@echo "          early-quad quad-timing [QUAD_TIMING_STAGE=4_cts] signoff-quad"
 	@echo "top:      see flow/vpu_top/rules.mk"
 
 # Quad partition
@@ -153,6 +153,11 @@ quad-timing:
 # Sign-off's early checks on the placed quad
 early-quad:
 	signoff run signoff/vpu_quad.toml --early $(QUAD_RESULTS)/3_place.odb --out $(BUILD_DIR)/signoff/vpu_quad.early
+
+# Whole sign-off of the finished quad
+.PHONY: signoff-quad
+signoff-quad:
+	signoff run signoff/vpu_quad.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/vpu_quad
 
 # Top level
 -include $(PROJECT_DIR)/flow/vpu_top/rules.mk

@@ -24,7 +24,22 @@ set ::TIMING_MODE func
 set ::abstract_view 1
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 read_sdc $::env(QUAD_SDC)
-estimate_parasitics -placement
+
+# Parasitics
+# A routed stage has its extraction per corner (6_final_slow.spef and so on) or
+# one for all corners. Before routing they are estimated from the placement.
+set spef_corner $::env(RESULTS_DIR)/${stage}_$corner.spef
+set spef_stage $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef_corner]} {
+    read_spef $spef_corner
+    puts "abstract: parasitics from $spef_corner"
+} elseif {[file exists $spef_stage]} {
+    read_spef $spef_stage
+    puts "abstract: parasitics from $spef_stage"
+} else {
+    estimate_parasitics -placement
+    puts "abstract: parasitics estimated from the placement"
+}
 
 # write_timing_model folds the clock source latency into the arcs
 set_clock_latency -source 0 [all_clocks]

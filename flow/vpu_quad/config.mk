@@ -34,7 +34,9 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 12345
 
 # Floorplan
-export CORE_UTILIZATION = 50
+# At 50% the placer's congestion stayed at 1.37 and global route overflowed on
+# met1 to met4 at any layer adjustment, so the core has 19% more area.
+export CORE_UTILIZATION = 42
 export CORE_ASPECT_RATIO = 2
 export CORE_MARGIN = 2
 export POST_FLOORPLAN_TCL = $(QUAD_FLOW)/floorplan.tcl
@@ -64,5 +66,11 @@ export POST_CTS_TCL = $(QUAD_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 
-# Routing
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/padding.tcl
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(QUAD_FLOW)/global_route.tcl
+# Antennas are repaired with a margin in the hook instead of the stock repair
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(QUAD_FLOW)/antennas.tcl
+
+# Finish
+export POST_FINAL_REPORT_TCL = $(QUAD_FLOW)/final.tcl
