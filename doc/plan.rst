@@ -456,8 +456,15 @@ below its estimate, and nothing was added to reach it.
 The quad outline follows from the measured area: 186,992 um\ :sup:`2` at 50%
 is 374,000 um\ :sup:`2`, laid out as 435.6 x 867.1 um (core 431.0 x 862.2 um).
 The die then grows to 2,678.58 x 2,080 um (1.29:1) to keep the 200 um logic
-channels, with the quad group at x 893.78 to 1,785.26 um. The outline is
-fixed at RTL freeze.
+channels, with the quad group at x 893.78 to 1,785.26 um.
+
+That first outline placed but did not route. Global placement reported a
+congestion of 1.37, and global routing overflowed on met2 and met4 over the
+register files and multipliers with every layer adjustment tried. The quad is
+now sized at 42% (475.7 x 947.4 um), where global routing has no overflow.
+Two such quads stacked with their channel need about 1,915 um of the 1,930 um
+above the south strip, so the top's floorplan and the die outline are derived
+again before RTL freeze.
 
 Die size
 ~~~~~~~~
