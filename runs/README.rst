@@ -4,8 +4,10 @@ Runs
 Each run that decided something has a record beside this file. Timing is at
 ss_100C_1v60 with 5% derates and 0.37 ns setup uncertainty, hold at
 ff_n40C_1v95, from ``make quad-timing`` (placement parasitics). Before the
-clock tree the clocks are ideal, so hold there is only a guide. Nothing has
-been routed yet, so overflow and DRC counts are open.
+clock tree the clocks are ideal, so hold there is only a guide. Global-route
+timing is the flow's own at the end of its repair, with global-route
+parasitics and the flow's 0.05 ns margins. Nothing has been routed in detail
+yet, so DRC counts are open.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +93,42 @@ been routed yet, so overflow and DRC counts are open.
      -
      - 226,332
      - quad_place_3.rst
+   * - vpu_quad, current RTL, core at 50%
+     - clock tree
+     - -0.15
+     - -0.27
+     - 0.05
+     -
+     -
+     - 227,583
+     - quad_route_1.rst
+   * - vpu_quad, same database
+     - global route (stopped)
+     -
+     -
+     -
+     - not removed
+     -
+     - 227,583
+     - quad_route_1.rst
+   * - vpu_quad, core at 42%
+     - clock tree
+     - 0.05
+     -
+     - 0.05
+     -
+     -
+     - 234,067
+     - quad_route_1.rst
+   * - vpu_quad, same database, layer adjustments 0.4, 0.1, 0.15, 0.0
+     - global route
+     - -0.052
+     - -0.1
+     - 0.054
+     - 0
+     -
+     - 235,851
+     - quad_route_1.rst
    * - vpu_top, stand-in quads, routability-driven placer
      - global placement (stopped)
      -
@@ -226,6 +264,51 @@ been routed yet, so overflow and DRC counts are open.
      -
      -
      - quad_ring_outputs.rst
+   * - vpu_top, quad memory pins at their SRAMs, 200 um channels
+     - clock tree, global route (stopped)
+     - 0.306
+     - 0.0
+     - 0.059
+     - 21,574
+     -
+     - 221,090
+     - top_route_1.rst
+   * - vpu_top, 300 um logic channels
+     - clock tree, global route (stopped)
+     - 0.203
+     - 0.0
+     - 0.042
+     - 12,085
+     -
+     - 233,199
+     - top_route_1.rst
+   * - vpu_top, 200 um channels, cells moved off the quads
+     - clock tree, global route (stopped at 5)
+     - 0.293
+     - 0.0
+     - 0.059
+     - >= 30,797 (5 iterations)
+     -
+     - 225,240
+     - top_route_1.rst
+   * - vpu_top, 300 um channels, cells moved off the quads
+     - clock tree, global route (stopped)
+     - 0.086
+     - 0.0
+     - 0.081
+     - 10,451
+     -
+     - 237,283
+     - top_route_1.rst
+   * - vpu_top, rows 166 um apart, nearer crossing
+     - clock tree, global route (stopped)
+     - 0.221
+     - 0.0
+     - -0.033
+     - 5,668
+     -
+     - 240,896
+     - top_route_1.rst
 
 Run times of the last quad build on 8 threads, in seconds: synthesis 58,
 floorplan 29, tap cells and grid 7, first global placement and scan stitching

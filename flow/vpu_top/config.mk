@@ -46,9 +46,10 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 12345
 
 # Floorplan
-# 1.29:1, with logic channels of 200 um beside quads of 436.3 x 868.6 um
-export DIE_AREA = 0 0 2678.58 2080
-export CORE_AREA = 10.12 10.88 2668.46 2069.92
+# 1.27:1, with logic channels of 300 um beside quads of 480.6 x 957.3 um
+# and 166 um between the quad rows
+export DIE_AREA = 0 0 2968.38 2332.96
+export CORE_AREA = 10.12 10.88 2958.26 2322.88
 # The stock floorplan step runs repair_timing on the unbuffered netlist, where the
 # core reset's fanout of 800 alone kept it busy for hundreds of iterations.
 # Buffering is left to repair_design in placement.

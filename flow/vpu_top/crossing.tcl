@@ -27,6 +27,32 @@ set middle_crossing [expr {($lower_top + $upper_bottom) / 2.0}]
 set west_x [expr {$group_left - 40.0}]
 set east_x [expr {$group_right + 40.0}]
 
+# Cells left over the quads
+# Global placement leaves about 230 of its own buffers over the quads. Counted
+# there, their nets had no pin in one of the channels and got no repeaters, and
+# legalisation then put the buffer in a channel with a net straight across the
+# quad. They are moved to the channel beside their quad before the nets are
+# sorted.
+set group_middle [expr {($group_left + $group_right) / 2.0}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  foreach quad $quad_boxes {
+    lassign $quad left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+      set new_x [expr {$x < $group_middle ? $group_left - 10.0 - $width : $group_right + 10.0}]
+      $inst setLocation [ord::microns_to_dbu $new_x] [$box yMin]
+      incr moved
+      break
+    }
+  }
+}
+puts "Crossing: $moved cells moved off the quads"
+
 proc side_of {x left right} {
   if {$x < $left + 1.0} {
     return west
@@ -83,7 +109,10 @@ proc sta_pins {pins} {
 set count 0
 foreach crossing $crossing_nets {
   lassign $crossing name driver_side driver_y west east median
-  if {$driver_y < $group_bottom || $median < $lower_top} {
+  # Nets driven from the south strip cross there, the others at the nearer crossing.
+  set to_south [expr {abs($median - $south_crossing)}]
+  set to_middle [expr {abs($median - $middle_crossing)}]
+  if {$driver_y < $group_bottom || $to_south < $to_middle} {
     set y $south_crossing
   } else {
     set y $middle_crossing

@@ -79,7 +79,9 @@ set lane_width 60.0
 set row_height 2.72
 set site_width 0.46
 set core_lly [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-set sram_gap 59.56
+set lower_box [[$block findInst u_sram_0_1.u_macro] getBBox]
+set upper_box [[$block findInst u_sram_0_0.u_macro] getBBox]
+set sram_gap [ord::dbu_to_microns [expr {[$upper_box yMin] - [$lower_box yMax]}]]
 set ::lane_strips {}
 for {set quad 0} {$quad < 4} {incr quad} {
   set strip_bottom 1e9

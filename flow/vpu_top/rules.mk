@@ -1,7 +1,7 @@
 # vpu_top make targets, included by the root Makefile
 
 TOP_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_WORK = $(TOP_PROJECT)/build/vpu_top
+TOP_WORK ?= $(TOP_PROJECT)/build/vpu_top
 TOP_RESULTS = $(TOP_WORK)/results
 TOP_VIEWS = $(TOP_WORK)/views
 TOP_QUAD_VIEWS ?= $(TOP_PROJECT)/build/vpu_quad/results
