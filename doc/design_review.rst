@@ -276,8 +276,13 @@ Where a test is weaker than the table suggests, it is listed here.
 * DR-11 and DR-13. The first global route of the placed top did not
   converge: about 200 signals crossed between the west and east logic
   channels, because the placer put the line unit's row registers beside the
-  line pins instead of beside their SRAMs. The records of the top's runs give
-  the figures.
+  line pins instead of beside their SRAMs. With the lane registers fenced
+  beside their SRAMs, the quads' memory pins placed facing their SRAMs,
+  300 um logic channels and the quad rows 166 um apart, the overflow after
+  ten iterations fell from 26,882 to 5,668, most of it in the crossing
+  between the quad rows. The count of about 230 signals per channel left out
+  the quads' own memory wiring, which brings the worst channel to about 600
+  nets. The records of the top's runs give the figures.
 * DR-19. The bench may not override ``RF_DEPTH``, so the MIMD run at
   ``RF_DEPTH`` = 8 has not been run as a project test.
 

@@ -11,6 +11,10 @@ sky130 (sky130hd cells) at 81 MHz as two levels: the hardened quad partition
 
 ![Placed top level](doc/images/vpu_top_placed.png)
 
+The placed top (commit f1e4272): SRAM columns west and east, the four quads
+in the middle, standard cells in the logic channels and the south strip. Its
+global-route congestion is in `doc/images/vpu_top_congestion.png`.
+
 The specification is `doc/plan.rst` (design, floorplan, clocking) with
 `doc/interface.rst` (ports, operation encoding, register map, resets); the
 review findings and their tests are in `doc/design_review.rst`, and every run
@@ -31,17 +35,18 @@ the SRAM's arcs rest on its typical-only view and are estimates.
 | Top about 11,000 cells | 9,339 | top flow synthesis, 4b16d5c |
 | Quad utilization starts at 50% | 50.2% placed at 58.1% but did not route (global-route overflow on met2 and met4); now 42%, 475.7 x 947.4 um, global route without overflow | `make quad-cts`, 6ae758c; `runs/quad_route_1.rst` |
 | Quad placed WNS within 5% of the period (-0.62 ns) | +0.025 ns, TNS 0 at 50%; -0.052 ns after global route at 42% | `make quad-timing`, 6ae758c; `runs/quad_route_1.rst` |
-| Top placed WNS within 5% of the period | +1.523 ns placed, +1.040 ns after the clock tree (hold -0.010 ns) | `runs/top_place_2.rst`, 4b16d5c |
+| Top placed WNS within 5% of the period | +1.523 ns placed on the first floorplan; +0.221 ns after the clock tree on the current one (hold -0.033 ns) | `runs/top_place_2.rst`, 4b16d5c; `runs/top_route_1.rst` run 5, f1e4272 |
 | Ring ports 8.0 ns in and out | in the quad SDC, unchanged | |
-| Plain top channels at most 25 um | 20.24 x 19.04 um central channels | top floorplan, 4b16d5c |
-| Outline about 1.3:1 | 2,678.58 x 2,080 um (1.29:1), first cut | top floorplan, 4b16d5c |
-| Clock insertion at most 6.0 ns | 4.96 ns at the top's latest register (estimate, placement parasitics) | `runs/top_place_2.rst` |
+| Plain top channels at most 25 um | 20.24 um vertical central channel; the rows are 166 um apart for crossing nets | `runs/top_route_1.rst`, f1e4272 |
+| Outline about 1.3:1 | 2,968.38 x 2,332.96 um (1.27:1), not yet fixed | `runs/top_route_1.rst`, f1e4272 |
+| Clock insertion at most 6.0 ns | 4.96 ns at the top's latest register on the first floorplan (estimate, placement parasitics) | `runs/top_place_2.rst`, 4b16d5c |
 | Neighbouring quads' ring-register skew at most 0.6 ns | 0.162 ns (estimate, placement parasitics) | `make flat-timing FLAT_SOURCE=placed`, a7fb73f |
 | Static IR drop at most 3% (1.0% quad, 2.0% top) | open | |
 | Mutants: 85% of 30, 70% of 20 in control | top 28/30, 20/20; quad 30/30, 18/20 | `signoff --only mutants`, 6659474 |
 | Coverage 90% of lines and branches | top 100% and 99.8%; quad 100% and 100% | `signoff --only coverage`, 6659474 |
 | Setup and hold in every mode at both corners, routed | open | |
 | DRC and LVS clean | open | |
+| Top global route without overflow (review finding DR-11) | 5,668 after ten extra iterations, down from 26,882 | `runs/top_route_1.rst` run 5, f1e4272 |
 
 **Closed:** the specification, the reference model, the RTL of both levels,
 the bench with mutants, coverage and a fault per review finding, the
@@ -50,10 +55,10 @@ placement on the designed floorplan, placed timing at both levels, and the
 project's own four-state, scan-shift and flat-timing scripts.
 
 **Open:** detailed routing, GDS and the whole sign-off run at both levels
-(the quad's detailed route had 28,565 violations after its first pass); the
-top's floorplan for the 42% quad and its global route, which has not
-converged yet (review finding DR-11); the top's scan chains; IR drop; flat
-timing on routed data; RTL freeze. The rows of
+(the quad's detailed route, on its earlier pin plan, had 28,565 violations
+after its first pass); the top's global route, which still overflows
+(review finding DR-11); the top's scan chains; IR drop; flat timing on
+routed data; the die outline and RTL freeze. The rows of
 `signoff/pending` list every known miss with its figure.
 
 The design is **not signed off**. Sign-off is the machine's `signoff`
