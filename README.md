@@ -88,7 +88,9 @@ The project needs, on the machine that builds it:
 | `make quad-timing` | Placed timing of the quad at ss_100C_1v60 and ff_n40C_1v95 |
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 
-`build/` holds everything that is made; nothing in it is committed.
+`build/` holds everything that is made; nothing in it is committed. `make ci`
+on a fresh clone of commit f1e4272 with an empty `HOME` printed
+`10 passed, 0 failed` in about ten minutes on 15 cores.
 
 ## Layout of the repository
 
