@@ -35,11 +35,11 @@ the SRAM's arcs rest on its typical-only view and are estimates.
 | Top about 11,000 cells | 9,339 | top flow synthesis, 4b16d5c |
 | Quad utilization starts at 50% | 50.2% placed at 58.1% but did not route (global-route overflow on met2 and met4); now 42%, 475.7 x 947.4 um, global route without overflow | `make quad-cts`, 6ae758c; `runs/quad_route_1.rst` |
 | Quad placed WNS within 5% of the period (-0.62 ns) | +0.025 ns, TNS 0 at 50%; -0.052 ns after global route at 42% | `make quad-timing`, 6ae758c; `runs/quad_route_1.rst` |
-| Top placed WNS within 5% of the period | +1.523 ns placed on the first floorplan; +0.221 ns after the clock tree on the current one (hold -0.033 ns) | `runs/top_place_2.rst`, 4b16d5c; `runs/top_route_1.rst` run 5, f1e4272 |
+| Top placed WNS within 5% of the period | +1.523 ns placed on the first floorplan; +0.221 ns after the clock tree on the current one (hold -0.033 ns) | `runs/top_place_2.rst`, 38c26ab; `runs/top_route_1.rst` run 5, f1e4272 |
 | Ring ports 8.0 ns in and out | in the quad SDC, unchanged | |
 | Plain top channels at most 25 um | 20.24 um vertical central channel; the rows are 166 um apart for crossing nets | `runs/top_route_1.rst`, f1e4272 |
 | Outline about 1.3:1 | 2,968.38 x 2,332.96 um (1.27:1), not yet fixed | `runs/top_route_1.rst`, f1e4272 |
-| Clock insertion at most 6.0 ns | 4.96 ns at the top's latest register on the first floorplan (estimate, placement parasitics) | `runs/top_place_2.rst`, 4b16d5c |
+| Clock insertion at most 6.0 ns | 4.96 ns at the top's latest register on the first floorplan (estimate, placement parasitics) | `runs/top_place_2.rst`, 38c26ab |
 | Neighbouring quads' ring-register skew at most 0.6 ns | 0.162 ns (estimate, placement parasitics) | `make flat-timing FLAT_SOURCE=placed`, a7fb73f |
 | Static IR drop at most 3% (1.0% quad, 2.0% top) | open | |
 | Mutants: 85% of 30, 70% of 20 in control | top 28/30, 20/20; quad 30/30, 18/20 | `signoff --only mutants`, 6659474 |
