@@ -17,6 +17,7 @@ help:
 	@echo "checks:   ci-flow (ci-quad-tests check-floorplan-tests ci-quad check-floorplan-quad at global placement)"
 	@echo "          early-quad quad-timing [QUAD_TIMING_STAGE=4_cts] signoff-quad"
 	@echo "top:      see flow/vpu_top/rules.mk"
+	@echo "all:      signoff (every level to GDS, sign-off of both levels, own checks)"
 
 # Quad partition
 QUAD_WORK = $(BUILD_DIR)/vpu_quad
@@ -158,6 +159,28 @@ early-quad:
 .PHONY: signoff-quad
 signoff-quad:
 	signoff run signoff/vpu_quad.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/vpu_quad
+
+# Whole sign-off of the finished top, with the quad's final views
+.PHONY: signoff-top
+signoff-top:
+	signoff run signoff/vpu_top.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/vpu_top
+
+# Every level from the committed files to GDS, then sign-off of both levels and
+# the project's own checks. Each step runs even when an earlier check fails, and
+# the target fails if any of them did.
+SIGNOFF_CHECKS = signoff-quad signoff-top flat-timing fourstate scan-quad scan-top check-channels check-ir
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory quad-final
+	$(MAKE) --no-print-directory quad-abstract QUAD_ABSTRACT_SOURCE=6_final
+	$(MAKE) --no-print-directory vpu_top-final
+	@failed=""; \
+	for step in $(SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # Top level
 -include $(PROJECT_DIR)/flow/vpu_top/rules.mk

@@ -99,6 +99,75 @@ scan-quad-fails:
 		echo "scan-quad-fails: the swapped pair was not caught on chain 2 alone, see $(SCAN_WORK)/swapped.log"; exit 1; \
 	fi
 
+# Scan shift of the top netlist, with the quad netlist in all four instances
+.PHONY: scan-top scan-top-fails
+SCAN_TOP_WORK = $(CHECKS_WORK)/scan_top
+TOP_STAGES = $(addprefix $(CHECKS_PROJECT)/build/vpu_top/results/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)
+SCAN_TOP_DB ?= $(lastword $(wildcard $(TOP_STAGES)))
+SCAN_TOP_QUAD_DB ?= $(SCAN_QUAD_DB)
+
+# The chain table gives each chain's length, quad chains included, and the
+# order of the top flops. Its script fails on a flop or quad chain left out, a
+# missing lockup, a mixed clock, a clock gate or flop off scan_en, or a chain
+# that ends on a synchronizer's first stage.
+define scan_top_netlist
+	@test -n "$(SCAN_TOP_DB)" || { echo "scan-top: no placed top database under build/vpu_top/results"; exit 1; }
+	@test -n "$(SCAN_TOP_QUAD_DB)" || { echo "scan-top: no placed quad database under build/vpu_quad/results"; exit 1; }
+	@mkdir -p $(SCAN_TOP_WORK)
+	@echo "scan-top: top from $(SCAN_TOP_DB), quads from $(SCAN_TOP_QUAD_DB)"
+	SCAN_DB=$(SCAN_TOP_QUAD_DB) SCAN_CHAINS=$(SCAN_TOP_WORK)/quad_chains.txt SCAN_NETLIST=$(SCAN_TOP_WORK)/vpu_quad.v \
+		openroad -exit -no_init -threads 1 $(SCAN_TESTS)/chains.tcl > $(SCAN_TOP_WORK)/quad_chains.log 2>&1 \
+		|| { tail -5 $(SCAN_TOP_WORK)/quad_chains.log; exit 1; }
+	SCAN_DB=$(SCAN_TOP_DB) SCAN_QUAD_CHAINS=$(SCAN_TOP_WORK)/quad_chains.txt SCAN_TABLE=$(SCAN_TOP_WORK)/table.txt \
+		SCAN_TOP_FLOPS=$(SCAN_TOP_WORK)/top_flops.txt SCAN_NETLIST=$(SCAN_TOP_WORK)/vpu_top.v \
+		openroad -exit -no_init -threads 1 $(SCAN_TESTS)/top_chains.tcl > $(SCAN_TOP_WORK)/chains.log 2>&1 \
+		|| { grep '^scan-top' $(SCAN_TOP_WORK)/chains.log; tail -3 $(SCAN_TOP_WORK)/chains.log; exit 1; }
+	@grep '^scan-top:' $(SCAN_TOP_WORK)/chains.log
+endef
+
+# The SRAM model's read and write messages go to the log, unread.
+# $(call scan_top_sim,NETLIST,RUN NAME)
+define scan_top_sim
+	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s vpu_top_scan_tb \
+		$$(awk '!/^#/ { printf "-Pvpu_top_scan_tb.LENGTH%s=%d ", $$1, $$2 }' $(SCAN_TOP_WORK)/table.txt) \
+		-o $(SCAN_TOP_WORK)/$(2).vvp $(SCAN_TESTS)/vpu_top_scan_tb.sv $(1) $(SCAN_TOP_WORK)/vpu_quad.v \
+		$(FOURSTATE_WORK)/sram_model.v $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+		> $(SCAN_TOP_WORK)/$(2).compile.log 2>&1 || { tail -20 $(SCAN_TOP_WORK)/$(2).compile.log; exit 1; }
+	vvp -n $(SCAN_TOP_WORK)/$(2).vvp > $(SCAN_TOP_WORK)/$(2).log 2>&1; echo $$? > $(SCAN_TOP_WORK)/$(2).status
+	@grep '^scan:' $(SCAN_TOP_WORK)/$(2).log
+endef
+
+scan-top: $(FOURSTATE_WORK)/sram_model.v
+	$(scan_top_netlist)
+	$(call scan_top_sim,$(SCAN_TOP_WORK)/vpu_top.v,good)
+	@test "$$(cat $(SCAN_TOP_WORK)/good.status)" = 0 && grep -q '^scan: PASS' $(SCAN_TOP_WORK)/good.log
+
+# Two bad inputs. Flops 100 and 400 of chain 3, which holds top flops only,
+# trade scan inputs. The core reset loses its test bypass (DR-10): a shifted 0 in
+# u_core_reset.stage2 then resets the core and the quads, while the host_clk
+# chain on chain 7 keeps its own reset and must still pass.
+scan-top-fails: $(FOURSTATE_WORK)/sram_model.v
+	$(scan_top_netlist)
+	python3 $(SCAN_TESTS)/swap_flops.py $(SCAN_TOP_WORK)/top_flops.txt $(SCAN_TOP_WORK)/vpu_top.v $(SCAN_TOP_WORK)/swapped.v 3 100 400
+	SCAN_DB=$(SCAN_TOP_DB) SCAN_NETLIST=$(SCAN_TOP_WORK)/no_bypass.v \
+		openroad -exit -no_init -threads 1 $(SCAN_TESTS)/reset_bypass.tcl > $(SCAN_TOP_WORK)/no_bypass_netlist.log 2>&1 \
+		|| { tail -3 $(SCAN_TOP_WORK)/no_bypass_netlist.log; exit 1; }
+	@grep '^reset_bypass:' $(SCAN_TOP_WORK)/no_bypass_netlist.log
+	$(call scan_top_sim,$(SCAN_TOP_WORK)/swapped.v,swapped)
+	$(call scan_top_sim,$(SCAN_TOP_WORK)/no_bypass.v,no_bypass)
+	@if [ "$$(cat $(SCAN_TOP_WORK)/swapped.status)" != 0 ] && grep -q '^scan: chain 3 FAIL' $(SCAN_TOP_WORK)/swapped.log \
+		&& ! grep -q '^scan: chain [0124567] FAIL' $(SCAN_TOP_WORK)/swapped.log; then \
+		echo "scan-top-fails: the swapped pair fails on chain 3 alone, as expected"; \
+	else \
+		echo "scan-top-fails: the swapped pair was not caught on chain 3 alone, see $(SCAN_TOP_WORK)/swapped.log"; exit 1; \
+	fi
+	@if [ "$$(cat $(SCAN_TOP_WORK)/no_bypass.status)" != 0 ] && grep -q '^scan: chain 3 FAIL' $(SCAN_TOP_WORK)/no_bypass.log \
+		&& grep -q '^scan: chain 7 passes' $(SCAN_TOP_WORK)/no_bypass.log; then \
+		echo "scan-top-fails: without the reset bypass the core chains fail and the host_clk chain passes, as expected"; \
+	else \
+		echo "scan-top-fails: the missing reset bypass was not caught as expected, see $(SCAN_TOP_WORK)/no_bypass.log"; exit 1; \
+	fi
+
 # Flat timing of the top and its four quads
 # Sign-off's own output of both levels is the input. FLAT_SOURCE=placed writes a
 # stand-in from the latest placed databases, with estimated parasitics.
@@ -135,4 +204,81 @@ endif
 		echo "flat-timing-fails: the wrong quad SPEF and the zero skew limit fail as expected"; \
 	else \
 		echo "flat-timing-fails: a bad input was not caught, see $(FLAT_WORK)/wrong_spef.out and skew_limit.out"; exit 1; \
+	fi
+
+# Channel widths of the top and IR drop across both levels
+.PHONY: check-channels check-channels-fails check-ir check-ir-fails
+OWN_WORK = $(CHECKS_PROJECT)/build/ownchk
+
+# Central cross, logic channels and SRAM columns of the top
+# CHANNELS_DB may name any top database with its macros placed.
+CHANNELS_WORK = $(OWN_WORK)/channels
+CHANNELS_DB ?= $(CHECKS_PROJECT)/build/vpu_top/results/3_place.odb
+
+$(CHANNELS_WORK):
+	mkdir -p $@
+
+# $(call channels_check,DATABASE,RUN NAME)
+define channels_check
+	CHANNELS_DB=$(1) openroad -exit -no_init -threads 1 $(CHECKS_PROJECT)/scripts/check_channels.tcl \
+		> $(CHANNELS_WORK)/$(2).log 2>&1; echo $$? > $(CHANNELS_WORK)/$(2).status
+	@grep -v -e '^OpenROAD' -e '^Features' -e '^This program' -e '^Components' -e '^\[INFO ORD' $(CHANNELS_WORK)/$(2).log
+endef
+
+check-channels: | $(CHANNELS_WORK)
+	$(call channels_check,$(CHANNELS_DB),check)
+	@test "$$(cat $(CHANNELS_WORK)/check.status)" = 0
+
+# A copy of the same database with the north-west quad raised to a row gap of
+# 40 um over the south-west one, while the east column keeps its own gap
+define CHANNELS_ROW_GAP
+read_db $$::env(CHANNELS_DB)
+set block [ord::get_db_block]
+set lower [[$$block findInst u_quad0] getBBox]
+set upper [$$block findInst u_quad3]
+set rise [expr {[$$lower yMax] + [ord::microns_to_dbu 40.0] - [[$$upper getBBox] yMin]}]
+lassign [$$upper getLocation] x y
+$$upper setPlacementStatus PLACED
+$$upper setLocation $$x [expr {$$y + $$rise}]
+write_db $$::env(CHANNELS_COPY)
+endef
+
+check-channels-fails: | $(CHANNELS_WORK)
+	$(file >$(CHANNELS_WORK)/row_gap.tcl,$(CHANNELS_ROW_GAP))
+	CHANNELS_DB=$(CHANNELS_DB) CHANNELS_COPY=$(CHANNELS_WORK)/row_gap_40.odb \
+		openroad -exit -no_init -threads 1 $(CHANNELS_WORK)/row_gap.tcl > $(CHANNELS_WORK)/row_gap.log 2>&1 \
+		|| { tail -5 $(CHANNELS_WORK)/row_gap.log; exit 1; }
+	$(call channels_check,$(CHANNELS_WORK)/row_gap_40.odb,row_gap_40)
+	@if [ "$$(cat $(CHANNELS_WORK)/row_gap_40.status)" != 0 ] \
+		&& grep -q '^central_channels  row gap 40.00 um in the west column' $(CHANNELS_WORK)/row_gap_40.log; then \
+		echo "check-channels-fails: the row gap of 40 um fails as expected"; \
+	else \
+		echo "check-channels-fails: the row gap of 40 um was not caught, see $(CHANNELS_WORK)/row_gap_40.log"; exit 1; \
+	fi
+
+# IR drop of both levels added per rail
+# Sign-off's reports of both levels are the input, under IR_ROOT.
+IR_ROOT ?= $(CHECKS_PROJECT)/build/signoff
+IR_CHECK = python3 $(CHECKS_PROJECT)/scripts/check_ir.py
+IR_TESTS = $(CHECKS_PROJECT)/tests/ir
+
+check-ir:
+	$(IR_CHECK) $(IR_ROOT)
+
+# Excerpts of both reports: within the limit, 3.2% on VDD, and a top whose ir
+# check gave no figure
+check-ir-fails:
+	@mkdir -p $(OWN_WORK)/ir
+	$(IR_CHECK) $(IR_TESTS)/within > $(OWN_WORK)/ir/within.log 2>&1; echo $$? > $(OWN_WORK)/ir/within.status
+	$(IR_CHECK) $(IR_TESTS)/over > $(OWN_WORK)/ir/over.log 2>&1; echo $$? > $(OWN_WORK)/ir/over.status
+	$(IR_CHECK) $(IR_TESTS)/no_figure > $(OWN_WORK)/ir/no_figure.log 2>&1; echo $$? > $(OWN_WORK)/ir/no_figure.status
+	@grep -h '^ir_drop_sum' $(OWN_WORK)/ir/over.log $(OWN_WORK)/ir/no_figure.log
+	@if [ "$$(cat $(OWN_WORK)/ir/within.status)" = 0 ] \
+		&& [ "$$(cat $(OWN_WORK)/ir/over.status)" != 0 ] \
+		&& grep -q '^ir_drop_sum  VDD 3.20% over both levels' $(OWN_WORK)/ir/over.log \
+		&& [ "$$(cat $(OWN_WORK)/ir/no_figure.status)" != 0 ] \
+		&& grep -q '^ir_drop_sum  vpu_top report .* has no ir_drop_pct figure' $(OWN_WORK)/ir/no_figure.log; then \
+		echo "check-ir-fails: 2.1% passes, 3.2% and the missing figure fail as expected"; \
+	else \
+		echo "check-ir-fails: an excerpt was judged wrongly, see $(OWN_WORK)/ir"; exit 1; \
 	fi
