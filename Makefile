@@ -188,6 +188,9 @@ signoff:
 # Project checks beside sign-off: four-state, scan shift, flat timing
 -include $(PROJECT_DIR)/flow/checks.mk
 
+# Bench runs beside sign-off: the MIMD run at RF_DEPTH = 8
+-include $(PROJECT_DIR)/flow/bench.mk
+
 # Continuous integration: the project's test command
 .PHONY: ci
 ci:

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Writes the testbench's command lists, stimulus and expected results to tests/cases."""
+"""Writes the testbench's command lists, stimulus and expected results (to tests/cases by default)."""
 
+import argparse
 import os
 import random
 import sys
@@ -62,9 +63,11 @@ OUT_STRIDE = 16
 class Case:
     """Keeps the model and the bench files of one run in step."""
 
+    rf_depth = RF_DEPTH
+
     def __init__(self, name, seed=1):
         self.name = name
-        self.model = Vpu()
+        self.model = Vpu(self.rf_depth)
         self.random = random.Random(seed)
         self.commands = []
         self.ops = []
@@ -822,6 +825,227 @@ c2loop:
     ecall
 """
 
+# RV32E version of EXERCISE_PROGRAM for register files of fewer than 16 entries. The core
+# number, loop counters and jump targets stay in x1 to x7, so a core whose x8 to x15 are
+# misplaced still runs to its end and shows the fault in its results.
+EMBEDDED_PROGRAM = """
+    li   t0, 0x1000
+    lw   tp, 0x10(t0)         # core number
+    slli gp, tp, 2
+    lw   s1, 0x300(gp)        # table word written by SIMD stores (row 192 + q)
+    addi a0, tp, 0x123
+    lui  a1, 0x89ABC
+    auipc a2, 0
+    xori a3, a0, -1
+    ori  a4, a0, 0x700
+    andi a5, a3, 0x3F0
+    slti s0, a3, 5
+    sltiu sp, a0, 0x200
+    slli ra, a1, 3
+    sw   a0, 0x340(zero)
+    sw   a1, 0x344(zero)
+    sw   a2, 0x348(zero)
+    sw   a3, 0x34C(zero)
+    sw   a4, 0x350(zero)
+    sw   a5, 0x354(zero)
+    sw   s0, 0x358(zero)
+    sw   sp, 0x35C(zero)
+    sw   ra, 0x360(zero)
+    sw   s1, 0x364(zero)
+    srli s0, a1, 7
+    srai a4, a1, 9
+    add  a5, a0, a1
+    sub  a3, a0, a1
+    sll  sp, a0, tp
+    slt  ra, a3, a0
+    sltu t1, a3, a0
+    xor  t2, a1, s1
+    srl  a0, a1, tp
+    sra  a1, a1, tp
+    or   s1, s1, a2
+    and  a2, a5, s1
+    sw   s0, 0x368(zero)
+    sw   a4, 0x36C(zero)
+    sw   a5, 0x370(zero)
+    sw   a3, 0x374(zero)
+    sw   sp, 0x378(zero)
+    sw   ra, 0x37C(zero)
+    sw   t1, 0x380(zero)
+    sw   t2, 0x384(zero)
+    sw   a0, 0x388(zero)
+    sw   a1, 0x38C(zero)
+    sw   s1, 0x390(zero)
+    sw   a2, 0x394(zero)
+    # byte and halfword accesses, misaligned addresses
+    sb   a0, 0x3A1(zero)
+    sh   a3, 0x3A6(zero)
+    sb   tp, 0x3A2(zero)
+    lb   s0, 0x3A1(zero)
+    lbu  s1, 0x3A7(zero)
+    lh   a4, 0x3A6(zero)
+    lhu  a5, 0x3A6(zero)
+    lw   t1, 0x3A2(zero)
+    lh   t2, 0x3A7(zero)
+    add  a4, a4, s0
+    add  a4, a4, s1
+    add  a4, a4, a5
+    add  a4, a4, t1
+    add  a4, a4, t2
+    sw   a4, 0x3A8(zero)
+    # branches taken and not taken
+    li   s0, 0
+    li   t1, -3
+    beq  tp, zero, b1
+    addi s0, s0, 1
+b1: bne  tp, zero, b2
+    addi s0, s0, 2
+b2: blt  t1, tp, b3
+    addi s0, s0, 4
+b3: bge  tp, t1, b4
+    addi s0, s0, 8
+b4: bltu t1, tp, b5
+    addi s0, s0, 16
+b5: bgeu tp, t1, b6
+    addi s0, s0, 32
+b6: blt  tp, t1, b7
+    addi s0, s0, 64
+b7: jal  ra, sub1
+    addi s0, s0, 256
+    la   t2, sub2
+    addi t2, t2, 2            # misaligned target, taken with bit 1 cleared
+    jalr ra, 0(t2)
+    fence
+    fence.i
+    sw   s0, 0x3AC(zero)
+    # loop: sum of 1..(q+5)
+    addi t1, tp, 5
+    li   s1, 0
+loop:
+    add  s1, s1, t1
+    addi t1, t1, -1
+    bnez t1, loop
+    sw   s1, 0x3B0(zero)
+    sub  a2, a2, tp
+    j    exchange
+sub1:
+    addi s0, s0, 128
+    ret
+sub2:
+    addi s0, s0, 512
+    jalr zero, 0(ra)
+
+exchange:
+    # four words down, four from up, four up, four from down
+    slli t1, tp, 8
+    sw   t1, 0(t0)
+    addi t1, t1, 1
+    sw   t1, 0(t0)
+    addi t1, t1, 1
+    sw   t1, 0(t0)
+    addi t1, t1, 1
+    sw   t1, 0(t0)
+    lw   s0, 8(t0)
+    lw   s1, 8(t0)
+    lw   a0, 8(t0)
+    lw   a1, 8(t0)
+    slli t1, tp, 12
+    addi t1, t1, 0x55
+    sw   t1, 4(t0)
+    sw   t1, 4(t0)
+    addi t1, t1, 0x11
+    sw   t1, 4(t0)
+    sw   t1, 4(t0)
+    lw   a2, 12(t0)
+    lw   a3, 12(t0)
+    lw   a4, 12(t0)
+    lw   a5, 12(t0)
+    sw   s0, 0x3C0(zero)
+    sw   s1, 0x3C4(zero)
+    sw   a0, 0x3C8(zero)
+    sw   a1, 0x3CC(zero)
+    sw   a2, 0x3D0(zero)
+    sw   a3, 0x3D4(zero)
+    sw   a4, 0x3D8(zero)
+    sw   a5, 0x3DC(zero)
+    # a burst of sixteen words from core 0 to core 1, one store after another
+    beq  tp, zero, burst
+    li   t1, 1
+    beq  tp, t1, drain
+    jal  t2, mix
+    ecall
+burst:
+    li   t1, 0x0B00
+""" + "".join("    sw   t1, 0(t0)\n    addi t1, t1, 7\n" if i % 4 == 3 else "    sw   t1, 0(t0)\n" for i in range(16)) + """
+    jal  t2, mix
+    ecall
+drain:
+    li   t1, 0
+""" + "".join(f"    lw   a{i % 2}, 8(t0)\n    add  t1, t1, a{i % 2}\n    slli t1, t1, 1\n" for i in range(16)) + """
+    sw   t1, 0x3E0(zero)
+    sw   a0, 0x3E4(zero)
+    sw   a1, 0x3E8(zero)
+    jal  t2, mix
+    ebreak
+
+# x8 to x15 once more, each read some time after its last write, for the SIMD readout
+mix:
+    xor  s0, s0, gp
+    addi s1, s1, 0x91
+    xor  a0, a0, tp
+    addi a1, a1, -0x93
+    add  a2, a2, s0
+    sub  a3, a3, s1
+    or   a4, a4, gp
+    and  a5, a5, a0
+    addi sp, sp, 0x17
+    jalr zero, 0(t2)
+"""
+
+# Cores 1 to 3 each name a register above x15 in a field the instruction uses, and must
+# trap there. Core 0 runs legal instructions whose unused fields hold 16 or more.
+EMBEDDED_TRAP_PROGRAM = """
+    li   t0, 0x1000
+    lw   tp, 0x10(t0)
+    slli t1, tp, 3
+    li   a0, 0x55
+    add  a0, a0, tp
+    beqz tp, core0
+    li   t2, 1
+    beq  tp, t2, core1
+    li   t2, 2
+    beq  tp, t2, core2
+core3:
+    sw   a0, 0x3C0(t1)
+    sw   x31, 0x3C4(t1)       # rs2 x31
+    ecall
+core2:
+    sw   a0, 0x3C0(t1)
+    add  x16, a0, a0          # rd x16
+    sw   a0, 0x3C4(t1)
+    ecall
+core1:
+    sw   a0, 0x3C0(t1)
+    addi a1, x20, 1           # rs1 x20
+    sw   a1, 0x3C4(t1)
+    ecall
+core0:
+    lui  a1, 0x1FFF8          # rs1 and rs2 fields 31
+    addi a2, zero, 0x7F0      # rs2 field 16
+    lw   a3, 0x3F0(zero)      # rs2 field 16
+    sw   a0, 0x3F0(zero)      # rd field 16
+    fence                     # rs2 field 31
+    beq  zero, zero, skip     # rd field 16
+    addi a0, a0, 1
+    addi a0, a0, 2
+    addi a0, a0, 4
+skip:
+    sw   a0, 0x3C0(zero)
+    sw   a1, 0x3E0(zero)
+    sw   a2, 0x3E4(zero)
+    sw   a3, 0x3E8(zero)
+    ecall
+"""
+
 
 def readout(case, first_row, rows):
     """Sends rows of both SRAMs of every quad straight from the column memories."""
@@ -832,11 +1056,32 @@ def readout(case, first_row, rows):
     case.settle()
 
 
+def dump_core_registers(case, slots=4):
+    """RV32E registers as the array holds them: x1 to x7 and x9 to x15 at entries 1 to 7
+    of PEs 0 and 1 and of PEs 2 and 3, and x8 at entry 0 of PEs 2 and 3. Entry 0 of PEs 0 and 1
+    is undefined after a run, so x8 goes out under a flag mask."""
+    sent = case.model.sends
+    slot = sent % slots
+    base = OUT_BASE + slot * OUT_STRIDE
+    if sent >= slots:
+        case.op(control(WAIT_SENT, sent - slots + 1))
+    for register in range(1, 8):
+        case.op(store(register, base + register - 1))
+    case.op(alu(MOV, 1, 0, pe=True))
+    case.op(alu(AND, 2, 1, imm=2))
+    case.op(alu(CMPEQ, 2, 2, imm=2))
+    for row in range(7, 16):
+        case.op(store(1, base + row))
+    case.op(store(0, base + 7, mask=MASK_FLAG_SET))
+    case.op(control(SEND_LINE, slot))
+
+
 def case_mimd():
+    embedded = Case.rf_depth < 16
     case = Case("mimd", seed=5)
     set_output(case)
     case.command(CMD_LOUT_READY, READY_MOSTLY)
-    program = rv32.assemble(EXERCISE_PROGRAM)
+    program = rv32.assemble(EMBEDDED_PROGRAM if embedded else EXERCISE_PROGRAM)
     clear_rows(case, range(192, 256))
     for q in range(QUADS):
         for half in range(2):
@@ -851,7 +1096,10 @@ def case_mimd():
     readout(case, 208, 48)
     case.write(REG_LOUT_BASE, OUT_BASE)
     case.write(REG_LOUT_BEATS, 64)
-    dump_registers(case, list(range(1, 16)) + [1])
+    if embedded:
+        dump_core_registers(case)
+    else:
+        dump_registers(case, list(range(1, 16)) + [1])
 
     # circuits: quad 1 passes words going down, quad 3 words going up
     case.write(REG_RING_CIRCUIT, 0x2010)
@@ -863,6 +1111,19 @@ def case_mimd():
     case.read(REG_RING_CIRCUIT)
     readout(case, 240, 4)
     case.read(REG_STATUS, ~STATUS_HALTED)
+
+    # RV32E: x16 to x31 trap
+    if embedded:
+        case.write(REG_RING_CIRCUIT, 0)
+        program = rv32.assemble(EMBEDDED_TRAP_PROGRAM, origin=0x700)
+        clear_rows(case, range(240, 256))
+        load_program(case, program, 0x1C0)
+        start(case, 0x700)
+        case.settle()
+        case.command(CMD_CHECK_STATUS, STATUS_TRAP, STATUS_MIMD | STATUS_TRAP)
+        case.read(REG_STATUS, ~STATUS_HALTED)
+        readout(case, 240, 16)
+
     case.command(CMD_CHECK_COUNTERS)
     case.end()
     return case
@@ -1885,7 +2146,7 @@ def case_workload():
         case.op(word, window_start=start, window_end=end)
     stream = [word for _, _, _, word in case.ops[first:]]
     marks = [index for index, (_, end, start, _) in enumerate(case.ops[first:]) if start or end]
-    holds = holds_in_stream(stream[marks[0]:marks[1] + 1])
+    holds = holds_in_stream(stream[marks[0]:marks[1] + 1], case.model.rf_depth)
     if holds:
         raise ModelError(f"workload window has {len(holds)} holds, first at {holds[0]}")
     case.op(control(WAIT_SENT, case.model.sends, 15))
@@ -1903,9 +2164,21 @@ CASES = [case_simd_arith, case_line_mem, case_ring, case_mimd, case_ring_flow, c
 
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    folder = os.path.join(root, "tests", "cases")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rf-depth", type=int, default=RF_DEPTH, choices=(8, 16),
+                        help="register-file entries per PE (8 runs the cores as RV32E)")
+    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"), help="folder for the case files")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    arguments = parser.parse_args()
+
+    makers = {make.__name__[len("case_"):]: make for make in CASES}
+    unknown = [name for name in arguments.names if name not in makers]
+    if unknown:
+        parser.error(f"unknown cases {unknown}, choose from {list(makers)}")
+    Case.rf_depth = arguments.rf_depth
+    folder = arguments.out
     os.makedirs(folder, exist_ok=True)
-    for make in CASES:
+    for make in [makers[name] for name in arguments.names] or CASES:
         case = make()
         case.save(folder)
         print(f"{case.name}: {len(case.commands)} commands, {len(case.ops)} operations, "

@@ -135,7 +135,7 @@ def count_reached(count, operand):
     return signed16((count - operand) & MASK16) >= 0
 
 
-def registers_read(word):
+def registers_read(word, depth=RF_DEPTH):
     """Registers an operation may be held for. We include every field the
     issue rules name, so a stream that passes this check is free of holds."""
     f = fields(word)
@@ -144,15 +144,15 @@ def registers_read(word):
         return set()
     reads = set()
     if op != LOAD:
-        reads.add(f["rs1"] % RF_DEPTH)
+        reads.add(f["rs1"] % depth)
     if op == STORE or (op in ALU_OPS | MULTIPLY_OPS and f["bsel"] == BSEL_RS2):
-        reads.add(f["rs2"] % RF_DEPTH)
+        reads.add(f["rs2"] % depth)
     if op in SHIFT_OPS:
-        reads.add(f["rs3"] % RF_DEPTH)
+        reads.add(f["rs3"] % depth)
     return reads
 
 
-def holds_in_stream(words):
+def holds_in_stream(words, depth=RF_DEPTH):
     """Lists (index, producer index) where a consumer sits closer to its
     producer than the result latency allows."""
     holds = []
@@ -161,7 +161,7 @@ def holds_in_stream(words):
     for index, word in enumerate(words):
         f = fields(word)
         op = f["opcode"]
-        producers = [last_writer[r] for r in registers_read(word) if r in last_writer]
+        producers = [last_writer[r] for r in registers_read(word, depth) if r in last_writer]
         if op in ARRAY_OPS and f["mask"] in (MASK_FLAG_SET, MASK_FLAG_CLEAR) and flag_writer is not None:
             producers.append(flag_writer)
         for producer in producers:
@@ -169,7 +169,7 @@ def holds_in_stream(words):
             if index - producer < latency:
                 holds.append((index, producer))
         if op in LATENCY:
-            last_writer[f["rd"] % RF_DEPTH] = index
+            last_writer[f["rd"] % depth] = index
         if op in (CMPEQ, CMPLT, CMPLTU):
             flag_writer = index
     return holds
@@ -186,7 +186,10 @@ class Core:
 
 
 class Vpu:
-    def __init__(self):
+    def __init__(self, rf_depth=RF_DEPTH):
+        # Below 16 entries the cores run RV32E, with x8 to x15 in PEs 2 and 3.
+        self.rf_depth = rf_depth
+        self.core_registers = 32 if rf_depth >= 16 else 16
         self.pixels = [[None] * ROWS for _ in range(PES)]
         # A test sets this when a core is meant to wait on the ring until HALT. The hardware can
         # take more words than one receive buffer holds (pass-through buffers on the way), so such
@@ -200,7 +203,7 @@ class Vpu:
         """Every clk register clears; SRAM and register file contents are not guaranteed."""
         for p in range(PES):
             self.pixels[p] = [None] * ROWS
-        self.rf = [[None] * RF_DEPTH for _ in range(PES)]
+        self.rf = [[None] * self.rf_depth for _ in range(PES)]
         self.flag = [None] * PES
         self.setup = {address: 0 for address in SETUP_WIDTHS}
         self.halt = 0
@@ -336,7 +339,7 @@ class Vpu:
     def _operand_b(self, f, p):
         bsel = f["bsel"]
         if bsel == BSEL_RS2:
-            return self.rf[p][f["rs2"] % RF_DEPTH]
+            return self.rf[p][f["rs2"] % self.rf_depth]
         if bsel == BSEL_IMM:
             return f["imm"] & MASK16
         if bsel == BSEL_PE:
@@ -355,9 +358,9 @@ class Vpu:
 
     def _array_op(self, f):
         opcode = f["opcode"]
-        rd = f["rd"] % RF_DEPTH
-        rs1 = f["rs1"] % RF_DEPTH
-        rs3 = f["rs3"] % RF_DEPTH
+        rd = f["rd"] % self.rf_depth
+        rs1 = f["rs1"] % self.rf_depth
+        rs3 = f["rs3"] % self.rf_depth
         row = f["imm"] & 0x1FF
         enabled = [self._enabled(f, p) for p in range(PES)]
 
@@ -382,7 +385,7 @@ class Vpu:
         if opcode == STORE:
             if any(enabled):
                 self._check_row_access(row, "STORE", True)
-            data = [self.rf[p][f["rs2"] % RF_DEPTH] for p in range(PES)]
+            data = [self.rf[p][f["rs2"] % self.rf_depth] for p in range(PES)]
             for p in range(PES):
                 if enabled[p]:
                     self.pixels[p][row] = data[p]
@@ -459,14 +462,16 @@ class Vpu:
         self.trap = 0
         cores = []
         for q in range(QUADS):
-            registers = [0] + [self._read_core_register(q, n) for n in range(1, 32)]
+            registers = [0] + [self._read_core_register(q, n) for n in range(1, self.core_registers)]
+            registers += [None] * (32 - self.core_registers)
             cores.append(Core(q, pc, registers))
         self.mimd = cores
         self._run_cores()
 
     def _register_pes(self, q, n):
-        base = 4 * q + (2 if n & 16 else 0)
-        return base, base + 1, n & 15
+        pair = self.core_registers // 2
+        base = 4 * q + (2 if n & pair else 0)
+        return base, base + 1, n & (pair - 1)
 
     def _read_core_register(self, q, n):
         even, odd, entry = self._register_pes(q, n)
@@ -505,7 +510,7 @@ class Vpu:
 
     def _leave_mimd(self):
         for core in self.mimd:
-            for n in range(1, 32):
+            for n in range(1, self.core_registers):
                 even, odd, entry = self._register_pes(core.quad, n)
                 value = core.x[n]
                 self.rf[even][entry] = None if value is None else value & MASK16
@@ -590,6 +595,17 @@ class Vpu:
             core.halted = True
             core.trapped = True
             return True
+
+        # RV32E names only x0 to x15 in the fields an instruction uses
+        named = []
+        if opcode in (0x37, 0x17, 0x6F, 0x67, 0x03, 0x13, 0x33):
+            named.append(rd)
+        if opcode in (0x67, 0x63, 0x03, 0x23, 0x13, 0x33):
+            named.append(rs1)
+        if opcode in (0x63, 0x23, 0x33):
+            named.append(rs2)
+        if any(n >= self.core_registers for n in named):
+            return illegal()
 
         next_pc = (core.pc + 4) & MASK32
 

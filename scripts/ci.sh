@@ -37,10 +37,13 @@ flow_checks() {
   step top_early make --no-print-directory ci-top-early
 }
 
-# Four-state reset simulation of the top RTL, and its check on a bad copy
+# Four-state reset simulation of the top RTL, the bench at RF_DEPTH = 8 and the
+# IR sum of both levels, each with its bad input
 own_checks() {
   step fourstate make --no-print-directory fourstate
   step fourstate_fails make --no-print-directory fourstate-fails
+  step bench_rf8_fails make --no-print-directory bench-rf8-fails
+  step check_ir_fails make --no-print-directory check-ir-fails
 }
 
 own_checks

@@ -1,0 +1,90 @@
+# Bench runs beside sign-off, included by the root Makefile
+
+BENCH_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PDK_ROOT ?= /opt/pdk
+
+.PHONY: bench-rf8 bench-rf8-fails bench-rf8-cases
+
+# Bench runs mimd and simd_arith at RF_DEPTH = 8
+RF8_WORK = $(BENCH_PROJECT)/build/rf8
+RF8_TESTS = $(BENCH_PROJECT)/tests/rf8
+RF8_RUNS = mimd simd_arith
+RF8_SRAM = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+# The kit's SRAM model prints every access unless VERBOSE is 0.
+$(RF8_WORK)/sram_model.v: $(RF8_SRAM)
+	@mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	@grep -q 'parameter VERBOSE = 0 ;' $@
+
+# vpu_top passes no RF_DEPTH down, so the module defaults set the depth. The
+# copy must have every default at 8, as many as the RTL has at 16.
+# $(call rf8_rtl,RUN NAME,PATCH)
+define rf8_rtl
+	rm -rf $(RF8_WORK)/$(1)
+	mkdir -p $(RF8_WORK)/$(1)
+	cp -r $(BENCH_PROJECT)/rtl $(RF8_WORK)/$(1)/rtl
+	$(if $(2),patch -s -p2 -d $(RF8_WORK)/$(1)/rtl < $(2))
+	grep -rl 'RF_DEPTH = 16' $(RF8_WORK)/$(1)/rtl | xargs sed -i 's/RF_DEPTH = 16\b/RF_DEPTH = 8/'
+	@defaults=$$(grep -ro 'RF_DEPTH = 16\b' $(BENCH_PROJECT)/rtl | wc -l); \
+	changed=$$(grep -ro 'RF_DEPTH = 8\b' $(RF8_WORK)/$(1)/rtl | wc -l); \
+	if [ "$$defaults" -eq 0 ] || [ "$$changed" -ne "$$defaults" ] || grep -rq 'RF_DEPTH = 16' $(RF8_WORK)/$(1)/rtl; then \
+		echo "bench-rf8: $$changed of $$defaults RF_DEPTH defaults set to 8 in $(RF8_WORK)/$(1)/rtl"; exit 1; \
+	fi
+endef
+
+# $(call rf8_build,RUN NAME)
+define rf8_build
+	verilator --binary -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+		--Mdir $(RF8_WORK)/$(1)/obj --top-module vpu_top_tb -o bench \
+		$(RF8_WORK)/sram_model.v $(RF8_TESTS)/clock_gate_cell.sv \
+		$(RF8_WORK)/$(1)/rtl/vpu_pkg.sv $(RF8_WORK)/$(1)/rtl/lib/*.sv \
+		$(RF8_WORK)/$(1)/rtl/quad/*.sv $(RF8_WORK)/$(1)/rtl/top/*.sv \
+		$(BENCH_PROJECT)/tb/vpu_top_tb.sv > $(RF8_WORK)/$(1)/build.log 2>&1 \
+		|| { tail -20 $(RF8_WORK)/$(1)/build.log; exit 1; }
+endef
+
+# The bench reads tests/cases below its working folder, so it runs in RF8_WORK.
+# $(call rf8_run,RUN NAME,TEST)
+define rf8_run
+	cd $(RF8_WORK) && $(1)/obj/bench +verilator+seed+1 +test=$(2) +period_ns=12.345 > $(1)/$(2).log 2>&1
+endef
+
+bench-rf8-cases:
+	rm -rf $(RF8_WORK)/tests/cases
+	python3 $(BENCH_PROJECT)/model/make_cases.py --rf-depth 8 --out $(RF8_WORK)/tests/cases $(RF8_RUNS)
+
+# A run passes only on its own BENCH PASS line with no error before it.
+bench-rf8: bench-rf8-cases $(RF8_WORK)/sram_model.v
+	$(call rf8_rtl,good,)
+	$(call rf8_build,good)
+	@failed=""; \
+	for run in $(RF8_RUNS); do \
+		$(call rf8_run,good,$$run); \
+		if grep -q '^BENCH PASS$$' $(RF8_WORK)/good/$$run.log && ! grep -q '^BENCH ERROR' $(RF8_WORK)/good/$$run.log; then \
+			echo "bench-rf8: $$run passes"; \
+		else \
+			echo "bench-rf8: $$run FAIL, see $(RF8_WORK)/good/$$run.log"; \
+			grep -m 5 '^BENCH' $(RF8_WORK)/good/$$run.log; \
+			failed="$$failed $$run"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-rf8: FAIL at RF_DEPTH = 8:$$failed"; exit 1; fi; \
+	echo "bench-rf8: PASS, $(RF8_RUNS) at RF_DEPTH = 8"
+
+# The same mimd run on a copy without the DR-19 fix. It must end in BENCH FAIL,
+# its first error must be a wrong output beat, and the watchdog must not fire,
+# so that a hang or a broken build does not count as the fault being seen.
+bench-rf8-fails: bench-rf8
+	$(call rf8_rtl,dr19,$(RF8_TESTS)/dr19_entries_above_depth.patch)
+	$(call rf8_build,dr19)
+	-$(call rf8_run,dr19,mimd)
+	@grep -m 3 '^BENCH' $(RF8_WORK)/dr19/mimd.log || true
+	@if grep -q '^BENCH FAIL' $(RF8_WORK)/dr19/mimd.log \
+		&& grep -m 1 '^BENCH ERROR' $(RF8_WORK)/dr19/mimd.log | grep -q ': lout beat [0-9]*: got' \
+		&& ! grep -q 'watchdog' $(RF8_WORK)/dr19/mimd.log; then \
+		echo "bench-rf8-fails: mimd without the DR-19 fix fails on its results, as expected"; \
+	else \
+		echo "bench-rf8-fails: mimd without the DR-19 fix did not fail as expected, see $(RF8_WORK)/dr19/mimd.log"; exit 1; \
+	fi
