@@ -186,8 +186,10 @@ Findings of the first reading
        not exist.
      - Registers are mapped by their bits. Bit 4 selects the PE pair, or
        bit 3 for RV32E, and the remaining low bits select the entry.
-     - Bench run ``mimd`` at ``RF_DEPTH`` = 8
-     - not run (see below)
+     - ``make bench-rf8``, the bench's ``mimd`` and ``simd_arith`` runs on a
+       copy of the RTL at ``RF_DEPTH`` = 8
+     - passes; fails with the patch ``tests/rf8/dr19_entries_above_depth``
+       (``make bench-rf8-fails``, in CI)
 
 Findings of the second reading
 ------------------------------
@@ -283,8 +285,11 @@ Where a test is weaker than the table suggests, it is listed here.
   between the quad rows. The count of about 230 signals per channel left out
   the quads' own memory wiring, which brings the worst channel to about 600
   nets. The records of the top's runs give the figures.
-* DR-19. The bench may not override ``RF_DEPTH``, so the MIMD run at
-  ``RF_DEPTH`` = 8 has not been run as a project test.
+* DR-19. Sign-off's bench may not override ``RF_DEPTH``, so the depth-8 run
+  is a project test outside sign-off, on a copy of the RTL whose parameter
+  defaults are set to 8 (runs/bench_rf8.rst). Only ``mimd`` and
+  ``simd_arith`` run at that depth, and the depth-8 design has not been
+  through synthesis or layout.
 
 Budgets rechecked
 -----------------
