@@ -11,14 +11,15 @@ place_pin -pin_name clk -layer met2 -location [list [expr {$die_right - 10.0}] $
     -pin_size {0.28 2.0} -force_to_die_boundary
 
 # Memory ports facing their SRAMs
-# The top centres each SRAM column on the 166 um gap between the quad rows, at
+# The top centres each SRAM column on the plain channel between the quad rows
+# (20.24 um asked, 21.95 um once the upper row is on whole placement rows), at
 # an SRAM pitch of 538.2 um, so the gap between a quad's two SRAMs lies one
 # pitch below that. mem1 goes below it, facing SRAM q.1, and mem0 above it,
 # facing SRAM q.0. The rows are mirrored about the same line, so this holds in
 # all four orientations. Write and read bits alternate, so that the quads whose
 # SRAM write edge lies at the far end share the channel load with the others.
 set sram_pitch 538.2
-set row_gap 166.0
+set row_gap 21.95
 set split [expr {$die_top + $row_gap / 2.0 - $sram_pitch}]
 set track 0.68
 set pin_pitch [expr {6 * $track}]

@@ -46,10 +46,11 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 12345
 
 # Floorplan
-# 1.27:1, with logic channels of 300 um beside quads of 480.6 x 957.3 um
-# and 166 um between the quad rows
-export DIE_AREA = 0 0 2968.38 2332.96
-export CORE_AREA = 10.12 10.88 2958.26 2322.88
+# 1.31:1, with logic channels of 360 um beside quads of 480.6 x 957.3 um, a
+# plain channel of 21.95 um between the quad rows, a south strip of 300 um and
+# 60 um of rows above the SRAM columns
+export DIE_AREA = 0 0 3088.38 2362.88
+export CORE_AREA = 10.12 10.88 3078.26 2352.80
 # The stock floorplan step runs repair_timing on the unbuffered netlist, where the
 # core reset's fanout of 800 alone kept it busy for hundreds of iterations.
 # Buffering is left to repair_design in placement.
@@ -64,7 +65,10 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # Placement
-export PLACE_DENSITY = 0.55
+# The top's logic is a few clusters in a large core. At 0.55 the front end
+# packed into one block in the south strip, and every crossing net ran through
+# it, which overflowed met1 and met3 there. Lower density spreads the clusters.
+export PLACE_DENSITY = 0.35
 # The placer's congestion estimate counts every net over the SRAMs and quads,
 # which block met1 to met4, and kept 67% of its tiles overflowed. It reverted
 # round after round without converging, so congestion is judged at global route.
@@ -88,6 +92,10 @@ export SETUP_SLACK_MARGIN = 0.05
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+# Global routing settled at 400 to 560 units of overflow after 10 to 20 extra
+# iterations, most of it at SRAM pins with no vertical capacity left in their
+# tiles, and then oscillated. Detailed routing takes it from there.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/routed.tcl
 
 export SKIP_REPORT_METRICS ?= 0

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 
 # Crossing repeaters
 # The quads block every signal layer, so a net with pins in both logic channels
-# must cross below the group or between its rows. Left to itself, the buffering
+# must cross below the group or above it. Left to itself, the buffering
 # of timing-driven placement followed Steiner trees straight across the quads
 # and left some 300 nets between the channels at mid height, which global
 # routing could not clear. Each such net now gets a repeater in each channel at
@@ -20,38 +20,35 @@ foreach inst [$block getInsts] {
 set group_left [tcl::mathfunc::min {*}[lmap box $quad_boxes {lindex $box 0}]]
 set group_right [tcl::mathfunc::max {*}[lmap box $quad_boxes {lindex $box 2}]]
 set group_bottom [tcl::mathfunc::min {*}[lmap box $quad_boxes {lindex $box 1}]]
-set lower_top [tcl::mathfunc::min {*}[lmap box $quad_boxes {lindex $box 3}]]
-set upper_bottom [tcl::mathfunc::max {*}[lmap box $quad_boxes {lindex $box 1}]]
+set group_top [tcl::mathfunc::max {*}[lmap box $quad_boxes {lindex $box 3}]]
 set south_crossing [expr {$group_bottom - 20.0}]
-set middle_crossing [expr {($lower_top + $upper_bottom) / 2.0}]
+set north_crossing [expr {$group_top + 20.0}]
 set west_x [expr {$group_left - 40.0}]
 set east_x [expr {$group_right + 40.0}]
 
-# Cells left over the quads
-# Global placement leaves about 230 of its own buffers over the quads. Counted
-# there, their nets had no pin in one of the channels and got no repeaters, and
-# legalisation then put the buffer in a channel with a net straight across the
-# quad. They are moved to the channel beside their quad before the nets are
-# sorted.
+# Cells left over the quads and in the central cross
+# Global placement leaves about 230 of its own buffers over the quads, and some
+# in the plain channels between them. Counted there, their nets had no pin in
+# one of the channels and got no repeaters, and legalisation then put the
+# buffer in a channel with a net straight across the quad. They are moved to
+# the channel beside their quad, or on their side of the cross, before the nets
+# are sorted. Taps stay where they are.
 set group_middle [expr {($group_left + $group_right) / 2.0}]
 set moved 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
   set box [$inst getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  foreach quad $quad_boxes {
-    lassign $quad left bottom right top
-    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-      set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-      set new_x [expr {$x < $group_middle ? $group_left - 10.0 - $width : $group_right + 10.0}]
-      $inst setLocation [ord::microns_to_dbu $new_x] [$box yMin]
-      incr moved
-      break
-    }
+  if {$x > $group_left && $x < $group_right && $y > $group_bottom && $y < $group_top} {
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set new_x [expr {$x < $group_middle ? $group_left - 10.0 - $width : $group_right + 10.0}]
+    $inst setLocation [ord::microns_to_dbu $new_x] [$box yMin]
+    incr moved
   }
 }
-puts "Crossing: $moved cells moved off the quads"
+puts "Crossing: $moved cells moved off the quads and out of the cross"
 
 proc side_of {x left right} {
   if {$x < $left + 1.0} {
@@ -107,15 +104,19 @@ proc sta_pins {pins} {
 }
 
 set count 0
+set south_count 0
+set north_count 0
 foreach crossing $crossing_nets {
   lassign $crossing name driver_side driver_y west east median
   # Nets driven from the south strip cross there, the others at the nearer crossing.
   set to_south [expr {abs($median - $south_crossing)}]
-  set to_middle [expr {abs($median - $middle_crossing)}]
-  if {$driver_y < $group_bottom || $to_south < $to_middle} {
+  set to_north [expr {abs($median - $north_crossing)}]
+  if {$driver_y < $group_bottom || $to_south < $to_north} {
     set y $south_crossing
+    incr south_count
   } else {
-    set y $middle_crossing
+    set y $north_crossing
+    incr north_count
   }
   # The repeater on the far side goes in first, so that the near one drives it.
   # A driver between the channels counts as west.
@@ -136,4 +137,4 @@ foreach crossing $crossing_nets {
     -location [list $near_x $y] -buffer_name $near_buffer -net_name ${near_buffer}_net
   incr count
 }
-puts "Crossing repeaters: $count nets between the logic channels"
+puts "Crossing repeaters: $count nets between the logic channels, $south_count below the quads and $north_count above"

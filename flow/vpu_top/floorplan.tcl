@@ -33,14 +33,14 @@ set quad_width [ord::dbu_to_microns [$quad_master getWidth]]
 set quad_height [ord::dbu_to_microns [$quad_master getHeight]]
 
 # The quads block met1 to met4, the top's signal layers, so every wire between
-# the two logic channels must pass below the group, above it or between its
-# rows. The rows stand about 166 um apart for the buses and clock branches that
-# cross at mid height, and the south strip below the group takes the rest.
-# At 98 um the gap held about 210 horizontal tracks for 200 crossing nets, and
-# global routing pushed the rest over the quads.
-# The vertical channel carries only the abutting ring wires and the clock trunk.
-set south_strip 200.0
-set row_gap 166.0
+# the two logic channels must pass below the group or above it. The channels of
+# the central cross are plain (20.24 um, at most 25 um by the specification)
+# and carry only the abutting ring wires and the clock trunk. With 166 um
+# between the rows the cross was a logic channel and still overflowed, so the
+# crossing now runs in a south strip of 300 um and in the strip above the group
+# (flow/vpu_top/crossing.tcl).
+set south_strip 300.0
+set row_gap [expr {44 * $site_width}]
 set channel_x [expr {44 * $site_width}]
 set center_x [expr {($core_llx + $core_urx) / 2.0}]
 set group_llx [snap [expr {$center_x - $channel_x / 2.0 - $quad_width}] $site_width $core_llx]

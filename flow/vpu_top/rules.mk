@@ -27,7 +27,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   NUM_CORES=$(TOP_CORES)
 
 .PHONY: vpu_top-views vpu_top-synth vpu_top-floorplan vpu_top-place vpu_top-cts \
-        vpu_top-grt vpu_top-timing vpu_top-clock vpu_top-image vpu_top-congestion vpu_top-early vpu_top-clean ci-top-early
+        vpu_top-grt vpu_top-route vpu_top-final vpu_top-timing vpu_top-clock vpu_top-image vpu_top-congestion vpu_top-early vpu_top-clean ci-top-early
 
 # Run-time views
 # The SRAM and the quad abstract carry no antenna data, so each input gets a gate
@@ -65,6 +65,14 @@ vpu_top-cts: vpu_top-place
 
 vpu_top-grt: vpu_top-cts
 	$(TOP_ORFS) grt
+
+vpu_top-route: vpu_top-grt
+	$(TOP_ORFS) route
+
+# The final GDS merges the quad's own GDS, so the quad must be finished first.
+vpu_top-final: vpu_top-route
+	@test -f $(TOP_QUAD_VIEWS)/6_final.gds || { echo "vpu_top-final: no quad GDS in $(TOP_QUAD_VIEWS)"; exit 1; }
+	$(TOP_ORFS) finish
 
 # Timing of a stage in func, both corners in one session, placement parasitics
 vpu_top-timing:
