@@ -112,18 +112,24 @@ set_output_delay {*}$host_clock -max [expr {0.40 * $host_period}] $register_out
 set_output_delay {*}$host_clock -min 0.0 $register_out
 
 # Scan
-# Chains shift on clk. scan_en and scan_mode are free in the flow only.
-set scan_in [get_ports {scan_in[*]}]
+# Chains 0 to 6 shift on clk, chain 7 (the host_clk registers) on host_clk.
+# scan_en and scan_mode are free in the flow only.
+set scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 if {$vpu_mode eq "flow"} {
-  set scan_in [get_ports {scan_en scan_mode scan_in[*]}]
+  set scan_in [concat $scan_in [get_ports {scan_en scan_mode}]]
   # Their clk budget would meet host_clk registers at the 12.345 and 50 ns
   # periods of func, where both controls are constant. In shift both clocks run at 50 ns.
   set_false_path -from [get_ports {scan_en scan_mode}] -to [get_clocks host_clk]
 }
 set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] $scan_in
 set_input_delay {*}$core_clock -min 0.0 $scan_in
-set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] $scan_out
+set_output_delay {*}$core_clock -min 0.0 $scan_out
+set_input_delay {*}$host_clock -max [expr {0.40 * $host_period}] [get_ports {scan_in[7]}]
+set_input_delay {*}$host_clock -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$host_clock -max [expr {0.40 * $host_period}] [get_ports {scan_out[7]}]
+set_output_delay {*}$host_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # Resets
 # Both resets assert asynchronously. In func they reach only their synchronizers,

@@ -117,8 +117,10 @@ Findings of the first reading
        resets every flip-flop of the top and the quads in mid-shift.
      - With ``scan_mode`` high the reset wrapper passes the reset pins around
        the synchronizers.
-     - Scan shift simulation through every chain (later work)
-     - planned
+     - ``make scan-top``, a shift through all eight top chains of the
+       placed netlist with the quad netlist in every instance
+     - passes; fails with the bypass taken out of the netlist
+       (``make scan-top-fails``, runs/top_scan.rst)
    * - DR-11
      - serious
      - Logic channels of 60 um carry 230 to 290 vertical signals against

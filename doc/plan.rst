@@ -516,6 +516,54 @@ The top has about 11,000 cells (110,000 um\ :sup:`2`), which is small against
 the regions above. The sizes of those regions come from wiring and from the
 SRAM pins, not from cell area.
 
+Die outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen with the first full pass (runs/rtl_freeze.rst), and the
+die outline follows from the frozen quad and the routed floorplan. The flow's
+synthesis of the frozen quad has 190,897 um\ :sup:`2` of cells. Sized at the
+planned 50% and aspect 2, its core would be 436.9 x 873.8 um and the block
+440.9 x 877.8 um with the 2 um core margin. The top regions around it were
+set by global routing (runs/top_route_2.rst), and they are the same whatever
+the quad's size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - Quad at 50%
+     - Quad at 42% (built)
+     - Note
+   * - Quad block (um)
+     - 440.9 x 877.8
+     - 480.6 x 957.3
+     -
+   * - Width: 2 SRAM columns, 2 logic channels of 360 um, 2 quads, 20.24 um cross, 2 x 10.12 um margins
+     - 3,008.5
+     - 3,087.9
+     - built die 3,088.38 um
+   * - Height: 10.88 um margin, 300 um south strip, 2 quads with 21.95 um between the rows, SRAM column overhang, 60 um row strip, 10.08 um margin
+     - 2,285.3
+     - 2,364.8
+     - built die 2,362.88 um
+   * - Aspect ratio
+     - 1.32:1
+     - 1.31:1
+     -
+   * - Die area (mm\ :sup:`2`)
+     - 6.88
+     - 7.30
+     -
+
+At 50% the quad did not route (runs/quad_route_1.rst), so the outline that is
+fixed as the target is the built one, 3,088.38 x 2,362.88 um (7.30
+mm\ :sup:`2`, 1.31:1), with the quad at 42% (480.6 x 957.3 um). The rows
+snap to the placement grid, so the built height is 1.9 um under the sum. With
+the larger quad the SRAM column (four SRAMs at a pitch of 538.2 um, centred on
+the group) overhangs the group by only 47 um at each end, so the quads set the
+height.
+
 Quad group
 ~~~~~~~~~~
 

@@ -108,8 +108,8 @@ SCAN_TOP_QUAD_DB ?= $(SCAN_QUAD_DB)
 
 # The chain table gives each chain's length, quad chains included, and the
 # order of the top flops. Its script fails on a flop or quad chain left out, a
-# missing lockup, a mixed clock, a clock gate or flop off scan_en, or a chain
-# that ends on a synchronizer's first stage.
+# missing lockup, a mixed clock, a clock gate or flop off scan_en, or a
+# synchronizer's first stage that ends a chain or feeds more than its second.
 define scan_top_netlist
 	@test -n "$(SCAN_TOP_DB)" || { echo "scan-top: no placed top database under build/vpu_top/results"; exit 1; }
 	@test -n "$(SCAN_TOP_QUAD_DB)" || { echo "scan-top: no placed quad database under build/vpu_quad/results"; exit 1; }

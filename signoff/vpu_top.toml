@@ -125,6 +125,12 @@ sources.VSS = [
   ["met5", 12.0, 2200.48], ["met5", 3076.3, 2200.48], ["met5", 12.0, 2309.28], ["met5", 3076.3, 2309.28],
 ]
 
+# Scan lockups between the top and the quads
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "dlxtn lockup latches where a scan chain passes from top flops into a quad or from one quad into another; open while clk is low, they hold each shifted bit for half a cycle"
+
 # Scan is stitched by the flow; functional mode holds the test pins low
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

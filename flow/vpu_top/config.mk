@@ -56,6 +56,9 @@ export CORE_AREA = 10.12 10.88 3078.26 2352.80
 # Buffering is left to repair_design in placement.
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+# Scan: flops swapped before the grid, chains stitched after the lane fences
+# (lanes.tcl), before the crossing repeaters
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/scan_swap.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACE_HALO = 4 4
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl

@@ -22,3 +22,4 @@ foreach strip $::lane_strips {
   }
   puts "Fence lane$quad: [llength [$group getInsts]] registers"
 }
+source $::env(TOP_FLOW)/scan.tcl
