@@ -1,5 +1,7 @@
 include = "signoff/vpu_quad.limits.toml"
 design = "designs/vpu_quad.json"
+# A large block: every tool of the run gets 3 times its default time-out
+patience = 3
 
 [files]
 synth = "build/vpu_quad/results/1_2_yosys.v"

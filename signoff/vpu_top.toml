@@ -1,5 +1,7 @@
 include = ["signoff/vpu_top.limits.toml", "signoff/vpu_top.faults.toml"]
 design = "designs/vpu_top.json"
+# A large block: every tool of the run gets 4 times its default time-out
+patience = 4
 
 [[mode]]
 name = "func"
