@@ -11,12 +11,14 @@ sky130 (sky130hd cells) at 81 MHz as two levels: the hardened quad partition
 
 ![Placed top level](doc/images/vpu_top_placed.png)
 
-The placed top (commit f1e4272): SRAM columns west and east, the four quads
-in the middle, standard cells in the logic channels and the south strip. Its
-global-route congestion is in `doc/images/vpu_top_congestion.png`.
+The placed top with scan (commit f185395, `runs/top_route_2.rst`): SRAM
+columns at the west and east edges, 360 um logic channels, the four quads in
+the middle with the plain 20 um cross between them, and the south strip with
+the front end and the crossing repeaters. Its global-route congestion is in
+`doc/images/vpu_top_congestion.png`.
 
-The specification is `doc/plan.rst` (design, floorplan, clocking) with
-`doc/interface.rst` (ports, operation encoding, register map, resets); the
+The specification is `doc/plan.rst` (design, floorplan, clocking, die outline)
+with `doc/interface.rst` (ports, operation encoding, register map, resets); the
 review findings and their tests are in `doc/design_review.rst`, and every run
 that decided something is recorded under `runs/`.
 
@@ -25,41 +27,45 @@ that decided something is recorded under `runs/`.
 Figures come from the runs named beside them, at the commit given; "open"
 means not yet measured. Timing is at ss_100C_1v60 (setup) and ff_n40C_1v95
 (hold) with 5% derates and 0.37 ns setup uncertainty. Figures that involve
-the SRAM's arcs rest on its typical-only view and are estimates.
+the SRAM's arcs rest on its typical-only view and are estimates. The RTL is
+frozen at commit 6659474 (`runs/rtl_freeze.rst`).
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
 | Throughput at least 16.0 operations per cycle (`FIGURE ops_per_cycle`) | 16.000 | bench `workload`, 1621ab2 |
 | Line bus one beat per cycle each way under any operation stream | 1.000 in and out | bench `mem_heavy`, `line_rate`, 1621ab2 |
-| Quad about 16,000 cells | 31,850 in the flow's synthesis (16,452 area-mapped); `RF_DEPTH` 16 | `make quad-synth`, 6ae758c |
-| Top about 11,000 cells | 9,339 | top flow synthesis, 4b16d5c |
-| Quad utilization starts at 50% | 50.2% placed at 58.1% but did not route (global-route overflow on met2 and met4); now 42%, 475.7 x 947.4 um, global route without overflow | `make quad-cts`, 6ae758c; `runs/quad_route_1.rst` |
-| Quad placed WNS within 5% of the period (-0.62 ns) | +0.025 ns, TNS 0 at 50%; -0.052 ns after global route at 42% | `make quad-timing`, 6ae758c; `runs/quad_route_1.rst` |
-| Top placed WNS within 5% of the period | +1.523 ns placed on the first floorplan; +0.221 ns after the clock tree on the current one (hold -0.033 ns) | `runs/top_place_2.rst`, 38c26ab; `runs/top_route_1.rst` run 5, f1e4272 |
+| Quad about 16,000 cells (ceiling 32,000) | 31,850 in the flow's synthesis (16,452 area-mapped); 34,304 after global route with scan, repair and antenna diodes | `make quad-synth`, 6ae758c; `runs/quad_route_2.rst`, bec6821 |
+| Top about 11,000 cells (ceiling 22,000) | 9,339 in synthesis | top flow synthesis, 4b16d5c |
+| Quad utilization starts at 50% | 50% did not route; built at 42% (480.6 x 957.3 um), 52% after global route | `runs/quad_route_1.rst`; `runs/quad_route_2.rst`, bec6821 |
+| Quad timing at global route | +0.012 ns setup, +0.057 ns hold (flow's margins 0.05 ns) | `runs/quad_route_2.rst`, bec6821 |
+| Top timing after the clock tree, with scan | +0.043 ns setup, +0.050 ns hold (func, placement parasitics) | `make vpu_top-timing TOP_TIMING_STAGE=4_cts`, f185395 |
 | Ring ports 8.0 ns in and out | in the quad SDC, unchanged | |
-| Plain top channels at most 25 um | 20.24 um vertical central channel; the rows are 166 um apart for crossing nets | `runs/top_route_1.rst`, f1e4272 |
-| Outline about 1.3:1 | 2,968.38 x 2,332.96 um (1.27:1), not yet fixed | `runs/top_route_1.rst`, f1e4272 |
+| Plain top channels at most 25 um | 20.24 um vertical and 21.95 um horizontal arm of the cross (`make check-channels`) | `runs/top_route_2.rst`, bec6821 |
+| Outline about 1.3:1, fixed at RTL freeze | 3,088.38 x 2,362.88 um, 7.30 mm2, 1.31:1 (derivation in `doc/plan.rst`) | bec6821 |
 | Clock insertion at most 6.0 ns | 4.96 ns at the top's latest register on the first floorplan (estimate, placement parasitics) | `runs/top_place_2.rst`, 38c26ab |
 | Neighbouring quads' ring-register skew at most 0.6 ns | 0.162 ns (estimate, placement parasitics) | `make flat-timing FLAT_SOURCE=placed`, a7fb73f |
-| Static IR drop at most 3% (1.0% quad, 2.0% top) | open | |
+| Static IR drop at most 3% (1.0% quad, 2.0% top) | open (`make check-ir` adds both levels once sign-off has run) | |
 | Mutants: 85% of 30, 70% of 20 in control | top 28/30, 20/20; quad 30/30, 18/20 | `signoff --only mutants`, 6659474 |
 | Coverage 90% of lines and branches | top 100% and 99.8%; quad 100% and 100% | `signoff --only coverage`, 6659474 |
+| Scan: four chains per quad, eight at the top, `host_clk` on its own | quad 4 chains (2,313 flops); top 8 chains, 2,443 top flops with the 16 quad chains, 4 lockups, chain 7 on `host_clk`; shift simulation passes on all eight | `make scan-quad`; `make scan-top`, `runs/top_scan.rst` |
+| Top global route without overflow (DR-11) | 408 after ten extra iterations without scan; 1,337 left at the end with scan, routed on (`-allow_congestion`) | `runs/top_route_2.rst`, bec6821, f185395 |
+| Quad detailed route clean | 62 violations after 14 passes, not finished | `runs/quad_route_2.rst` |
 | Setup and hold in every mode at both corners, routed | open | |
 | DRC and LVS clean | open | |
-| Top global route without overflow (review finding DR-11) | 5,668 after ten extra iterations, down from 26,882 | `runs/top_route_1.rst` run 5, f1e4272 |
 
-**Closed:** the specification, the reference model, the RTL of both levels,
-the bench with mutants, coverage and a fault per review finding, the
-constraints of both levels and both modes, the flow of both levels through
-placement on the designed floorplan, placed timing at both levels, and the
-project's own four-state, scan-shift and flat-timing scripts.
+**Closed:** the specification, the reference model, the RTL of both levels
+(frozen), the bench with mutants, coverage and a fault per review finding,
+the MIMD run at `RF_DEPTH` = 8 (DR-19), the constraints of both levels and
+both modes, full scan at both levels with shift simulations, the floorplan
+with the plain cross of the specification and the fixed die outline, the
+quad through global route without overflow, and the project's own
+four-state, scan-shift, channel, IR-sum and flat-timing scripts.
 
-**Open:** detailed routing, GDS and the whole sign-off run at both levels
-(the quad's detailed route, on its earlier pin plan, had 28,565 violations
-after its first pass); the top's global route, which still overflows
-(review finding DR-11); the top's scan chains; IR drop; flat timing on
-routed data; the die outline and RTL freeze. The rows of
-`signoff/pending` list every known miss with its figure.
+**Open:** the quad's detailed route (62 violations left, in dense register
+files and on clock nets with non-default rules), and everything after it: GDS,
+the whole sign-off run at both levels, IR drop, flat timing on routed data and
+the top's detailed route (its global route ends with overflow at SRAM pins).
+The rows of `signoff/pending` list every known miss with its figure.
 
 The design is **not signed off**. Sign-off is the machine's `signoff`
 command, and only its SIGNOFF PASS counts; it has not been run whole on
@@ -82,15 +88,19 @@ The project needs, on the machine that builds it:
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command of every landing: `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, the quad's flow through global placement with its own checks, `signoff run --early` on both levels |
-| `make quad-place`, `make quad-cts` | The quad partition through placement or the clock tree (`build/vpu_quad`) |
-| `make vpu_top-place` | The top level through placement (`build/vpu_top`), after the quad's views exist |
-| `make quad-timing` | Placed timing of the quad at ss_100C_1v60 and ff_n40C_1v95 |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, the quad's flow through global placement with its own checks, `signoff run --early` on both levels, the four-state simulation, the `RF_DEPTH` = 8 run and the IR-sum check, each own check with its failing input |
+| `make signoff` | Every level from the committed files to GDS, `signoff run` on both levels, then the own checks (flat timing, four-state, scan shift at both levels, channels, IR sum) |
+| `make quad-final`, `make quad-abstract` | The quad partition to GDS (`build/vpu_quad`), and its LEF and one Liberty view per corner, each corner in its own session |
+| `make vpu_top-grt`, `make vpu_top-final` | The top level through global route or to GDS (`build/vpu_top`), after the quad's views exist |
+| `make quad-timing`, `make vpu_top-timing` | Timing of a stage at ss_100C_1v60 and ff_n40C_1v95 |
+| `make scan-quad`, `make scan-top` | Shift simulation through every chain of the placed netlists |
+| `make check-channels`, `make check-ir`, `make flat-timing` | Central cross and SRAM columns of the placed top; IR drop of both levels added; flat timing of the top with its four quads |
+| `make bench-rf8` | The bench's `mimd` and `simd_arith` runs on a copy of the RTL at `RF_DEPTH` = 8 |
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 
 `build/` holds everything that is made; nothing in it is committed. `make ci`
-on a fresh clone of commit f1e4272 with an empty `HOME` printed
-`10 passed, 0 failed` in about ten minutes on 15 cores.
+on a fresh clone of commit 572bdc7 with an empty `HOME` printed
+`12 passed, 0 failed` in about 17 minutes on 15 cores.
 
 ## Layout of the repository
 
@@ -99,10 +109,10 @@ on a fresh clone of commit f1e4272 with an empty `HOME` printed
 | `rtl/` | SystemVerilog: `vpu_pkg.sv`, `lib/` (clock gate, synchronizers, SRAM wrapper), `quad/`, `top/` |
 | `tb/` | The self-checking top-level testbench |
 | `model/` | Reference model, RV32I assembler and case generator |
-| `tests/` | `cases/` (generated bench cases and the flow checks' inputs), `faults/` (patches that take out each review fix) |
+| `tests/` | `cases/` (generated bench cases and the flow checks' inputs), `faults/` (patches that take out each review fix), `scan/`, `fourstate/`, `ir/`, `rf8/` (own checks and their bad inputs) |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | ORFS configuration and Tcl hooks per block |
-| `scripts/` | CI driver and the floorplan target check |
+| `scripts/` | CI driver, the floorplan target check, the channel and IR-sum checks, flat timing |
 | `signoff/` | Sign-off configurations and the locked limits |
 | `designs/` | Design descriptions that sign-off reads |
 | `doc/` | Specification, interface, design review |
