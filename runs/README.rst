@@ -6,8 +6,8 @@ ss_100C_1v60 with 5% derates and 0.37 ns setup uncertainty, hold at
 ff_n40C_1v95, from ``make quad-timing`` (placement parasitics). Before the
 clock tree the clocks are ideal, so hold there is only a guide. Global-route
 timing is the flow's own at the end of its repair, with global-route
-parasitics and the flow's 0.05 ns margins. Nothing has been routed in detail
-yet, so DRC counts are open.
+parasitics and the flow's 0.05 ns margins. DRC is the detailed router's own
+count of violations; no level has finished detailed routing yet.
 
 .. list-table::
    :header-rows: 1
@@ -309,6 +309,78 @@ yet, so DRC counts are open.
      -
      - 240,896
      - top_route_1.rst
+   * - vpu_quad, rebuilt for the plain cross
+     - global route
+     - 0.012
+     - 
+     - 0.057
+     - 0
+     - 
+     - 237,129
+     - quad_route_2.rst
+   * - vpu_quad, same database
+     - detailed route (pass 14, running)
+     - 
+     - 
+     - 
+     - 
+     - 62
+     - 
+     - quad_route_2.rst
+   * - vpu_top, plain cross, south strip 300 um
+     - clock tree, global route (stopped)
+     - 
+     - 
+     - 
+     - 4,135
+     - 
+     - 
+     - top_route_2.rst
+   * - vpu_top, cells moved out of the cross
+     - clock tree, global route (stopped)
+     - 
+     - 
+     - 
+     - 2,089
+     - 
+     - 
+     - top_route_2.rst
+   * - vpu_top, 360 um channels, met2 0.25
+     - clock tree, global route (stopped)
+     - -0.453
+     - -34.558
+     - 0.052
+     - 1,314
+     - 
+     - 
+     - top_route_2.rst
+   * - vpu_top, placement density 0.35
+     - clock tree, global route (stopped)
+     - 0.620
+     - 0.0
+     - 0.050
+     - 408
+     - 
+     - 
+     - top_route_2.rst
+   * - vpu_top, with scan, rebuilt quad's views
+     - clock tree
+     - 0.043
+     - 0.0
+     - 0.050
+     - 
+     - 
+     - 
+     - top_route_2.rst
+   * - vpu_top, same database
+     - global route (30 + 30 iterations, continued with overflow)
+     - 
+     - 
+     - 
+     - 1,337
+     - 
+     - 
+     - top_route_2.rst
 
 Run times of the last quad build on 8 threads, in seconds: synthesis 58,
 floorplan 29, tap cells and grid 7, first global placement and scan stitching

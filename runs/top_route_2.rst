@@ -99,8 +99,52 @@ next to the SRAM edges whose vertical capacity is 0 or 1. Since the rest of
 the die was clear, global routing now continues with the overflow it has
 (``-allow_congestion``), and detailed routing takes it from there.
 
+With scan and the rebuilt quad
+------------------------------
+
+The last run has the top's scan chains (top_scan.rst) and the views of the
+rebuilt quad, written from its global-route database (``make quad-abstract
+QUAD_ABSTRACT_SOURCE=5_1_grt``). Scan stitching adds about 2,400 scan flops,
+four lockups and 67 mm of chain wiring, and 550 nets now need crossing
+repeaters (367 below the group, 183 above). In func, with the committed SDC,
+the clock-tree database has +0.043 ns of setup and +0.050 ns of hold slack
+(``make vpu_top-timing TOP_TIMING_STAGE=4_cts``). The flow's own report in
+that step reads -0.35 ns, because the flow leaves ``scan_en`` free and times
+the scan-enable paths at the functional period.
+
+Global routing reached 878 units of overflow after ten iterations, and ended
+both rounds of 30 with 1,337 (242 on met1, 533 on met2, 260 on met3 and 302
+on met4, at most 17 on one tile), which it then kept. By region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Overflow at the end
+   * - Logic channels
+     - 257
+   * - Over the quads
+     - 226
+   * - Over the SRAMs
+     - 221
+   * - SRAM gaps
+     - 160
+   * - South strip
+     - 151
+   * - Strips above and below the quads, above the columns, the cross
+     - 84
+
+doc/images/vpu_top_congestion.png shows it. The congestion that is left lies
+in small spots: at the crossing repeaters of the group's south-east corner,
+in the vertical arm of the cross at mid-height of the lower row, along the
+SRAM pin rows in the gaps, and beside the east column's two lower SRAMs.
+
 Not done or not checked
 -----------------------
+
+- The repair after global routing had not ended when this record was
+  written. Its incremental rerouting of the repaired nets had run single
+  threaded for over 45 minutes, so the top has no detailed route yet.
 
 - The runs were judged at ten and twenty iterations, and each was stopped
   before its thirty. None of them was routed in detail.
