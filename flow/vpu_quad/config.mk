@@ -72,5 +72,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(QUAD_FLOW)/global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(QUAD_FLOW)/antennas.tcl
 
+# Detailed route
+export PRE_DETAIL_ROUTE_TCL = $(QUAD_FLOW)/detail_route.tcl
+
 # Finish
 export POST_FINAL_REPORT_TCL = $(QUAD_FLOW)/final.tcl
