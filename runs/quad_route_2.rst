@@ -43,36 +43,43 @@ The router's violation count after each pass on 8 threads (log
    :header-rows: 1
 
    * - Pass
-     - 0
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 7
-     - 8
-     - 9
-     - 10
-     - 11
-     - 12
-     - 14
-   * - Violations
-     - 29,903
-     - 22,902
-     - 21,585
-     - 8,258
-     - 2,835
-     - 1,271
-     - 430
-     - 324
-     - 279
-     - 211
-     - 146
-     - 101
-     - 62
+     - Violations
+   * - 0, 1, 2
+     - 29,903, 22,902, 21,585
+   * - 3, 4, 5
+     - 8,258, 2,835, 1,271
+   * - 6, 7, 8
+     - 862, 430, 324
+   * - 9, 10, 11
+     - 279, 211, 146
+   * - 12, 13
+     - 101, 62
+   * - 14 to 16
+     - 65, 62, 62
 
 The first passes took 12 to 17 minutes each. From pass 9 on, the passes ran
 mostly on one or two threads (30 minutes of CPU in 17.7 minutes), because the
 remaining violations sat in a few dense spots. After pass 9 they were met1
 shorts (127) and met1 spacing (106), with 39 on met2, 5 on met3 and 4 on
 met4, and 2 cut-spacing violations.
+
+The count then stayed at 62 (report 5_route_drc.rpt-15): 40 shorts and 22
+spacing violations. About 45 of them lie in one spot of PE 0's register file
+(x 284 to 319 um, y 878 to 899 um), between data nets of its read
+multiplexers. Nine are gated entry clocks of the register files, or branches
+of their trees, shorted to the met1 rails, and six more are data nets shorted
+to the rails. The tree had given 142 clock nets a non-default rule of double
+width and spacing.
+
+A second detailed route was started from the same global route with those
+rules taken off (build/vpu_quad_b, now flow/vpu_quad/detail_route.tcl as
+``PRE_DETAIL_ROUTE_TCL``). The spot in PE 0's register file is a placement
+matter that neither route addresses.
+
+Not done or not checked
+-----------------------
+
+- Neither detailed route had ended when this record was written, so the quad
+  has no routed database, GDS, extracted timing or sign-off run yet.
+- The global-route views (``make quad-abstract QUAD_ABSTRACT_SOURCE=5_1_grt``)
+  feed the top until then.
