@@ -38,12 +38,13 @@ frozen at commit 6659474 (`runs/rtl_freeze.rst`).
 | Top about 11,000 cells (ceiling 22,000) | 9,339 in synthesis | top flow synthesis, 4b16d5c |
 | Quad utilization starts at 50% | 50% did not route; built at 42% (480.6 x 957.3 um), 52% after global route | `runs/quad_route_1.rst`; `runs/quad_route_2.rst`, bec6821 |
 | Quad timing at global route | +0.012 ns setup, +0.057 ns hold (flow's margins 0.05 ns) | `runs/quad_route_2.rst`, bec6821 |
-| Top timing after the clock tree, with scan | +0.043 ns setup, +0.050 ns hold (func, placement parasitics) | `make vpu_top-timing TOP_TIMING_STAGE=4_cts`, f185395 |
+| Top timing after the clock tree, with scan | +0.043 ns setup, +0.050 ns hold (func, placement parasitics); `signoff run --early` on the placed top passes lock, sdc, constrained, exceptions and placement | `make vpu_top-timing TOP_TIMING_STAGE=4_cts`, f185395 |
 | Ring ports 8.0 ns in and out | in the quad SDC, unchanged | |
 | Plain top channels at most 25 um | 20.24 um vertical and 21.95 um horizontal arm of the cross (`make check-channels`) | `runs/top_route_2.rst`, bec6821 |
 | Outline about 1.3:1, fixed at RTL freeze | 3,088.38 x 2,362.88 um, 7.30 mm2, 1.31:1 (derivation in `doc/plan.rst`) | bec6821 |
-| Clock insertion at most 6.0 ns | 4.96 ns at the top's latest register on the first floorplan (estimate, placement parasitics) | `runs/top_place_2.rst`, 38c26ab |
-| Neighbouring quads' ring-register skew at most 0.6 ns | 0.162 ns (estimate, placement parasitics) | `make flat-timing FLAT_SOURCE=placed`, a7fb73f |
+| Clock insertion at most 6.0 ns | 5.592 ns at the latest register (`u_sram_2_1.read_data[28]`) at ss_100C_1v60 (estimate, clock-tree databases with placement parasitics) | `make flat-timing FLAT_SOURCE=placed`, f185395 |
+| Neighbouring quads' ring-register skew at most 0.6 ns | 0.083 ns (estimate, same run) | `make flat-timing FLAT_SOURCE=placed`, f185395 |
+| Flat timing in all four contexts | placed estimate: inside each quad +0.589 ns setup and +0.081 ns hold; ring hops +5.229 ns setup and +0.669 ns hold; fails: -0.859 ns setup into `scan_out[5]` and -1.281 ns hold from `scan_in[1]`, both in func (`signoff/pending`); not yet on routed data | `make flat-timing FLAT_SOURCE=placed`, f185395 |
 | Static IR drop at most 3% (1.0% quad, 2.0% top) | open (`make check-ir` adds both levels once sign-off has run) | |
 | Mutants: 85% of 30, 70% of 20 in control | top 28/30, 20/20; quad 30/30, 18/20 | `signoff --only mutants`, 6659474 |
 | Coverage 90% of lines and branches | top 100% and 99.8%; quad 100% and 100% | `signoff --only coverage`, 6659474 |
