@@ -71,10 +71,18 @@ of their trees, shorted to the met1 rails, and six more are data nets shorted
 to the rails. The tree had given 142 clock nets a non-default rule of double
 width and spacing.
 
+The count fell to 30 and then 28 by pass 20 (report 5_route_drc.rpt-20): 19
+in the spot in PE 0's register file and the same 9 entry clocks on the rails.
+The spot (x 295 to 330 um, y 870 to 905 um in the global-route database)
+holds 156 cells covering 84% of its area, mostly ``nand3_1`` and ``nand2_1``
+of the read multiplexers, with six ``clkbuf_16`` of the clock tree legalised
+into it.
+
 A second detailed route was started from the same global route with those
 rules taken off (build/vpu_quad_b, now flow/vpu_quad/detail_route.tcl as
 ``PRE_DETAIL_ROUTE_TCL``). The spot in PE 0's register file is a placement
-matter that neither route addresses.
+matter that neither route addresses. It needs the tree's buffers kept out of
+the register files' read multiplexers or a lower local density there.
 
 Not done or not checked
 -----------------------

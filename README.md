@@ -50,7 +50,7 @@ frozen at commit 6659474 (`runs/rtl_freeze.rst`).
 | Coverage 90% of lines and branches | top 100% and 99.8%; quad 100% and 100% | `signoff --only coverage`, 6659474 |
 | Scan: four chains per quad, eight at the top, `host_clk` on its own | quad 4 chains (2,313 flops); top 8 chains, 2,443 top flops with the 16 quad chains, 4 lockups, chain 7 on `host_clk`; shift simulation passes on all eight | `make scan-quad`; `make scan-top`, `runs/top_scan.rst` |
 | Top global route without overflow (DR-11) | 408 after ten extra iterations without scan; 1,337 left at the end with scan, routed on (`-allow_congestion`) | `runs/top_route_2.rst`, bec6821, f185395 |
-| Quad detailed route clean | 62 violations after 14 passes, not finished | `runs/quad_route_2.rst` |
+| Quad detailed route clean | 28 violations after 20 passes, not finished (19 in one dense spot of PE 0's register file, 9 gated clocks on the rails) | `runs/quad_route_2.rst`, bec6821 |
 | Setup and hold in every mode at both corners, routed | open | |
 | DRC and LVS clean | open | |
 
@@ -62,8 +62,9 @@ with the plain cross of the specification and the fixed die outline, the
 quad through global route without overflow, and the project's own
 four-state, scan-shift, channel, IR-sum and flat-timing scripts.
 
-**Open:** the quad's detailed route (62 violations left, in dense register
-files and on clock nets with non-default rules), and everything after it: GDS,
+**Open:** the quad's detailed route (28 violations left, in one dense spot of
+PE 0's register file and on gated clock nets with non-default rules, which
+flow/vpu_quad/detail_route.tcl now takes off), and everything after it: GDS,
 the whole sign-off run at both levels, IR drop, flat timing on routed data and
 the top's detailed route (its global route ends with overflow at SRAM pins).
 The rows of `signoff/pending` list every known miss with its figure.
@@ -100,7 +101,7 @@ The project needs, on the machine that builds it:
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 
 `build/` holds everything that is made; nothing in it is committed. `make ci`
-on a fresh clone of commit 572bdc7 with an empty `HOME` printed
+on a fresh clone of commit 7f0653a with an empty `HOME` printed
 `12 passed, 0 failed` in about 17 minutes on 15 cores.
 
 ## Layout of the repository
