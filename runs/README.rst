@@ -312,38 +312,38 @@ count of violations; no level has finished detailed routing yet.
    * - vpu_quad, rebuilt for the plain cross
      - global route
      - 0.012
-     - 
+     -
      - 0.057
      - 0
-     - 
+     -
      - 237,129
      - quad_route_2.rst
    * - vpu_quad, same database
-     - detailed route (pass 14, running)
-     - 
-     - 
-     - 
-     - 
-     - 62
-     - 
+     - detailed route (pass 20, not finished)
+     -
+     -
+     -
+     -
+     - 28
+     -
      - quad_route_2.rst
    * - vpu_top, plain cross, south strip 300 um
      - clock tree, global route (stopped)
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 4,135
-     - 
-     - 
+     -
+     -
      - top_route_2.rst
    * - vpu_top, cells moved out of the cross
      - clock tree, global route (stopped)
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 2,089
-     - 
-     - 
+     -
+     -
      - top_route_2.rst
    * - vpu_top, 360 um channels, met2 0.25
      - clock tree, global route (stopped)
@@ -351,8 +351,8 @@ count of violations; no level has finished detailed routing yet.
      - -34.558
      - 0.052
      - 1,314
-     - 
-     - 
+     -
+     -
      - top_route_2.rst
    * - vpu_top, placement density 0.35
      - clock tree, global route (stopped)
@@ -360,26 +360,26 @@ count of violations; no level has finished detailed routing yet.
      - 0.0
      - 0.050
      - 408
-     - 
-     - 
+     -
+     -
      - top_route_2.rst
    * - vpu_top, with scan, rebuilt quad's views
      - clock tree
      - 0.043
      - 0.0
      - 0.050
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - top_route_2.rst
    * - vpu_top, same database
      - global route (30 + 30 iterations, continued with overflow)
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 1,337
-     - 
-     - 
+     -
+     -
      - top_route_2.rst
 
 Run times of the last quad build on 8 threads, in seconds: synthesis 58,
