@@ -84,6 +84,40 @@ rules taken off (build/vpu_quad_b, now flow/vpu_quad/detail_route.tcl as
 matter that neither route addresses. It needs the tree's buffers kept out of
 the register files' read multiplexers or a lower local density there.
 
+Lower placement density
+-----------------------
+
+A third build (build/vpu_quad_c, ``PLACE_DENSITY`` 0.55 in place of 0.62)
+was taken through global route only, and judged there against the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 0.62
+     - 0.55
+   * - Cells in the spot of PE 0's register file, share of its area
+     - 155, 84%
+     - 122, 75%
+   * - Windows of 35 x 35 um over 80% (of 392)
+     - 21
+     - 17
+   * - Setup and hold after the tree (flow's report)
+     - +0.09, +0.05 ns
+     - +0.09, +0.05 ns
+   * - Global-route demand, met1 to met4
+     - 62%, 78%, 33%, 60%
+     - 62%, 78%, 29%, 55%
+   * - Setup and hold after repair at global route
+     - +0.012, +0.057 ns
+     - +0.071, +0.050 ns
+   * - Cells after repair at global route, before antenna diodes
+     - 33,918
+     - 34,024
+
+The flow now uses 0.55. The densest windows still reach 100% in both builds,
+so the stall may not be gone, and this build has not been routed in detail.
+
 Not done or not checked
 -----------------------
 

@@ -49,7 +49,10 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # Placement
-export PLACE_DENSITY = 0.62
+# At 0.62 detailed routing stalled in a spot of PE 0's register file packed to
+# 84%, and 21 windows of 35 um stood over 80%. 0.55 leaves 17 such windows and
+# that spot at 75%, and gives 0.06 ns more slack at global route.
+export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(QUAD_FLOW)/scan.tcl
 export PRE_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
 # Left to itself, buffer_ports picks clkdlybuf4s15_1, a delay cell of 0.5 ns, for every port.
