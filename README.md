@@ -64,7 +64,8 @@ four-state, scan-shift, channel, IR-sum and flat-timing scripts.
 
 **Open:** the quad's detailed route (28 violations left, in one dense spot of
 PE 0's register file and on gated clock nets with non-default rules, which
-flow/vpu_quad/detail_route.tcl now takes off), and everything after it: GDS,
+flow/vpu_quad/detail_route.tcl now takes off; the flow now places the quad at
+a density of 0.55, judged at global route only), and everything after it: GDS,
 the whole sign-off run at both levels, IR drop, flat timing on routed data and
 the top's detailed route (its global route ends with overflow at SRAM pins).
 The rows of `signoff/pending` list every known miss with its figure.
@@ -101,8 +102,8 @@ The project needs, on the machine that builds it:
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 
 `build/` holds everything that is made; nothing in it is committed. `make ci`
-on a fresh clone of commit 7f0653a with an empty `HOME` printed
-`12 passed, 0 failed` in about 17 minutes on 15 cores.
+on a fresh clone of commit abbf759 with an empty `HOME` printed
+`12 passed, 0 failed` in about 20 minutes on 15 cores.
 
 ## Layout of the repository
 
