@@ -79,6 +79,12 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/lanes.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/crossing.tcl
+# Placement parasitics understate the top's long channel wires: global-route
+# parasitics found 494 slew and 54 capacitance violations after a repair to
+# the limits themselves. Repair at placement over-fixes by 20%, so that the
+# repair after global routing (skipped below) is not needed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_RESIZE_TCL = $(TOP_FLOW)/connect.tcl
 # The detailed improver moves cells out of their fences, which fails the
 # placement check, so legalisation is the last placement step.
@@ -97,8 +103,20 @@ export SETUP_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 # Global routing settled at 400 to 560 units of overflow after 10 to 20 extra
 # iterations, most of it at SRAM pins with no vertical capacity left in their
-# tiles, and then oscillated. Detailed routing takes it from there.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# tiles, and then oscillated: with scan, 878 after 10 and 1,337 after 30, in
+# 39 minutes. Ten iterations, and detailed routing takes it from there.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The stock repair after global routing rerouted its changed nets through the
+# congested tiles single threaded for over an hour. Slews and loads are
+# over-fixed at placement instead (SLEW_MARGIN, CAP_MARGIN), and what is left
+# is repaired on the routed database (flow/vpu_top/eco.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/routed.tcl
+# Antennas: the stock repair after global routing inserted 3,509 diodes and
+# then rerouted them incrementally through the congested tiles for over 40
+# minutes without ending. The repair after detailed routing takes them, on
+# the routed wires, in two rounds.
+export SKIP_ANTENNA_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 export SKIP_REPORT_METRICS ?= 0

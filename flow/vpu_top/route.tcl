@@ -11,3 +11,16 @@ set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met3-met4
+
+# The stock step reroutes incrementally after its repairs without
+# -allow_congestion, so it stops on the overflow that the first call was
+# allowed to leave (GRT-0116). Every incremental call gets the flag too.
+if {[info commands ::vpu_stock_global_route] eq ""} {
+  rename ::global_route ::vpu_stock_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::vpu_stock_global_route {*}$args]
+  }
+}

@@ -5,7 +5,7 @@ TOP_WORK ?= $(TOP_PROJECT)/build/vpu_top
 TOP_RESULTS = $(TOP_WORK)/results
 TOP_VIEWS = $(TOP_WORK)/views
 TOP_QUAD_VIEWS ?= $(TOP_PROJECT)/build/vpu_quad/results
-TOP_CORES ?= 4
+TOP_CORES ?= 6
 TOP_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 TOP_SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 TOP_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -27,7 +27,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   NUM_CORES=$(TOP_CORES)
 
 .PHONY: vpu_top-views vpu_top-synth vpu_top-floorplan vpu_top-place vpu_top-cts \
-        vpu_top-grt vpu_top-route vpu_top-final vpu_top-timing vpu_top-clock vpu_top-image vpu_top-congestion vpu_top-early vpu_top-clean ci-top-early
+        vpu_top-grt vpu_top-route vpu_top-eco vpu_top-final vpu_top-timing vpu_top-clock vpu_top-image vpu_top-congestion vpu_top-early vpu_top-clean ci-top-early
 
 # Run-time views
 # The SRAM and the quad abstract carry no antenna data, so each input gets a gate
@@ -69,8 +69,21 @@ vpu_top-grt: vpu_top-cts
 vpu_top-route: vpu_top-grt
 	$(TOP_ORFS) route
 
+# ECO on the routed database (flow/common/eco.tcl): slew, load and timing
+# repair with the routed wires' parasitics, in place of the stock repair after
+# global routing. The routed database is kept as 5_2_route_pre_eco.odb.
+TOP_ECO_STAMP = $(TOP_RESULTS)/5_2_route_eco.done
+vpu_top-eco: vpu_top-route
+	@if [ ! -f $(TOP_ECO_STAMP) ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_ECO_STAMP) ]; then \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+	    ECO_SDC=$(TOP_PROJECT)/constraints/vpu_top.sdc ECO_SOURCE=5_2_route_pre_eco ECO_TARGET=5_2_route \
+	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 && \
+	  touch $(TOP_ECO_STAMP); \
+	else echo "vpu_top-eco: done already"; fi
+
 # The final GDS merges the quad's own GDS, so the quad must be finished first.
-vpu_top-final: vpu_top-route
+vpu_top-final: vpu_top-eco
 	@test -f $(TOP_QUAD_VIEWS)/6_final.gds || { echo "vpu_top-final: no quad GDS in $(TOP_QUAD_VIEWS)"; exit 1; }
 	$(TOP_ORFS) finish
 
