@@ -20,7 +20,7 @@ help:
 	@echo "all:      signoff (every level to GDS, sign-off of both levels, own checks)"
 
 # Quad partition
-QUAD_WORK = $(BUILD_DIR)/vpu_quad
+QUAD_WORK ?= $(BUILD_DIR)/vpu_quad
 QUAD_RESULTS = $(QUAD_WORK)/results
 QUAD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
@@ -32,7 +32,7 @@ QUAD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(QUAD_WORK)/objects \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: quad-synth quad-floorplan quad-place quad-cts quad-route quad-final quad-step quad-clean
+.PHONY: quad-synth quad-floorplan quad-place quad-cts quad-route quad-eco quad-final quad-step quad-clean
 quad-synth:
 	$(QUAD_ORFS) synth
 
@@ -48,7 +48,22 @@ quad-cts:
 quad-route:
 	$(QUAD_ORFS) route
 
-quad-final:
+# ECO on the routed database (flow/common/eco.tcl): slew, load and timing
+# repair with the routed wires' parasitics, then routing of what changed. The
+# routed database is kept as 5_2_route_pre_eco.odb.
+QUAD_ECO_STAMP = $(QUAD_RESULTS)/5_2_route_eco.done
+quad-eco: quad-route
+	@if [ ! -f $(QUAD_ECO_STAMP) ] || [ $(QUAD_RESULTS)/5_2_route.odb -nt $(QUAD_ECO_STAMP) ]; then \
+	  cp $(QUAD_RESULTS)/5_2_route.odb $(QUAD_RESULTS)/5_2_route_pre_eco.odb && \
+	  $(QUAD_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract \
+	    ECO_SOURCE=5_2_route_pre_eco && \
+	  $(QUAD_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+	    ECO_SDC=$(PROJECT_DIR)/constraints/vpu_quad.sdc ECO_SOURCE=5_2_route_pre_eco ECO_TARGET=5_2_route \
+	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 && \
+	  touch $(QUAD_ECO_STAMP); \
+	else echo "quad-eco: done already"; fi
+
+quad-final: quad-eco
 	$(QUAD_ORFS) finish
 
 quad-step:
@@ -156,14 +171,16 @@ early-quad:
 	signoff run signoff/vpu_quad.toml --early $(QUAD_RESULTS)/3_place.odb --out $(BUILD_DIR)/signoff/vpu_quad.early
 
 # Whole sign-off of the finished quad
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 .PHONY: signoff-quad
 signoff-quad:
-	signoff run signoff/vpu_quad.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/vpu_quad
+	signoff run signoff/vpu_quad.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/vpu_quad $(SIGNOFF_ARGS)
 
 # Whole sign-off of the finished top, with the quad's final views
 .PHONY: signoff-top
 signoff-top:
-	signoff run signoff/vpu_top.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/vpu_top
+	signoff run signoff/vpu_top.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/vpu_top $(SIGNOFF_ARGS)
 
 # Every level from the committed files to GDS, then sign-off of both levels and
 # the project's own checks. Each step runs even when an earlier check fails, and

@@ -56,6 +56,17 @@ output_pct = [0.0, 40.0]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
+# Inputs that the quad does not read
+[[allow]]
+what = "unread_input"
+names = ["ctl_circuit[2]", "ctl_circuit[3]"]
+reason = "RING_CIRCUIT gives each quad four bits, of which bits 4q+3 and 4q+2 are stored and have no function (interface, register map); the port carries all four"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the reset bypass of test mode is at the top (reset wrapper), which drives the quad's rst_n; the plan declares the scan ports in the quad's RTL so that its LEF and RTL agree"
+
 # Scan is stitched by the flow; functional mode holds the test pins low
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

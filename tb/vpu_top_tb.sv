@@ -164,8 +164,13 @@ module vpu_top_tb;
     else if (edges_since_release < 1000) edges_since_release <= edges_since_release + 1;
   end
 
+  // rst_n is low from time 0, so a simulator applies the asynchronous resets
+  // at the first clock edge, not before it: registers keep their power-up
+  // values until then (netlists under random initial values showed it). The
+  // check starts at the second edge of the power-up reset, and at the first
+  // edge of every later one.
   always @(posedge clk) begin
-    if (!rst_n && (op_ready || lin_ready || lout_valid))
+    if (!rst_n && cycle > 0 && (op_ready || lin_ready || lout_valid))
       fail($sformatf("ready or valid high in core reset (op_ready %b lin_ready %b lout_valid %b)",
                      op_ready, lin_ready, lout_valid));
   end

@@ -1,8 +1,9 @@
 # ECO on a routed database: slew, load and timing repair with the routed wires'
-# parasitics, then routing of what changed. Run by the flow's 'run' target with
+# parasitics, then routing of what changed. The finish step reports the
+# result with a fresh extraction. Run by the flow's 'run' target with
 # ECO_SDC (the level's SDC), ECO_SOURCE and ECO_TARGET (stage names in
 # RESULTS_DIR). Writes ECO_TARGET.odb and reports before and after in
-# REPORTS_DIR/eco_*.rpt.
+# REPORTS_DIR/eco_before.rpt.
 #
 # The round follows the stock flow's own steps: extract, repair, legalise only
 # the changed cells, reroute the nets whose pins changed, route in detail.
@@ -17,35 +18,55 @@ set_propagated_clock [all_clocks]
 proc eco_report {tag} {
   set file $::env(REPORTS_DIR)/eco_$tag.rpt
   set out [open $file w]
-  puts $out "worst setup slack [sta::format_time [sta::worst_slack_cmd max] 3]"
-  puts $out "worst hold slack [sta::format_time [sta::worst_slack_cmd min] 3]"
-  puts $out "total negative setup slack [sta::format_time [sta::total_negative_slack_cmd max] 3]"
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $out [format "%s: worst setup slack %.3f ns, worst hold slack %.3f ns" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+  }
   puts $out "slew violations [sta::max_slew_violation_count]"
   puts $out "capacitance violations [sta::max_capacitance_violation_count]"
-  puts $out "fanout violations [sta::max_fanout_violation_count]"
   close $out
   puts "eco $tag:"
   puts [exec cat $file]
 }
 
-# Parasitics of the routed wires, for every corner loaded
-define_process_corner -ext_model_index 0 X
-proc eco_extract {tag} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco_$tag.spef
-  read_spef $::env(RESULTS_DIR)/eco_$tag.spef
+# Parasitics of the routed wires, extracted in a session of their own
+# (flow/common/eco_extract.tcl)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SOURCE)_$corner.spef
 }
-eco_extract before
 eco_report before
 
 set block [ord::get_db_block]
 
 # What each instance is and where it stands, to find what the repair changed
+# (a swapped pin pair keeps master and place, and changes only the nets)
+proc eco_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [eco_state $inst]
 }
 
+# The global router starts from the guides of the routed run: a new session
+# holds no global routes, and an incremental call then routes nothing, which
+# leaves new nets without guides for the detailed router. The level's own
+# hook sets its layer adjustments and placement padding first.
+# A new session's router also starts with every layer: the routing layers
+# are set as the floorplan step sets them.
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+read_guides $::env(RESULTS_DIR)/route.guide
 global_route -start_incremental
 repair_design -verbose \
   -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
@@ -76,8 +97,7 @@ foreach inst [$block getInsts] {
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [eco_state $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -105,6 +125,109 @@ dict for {name net} $touched {
 puts "eco: [llength $changed] new or resized cells, wires of $destroyed nets taken off"
 global_route -end_incremental
 
+# Guides of the rerouted nets
+# The detailed router stopped on the incremental router's guides for these
+# nets (an assertion in GuideProcessor::genGuides). Each net without wires
+# gets instead one guide on every routing layer over the bounding box of its
+# pins, widened to whole global-route cells.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+proc eco_below {lines value} {
+  set found [lindex $lines 0]
+  foreach line $lines {
+    if {$line <= $value} {
+      set found $line
+    }
+  }
+  return $found
+}
+proc eco_above {lines value} {
+  foreach line $lines {
+    if {$line > $value} {
+      return $line
+    }
+  }
+  return [lindex $lines end]
+}
+set tech [ord::get_db_tech]
+set guide_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <=
+      [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
+    lappend guide_layers $layer
+  }
+}
+set die [$block getDieArea]
+set reguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] < 4} {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set box [odb::Rect]
+  $box init [eco_below $grid_x [lindex $xs 0]] [eco_below $grid_y [lindex $ys 0]] \
+    [eco_above $grid_x [lindex $xs end]] [eco_above $grid_y [lindex $ys end]]
+  $net clearGuides
+  foreach layer $guide_layers {
+    odb::dbGuide_create $net $layer $layer $box 0
+  }
+  incr reguided
+}
+puts "eco: guides over the pins' bounding box for $reguided nets"
+
+# Every net that has lost its wires, or never had any, needs guides
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set high {}
+dict for {name net} $touched {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > $top_level} {
+      lappend high $name
+      break
+    }
+  }
+}
+if {[llength $high] > 0} {
+  error "eco: [llength $high] nets with guides above $::env(MAX_ROUTING_LAYER): [lrange $high 0 9]"
+}
+if {[llength $unguided] > 0} {
+  error "eco: [llength $unguided] nets without wires or guides: [lrange $unguided 0 9]"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET)_eco_placed.odb
+if {[env_var_equals ECO_STOP_BEFORE_ROUTE 1]} {
+  exit
+}
+
 set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -112,8 +235,6 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 detailed_route {*}$arguments
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-eco_extract after
-eco_report after
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET).odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_TARGET).sdc

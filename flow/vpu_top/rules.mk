@@ -76,6 +76,8 @@ TOP_ECO_STAMP = $(TOP_RESULTS)/5_2_route_eco.done
 vpu_top-eco: vpu_top-route
 	@if [ ! -f $(TOP_ECO_STAMP) ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_ECO_STAMP) ]; then \
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract \
+	    ECO_SOURCE=5_2_route_pre_eco && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
 	    ECO_SDC=$(TOP_PROJECT)/constraints/vpu_top.sdc ECO_SOURCE=5_2_route_pre_eco ECO_TARGET=5_2_route \
 	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 && \
