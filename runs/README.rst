@@ -7,7 +7,11 @@ ff_n40C_1v95, from ``make quad-timing`` (placement parasitics). Before the
 clock tree the clocks are ideal, so hold there is only a guide. Global-route
 timing is the flow's own at the end of its repair, with global-route
 parasitics and the flow's 0.05 ns margins. DRC is the detailed router's own
-count of violations; no level has finished detailed routing yet.
+count of violations. The quad's routed row gives sign-off's figures (setup
+WNS and TNS in func, hold at the fast corner; its drc check found no
+marker). The ECO row gives the repair's own slack in the flow's view, and the
+top's global-route row the flow's report in its own SDC mode (scan enable
+free).
 
 .. list-table::
    :header-rows: 1
@@ -381,6 +385,42 @@ count of violations; no level has finished detailed routing yet.
      -
      -
      - top_route_2.rst
+   * - vpu_quad, density 0.55, no clock NDR in detailed routing
+     - detailed route, fill, GDS
+     - -0.852
+     - -21.73
+     - 0.062
+     - 0
+     - 0
+     - 236,447
+     - quad_route_3.rst
+   * - vpu_quad, same database after the ECO (not used: finish failed)
+     - ECO, detailed route
+     - 0.054
+     -
+     -
+     -
+     - 0
+     -
+     - quad_route_3.rst
+   * - vpu_top, 10 iterations, margins 20%, no repair after global route
+     - global route
+     - -1.64
+     - -55.42
+     -
+     - 1,068
+     -
+     -
+     - top_route_3.rst
+   * - vpu_top, same database
+     - detailed route (antenna round stopped)
+     -
+     -
+     -
+     -
+     - 0 before the antenna round
+     -
+     - top_route_3.rst
 
 Run times of the last quad build on 8 threads, in seconds: synthesis 58,
 floorplan 29, tap cells and grid 7, first global placement and scan stitching

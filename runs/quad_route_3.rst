@@ -92,3 +92,30 @@ problems were met on the way, each now handled in the script:
 Repair before routing: 50 + 44 cells resized, 2 buffers, one pin swap;
 slack in the flow's view (scan enable free) from -0.814 to +0.054 ns, no
 hold violations; wires of 265 nets taken off and routed again.
+
+The ECO's detailed route took the 265 nets from 3,071 violations to none in
+its passes, and its antenna check then found 2 nets over the limit (the
+script does not repair antennas yet). The script as run lacked a
+``global_connect``, so the finish step's power check found the new and
+resized cells' supply pins unconnected; after a one-off ``global_connect``
+on the database (now part of the script) the same check (PSM-0069, VDD)
+still failed, for cells and fillers in the westmost 8 um of many rows, while
+the database's special wiring was shape for shape the one before the ECO.
+The cause is not found yet. The quad of this pass is therefore the database
+before the ECO, and its setup, slew and load misses stand in signoff/pending.
+
+Sign-off after the fixes
+------------------------
+
+``signoff run`` on the same database with the [[allow]] entries and the
+bench fix (commit 1e0236c): SIGNOFF FAIL, 25 checks passed, among them
+gatesim (24 of 24), structure, equiv, rtl, crossings, lvs, drc (236 KLayout
+rules, no marker), antenna, routing, clocks, sdc, constrained, exceptions,
+power (15.92 mW in the workload run at the typical corner) and ir (0.013% on
+VDD, 0.009% on VSS, fed at the block's met4 pins). Failed: slack and
+electrical as above, and record, which had no row in runs/signoff.csv before
+this pass; ``make signoff-quad SIGNOFF_ARGS=--record`` wrote it.
+
+Figures from that run: 32,889 cells in synthesis, cell area 228,960
+um\ :sup:`2`, 1.31 m of wire, hold +0.062 ns at ff_n40C_1v95, 11,218 timed
+endpoints, four exceptions.

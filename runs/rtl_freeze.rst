@@ -41,3 +41,14 @@ What the freeze does not cover
 Flat timing has not yet run on routed data, and the top has not met timing at
 global route, so the first closure reports after this pass may still call
 for an RTL change. Such a change is then recorded here with its reason.
+
+After the freeze
+----------------
+
+- Commit 1e0236c changes the bench, not the RTL: its check that ``op_ready``,
+  ``lin_ready`` and ``lout_valid`` are low in core reset starts at the second
+  clock edge of the power-up reset. Reason: sign-off's gate-level runs of the
+  quad netlist failed at the first edge under random and all-ones initial
+  values, because the bench holds ``rst_n`` low from time 0, so no falling
+  edge triggers the asynchronous resets before that edge
+  (runs/quad_route_3.rst).
