@@ -54,20 +54,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_state $inst]
 }
 
-# The global router starts from the guides of the routed run: a new session
-# holds no global routes, and an incremental call then routes nothing, which
-# leaves new nets without guides for the detailed router. The level's own
-# hook sets its layer adjustments and placement padding first.
-# A new session's router also starts with every layer: the routing layers
-# are set as the floorplan step sets them.
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(FASTROUTE_TCL)
-} else {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
+# No incremental global route: a new session holds no global routes, and
+# with the routed run's guides read back, the detailed router stopped on the
+# guides that the incremental call gave the changed nets (an assertion in
+# GuideProcessor::genGuides). The nets keep the guides of the routed
+# database, and new nets get guides below. The level's own hook sets the
+# placement padding for legalisation.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-read_guides $::env(RESULTS_DIR)/route.guide
-global_route -start_incremental
 repair_design -verbose \
   -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -verbose -setup_margin $::env(SETUP_SLACK_MARGIN) \
@@ -123,32 +116,36 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [llength $changed] new or resized cells, wires of $destroyed nets taken off"
-global_route -end_incremental
 
-# Guides of the rerouted nets
-# The detailed router stopped on the incremental router's guides for these
-# nets (an assertion in GuideProcessor::genGuides). Each net without wires
-# gets instead one guide on every routing layer over the bounding box of its
-# pins, widened to whole global-route cells.
+# Guides
+# Nets keep the guides of the routed database. The detailed router stops on a
+# net whose guides miss a pin that moved or grew (an assertion in
+# GuideProcessor::genGuides), and spent over twelve minutes on one thread on
+# guides over a whole block-wide net's bounding box. So each pin of a new,
+# resized or moved cell gets a guide on every routing layer over the
+# global-route cells within three cells of it (legalisation moved cells by
+# at most 19.5 um, under three cells), and a new net without guides gets one
+# over its pins' bounding box.
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
-proc eco_below {lines value} {
-  set found [lindex $lines 0]
-  foreach line $lines {
-    if {$line <= $value} {
-      set found $line
+proc eco_below {lines value steps} {
+  set index 0
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    if {[lindex $lines $i] <= $value} {
+      set index $i
     }
   }
-  return $found
+  return [lindex $lines [expr {max(0, $index - $steps)}]]
 }
-proc eco_above {lines value} {
-  foreach line $lines {
-    if {$line > $value} {
-      return $line
+proc eco_above {lines value steps} {
+  set index [expr {[llength $lines] - 1}]
+  for {set i [expr {[llength $lines] - 1}]} {$i >= 0} {incr i -1} {
+    if {[lindex $lines $i] > $value} {
+      set index $i
     }
   }
-  return [lindex $lines end]
+  return [lindex $lines [expr {min([llength $lines] - 1, $index + $steps)}]]
 }
 set tech [ord::get_db_tech]
 set guide_layers {}
@@ -158,39 +155,54 @@ foreach layer [$tech getLayers] {
     lappend guide_layers $layer
   }
 }
-set die [$block getDieArea]
-set reguided 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  if {[llength $xs] < 4} {
-    continue
-  }
+proc eco_guide {net xs ys steps} {
+  global grid_x grid_y guide_layers
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
   set box [odb::Rect]
-  $box init [eco_below $grid_x [lindex $xs 0]] [eco_below $grid_y [lindex $ys 0]] \
-    [eco_above $grid_x [lindex $xs end]] [eco_above $grid_y [lindex $ys end]]
-  $net clearGuides
+  $box init [eco_below $grid_x [lindex $xs 0] $steps] [eco_below $grid_y [lindex $ys 0] $steps] \
+    [eco_above $grid_x [lindex $xs end] $steps] [eco_above $grid_y [lindex $ys end] $steps]
   foreach layer $guide_layers {
     odb::dbGuide_create $net $layer $layer $box 0
   }
-  incr reguided
 }
-puts "eco: guides over the pins' bounding box for $reguided nets"
+set reguided 0
+set patched 0
+dict for {name net} $touched {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    if {[llength $xs] >= 4} {
+      eco_guide $net $xs $ys 0
+      incr reguided
+    }
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    if {[dict exists $before $inst_name] &&
+        [dict get $before $inst_name] eq [eco_state [$iterm getInst]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    eco_guide $net [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]] 3
+    incr patched
+  }
+}
+puts "eco: guides over the pins of $reguided new nets, around $patched changed pins"
 
 # Every net that has lost its wires, or never had any, needs guides
 set unguided {}
@@ -235,6 +247,9 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 detailed_route {*}$arguments
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+
+# Supply pins of new and resized cells
+global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET).odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_TARGET).sdc
