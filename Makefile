@@ -72,6 +72,13 @@ quad-step:
 quad-clean:
 	rm -rf $(QUAD_WORK)
 
+# Routed picture (met1 to met4) from the quad's GDS, about 800 pixels high
+.PHONY: quad-image
+quad-image:
+	mkdir -p $(BUILD_DIR)/flow_quad
+	QUAD_IMAGE_GDS=$(QUAD_RESULTS)/6_final.gds QUAD_IMAGE=$(BUILD_DIR)/flow_quad/vpu_quad_routed.png \
+	  klayout -zz -r $(PROJECT_DIR)/flow/vpu_quad/image.py
+
 # Abstract views for the top: LEF and one Liberty view per corner, each corner
 # in a session of its own
 QUAD_ABSTRACT_SOURCE ?= 4_cts

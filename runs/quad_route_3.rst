@@ -101,6 +101,9 @@ resized cells' supply pins unconnected; after a one-off ``global_connect``
 on the database (now part of the script) the same check (PSM-0069, VDD)
 still failed, for cells and fillers in the westmost 8 um of many rows, while
 the database's special wiring was shape for shape the one before the ECO.
+The script had also released the 5,984 tap cells from LOCKED to PLACED along
+with the cells it had locked for legalisation; it now releases only its own,
+but locking the taps again on this database did not clear the power check.
 The cause is not found yet. The quad of this pass is therefore the database
 before the ECO, and its setup, slew and load misses stand in signoff/pending.
 

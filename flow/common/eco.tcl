@@ -68,22 +68,24 @@ repair_timing -verbose -setup_margin $::env(SETUP_SLACK_MARGIN) \
 
 # Only new and changed cells move in legalisation
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] &&
       [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   } else {
     lappend changed $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+# Only the cells locked here are released: taps stay locked (releasing them
+# too made the finish step's power check fail, PSM-0069)
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # Wires of every net that touches a new, resized or moved cell

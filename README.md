@@ -17,6 +17,14 @@ the middle with the plain 20 um cross between them, and the south strip with
 the front end and the crossing repeaters. Its global-route congestion is in
 `doc/images/vpu_top_congestion.png`.
 
+![Routed quad](doc/images/vpu_quad_routed.png)
+
+The routed quad partition, 480.6 x 957.3 um (`runs/quad_route_3.rst`, flow of
+commit abbf759, drawn by `make quad-image`): met1 blue, met2 red, met3 green,
+met4 ochre with the vertical power straps; memory, broadcast, control and
+scan pins on the west edge, ring A north, ring B east, the clock at the
+north-east corner.
+
 The specification is `doc/plan.rst` (design, floorplan, clocking, die outline)
 with `doc/interface.rst` (ports, operation encoding, register map, resets); the
 review findings and their tests are in `doc/design_review.rst`, and every run
