@@ -104,7 +104,15 @@ the database's special wiring was shape for shape the one before the ECO.
 The script had also released the 5,984 tap cells from LOCKED to PLACED along
 with the cells it had locked for legalisation; it now releases only its own,
 but locking the taps again on this database did not clear the power check.
-The cause is not found yet. The quad of this pass is therefore the database
+The check already fails on the database written before the ECO's detailed
+route (5_2_route_eco_placed.odb), where it reports whole met1 rails as
+unconnected (PSM-0038) in two bands of rows, y 272 to 283 um and 625 to 658
+um; legalisation alone, reading the SPEF, or global_connect on the database
+before the ECO leave the check passing. A copy of the script with the
+check after each step passed after repair_design and repair_timing and
+failed first after the legalisation of the changed cells (95 cells, at most
+19.5 um moved), so the moved cells are the suspects; why a moved cell
+disconnects whole rails in the grid check is not found yet. The quad of this pass is therefore the database
 before the ECO, and its setup, slew and load misses stand in signoff/pending.
 
 Sign-off after the fixes
