@@ -286,7 +286,12 @@ Where a test is weaker than the table suggests, it is listed here.
   ten iterations fell from 26,882 to 5,668, most of it in the crossing
   between the quad rows. The count of about 230 signals per channel left out
   the quads' own memory wiring, which brings the worst channel to about 600
-  nets. The records of the top's runs give the figures.
+  nets. The records of the top's runs give the figures. With 360 um logic
+  channels, the plain cross and the south crossing strip, global routing
+  left 1,068 units of overflow after ten iterations, at SRAM pins and in
+  small spots of the channels, and the first detailed route of the top
+  absorbed it: 0 violations after 24 passes (runs/top_route_3.rst). DR-11
+  and DR-13 stay open until a routed top passes sign-off's routing check.
 * DR-19. Sign-off's bench may not override ``RF_DEPTH``, so the depth-8 run
   is a project test outside sign-off, on a copy of the RTL whose parameter
   defaults are set to 8 (runs/bench_rf8.rst). Only ``mimd`` and
