@@ -125,7 +125,9 @@ rules, no marker), antenna, routing, clocks, sdc, constrained, exceptions,
 power (15.92 mW in the workload run at the typical corner) and ir (0.013% on
 VDD, 0.009% on VSS, fed at the block's met4 pins). Failed: slack and
 electrical as above, and record, which had no row in runs/signoff.csv before
-this pass; ``make signoff-quad SIGNOFF_ARGS=--record`` wrote it.
+this pass. ``make signoff-quad SIGNOFF_ARGS=--record``, started at 1e0236c as well,
+repeated the run with the same results and wrote runs/signoff.csv: SIGNOFF FAIL, 25 passed, slack and
+electrical failed, record not compared.
 
 Figures from that run: 32,889 cells in synthesis, cell area 228,960
 um\ :sup:`2`, 1.31 m of wire, hold +0.062 ns at ff_n40C_1v95, 11,218 timed
