@@ -132,3 +132,8 @@ electrical failed, record not compared.
 Figures from that run: 32,889 cells in synthesis, cell area 228,960
 um\ :sup:`2`, 1.31 m of wire, hold +0.062 ns at ff_n40C_1v95, 11,218 timed
 endpoints, four exceptions.
+
+With the pending rows for slack and electrical in signoff/pending,
+``make signoff-quad`` at 7cc34fd read **SIGNOFF OPEN**: 26 checks passed
+(record among them, within 2% of runs/signoff.csv), open: slack and
+electrical.

@@ -47,7 +47,7 @@ frozen at commit 6659474 (`runs/rtl_freeze.rst`).
 | Quad utilization starts at 50% | 50% did not route; built at 42% (480.6 x 957.3 um), 52.2% routed (236,447 um2) | `runs/quad_route_1.rst`; `runs/quad_route_3.rst`, abbf759 |
 | Quad detailed route clean | 0 violations after 17 passes and two antenna rounds (785 diodes in all); sign-off's drc (236 KLayout rules), lvs, antenna and routing checks pass | `runs/quad_route_3.rst`; `signoff run`, 1e0236c |
 | Quad setup and hold, routed, both modes, slow and fast | hold +0.062 ns (ff_n40C_1v95); setup -0.852 ns in func at ss_100C_1v60 (`quad_id[1]` into `g_pe[2]`'s operand register, 92 endpoints), -0.242 ns `quad_id[0]` to `ring_a_out[11]`; shift passes; 40 pins over slew, 9 over load at the slow corner (`signoff/pending`) | `signoff run`, 1e0236c |
-| Quad sign-off, whole run | SIGNOFF FAIL: 25 checks pass (among them gatesim 24/24, equiv, lvs, drc, ir, power 15.92 mW, crossings, clocks, sdc); slack and electrical fail (above); the run with `--record` wrote `runs/signoff.csv` | `make signoff-quad SIGNOFF_ARGS=--record`, 1e0236c |
+| Quad sign-off, whole run | **SIGNOFF OPEN**: 26 checks pass (among them gatesim 24/24, equiv, lvs, drc, antenna, ir, power 15.92 mW, crossings, clocks, sdc, record); open: slack and electrical (above, in `signoff/pending`). The first whole run, before those rows existed, read SIGNOFF FAIL with the same failures and wrote `runs/signoff.csv` (`--record`) | `make signoff-quad`, 7cc34fd; `--record` run at 1e0236c |
 | Quad static IR drop at most 1.0% | 0.013% on VDD, 0.009% on VSS, fed at its 17 and 18 met4 pin shapes | `signoff run`, 1e0236c |
 | Top timing after the clock tree, with scan | +0.043 ns setup, +0.050 ns hold (func, placement parasitics); `signoff run --early` on the placed top passes lock, sdc, constrained, exceptions and placement | `make vpu_top-timing TOP_TIMING_STAGE=4_cts`, f185395 |
 | Top global route without overflow (DR-11) | 1,068 units after ten iterations, routed on (`-allow_congestion`); the detailed router absorbed it | `runs/top_route_3.rst`, 67df93e |
@@ -84,7 +84,7 @@ the IR sum of both levels and flat timing on routed data. The rows of
 
 The design is **not signed off**. Sign-off is the machine's `signoff`
 command, and only its SIGNOFF PASS counts; it has run whole on the quad
-(SIGNOFF FAIL, above) and not yet on the top.
+(SIGNOFF OPEN, above) and not yet on the top.
 
 ## Tools
 
@@ -115,8 +115,9 @@ The project needs, on the machine that builds it:
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 
 `build/` holds everything that is made; nothing in it is committed. `make ci`
-on a fresh clone of commit 1e0236c with an empty `HOME` printed
-`12 passed, 0 failed` in about 20 minutes on 15 cores.
+on a fresh clone of commit c79cc8d with an empty `HOME` printed
+`12 passed, 0 failed` in about 20 minutes on 15 cores (the later commits
+change only documents, `runs/` and `README.md`).
 
 ## Layout of the repository
 
