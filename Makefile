@@ -63,7 +63,9 @@ quad-eco: quad-route
 	  touch $(QUAD_ECO_STAMP); \
 	else echo "quad-eco: done already"; fi
 
-quad-final: quad-eco
+# The ECO is not in this chain yet: its database fails the finish step's
+# power connectivity check (runs/quad_route_3.rst).
+quad-final: quad-route
 	$(QUAD_ORFS) finish
 
 quad-step:

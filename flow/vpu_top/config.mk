@@ -109,7 +109,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # The stock repair after global routing rerouted its changed nets through the
 # congested tiles single threaded for over an hour. Slews and loads are
 # over-fixed at placement instead (SLEW_MARGIN, CAP_MARGIN), and what is left
-# is repaired on the routed database (flow/vpu_top/eco.tcl).
+# is for the ECO on the routed database (flow/common/eco.tcl, make vpu_top-eco).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/routed.tcl
 # Antennas: the stock repair after global routing inserted 3,509 diodes and

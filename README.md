@@ -105,8 +105,8 @@ The project needs, on the machine that builds it:
 | `bash .ci/run` | The test command of every landing: `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, the quad's flow through global placement with its own checks, `signoff run --early` on both levels, the four-state simulation, the `RF_DEPTH` = 8 run and the IR-sum check, each own check with its failing input |
 | `make signoff` | Every level from the committed files to GDS, `signoff run` on both levels, then the own checks (flat timing, four-state, scan shift at both levels, channels, IR sum) |
-| `make quad-final`, `make quad-abstract` | The quad partition to GDS (`build/vpu_quad`, through the ECO stage `make quad-eco`), and its LEF and one Liberty view per corner, each corner in its own session |
-| `make vpu_top-grt`, `make vpu_top-final` | The top level through global route or to GDS (`build/vpu_top`, through the ECO stage `make vpu_top-eco`), after the quad's views exist |
+| `make quad-final`, `make quad-abstract` | The quad partition to GDS (`build/vpu_quad`; the ECO stage `make quad-eco` stands apart, see Open), and its LEF and one Liberty view per corner, each corner in its own session |
+| `make vpu_top-grt`, `make vpu_top-final` | The top level through global route or to GDS (`build/vpu_top`; the ECO stage `make vpu_top-eco` stands apart), after the quad's views exist |
 | `make signoff-quad`, `make signoff-top` | `signoff run` on one level (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make quad-timing`, `make vpu_top-timing` | Timing of a stage at ss_100C_1v60 and ff_n40C_1v95 |
 | `make scan-quad`, `make scan-top` | Shift simulation through every chain of the placed netlists |
