@@ -113,10 +113,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/routed.tcl
 # Antennas: the stock repair after global routing inserted 3,509 diodes and
-# then rerouted them incrementally through the congested tiles for over 40
-# minutes without ending. The repair after detailed routing takes them, on
-# the routed wires, in two rounds.
-export SKIP_ANTENNA_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# then rerouted them incrementally for over 40 minutes without ending, and the
+# repair after detailed routing placed 3,904 diodes on 1,353 nets, whose
+# reroute restarted from 36,580 violations (runs/top_route_3.rst). Nearly all
+# were nets into the macros' inputs, which now get a diode each before global
+# routing (flow/vpu_top/diodes.tcl); the stock repairs take what is left.
+export TOP_MACRO_DIODES ?= 1
+export SKIP_ANTENNA_REPAIR ?= 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT ?= 2
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 1
 
 export SKIP_REPORT_METRICS ?= 0

@@ -24,3 +24,8 @@ if {[info commands ::vpu_stock_global_route] eq ""} {
     uplevel 1 [list ::vpu_stock_global_route {*}$args]
   }
 }
+
+# A diode beside each macro input (flow/vpu_top/diodes.tcl)
+if {![info exists ::env(TOP_MACRO_DIODES)] || $::env(TOP_MACRO_DIODES)} {
+  source $::env(TOP_FLOW)/diodes.tcl
+}
