@@ -63,9 +63,8 @@ quad-eco: quad-route
 	  touch $(QUAD_ECO_STAMP); \
 	else echo "quad-eco: done already"; fi
 
-# The ECO is not in this chain yet: its database fails the finish step's
-# power connectivity check (runs/quad_route_3.rst).
-quad-final: quad-route
+# The finish step takes the ECO's database (runs/quad_route_4.rst).
+quad-final: quad-eco
 	$(QUAD_ORFS) finish
 
 quad-step:

@@ -15,6 +15,14 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
+# The stock steps set the platform's dont-use list themselves; load_design
+# does not. Without it the repair chose sky130_fd_sc_hd__probec_p_8, a probe
+# buffer with metal on every layer, which cut the quad's met4 straps off
+# their rails (the finish step's PSM-0069).
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 proc eco_report {tag} {
   set file $::env(REPORTS_DIR)/eco_$tag.rpt
   set out [open $file w]
@@ -247,6 +255,15 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$arguments
+
+# Antennas on the rerouted nets: diodes and a reroute, as the stock step does
+# after detailed routing, at most two rounds
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 2} {
+  repair_antennas
+  detailed_route {*}$arguments
+  incr antenna_rounds
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 
