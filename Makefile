@@ -52,6 +52,10 @@ quad-route:
 # repair with the routed wires' parasitics, then routing of what changed. The
 # routed database is kept as 5_2_route_pre_eco.odb.
 QUAD_ECO_STAMP = $(QUAD_RESULTS)/5_2_route_eco.done
+# Setup margin of the ECO's timing repair. With the flow's 0.05 ns the ECO
+# reached +0.054 ns in its own view, and sign-off read -0.277 ns on a path
+# from quad_id into a PE's operand register (runs/quad_route_4.rst).
+QUAD_ECO_SETUP_MARGIN ?= 0.4
 quad-eco: quad-route
 	@if [ ! -f $(QUAD_ECO_STAMP) ] || [ $(QUAD_RESULTS)/5_2_route.odb -nt $(QUAD_ECO_STAMP) ]; then \
 	  cp $(QUAD_RESULTS)/5_2_route.odb $(QUAD_RESULTS)/5_2_route_pre_eco.odb && \
@@ -59,7 +63,7 @@ quad-eco: quad-route
 	    ECO_SOURCE=5_2_route_pre_eco && \
 	  $(QUAD_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
 	    ECO_SDC=$(PROJECT_DIR)/constraints/vpu_quad.sdc ECO_SOURCE=5_2_route_pre_eco ECO_TARGET=5_2_route \
-	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 && \
+	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SETUP_MARGIN=$(QUAD_ECO_SETUP_MARGIN) && \
 	  touch $(QUAD_ECO_STAMP); \
 	else echo "quad-eco: done already"; fi
 

@@ -71,7 +71,11 @@ foreach inst [$block getInsts] {
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 repair_design -verbose \
   -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -verbose -setup_margin $::env(SETUP_SLACK_MARGIN) \
+# ECO_SETUP_MARGIN, where given, replaces the flow's setup margin: the
+# routed database's own extraction and sign-off's differ on some paths.
+set eco_setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ?
+  $::env(ECO_SETUP_MARGIN) : $::env(SETUP_SLACK_MARGIN)}]
+repair_timing -verbose -setup_margin $eco_setup_margin \
   -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 
 # Only new and changed cells move in legalisation
@@ -256,11 +260,25 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 }
 detailed_route {*}$arguments
 
-# Antennas on the rerouted nets: diodes and a reroute, as the stock step does
-# after detailed routing, at most two rounds
+# Antennas: diodes and a reroute, as the stock step does after detailed
+# routing, at most two rounds. Every placed cell is locked while the diodes
+# are legalised, so that only the diodes move: the stock round let
+# legalisation move 1,941 of the top's cells to make room for 3,904 diodes,
+# and its reroute restarted from 36,580 violations (runs/top_route_3.rst).
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 2} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
   repair_antennas
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
   detailed_route {*}$arguments
   incr antenna_rounds
 }

@@ -115,13 +115,15 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/routed.tcl
 # Antennas: the stock repair after global routing inserted 3,509 diodes and
 # then rerouted them incrementally for over 40 minutes without ending, and the
 # repair after detailed routing placed 3,904 diodes on 1,353 nets, whose
-# reroute restarted from 36,580 violations (runs/top_route_3.rst). Nearly all
-# were nets into the macros' inputs, which now get a diode each before global
-# routing (flow/vpu_top/diodes.tcl); the stock repairs take what is left.
+# reroute restarted from 36,580 violations (runs/top_route_3.rst). Each macro
+# input now gets a diode before global routing (flow/vpu_top/diodes.tcl). With
+# those, the repair after global routing still found 1,135 nets, put jumpers
+# on 555 and 1,854 diodes on the rest, and its incremental reroute again ran
+# over 35 minutes without ending (runs/top_route_4.rst). So both stock repairs
+# stay off, and the ECO on the routed database (make vpu_top-eco) repairs what
+# is left, with every other cell locked while the diodes are legalised.
 export TOP_MACRO_DIODES ?= 1
-export SKIP_ANTENNA_REPAIR ?= 0
-export MAX_REPAIR_ANTENNAS_ITER_GRT ?= 2
-export SKIP_ANTENNA_REPAIR_POST_DRT ?= 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 1
+export SKIP_ANTENNA_REPAIR ?= 1
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
 export SKIP_REPORT_METRICS ?= 0

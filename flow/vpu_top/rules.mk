@@ -85,8 +85,9 @@ vpu_top-eco: vpu_top-route
 	else echo "vpu_top-eco: done already"; fi
 
 # The final GDS merges the quad's own GDS, so the quad must be finished first.
-# The ECO is not in this chain yet (not run on the top; runs/quad_route_3.rst).
-vpu_top-final: vpu_top-route
+# The finish step takes the ECO's database, which also carries the antenna
+# repair (flow/vpu_top/config.mk).
+vpu_top-final: vpu_top-eco
 	@test -f $(TOP_QUAD_VIEWS)/6_final.gds || { echo "vpu_top-final: no quad GDS in $(TOP_QUAD_VIEWS)"; exit 1; }
 	$(TOP_ORFS) finish
 
