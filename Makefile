@@ -52,10 +52,15 @@ quad-route:
 # repair with the routed wires' parasitics, then routing of what changed. The
 # routed database is kept as 5_2_route_pre_eco.odb.
 QUAD_ECO_STAMP = $(QUAD_RESULTS)/5_2_route_eco.done
-# Setup margin of the ECO's timing repair. With the flow's 0.05 ns the ECO
-# reached +0.054 ns in its own view, and sign-off read -0.277 ns on a path
-# from quad_id into a PE's operand register (runs/quad_route_4.rst).
-QUAD_ECO_SETUP_MARGIN ?= 0.4
+# Setup margin and moves of the ECO's timing repair. The quad of this pass
+# took the flow's 0.05 ns and every move: it reached +0.054 ns in its own view
+# and -0.277 ns at sign-off (quad_id into a PE's operand register). A margin
+# of 0.4 ns with every move split the core_mode net and cost the ring outputs
+# 0.45 ns at sign-off; 0.4 ns with sizing and pin swaps only
+# (QUAD_ECO_TIMING_MOVES = sizeup,swap) did not finish its detailed route in
+# the session (runs/quad_route_4.rst).
+QUAD_ECO_SETUP_MARGIN ?= 0.05
+QUAD_ECO_TIMING_MOVES ?=
 quad-eco: quad-route
 	@if [ ! -f $(QUAD_ECO_STAMP) ] || [ $(QUAD_RESULTS)/5_2_route.odb -nt $(QUAD_ECO_STAMP) ]; then \
 	  cp $(QUAD_RESULTS)/5_2_route.odb $(QUAD_RESULTS)/5_2_route_pre_eco.odb && \
@@ -63,7 +68,7 @@ quad-eco: quad-route
 	    ECO_SOURCE=5_2_route_pre_eco && \
 	  $(QUAD_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
 	    ECO_SDC=$(PROJECT_DIR)/constraints/vpu_quad.sdc ECO_SOURCE=5_2_route_pre_eco ECO_TARGET=5_2_route \
-	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SETUP_MARGIN=$(QUAD_ECO_SETUP_MARGIN) && \
+	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SETUP_MARGIN=$(QUAD_ECO_SETUP_MARGIN) ECO_TIMING_MOVES="$(QUAD_ECO_TIMING_MOVES)" && \
 	  touch $(QUAD_ECO_STAMP); \
 	else echo "quad-eco: done already"; fi
 

@@ -61,6 +61,23 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_state $inst]
 }
+# Which pins each net joins, to find nets that gained or lost pins
+proc eco_members {net} {
+  set members {}
+  foreach iterm [$net getITerms] {
+    lappend members "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend members [$bterm getName]
+  }
+  return [lsort $members]
+}
+set members_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set members_before [$net getName] [eco_members $net]
+  }
+}
 
 # No incremental global route: a new session holds no global routes, and
 # with the routed run's guides read back, the detailed router stopped on the
@@ -69,14 +86,28 @@ foreach inst [$block getInsts] {
 # database, and new nets get guides below. The level's own hook sets the
 # placement padding for legalisation.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-repair_design -verbose \
-  -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-# ECO_SETUP_MARGIN, where given, replaces the flow's setup margin: the
-# routed database's own extraction and sign-off's differ on some paths.
-set eco_setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ?
-  $::env(ECO_SETUP_MARGIN) : $::env(SETUP_SLACK_MARGIN)}]
-repair_timing -verbose -setup_margin $eco_setup_margin \
-  -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+# ECO_REPAIR = 0 leaves slews, loads and timing alone: only the antenna
+# rounds below run.
+if {![env_var_exists_and_non_empty ECO_REPAIR] || $::env(ECO_REPAIR)} {
+  repair_design -verbose \
+    -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  # ECO_SETUP_MARGIN, where given, replaces the flow's setup margin: the
+  # routed database's own extraction and sign-off's differ on some paths.
+  set eco_setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ?
+    $::env(ECO_SETUP_MARGIN) : $::env(SETUP_SLACK_MARGIN)}]
+  # No gate cloning: a clone takes loads off a routed net whose guides still
+  # lead to them, and the detailed router stopped on such a guide (DRT-0218,
+  # the quad's core_mode net).
+  # ECO_TIMING_MOVES, where given, limits the setup moves (repair_timing
+  # -sequence), for instance to sizing and pin swaps, which leave every net's
+  # pins where they were.
+  set eco_moves {}
+  if {[env_var_exists_and_non_empty ECO_TIMING_MOVES]} {
+    set eco_moves [list -sequence $::env(ECO_TIMING_MOVES)]
+  }
+  repair_timing -verbose -setup_margin $eco_setup_margin \
+    -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -skip_gate_cloning {*}$eco_moves
+}
 
 # Only new and changed cells move in legalisation
 set changed {}
@@ -169,7 +200,7 @@ foreach layer [$tech getLayers] {
     lappend guide_layers $layer
   }
 }
-proc eco_guide {net xs ys steps} {
+proc eco_guide {net xs ys steps {direction ""}} {
   global grid_x grid_y guide_layers
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
@@ -177,8 +208,71 @@ proc eco_guide {net xs ys steps} {
   $box init [eco_below $grid_x [lindex $xs 0] $steps] [eco_below $grid_y [lindex $ys 0] $steps] \
     [eco_above $grid_x [lindex $xs end] $steps] [eco_above $grid_y [lindex $ys end] $steps]
   foreach layer $guide_layers {
+    if {$direction ne "" && [$layer getDirection] ne $direction} {
+      continue
+    }
     odb::dbGuide_create $net $layer $layer $box 0
   }
+}
+# A net that gained or lost pins (a new net, or one that a buffer split) gets
+# new guides: its old ones lead to pins it no longer has, and the detailed
+# router stops on those (DRT-0218, 48 of the top's nets). The new guides
+# follow a minimum spanning tree over its pins: an L of global-route cells for
+# each edge, each leg on the layers of its direction, and every layer over
+# the cells around each pin and at each corner.
+proc eco_tree_guides {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set count [llength $points]
+  if {$count < 2} {
+    return 0
+  }
+  # Prim's algorithm on Manhattan distance
+  set in_tree [lrepeat $count 0]
+  set best [lrepeat $count 1e30]
+  set parent [lrepeat $count -1]
+  lset best 0 0
+  for {set step 0} {$step < $count} {incr step} {
+    set pick -1
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $in_tree $i] && ($pick < 0 || [lindex $best $i] < [lindex $best $pick])} {
+        set pick $i
+      }
+    }
+    lset in_tree $pick 1
+    lassign [lindex $points $pick] px py
+    set from [lindex $parent $pick]
+    # Every layer over the pin's own cells, for its access and the vias;
+    # each leg of the L on the layers of its own direction only, as global
+    # routing would give it (with legs on every layer the router ran wires
+    # the wrong way and started the top's reroute at over 100,000 violations)
+    eco_guide $net [list $px $px] [list $py $py] 1
+    if {$from >= 0} {
+      lassign [lindex $points $from] fx fy
+      eco_guide $net [list $fx $px] [list $fy $fy] 0 HORIZONTAL
+      eco_guide $net [list $px $px] [list $fy $fy] 0
+      eco_guide $net [list $px $px] [list $fy $py] 0 VERTICAL
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      if {[lindex $in_tree $i]} {
+        continue
+      }
+      lassign [lindex $points $i] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance < [lindex $best $i]} {
+        lset best $i $distance
+        lset parent $i $pick
+      }
+    }
+  }
+  return 1
 }
 set reguided 0
 set patched 0
@@ -186,23 +280,13 @@ dict for {name net} $touched {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} {
     continue
   }
-  if {[llength [$net getGuides]] == 0} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
+  if {![dict exists $members_before $name] ||
+      [dict get $members_before $name] ne [eco_members $net] ||
+      [llength [$net getGuides]] == 0} {
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
     }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-    }
-    if {[llength $xs] >= 4} {
-      eco_guide $net $xs $ys 0
-      incr reguided
-    }
+    incr reguided [eco_tree_guides $net]
     continue
   }
   foreach iterm [$net getITerms] {
@@ -216,7 +300,7 @@ dict for {name net} $touched {
     incr patched
   }
 }
-puts "eco: guides over the pins of $reguided new nets, around $patched changed pins"
+puts "eco: new guides for $reguided nets that are new or gained or lost pins, guides around $patched changed pins"
 
 # Every net that has lost its wires, or never had any, needs guides
 set unguided {}
@@ -258,7 +342,9 @@ set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$arguments
+if {[dict size $touched] > 0} {
+  detailed_route {*}$arguments
+}
 
 # Antennas: diodes and a reroute, as the stock step does after detailed
 # routing, at most two rounds. Every placed cell is locked while the diodes
@@ -274,6 +360,10 @@ while {[check_antennas] && $antenna_rounds < 2} {
       lappend held $inst
     }
   }
+  # At the top, the router then stopped on a pin without access point
+  # (DRT-1231, a flop's RESET_B, likely beside a new diode). Padding the
+  # diodes by a site crashed the legaliser inside repair_antennas
+  # (runs/top_route_4.rst), so this round is not yet usable at the top.
   repair_antennas
   foreach inst $held {
     $inst setPlacementStatus PLACED

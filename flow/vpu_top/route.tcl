@@ -26,6 +26,8 @@ if {[info commands ::vpu_stock_global_route] eq ""} {
 }
 
 # A diode beside each macro input (flow/vpu_top/diodes.tcl)
-if {![info exists ::env(TOP_MACRO_DIODES)] || $::env(TOP_MACRO_DIODES)} {
+# The ECO sources this file too, on a database that has them already.
+if {(![info exists ::env(TOP_MACRO_DIODES)] || $::env(TOP_MACRO_DIODES)) &&
+    [[ord::get_db_block] findInst ANTENNA_macro_1] eq "NULL"} {
   source $::env(TOP_FLOW)/diodes.tcl
 }

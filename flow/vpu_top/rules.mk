@@ -73,6 +73,13 @@ vpu_top-route: vpu_top-grt
 # repair with the routed wires' parasitics, in place of the stock repair after
 # global routing. The routed database is kept as 5_2_route_pre_eco.odb.
 TOP_ECO_STAMP = $(TOP_RESULTS)/5_2_route_eco.done
+# Slew, load and timing repair in the top's ECO. The first full repair took
+# setup from -2.901 to -0.828 ns in the ECO's view and inserted 756 buffers,
+# but the reroute of its 5,337 nets started at over 100,000 violations and was
+# stopped; the antenna-only ECO stopped on a pin without access point
+# (DRT-1231). Both are in runs/top_route_4.rst; the top's finish does not take
+# the ECO yet.
+TOP_ECO_REPAIR ?= 0
 vpu_top-eco: vpu_top-route
 	@if [ ! -f $(TOP_ECO_STAMP) ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_ECO_STAMP) ]; then \
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb && \
@@ -80,16 +87,25 @@ vpu_top-eco: vpu_top-route
 	    ECO_SOURCE=5_2_route_pre_eco && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
 	    ECO_SDC=$(TOP_PROJECT)/constraints/vpu_top.sdc ECO_SOURCE=5_2_route_pre_eco ECO_TARGET=5_2_route \
-	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 && \
+	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_REPAIR=$(TOP_ECO_REPAIR) && \
 	  touch $(TOP_ECO_STAMP); \
 	else echo "vpu_top-eco: done already"; fi
 
 # The final GDS merges the quad's own GDS, so the quad must be finished first.
-# The finish step takes the ECO's database, which also carries the antenna
-# repair (flow/vpu_top/config.mk).
-vpu_top-final: vpu_top-eco
+# The finish step takes the routed database without the ECO: the antenna ECO
+# stopped on a pin without access point (DRT-1231, runs/top_route_4.rst).
+vpu_top-final: vpu_top-route
 	@test -f $(TOP_QUAD_VIEWS)/6_final.gds || { echo "vpu_top-final: no quad GDS in $(TOP_QUAD_VIEWS)"; exit 1; }
 	$(TOP_ORFS) finish
+
+# The finish steps alone, on the routed database as it stands. The flow's own
+# targets rebuild from synthesis whenever the quad's views are newer than the
+# top's netlist (a rerun quad), although the top's synthesis reads only the
+# quad's Liberty as a black box and gives the same netlist.
+.PHONY: vpu_top-finish-only
+vpu_top-finish-only:
+	@test -f $(TOP_QUAD_VIEWS)/6_final.gds || { echo "vpu_top-finish-only: no quad GDS in $(TOP_QUAD_VIEWS)"; exit 1; }
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Timing of a stage in func, both corners in one session, placement parasitics
 vpu_top-timing:
