@@ -1,15 +1,15 @@
 name,figure,value
 vpu_quad,bench_line_beats_per_cycle,0.471
 vpu_quad,bench_ops_per_cycle,16
-vpu_quad,cell_area_um2,228960
+vpu_quad,cell_area_um2,229254
 vpu_quad,core_area_um2,453247
 vpu_quad,die_area_um2,460078
 vpu_quad,excepted_endpoints,0
 vpu_quad,exceptions,4
-vpu_quad,hold_slack_ns,0.061517
+vpu_quad,hold_slack_ns,0.061781
 vpu_quad,period_ns,12.345
-vpu_quad,power_mw,15.9195
-vpu_quad,setup_slack_ns,-0.851622
+vpu_quad,power_mw,15.933
+vpu_quad,setup_slack_ns,-0.276918
 vpu_quad,synth_cells,32889
 vpu_quad,timed_endpoints,11218
-vpu_quad,wire_length_um,1.31174e+06
+vpu_quad,wire_length_um,1.31215e+06

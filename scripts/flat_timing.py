@@ -125,13 +125,30 @@ class Spef:
 # OpenSTA keeps one parasitic network for each flat net, so a net that crosses
 # into a quad would get either the top's part or the quad's part, whichever SPEF
 # came last. Each such net is joined here into one network and read after both.
+def in_top_divider(node, quad, top_divider="/"):
+    # A quad name in the top's divider: a literal top divider is escaped, and
+    # the quad's own divider becomes the top's.
+    divider = quad.units.get("*DIVIDER", "/")
+    if divider == top_divider:
+        return node
+    name, colon, pin = node.partition(":")
+    name = name.replace(top_divider, "\\" + top_divider).replace(divider, top_divider)
+    return name + colon + pin
+
+
 def write_boundary(top_spef, quad_spefs, out):
     top = Spef(top_spef)
     quads = {}
     for instance, path in quad_spefs.items():
         quads.setdefault(path, Spef(path))
-        if quads[path].units != top.units:
+        # The hierarchy divider may differ: sign-off writes the quad's with '|',
+        # since its cell names hold '/', and the top's with '/'. Quad names are
+        # translated into the top's divider below; units must agree.
+        quad_units = {key: value for key, value in quads[path].units.items() if key != "*DIVIDER"}
+        top_units = {key: value for key, value in top.units.items() if key != "*DIVIDER"}
+        if quad_units != top_units:
             sys.exit(f"flat_timing: {path} and {top_spef} differ in units or delimiters")
+    top_divider = top.units.get("*DIVIDER", "/")
     joined = 0
     skipped = []
     with open(out, "w") as spef:
@@ -175,7 +192,7 @@ def write_boundary(top_spef, quad_spefs, out):
                         return pin_node
                     if node.startswith(inner["name"] + ":"):
                         return internal_node((instance, node))
-                    return f"{instance}/{node}"
+                    return f"{instance}{top_divider}{in_top_divider(node, quads[quad_spefs[instance]], top_divider)}"
 
                 caps = [[pin_node if node == entry[1] else node for node in line[:-1]] + line[-1:] for line in caps]
                 resistors = [[pin_node if node == entry[1] else node for node in line[:-1]] + line[-1:] for line in resistors]

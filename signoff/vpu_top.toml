@@ -127,6 +127,12 @@ sources.VSS = [
   ["met5", 12.0, 2200.48], ["met5", 3076.3, 2200.48], ["met5", 12.0, 2309.28], ["met5", 3076.3, 2309.28],
 ]
 
+# Register port write data that no register holds
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "every register of the map is at most 16 bits wide and ignores the upper half of a write (interface, register map: unused bits read zero); the port keeps the 32-bit width of the host bus"
+
 # Scan lockups between the top and the quads
 [[allow]]
 what = "latch"
