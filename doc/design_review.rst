@@ -128,8 +128,10 @@ Findings of the first reading
      - Logic channels of about 200 um (about 490 usable tracks). Beat
        registers sit beside each quad's SRAMs, so a column carries one write
        bus and one read bus.
-     - Placed top, global-route overflow and congestion map
-     - open (see below)
+     - Placed top, global-route overflow and congestion map; routed top,
+       sign-off's routing check
+     - closed: the routed top passes sign-off's routing check
+       (runs/top_route_4.rst)
    * - DR-12
      - serious
      - The top SRAM of each column has ``dout1`` on its north edge with no
@@ -137,13 +139,14 @@ Findings of the first reading
        the logic channel.
      - A 60 um row strip above each column holds the read registers.
      - Routed top, electrical check on the SRAM pins
-     - planned
+     - open: at tt_025C_1v80 one ``dout1`` pin is over its load limit
+       (``u_sram_2_0`` bit 25, 28.97 fF against 27.56; runs/top_route_4.rst)
    * - DR-13
      - minor
      - Gaps of 45 um between SRAMs fill to about 87% at their mouths.
      - Gaps of 60 um.
-     - Placed top, congestion map
-     - open, with DR-11
+     - Placed top, congestion map; routed top, sign-off's routing check
+     - closed, with DR-11
    * - DR-14
      - minor
      - A quad of 470 x 760 um is 45% utilization for 16,000 cells of
@@ -290,8 +293,11 @@ Where a test is weaker than the table suggests, it is listed here.
   channels, the plain cross and the south crossing strip, global routing
   left 1,068 units of overflow after ten iterations, at SRAM pins and in
   small spots of the channels, and the first detailed route of the top
-  absorbed it: 0 violations after 24 passes (runs/top_route_3.rst). DR-11
-  and DR-13 stay open until a routed top passes sign-off's routing check.
+  absorbed it: 0 violations after 24 passes (runs/top_route_3.rst). Rebuilt
+  against the routed quad's views, with a diode at each macro input, global
+  routing left 666 units and detailed routing reached 0 violations after 33
+  passes; sign-off's routing and lvs checks pass on it (runs/top_route_4.rst),
+  which closes DR-11 and DR-13.
 * DR-19. Sign-off's bench may not override ``RF_DEPTH``, so the depth-8 run
   is a project test outside sign-off, on a copy of the RTL whose parameter
   defaults are set to 8 (runs/bench_rf8.rst). Only ``mimd`` and

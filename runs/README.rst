@@ -421,6 +421,42 @@ free).
      - 0 before the antenna round
      -
      - top_route_3.rst
+   * - vpu_quad, ECO e2 on the routed database (flow's margin, dont-use list)
+     - ECO, detailed route, finish, GDS
+     - -0.277
+     - -0.279
+     - 0.062
+     -
+     - 0
+     - 229,254
+     - quad_route_4.rst
+   * - vpu_quad, ECO e3 (0.4 ns margin, load splits)
+     - ECO, detailed route, finish, GDS
+     - -0.451 (ring outputs)
+     - -3.452
+     -
+     -
+     - 0
+     -
+     - quad_route_4.rst
+   * - vpu_top against the routed quad's views, macro diodes, both antenna repairs off
+     - global route
+     - -1.50
+     - -20.96
+     -
+     - 666
+     -
+     -
+     - top_route_4.rst
+   * - vpu_top, same database
+     - detailed route, finish, GDS (no ECO)
+     - -2.912
+     - -97.61
+     - -0.080
+     -
+     - 0 (1,046 antenna nets)
+     -
+     - top_route_4.rst
 
 Run times of the last quad build on 8 threads, in seconds: synthesis 58,
 floorplan 29, tap cells and grid 7, first global placement and scan stitching

@@ -9,21 +9,23 @@ between the chip's 64-bit line bus and eight 512x32 SRAMs. It is built in
 sky130 (sky130hd cells) at 81 MHz as two levels: the hardened quad partition
 `vpu_quad`, placed four times, and the top level `vpu_top`.
 
-![Placed top level](doc/images/vpu_top_placed.png)
+![Routed top level](doc/images/vpu_top_routed.png)
 
-The placed top with scan (commit f185395, `runs/top_route_2.rst`): SRAM
-columns at the west and east edges, 360 um logic channels, the four quads in
-the middle with the plain 20 um cross between them, and the south strip with
-the front end and the crossing repeaters. Its global-route congestion is in
-`doc/images/vpu_top_congestion.png`.
+The routed top (`runs/top_route_4.rst`, flow of commit c0f3363, picture from
+the flow's final report): SRAM columns at the west and east edges, the 360 um
+logic channels with their vertical buses (met2, met4) beside the four quads,
+the plain cross between the quads, and the south strip with the front end.
+The placed top and its global-route congestion are in
+`doc/images/vpu_top_placed.png` and `doc/images/vpu_top_congestion.png`.
 
 ![Routed quad](doc/images/vpu_quad_routed.png)
 
 The routed quad partition, 480.6 x 957.3 um (`runs/quad_route_3.rst`, flow of
-commit abbf759, drawn by `make quad-image`): met1 blue, met2 red, met3 green,
-met4 ochre with the vertical power straps; memory, broadcast, control and
-scan pins on the west edge, ring A north, ring B east, the clock at the
-north-east corner.
+commit abbf759, drawn by `make quad-image`; the ECO of `runs/quad_route_4.rst`
+changed 95 cells and rerouted 265 nets of it): met1 blue, met2 red, met3 green, met4
+ochre with the vertical power straps; memory, broadcast, control and scan
+pins on the west edge, ring A north, ring B east, the clock at the north-east
+corner.
 
 The specification is `doc/plan.rst` (design, floorplan, clocking, die outline)
 with `doc/interface.rst` (ports, operation encoding, register map, resets); the
@@ -40,51 +42,56 @@ frozen at commit 6659474 (`runs/rtl_freeze.rst`).
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Throughput at least 16.0 operations per cycle (`FIGURE ops_per_cycle`) | 16.000 | bench `workload`, 1621ab2 |
+| Throughput at least 16.0 operations per cycle (`FIGURE ops_per_cycle`) | 16.000 | bench `workload`, 1621ab2; sign-off's bench at both levels, dddaacc |
 | Line bus one beat per cycle each way under any operation stream | 1.000 in and out | bench `mem_heavy`, `line_rate`, 1621ab2 |
-| Quad about 16,000 cells (ceiling 32,000) | 31,850 in the flow's synthesis (16,452 area-mapped); routed: 40,793 instances, of them 5,984 taps and 785 antenna diodes | `make quad-synth`, 6ae758c; `runs/quad_route_3.rst`, flow of abbf759 |
+| Quad about 16,000 cells (ceiling 32,000) | 32,889 in sign-off's count of the flow's synthesis (16,452 area-mapped); routed: 34,813 placed cells besides taps | `make signoff-quad`, dddaacc |
 | Top about 11,000 cells (ceiling 22,000) | 9,339 in synthesis | top flow synthesis, 4b16d5c |
-| Quad utilization starts at 50% | 50% did not route; built at 42% (480.6 x 957.3 um), 52.2% routed (236,447 um2) | `runs/quad_route_1.rst`; `runs/quad_route_3.rst`, abbf759 |
-| Quad detailed route clean | 0 violations after 17 passes and two antenna rounds (785 diodes in all); sign-off's drc (236 KLayout rules), lvs, antenna and routing checks pass | `runs/quad_route_3.rst`; `signoff run`, 1e0236c |
-| Quad setup and hold, routed, both modes, slow and fast | hold +0.062 ns (ff_n40C_1v95); setup -0.852 ns in func at ss_100C_1v60 (`quad_id[1]` into `g_pe[2]`'s operand register, 92 endpoints), -0.242 ns `quad_id[0]` to `ring_a_out[11]`; shift passes; 40 pins over slew, 9 over load at the slow corner (`signoff/pending`) | `signoff run`, 1e0236c |
-| Quad sign-off, whole run | **SIGNOFF OPEN**: 26 checks pass (among them gatesim 24/24, equiv, lvs, drc, antenna, ir, power 15.92 mW, crossings, clocks, sdc, record); open: slack and electrical (above, in `signoff/pending`). The first whole run, before those rows existed, read SIGNOFF FAIL with the same failures and wrote `runs/signoff.csv` (`--record`) | `make signoff-quad`, 7cc34fd; `--record` run at 1e0236c |
-| Quad static IR drop at most 1.0% | 0.013% on VDD, 0.009% on VSS, fed at its 17 and 18 met4 pin shapes | `signoff run`, 1e0236c |
-| Top timing after the clock tree, with scan | +0.043 ns setup, +0.050 ns hold (func, placement parasitics); `signoff run --early` on the placed top passes lock, sdc, constrained, exceptions and placement | `make vpu_top-timing TOP_TIMING_STAGE=4_cts`, f185395 |
-| Top global route without overflow (DR-11) | 1,068 units after ten iterations, routed on (`-allow_congestion`); the detailed router absorbed it | `runs/top_route_3.rst`, 67df93e |
-| Top detailed route clean | 0 violations after 24 passes (2 h 30 min on 6 threads); the stock antenna repair then added 3,904 diodes and its reroute restarted from 36,580 violations, so the run was stopped: no routed database, no GDS | `runs/top_route_3.rst`, 67df93e |
+| Quad utilization starts at 50% | 50% did not route; built at 42% (480.6 x 957.3 um), 52.2% routed (229,254 um2 of cells) | `runs/quad_route_1.rst`; `make signoff-quad`, dddaacc |
+| Quad detailed route clean | 0 violations (route: 17 passes and two antenna rounds; ECO: 265 nets rerouted, one antenna round); sign-off's drc (236 KLayout rules, no marker), lvs, antenna and routing pass | `runs/quad_route_3.rst`, `runs/quad_route_4.rst`; `make signoff-quad`, dddaacc |
+| Quad setup and hold, routed, both modes, slow and fast | setup -0.277 ns in func at ss_100C_1v60 (2 of 5,379 endpoints, from the `quad_id` strap into `g_pe[2]`'s operand register; pending); output setup met; hold +0.062 ns (ff_n40C_1v95); shift meets both; no slew or load miss | `make signoff-quad`, dddaacc |
+| Quad sign-off, whole run | **SIGNOFF OPEN**: 26 checks pass (among them electrical, gatesim 24/24, equiv, rtl, lvs, drc, antenna, ir, power 15.93 mW, crossings, clocks, sdc); open: slack (above, in `signoff/pending`); its row of `runs/signoff.csv` was rewritten by this run | `make signoff-quad SIGNOFF_ARGS=--record`, dddaacc |
+| Quad static IR drop at most 1.0% | 0.013% on VDD, 0.009% on VSS, fed at its 17 and 18 met4 pin shapes | `make signoff-quad`, dddaacc |
+| Top global route without overflow (DR-11) | 666 units after ten iterations, routed on (`-allow_congestion`); the detailed router absorbed it | `runs/top_route_4.rst`, c0f3363 |
+| Top detailed route clean | 0 violations after 33 passes (1 h 28 min on 6 threads); sign-off's lvs and routing pass; antenna fails: 1,046 nets (only the 1,176 macro-input diodes; the ECO's antenna round stopped on DRT-1231) | `runs/top_route_4.rst`; `make signoff-top`, dddaacc |
+| Top setup and hold, routed | setup -2.912 ns in func at ss_100C_1v60 (202 of 7,354 endpoints, `u_line_out` into `u_issue.quad_op_data` across the central cross); hold -0.080 ns at ff_n40C_1v95 and -0.150 ns at tt (3 endpoints, `u_line_in`); 1,384 slew and 10 load misses at the slow corner, the worst on one clock branch | `make signoff-top`, dddaacc |
+| Top sign-off, whole run | RESULT_TOP_VERDICT | `make signoff-top SIGNOFF_ARGS=--record`, dddaacc |
 | Ring ports 8.0 ns in and out | in the quad SDC, unchanged | |
 | Plain top channels at most 25 um | 20.24 um vertical and 21.95 um horizontal arm of the cross (`make check-channels`) | `runs/top_route_2.rst`, bec6821 |
 | Outline about 1.3:1, fixed at RTL freeze | 3,088.38 x 2,362.88 um, 7.30 mm2, 1.31:1 (derivation in `doc/plan.rst`) | bec6821 |
-| Clock insertion at most 6.0 ns | 5.592 ns at the latest register (`u_sram_2_1.read_data[28]`) at ss_100C_1v60 (estimate, clock-tree databases with placement parasitics) | `make flat-timing FLAT_SOURCE=placed`, f185395 |
-| Neighbouring quads' ring-register skew at most 0.6 ns | 0.083 ns (estimate, same run) | `make flat-timing FLAT_SOURCE=placed`, f185395 |
-| Flat timing in all four contexts | placed estimate: inside each quad +0.589 ns setup and +0.081 ns hold; ring hops +5.229 ns setup and +0.669 ns hold; fails: -0.859 ns setup into `scan_out[5]` and -1.281 ns hold from `scan_in[1]`, both in func (`signoff/pending`); not on routed data (the top is not routed) | `make flat-timing FLAT_SOURCE=placed`, f185395 |
-| Static IR drop of both levels at most 3% | open: the top has no sign-off report (`make check-ir` reads the quad's) | |
-| Mutants: 85% of 30, 70% of 20 in control | top 28/30, 20/20; quad 30/30, 18/20 | `signoff --only mutants`, 6659474 |
-| Coverage 90% of lines and branches | top 100% and 99.8%; quad 100% and 100% | `signoff --only coverage`, 6659474 |
-| Scan: four chains per quad, eight at the top, `host_clk` on its own | quad 4 chains (2,313 flops); top 8 chains, 2,443 top flops with the 16 quad chains, 4 lockups, chain 7 on `host_clk`; shift simulation passes on all eight | `make scan-quad`; `make scan-top`, `runs/top_scan.rst` |
-| Top setup and hold, routed; top DRC and LVS | open (not routed) | |
+| Clock insertion at most 6.0 ns | 5.500 ns at the latest register (`u_line_in.row_address[6]`) at ss_100C_1v60, routed levels with sign-off's extraction | `make flat-timing`, 73d2188 |
+| Neighbouring quads' ring-register skew at most 0.6 ns | 0.129 ns at ss_100C_1v60, 0.041 ns at ff_n40C_1v95 (same run) | `make flat-timing`, 73d2188 |
+| Flat timing in all four contexts | routed levels: inside each quad +0.092 ns setup and +0.067 ns hold; ring hops +4.514 ns setup and +0.661 ns hold or more; top to quad +0.419 ns setup, quad to top +0.052 ns hold; fails: -1.403 ns setup into `scan_out[1]` and -1.043 ns hold from `scan_in[1]`, both in func (`signoff/pending`) | `make flat-timing`, 73d2188 |
+| Static IR drop of both levels at most 3% | RESULT_IR | `make check-ir`, 73d2188 |
+| Mutants: 85% of 30, 70% of 20 in control | top 28/30, 20/20; quad 30/30, 18/20 | `signoff --only mutants`, 6659474; whole runs at dddaacc |
+| Coverage 90% of lines and branches | top 100% and 99.8%; quad 100% and 100% | `signoff --only coverage`, 6659474; whole runs |
+| Scan: four chains per quad, eight at the top, `host_clk` on its own | quad 4 chains (2,313 flops); top 8 chains, 2,443 top flops with the 16 quad chains, 4 lockups, chain 7 on `host_clk`; the shift simulation of the routed top's netlist passes on all eight | `make scan-quad`; `make scan-top` on the routed top, 73d2188 |
 
 **Closed:** the specification, the reference model, the RTL of both levels
 (frozen), the bench with mutants, coverage and a fault per review finding,
 the MIMD run at `RF_DEPTH` = 8 (DR-19), the constraints of both levels and
 both modes, full scan at both levels with shift simulations, the floorplan
-with the plain cross of the specification and the fixed die outline, the
-quad routed to GDS with sign-off's drc, lvs, antenna, ir and gatesim checks
-passing, and the project's own four-state, scan-shift, channel, IR-sum and
+with the plain cross of the specification and the fixed die outline, both
+levels routed to GDS, the whole sign-off run at both levels with its verdict
+recorded, the quad's electrical, drc, lvs, antenna, ir and gatesim checks, the
+top's lvs, ir and gatesim checks, flat timing in all four contexts on routed
+data, and the project's own four-state, scan-shift, channel, IR-sum and
 flat-timing scripts.
 
-**Open:** the quad's setup (-0.852 ns from the `quad_id` straps) and its
-slew and load misses at the slow corner, which the ECO stage
-(`make quad-eco`, flow/common/eco.tcl) repaired and routed clean but whose
-database then failed the finish step's power connectivity check; the top's
-routed database (its route reached zero violations and was undone by the
-stock antenna repair), and with it the top's GDS, its whole sign-off run,
-the IR sum of both levels and flat timing on routed data. The rows of
-`signoff/pending` list every known miss with its figure.
+**Open** (each in `signoff/pending` with its figure): the quad's setup miss of
+0.277 ns from the `quad_id` strap; at the top, 1,046 antenna nets, 1,384 slew
+and 10 load misses, setup -2.912 ns and small hold misses, port skew and
+clock slew on one clock branch, all for an ECO with incremental global
+routing (the project's ECO repaired them in its own view but its reroute of
+5,337 nets did not converge, `runs/top_route_4.rst`); the scan-port misses of
+flat timing in func; and two 'tool:' rows: sign-off's equiv and rtl checks
+compare the quads' `scan_in` pins, which scan stitching rewires, and
+`[[inserted]]` takes only the top's own ports, so the rewiring cannot be
+declared (stand-ins: gatesim on the final netlist, the top's shift
+simulation).
 
 The design is **not signed off**. Sign-off is the machine's `signoff`
-command, and only its SIGNOFF PASS counts; it has run whole on the quad
-(SIGNOFF OPEN, above) and not yet on the top.
+command, and only its SIGNOFF PASS counts; it has run whole on both levels
+(above).
 
 ## Tools
 
@@ -105,8 +112,8 @@ The project needs, on the machine that builds it:
 | `bash .ci/run` | The test command of every landing: `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, the quad's flow through global placement with its own checks, `signoff run --early` on both levels, the four-state simulation, the `RF_DEPTH` = 8 run and the IR-sum check, each own check with its failing input |
 | `make signoff` | Every level from the committed files to GDS, `signoff run` on both levels, then the own checks (flat timing, four-state, scan shift at both levels, channels, IR sum) |
-| `make quad-final`, `make quad-abstract` | The quad partition to GDS (`build/vpu_quad`; the ECO stage `make quad-eco` stands apart, see Open), and its LEF and one Liberty view per corner, each corner in its own session |
-| `make vpu_top-grt`, `make vpu_top-final` | The top level through global route or to GDS (`build/vpu_top`; the ECO stage `make vpu_top-eco` stands apart), after the quad's views exist |
+| `make quad-final`, `make quad-abstract` | The quad partition to GDS through its ECO (`build/vpu_quad`, `make quad-eco`), and its LEF and one Liberty view per corner, each corner in its own session |
+| `make vpu_top-grt`, `make vpu_top-final` | The top level through global route or to GDS (`build/vpu_top`; the ECO stage `make vpu_top-eco` stands apart), after the quad's views exist; `make vpu_top-finish-only` runs the finish steps alone on a routed database |
 | `make signoff-quad`, `make signoff-top` | `signoff run` on one level (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make quad-timing`, `make vpu_top-timing` | Timing of a stage at ss_100C_1v60 and ff_n40C_1v95 |
 | `make scan-quad`, `make scan-top` | Shift simulation through every chain of the placed netlists |
