@@ -94,7 +94,51 @@ picture (reduced to 1,000 pixels and 64 colours with ImageMagick).
 Sign-off
 --------
 
-RESULT_SIGNOFF
+``make signoff-top SIGNOFF_ARGS=--record`` on the finished top (started at
+dddaacc, signoff 1.6d, nine threads, 50.5 minutes, drc alone 44 minutes):
+**SIGNOFF FAIL**, 23 checks passed. It wrote the top's row of
+runs/signoff.csv.
+
+- Passed: lvs (11 of 11; the quads and SRAMs as black boxes), drc (the
+  same black boxes, each passed at its own level), routing, grid, ir (0.386%
+  on VDD and 0.433% on VSS, 7.8 mV, fed at the 44 met5 points of
+  ``power.sources``), gatesim (24 of 24), power (166.6 mW, 139.7 mW of it in
+  the SRAMs and quads), crossings, macros, placement, parasitics, corners,
+  sdc, constrained, exceptions, bench, coverage (100% of lines, 99.8% of
+  branches), mutants (93.3%, control 100%), size, design, lock, goals.
+- antenna: 1,046 nets, worst ratio 3,089.75 against 400 (``_00007_`` on
+  met2).
+- electrical: 1,384 pins over slew at ss_100C_1v60 (122 at tt, 26 at ff),
+  worst two clock-leaf buffer inputs at 2.402 ns; 10 pins over load, and
+  ``u_sram_2_0`` ``dout1[25]`` at 28.97 fF against 27.56 at tt (DR-12).
+- slack: setup -2.912 ns in func at ss_100C_1v60 (202 of 7,354 endpoints,
+  97.61 ns in all), from ``u_line_out.beat_index[1]`` through the crossing
+  repeaters of the central cross into ``u_issue.quad_op_data[38]``; hold
+  -0.150 ns at tt, -0.080 ns at ff, -0.049 ns at ss, on 1 to 3 endpoints
+  (``u_line_in.row_address[0]`` into ``next_line_row[0]``'s SCD).
+- clocks: port skew 1.222 ns (3 of 219 port registers, ``u_issue.stat_halted``),
+  clock slew 1,207 ps at tt (60 of 2,447 pins) on the same branch; latency
+  4.00 ns, skew 1.75 ns.
+- equiv, rtl: 14 of 1,204 macro inputs differ, all quad ``scan_in`` pins,
+  which scan stitching rewires after synthesis. ``[[inserted]]`` ports takes
+  only the top's ports (a trial with ``u_quad*/scan_in*`` was refused: it
+  "matches no port of the final netlist"), so these stand as 'tool:' rows.
+- structure: ``cfg_wdata[31:16]`` unread (every register of the map is at
+  most 16 bits). Listed under ``[[allow]]`` after the run started;
+  ``signoff run --only levels,structure`` at 50e0dfd passes structure.
+- levels: the run read the quad's report from a folder left by its first
+  ECO run, which had failed only its record comparison; the same partial run
+  reads the quad's recorded run, OPEN ("listed at the block's level").
+
+Figures: 9,339 cells in synthesis, 18,140 placed cells, 61.4% utilisation by
+sign-off's count, 4.30 m of wire, 16,690 timed endpoints, 14 exceptions.
+
+``make check-ir`` then added both levels' drops: VDD 0.013% + 0.386% =
+0.399%, VSS 0.009% + 0.433% = 0.441%, against 3%: pass.
+
+``make scan-top`` on the routed top and quad (6_final) shifts 200 bits
+through all eight chains (1,734 to 1,750 flops, chain 7 of 71 flops on
+``host_clk``, four lockups).
 
 Flat timing on the routed levels
 --------------------------------

@@ -54,14 +54,14 @@ frozen at commit 6659474 (`runs/rtl_freeze.rst`).
 | Top global route without overflow (DR-11) | 666 units after ten iterations, routed on (`-allow_congestion`); the detailed router absorbed it | `runs/top_route_4.rst`, c0f3363 |
 | Top detailed route clean | 0 violations after 33 passes (1 h 28 min on 6 threads); sign-off's lvs and routing pass; antenna fails: 1,046 nets (only the 1,176 macro-input diodes; the ECO's antenna round stopped on DRT-1231) | `runs/top_route_4.rst`; `make signoff-top`, dddaacc |
 | Top setup and hold, routed | setup -2.912 ns in func at ss_100C_1v60 (202 of 7,354 endpoints, `u_line_out` into `u_issue.quad_op_data` across the central cross); hold -0.080 ns at ff_n40C_1v95 and -0.150 ns at tt (3 endpoints, `u_line_in`); 1,384 slew and 10 load misses at the slow corner, the worst on one clock branch | `make signoff-top`, dddaacc |
-| Top sign-off, whole run | not yet ended when this was written: every check but drc had ended; failed so far: antenna, electrical, slack, clocks, structure (`cfg_wdata[31:16]` unread, since listed under `[[allow]]`), equiv and rtl (the quads' `scan_in`, 'tool:' rows); passed among others lvs (11 of 11), routing, ir, gatesim (24 of 24), power, crossings, sdc, constrained, exceptions, bench, coverage, mutants | `make signoff-top SIGNOFF_ARGS=--record`, dddaacc |
+| Top sign-off, whole run | **SIGNOFF FAIL**: 23 checks pass, among them lvs (11 of 11), drc (quads and SRAMs as black boxes, passed at their own level), routing, ir, gatesim (24 of 24), power 166.6 mW (139.7 mW of it in the macros), crossings, sdc, constrained, exceptions, bench, coverage, mutants (28 of 30, control 20 of 20); failed: antenna, electrical, slack, clocks (above), equiv and rtl (the quads' `scan_in`, 'tool:' rows), structure (`cfg_wdata[31:16]` unread: now under `[[allow]]`, and `--only structure` passes), levels (the run read the quad's first ECO run, which failed only record; with the quad's recorded run it reads OPEN); 50.5 minutes on 9 threads; the top's row of `runs/signoff.csv` was written by this run | `make signoff-top SIGNOFF_ARGS=--record`, dddaacc; `--only levels,structure`, 50e0dfd |
 | Ring ports 8.0 ns in and out | in the quad SDC, unchanged | |
 | Plain top channels at most 25 um | 20.24 um vertical and 21.95 um horizontal arm of the cross (`make check-channels`) | `runs/top_route_2.rst`, bec6821 |
 | Outline about 1.3:1, fixed at RTL freeze | 3,088.38 x 2,362.88 um, 7.30 mm2, 1.31:1 (derivation in `doc/plan.rst`) | bec6821 |
 | Clock insertion at most 6.0 ns | 5.500 ns at the latest register (`u_line_in.row_address[6]`) at ss_100C_1v60, routed levels with sign-off's extraction | `make flat-timing`, 73d2188 |
 | Neighbouring quads' ring-register skew at most 0.6 ns | 0.129 ns at ss_100C_1v60, 0.041 ns at ff_n40C_1v95 (same run) | `make flat-timing`, 73d2188 |
 | Flat timing in all four contexts | routed levels: inside each quad +0.092 ns setup and +0.067 ns hold; ring hops +4.514 ns setup and +0.661 ns hold or more; top to quad +0.419 ns setup, quad to top +0.052 ns hold; fails: -1.403 ns setup into `scan_out[1]` and -1.043 ns hold from `scan_in[1]`, both in func (`signoff/pending`) | `make flat-timing`, 73d2188 |
-| Static IR drop of both levels at most 3% | open: the top's report is written when its run ends | `make check-ir`, 73d2188 |
+| Static IR drop of both levels at most 3% | VDD 0.013% + 0.386% = 0.399%, VSS 0.009% + 0.433% = 0.441%; the top fed at the 44 met5 points of `power.sources`, each quad at its own met4 pins | `make check-ir` on both sign-off reports, 50e0dfd |
 | Mutants: 85% of 30, 70% of 20 in control | top 28/30, 20/20; quad 30/30, 18/20 | `signoff --only mutants`, 6659474; whole runs at dddaacc |
 | Coverage 90% of lines and branches | top 100% and 99.8%; quad 100% and 100% | `signoff --only coverage`, 6659474; whole runs |
 | Scan: four chains per quad, eight at the top, `host_clk` on its own | quad 4 chains (2,313 flops); top 8 chains, 2,443 top flops with the 16 quad chains, 4 lockups, chain 7 on `host_clk`; the shift simulation of the routed top's netlist passes on all eight | `make scan-quad`; `make scan-top` on the routed top, 73d2188 |
@@ -73,9 +73,10 @@ both modes, full scan at both levels with shift simulations, the floorplan
 with the plain cross of the specification and the fixed die outline, both
 levels routed to GDS, the whole sign-off run at both levels with its verdict
 recorded, the quad's electrical, drc, lvs, antenna, ir and gatesim checks, the
-top's lvs, ir and gatesim checks, flat timing in all four contexts on routed
-data, and the project's own four-state, scan-shift, channel, IR-sum and
-flat-timing scripts.
+top's drc, lvs, routing, ir and gatesim checks, the IR drop of both levels
+added (0.441% at most), flat timing in all four contexts on routed data, and
+the project's own four-state, scan-shift, channel, IR-sum and flat-timing
+scripts.
 
 **Open** (each in `signoff/pending` with its figure): the quad's setup miss of
 0.277 ns from the `quad_id` strap; at the top, 1,046 antenna nets, 1,384 slew
