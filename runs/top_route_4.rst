@@ -176,3 +176,19 @@ quad's own sign-off finds -0.277 ns: in the top's netlist the ``quad_id``
 pins are driven by tie cells (sky130_fd_sc_hd__conb_1), and the strap paths
 are not among the worst paths of the flat run. The two scan misses
 stand in ``signoff/pending`` (flat_timing_setup, flat_timing_hold).
+
+Next steps found on the way
+---------------------------
+
+- Antennas: a probe on B's global-route database (load, then
+  ``repair_antennas -jumper_only -ratio_margin 10 -allow_congestion``, two
+  threads) put 687 jumpers on 634 nets in 69 seconds and left 599 of the
+  1,135 nets over the limit, with no cell added or moved. Jumpers at global
+  route, then diodes for the rest with every other cell locked and an
+  incremental global route of only those nets, is the next trial; the probe
+  wrote no database.
+- The slew misses, port skew and clock slew sit on one clock branch whose
+  non-default rule the global router dropped (GRT-0273 on
+  ``clknet_1_1_0_clk_regs``), and the worst setup path crosses the central
+  cross through its repeaters: both are for the next top run, with the ECO
+  on an incremental global route.
