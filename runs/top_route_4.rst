@@ -187,8 +187,10 @@ Next steps found on the way
   route, then diodes for the rest with every other cell locked and an
   incremental global route of only those nets, is the next trial; the probe
   wrote no database.
-- The slew misses, port skew and clock slew sit on one clock branch whose
-  non-default rule the global router dropped (GRT-0273 on
-  ``clknet_1_1_0_clk_regs``), and the worst setup path crosses the central
-  cross through its repeaters: both are for the next top run, with the ECO
-  on an incremental global route.
+- The worst slews, the port skew and the clock slew are on clock-tree
+  nets (leaf buffers ``clkbuf_leaf_167`` and ``clkbuf_leaf_171`` of
+  ``clk_regs``); the global router dropped the non-default rule of the
+  tree's root nets (GRT-0273 on ``clknet_root23624`` and
+  ``clknet_0_clk_regs``). Why those leaves see 2.4 ns is not read yet. The
+  worst setup path crosses the central cross through its repeaters. Both
+  are for the next top run, with the ECO on an incremental global route.
