@@ -53,7 +53,7 @@ frozen at commit 6659474 (`runs/rtl_freeze.rst`).
 | Quad static IR drop at most 1.0% | 0.013% on VDD, 0.009% on VSS, fed at its 17 and 18 met4 pin shapes | `make signoff-quad`, dddaacc |
 | Top global route without overflow (DR-11) | 666 units after ten iterations, routed on (`-allow_congestion`); the detailed router absorbed it | `runs/top_route_4.rst`, c0f3363 |
 | Top detailed route clean | 0 violations after 33 passes (1 h 28 min on 6 threads); sign-off's lvs and routing pass; antenna fails: 1,046 nets (only the 1,176 macro-input diodes; the ECO's antenna round stopped on DRT-1231) | `runs/top_route_4.rst`; `make signoff-top`, dddaacc |
-| Top setup and hold, routed | setup -2.912 ns in func at ss_100C_1v60 (202 of 7,354 endpoints, `u_line_out` into `u_issue.quad_op_data` across the central cross); hold -0.080 ns at ff_n40C_1v95 and -0.150 ns at tt (3 endpoints, `u_line_in`); 1,384 slew and 10 load misses at the slow corner, the worst on one clock branch | `make signoff-top`, dddaacc |
+| Top setup and hold, routed | setup -2.912 ns in func at ss_100C_1v60 (202 of 7,354 endpoints, `u_line_out` into `u_issue.quad_op_data` across the central cross); hold -0.080 ns at ff_n40C_1v95 and -0.150 ns at tt (3 endpoints, `u_line_in`); 1,384 slew and 10 load misses at the slow corner, the worst at two clock-tree leaf buffers | `make signoff-top`, dddaacc |
 | Top sign-off, whole run | **SIGNOFF FAIL**: 23 checks pass, among them lvs (11 of 11), drc (quads and SRAMs as black boxes, passed at their own level), routing, ir, gatesim (24 of 24), power 166.6 mW (139.7 mW of it in the macros), crossings, sdc, constrained, exceptions, bench, coverage, mutants (28 of 30, control 20 of 20); failed: antenna, electrical, slack, clocks (above), equiv and rtl (the quads' `scan_in`, 'tool:' rows), structure (`cfg_wdata[31:16]` unread: now under `[[allow]]`, and `--only structure` passes), levels (the run read the quad's first ECO run, which failed only record; with the quad's recorded run it reads OPEN); 50.5 minutes on 9 threads; the top's row of `runs/signoff.csv` was written by this run | `make signoff-top SIGNOFF_ARGS=--record`, dddaacc; `--only levels,structure`, 50e0dfd |
 | Ring ports 8.0 ns in and out | in the quad SDC, unchanged | |
 | Plain top channels at most 25 um | 20.24 um vertical and 21.95 um horizontal arm of the cross (`make check-channels`) | `runs/top_route_2.rst`, bec6821 |
@@ -81,7 +81,7 @@ scripts.
 **Open** (each in `signoff/pending` with its figure): the quad's setup miss of
 0.277 ns from the `quad_id` strap; at the top, 1,046 antenna nets, 1,384 slew
 and 10 load misses, setup -2.912 ns and small hold misses, port skew and
-clock slew on one clock branch, all for an ECO with incremental global
+clock slew at two clock-tree leaves, all for an ECO with incremental global
 routing (the project's ECO repaired them in its own view but its reroute of
 5,337 nets did not converge, `runs/top_route_4.rst`); the scan-port misses of
 flat timing in func; and two 'tool:' rows: sign-off's equiv and rtl checks
