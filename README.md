@@ -82,7 +82,7 @@ scripts.
 0.277 ns from the `quad_id` strap; at the top, 1,046 antenna nets, 1,384 slew
 and 10 load misses, setup -2.912 ns and small hold misses, port skew and
 clock slew at two clock-tree leaves, all for an ECO with incremental global
-routing (the project's ECO repaired them in its own view but its reroute of
+routing (the project's ECO cleared the slew misses and took setup to -0.828 ns in its own view, but its reroute of
 5,337 nets did not converge, `runs/top_route_4.rst`); the scan-port misses of
 flat timing in func; and two 'tool:' rows: sign-off's equiv and rtl checks
 compare the quads' `scan_in` pins, which scan stitching rewires, and
