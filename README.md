@@ -123,9 +123,9 @@ The project needs, on the machine that builds it:
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 
 `build/` holds everything that is made; nothing in it is committed. `make ci`
-on a fresh clone of commit ada4727 with an empty `HOME` printed
-`12 passed, 0 failed` in about 16 minutes on 15 cores (the later commit
-changes only `README.md`).
+on a fresh clone of commit 244b57e with an empty `HOME` printed
+`12 passed, 0 failed` in 16 minutes 19 seconds on 15 cores (the later commits
+change only `README.md`, `signoff/pending` and the run records).
 
 ## Layout of the repository
 
