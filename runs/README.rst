@@ -7,9 +7,9 @@ ff_n40C_1v95, from ``make quad-timing`` (placement parasitics). Before the
 clock tree the clocks are ideal, so hold there is only a guide. Global-route
 timing is the flow's own at the end of its repair, with global-route
 parasitics and the flow's 0.05 ns margins. DRC is the detailed router's own
-count of violations. The quad's routed row gives sign-off's figures (setup
-WNS and TNS in func, hold at the fast corner; its drc check found no
-marker). The ECO row gives the repair's own slack in the flow's view, and the
+count of violations. The quad's routed rows and the top's detailed-route
+row of top_route_4.rst give sign-off's figures (setup WNS and TNS in func,
+hold at the fast corner; the quad's drc check found no marker). The ECO row gives the repair's own slack in the flow's view, and the
 top's global-route row the flow's report in its own SDC mode (scan enable
 free).
 
