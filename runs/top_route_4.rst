@@ -194,3 +194,13 @@ Next steps found on the way
   ``clknet_0_clk_regs``). Why those leaves see 2.4 ns is not read yet. The
   worst setup path crosses the central cross through its repeaters. Both
   are for the next top run, with the ECO on an incremental global route.
+
+Sign-off with the pending rows
+------------------------------
+
+``make signoff-top`` on the same database with the rows of
+``signoff/pending`` (commit 29351b2, eight threads, 40 minutes): **SIGNOFF
+OPEN**, 25 checks passed (structure and record among them; faults 11 of
+11), open: antenna, electrical, slack, clocks, equiv, rtl (each under its
+row) and levels (the quad reads OPEN at its own level). The record check
+found every figure within its tolerance of the row that the first run wrote.

@@ -54,7 +54,7 @@ frozen at commit 6659474 (`runs/rtl_freeze.rst`).
 | Top global route without overflow (DR-11) | 666 units after ten iterations, routed on (`-allow_congestion`); the detailed router absorbed it | `runs/top_route_4.rst`, c0f3363 |
 | Top detailed route clean | 0 violations after 33 passes (1 h 28 min on 6 threads); sign-off's lvs and routing pass; antenna fails: 1,046 nets (only the 1,176 macro-input diodes; the ECO's antenna round stopped on DRT-1231) | `runs/top_route_4.rst`; `make signoff-top`, dddaacc |
 | Top setup and hold, routed | setup -2.912 ns in func at ss_100C_1v60 (202 of 7,354 endpoints, `u_line_out` into `u_issue.quad_op_data` across the central cross); hold -0.080 ns at ff_n40C_1v95 and -0.150 ns at tt (3 endpoints, `u_line_in`); 1,384 slew and 10 load misses at the slow corner, the worst at two clock-tree leaf buffers | `make signoff-top`, dddaacc |
-| Top sign-off, whole run | **SIGNOFF FAIL**: 23 checks pass, among them lvs (11 of 11), drc (quads and SRAMs as black boxes, passed at their own level), routing, ir, gatesim (24 of 24), power 166.6 mW (139.7 mW of it in the macros), crossings, sdc, constrained, exceptions, bench, coverage, mutants (28 of 30, control 20 of 20); failed: antenna, electrical, slack, clocks (above), equiv and rtl (the quads' `scan_in`, 'tool:' rows), structure (`cfg_wdata[31:16]` unread: now under `[[allow]]`, and `--only structure` passes), levels (the run read the quad's first ECO run, which failed only record; with the quad's recorded run it reads OPEN); 50.5 minutes on 9 threads; the top's row of `runs/signoff.csv` was written by this run | `make signoff-top SIGNOFF_ARGS=--record`, dddaacc; `--only levels,structure`, 50e0dfd |
+| Top sign-off, whole run | **SIGNOFF OPEN**: 25 checks pass, among them lvs (11 of 11), drc (quads and SRAMs as black boxes, passed at their own level), routing, ir, gatesim (24 of 24), faults (11 of 11), power 166.6 mW (139.7 mW of it in the macros), structure, crossings, sdc, constrained, exceptions, bench, coverage, mutants (28 of 30, control 20 of 20), record; open, each in `signoff/pending`: antenna, electrical, slack, clocks (above), equiv and rtl (the quads' `scan_in`, 'tool:' rows), levels (the quad is open at its own level). The first whole run at dddaacc, before those rows, read SIGNOFF FAIL with the same figures and wrote the top's row of `runs/signoff.csv` | `make signoff-top`, 29351b2 (40 minutes on 8 threads); `--record` run at dddaacc |
 | Ring ports 8.0 ns in and out | in the quad SDC, unchanged | |
 | Plain top channels at most 25 um | 20.24 um vertical and 21.95 um horizontal arm of the cross (`make check-channels`) | `runs/top_route_2.rst`, bec6821 |
 | Outline about 1.3:1, fixed at RTL freeze | 3,088.38 x 2,362.88 um, 7.30 mm2, 1.31:1 (derivation in `doc/plan.rst`) | bec6821 |
@@ -92,7 +92,7 @@ simulation).
 
 The design is **not signed off**. Sign-off is the machine's `signoff`
 command, and only its SIGNOFF PASS counts; it has run whole on both levels
-(above).
+and reads SIGNOFF OPEN at both (above).
 
 ## Tools
 
