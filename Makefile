@@ -57,8 +57,8 @@ QUAD_ECO_STAMP = $(QUAD_RESULTS)/5_2_route_eco.done
 # and -0.277 ns at sign-off (quad_id into a PE's operand register). A margin
 # of 0.4 ns with every move split the core_mode net and cost the ring outputs
 # 0.45 ns at sign-off; 0.4 ns with sizing and pin swaps only
-# (QUAD_ECO_TIMING_MOVES = sizeup,swap) did not finish its detailed route in
-# the session (runs/quad_route_4.rst).
+# (QUAD_ECO_TIMING_MOVES = sizeup,swap) was stopped with 21 violations left in
+# its detailed route (runs/quad_route_4.rst).
 QUAD_ECO_SETUP_MARGIN ?= 0.05
 QUAD_ECO_TIMING_MOVES ?=
 quad-eco: quad-route

@@ -125,7 +125,7 @@ The project needs, on the machine that builds it:
 `build/` holds everything that is made; nothing in it is committed. `make ci`
 on a fresh clone of commit 244b57e with an empty `HOME` printed
 `12 passed, 0 failed` in 16 minutes 19 seconds on 15 cores (the later commits
-change only `README.md`, `signoff/pending` and the run records).
+change only `README.md`, `signoff/pending`, the run records and one comment in the `Makefile`).
 
 ## Layout of the repository
 
