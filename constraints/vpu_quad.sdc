@@ -58,6 +58,21 @@ set_timing_derate -late 1.05 -net_delay
 # Port budgets count from the mean clock arrival at the quad's registers
 set outside [at_mean_arrival clk]
 
+# Budget sets
+# The first set was derived from the floorplan. The revised set rests on flat
+# timing of the routed levels, where the broadcast, ctl_* and st_* crossed the
+# die in more than their first share. The revised set is in force, and
+# QUAD_BUDGETS=first selects the first one.
+set first_budgets {op 4.0 control 4.0 reset 4.0 read_data 3.5 memory 5.0 status 4.0}
+set revised_budgets {op 7.5 control 5.5 reset 4.0 read_data 3.5 memory 5.0 status 6.5}
+if {[info exists ::env(QUAD_BUDGETS)] && $::env(QUAD_BUDGETS) eq "first"} {
+    set budget $first_budgets
+} elseif {![info exists ::env(QUAD_BUDGETS)] || $::env(QUAD_BUDGETS) eq "revised"} {
+    set budget $revised_budgets
+} else {
+    error "vpu_quad.sdc: unknown QUAD_BUDGETS $::env(QUAD_BUDGETS)"
+}
+
 # Ring A and B: 8.0 ns each way, fixed by the specification and never moved at a
 # rebudget. A hop is register to register through both quads' boundary switches.
 set ring_inputs [get_ports {ring_a_in ring_b_in ring_a_out_credit ring_b_out_credit}]
@@ -67,44 +82,46 @@ set_input_delay {*}$outside -min 0.0 $ring_inputs
 set_output_delay {*}$outside -max 8.0 $ring_outputs
 set_output_delay {*}$outside -min 0.0 $ring_outputs
 
-# Broadcast: 4.0 ns, because the top's issue register sits in the south strip,
-# up to about 1.5 mm of repeated wire from the upper quads.
+# Broadcast: the top's issue register sits in the south strip, up to about
+# 1.5 mm of repeated wire from the upper quads.
 set broadcast [get_ports {op_valid op_data}]
-set_input_delay {*}$outside -max 4.0 $broadcast
+set_input_delay {*}$outside -max [dict get $budget op] $broadcast
 set_input_delay {*}$outside -min 0.0 $broadcast
 
 # Memory ports
-# Read data: 3.5 ns from the top's read register in the logic channel beside the quad.
+# Read data from the top's read register in the logic channel beside the quad
 set read_data [get_ports {mem0_rdata mem1_rdata}]
-set_input_delay {*}$outside -max 3.5 $read_data
+set_input_delay {*}$outside -max [dict get $budget read_data] $read_data
 set_input_delay {*}$outside -min 0.0 $read_data
-# Address, enables and write data: 5.0 ns for the channel wire, the top's port
-# multiplexer and the SRAM's setup.
+# Address, enables and write data: the channel wire, the top's port
+# multiplexer and the SRAM's setup
 set memory_outputs [get_ports {
     mem0_wen mem0_waddr mem0_wdata mem0_wmask mem0_ren mem0_raddr
     mem1_wen mem1_waddr mem1_wdata mem1_wmask mem1_ren mem1_raddr
 }]
-set_output_delay {*}$outside -max 5.0 $memory_outputs
+set_output_delay {*}$outside -max [dict get $budget memory] $memory_outputs
 set_output_delay {*}$outside -min 0.0 $memory_outputs
 
 # Control and status
 # ctl_* come from top registers in the south strip, like the broadcast, and st_*
 # go back to the top's status registers there.
 set control [get_ports {ctl_mimd ctl_halt ctl_circuit}]
-set_input_delay {*}$outside -max 4.0 $control
+set_input_delay {*}$outside -max [dict get $budget control] $control
 set_input_delay {*}$outside -min 0.0 $control
-# quad_id is tied at the top and never switches. It steers the boundary switch
-# into the ring outputs, so it gets 1.0 ns, what the switch leaves beside the
-# ring's 8.0 ns output budget.
+# quad_id is a strap that the top ties to constants, so it never switches and its
+# setup is not timed. The bench asserts that it holds its value from reset on,
+# and flat timing shows that the top's tie cells start no timed path. The hold
+# check stays, as on every clocked port.
 set_input_delay {*}$outside -max 1.0 [get_ports quad_id]
 set_input_delay {*}$outside -min 0.0 [get_ports quad_id]
+set_false_path -setup -from [get_ports quad_id]
 set status [get_ports {st_halted st_trap st_busy}]
-set_output_delay {*}$outside -max 4.0 $status
+set_output_delay {*}$outside -max [dict get $budget status] $status
 set_output_delay {*}$outside -min 0.0 $status
 
 # Reset: rst_n comes from the top's synchronizer in the south strip, with the
 # broadcast's distance, and then fans out to every register of the quad.
-set_input_delay {*}$outside -max 4.0 [get_ports rst_n]
+set_input_delay {*}$outside -max [dict get $budget reset] [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Scan: 40% of the period in use. In the flow that is the func period, which

@@ -131,6 +131,14 @@ set_input_delay {*}$host_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$host_clock -max [expr {0.40 * $host_period}] [get_ports {scan_out[7]}]
 set_output_delay {*}$host_clock -min 0.0 [get_ports {scan_out[7]}]
 
+# The tester samples scan_out only while shifting, and in func scan_en is held
+# low (case analysis, and asserted in the bench), so no setup is timed into
+# scan_out there. The hold check stays. Each chain starts at a lockup latch
+# beside its scan_in pin, which keeps the func hold of scan_in.
+if {$vpu_mode eq "func"} {
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 # Resets
 # Both resets assert asynchronously. In func they reach only their synchronizers,
 # in shift every register they clear, so the assertion is bounded by one core cycle.

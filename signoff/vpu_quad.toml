@@ -30,8 +30,17 @@ name = ["ring_*"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+# Revised once from flat timing of the routed levels (quad constraint set)
 [[timing.port]]
-name = ["op_*", "ctl_*", "rst_n"]
+name = ["op_*"]
+input_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = ["ctl_*"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["rst_n"]
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
@@ -45,7 +54,7 @@ output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["st_*"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 6.5]
 
 [[timing.port]]
 name = ["scan_*"]
