@@ -18,6 +18,7 @@ help:
 	@echo "          early-quad quad-timing [QUAD_TIMING_STAGE=4_cts] signoff-quad"
 	@echo "top:      see flow/vpu_top/rules.mk"
 	@echo "all:      signoff (every level to GDS, sign-off of both levels, own checks)"
+	@echo "hand-off: handoff [HANDOFF_SOURCE=<build folder>] handoff-fails"
 
 # Quad partition
 QUAD_WORK ?= $(BUILD_DIR)/vpu_quad
@@ -224,6 +225,9 @@ signoff:
 
 # Bench runs beside sign-off: the MIMD run at RF_DEPTH = 8
 -include $(PROJECT_DIR)/flow/bench.mk
+
+# Hand-off set for the chip team: views, parasitics, constraints, manifest
+-include $(PROJECT_DIR)/flow/handoff.mk
 
 # Continuous integration: the project's test command
 .PHONY: ci
