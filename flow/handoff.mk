@@ -72,3 +72,35 @@ handoff-fails:
 		$(HANDOFF_FAILS)/wrong_spef/signoff/vpu_quad/parasitics/
 	$(call handoff_case,wrong_spef,wrong_spef/signoff/vpu_quad/parasitics/ss_100C_1v60.spef does not start as expected,--signoff $(HANDOFF_FAILS)/wrong_spef/signoff)
 	@echo "handoff-fails: every bad input was caught"
+
+# Timing of one level read back from the hand-off set: cell Liberty of the
+# corner, the kit's SRAM view and, at the top, the quad's own Liberty view
+.PHONY: handoff-timing handoff-timing-fails
+HANDOFF_LEVEL ?= vpu_top
+HANDOFF_MODE ?= func
+HANDOFF_CORNER ?= ss_100C_1v60
+HANDOFF_SPEF ?=
+HANDOFF_TIMING_WORK = $(HANDOFF_PROJECT)/build/handoff_timing
+HANDOFF_ROLE = $(if $(findstring ss_,$(HANDOFF_CORNER)),slow,$(if $(findstring ff_,$(HANDOFF_CORNER)),fast,typical))
+HANDOFF_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(HANDOFF_CORNER).lib \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	$(if $(filter vpu_top,$(HANDOFF_LEVEL)),$(HANDOFF_DIR)/vpu_quad/lib/vpu_quad_$(HANDOFF_ROLE).lib)
+HANDOFF_TIMING_LOG = $(HANDOFF_TIMING_WORK)/$(HANDOFF_LEVEL)_$(HANDOFF_MODE)_$(HANDOFF_CORNER)$(if $(HANDOFF_SPEF),_other_spef).log
+
+handoff-timing:
+	@mkdir -p $(HANDOFF_TIMING_WORK)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEVEL=$(HANDOFF_LEVEL) HANDOFF_MODE=$(HANDOFF_MODE) HANDOFF_CORNER=$(HANDOFF_CORNER) \
+		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_LIBS="$(HANDOFF_LIBS)" SIGNOFF_ROLE=$(HANDOFF_ROLE) \
+		sta -no_init -exit $(HANDOFF_PROJECT)/scripts/handoff_timing.tcl > $(HANDOFF_TIMING_LOG) 2>&1; \
+		status=$$?; grep '^handoff_timing:' $(HANDOFF_TIMING_LOG) || tail -5 $(HANDOFF_TIMING_LOG); exit $$status
+
+# The quad's netlist with the top's SPEF, whose nets it does not have
+handoff-timing-fails:
+	@$(MAKE) --no-print-directory handoff-timing HANDOFF_LEVEL=vpu_quad HANDOFF_MODE=func HANDOFF_CORNER=ss_100C_1v60 \
+		HANDOFF_SPEF=$(HANDOFF_DIR)/vpu_top/parasitics/vpu_top_ss_100C_1v60.spef > $(HANDOFF_TIMING_WORK)/fails.out 2>&1; \
+	status=$$?; cat $(HANDOFF_TIMING_WORK)/fails.out; \
+	if [ $$status != 0 ] && grep -q '^handoff_timing: FAIL vpu_quad func ss_100C_1v60, [0-9]* loaded drivers have no parasitics' $(HANDOFF_TIMING_WORK)/fails.out; then \
+		echo "handoff-timing-fails: the top's SPEF on the quad fails as expected"; \
+	else \
+		echo "handoff-timing-fails: the top's SPEF on the quad was not caught, see $(HANDOFF_TIMING_LOG)"; exit 1; \
+	fi
