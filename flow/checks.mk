@@ -186,8 +186,8 @@ ifeq ($(FLAT_SOURCE),placed)
 endif
 	$(FLAT_TIMING) run $(FLAT_ROOT) --work $(FLAT_WORK)/run
 
-# Two bad inputs at the slow corner: the top's SPEF read for u_quad2, and a
-# ring skew limit of zero.
+# Three bad inputs at the slow corner: the top's SPEF read for u_quad2, a ring
+# skew limit of zero, and op_valid in place of the quad_id strap.
 flat-timing-fails:
 	@mkdir -p $(FLAT_WORK)
 ifeq ($(FLAT_SOURCE),placed)
@@ -196,12 +196,13 @@ endif
 	$(FLAT_TIMING) run $(FLAT_ROOT) --work $(FLAT_WORK)/wrong_spef --corners slow \
 		--quad-spef u_quad2=$(FLAT_ROOT)/vpu_top/parasitics/ss_100C_1v60.spef > $(FLAT_WORK)/wrong_spef.out 2>&1 & \
 	$(FLAT_TIMING) run $(FLAT_ROOT) --work $(FLAT_WORK)/skew_limit --corners slow \
-		--set FLAT_RING_SKEW_LIMIT=0.0 > $(FLAT_WORK)/skew_limit.out 2>&1 & \
+		--set FLAT_RING_SKEW_LIMIT=0.0 --set FLAT_STRAP_PORT=op_valid > $(FLAT_WORK)/skew_limit.out 2>&1 & \
 	wait
 	@grep '^flat_timing: FAIL' $(FLAT_WORK)/wrong_spef.out $(FLAT_WORK)/skew_limit.out | cut -c1-200
 	@if grep -q '^flat_timing: FAIL [0-9]* loaded drivers have no parasitics' $(FLAT_WORK)/wrong_spef.out \
-		&& grep -q '^flat_timing: FAIL ring register skew' $(FLAT_WORK)/skew_limit.out; then \
-		echo "flat-timing-fails: the wrong quad SPEF and the zero skew limit fail as expected"; \
+		&& grep -q '^flat_timing: FAIL ring register skew' $(FLAT_WORK)/skew_limit.out \
+		&& grep -q '^flat_timing: FAIL op_valid pins carry a timed path' $(FLAT_WORK)/skew_limit.out; then \
+		echo "flat-timing-fails: the wrong quad SPEF, the zero skew limit and a switching strap fail as expected"; \
 	else \
 		echo "flat-timing-fails: a bad input was not caught, see $(FLAT_WORK)/wrong_spef.out and skew_limit.out"; exit 1; \
 	fi

@@ -162,6 +162,101 @@ if {$latest_pin eq ""} {
     report_line $text
 }
 
+# Quad boundary
+# Leaf pins just inside each quad pin: the loads of an input, the driver of an output
+proc inside_pins {quad port direction} {
+    set found {}
+    foreach net [get_nets -quiet $quad/$port] {
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin is_hierarchical] || ![string match $quad/* [get_full_name $pin]]} continue
+            set pin_direction [get_property $pin direction]
+            if {($direction eq "in" && $pin_direction eq "input") || ($direction eq "out" && $pin_direction eq "output")} {
+                lappend found $pin
+            }
+        }
+    }
+    return $found
+}
+
+# The tie cells that drive quad_id must start no timed path, since the quad's
+# constraints treat the strap as static.
+set strap_port [expr {[info exists ::env(FLAT_STRAP_PORT)] ? $::env(FLAT_STRAP_PORT) : "quad_id*"}]
+set strap_loads {}
+foreach quad $quads {
+    lappend strap_loads {*}[inside_pins $quad $strap_port in]
+}
+set strap_paths [find_timing_paths -through $strap_loads -path_delay $side -group_path_count 1]
+if {[llength $strap_loads] == 0} {
+    fail "no quad pin matches $strap_port"
+} elseif {[llength $strap_paths] > 0} {
+    fail "$strap_port pins carry a timed path from [get_full_name [get_property [lindex $strap_paths 0] startpoint]]"
+} else {
+    report_line "$strap_port pins carry no timed path ([llength $strap_loads] loads inside the quads)"
+}
+
+# Budget use per quad port group, measured from the mean clock arrival at the
+# quad's registers as the quad's constraints are. An input's figure is its
+# arrival at the pin, an output's the time that the top leaves after the pin.
+set quad_period [get_property [get_clocks clk] period]
+set quad_uncertainty [expr {$side eq "max" ? 0.37 : 0.05}]
+set port_groups {
+    in op {op_valid op_data*} in ctl {ctl_*} in rst_n {rst_n} in mem_rdata {mem0_rdata* mem1_rdata*}
+    in scan {scan_in* scan_en scan_mode}
+    out mem {mem0_wen mem0_waddr* mem0_wdata* mem0_wmask* mem0_ren mem0_raddr* mem1_wen mem1_waddr* mem1_wdata* mem1_wmask* mem1_ren mem1_raddr*}
+    out st {st_*} out scan {scan_out*}
+}
+proc pin_arrival {pin side} {
+    if {$side eq "max"} {
+        return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    }
+    return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+}
+foreach quad $quads {
+    set total 0.0
+    set count 0
+    dict for {pin insertion} $arrivals {
+        if {[string match $quad/* $pin]} {
+            set total [expr {$total + $insertion}]
+            incr count
+        }
+    }
+    set mean [expr {$total / $count}]
+    foreach {direction group patterns} $port_groups {
+        set used ""
+        set slack_worst ""
+        set worst_pin ""
+        foreach pattern $patterns {
+            foreach port_pin [get_pins -quiet $quad/$pattern] {
+                set port [string range [get_full_name $port_pin] [string length $quad/] end]
+                foreach pin [inside_pins $quad $port $direction] {
+                    set slack [get_property $pin slack_$side]
+                    if {$slack eq "" || abs($slack) > 1e20} continue
+                    set arrival [expr {[pin_arrival $pin $side] - $source_arrival}]
+                    if {$direction eq "in"} {
+                        set figure [expr {$arrival - $mean}]
+                        set worse [expr {$used eq "" || ($side eq "max" ? $figure > $used : $figure < $used)}]
+                    } else {
+                        set figure [expr {$quad_period + $mean - $quad_uncertainty - $arrival - $slack}]
+                        set worse [expr {$used eq "" || $figure > $used}]
+                    }
+                    if {$worse} {
+                        set used $figure
+                        set worst_pin [get_full_name $port_pin]
+                    }
+                    if {$slack_worst eq "" || $slack < $slack_worst} { set slack_worst $slack }
+                }
+            }
+        }
+        if {$used eq ""} {
+            report_line [format "budget %-8s %-3s %-9s no timed path" $quad $direction $group]
+        } elseif {$direction eq "out" && $side eq "min"} {
+            report_line [format "budget %-8s %-3s %-9s %s slack %7.3f ns" $quad $direction $group $check $slack_worst]
+        } else {
+            report_line [format "budget %-8s %-3s %-9s outside %7.3f ns, %s slack %7.3f ns (%s)" $quad $direction $group $used $check $slack_worst $worst_pin]
+        }
+    }
+}
+
 # Ring skew
 # Skew is taken on every register pair that a path between neighbouring quads
 # joins. The pairs are collected first, because a later query can free the path
