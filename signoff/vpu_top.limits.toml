@@ -52,3 +52,9 @@ macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 [[goal]]
 figure = "bench_ops_per_cycle"
 min = 16.0
+
+# Die outline fixed at RTL freeze: the quad at 50% utilization in the floorplan
+# of the frozen design gives 3,008.5 x 2,285.3 um (1.32:1).
+[[goal]]
+figure = "die_area_um2"
+max = 6876000
