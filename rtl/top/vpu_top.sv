@@ -264,7 +264,6 @@ module vpu_top (
   logic        ring_b_out_credit [4];
   /* verilator lint_off UNUSEDSIGNAL */
   logic        quad_busy [4];
-  logic [3:0]  quad_scan_out [4];
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic        mem0_wen [4];
@@ -290,8 +289,43 @@ module vpu_top (
   logic [8:0]  sram_read_address [8];
   logic [31:0] sram_read_data [8];
 
-  // Quad q drives two top scan inputs onto both pairs of its chains until the
-  // flow stitches the chains.
+  // scan chains through the quads
+  // Each clk chain starts with its share of the quad chains, taken from the
+  // logic channel that the quads' scan pins face: u_quad0 (south) and u_quad3
+  // (north) on the west, u_quad1 and u_quad2 on the east. The flow splices the
+  // top's own flops in after these segments, in front of scan_out.
+  logic [3:0]  quad_scan_in [4];
+  logic [3:0]  quad_scan_out [4];
+  logic        west_lockup;
+  logic        east_lockup;
+
+  vpu_scan_lockup u_west_lockup (
+    .clk      (clk),
+    .data_in  (quad_scan_out[0][3]),
+    .data_out (west_lockup)
+  );
+
+  vpu_scan_lockup u_east_lockup (
+    .clk      (clk),
+    .data_in  (quad_scan_out[1][3]),
+    .data_out (east_lockup)
+  );
+
+  // chain 0: u_quad0 0, 1, 2
+  // chain 1: u_quad0 3, lockup, u_quad3 0, 1
+  // chain 2: u_quad3 2, 3
+  // chain 4: u_quad2 2, 3
+  // chain 5: u_quad1 3, lockup, u_quad2 0, 1
+  // chain 6: u_quad1 0, 1, 2
+  assign quad_scan_in[0] = {scan_in[1], quad_scan_out[0][1], quad_scan_out[0][0], scan_in[0]};
+  assign quad_scan_in[3] = {quad_scan_out[3][2], scan_in[2], quad_scan_out[3][0], west_lockup};
+  assign quad_scan_in[1] = {scan_in[5], quad_scan_out[1][1], quad_scan_out[1][0], scan_in[6]};
+  assign quad_scan_in[2] = {quad_scan_out[2][2], scan_in[4], quad_scan_out[2][0], east_lockup};
+
+  // Chains 3 and 7 hold top flops alone, chain 7 those on host_clk.
+  assign scan_out = {scan_in[7], quad_scan_out[1][2], quad_scan_out[2][1], quad_scan_out[2][3],
+                     scan_in[3], quad_scan_out[3][3], quad_scan_out[3][1], quad_scan_out[0][2]};
+
   vpu_quad u_quad0 (
     .clk               (clk),
     .rst_n             (core_rst_n),
@@ -328,7 +362,7 @@ module vpu_top (
     .st_busy           (quad_busy[0]),
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
-    .scan_in           ({scan_in[1:0], scan_in[1:0]}),
+    .scan_in           (quad_scan_in[0]),
     .scan_out          (quad_scan_out[0])
   );
 
@@ -368,7 +402,7 @@ module vpu_top (
     .st_busy           (quad_busy[1]),
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
-    .scan_in           ({scan_in[3:2], scan_in[3:2]}),
+    .scan_in           (quad_scan_in[1]),
     .scan_out          (quad_scan_out[1])
   );
 
@@ -408,7 +442,7 @@ module vpu_top (
     .st_busy           (quad_busy[2]),
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
-    .scan_in           ({scan_in[5:4], scan_in[5:4]}),
+    .scan_in           (quad_scan_in[2]),
     .scan_out          (quad_scan_out[2])
   );
 
@@ -448,7 +482,7 @@ module vpu_top (
     .st_busy           (quad_busy[3]),
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
-    .scan_in           ({scan_in[7:6], scan_in[7:6]}),
+    .scan_in           (quad_scan_in[3]),
     .scan_out          (quad_scan_out[3])
   );
 
@@ -769,7 +803,5 @@ module vpu_top (
     .read_address  (sram_read_address[7]),
     .read_data     (sram_read_data[7])
   );
-
-  assign scan_out = '0;
 
 endmodule
