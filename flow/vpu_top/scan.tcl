@@ -168,9 +168,7 @@ foreach flop $flops {
   dict lappend clock_units [lindex $clock 0] [list {*}[scan_center [$flop getBBox]] $members]
 }
 
-# Quad chains
-# Each quad's chain ports face one logic channel. Per channel, quads go from
-# south to north and chains in port order.
+# Quad group
 set quads {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "vpu_quad"} { lappend quads $inst }
@@ -192,24 +190,52 @@ foreach quad $quads {
 }
 set center_x [expr {($group_left + $group_right) / 2.0}]
 
-set sides [dict create west {} east {}]
-foreach quad $quads {
-  lassign [scan_center [[$quad findITerm "scan_in\[0\]"] getBBox]] pin_x pin_y
-  lassign [scan_center [$quad getBBox]] quad_x quad_y
-  dict lappend sides [expr {$pin_x < $center_x ? "west" : "east"}] [list $quad_y $quad]
-}
-set segments [dict create]
-foreach side {west east} {
-  set side_quads [lsort -integer -index 0 [dict get $sides $side]]
-  if {[llength $side_quads] != 2} {
-    error "scan: [llength $side_quads] quads have their chain ports on the $side channel"
-  }
-  dict set segments $side {}
-  foreach entry $side_quads {
-    for {set k 0} {$k < 4} {incr k} {
-      dict lappend segments $side [list quad [lindex $entry 1] $k]
+# RTL segments
+# The RTL runs every chain from scan_in through its quad chains, with their
+# lockups, to scan_out. Walk each one back from its port to find its end, and
+# stop on anything but buffers, lockups and quad chains.
+proc scan_segment {block chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set end ""
+  set elements {}
+  while 1 {
+    if {$net eq "NULL"} {
+      error "scan: chain $chain is open after [llength $elements] RTL elements"
+    }
+    set port ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { set port [$bterm getName] }
+    }
+    if {$port ne ""} {
+      if {$port ne "scan_in\[$chain\]"} {
+        error "scan: chain $chain reaches port $port in the RTL"
+      }
+      if {$end eq ""} { set end [list port] }
+      break
+    }
+    set driver [scan_driver $net]
+    if {$driver eq ""} {
+      error "scan: chain $chain net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "vpu_quad"} {
+      if {![regexp {^scan_out\[(\d)\]$} [[$driver getMTerm] getName] -> k]} {
+        error "scan: chain $chain passes through [$inst getName]/[[$driver getMTerm] getName]"
+      }
+      if {$end eq ""} { set end [list quad $inst $k] }
+      lappend elements "[$inst getName].$k"
+      set net [[$inst findITerm "scan_in\[$k\]"] getNet]
+    } elseif {[string match sky130_fd_sc_hd__dlxtn* $master]} {
+      lappend elements lockup
+      set net [[$inst findITerm D] getNet]
+    } elseif {[scan_is_buffer $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "scan: chain $chain passes through [$inst getName] ($master) in the RTL"
     }
   }
+  return [list $end [lreverse $elements]]
 }
 
 # Top arcs
@@ -228,79 +254,68 @@ for {set count 0} {$count < $quarter} {} {
   incr west_start -1
   incr count [llength [lindex $ring $west_start 2]]
 }
-set east_arc [lreverse [lrange $ring 0 [expr {$east_end - 1}]]]
+set east_arc [lrange $ring 0 [expr {$east_end - 1}]]
 set south_arc [lrange $ring $east_end [expr {$west_start - 1}]]
-set west_arc [lrange $ring $west_start end]
+set west_arc [lreverse [lrange $ring $west_start end]]
 set host_arc [scan_ring_order [dict get $clock_units host_clk] $group]
 
 proc scan_top_items {units} {
   set items {}
   foreach unit $units {
-    foreach flop [lindex $unit 2] { lappend items [list flop $flop] }
+    foreach flop [lindex $unit 2] { lappend items $flop }
   }
   return $items
 }
 
-# Chains 0 to 6 shift on clk, from the west channel to the east, and chain 7
-# holds the host_clk flops alone.
-set west [dict get $segments west]
-set east [dict get $segments east]
-set plan [list \
-  [lrange $west 0 2] \
-  [lrange $west 3 5] \
-  [concat [scan_top_items $west_arc] [lrange $west 6 7]] \
-  [scan_top_items $south_arc] \
-  [concat [scan_top_items $east_arc] [lrange $east 6 7]] \
-  [lrange $east 3 5] \
-  [lrange $east 0 2] \
-  [scan_top_items $host_arc]]
-
-# Old scan nets
-# The RTL ties every quad scan_in to a top scan_in until here.
-foreach quad $quads {
-  for {set k 0} {$k < 4} {incr k} {
-    set pin [$quad findITerm "scan_in\[$k\]"]
-    set net [$pin getNet]
-    $pin disconnect
-    scan_drop_dangling $net
-  }
-}
+# Chains 2 and 4 leave the north quads, u_quad3 and u_quad2, so each arc starts
+# at the north and runs down its side of the group. Chain 7 holds the host_clk
+# flops alone.
+set plan [dict create \
+  2 [scan_top_items $west_arc] \
+  3 [scan_top_items $south_arc] \
+  4 [scan_top_items $east_arc] \
+  7 [scan_top_items $host_arc]]
 
 set enable [scan_port_net [$block findBTerm scan_en]]
-set clock_net [[$block findBTerm clk] getNet]
 
 # Stitch
-# A dlxtn lockup, open while its clock is low, goes wherever a chain passes
-# between the top and a quad or between quads. It holds the launched bit for
-# half a cycle against the quads' larger insertion delay.
+# The top flops go between the end of the RTL segment and scan_out, so no quad
+# pin changes its net. A dlxtn lockup, open while its clock is low, goes
+# between a quad chain and the top flops after it. It holds the launched bit
+# for half a cycle, which covers the difference between the quad's clock
+# insertion and the top's.
 set lockups 0
-for {set chain 0} {$chain < [llength $plan]} {incr chain} {
-  set previous [scan_port_net [$block findBTerm "scan_in\[$chain\]"]]
-  set level ""
-  set launch_clock ""
+for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chain} {
+  lassign [scan_segment $block $chain] end segment
   set top_flops 0
-  set quad_chains {}
   set chain_lockups 0
+  if {![dict exists $plan $chain]} {
+    puts [format "vpu_top: chain %d has the RTL segment {%s} alone" $chain [join $segment " "]]
+    continue
+  }
 
-  foreach item [lindex $plan $chain] {
-    lassign $item kind inst k
-    if {$kind eq "flop"} {
-      set item_level top
-      set input_pin [$inst findITerm SCD]
-    } else {
-      set item_level [$inst getName]
-      set input_pin [$inst findITerm "scan_in\[$k\]"]
-    }
+  # Old path to the port, with the buffers that only fed it
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old [$port getNet]
+  $port disconnect
+  scan_drop_dangling $old
 
-    if {$level ne "" && $level ne $item_level} {
+  if {[lindex $end 0] eq "quad"} {
+    lassign $end kind quad k
+    set launch_pin [$quad findITerm "scan_out\[$k\]"]
+    set launch_clock [[$quad findITerm clk] getNet]
+    set previous [scan_output_net $launch_pin scan_[$quad getName]_out_$k]
+    set level [$quad getName]
+  } else {
+    set previous [scan_port_net [$block findBTerm "scan_in\[$chain\]"]]
+    set level top
+  }
+
+  foreach flop [dict get $plan $chain] {
+    if {$level ne "top"} {
       set name scan_lockup_${chain}_$chain_lockups
       set lockup [odb::dbInst_create $block $lockup_master $name]
-      if {$kind eq "quad"} {
-        set near $input_pin
-      } else {
-        set near $launch_pin
-      }
-      lassign [scan_center [$near getBBox]] pin_x pin_y
+      lassign [scan_center [$launch_pin getBBox]] pin_x pin_y
       set offset [ord::microns_to_dbu 12.0]
       set x [expr {$pin_x < $center_x ? $pin_x - $offset - [$lockup_master getWidth] : $pin_x + $offset}]
       $lockup setLocation $x $pin_y
@@ -310,39 +325,15 @@ for {set chain 0} {$chain < [llength $plan]} {incr chain} {
       set previous [odb::dbNet_create $block ${name}_q]
       [$lockup findITerm Q] connect $previous
       incr chain_lockups
+      set level top
     }
 
-    $input_pin connect $previous
-    if {$kind eq "flop"} {
-      [$inst findITerm SCE] connect $enable
-      set launch_pin [$inst findITerm Q]
-      set launch_clock $clock_net
-      set previous [scan_output_net $launch_pin scan_q_[$inst getId]]
-      incr top_flops
-    } else {
-      set launch_pin [$inst findITerm "scan_out\[$k\]"]
-      set launch_clock [[$inst findITerm clk] getNet]
-      set previous [scan_output_net $launch_pin scan_[$inst getName]_out_$k]
-      lappend quad_chains "[$inst getName].$k"
-    }
-    set level $item_level
+    [$flop findITerm SCD] connect $previous
+    [$flop findITerm SCE] connect $enable
+    set previous [scan_output_net [$flop findITerm Q] scan_q_[$flop getId]]
+    incr top_flops
   }
 
-  # The RTL ties scan_out low. The tie goes once its net has no other load.
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$port getNet]
-  $port disconnect
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [scan_loads $tied]] == 0} {
-    set tie [scan_driver $tied]
-    odb::dbNet_destroy $tied
-    if {$tie ne ""} {
-      set used 0
-      foreach iterm [[$tie getInst] getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set used 1 }
-      }
-      if {!$used} { odb::dbInst_destroy [$tie getInst] }
-    }
-  }
   set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
   lassign [scan_center [[lindex [$port getBPins] 0] getBBox]] port_x port_y
   $buffer setLocation $port_x [expr {$port_y + [ord::microns_to_dbu 15.0]}]
@@ -353,8 +344,8 @@ for {set chain 0} {$chain < [llength $plan]} {incr chain} {
   $port connect $port_net
 
   incr lockups $chain_lockups
-  puts [format "vpu_top: chain %d has %d top flops, quad chains {%s}, %d lockups" \
-    $chain $top_flops [join $quad_chains " "] $chain_lockups]
+  puts [format "vpu_top: chain %d has the RTL segment {%s}, then %d top flops and %d lockups" \
+    $chain [join $segment " "] $top_flops $chain_lockups]
 }
 
-puts "vpu_top: [llength $flops] top scan flops and 16 quad chains on [llength $plan] chains, $lockups lockups"
+puts "vpu_top: [llength $flops] top scan flops on $chain chains after the RTL segments, $lockups lockups added"
