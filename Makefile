@@ -202,7 +202,7 @@ signoff-top:
 # Every level from the committed files to GDS, then sign-off of both levels and
 # the project's own checks. Each step runs even when an earlier check fails, and
 # the target fails if any of them did.
-SIGNOFF_CHECKS = signoff-quad signoff-top flat-timing fourstate scan-quad scan-top check-channels check-ir
+SIGNOFF_CHECKS = signoff-quad signoff-top flat-timing fourstate scan-quad scan-top scan-pins check-channels check-ir
 
 .PHONY: signoff
 signoff:

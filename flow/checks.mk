@@ -168,6 +168,51 @@ scan-top-fails: $(FOURSTATE_WORK)/sram_model.v
 		echo "scan-top-fails: the missing reset bypass was not caught as expected, see $(SCAN_TOP_WORK)/no_bypass.log"; exit 1; \
 	fi
 
+# Quad scan_in pins: the source of each in the top's synthesised netlist and in
+# its latest placed or later database must agree, so that the flow's stitching
+# leaves every macro input as the RTL made it.
+.PHONY: scan-pins scan-pins-fails
+SCAN_PINS_WORK = $(CHECKS_WORK)/quad_pins
+SCAN_PINS_SYNTH ?= $(CHECKS_PROJECT)/build/vpu_top/results/1_synth.v
+SCAN_PINS_DB ?= $(SCAN_TOP_DB)
+SCAN_PINS_PLATFORM = $(FLOW_HOME)/platforms/sky130hd/lef
+
+# $(call scan_pins,DATABASE,RUN NAME)
+define scan_pins
+	@test -n "$(1)" || { echo "scan-pins: no placed top database under build/vpu_top/results"; exit 1; }
+	@mkdir -p $(SCAN_PINS_WORK)
+	SCAN_PINS_SOURCE=$(SCAN_PINS_SYNTH) SCAN_PINS_OUT=$(SCAN_PINS_WORK)/synth.txt \
+		SCAN_PINS_TECH_LEF=$(SCAN_PINS_PLATFORM)/sky130_fd_sc_hd.tlef \
+		SCAN_PINS_LEFS="$(SCAN_PINS_PLATFORM)/sky130_fd_sc_hd_merged.lef $(TOP_VIEWS)/$(TOP_SRAM).lef $(TOP_VIEWS)/vpu_quad.lef" \
+		openroad -exit -no_init -threads 1 $(SCAN_TESTS)/quad_pins.tcl > $(SCAN_PINS_WORK)/synth.log 2>&1 \
+		|| { tail -3 $(SCAN_PINS_WORK)/synth.log; exit 1; }
+	SCAN_PINS_SOURCE=$(1) SCAN_PINS_OUT=$(SCAN_PINS_WORK)/$(2).txt SCAN_PINS_AGAINST=$(SCAN_PINS_WORK)/synth.txt \
+		openroad -exit -no_init -threads 1 $(SCAN_TESTS)/quad_pins.tcl > $(SCAN_PINS_WORK)/$(2).log 2>&1; \
+		echo $$? > $(SCAN_PINS_WORK)/$(2).status
+	@grep '^quad_pins:' $(SCAN_PINS_WORK)/$(2).log || tail -3 $(SCAN_PINS_WORK)/$(2).log
+endef
+
+scan-pins: vpu_top-views
+	$(call scan_pins,$(SCAN_PINS_DB),good)
+	@test "$$(cat $(SCAN_PINS_WORK)/good.status)" = 0 && grep -q '^quad_pins: PASS' $(SCAN_PINS_WORK)/good.log
+
+# A copy of the database in which u_quad1 takes its chain 1 and chain 2 inputs
+# crosswise must fail on exactly those two pins.
+scan-pins-fails: vpu_top-views
+	@mkdir -p $(SCAN_PINS_WORK)
+	SCAN_DB=$(SCAN_PINS_DB) SCAN_SWAPPED_DB=$(SCAN_PINS_WORK)/swapped.odb \
+		openroad -exit -no_init -threads 1 $(SCAN_TESTS)/swap_quad_pins.tcl > $(SCAN_PINS_WORK)/swap.log 2>&1 \
+		|| { tail -3 $(SCAN_PINS_WORK)/swap.log; exit 1; }
+	$(call scan_pins,$(SCAN_PINS_WORK)/swapped.odb,swapped)
+	@if [ "$$(cat $(SCAN_PINS_WORK)/swapped.status)" != 0 ] \
+		&& grep -q '^quad_pins: FAIL, 2 of 16' $(SCAN_PINS_WORK)/swapped.log \
+		&& grep -q '^quad_pins: u_quad1/scan_in\[1\] differs' $(SCAN_PINS_WORK)/swapped.log \
+		&& grep -q '^quad_pins: u_quad1/scan_in\[2\] differs' $(SCAN_PINS_WORK)/swapped.log; then \
+		echo "scan-pins-fails: the crossed u_quad1 inputs fail on those two pins alone, as expected"; \
+	else \
+		echo "scan-pins-fails: the crossed inputs were not caught as expected, see $(SCAN_PINS_WORK)/swapped.log"; exit 1; \
+	fi
+
 # Flat timing of the top and its four quads
 # Sign-off's own output of both levels is the input. FLAT_SOURCE=placed writes a
 # stand-in from the latest placed databases, with estimated parasitics.
