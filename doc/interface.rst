@@ -175,7 +175,7 @@ Top-level ports
      - out
      - 8
      - shift
-     - Scan chain outputs (low in the RTL; chains are stitched by the flow)
+     - Scan chain outputs (the RTL connects the quad chains, the flow adds the top flip-flops)
 
 All status outputs are driven by registers.
 

@@ -834,13 +834,56 @@ The design has full scan.
        ``scan_out[7:0]``. The ``host_clk`` registers form a separate
        chain.
 
-A lockup latch is inserted wherever a chain changes clock or level. With
-``scan_mode`` high the reset wrapper passes ``rst_n`` and ``host_rst_n``
-around their synchronizers to the top and the quads, so a pattern shifted
-through a synchronizer cannot reset the design in mid-shift. No chain ends on
-the first stage of a synchronizer. Scan ports are declared in the RTL of both
-levels so that LEF and RTL agree, and their outputs are low until the flow
-stitches the chains.
+The top RTL connects the quad chains. Each ``clk`` chain starts at its
+``scan_in`` port and runs through its share of the 16 quad chains, taken from
+the logic channel that the quads' scan pins face, and the end of that segment
+drives ``scan_out``. The flow then stitches the top's own flip-flops in after
+the segment, in front of ``scan_out``. Every quad input therefore has the same
+source in the RTL, the synthesised netlist and the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Chain
+     - Segment in the RTL
+     - Added by the flow
+   * - 0
+     - ``u_quad0`` chains 0, 1, 2
+     -
+   * - 1
+     - ``u_quad0`` chain 3, lockup, ``u_quad3`` chains 0, 1
+     -
+   * - 2
+     - ``u_quad3`` chains 2, 3
+     - Lockup, the west quarter of the ``clk`` flip-flops
+   * - 3
+     -
+     - The south half of the ``clk`` flip-flops
+   * - 4
+     - ``u_quad2`` chains 2, 3
+     - Lockup, the east quarter of the ``clk`` flip-flops
+   * - 5
+     - ``u_quad1`` chain 3, lockup, ``u_quad2`` chains 0, 1
+     -
+   * - 6
+     - ``u_quad1`` chains 0, 1, 2
+     -
+   * - 7
+     -
+     - The ``host_clk`` flip-flops
+
+A lockup latch goes wherever a chain passes from one quad to another or
+between a quad and the top's flip-flops. It is open while ``clk`` is low and
+holds each bit for half a cycle against the difference in clock insertion
+between the quad and the top. The RTL holds the lockups between quads
+(``vpu_scan_lockup``) and the flow adds the others. With ``scan_mode`` high
+the reset wrapper passes ``rst_n`` and ``host_rst_n`` around their
+synchronizers to the top and the quads, so a pattern shifted through a
+synchronizer cannot reset the design in mid-shift. No chain ends on the first
+stage of a synchronizer. The quad declares its scan ports in its RTL so that
+LEF and RTL agree, and its outputs are low there until its own flow stitches
+its chains.
 
 Sign-off configuration
 ----------------------

@@ -33,7 +33,8 @@ Reports read before the freeze
      - None
 
 The top scan chains are stitched by the flow, and their ports are already in
-the RTL, so scan needs no RTL change.
+the RTL, so scan needs no RTL change. (This no longer holds, see the last
+entry below.)
 
 What the freeze does not cover
 ------------------------------
@@ -52,3 +53,12 @@ After the freeze
   values, because the bench holds ``rst_n`` low from time 0, so no falling
   edge triggers the asynchronous resets before that edge
   (runs/quad_route_3.rst).
+- The top RTL now connects the quads' scan chains to each other and to the
+  top's scan ports, through two lockup latches (``vpu_scan_lockup``), and the
+  flow adds only the top's own flip-flops. Reason: sign-off's equiv and rtl
+  checks of the routed top found 14 of 1,204 macro inputs, all quad
+  ``scan_in`` pins, that the flow had rewired after synthesis, and
+  ``[[inserted]]`` can declare only the top's own ports (the two 'tool:' rows
+  of the pending list). Functional behaviour is unchanged, since a quad's
+  flip-flops take their scan input only while ``scan_en`` is high (run record
+  "vpu_top: full scan through the quads", section "Quad chains in the RTL").

@@ -285,3 +285,126 @@ Not done
 - The checks were run on the databases of these runs
   (``SCAN_TOP_DB``, ``SCAN_TOP_QUAD_DB``) and not on build/vpu_top, whose
   runs do not have the scan hooks yet.
+
+Quad chains in the RTL
+----------------------
+
+Sign-off's equiv and rtl checks of the routed top found 14 of 1,204 macro
+inputs that differ from the synthesised netlist and the RTL, all of them quad
+``scan_in`` pins. The RTL tied each of them to a top ``scan_in`` port and the
+stitcher rewired them after global placement, and ``[[inserted]]`` can only
+declare the top's own ports. So we moved the quad part of every chain into
+the RTL. ``vpu_top`` now runs each ``clk`` chain from its ``scan_in`` port
+through the same quad chains as before, with a ``vpu_scan_lockup`` latch
+between ``u_quad0`` and ``u_quad3`` (chain 1) and between ``u_quad1`` and
+``u_quad2`` (chain 5), and the end of that segment drives ``scan_out``.
+Chains 3 and 7 have an empty segment (``scan_out`` is ``scan_in`` in the RTL).
+Yosys maps the two latches to ``dlxtn_1`` through the platform's latch map.
+
+The stitcher now walks each chain back from ``scan_out`` to the end of its
+RTL segment and splices the top flops in between that end and the port: a
+lockup and the west arc after ``u_quad3`` chain 3 on chain 2, a lockup and the
+east arc after ``u_quad2`` chain 3 on chain 4, the south arc on chain 3 and
+the ``host_clk`` flops on chain 7. Since the arcs now follow the north quads
+instead of leading into them, each arc starts at the north and runs down its
+side. Chains 0, 1, 5 and 6 are left as synthesis made them. No quad pin
+changes its net, and the port buffers that only fed the old path to
+``scan_out`` are removed (none is left without a load in the placed
+database).
+
+The chains of the placed top (order from ``scan_in``, ``make scan-top``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Segments
+     - Flops
+     - Lockups
+   * - 0
+     - u_quad0 chains 0, 1, 2
+     - 1,734
+     - 0
+   * - 1
+     - u_quad0 chain 3, lockup, u_quad3 chains 0, 1
+     - 1,735
+     - 1
+   * - 2
+     - u_quad3 chains 2, 3, lockup, 593 top flops
+     - 1,750
+     - 1
+   * - 3
+     - 1,186 top flops
+     - 1,186
+     - 0
+   * - 4
+     - u_quad2 chains 2, 3, lockup, 593 top flops
+     - 1,750
+     - 1
+   * - 5
+     - u_quad1 chain 3, lockup, u_quad2 chains 0, 1
+     - 1,735
+     - 1
+   * - 6
+     - u_quad1 chains 0, 1, 2
+     - 1,734
+     - 0
+   * - 7
+     - 71 top flops (``host_clk``)
+     - 71
+     - 0
+
+The lengths are those of the earlier run. The placer put both RTL lockups
+within 17 um of the ``scan_in[0]`` pin of the quad they feed, and
+``repair_design`` sized all four lockups up to ``dlxtn_4``.
+
+``make scan-pins`` lists the source of each of the 16 quad ``scan_in`` pins,
+through buffers and lockups, in ``1_synth.v`` and in the placed database,
+and fails on any difference. On the previous routed top (its ``1_synth.v``
+and ``6_final.odb``, RTL before this change) it prints the same 14 pins as
+sign-off, for example::
+
+  quad_pins: u_quad0/scan_in[1] differs: port scan_in[1] before, u_quad0/scan_out[0] in .../6_final.odb
+  quad_pins: u_quad3/scan_in[2] differs: port scan_in[6] before, dlxtn(D=u_lane3.out_row\[2\]\[41\]$_DFFE_PP_/Q, GATE_N=port clk) in .../6_final.odb
+  quad_pins: FAIL, 14 of 16 quad scan_in pins differ
+
+The runs below use the flow of commit 19bb660, the routed quad's current
+views (LEF, Liberty, GDS and final database) and three threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``signoff run signoff/vpu_top.toml --only lock,design,bench -j 3``
+     - lock, design and bench pass (16 of 16 bench items)
+     - 28 s
+   * - ``signoff run signoff/vpu_top.toml --only coverage,mutants -j 3``
+     - coverage passes; mutants catch 29 of 30 and 20 of 20 in control, none
+       drawn in the scan wiring
+     - 8 min 50 s
+   * - ``make vpu_top-place TOP_CORES=3 NUM_CORES=3``, from synthesis
+     - placed; the stitcher prints its eight chains and 2 lockups added
+     - 13 min (global placement 9 min 48 s)
+   * - ``make scan-top`` on ``3_place.odb``
+     - structure clean, ``scan: PASS, 8 chains``
+     - 2 min 33 s
+   * - ``make scan-pins``
+     - ``quad_pins: PASS, all 16 quad scan_in pins have the same source``
+     - 2 s
+   * - ``make scan-pins-fails``
+     - ``u_quad1/scan_in[1]`` and ``[2]`` crossed in a copy of the database:
+       fails on those two pins alone
+     - 3 s
+   * - ``make scan-pins`` with ``SCAN_PINS_SYNTH`` and ``SCAN_PINS_DB`` on
+       the previous routed top
+     - fails on 14 pins (above)
+     - 5 s
+
+Not checked: the top was not taken past placement, so sign-off's equiv and
+rtl checks have not seen this RTL, and their two pending rows stay until a
+whole run on a routed top of it. The placed top was not timed. The first links
+of chains 2 and 4 now run in the RTL from their ports in the south strip to
+the north quads, 2.3 and 2.8 mm in Manhattan distance between pins, and are
+left to ``repair_design``.

@@ -133,15 +133,15 @@ what = "unread_input"
 names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "every register of the map is at most 16 bits wide and ignores the upper half of a write (interface, register map: unused bits read zero); the port keeps the 32-bit width of the host bus"
 
-# Scan lockups between the top and the quads
+# Scan lockups, between two quads in the RTL and after a quad in the flow
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "dlxtn lockup latches where a scan chain passes from top flops into a quad or from one quad into another; open while clk is low, they hold each shifted bit for half a cycle"
+names = ["u_west_lockup*", "u_east_lockup*", "scan_lockup_*"]
+reason = "dlxtn lockup latches where a scan chain passes from one quad into another (u_west_lockup, u_east_lockup in the RTL) or from a quad into top flops (scan_lockup_*, added by the flow); open while clk is low, they hold each shifted bit for half a cycle"
 
-# Scan is stitched by the flow; functional mode holds the test pins low
+# The top flops are stitched by the flow; functional mode holds the test pins low
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after synthesis, so the RTL ties scan_out low and leaves scan_in unread"
+reason = "the RTL runs each chain from scan_in through its quad chains to scan_out; the flow splices the top's own flops in between the end of that segment and scan_out after synthesis, which rewires scan_out and, on the chains of top flops alone, scan_in"

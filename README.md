@@ -88,7 +88,11 @@ flat timing in func; and two 'tool:' rows: sign-off's equiv and rtl checks
 compare the quads' `scan_in` pins, which scan stitching rewires, and
 `[[inserted]]` takes only the top's own ports, so the rewiring cannot be
 declared (stand-ins: gatesim on the final netlist, the top's shift
-simulation).
+simulation). The top RTL now connects the quad chains and stitching adds only
+the top's flops, so those pins keep their synthesised sources (`make
+scan-pins` on the placed top, in "vpu_top: full scan through the quads",
+section "Quad chains in the RTL"). The routed top has not been rebuilt with
+that RTL.
 
 The design is **not signed off**. Sign-off is the machine's `signoff`
 command, and only its SIGNOFF PASS counts; it has run whole on both levels
