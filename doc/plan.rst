@@ -849,32 +849,34 @@ source in the RTL, the synthesised netlist and the layout.
      - Segment in the RTL
      - Added by the flow
    * - 0
-     - ``u_quad0`` chains 0, 1, 2
+     - Lockup, ``u_quad0`` chains 0, 1, 2
      -
    * - 1
-     - ``u_quad0`` chain 3, lockup, ``u_quad3`` chains 0, 1
+     - Lockup, ``u_quad0`` chain 3, lockup, ``u_quad3`` chains 0, 1
      -
    * - 2
-     - ``u_quad3`` chains 2, 3
+     - Lockup, ``u_quad3`` chains 2, 3
      - Lockup, the west quarter of the ``clk`` flip-flops
    * - 3
      -
      - The south half of the ``clk`` flip-flops
    * - 4
-     - ``u_quad2`` chains 2, 3
+     - Lockup, ``u_quad2`` chains 2, 3
      - Lockup, the east quarter of the ``clk`` flip-flops
    * - 5
-     - ``u_quad1`` chain 3, lockup, ``u_quad2`` chains 0, 1
+     - Lockup, ``u_quad1`` chain 3, lockup, ``u_quad2`` chains 0, 1
      -
    * - 6
-     - ``u_quad1`` chains 0, 1, 2
+     - Lockup, ``u_quad1`` chains 0, 1, 2
      -
    * - 7
      -
      - The ``host_clk`` flip-flops
 
 A lockup latch goes wherever a chain passes from one quad to another or
-between a quad and the top's flip-flops. It is open while ``clk`` is low and
+between a quad and the top's flip-flops, and at the head of each chain that
+starts in a quad, where the ``scan_in`` budget counts from the top's
+registers and the quad's flip-flops are clocked later. It is open while ``clk`` is low and
 holds each bit for half a cycle against the difference in clock insertion
 between the quad and the top. The RTL holds the lockups between quads
 (``vpu_scan_lockup``) and the flow adds the others. With ``scan_mode`` high

@@ -136,8 +136,8 @@ reason = "every register of the map is at most 16 bits wide and ignores the uppe
 # Scan lockups, between two quads in the RTL and after a quad in the flow
 [[allow]]
 what = "latch"
-names = ["u_west_lockup*", "u_east_lockup*", "scan_lockup_*"]
-reason = "dlxtn lockup latches where a scan chain passes from one quad into another (u_west_lockup, u_east_lockup in the RTL) or from a quad into top flops (scan_lockup_*, added by the flow); open while clk is low, they hold each shifted bit for half a cycle"
+names = ["u_west_lockup*", "u_east_lockup*", "g_chain_head*", "scan_lockup_*"]
+reason = "dlxtn lockup latches where a scan chain enters its first quad from scan_in (g_chain_head) or passes from one quad into another (u_west_lockup, u_east_lockup), both in the RTL, or from a quad into top flops (scan_lockup_*, added by the flow); open while clk is low, they hold each shifted bit for half a cycle"
 
 # The top flops are stitched by the flow; functional mode holds the test pins low
 [[inserted]]

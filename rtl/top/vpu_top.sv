@@ -311,16 +311,34 @@ module vpu_top (
     .data_out (east_lockup)
   );
 
+  // chain heads
+  // A chain that starts in a quad enters through a lockup on the top's clock.
+  // The scan_in budget counts from the top's registers, and the quads' flops
+  // are clocked later than those, so without it the pins miss hold.
+  logic [7:0] chain_head;
+
+  for (genvar chain = 0; chain < 8; chain++) begin : g_chain_head
+    if (chain == 3 || chain == 7) begin : g_top_only
+      assign chain_head[chain] = scan_in[chain];
+    end else begin : g_lockup
+      vpu_scan_lockup u_lockup (
+        .clk      (clk),
+        .data_in  (scan_in[chain]),
+        .data_out (chain_head[chain])
+      );
+    end
+  end
+
   // chain 0: u_quad0 0, 1, 2
   // chain 1: u_quad0 3, lockup, u_quad3 0, 1
   // chain 2: u_quad3 2, 3
   // chain 4: u_quad2 2, 3
   // chain 5: u_quad1 3, lockup, u_quad2 0, 1
   // chain 6: u_quad1 0, 1, 2
-  assign quad_scan_in[0] = {scan_in[1], quad_scan_out[0][1], quad_scan_out[0][0], scan_in[0]};
-  assign quad_scan_in[3] = {quad_scan_out[3][2], scan_in[2], quad_scan_out[3][0], west_lockup};
-  assign quad_scan_in[1] = {scan_in[5], quad_scan_out[1][1], quad_scan_out[1][0], scan_in[6]};
-  assign quad_scan_in[2] = {quad_scan_out[2][2], scan_in[4], quad_scan_out[2][0], east_lockup};
+  assign quad_scan_in[0] = {chain_head[1], quad_scan_out[0][1], quad_scan_out[0][0], chain_head[0]};
+  assign quad_scan_in[3] = {quad_scan_out[3][2], chain_head[2], quad_scan_out[3][0], west_lockup};
+  assign quad_scan_in[1] = {chain_head[5], quad_scan_out[1][1], quad_scan_out[1][0], chain_head[6]};
+  assign quad_scan_in[2] = {quad_scan_out[2][2], chain_head[4], quad_scan_out[2][0], east_lockup};
 
   // Chains 3 and 7 hold top flops alone, chain 7 those on host_clk.
   assign scan_out = {scan_in[7], quad_scan_out[1][2], quad_scan_out[2][1], quad_scan_out[2][3],
