@@ -73,6 +73,9 @@ module vpu_top_tb;
   logic stat_busy;
   logic [3:0] stat_halted;
   logic stat_trap;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [7:0] scan_in = 8'h00;
   logic [7:0] scan_out;
 
   vpu_top dut (
@@ -101,9 +104,9 @@ module vpu_top_tb;
     .stat_busy(stat_busy),
     .stat_halted(stat_halted),
     .stat_trap(stat_trap),
-    .scan_en(1'b0),
-    .scan_mode(1'b0),
-    .scan_in(8'h00),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
@@ -173,6 +176,21 @@ module vpu_top_tb;
     if (!rst_n && cycle > 0 && (op_ready || lin_ready || lout_valid))
       fail($sformatf("ready or valid high in core reset (op_ready %b lin_ready %b lout_valid %b)",
                      op_ready, lin_ready, lout_valid));
+  end
+
+  // scan pins in functional operation
+  // Every run is functional, so scan_mode is low and scan_en must stay low with it, because
+  // func-mode timing does not cover a scan flop taking its SCD input. scan_in carries a
+  // pseudo-random pattern rather than zeros, so a netlist whose scan flops took SCD here
+  // would stop matching the model.
+  logic [7:0] scan_pattern = 8'hB5;
+
+  always @(posedge clk) begin
+    if (scan_en && !scan_mode) fail("scan_en high while scan_mode is low");
+    if (!scan_mode) begin
+      scan_pattern <= {scan_pattern[6:0], scan_pattern[7] ^ scan_pattern[5] ^ scan_pattern[4] ^ scan_pattern[3]};
+      scan_in <= scan_pattern;
+    end
   end
 
   // operation driver and measurement window
