@@ -56,6 +56,13 @@ output_pct = [0.0, 40.0]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
+# A second bench drives the quad's own ports, where the SRAM port registers and the strap
+# can be seen: random operation streams and MIMD runs at each of the four positions
+[[extra_bench]]
+top = "vpu_quad_tb"
+files = ["tb/vpu_quad_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # Inputs that the quad does not read
 [[allow]]
 what = "unread_input"
