@@ -732,7 +732,7 @@ position. Its downstream link (toward quad *q* + 1) is link B when
    * - ``quad_id``
      - in
      - 2
-     - Quad number, tied at the top
+     - Quad number, tied at the top and never changed while ``rst_n`` is high
    * - ``op_valid``, ``op_data``
      - in
      - 1, 64
@@ -796,3 +796,6 @@ even PE's half and 4'b1100 for an odd PE's, cleared for masked-off PEs. In
 MIMD mode port 1 of SRAM *q*.0 fetches instructions, and SRAM *q*.1 serves
 the core's loads (port 1) and stores (port 0). ``IMEM_WRITE`` writes through
 ``mem0_w*`` with all four mask bits set.
+
+The address, data and mask registers of a port load only at an edge that also
+sets that port's enable, so between accesses they hold their last values.

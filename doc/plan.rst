@@ -942,6 +942,21 @@ subject, selected by ``+test=NAME``.
        ``ops_per_cycle`` and the line beats per cycle, and gives the activity
        for power.
 
+Every run of the top-level bench holds ``scan_mode`` and ``scan_en`` low and
+asserts that ``scan_en`` never rises while ``scan_mode`` is low. It drives
+``scan_in`` with a pseudo-random pattern instead of zeros, so in a gate-level
+run a scan flop that took its SCD input in func mode would break the expected
+results.
+
+The top-level bench may look only at the pins of ``vpu_top``, also when it
+checks the quad. A second bench, ``vpu_quad_tb``, therefore drives the quad's
+own ports with random operation streams and MIMD runs of random RV32I loads,
+stores and branches, once at each of the four positions, and a core reset
+lands wherever the stream happens to be between them. It checks the hold rule
+of the memory port registers and that ``quad_id`` changes only while
+``rst_n`` is low (interface specification, section Quad ports). Sign-off runs
+it with three seeds (``+seed=N``) in the quad's coverage and mutants checks.
+
 The ``mimd`` run is also done once with ``RF_DEPTH`` = 8. Mutants run from the
 first landing at which the bench passes, and coverage from RTL freeze. Project
 scripts cover what the sign-off command does not.
