@@ -132,7 +132,7 @@ change only `README.md`, `signoff/pending`, the run records and one comment in t
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `vpu_pkg.sv`, `lib/` (clock gate, synchronizers, SRAM wrapper), `quad/`, `top/` |
-| `tb/` | The self-checking top-level testbench |
+| `tb/` | The self-checking top-level testbench, and the quad-level bench that sign-off runs with the quad's coverage and mutants |
 | `model/` | Reference model, RV32I assembler and case generator |
 | `tests/` | `cases/` (generated bench cases and the flow checks' inputs), `faults/` (patches that take out each review fix), `scan/`, `fourstate/`, `ir/`, `rf8/` (own checks and their bad inputs) |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
