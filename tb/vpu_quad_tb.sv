@@ -189,14 +189,15 @@ module vpu_quad_tb;
     end
   end
 
-  // The quad's SDC treats quad_id as a static strap, so it may change only while rst_n is low.
+  // quad_id is a strap that the quad's timing takes as never switching. The bench moves it
+  // only while rst_n is low, and nothing may move it after the release.
   always @(quad_id) begin
     if (rst_n) fail($sformatf("quad_id changed to %0d after reset was released", quad_id));
   end
 
   // Every SRAM port register loads only together with its enable, so between accesses the
-  // address, data and mask pins hold. Checked from the second edge after a reset release,
-  // since a register that has not loaded yet holds its power-up value.
+  // address, data and mask pins hold. Checked only where rst_n was high at this edge and the
+  // last, because the asynchronous reset clears an enable and leaves its registers alone.
   logic reset_seen = 1'b0;
   logic last_rst_n = 1'b0;
   logic [8:0] last_mem0_waddr;
