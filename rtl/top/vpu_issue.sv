@@ -27,17 +27,20 @@ module vpu_issue
   output logic        halt_clear,
 
   // line-transfer unit
-  input  logic [15:0] lin_count,
-  input  logic [15:0] lout_count,
-  input  logic        send_queue_full,
+  input  logic        line_written,
+  input  logic [1:0]  lines_sent,
+  output logic [15:0] lin_count,
+  output logic [15:0] lout_count,
   input  logic        line_busy,
   output logic        send_push,
   output logic [3:0]  send_slot,
+  input  logic        send_pop,
   output logic        release_line,
   input  logic        in_request,
-  input  logic        in_urgent,
+  input  logic        in_urgent_next,
   input  logic        out_request,
-  input  logic        out_urgent,
+  input  logic        out_urgent_next,
+  input  logic        out_urgent_granted,
   output logic        grant_in,
   output logic        grant_out,
 
@@ -134,14 +137,20 @@ module vpu_issue
   logic claimed3;
   logic start_in_e1;
   logic mode_hold;
+  logic in_urgent;
+  logic out_urgent;
   logic claim;
   logic [5:1] pipe;
+  logic [2:0] sends_queued;
+  logic send_queue_full;
 
   // nothing issues and the line unit takes no SRAM cycle from START onwards
   assign mode_hold = mimd || start_in_e1;
 
   // An urgent row claims the edge four cycles ahead when the two before it are
-  // reserved, and the head is held if it would reserve that edge.
+  // reserved, and the head is held if it would reserve that edge. The urgency
+  // comes from registers here, because the line units sit up to half the die
+  // away and their state cannot reach the broadcast register in one cycle.
   assign claim = (in_urgent || out_urgent) && reserved2 && reserved3 && !mode_hold;
   assign grant_in = in_request && !reserved2 && !mode_hold;
   assign grant_out = out_request && !reserved2 && !mode_hold;
@@ -214,10 +223,33 @@ module vpu_issue
       reserved2 <= 1'b0;
       reserved3 <= 1'b0;
       claimed3 <= 1'b0;
+      in_urgent <= 1'b0;
+      out_urgent <= 1'b0;
     end else begin
       reserved2 <= reserved3;
       reserved3 <= head_issue && uses_sram;
       claimed3 <= claim;
+      in_urgent <= in_urgent_next && !grant_in;
+      out_urgent <= grant_out ? out_urgent_granted : out_urgent_next;
+    end
+  end
+
+  // line counts and the SEND_LINE queue
+  // The queue itself is in the line unit. Its occupancy is counted again here,
+  // with the same updates, so that the issue rules read only local registers.
+  assign send_queue_full = sends_queued[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lin_count <= '0;
+      lout_count <= '0;
+      sends_queued <= '0;
+    end else begin
+      if (line_written) begin
+        lin_count <= lin_count + 16'd1;
+      end
+      lout_count <= lout_count + {14'd0, lines_sent};
+      sends_queued <= sends_queued + {2'd0, send_push} - {2'd0, send_pop};
     end
   end
 

@@ -1,4 +1,4 @@
-// Line input control: beat placement, row buffers, slot arithmetic and input line counts.
+// Line input control: beat placement, row buffers, slot arithmetic and the released-line count.
 // Beats are registered at the pins, with one skid register behind, and the oldest beat is
 // written into the row buffer beside the quad it belongs to. A complete row (or the short
 // last row of a line) asks the issue stage for an SRAM cycle and is written to every SRAM
@@ -23,7 +23,7 @@ module vpu_line_in (
 
   // SRAM cycles
   output logic        in_request,
-  output logic        in_urgent,
+  output logic        in_urgent_next,
   input  logic        grant_in,
 
   // row buffers beside the quads
@@ -36,7 +36,7 @@ module vpu_line_in (
   output logic        row_write_buffer,
 
   // counts
-  output logic [15:0] lin_count,
+  output logic        line_written,
   output logic [15:0] lin_released,
   output logic        busy
 );
@@ -149,9 +149,12 @@ module vpu_line_in (
 
   // A waiting row claims an SRAM cycle once the row behind it holds a beat. A
   // claim frees the buffer three cycles later, just before the first beat of
-  // the row after next can be placed at full rate.
+  // the row after next can be placed at full rate. The issue stage registers
+  // the urgency, so it is given for the next cycle, with a beat placed now
+  // counted as held. A grant in this cycle leaves the next one never urgent,
+  // and the issue stage then drops the bit.
   assign in_request = pending[drain_buffer] || complete;
-  assign in_urgent = pending[drain_buffer] && ((fill_buffer == drain_buffer) || (beat_index != 2'd0));
+  assign in_urgent_next = pending[drain_buffer] && ((fill_buffer == drain_buffer) || (beat_index != 2'd0) || accept);
   assign serve_pending = grant_in && pending[drain_buffer];
   assign serve_complete = grant_in && !pending[drain_buffer];
 
@@ -235,21 +238,20 @@ module vpu_line_in (
 
   assign grant_last = pending[drain_buffer] ? pending_last[drain_buffer] : head_last;
 
+  // LIN_COUNT itself is kept by the issue stage for WAIT_LINE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_written <= 1'b0;
-      lin_count <= '0;
       lin_released <= '0;
     end else begin
       last_written <= grant_in && grant_last;
-      if (last_written) begin
-        lin_count <= lin_count + 16'd1;
-      end
       if (release_line) begin
         lin_released <= lin_released + 16'd1;
       end
     end
   end
+
+  assign line_written = last_written;
 
   // Line of the beat after the pin register. The partial line dropped after a
   // reset needs no slot.

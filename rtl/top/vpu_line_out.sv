@@ -21,11 +21,12 @@ module vpu_line_out (
   // SEND_LINE queue
   input  logic        send_push,
   input  logic [3:0]  send_slot,
-  output logic        send_queue_full,
+  output logic        send_pop,
 
   // SRAM cycles
   output logic        out_request,
-  output logic        out_urgent,
+  output logic        out_urgent_next,
+  output logic        out_urgent_granted,
   input  logic        grant_out,
   output logic [8:0]  row_read_address,
 
@@ -36,7 +37,7 @@ module vpu_line_out (
   input  logic [63:0] lane_beat [4],
 
   // counts
-  output logic [15:0] lout_count,
+  output logic [1:0]  lines_sent,
   output logic        busy
 );
 
@@ -47,7 +48,7 @@ module vpu_line_out (
   logic [2:0] queue_count;
   logic       queue_pop;
 
-  assign send_queue_full = queue_count[2];
+  assign send_pop = queue_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,10 +93,6 @@ module vpu_line_out (
   assign slot_offset = 9'(queue[queue_head]) * lout_stride;
   assign final_row = (beats_left <= 11'd4);
   assign out_request = active && (allocated != 2'd3);
-  // A read claims an SRAM cycle when seven beats or fewer are buffered or on
-  // their way, because a claimed read reaches the lout register seven cycles
-  // after the claim.
-  assign out_urgent = out_request && (beats_ahead <= 4'd7);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -146,6 +143,10 @@ module vpu_line_out (
   logic [1:0] beat_index;
   logic       load_beat;
   logic       done;
+  logic       beat_ready;
+  logic       drain_ready;
+  logic [3:0] beats_next;
+  logic       active_next;
 
   always_comb begin
     beats_ahead = {allocated, 2'd0} - {2'd0, beat_index};
@@ -158,6 +159,20 @@ module vpu_line_out (
 
   assign load_beat = filled[head_buffer] && (!lout_valid || lout_ready) && !mimd;
   assign row_drained = load_beat && ({1'b0, beat_index} + 3'd1 == row_beats[head_buffer]);
+
+  // urgency of the next cycle
+  // A read claims an SRAM cycle when seven beats or fewer are buffered or on
+  // their way, because a claimed read reaches the lout register seven cycles
+  // after the claim. The issue stage registers the urgency, so it is given
+  // here for the next cycle, once without and once with a grant in this one.
+  // A beat that can leave is counted as gone whatever lout_ready is. That can
+  // only bring a claim forward, and it keeps the pin out of the path.
+  assign beat_ready = filled[head_buffer];
+  assign drain_ready = beat_ready && ({1'b0, beat_index} + 3'd1 == row_beats[head_buffer]);
+  assign beats_next = beats_ahead - {3'd0, beat_ready} - (row_load ? 4'd4 - {1'b0, row_beats[row_load_buffer]} : 4'd0);
+  assign active_next = queue_pop ? !empty_line : active;
+  assign out_urgent_next = active_next && (allocated != 2'd3 || drain_ready) && (beats_next <= 4'd7);
+  assign out_urgent_granted = !final_row && (allocated != 2'd2 || drain_ready) && (beats_next <= 4'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -189,16 +204,16 @@ module vpu_line_out (
     end
   end
 
-  // count
+  // lines sent, counted in LOUT_COUNT by the issue stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
-      lout_count <= '0;
     end else begin
       done <= lout_valid && lout_ready && lout_last;
-      lout_count <= lout_count + {15'd0, done} + {15'd0, empty_line};
     end
   end
+
+  assign lines_sent = {1'b0, done} + {1'b0, empty_line};
 
   assign busy = active || (queue_count != 3'd0) || (allocated != 2'd0) || lout_valid || done;
 

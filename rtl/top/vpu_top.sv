@@ -98,48 +98,54 @@ module vpu_top (
   logic [15:0] lin_count;
   logic [15:0] lout_count;
   logic [15:0] lin_released;
-  logic        send_queue_full;
+  logic        line_written;
+  logic [1:0]  lines_sent;
   logic        line_in_busy;
   logic        line_out_busy;
   logic        send_push;
   logic [3:0]  send_slot;
+  logic        send_pop;
   logic        release_line;
   logic        in_request;
-  logic        in_urgent;
+  logic        in_urgent_next;
   logic        out_request;
-  logic        out_urgent;
+  logic        out_urgent_next;
+  logic        out_urgent_granted;
   logic        grant_in;
   logic        grant_out;
 
   vpu_issue u_issue (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .head_valid      (head_valid),
-    .head_op         (head_op),
-    .head_issue      (head_issue),
-    .mimd_next       (mimd_next),
-    .quad_op_valid   (quad_op_valid),
-    .quad_op_data    (quad_op_data),
-    .mimd            (mimd),
-    .quad_halted     (quad_halted),
-    .quad_trap       (quad_trap),
-    .halt_clear      (halt_clear),
-    .lin_count       (lin_count),
-    .lout_count      (lout_count),
-    .send_queue_full (send_queue_full),
-    .line_busy       (line_in_busy || line_out_busy),
-    .send_push       (send_push),
-    .send_slot       (send_slot),
-    .release_line    (release_line),
-    .in_request      (in_request),
-    .in_urgent       (in_urgent),
-    .out_request     (out_request),
-    .out_urgent      (out_urgent),
-    .grant_in        (grant_in),
-    .grant_out       (grant_out),
-    .stat_busy       (stat_busy),
-    .stat_halted     (stat_halted),
-    .stat_trap       (stat_trap)
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .head_valid         (head_valid),
+    .head_op            (head_op),
+    .head_issue         (head_issue),
+    .mimd_next          (mimd_next),
+    .quad_op_valid      (quad_op_valid),
+    .quad_op_data       (quad_op_data),
+    .mimd               (mimd),
+    .quad_halted        (quad_halted),
+    .quad_trap          (quad_trap),
+    .halt_clear         (halt_clear),
+    .line_written       (line_written),
+    .lines_sent         (lines_sent),
+    .lin_count          (lin_count),
+    .lout_count         (lout_count),
+    .line_busy          (line_in_busy || line_out_busy),
+    .send_push          (send_push),
+    .send_slot          (send_slot),
+    .send_pop           (send_pop),
+    .release_line       (release_line),
+    .in_request         (in_request),
+    .in_urgent_next     (in_urgent_next),
+    .out_request        (out_request),
+    .out_urgent_next    (out_urgent_next),
+    .out_urgent_granted (out_urgent_granted),
+    .grant_in           (grant_in),
+    .grant_out          (grant_out),
+    .stat_busy          (stat_busy),
+    .stat_halted        (stat_halted),
+    .stat_trap          (stat_trap)
   );
 
   assign stat_mimd = mimd;
@@ -213,7 +219,7 @@ module vpu_top (
     .lin_stride        (lin_stride),
     .release_line      (release_line),
     .in_request        (in_request),
-    .in_urgent         (in_urgent),
+    .in_urgent_next    (in_urgent_next),
     .grant_in          (grant_in),
     .beat_data         (beat_data),
     .beat_write        (beat_write),
@@ -222,35 +228,36 @@ module vpu_top (
     .row_write_quads   (row_write_quads),
     .row_write_address (row_write_address),
     .row_write_buffer  (row_write_buffer),
-    .lin_count         (lin_count),
+    .line_written      (line_written),
     .lin_released      (lin_released),
     .busy              (line_in_busy)
   );
 
   vpu_line_out u_line_out (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .mimd             (mimd),
-    .lout_valid       (lout_valid),
-    .lout_last        (lout_last),
-    .lout_data        (lout_data),
-    .lout_ready       (lout_ready),
-    .lout_base        (lout_base),
-    .lout_beats       (lout_beats),
-    .lout_stride      (lout_stride),
-    .send_push        (send_push),
-    .send_slot        (send_slot),
-    .send_queue_full  (send_queue_full),
-    .out_request      (out_request),
-    .out_urgent       (out_urgent),
-    .grant_out        (grant_out),
-    .row_read_address (row_read_address),
-    .row_load         (row_load),
-    .row_load_buffer  (row_load_buffer),
-    .head_buffer      (head_buffer),
-    .lane_beat        (lane_beat),
-    .lout_count       (lout_count),
-    .busy             (line_out_busy)
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .mimd               (mimd),
+    .lout_valid         (lout_valid),
+    .lout_last          (lout_last),
+    .lout_data          (lout_data),
+    .lout_ready         (lout_ready),
+    .lout_base          (lout_base),
+    .lout_beats         (lout_beats),
+    .lout_stride        (lout_stride),
+    .send_push          (send_push),
+    .send_slot          (send_slot),
+    .send_pop           (send_pop),
+    .out_request        (out_request),
+    .out_urgent_next    (out_urgent_next),
+    .out_urgent_granted (out_urgent_granted),
+    .grant_out          (grant_out),
+    .row_read_address   (row_read_address),
+    .row_load           (row_load),
+    .row_load_buffer    (row_load_buffer),
+    .head_buffer        (head_buffer),
+    .lane_beat          (lane_beat),
+    .lines_sent         (lines_sent),
+    .busy               (line_out_busy)
   );
 
   // quads, lanes and SRAMs
