@@ -222,7 +222,7 @@ signoff:
 # Project checks beside sign-off: four-state, scan shift, flat timing
 -include $(PROJECT_DIR)/flow/checks.mk
 
-# Bench runs beside sign-off: the MIMD run at RF_DEPTH = 8
+# Bench runs beside sign-off: the MIMD run at RF_DEPTH = 8, claims against the frozen RTL
 -include $(PROJECT_DIR)/flow/bench.mk
 
 # Continuous integration: the project's test command

@@ -37,12 +37,14 @@ flow_checks() {
   step top_early make --no-print-directory ci-top-early
 }
 
-# Four-state reset simulation of the top RTL, the bench at RF_DEPTH = 8 and the
-# IR sum of both levels, each with its bad input
+# Four-state reset simulation of the top RTL, the bench at RF_DEPTH = 8, the
+# claims against the frozen RTL and the IR sum of both levels, each with its
+# bad input
 own_checks() {
   step fourstate make --no-print-directory fourstate
   step fourstate_fails make --no-print-directory fourstate-fails
   step bench_rf8_fails make --no-print-directory bench-rf8-fails
+  step bench_claim_fails make --no-print-directory bench-claim-fails
   step check_ir_fails make --no-print-directory check-ir-fails
 }
 

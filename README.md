@@ -111,7 +111,7 @@ The project needs, on the machine that builds it:
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command of every landing: `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, the quad's flow through global placement with its own checks, `signoff run --early` on both levels, the four-state simulation, the `RF_DEPTH` = 8 run and the IR-sum check, each own check with its failing input |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, the quad's flow through global placement with its own checks, `signoff run --early` on both levels, the four-state simulation, the `RF_DEPTH` = 8 run, the claim check and the IR-sum check, each own check with its failing input |
 | `make signoff` | Every level from the committed files to GDS, `signoff run` on both levels, then the own checks (flat timing, four-state, scan shift at both levels, channels, IR sum) |
 | `make quad-final`, `make quad-abstract` | The quad partition to GDS through its ECO (`build/vpu_quad`, `make quad-eco`), and its LEF and one Liberty view per corner, each corner in its own session |
 | `make vpu_top-grt`, `make vpu_top-final` | The top level through global route or to GDS (`build/vpu_top`; the ECO stage `make vpu_top-eco` stands apart), after the quad's views exist; `make vpu_top-finish-only` runs the finish steps alone on a routed database |
@@ -120,6 +120,7 @@ The project needs, on the machine that builds it:
 | `make scan-quad`, `make scan-top` | Shift simulation through every chain of the placed netlists |
 | `make check-channels`, `make check-ir`, `make flat-timing` | Central cross and SRAM columns of the placed top; IR drop of both levels added; flat timing of the top with its four quads |
 | `make bench-rf8` | The bench's `mimd` and `simd_arith` runs on a copy of the RTL at `RF_DEPTH` = 8 |
+| `make bench-claim` | The issue stage and line units beside their frozen versions (commit 6659474) under random streams, with `lout_ready` high and random |
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 
 `build/` holds everything that is made; nothing in it is committed. `make ci`
@@ -134,7 +135,7 @@ change only `README.md`, `signoff/pending`, the run records and one comment in t
 | `rtl/` | SystemVerilog: `vpu_pkg.sv`, `lib/` (clock gate, synchronizers, SRAM wrapper), `quad/`, `top/` |
 | `tb/` | The self-checking top-level testbench |
 | `model/` | Reference model, RV32I assembler and case generator |
-| `tests/` | `cases/` (generated bench cases and the flow checks' inputs), `faults/` (patches that take out each review fix), `scan/`, `fourstate/`, `ir/`, `rf8/` (own checks and their bad inputs) |
+| `tests/` | `cases/` (generated bench cases and the flow checks' inputs), `faults/` (patches that take out each review fix), `scan/`, `fourstate/`, `ir/`, `rf8/`, `claim/` (own checks and their bad inputs) |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | ORFS configuration and Tcl hooks per block |
 | `scripts/` | CI driver, the floorplan target check, the channel and IR-sum checks, flat timing |
