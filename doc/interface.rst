@@ -486,6 +486,14 @@ cycles ahead, and the issue stage then holds a ``LOAD``, ``STORE``,
 ``IMEM_WRITE`` or ``START`` that would use it. So the line bus keeps one beat
 per cycle in each direction under any operation stream.
 
+The issue stage decides a claim from registers of its own, which the unit
+loads one cycle ahead with the state it will have in the claiming cycle. For
+this look-ahead a beat that can leave the output counts as gone, whether
+``lout_ready`` is high or not. With ``lout_ready`` high the claims are
+therefore exactly those of the rule above, cycle for cycle. While
+``lout_ready`` is low an output read can claim as if its oldest waiting beat
+had already left. An input row claims exactly by the rule.
+
 The unit runs only in SIMD mode. In MIMD mode ``lin_ready`` is low and
 ``lout_valid`` stays low after any beat that is in flight has been accepted.
 

@@ -71,6 +71,15 @@ is that an issued operation never stalls inside the array. No stall signal has
 to run back across 16 PEs and four quads, and the issue stage is the only
 place that decides.
 
+It decides from its own registers and those of the operation input. The
+control of the line-transfer unit sits at the ends of the south strip, up to
+about 1.5 mm from the issue stage, and the broadcast register feeds four
+quads, so line-unit state cannot pass the issue rules and reach the broadcast
+register's load in one cycle. The line counts and the occupancy of the
+``SEND_LINE`` queue are therefore counted in the issue stage, and the line
+units' claims reach it through registers beside it (see `Line-transfer
+unit`_).
+
 Pipeline
 ~~~~~~~~
 
@@ -208,15 +217,32 @@ four pixels and belongs to the four PEs of one quad, beat *j* of a row goes to
 quad *j*, and four beats make one row at one address across all eight SRAMs.
 Input beats are collected in a beat register beside each quad's SRAM pair and
 a full row is written in one cycle. Output reads a row in one cycle and streams
-it in four beats. Each direction has two row buffers.
+it in four beats. Input has two row buffers and output three.
 
 The unit uses an SRAM cycle only where the issue stage has reserved neither
 port of the SRAMs, so a line access and an array access never meet on one
 word. At full rate each direction needs one SRAM cycle in every four. A row
-that has waited two cycles claims the next unreserved cycle, and the issue
-stage then holds a ``LOAD``, ``STORE`` or ``IMEM_WRITE`` that would have used
-it. With two row buffers this keeps the line bus at one beat per cycle in each
-direction whatever the operation stream does.
+that would otherwise stall the line bus claims the next unreserved cycle: an
+input row once the row behind it has received a beat, an output read once
+seven or fewer beats are buffered or in flight. The issue stage then holds a
+``LOAD``, ``STORE``, ``IMEM_WRITE`` or ``START`` that would have used it. With
+two input and three output row buffers this keeps the line bus at one beat
+per cycle in each direction whatever the operation stream does.
+
+The claim is timed as follows. Each line unit works out in cycle *t* - 1
+whether it will be urgent in cycle *t*, and the issue stage registers the
+answer. The output unit gives two answers, for a grant in cycle *t* - 1 and
+for none, and the issue stage keeps the one that applies. In cycle *t* an
+urgent unit claims when the SRAM edges at *t* + 2 and *t* + 3 are both
+reserved and the array is in SIMD mode with no ``START`` in the issue
+register. The issue stage then holds an operation at the head in cycle *t*
+that would reserve the edge at *t* + 4, and grants that edge to the unit in
+cycle *t* + 2. Without the reservations the unit is granted the edge at
+*t* + 2 or *t* + 3 directly. An input claim thus falls in exactly the cycle
+that the rule gives, and so does an output claim while ``lout_ready`` is high,
+because the look-ahead counts a beat that can leave as gone. While
+``lout_ready`` is low an output read can claim a cycle that the rule would
+have left to the array.
 
 Software orders the two streams. ``WAIT_LINE`` holds the stream until a line
 has arrived, ``RELEASE_LINE`` frees the oldest input slot once the array has

@@ -52,3 +52,128 @@ After the freeze
   values, because the bench holds ``rst_n`` low from time 0, so no falling
   edge triggers the asynchronous resets before that edge
   (runs/quad_route_3.rst).
+
+- Commits 0e9e3da and cd46d98 change the issue stage and the line units, so
+  that the broadcast register's load no longer depends on line-unit state in
+  the same cycle. The reason and the change follow.
+
+Claims and line counts from issue-stage registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Reason.** The top's sign-off on the routed database (``make signoff-top``,
+report ``build/signoff/vpu_top/timing/func/ss_100C_1v60/setup.rpt``) misses
+setup in func at ss_100C_1v60 by 2.912 ns on 202 of 7,354 endpoints, 97.61 ns
+in all. The worst path runs from the output line unit's beat index through
+the beat count, the urgency and the claim into the issue rules, and then
+through the repeaters of the central cross to the broadcast register::
+
+  Startpoint: u_line_out.beat_index[1]$_DFFE_PN0P_
+  Endpoint: u_issue.quad_op_data[38]$_DFFE_PN0P_
+       4  477.9085    0.2071    0.2013   12.2300 v _06954_/Y (sky130_fd_sc_hd__inv_8)
+       1  175.7512    0.1913    1.7780   14.0080 v place16584/X (sky130_fd_sc_hd__buf_16)
+       1  330.0349    0.1680    0.3954   14.4034 v crossing_450_east22329/X (sky130_fd_sc_hd__buf_16)
+       3  167.2827    0.1382    0.8832   15.2866 v crossing_450_west22328/X (sky130_fd_sc_hd__buf_16)
+       1  276.9438    0.4150    1.2190   17.7270 ^ crossing_1_east21430/X (sky130_fd_sc_hd__buf_16)
+                                        -2.9117   slack (VIOLATED)
+
+The same path was -0.453 ns at the freeze (table above) and met after a later
+placement, but it cannot be held by placement. The output unit's registers were
+placed in the east logic channel (x 1,641 to 2,472 um, y 160 to 995 um), the
+issue stage's control in the south strip near x 1,830 um, y 280 um, and the
+broadcast register at the centre of the quad group (median y 1,172 um),
+because it feeds four quads. OpenSTA on the same database and parasitics
+with ``constraints/vpu_top.sdc`` in func mode gives the same worst slack and
+endpoint count, and for the other line-unit registers that reach the same
+endpoint through the issue rules -1.24 ns from ``u_line_out.lout_count``
+(``WAIT_SENT``), -0.55 ns from ``u_line_in.lin_count`` (``WAIT_LINE``) and
++0.08 ns from ``u_line_out.queue_count`` (``SEND_LINE``).
+
+**Change.** Each line unit now works out its urgency for the next cycle, and
+the issue stage registers it (``in_urgent``, ``out_urgent``). The output unit
+gives it twice, for a grant in the current cycle and for none, and the issue
+stage keeps the one that applies. An input unit's look-ahead is exact, and
+after a grant its next cycle is never urgent. The output look-ahead counts a
+beat that can leave as gone, so it is exact while ``lout_ready`` is high and
+can only claim earlier while it is low. ``LIN_COUNT`` and ``LOUT_COUNT`` are
+now counted in the issue stage from the units' registered line pulses, and
+the issue stage counts the ``SEND_LINE`` queue's occupancy with the queue's
+own updates. The claim is then an AND of issue-stage registers, and every
+issue rule reads registers of the issue stage or the operation input. The
+ports of ``vpu_top``, the bench, the reference model and its cases are
+unchanged, and the fault patches only moved with the lines they change.
+
+**Check.** ``make bench-claim`` runs the new issue stage and line units beside
+those of commit 6659474 under random operation streams (up to 95% loads,
+stores and ``IMEM_WRITE``), line traffic at up to one beat per cycle, line
+lengths of 1 to 64 beats and a reset every 25,000 cycles. With
+``lout_ready`` high every output agrees in every cycle, over four seeds of a
+million cycles with about 30,000 claims each, about 2,000 of them for an
+output read just after a grant. With
+``lout_ready`` random the frozen design never claims where the new one does
+not, and the new one adds a claim about once in 4,000 cycles.
+``make bench-claim-fails`` (the input urgency without the beat placed in the
+current cycle) fails at cycle 207.
+
+``signoff run signoff/vpu_top.toml --only
+lock,design,bench,coverage,mutants,faults -j 2`` at cd46d98 took 17.6 minutes.
+Design, bench (16 items, 16.000 operations per cycle in the workload), coverage
+(100% of lines, 99.8% of branches), mutants (29 of 30, control 20 of 20) and
+faults (11 of 11) pass. Lock fails: the locked copy of
+``signoff/vpu_top.limits.toml`` has a die-area goal (at most 6,876,000 um2)
+that the repository's copy lacks, which this change does not touch. The
+quad's bench (``signoff run signoff/vpu_quad.toml --only bench``) and
+``make bench-rf8`` pass. None of sign-off's drawn mutants fell in the new
+lines. Of the changes to them tried by hand, the bench catches a look-ahead
+without the landing of a short row or without the draining of the oldest
+buffer (``line_rate`` fails), but not a late input claim, a lost urgency just
+after an output grant or extra claims after an input grant. The claim check
+catches all of them.
+
+**Timing of the new paths.** The registers that now end the line units' paths
+sit beside the issue stage in the south strip. Their cones are those that
+already ended at ``u_issue.claimed3`` (a register beside them), which has
++4.38 ns from ``u_line_out.beat_index`` and +4.88 ns from
+``u_line_in.pending`` on the same database. The output look-ahead adds a
+4-bit subtraction and a second comparison to the first, so we expect about
+3 ns of slack there. The line pulses are single registers about 1.2 mm
+(input) and 0.7 mm (output) from the issue stage. The broadcast register's
+load now starts only at registers of the operation input and the issue stage
+in the south strip centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Into ``u_issue.quad_op_data``, from
+     - Routed database (frozen RTL)
+     - After the change
+   * - ``u_line_out.beat_index``, claim
+     - -2.912 ns
+     - no path, claim from issue-stage registers
+   * - ``u_line_out.lout_count``, ``WAIT_SENT``
+     - -1.24 ns
+     - no path, count in the issue stage
+   * - ``u_line_in.lin_count``, ``WAIT_LINE``
+     - -0.55 ns
+     - no path, count in the issue stage
+   * - ``u_line_out.queue_count``, ``SEND_LINE``
+     - +0.08 ns
+     - no path, occupancy in the issue stage
+   * - ``u_op_input.input_op``, ``WAIT_LINE`` count comparison
+     - -2.60 ns
+     - unchanged logic, slack set by placement
+
+**Open.** The last row is not a line-unit path, and this change does not
+remove it. The issue rules take 6.9 ns to ``head_issue`` (arrival 11.92 ns),
+and its enable net then needs 5.9 ns of repeaters to reach the broadcast
+register at the centre of the quad group. With the register beside the issue stage, as
+the floorplan in the plan has it (the quads' 4.0 ns broadcast input budget is
+meant for that wire), the path would end about 1 ns after ``head_issue``.
+The layout has not been rebuilt, so none of these figures is measured on the
+new RTL. The other 184 failing endpoints of the same report do not reach the
+issue stage and are unchanged: 53 from ``u_line_out.beat_index`` into
+``u_line_out.lout_data`` (the lanes' beat multiplexer, selected across the
+die), 41 from ``u_line_in.pending`` into the lanes' row buffers,
+``line_write`` and ``lin_ready``, and 90 from line port registers that
+synthesis merged across lanes (``u_lane0.line_write_buffer``,
+``u_lane2.line_owns``) into the SRAM pins of other lanes.

@@ -37,8 +37,9 @@ that decided something is recorded under `runs/`.
 Figures come from the runs named beside them, at the commit given; "open"
 means not yet measured. Timing is at ss_100C_1v60 (setup) and ff_n40C_1v95
 (hold) with 5% derates and 0.37 ns setup uncertainty. Figures that involve
-the SRAM's arcs rest on its typical-only view and are estimates. The RTL is
-frozen at commit 6659474 (`runs/rtl_freeze.rst`).
+the SRAM's arcs rest on its typical-only view and are estimates. The RTL was
+frozen at commit 6659474, and each change since is listed with its reason in
+`runs/rtl_freeze.rst`.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
@@ -62,13 +63,13 @@ frozen at commit 6659474 (`runs/rtl_freeze.rst`).
 | Neighbouring quads' ring-register skew at most 0.6 ns | 0.129 ns at ss_100C_1v60, 0.041 ns at ff_n40C_1v95 (same run) | `make flat-timing`, 73d2188 |
 | Flat timing in all four contexts | routed levels: inside each quad +0.092 ns setup and +0.067 ns hold; ring hops +4.514 ns setup and +0.661 ns hold or more; top to quad +0.419 ns setup, quad to top +0.052 ns hold; fails: -1.403 ns setup into `scan_out[1]` and -1.043 ns hold from `scan_in[1]`, both in func (`signoff/pending`) | `make flat-timing`, 73d2188 |
 | Static IR drop of both levels at most 3% | VDD 0.013% + 0.386% = 0.399%, VSS 0.009% + 0.433% = 0.441%; the top fed at the 44 met5 points of `power.sources`, each quad at its own met4 pins | `make check-ir` on both sign-off reports, 50e0dfd |
-| Mutants: 85% of 30, 70% of 20 in control | top 28/30, 20/20; quad 30/30, 18/20 | `signoff --only mutants`, 6659474; whole runs at dddaacc |
-| Coverage 90% of lines and branches | top 100% and 99.8%; quad 100% and 100% | `signoff --only coverage`, 6659474; whole runs |
+| Mutants: 85% of 30, 70% of 20 in control | top 28/30, 20/20; quad 30/30, 18/20; top after the issue-stage change 29/30, 20/20 | `signoff --only mutants`, 6659474; whole runs at dddaacc; `signoff --only lock,design,bench,coverage,mutants,faults`, cd46d98 |
+| Coverage 90% of lines and branches | top 100% and 99.8%; quad 100% and 100%; top after the issue-stage change 100% and 99.8% | `signoff --only coverage`, 6659474; whole runs; cd46d98 |
 | Scan: four chains per quad, eight at the top, `host_clk` on its own | quad 4 chains (2,313 flops); top 8 chains, 2,443 top flops with the 16 quad chains, 4 lockups, chain 7 on `host_clk`; the shift simulation of the routed top's netlist passes on all eight | `make scan-quad`; `make scan-top` on the routed top, 73d2188 |
 
 **Closed:** the specification, the reference model, the RTL of both levels
-(frozen), the bench with mutants, coverage and a fault per review finding,
-the MIMD run at `RF_DEPTH` = 8 (DR-19), the constraints of both levels and
+(frozen, with the later changes of `runs/rtl_freeze.rst`), the bench with
+mutants, coverage and a fault per review finding, the MIMD run at `RF_DEPTH` = 8 (DR-19), the constraints of both levels and
 both modes, full scan at both levels with shift simulations, the floorplan
 with the plain cross of the specification and the fixed die outline, both
 levels routed to GDS, the whole sign-off run at both levels with its verdict
@@ -83,8 +84,13 @@ scripts.
 and 10 load misses, setup -2.912 ns and small hold misses, port skew and
 clock slew at two clock-tree leaves, all for an ECO with incremental global
 routing (the project's ECO cleared the slew misses and took setup to -0.828 ns in its own view, but its reroute of
-5,337 nets did not converge, `runs/top_route_4.rst`); the scan-port misses of
-flat timing in func; and two 'tool:' rows: sign-off's equiv and rtl checks
+5,337 nets did not converge, `runs/top_route_4.rst`). Of the 202 setup
+endpoints, the 18 into `u_issue.quad_op_data` start in line-unit state that
+commit 0e9e3da now registers beside the issue stage; the layout has not been
+rebuilt with it, and the next path into that register (-2.60 ns from
+`u_op_input.input_op` on the same database) and the other 184 endpoints are
+open (`runs/rtl_freeze.rst`). Also open are the scan-port misses of
+flat timing in func and two 'tool:' rows: sign-off's equiv and rtl checks
 compare the quads' `scan_in` pins, which scan stitching rewires, and
 `[[inserted]]` takes only the top's own ports, so the rewiring cannot be
 declared (stand-ins: gatesim on the final netlist, the top's shift
