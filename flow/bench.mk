@@ -141,7 +141,7 @@ bench-claim-fails: bench-claim
 	cp -r $(BENCH_PROJECT)/rtl $(CLAIM_WORK)/bad_rtl
 	patch -s -p2 -d $(CLAIM_WORK)/bad_rtl < $(CLAIM_TESTS)/urgency_without_accept.patch
 	$(call claim_build,bad,$(CLAIM_WORK)/bad_rtl)
-	-$(CLAIM_WORK)/bad/obj/check +seed=1 +cycles=$(CLAIM_CYCLES) +exact > $(CLAIM_WORK)/bad/exact.log 2>&1
+	-$(CLAIM_WORK)/bad/obj/check +seed=1 +cycles=$(CLAIM_CYCLES) > $(CLAIM_WORK)/bad/exact.log 2>&1
 	@grep -m 2 'MISMATCH' $(CLAIM_WORK)/bad/exact.log || true
 	@if grep -q '^claim-check: FAIL' $(CLAIM_WORK)/bad/exact.log && grep -q 'MISMATCH' $(CLAIM_WORK)/bad/exact.log \
 		&& grep -q '^claim-check: [0-9]* cycles' $(CLAIM_WORK)/bad/exact.log; then \

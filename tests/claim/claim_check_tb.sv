@@ -290,6 +290,8 @@ module claim_check_tb;
     if (below(2000) == 0) new_phase();
 
     // operation head, held until it issues
+    // A head held for STUCK_LIMIT cycles is replaced, because a WAIT_LINE or
+    // WAIT_SENT may wait for a line that the random traffic never completes.
     if (!head_valid || a_head_issue || stuck > STUCK_LIMIT) begin
       stuck = 0;
       head_valid <= below(100) >= gap_share;
