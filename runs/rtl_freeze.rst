@@ -62,7 +62,6 @@ After the freeze
   of the pending list). Functional behaviour is unchanged, since a quad's
   flip-flops take their scan input only while ``scan_en`` is high (run record
   "vpu_top: full scan through the quads", section "Quad chains in the RTL").
-=======
 
 - Commits 0e9e3da and cd46d98 change the issue stage and the line units, so
   that the broadcast register's load no longer depends on line-unit state in
