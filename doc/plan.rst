@@ -488,6 +488,14 @@ That first outline placed but did not route. Global placement reported a
 congestion of 1.37, and global routing overflowed on met2 and met4 over the
 register files and multipliers with every layer adjustment tried. The quad is
 now sized at 42% (475.7 x 947.4 um), where global routing has no overflow.
+After the freeze we tried recipes that map closer to 16,000 cells (runs record
+"vpu_quad: synthesis recipes at 50%"). ABC's delay script without the
+full-adder map gives 17,538 cells with Brent-Kung carries and meets timing at
+placement, but at 50% it overflows in the same spots, over the register
+files, which every recipe maps to the same flip-flops and read multiplexers.
+The full-adder map brings the count to 15,459 and misses timing by 3 ns. So
+the planned size stays at about 32,000 cells in the flow's recipe, and the
+quad at 42%.
 Two such quads stacked with their channel need about 1,915 um of the 1,930 um
 above the south strip, so the top's floorplan and the die outline are derived
 again before RTL freeze.
