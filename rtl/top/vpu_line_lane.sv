@@ -1,4 +1,8 @@
 // Row buffers and SRAM port multiplexer beside one quad's SRAM pair
+// Synthesis keeps each lane whole. Its line port registers are equal in all four
+// lanes, and flattened they were merged into one copy that drove all eight
+// SRAMs' port multiplexers from one place.
+(* keep_hierarchy *)
 module vpu_line_lane #(
   parameter int QUAD = 0
 ) (
