@@ -58,7 +58,7 @@ export PRE_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
 # Left to itself, buffer_ports picks clkdlybuf4s15_1, a delay cell of 0.5 ns, for every port.
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/connect.tcl
-export POST_RESIZE_TCL = $(COMMON_FLOW)/connect.tcl
+export POST_RESIZE_TCL = $(QUAD_FLOW)/port_diodes.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(QUAD_FLOW)/place_repair.tcl
 
