@@ -94,6 +94,8 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/connect.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+# tree.tcl puts a tap at each region of registers and sets CTS_ARGS to build
+# below the taps; cts.tcl buffers the trunk and balances the regions.
 export PRE_CTS_TCL = $(TOP_FLOW)/tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -115,13 +117,11 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/routed.tcl
 # Antennas: the stock repair after global routing inserted 3,509 diodes and
 # then rerouted them incrementally for over 40 minutes without ending, and the
 # repair after detailed routing placed 3,904 diodes on 1,353 nets, whose
-# reroute restarted from 36,580 violations (runs/top_route_3.rst). Each macro
-# input now gets a diode before global routing (flow/vpu_top/diodes.tcl). With
-# those, the repair after global routing still found 1,135 nets, put jumpers
-# on 555 and 1,854 diodes on the rest, and its incremental reroute again ran
-# over 35 minutes without ending (runs/top_route_4.rst). So both stock repairs
-# stay off, and the ECO on the routed database (make vpu_top-eco) repairs what
-# is left, with every other cell locked while the diodes are legalised.
+# reroute restarted from 36,580 violations (runs/top_route_3.rst). Each SRAM
+# input and each input port now gets a diode before global routing
+# (flow/vpu_top/diodes.tcl), and the quads protect their own inputs. What is
+# left is repaired after global routing with jumpers first, then diodes
+# (flow/vpu_top/routed.tcl), both with a 10% margin, so the stock repairs stay off.
 export TOP_MACRO_DIODES ?= 1
 export SKIP_ANTENNA_REPAIR ?= 1
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1

@@ -10,12 +10,38 @@ set clock_x [ord::dbu_to_microns [expr {([$clock_pin_box xMin] + [$clock_pin_box
 insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net clk -location [list $clock_x 12.0] \
   -buffer_name clkbuf_root -net_name clknet_root
 
+# Trunk
+# From the root buffer to the region taps (tree.tcl) in runs of at most 1 mm,
+# at twice the width and spacing on met3 and met4 so that it keeps its delay
+# through routing.
+repair_clock_nets -max_wire_length 1000
+
+proc trunk_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clktap_* [$inst getName]]} continue
+    if {[string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} {
+      lappend nets {*}[trunk_nets [[$inst findITerm X] getNet]]
+    }
+  }
+  return $nets
+}
+set root_buffer [[lindex [[$block findNet clk] getITerms] 0] getInst]
+set trunk [trunk_nets [[$root_buffer findITerm X] getNet]]
+create_ndr -name clock_trunk -spacing {met3:met4 *2} -width {met3:met4 *2}
+foreach net $trunk {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "Clock trunk: [llength $trunk] nets with the trunk rule"
+
 # SRAM clock pins and read clock gates
 # Each goes onto the nearest leaf buffer of the register tree, so that the SRAM
 # and its read register are clocked with the registers that drive and catch them.
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[string match "clkbuf_leaf_*_clk_regs" [$inst getName]]} {
+  if {[string match "clkbuf_leaf_*_clk_*" [$inst getName]] && ![string match "*_clk_quads" [$inst getName]]} {
     lappend leaves $inst
   }
 }
@@ -33,7 +59,13 @@ foreach pin $::clock_pins_off {
       set best_distance $distance
     }
   }
-  set net [[$best findITerm X] getNet]
+  # A read clock gate and the buffers behind it take about 0.6 ns, so the gate
+  # hangs one level above the leaf, on the leaf's input net.
+  if {[string match "*.u_read_gate.*" [[$pin getInst] getName]]} {
+    set net [[$best findITerm A] getNet]
+  } else {
+    set net [[$best findITerm X] getNet]
+  }
   $pin connect $net
   set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
   puts [format "%s on %s, %.1f um away" $pin_name [$net getName] [ord::dbu_to_microns $best_distance]]
@@ -74,6 +106,47 @@ foreach inst [$block getInsts] {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name clkbuf_read_${label}_[expr {$first / 8}] -net_name clknet_read_${label}_[expr {$first / 8}]
   }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Region balance
+# The south strip lies next to the clock pin, and its registers were clocked
+# about 3 ns before those of the logic channels, which the line units and the
+# issue stage join. Delay cells ahead of an early region's tap bring its mean
+# arrival at the slow corner within 0.15 ns of the latest region's: a
+# clkdlybuf4s50 (about 0.9 ns) while more than 1 ns is missing, then clkbuf_2.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc region_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set region_means [dict create]
+dict for {region pins} $::clock_region_pins {
+  if {$region ne "quads"} { dict set region_means $region [region_mean $pins] }
+}
+set target [tcl::mathfunc::max {*}[dict values $region_means]]
+dict for {region mean} $region_means {
+  set tap [$block findInst [dict get $::clock_tap_names $region]]
+  set location [$tap getLocation]
+  set delays 0
+  while {$target - $mean > 0.15 && $delays < 24} {
+    set cell [expr {$target - $mean > 1.0 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_2"}]
+    insert_buffer -buffer_cell $cell -net [[[$tap findITerm A] getNet] getName] \
+      -load_pins [get_pins [$tap getName]/A] \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [expr {[lindex $location 1] + 2720 * ($delays + 1)}]]] \
+      -buffer_name clkdelay_$region -net_name clknet_delay_$region
+    estimate_parasitics -placement
+    set mean [region_mean [dict get $::clock_region_pins $region]]
+    incr delays
+  }
+  puts [format "Clock region %s: mean arrival %.3f ns against %.3f, %d delay cells" $region $mean $target $delays]
 }
 detailed_placement
 estimate_parasitics -placement

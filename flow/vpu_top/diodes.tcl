@@ -1,9 +1,12 @@
-# vpu_top: one antenna diode beside each input pin of the quads and SRAMs,
-# before global routing.
+# vpu_top: one antenna diode beside each input pin of the SRAMs and at each
+# input port, before global routing.
 #
-# The quad abstract and the SRAM view carry only the gate area that
-# flow/vpu_top/rules.mk adds (0.06 um2 a pin), so a net of a few hundred
-# microns into a macro breaks the side-area ratio. The first detailed route
+# The SRAM view carries only the gate area that flow/vpu_top/rules.mk adds
+# (0.06 um2 a pin), so a net of a few hundred microns into it breaks the
+# side-area ratio. The quads protect their own inputs (a diode at each pin,
+# declared in the top's copy of their LEF), so they get none here. Nets from
+# the input ports run up to 3 mm to their first gate, and the chip's pads
+# are not part of this block. The first detailed route
 # left 1,353 nets over it (runs/top_route_3.rst) against 1,196 macro inputs;
 # the repair after detailed routing then placed 3,904 diodes and its reroute
 # restarted from 36,580 violations. A diode placed here is routed with the
@@ -32,7 +35,7 @@ foreach inst [$block getInsts] {
 
 set count 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} { continue }
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "vpu_quad"} { continue }
   set box [$inst getBBox]
   set mx0 [$box xMin]; set my0 [$box yMin]; set mx1 [$box xMax]; set my1 [$box yMax]
   foreach iterm [$inst getITerms] {
@@ -59,7 +62,22 @@ foreach inst [$block getInsts] {
     [$diode findITerm DIODE] connect $net
   }
 }
-puts "diodes.tcl: $count diodes at macro inputs"
+puts "diodes.tcl: $count diodes at SRAM inputs"
+
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk host_clk}} { continue }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set px [expr {max([$core xMin], min(([$pin xMin] + [$pin xMax]) / 2, [$core xMax] - 2000))}]
+  set py [expr {max([$core yMin], min(([$pin yMin] + [$pin yMax]) / 2, [$core yMax] - 3000))}]
+  set diode [odb::dbInst_create $block $diode_master "ANTENNA_port_[incr ports]"]
+  $diode setLocation $px $py
+  $diode setPlacementStatus PLACED
+  [$diode findITerm DIODE] connect $net
+}
+puts "diodes.tcl: $ports diodes at input ports"
 global_connect
 detailed_placement
 foreach inst $locked {

@@ -15,11 +15,52 @@ foreach strip $::lane_strips {
     [ord::microns_to_dbu $right] [ord::microns_to_dbu [expr {$top + 2.72}]]
   set group [odb::dbGroup_create $region lane$quad]
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && [string match "u_lane$quad.*" [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "FIRM" && [string match "u_lane$quad/*" [$inst getName]]} {
       $inst setPlacementStatus PLACED
       $group addInst $inst
     }
   }
   puts "Fence lane$quad: [llength [$group getInsts]] registers"
 }
+# Broadcast register
+# The issue stage loads it from the operation input in the same cycle, so it
+# is fenced beside the rest of the issue stage in the south strip. Left free,
+# the four quads it feeds pulled it to the centre of the quad group, 0.9 mm
+# from the issue logic (runs/rtl_freeze.rst).
+set issue_x 0.0
+set issue_y 0.0
+set issue_cells 0
+set broadcast {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match "u_issue.*" $name]} continue
+  if {[string match "u_issue.quad_op_*" $name]} {
+    lappend broadcast $inst
+    continue
+  }
+  set location [$inst getLocation]
+  set issue_x [expr {$issue_x + [lindex $location 0]}]
+  set issue_y [expr {$issue_y + [lindex $location 1]}]
+  incr issue_cells
+}
+set issue_x [expr {$issue_x / $issue_cells}]
+set issue_y [expr {$issue_y / $issue_cells}]
+set half_width [ord::microns_to_dbu 75.0]
+set half_height [ord::microns_to_dbu 13.6]
+set region [odb::dbRegion_create $block broadcast]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {int($issue_x) - $half_width}] [expr {int($issue_y) - $half_height}] \
+  [expr {int($issue_x) + $half_width}] [expr {int($issue_y) + $half_height}]
+set group [odb::dbGroup_create $region broadcast]
+foreach inst $broadcast {
+  $group addInst $inst
+  $inst setLocation [expr {int($issue_x)}] [expr {int($issue_y)}]
+}
+puts [format "Fence broadcast: %d registers at %.1f %.1f" [llength $broadcast] \
+  [ord::dbu_to_microns $issue_x] [ord::dbu_to_microns $issue_y]]
+
+foreach flop $::read_registers {
+  $flop setPlacementStatus PLACED
+}
+
 source $::env(TOP_FLOW)/scan.tcl

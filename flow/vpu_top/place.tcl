@@ -68,8 +68,8 @@ foreach side {west east} {
 # diverged. Instead the registers are set out in the strip and held FIRM
 # through global placement, and lanes.tcl then fences them there for
 # legalisation. Only registers keep their lane's name after synthesis.
-# Synthesis merges the line port registers that are equal in all lanes into one
-# copy, which serves all eight SRAMs and stays free.
+# Each lane is kept whole in synthesis (vpu_line_lane), so its names carry a
+# slash after the lane.
 #
 # Row registers of SRAM s sit below the middle of the gap at its dout1 edge,
 # beat registers above the middle of the gap at its din0 edge, five to a row
@@ -106,7 +106,7 @@ for {set quad 0} {$quad < 4} {incr quad} {
       in_row [expr {$sram_bottom - $sram_gap / 2.0}] 1]
     foreach {kind start direction} $groups {
       set members {}
-      set pattern [format {^u_lane%d\.%s\[(\d+)\]\[(\d+)\]} $quad $kind]
+      set pattern [format {^u_lane%d[./]%s\[(\d+)\]\[(\d+)\]} $quad $kind]
       foreach inst [$block getInsts] {
         if {[regexp $pattern [string map {\\ ""} [$inst getName]] -> buffer bit]
             && $bit >= $low && $bit <= $high} {
@@ -128,7 +128,7 @@ for {set quad 0} {$quad < 4} {incr quad} {
       }
     }
   }
-  set write_flag [$block findInst "u_lane$quad.line_write\$_DFF_PN0_"]
+  set write_flag [$block findInst "u_lane$quad/line_write\$_DFF_PN0_"]
   if {$write_flag ne "NULL"} {
     set x [expr {$left + 2 * 12.42}]
     set y [expr {$core_lly + round(($sram_bottom - $sram_gap / 2.0 - $core_lly) / $row_height) * $row_height}]
@@ -139,3 +139,31 @@ for {set quad 0} {$quad < 4} {incr quad} {
   puts [format "Lane %d registers set out in %.2f %.2f %.2f %.2f" $quad $left $strip_bottom \
     [expr {$left + $lane_width}] $strip_top]
 }
+
+# SRAM read registers
+# Each read register sits just beyond its dout1 pin, in the gap above its SRAM
+# or, for the top SRAM of a column, in the row strip. Left to the placer, those
+# of the top SRAMs drifted towards the logic channel and loaded dout1 past its
+# limit (DR-12). They are held FIRM through global placement and released with
+# the lane registers (lanes.tcl).
+set ::read_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_NAME)} continue
+  set sram [string map {.u_macro ""} [$inst getName]]
+  set top [ord::dbu_to_microns [[$inst getBBox] yMax]]
+  set row [expr {ceil(($top + 4.0 - $core_lly) / $row_height) + 1}]
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set flop [$block findInst "$sram.read_data\[$bit\]\$_DFF_P_"]
+    if {$flop eq "NULL"} {
+      error "place.tcl: no read register $sram.read_data\[$bit\]"
+    }
+    set pin [[$inst findITerm "dout1\[$bit\]"] getBBox]
+    set x [expr {round(([ord::dbu_to_microns [$pin xMin]] - 4.0) / $site_width) * $site_width}]
+    set y [expr {$core_lly + ($row + $bit % 2) * $row_height}]
+    $flop setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $flop setOrient [expr {int($row + $bit % 2) % 2 ? "MX" : "R0"}]
+    $flop setPlacementStatus FIRM
+    lappend ::read_registers $flop
+  }
+}
+puts "SRAM read registers set out at their dout1 pins: [llength $::read_registers]"

@@ -43,9 +43,12 @@ $(TOP_VIEWS)/$(TOP_SRAM)_TT_1p8V_25C.lib: $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_TT_1p8
 	mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+# Every quad input but clk has a diode_2 at its pin inside the quad
+# (flow/vpu_quad/port_diodes.tcl), whose diffusion area the copy declares.
 $(TOP_VIEWS)/vpu_quad.lef: $(TOP_QUAD_VIEWS)/vpu_quad.lef
 	mkdir -p $(@D)
-	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+	awk '/^ *PIN / { pin = $$2 } { print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;"; \
+	  if (pin != "clk") print "      ANTENNADIFFAREA 0.4347 ;" }' $< > $@
 
 vpu_top-views: $(TOP_VIEWS)/$(TOP_SRAM).lef $(TOP_VIEWS)/$(TOP_SRAM)_TT_1p8V_25C.lib $(TOP_VIEWS)/vpu_quad.lef
 

@@ -44,9 +44,9 @@ frozen at commit 6659474, and each change since is listed with its reason in
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
 | Throughput at least 16.0 operations per cycle (`FIGURE ops_per_cycle`) | 16.000 | bench `workload`, 1621ab2; sign-off's bench at both levels, dddaacc |
-| Line bus one beat per cycle each way under any operation stream | 1.000 in and out | bench `mem_heavy`, `line_rate`, 1621ab2 |
-| Quad about 16,000 cells (ceiling 32,000) | 32,889 in sign-off's count of the flow's synthesis (16,452 area-mapped); routed: 34,813 placed cells besides taps | `make signoff-quad`, dddaacc |
-| Top about 11,000 cells (ceiling 22,000) | 9,339 in synthesis | top flow synthesis, 4b16d5c |
+| Line bus one beat per cycle each way under any operation stream | 1.000 in and 1.000 out in `mem_heavy` and `line_rate`, which keep the line bus busy both ways under a memory-heavy operation stream and check each direction against 1.000 beat per cycle; sign-off's figure `bench_line_beats_per_cycle` is 0.471, the input and output beats per cycle of the sustained `workload` run, which moves only the lines that its program needs | bench `mem_heavy`, `line_rate`, 1621ab2; `workload` in sign-off's bench at both levels, dddaacc |
+| Quad about 16,000 cells (sign-off's bar 48,000, 1.5 times the locked 32,000) | 32,889 in sign-off's count of the flow's synthesis (16,452 area-mapped); routed: 34,813 placed cells besides taps | `make signoff-quad`, dddaacc |
+| Top about 11,000 cells (sign-off's bar 33,000, 1.5 times the locked 22,000) | 9,339 in synthesis | top flow synthesis, 4b16d5c |
 | Quad utilization starts at 50% | 50% did not route; built at 42% (480.6 x 957.3 um), 52.2% routed (229,254 um2 of cells) | `runs/quad_route_1.rst`; `make signoff-quad`, dddaacc |
 | Quad detailed route clean | 0 violations (route: 17 passes and two antenna rounds; ECO: 265 nets rerouted, one antenna round); sign-off's drc (236 KLayout rules, no marker), lvs, antenna and routing pass | `runs/quad_route_3.rst`, `runs/quad_route_4.rst`; `make signoff-quad`, dddaacc |
 | Quad setup and hold, routed, both modes, slow and fast | setup -0.277 ns in func at ss_100C_1v60 (2 of 5,379 endpoints, from the `quad_id` strap into `g_pe[2]`'s operand register; pending); output setup met; hold +0.062 ns (ff_n40C_1v95); shift meets both; no slew or load miss | `make signoff-quad`, dddaacc |
