@@ -5,8 +5,10 @@ source $::env(COMMON_FLOW)/padding.tcl
 # Layer adjustments
 # Overflow was all vertical, around the register files and multipliers, so met2
 # and met4 keep nearly all their tracks. met1 holds the rails and the pin access
-# and is reduced most. met3 is half empty either way.
+# and is reduced most. met3 is under a third used, and with the port diodes
+# 8 of the 12 units left over were on met3 beside the clock pin, so it keeps
+# 95% of its tracks.
 set_global_routing_layer_adjustment met1 0.4
 set_global_routing_layer_adjustment met2 0.1
-set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.0

@@ -147,16 +147,23 @@ for {set quad 0} {$quad < 4} {incr quad} {
 # limit (DR-12). They are held FIRM through global placement and released with
 # the lane registers (lanes.tcl).
 set ::read_registers {}
+set read_flops [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^(u_sram_\d_\d)\.read_data\[(\d+)\]} $name -> sram bit]} {
+    dict set read_flops $sram $bit $inst
+  }
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SRAM_NAME)} continue
   set sram [string map {.u_macro ""} [$inst getName]]
   set top [ord::dbu_to_microns [[$inst getBBox] yMax]]
   set row [expr {ceil(($top + 4.0 - $core_lly) / $row_height) + 1}]
   for {set bit 0} {$bit < 32} {incr bit} {
-    set flop [$block findInst "$sram.read_data\[$bit\]\$_DFF_P_"]
-    if {$flop eq "NULL"} {
+    if {![dict exists $read_flops $sram $bit]} {
       error "place.tcl: no read register $sram.read_data\[$bit\]"
     }
+    set flop [dict get $read_flops $sram $bit]
     set pin [[$inst findITerm "dout1\[$bit\]"] getBBox]
     set x [expr {round(([ord::dbu_to_microns [$pin xMin]] - 4.0) / $site_width) * $site_width}]
     set y [expr {$core_lly + ($row + $bit % 2) * $row_height}]
