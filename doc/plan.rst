@@ -407,6 +407,86 @@ change. The first budgets are these.
      -
      - Meets the other quads' clock pins at the group centre
 
+The budgets were revised once, from flat timing of the routed levels with
+sign-off's extraction (``make flat-timing`` on the databases of commit
+73d2188, before the quad was rebuilt). The outside delay is the latest
+arrival at a quad pin of the group, or the latest required time at an output
+pin, counted from the mean clock arrival at the quad's registers, over all
+four quads at ss_100C_1v60. The revised set is in force, and the quad
+constraint set keeps the first one beside it (``QUAD_BUDGETS=first``).
+
+.. list-table:: Quad interfaces, first and revised budgets
+   :header-rows: 1
+   :widths: 18 10 24 10 38
+
+   * - Ports
+     - First
+     - Flat timing, routed levels
+     - Revised
+     - Reason
+   * - ``op_valid``, ``op_data``
+     - 4.0 ns
+     - 7.030 ns outside (``u_quad3``)
+     - 7.5 ns
+     - The broadcast register feeds four quads, and its wire to the farthest
+       quad took 3 ns more than its share. The quad registers the operation
+       at its pins, so 4.5 ns inside is ample.
+   * - ``ctl_mimd``, ``ctl_halt``, ``ctl_circuit``
+     - 4.0 ns
+     - 7.467 ns outside, +0.419 ns slack (``u_quad3`` ``ctl_mimd``, the
+       worst top-to-quad path)
+     - 5.5 ns
+     - The mode and halt registers sit in the south strip. The quad's halt
+       path into the core's pipeline needs about 6.1 ns inside, so the quad
+       cannot take the whole measured delay. The top must deliver ``ctl_*``
+       within 5.5 ns, which flat timing checks.
+   * - ``rst_n``
+     - 4.0 ns
+     - 3.630 ns outside
+     - 4.0 ns
+     - Unchanged, within its budget
+   * - ``mem0_rdata``, ``mem1_rdata``
+     - 3.5 ns
+     - 3.160 ns outside
+     - 3.5 ns
+     - Unchanged, within its budget
+   * - ``mem0_*``, ``mem1_*`` outputs
+     - 5.0 ns
+     - 3.414 ns outside
+     - 5.0 ns
+     - Unchanged, within its budget. The SRAM's setup is an estimate (see
+       `SRAM read half cycle`_), so the margin stays.
+   * - ``st_halted``, ``st_trap``, ``st_busy``
+     - 4.0 ns
+     - 6.126 ns outside
+     - 6.5 ns
+     - The status registers in the south strip are far from the upper quads.
+       The quad drives ``st_*`` from registers, so 5.5 ns inside is ample.
+   * - ``quad_id``
+     - 1.0 ns
+     - No timed path in the revised set (8 tie cells)
+     - Setup not timed, hold kept
+     - A strap tied to constants, so it never switches. The bench asserts
+       that it holds from reset on, and flat timing checks that the tie
+       cells start no timed path.
+   * - ``scan_*``
+     - 40%
+     - Func: -1.043 ns hold from ``scan_in[1]``, -1.403 ns setup into
+       ``scan_out[1]`` (first set); +0.567 ns and +2.591 ns after the change
+     - 40%
+     - Unchanged in shift. In func the top holds ``scan_en`` low, so the
+       chains never shift. The top's ``scan_out`` setup is not timed in func
+       (the bench asserts ``scan_en`` low while ``scan_mode`` is low), and
+       head lockups at the top give the hold.
+   * - Ring A, ring B
+     - 8.0 ns
+     - +4.514 ns setup, +0.661 ns hold on the hops
+     - 8.0 ns
+     - Fixed
+
+The record of the revision, with excerpts of the reports, is the run record
+"Quad budgets, revised once".
+
 Floorplan
 ---------
 

@@ -43,18 +43,18 @@ foreach inst [$block getInsts] {
   set issue_y [expr {$issue_y + [lindex $location 1]}]
   incr issue_cells
 }
-set issue_x [expr {$issue_x / $issue_cells}]
-set issue_y [expr {$issue_y / $issue_cells}]
+set issue_x [expr {int($issue_x / $issue_cells)}]
+set issue_y [expr {int($issue_y / $issue_cells)}]
 set half_width [ord::microns_to_dbu 75.0]
 set half_height [ord::microns_to_dbu 13.6]
 set region [odb::dbRegion_create $block broadcast]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {int($issue_x) - $half_width}] [expr {int($issue_y) - $half_height}] \
-  [expr {int($issue_x) + $half_width}] [expr {int($issue_y) + $half_height}]
+odb::dbBox_create $region [expr {$issue_x - $half_width}] [expr {$issue_y - $half_height}] \
+  [expr {$issue_x + $half_width}] [expr {$issue_y + $half_height}]
 set group [odb::dbGroup_create $region broadcast]
 foreach inst $broadcast {
   $group addInst $inst
-  $inst setLocation [expr {int($issue_x)}] [expr {int($issue_y)}]
+  $inst setLocation $issue_x $issue_y
 }
 puts [format "Fence broadcast: %d registers at %.1f %.1f" [llength $broadcast] \
   [ord::dbu_to_microns $issue_x] [ord::dbu_to_microns $issue_y]]
