@@ -705,45 +705,58 @@ meets the other three at the centre of the group.
 Budgets
 ~~~~~~~
 
-The quad's budgets count from the mean clock arrival at its own registers,
-which run C puts at 3.511 ns at ss_100C_1v60, 1.912 ns at tt_025C_1v80 and
-1.236 ns at ff_n40C_1v95 (clock skew 0.342 ns, port skew 0.168 ns against a
-limit of 0.3 ns). Minimum delays are 0 ns, inputs are driven by a ``buf_2``
-and outputs loaded with 20 fF. These are the budgets of the constraint set as
-it stands.
+The quad's budgets count from the mean clock arrival at its own registers.
+Minimum delays are 0 ns, inputs are driven by a ``buf_2`` and outputs loaded
+with 20 fF. The constraint set holds two budget sets. The revised one is in
+force, and ``QUAD_BUDGETS=first`` selects the first one, which was derived
+from the floorplan.
 
 .. list-table:: ``vpu_quad`` budgets outside the quad
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 15 15 40
 
    * - Ports
-     - Budget
+     - First
+     - Revised, in force
      - Reason
    * - ``ring_a_*``, ``ring_b_*``
+     - 8.0 ns in, 8.0 ns out
      - 8.0 ns in, 8.0 ns out
      - Fixed by the specification and never moved at a rebudget
    * - ``op_valid``, ``op_data``
      - 4.0 ns in
-     - Up to about 1.5 mm of repeated wire from the issue register in the
-       south strip
-   * - ``ctl_*``, ``rst_n``
+     - 7.5 ns in
+     - The broadcast register feeds all four quads from the south strip,
+       and the quad registers the operation at its pins
+   * - ``ctl_*``
      - 4.0 ns in
-     - Registers and the reset synchronizer in the south strip
+     - 5.5 ns in
+     - ``ctl_halt`` enters the core's next-state logic, which needs about
+       6.1 ns inside the quad
+   * - ``rst_n``
+     - 4.0 ns in
+     - 4.0 ns in
+     - The reset synchronizer in the south strip, within budget
    * - ``quad_id``
      - 1.0 ns in
-     - A strap that never switches, which steers the boundary switch into
-       the ring outputs and gets what the switch leaves beside the ring's
-       8.0 ns
+     - setup not timed
+     - A strap tied to constants at the top, so it never switches (hold is
+       still checked)
    * - ``mem0_rdata``, ``mem1_rdata``
+     - 3.5 ns in
      - 3.5 ns in
      - From the top's read register beside the SRAM
    * - ``mem0_*``, ``mem1_*`` outputs
      - 5.0 ns out
+     - 5.0 ns out
      - Channel wire, the top's port multiplexer and the SRAM's setup
    * - ``st_*``
      - 4.0 ns out
-     - To the status registers in the south strip
+     - 6.5 ns out
+     - To the status registers in the south strip, driven from registers
+       inside the quad
    * - ``scan_*``
+     - 40% of the period
      - 40% of the period
      - As at the top
 

@@ -23,8 +23,13 @@ proc scan_loads {net} {
   return $loads
 }
 
+# Delay buffers count too: synthesis may leave a clkdlybuf4s15 on a scan port.
 proc scan_is_buffer {inst} {
-  return [string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  foreach pattern {*buf_* *clkdlybuf* *dlygate* *dlymetal*} {
+    if {[string match sky130_fd_sc_hd__$pattern $master]} { return 1 }
+  }
+  return 0
 }
 
 # Clock port and polarity behind a clock pin, through buffers, inverters and clock gates
