@@ -259,6 +259,150 @@ A second reading of the plan found five more cases.
      - Top IR-drop check
      - in place; not yet run
 
+Findings on the changed claim timing
+-----------------------------------
+
+Commits 0e9e3da and cd46d98 moved the line units' urgency into issue-stage
+registers and the line counts into the issue stage (runs/rtl_freeze.rst). The
+review of the changed claim timing was done by a reviewer who had no part in
+the change, given the requirements, the changed plan and the interface
+specification but not the RTL. It gave ten cases. Each was then read against
+the RTL and run as a directed case of ``make bench-review``
+(``tb/line_claim_tb.sv``), which drives ``vpu_top`` at its pins and checks the
+issue order, the SRAM ports, the row buffers, the data of every line and the
+line rates. Where the RTL already does what the case needs, the plan now says
+how (section Line-transfer unit), and ``make bench-review-fails`` shows that
+the run fails on a copy of the RTL with the patch from ``tests/review``
+named in the row. The RTL is frozen, so faults stay open. The run record is
+runs/claim_review.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 17 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-25
+     - serious
+     - A claim holds the head in cycle *t*, but ``op_ready`` for cycle *t*
+       was loaded before the claim was known, so the next operation is
+       transferred at *t* + 1 and overwrites the held one.
+     - None needed. The operation input has a skid register: the held head
+       moves into it and ``op_ready`` falls until it is free. The plan now
+       describes it.
+     - ``bench-review`` run ``op_hold`` (63 holds, each with an operation
+       transferred)
+     - no fault; passes, fails with ``op_input_without_skid``
+   * - DR-26
+     - serious
+     - An output line starts with ``lout_ready`` low under a ``LOAD`` in
+       every cycle. The urgency stays high between claim and grant, the head
+       is held in four cycles running, and a fourth row is read into three
+       full row buffers.
+     - None needed. A hold leaves the edge four cycles ahead unreserved, so
+       the claim is not repeated before its grant. The issue stage takes the
+       output's answer for a grant, and the output asks only with a free row
+       buffer.
+     - ``bench-review`` run ``out_claim`` (2 claims, 3 rows read while no
+       beat could leave)
+     - no fault; passes, fails with ``out_urgency_without_grant``
+   * - DR-27
+     - minor
+     - Full-rate input under a ``LOAD`` in every cycle. The input urgency
+       stays high for three cycles after each claim, so the head is held 5
+       cycles in 12 instead of 3, and two grants find no complete row.
+     - None needed. The issue stage clears ``in_urgent`` after a grant, a
+       hold is not repeated before its grant, and a grant is given only to a
+       waiting row.
+     - ``bench-review`` run ``in_claim`` (95 holds for 96 rows at full rate,
+       32 for 32 rows with gaps in the line)
+     - no fault; passes, fails with ``in_urgency_after_grant``
+   * - DR-28
+     - serious
+     - Input and output are urgent in the same cycle. The held operation
+       frees one edge, the loser misses its deadline, and either a quad-0
+       input beat is overwritten or ``lout_valid`` falls for a cycle.
+     - None needed. Both units are granted the same edge, the input on port
+       0 and the output on port 1, and input slots and queued output slots
+       do not share rows.
+     - ``bench-review`` run ``both_urgent`` (26 claims with both urgent,
+       eight phases, no input stall and no output gap)
+     - no fault; passes, fails with ``one_access_per_edge``
+   * - DR-29
+     - serious
+     - Input lines of 17, 18 or 19 beats back to back under a ``LOAD`` in
+       every cycle. The short last row takes the second row buffer, and the
+       next line's first beat finds none free, because the row before it
+       claimed only when the short row arrived.
+     - None in the frozen RTL. ``lin_ready`` falls, so no beat is lost, but
+       the line bus pauses at each line end. The fix proposed in the review,
+       a third input row buffer with urgency counted per waiting row, has
+       not been tried.
+     - ``bench-review`` run ``short_in`` (15 stall cycles at 7 line ends)
+     - open; ``short_in`` fails
+   * - DR-30
+     - serious
+     - Queued output lines of five beats under a ``LOAD`` in every cycle. Each
+       line needs two rows for five beats, and the claims do not keep up.
+       With ``lout_ready`` low a row could also be read into a full buffer.
+     - None in the frozen RTL. A row is never read into a full buffer (the
+       output asks only with a free one, also with ``lout_ready`` random),
+       but the bus pauses. More row buffers alone cannot fix it: under a
+       ``LOAD`` in every cycle a claim frees at most one edge in three
+       cycles, and a five-beat line needs two rows in five cycles.
+     - ``bench-review`` run ``short_out`` (6 idle cycles in 20 beats)
+     - open; ``short_out`` fails
+   * - DR-31
+     - serious
+     - The last row of a line before a pause on the line bus never becomes
+       urgent, so it is never written, and a ``WAIT_LINE`` for that line waits
+       for ever.
+     - None needed. Every free edge is granted to a waiting row without a
+       claim. The plan now says so.
+     - ``bench-review`` run ``idle_row`` (``WAIT_LINE`` issued 4 cycles after
+       reaching the head, ``LIN_COUNT`` counts a line sent with no operation)
+     - no fault; passes, fails with ``grant_only_urgent_rows``
+   * - DR-32
+     - serious
+     - A row becomes urgent just as ``START`` issues. A free edge is granted
+       in the first MIMD cycle, and the row is written in MIMD mode.
+     - None needed. No edge is granted in MIMD mode or with ``START`` in the
+       issue register. The row waits in its buffer through the MIMD run.
+     - ``bench-review`` run ``start_grant`` (16 runs, 30 cycles with an
+       urgent row held back, no line access in MIMD mode)
+     - no fault; passes, fails with ``grants_in_mimd``
+   * - DR-33
+     - minor
+     - ``LOUT_BEATS`` is set to 0 while line 0 is leaving, and ``SEND_LINE``
+       1, ``WAIT_SENT`` 1 and stores to slot 0 follow. The zero-beat line is
+       counted before line 0 has left, and ``WAIT_SENT`` 1 passes.
+     - None in the frozen RTL. The zero-beat line is counted when it leaves
+       the queue, right after the grant of line 0's last row, while up to
+       three rows of line 0 are still buffered. Those rows have all been
+       read, so the stores do not change them, but ``LOUT_COUNT`` runs ahead.
+       Counting the zero-beat line after the earlier line's last beat would
+       fix it.
+     - ``bench-review`` run ``empty_line`` (``WAIT_SENT`` 1 issued 50 cycles
+       before line 0's last beat, with ``lout_ready`` low for 40 of them)
+     - open; ``empty_line`` fails
+   * - DR-34
+     - minor
+     - The output threshold of seven holds only if a row read at SRAM edge
+       *e* can leave at *e* + 4, and the plan gives no read path. One more
+       register leaves the bus idle one cycle in nine.
+     - None needed. The path is the shortest one, with a read register, a
+       row buffer and ``lout_data``, and the threshold leaves one cycle in
+       hand because it does not count the beat on ``lout_data``. The plan now
+       gives the path.
+     - ``bench-review`` run ``read_path`` (256 beats under a ``LOAD`` in
+       every cycle, no gap)
+     - no fault; passes, fails with ``read_registers_added`` (two more
+       registers); one more still passes
+
 Status notes
 ------------
 

@@ -231,18 +231,98 @@ per cycle in each direction whatever the operation stream does.
 
 The claim is timed as follows. Each line unit works out in cycle *t* - 1
 whether it will be urgent in cycle *t*, and the issue stage registers the
-answer. The output unit gives two answers, for a grant in cycle *t* - 1 and
-for none, and the issue stage keeps the one that applies. In cycle *t* an
-urgent unit claims when the SRAM edges at *t* + 2 and *t* + 3 are both
-reserved and the array is in SIMD mode with no ``START`` in the issue
-register. The issue stage then holds an operation at the head in cycle *t*
-that would reserve the edge at *t* + 4, and grants that edge to the unit in
-cycle *t* + 2. Without the reservations the unit is granted the edge at
-*t* + 2 or *t* + 3 directly. An input claim thus falls in exactly the cycle
-that the rule gives, and so does an output claim while ``lout_ready`` is high,
-because the look-ahead counts a beat that can leave as gone. While
-``lout_ready`` is low an output read can claim a cycle that the rule would
-have left to the array.
+answer (``in_urgent``, ``out_urgent``). In cycle *t* an urgent unit claims
+when the SRAM edges at *t* + 2 and *t* + 3 are both reserved and the array is
+in SIMD mode with no ``START`` in the issue register. The issue stage then
+holds an operation at the head in cycle *t* that would reserve the edge at
+*t* + 4. That edge is then free, and it is granted in cycle *t* + 2 like any
+free edge (below). A held operation reserves nothing, so in cycle *t* + 1 the
+edge at *t* + 4 is seen as unreserved and the claim is not made a second
+time before its grant. The input unit counts a beat that it places in cycle
+*t* - 1 in its answer, and the issue stage clears ``in_urgent`` after a
+grant, because the unit's answer for the next cycle is formed before it sees
+the grant. The output unit gives two answers, for a grant in cycle *t* - 1
+and for none, and the issue stage keeps the one that applies. An input claim
+thus falls in exactly the cycle that the rule gives, and so does an output
+claim while ``lout_ready`` is high, because the look-ahead counts a beat that
+can leave as gone. While ``lout_ready`` is low an output read can claim a
+cycle that the rule would have left to the array.
+
+Every free edge is granted, urgent or not. In each cycle *g* in which the
+edge at *g* + 2 is unreserved, the array is in SIMD mode and no ``START`` is
+in the issue register, the issue stage grants that edge to each unit that
+asks for it, and nothing is held for it. The input asks while a complete row
+(or the short last row of a line) is waiting or completes in cycle *g*. The
+output asks while a line is being read and one of its three row buffers is
+free, counting rows that have been granted and not yet drained, and its
+urgency needs a free buffer too, so a row is never read into a full one. A
+grant loads the line port registers beside each SRAM pair at edge *g* + 1,
+and the SRAMs take the access at edge *g* + 2. For example, the last row of a
+line before a pause on the line bus never becomes urgent. It is written at
+the first free edge, at the latest while a ``WAIT_LINE`` for that line holds
+the stream. A grant is always used, so a claim costs one held operation and
+is never wasted. Under a stream with a ``LOAD`` in every cycle, six 64-beat
+input lines at full rate (96 rows) held the stream 95 times.
+
+One SRAM edge can carry an input row write on port 0 and an output row read
+on port 1. When both units ask in the same cycle, both are granted the same
+edge, so the two directions never compete for a cycle. Their rows differ as
+long as software sends an input slot only after ``WAIT_LINE`` has seen its
+line, and releases it only after ``WAIT_SENT``. Because no grant is made from
+the cycle in which ``START`` is in the issue register, the last line access
+before a ``START`` falls before the array enters MIMD mode. A row still
+waiting stays in its buffer through the MIMD run and is written afterwards.
+
+A claim does not stop an operation that is already on its way. ``op_ready``
+for cycle *t* is loaded at edge *t*, before the issue stage sees the claim,
+so an operation can be transferred at edge *t* + 1 while the head is held.
+The operation input therefore has a skid register behind the input register.
+The held head moves into the skid register and stays the head, the new
+operation waits in the input register, and ``op_ready`` is low until the
+skid register is free again. ``op_ready`` is loaded high only when the
+register that would take the next operation will be free, so an accepted
+operation is never overwritten.
+
+An output row passes three registers between the SRAM and the pins (the read
+register, the output row buffer and ``lout_data``), so its first beat can be
+transferred four edges after the SRAM edge. With a claim in cycle *t*, the
+edges are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Edge
+     - Register
+     - Where it is placed
+   * - *t* + 3
+     - Line port registers, loaded by the grant in cycle *t* + 2
+     - Lane beside each SRAM pair
+   * - *t* + 4
+     - SRAM clock edge
+     - SRAM
+   * - *t* + 5
+     - Read register (``dout1``)
+     - Beside the SRAM's ``dout1`` pins
+   * - *t* + 6
+     - Output row buffer
+     - Lane beside each SRAM pair
+   * - *t* + 7
+     - ``lout_data``, through the beat multiplexer of the four lanes
+     - Output control
+   * - *t* + 8
+     - Earliest transfer at the pins
+     -
+
+The threshold of seven counts the beats in the row buffers after the beat
+that moves to ``lout_data`` in the claim cycle, so the beat on ``lout_data``
+and the moving one are not in it. With ``lout_ready`` high the claimed row
+reaches its buffer at *t* + 6 and its first beat is needed on ``lout_data``
+only at *t* + 8, which leaves one cycle in hand. Under a ``LOAD`` in every
+cycle the output kept one beat per cycle with one more register in this path,
+and with two more it was idle one cycle in nine. The path from the row
+buffers of the west lanes to ``lout_data`` is one cycle across the die, and
+its timing is part of the top's closure.
 
 Software orders the two streams. ``WAIT_LINE`` holds the stream until a line
 has arrived, ``RELEASE_LINE`` frees the oldest input slot once the array has

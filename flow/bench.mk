@@ -149,3 +149,73 @@ bench-claim-fails: bench-claim
 	else \
 		echo "bench-claim-fails: the late input urgency was not caught, see $(CLAIM_WORK)/bad/exact.log"; exit 1; \
 	fi
+
+# Directed claim cases
+# tb/line_claim_tb.sv drives vpu_top through the cases of the claim-timing
+# review (doc/design_review.rst, DR-25 to DR-34) and checks the issue order,
+# the SRAM ports, the row buffers and the line rates. A run passes only on its
+# own BENCH PASS line. Runs that show an open finding are expected to fail.
+REVIEW_WORK = $(BENCH_PROJECT)/build/review
+REVIEW_TESTS = $(BENCH_PROJECT)/tests/review
+REVIEW_CASES = op_hold out_claim in_claim both_urgent short_in short_out idle_row start_grant empty_line read_path
+REVIEW_BAD = op_input_without_skid:op_hold out_urgency_without_grant:out_claim in_urgency_after_grant:in_claim \
+	one_access_per_edge:both_urgent grant_only_urgent_rows:idle_row grants_in_mimd:start_grant \
+	read_registers_added:read_path
+
+$(REVIEW_WORK)/sram_model.v: $(RF8_SRAM)
+	@mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	@grep -q 'parameter VERBOSE = 0 ;' $@
+
+# $(call review_build,RUN FOLDER,RTL FOLDER), one shell command
+review_build = mkdir -p $(1) && verilator --binary -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	--Mdir $(1)/obj --top-module line_claim_tb -o bench \
+	$(REVIEW_WORK)/sram_model.v $(RF8_TESTS)/clock_gate_cell.sv \
+	$(2)/vpu_pkg.sv $(2)/lib/*.sv $(2)/quad/*.sv $(2)/top/*.sv \
+	$(BENCH_PROJECT)/tb/line_claim_tb.sv > $(1)/build.log 2>&1 \
+	|| { tail -20 $(1)/build.log; exit 1; }
+
+.PHONY: bench-review bench-review-fails
+
+bench-review: $(REVIEW_WORK)/sram_model.v
+	rm -rf $(REVIEW_WORK)/good
+	$(call review_build,$(REVIEW_WORK)/good,$(BENCH_PROJECT)/rtl)
+	@failed=""; \
+	for run in $(REVIEW_CASES); do \
+		log=$(REVIEW_WORK)/good/$$run.log; \
+		$(REVIEW_WORK)/good/obj/bench +verilator+seed+1 +case=$$run > $$log 2>&1; \
+		if grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH ERROR' $$log; then \
+			echo "bench-review: $$run passes"; \
+		else \
+			echo "bench-review: $$run FAIL, see $$log"; \
+			grep -m 3 '^BENCH' $$log; \
+			failed="$$failed $$run"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-review: FAIL:$$failed"; exit 1; fi; \
+	echo "bench-review: PASS, $(REVIEW_CASES)"
+
+# Each passing run on a copy of the RTL with its patch from tests/review. It
+# must end in BENCH FAIL with an error of its own and no watchdog.
+bench-review-fails: $(REVIEW_WORK)/sram_model.v
+	@failed=""; \
+	for pair in $(REVIEW_BAD); do \
+		patch=$${pair%%:*}; run=$${pair##*:}; \
+		work=$(REVIEW_WORK)/bad_$$patch; \
+		rm -rf $$work; mkdir -p $$work; \
+		cp -r $(BENCH_PROJECT)/rtl $$work/rtl; \
+		patch -s -p2 -d $$work/rtl < $(REVIEW_TESTS)/$$patch.patch || exit 1; \
+		$(call review_build,$$work,$$work/rtl); \
+		$$work/obj/bench +verilator+seed+1 +case=$$run > $$work/$$run.log 2>&1; \
+		if grep -q '^BENCH FAIL' $$work/$$run.log && grep -q '^BENCH ERROR' $$work/$$run.log \
+			&& ! grep -q 'watchdog' $$work/$$run.log; then \
+			echo "bench-review-fails: $$run with $$patch fails, as expected"; \
+			grep -m 1 '^BENCH ERROR' $$work/$$run.log; \
+		else \
+			echo "bench-review-fails: $$run with $$patch did not fail as expected, see $$work/$$run.log"; \
+			failed="$$failed $$patch"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-review-fails: FAIL:$$failed"; exit 1; fi; \
+	echo "bench-review-fails: PASS, every bad input caught"
