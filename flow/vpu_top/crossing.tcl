@@ -60,10 +60,13 @@ proc side_of {x left right} {
 }
 
 set crossing_nets {}
+set channel_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
   set driver ""
   set loads [dict create west {} east {} middle {}]
+  set beside [dict create west {} east {} middle {}]
+  set strips [dict create south {} north {}]
   set heights {}
   foreach pin [$net getITerms] {
     set box [$pin getBBox]
@@ -74,17 +77,41 @@ foreach net [$block getNets] {
       set driver [list $side $y]
     } else {
       dict lappend loads $side $pin
+      if {$y > $group_bottom && $y < $group_top} {
+        dict lappend beside $side $pin
+      } elseif {$side eq "middle"} {
+        dict lappend strips [expr {$y <= $group_bottom ? "south" : "north"}] $pin
+      }
       lappend heights $y
     }
   }
   if {$driver eq ""} continue
-  set driver_side [lindex $driver 0]
+  lassign $driver driver_side driver_y
   set west [dict get $loads west]
   set east [dict get $loads east]
   switch $driver_side {
     west { set crossing [expr {[llength $east] > 0}] }
     east { set crossing [expr {[llength $west] > 0}] }
     default { set crossing [expr {[llength $west] > 0 && [llength $east] > 0}] }
+  }
+  # A driver in the south or north strip with loads beside the quads on one
+  # side only. Its buffering otherwise runs up the plain cross and straight
+  # over a quad (the broadcast register after it was fenced in the south strip).
+  if {!$crossing && $driver_side eq "middle" && ($driver_y < $group_bottom || $driver_y > $group_top)} {
+    set strip [expr {$driver_y < $group_bottom ? "south" : "north"}]
+    foreach side {west east} {
+      if {[llength [dict get $beside $side]] > 0} {
+        lappend channel_nets [list [$net getName] $strip $side [dict get $beside $side]]
+      }
+    }
+  }
+  # The same the other way, from a channel beside the quads into a strip
+  if {$driver_side ne "middle" && $driver_y > $group_bottom && $driver_y < $group_top} {
+    foreach strip {south north} {
+      if {[llength [dict get $strips $strip]] > 0} {
+        lappend channel_nets [list [$net getName] $strip $driver_side [dict get $strips $strip]]
+      }
+    }
   }
   if {!$crossing} continue
   set median [lindex [lsort -real $heights] [expr {[llength $heights] / 2}]]
@@ -138,3 +165,17 @@ foreach crossing $crossing_nets {
   incr count
 }
 puts "Crossing repeaters: $count nets between the logic channels, $south_count below the quads and $north_count above"
+
+# One repeater at the crossing height in the channel beside the quads
+set channel_count 0
+foreach item $channel_nets {
+  lassign $item name strip side pins
+  set y [expr {$strip eq "south" ? $south_crossing : $north_crossing}]
+  set x [expr {$side eq "west" ? $west_x : $east_x}]
+  set buffer crossing_${count}_$side
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $name -load_pins [sta_pins $pins] \
+    -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net
+  incr count
+  incr channel_count
+}
+puts "Channel repeaters: $channel_count nets between a strip and one logic channel"

@@ -26,7 +26,8 @@ foreach strip $::lane_strips {
 # The issue stage loads it from the operation input in the same cycle, so it
 # is fenced beside the rest of the issue stage in the south strip. Left free,
 # the four quads it feeds pulled it to the centre of the quad group, 0.9 mm
-# from the issue logic (runs/rtl_freeze.rst).
+# from the issue logic (runs/rtl_freeze.rst). place.tcl holds it in the strip
+# through global placement.
 set issue_x 0.0
 set issue_y 0.0
 set issue_cells 0
@@ -45,14 +46,17 @@ foreach inst [$block getInsts] {
 }
 set issue_x [expr {int($issue_x / $issue_cells)}]
 set issue_y [expr {int($issue_y / $issue_cells)}]
-set half_width [ord::microns_to_dbu 75.0]
-set half_height [ord::microns_to_dbu 13.6]
+# A 150 x 27 um fence filled up once the antenna diodes came in, and the
+# legaliser could not place a broadcast register (DPL-0017).
+set half_width [ord::microns_to_dbu 120.0]
+set half_height [ord::microns_to_dbu 27.2]
 set region [odb::dbRegion_create $block broadcast]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {$issue_x - $half_width}] [expr {$issue_y - $half_height}] \
   [expr {$issue_x + $half_width}] [expr {$issue_y + $half_height}]
 set group [odb::dbGroup_create $region broadcast]
 foreach inst $broadcast {
+  $inst setPlacementStatus PLACED
   $group addInst $inst
   $inst setLocation $issue_x $issue_y
 }

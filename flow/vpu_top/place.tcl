@@ -174,3 +174,42 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SRAM read registers set out at their dout1 pins: [llength $::read_registers]"
+
+# Broadcast register
+# It feeds all four quads, so global placement pulled it to the centre of the
+# quad group, and its input cone followed it into the logic channels at mid
+# height. Fenced in the south strip only afterwards, it then had its D inputs
+# routed across a quad from there. It is held FIRM beside the operation link
+# through global placement, so that the cone stays in the south strip, and
+# lanes.tcl releases it into its fence.
+set op_x 0.0
+set op_pins 0
+foreach bterm [$block getBTerms] {
+  if {![string match "op_data*" [$bterm getName]]} continue
+  foreach bpin [$bterm getBPins] {
+    set op_x [expr {$op_x + [ord::dbu_to_microns [[$bpin getBBox] xMin]]}]
+    incr op_pins
+  }
+}
+if {$op_pins == 0} {
+  error "place.tcl: no op_data pins"
+}
+set op_x [expr {$op_x / $op_pins}]
+set ::broadcast_registers {}
+foreach inst [$block getInsts] {
+  if {[string match "u_issue.quad_op_*" [string map {\\ ""} [$inst getName]]]} {
+    lappend ::broadcast_registers $inst
+  }
+}
+set columns 13
+set first_row [expr {round(180.0 / $row_height)}]
+set index 0
+foreach flop $::broadcast_registers {
+  set x [expr {round(($op_x + ($index % $columns - $columns / 2) * 16.0) / $site_width) * $site_width}]
+  set row [expr {$first_row + 2 * ($index / $columns)}]
+  $flop setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$core_lly + $row * $row_height}]]
+  $flop setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  $flop setPlacementStatus FIRM
+  incr index
+}
+puts [format "Broadcast registers held beside the operation link: %d at x %.1f" $index $op_x]
