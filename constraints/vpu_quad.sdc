@@ -108,13 +108,16 @@ set_output_delay {*}$outside -min 0.0 $memory_outputs
 set control [get_ports {ctl_mimd ctl_halt ctl_circuit}]
 set_input_delay {*}$outside -max [dict get $budget control] $control
 set_input_delay {*}$outside -min 0.0 $control
-# quad_id is a strap that the top ties to constants, so it never switches and its
-# setup is not timed. The bench asserts that it holds its value from reset on,
-# and flat timing shows that the top's tie cells start no timed path. The hold
-# check stays, as on every clocked port.
+# quad_id is a strap that the top ties to constants, so it never switches. Its
+# paths get two cycles for setup, which keeps them constrained, and the hold
+# check stays at the launch edge. The bench asserts that quad_id holds its
+# value from reset on, and flat timing shows that the top's tie cells start no
+# timed path. A setup false path here made sign-off read the port as cut in
+# every mode.
 set_input_delay {*}$outside -max 1.0 [get_ports quad_id]
 set_input_delay {*}$outside -min 0.0 [get_ports quad_id]
-set_false_path -setup -from [get_ports quad_id]
+set_multicycle_path -setup 2 -from [get_ports quad_id]
+set_multicycle_path -hold 1 -from [get_ports quad_id]
 set status [get_ports {st_halted st_trap st_busy}]
 set_output_delay {*}$outside -max [dict get $budget status] $status
 set_output_delay {*}$outside -min 0.0 $status
