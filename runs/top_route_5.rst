@@ -115,3 +115,88 @@ The antenna repair after global routing (flow/vpu_top/routed.tcl: jumpers
 first, then diodes, three rounds) put 548 + 13 + 37 + 7 jumpers and
 3,031 + 734 + 347 diodes in T3 and left 17 nets over the limit in its own
 estimate. After detailed routing the flow's check found 89 nets (110 pins).
+
+ECO on T3
+---------
+
+The ECO on the routed database (``make vpu_top-eco TOP_ECO_REPAIR=1``) was
+first started in the flow's SDC mode and stopped, because there it worked on
+the ``scan_en`` paths above. In func mode (``VPU_MODE=func``) it read, with
+its own extraction:
+
+::
+
+  slow: worst setup slack -0.921 ns, worst hold slack 0.024 ns
+  fast: worst setup slack 0.119 ns, worst hold slack -0.005 ns
+  slew violations 630
+  capacitance violations 4
+
+It resized 359 cells and put 306 buffers on 449 nets for the slews, which
+took 2,812 nets off their wires, and its detailed route stopped at 70% of the
+first pass with 13,266 violations on a pin without access point
+(``u_line_out.beats_left[3]`` RESET_B, DRT-1231), the same error as in
+top_route_4.rst. The routed database of T3 is unchanged.
+
+The 634 slew misses of T3 at the slow corner, read with ``report_check_types``
+on the ECO's extraction, fall into three groups: 191 diode pins and 44
+broadcast-register D pins on nets from gates left 200 um from the registers
+(the fence had moved the registers to the centre of the issue stage after
+global placement, up to 2.0 ns), about 180 inputs and outputs of crossing
+repeaters at the ends of 1.1 mm wires under the quads (1.2 to 1.3 ns), and 20
+read-gate clock buffers.
+
+T4: fence in place, long wires cut
+----------------------------------
+
+T4 starts again at global placement with two changes: the broadcast fence is
+drawn around the registers where place.tcl held them (flow/vpu_top/lanes.tcl),
+and every wire over 700 um gets a repeater after the flow's resize
+(flow/vpu_top/resize.tcl). Global routing left 436 units (SRAM gaps 78,
+logic channels 91, strip above the columns 34), detailed routing reached 0
+violations in 9 passes and 20 minutes. The antenna repair after global
+routing needed 2,375 diodes instead of 4,112.
+
+.. list-table:: Routed, func, extracted (flow/common/eco_extract.tcl and the same
+   report as the ECO's)
+   :header-rows: 1
+
+   * - 
+     - T3
+     - T4
+   * - Setup, ss_100C_1v60
+     - -0.921 ns
+     - -1.493 ns, TNS -33.32 ns
+   * - Hold, ff_n40C_1v95
+     - -0.005 ns
+     - -0.023 ns
+   * - Slew misses, slow corner
+     - 630
+     - 156
+   * - Load misses, slow corner
+     - 4
+     - 0
+   * - Nets over the antenna ratio (flow's check)
+     - 89
+     - 59
+
+T4's worst setup paths end at ``u_line_out.lout_data``: the output line unit
+reads a row from the west lanes' row buffers and drives the east edge in one
+cycle, about 2.5 mm, and the repeaters every 700 um added to it::
+
+  u_line_out.lout_data[7]$_DFFE_PN0P_/D    14.89   16.39   -1.49 (VIOLATED)
+  u_line_out.lout_data[34]$_DFFE_PN0P_/D   14.92   16.05   -1.13 (VIOLATED)
+  u_line_out.lout_data[22]$_DFFE_PN0P_/D   15.25   16.28   -1.03 (VIOLATED)
+
+The committed flow is T4's. Its picture is ``doc/images/vpu_top_rebuilt_placed.png``
+and its congestion ``doc/images/vpu_top_rebuilt_congestion.png``.
+
+What is open
+------------
+
+Neither T3 nor T4 has a finish step or a sign-off run: the finish merges the
+quad's GDS, and the rebuilt quad did not route (quad_route_5.rst). The
+``lout_data`` path needs a register on its way across the die, or its
+repeaters sized for delay rather than slew. The ECO's pin-access stop is not
+understood. The flow still lets ``buffer_ports`` put a clkdlybuf4s15_1 delay
+cell on each of the top's 290 ports (the quad's flow chooses buf_4), which was
+seen in this run and not yet changed.

@@ -85,7 +85,7 @@ export PRE_RESIZE_TCL = $(TOP_FLOW)/crossing.tcl
 # repair after global routing (skipped below) is not needed.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-export POST_RESIZE_TCL = $(TOP_FLOW)/connect.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/resize.tcl
 # The detailed improver moves cells out of their fences, which fails the
 # placement check, so legalisation is the last placement step.
 export ENABLE_DPO = 0

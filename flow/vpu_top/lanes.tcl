@@ -24,44 +24,40 @@ foreach strip $::lane_strips {
 }
 # Broadcast register
 # The issue stage loads it from the operation input in the same cycle, so it
-# is fenced beside the rest of the issue stage in the south strip. Left free,
-# the four quads it feeds pulled it to the centre of the quad group, 0.9 mm
-# from the issue logic (runs/rtl_freeze.rst). place.tcl holds it in the strip
-# through global placement.
-set issue_x 0.0
-set issue_y 0.0
-set issue_cells 0
+# is fenced in the south strip. Left free, the four quads it feeds pulled it
+# to the centre of the quad group, 0.9 mm from the issue logic
+# (runs/rtl_freeze.rst). place.tcl holds it beside the operation link through
+# global placement, and the fence is drawn around it there: moved to the
+# centre of the issue stage instead, it left its D inputs' gates 200 um
+# behind, with 2.0 ns slews after routing.
+set fence_x 0
+set fence_y 0
 set broadcast {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match "u_issue.*" $name]} continue
-  if {[string match "u_issue.quad_op_*" $name]} {
+  if {[string match "u_issue.quad_op_*" [$inst getName]]} {
     lappend broadcast $inst
-    continue
+    set location [$inst getLocation]
+    incr fence_x [lindex $location 0]
+    incr fence_y [lindex $location 1]
   }
-  set location [$inst getLocation]
-  set issue_x [expr {$issue_x + [lindex $location 0]}]
-  set issue_y [expr {$issue_y + [lindex $location 1]}]
-  incr issue_cells
 }
-set issue_x [expr {int($issue_x / $issue_cells)}]
-set issue_y [expr {int($issue_y / $issue_cells)}]
+set fence_x [expr {$fence_x / [llength $broadcast]}]
+set fence_y [expr {$fence_y / [llength $broadcast]}]
 # A 150 x 27 um fence filled up once the antenna diodes came in, and the
 # legaliser could not place a broadcast register (DPL-0017).
 set half_width [ord::microns_to_dbu 120.0]
 set half_height [ord::microns_to_dbu 27.2]
 set region [odb::dbRegion_create $block broadcast]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {$issue_x - $half_width}] [expr {$issue_y - $half_height}] \
-  [expr {$issue_x + $half_width}] [expr {$issue_y + $half_height}]
+odb::dbBox_create $region [expr {$fence_x - $half_width}] [expr {$fence_y - $half_height}] \
+  [expr {$fence_x + $half_width}] [expr {$fence_y + $half_height}]
 set group [odb::dbGroup_create $region broadcast]
 foreach inst $broadcast {
   $inst setPlacementStatus PLACED
   $group addInst $inst
-  $inst setLocation $issue_x $issue_y
 }
 puts [format "Fence broadcast: %d registers at %.1f %.1f" [llength $broadcast] \
-  [ord::dbu_to_microns $issue_x] [ord::dbu_to_microns $issue_y]]
+  [ord::dbu_to_microns $fence_x] [ord::dbu_to_microns $fence_y]]
 
 foreach flop $::read_registers {
   $flop setPlacementStatus PLACED
