@@ -82,13 +82,16 @@ TOP_ECO_STAMP = $(TOP_RESULTS)/5_2_route_eco.done
 # stopped; the antenna-only ECO stopped on a pin without access point
 # (DRT-1231). Both are in runs/top_route_4.rst; the top's finish does not take
 # the ECO yet.
+# The ECO times func: in the flow's own mode scan_en is free at the func
+# period, and the repair worked on 1,433 SCE endpoints behind the scan_en port
+# (runs/top_route_5.rst).
 TOP_ECO_REPAIR ?= 0
 vpu_top-eco: vpu_top-route
 	@if [ ! -f $(TOP_ECO_STAMP) ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_ECO_STAMP) ]; then \
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract \
 	    ECO_SOURCE=5_2_route_pre_eco && \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+	  VPU_MODE=func $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
 	    ECO_SDC=$(TOP_PROJECT)/constraints/vpu_top.sdc ECO_SOURCE=5_2_route_pre_eco ECO_TARGET=5_2_route \
 	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_REPAIR=$(TOP_ECO_REPAIR) && \
 	  touch $(TOP_ECO_STAMP); \

@@ -11,7 +11,7 @@ sky130 (sky130hd cells) at 81 MHz as two levels: the hardened quad partition
 
 ![Routed top level](doc/images/vpu_top_routed.png)
 
-The routed top (`runs/top_route_4.rst`, flow of commit c0f3363, picture from
+The last signed-off top, routed (`runs/top_route_4.rst`, flow of commit c0f3363, picture from
 the flow's final report): SRAM columns at the west and east edges, the 360 um
 logic channels with their vertical buses (met2, met4) beside the four quads,
 the plain cross between the quads, and the south strip with the front end.
@@ -20,7 +20,7 @@ The placed top and its global-route congestion are in
 
 ![Routed quad](doc/images/vpu_quad_routed.png)
 
-The routed quad partition, 480.6 x 957.3 um (`runs/quad_route_3.rst`, flow of
+The last signed-off quad partition, 480.6 x 957.3 um (`runs/quad_route_3.rst`, flow of
 commit abbf759, drawn by `make quad-image`; the ECO of `runs/quad_route_4.rst`
 changed 95 cells and rerouted 265 nets of it): met1 blue, met2 red, met3 green, met4
 ochre with the vertical power straps; memory, broadcast, control and scan
@@ -34,75 +34,83 @@ that decided something is recorded under `runs/`.
 
 ## Status
 
-Figures come from the runs named beside them, at the commit given; "open"
-means not yet measured. Timing is at ss_100C_1v60 (setup) and ff_n40C_1v95
-(hold) with 5% derates and 0.37 ns setup uncertainty. Figures that involve
-the SRAM's arcs rest on its typical-only view and are estimates. The RTL was
-frozen at commit 6659474, and each change since is listed with its reason in
-`runs/rtl_freeze.rst`.
+Figures come from the runs named beside them, at the commit given. Timing is
+at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) with 5% derates and 0.37 ns
+setup uncertainty. Figures that involve the SRAM's arcs rest on its
+typical-only view and are estimates. The RTL was frozen at commit 6659474,
+and each change since is listed with its reason in `runs/rtl_freeze.rst`.
+
+Two generations of layout appear below. The **last signed-off databases**
+(sign-off at dddaacc and 29351b2, both levels SIGNOFF OPEN) were built before
+the closure work of this pass. The **rebuilt levels** carry that work (revised
+quad budgets, the claim registered in the issue stage, the quad chains in the
+RTL, the top's clock regions, antenna diodes and channel repeaters): the top
+is routed without a violation (T4 of `runs/top_route_5.rst`, flow of commit
+19f259e), but the rebuilt quad's detailed route stalled at 254 violations
+(`runs/quad_route_5.rst`, flow of commit bb4951f), so neither rebuilt level
+has a finish step or a sign-off run.
+
+![Rebuilt top, placed](doc/images/vpu_top_rebuilt_placed.png)
+
+The rebuilt top (T4) after placement: SRAM columns west and east, the logic
+channels beside the four quads, the plain cross, the broadcast register's
+fence beside the operation link in the south strip, and the front end below
+the quads. Its global-route congestion is in
+`doc/images/vpu_top_rebuilt_congestion.png`.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Throughput at least 16.0 operations per cycle (`FIGURE ops_per_cycle`) | 16.000 | bench `workload`, 1621ab2; sign-off's bench at both levels, dddaacc |
-| Line bus one beat per cycle each way under any operation stream | 1.000 in and 1.000 out in `mem_heavy` and `line_rate`, which keep the line bus busy both ways under a memory-heavy operation stream and check each direction against 1.000 beat per cycle; sign-off's figure `bench_line_beats_per_cycle` is 0.471, the input and output beats per cycle of the sustained `workload` run, which moves only the lines that its program needs | bench `mem_heavy`, `line_rate`, 1621ab2; `workload` in sign-off's bench at both levels, dddaacc |
-| Quad about 16,000 cells (sign-off's bar 48,000, 1.5 times the locked 32,000) | 32,889 in sign-off's count of the flow's synthesis (16,452 area-mapped); routed: 34,813 placed cells besides taps | `make signoff-quad`, dddaacc |
-| Top about 11,000 cells (sign-off's bar 33,000, 1.5 times the locked 22,000) | 9,339 in synthesis | top flow synthesis, 4b16d5c |
-| Quad utilization starts at 50% | 50% did not route; built at 42% (480.6 x 957.3 um), 52.2% routed (229,254 um2 of cells) | `runs/quad_route_1.rst`; `make signoff-quad`, dddaacc |
-| Quad detailed route clean | 0 violations (route: 17 passes and two antenna rounds; ECO: 265 nets rerouted, one antenna round); sign-off's drc (236 KLayout rules, no marker), lvs, antenna and routing pass | `runs/quad_route_3.rst`, `runs/quad_route_4.rst`; `make signoff-quad`, dddaacc |
-| Quad setup and hold, routed, both modes, slow and fast | setup -0.277 ns in func at ss_100C_1v60 (2 of 5,379 endpoints, from the `quad_id` strap into `g_pe[2]`'s operand register; pending); output setup met; hold +0.062 ns (ff_n40C_1v95); shift meets both; no slew or load miss | `make signoff-quad`, dddaacc |
-| Quad sign-off, whole run | **SIGNOFF OPEN**: 26 checks pass (among them electrical, gatesim 24/24, equiv, rtl, lvs, drc, antenna, ir, power 15.93 mW, crossings, clocks, sdc); open: slack (above, in `signoff/pending`); its row of `runs/signoff.csv` was rewritten by this run | `make signoff-quad SIGNOFF_ARGS=--record`, dddaacc |
-| Quad static IR drop at most 1.0% | 0.013% on VDD, 0.009% on VSS, fed at its 17 and 18 met4 pin shapes | `make signoff-quad`, dddaacc |
-| Top global route without overflow (DR-11) | 666 units after ten iterations, routed on (`-allow_congestion`); the detailed router absorbed it | `runs/top_route_4.rst`, c0f3363 |
-| Top detailed route clean | 0 violations after 33 passes (1 h 28 min on 6 threads); sign-off's lvs and routing pass; antenna fails: 1,046 nets (only the 1,176 macro-input diodes; the ECO's antenna round stopped on DRT-1231) | `runs/top_route_4.rst`; `make signoff-top`, dddaacc |
-| Top setup and hold, routed | setup -2.912 ns in func at ss_100C_1v60 (202 of 7,354 endpoints, `u_line_out` into `u_issue.quad_op_data` across the central cross); hold -0.080 ns at ff_n40C_1v95 and -0.150 ns at tt (3 endpoints, `u_line_in`); 1,384 slew and 10 load misses at the slow corner, the worst at two clock-tree leaf buffers | `make signoff-top`, dddaacc |
-| Top sign-off, whole run | **SIGNOFF OPEN**: 25 checks pass, among them lvs (11 of 11), drc (quads and SRAMs as black boxes, passed at their own level), routing, ir, gatesim (24 of 24), faults (11 of 11), power 166.6 mW (139.7 mW of it in the macros), structure, crossings, sdc, constrained, exceptions, bench, coverage, mutants (28 of 30, control 20 of 20), record; open, each in `signoff/pending`: antenna, electrical, slack, clocks (above), equiv and rtl (the quads' `scan_in`, 'tool:' rows), levels (the quad is open at its own level). The first whole run at dddaacc, before those rows, read SIGNOFF FAIL with the same figures and wrote the top's row of `runs/signoff.csv` | `make signoff-top`, 29351b2 (40 minutes on 8 threads); `--record` run at dddaacc |
-| Ring ports 8.0 ns in and out | in the quad SDC, unchanged | |
+| Throughput at least 16.0 operations per cycle (`FIGURE ops_per_cycle`) | 16.000 | bench `workload`, 1621ab2; sign-off's bench at both levels, dddaacc; top bench after the claim change, cd46d98 |
+| Line bus one beat per cycle each way under any operation stream | 1.000 in and 1.000 out in `mem_heavy` and `line_rate`, which keep the line bus busy both ways under a memory-heavy operation stream with lines of a multiple of four beats; sign-off's figure `bench_line_beats_per_cycle` is 0.471, the beats per cycle of the sustained `workload` run, which moves only the lines that its program needs. **Not met** for other line lengths: input lines of 17 to 19 beats stall 15 cycles at 7 line ends, and 5-beat output lines leave 6 idle cycles in 20 beats (DR-29, DR-30, open) | bench `mem_heavy`, `line_rate`, 1621ab2; `workload`, dddaacc; `make bench-review`, ab70f89 |
+| Quad about 16,000 cells (sign-off's bar 48,000, 1.5 times the locked 32,000) | 32,889 in sign-off's count of the flow's synthesis (16,452 area-mapped); routed: 34,813 placed cells besides taps; four other recipes tried (`runs/quad_recipes.rst`, pending) | `make signoff-quad`, dddaacc |
+| Top about 11,000 cells (sign-off's bar 33,000, 1.5 times the locked 22,000) | 11,843 in the flow's synthesis with each line lane kept whole | top flow synthesis, 03eaea8 |
+| Quad utilization starts at 50% | 50% did not route with any recipe; built at 42% (480.6 x 957.3 um), 52% after global route (pending) | `runs/quad_recipes.rst`; `runs/quad_route_5.rst` |
+| Quad detailed route clean | last signed-off quad: 0 violations, drc (no marker), lvs, antenna and routing pass; rebuilt quad: stalled at 254 violations after 14 passes, global route without overflow | `make signoff-quad`, dddaacc; `runs/quad_route_5.rst`, bb4951f |
+| Quad setup and hold, both modes, slow and fast | last sign-off: -0.277 ns in func from the `quad_id` strap (pending; the constraint set now gives the strap two cycles, cb00785), hold +0.062 ns, shift met, no slew or load miss; rebuilt quad: +0.047 ns setup and +0.050 ns hold after the clock tree, +0.037 ns at global route (flow's view) | `make signoff-quad`, dddaacc; `make quad-timing`, bb4951f |
+| Quad sign-off, whole run | **SIGNOFF OPEN** at the last sign-off (26 checks pass, slack open); rebuilt quad not signed off | `make signoff-quad SIGNOFF_ARGS=--record`, dddaacc |
+| Quad static IR drop at most 1.0% | 0.013% on VDD, 0.009% on VSS (last sign-off) | `make signoff-quad`, dddaacc |
+| Top global route without overflow | last top: 666 units; rebuilt top: 6,330, then 1,418, 297 and 436 units over four placements, none over the quads in the last two (`make vpu_top-congestion`) | `runs/top_route_4.rst`, c0f3363; `runs/top_route_5.rst`, 19f259e |
+| Top detailed route clean | rebuilt top T4: 0 violations after 9 passes in 20 minutes on six threads; 59 nets over the antenna ratio in the flow's check (last sign-off: 1,046) | `runs/top_route_5.rst`, 19f259e |
+| Top setup and hold | last sign-off: setup -2.912 ns into `u_issue.quad_op_data`, hold -0.080 ns, 1,384 slew and 10 load misses; rebuilt top T4 with its own extraction, func: setup -1.493 ns into `u_line_out.lout_data` (TNS -33.32 ns), hold -0.023 ns, 156 slew and no load misses | `make signoff-top`, dddaacc; `runs/top_route_5.rst`, 19f259e |
+| Top sign-off, whole run | **SIGNOFF OPEN** at the last sign-off (lvs 11/11, drc, routing, ir, gatesim 24/24, faults 11/11, power 166.6 mW pass; antenna, electrical, slack, clocks, equiv and rtl open); rebuilt top not signed off, since its finish merges the quad's GDS | `make signoff-top`, 29351b2 and dddaacc |
+| Ring ports 8.0 ns in and out | in the quad constraint set, unchanged | |
+| Quad budgets revised once from flat timing | op 4.0 to 7.5 ns, ctl 4.0 to 5.5 ns, status 4.0 to 6.5 ns, `quad_id` setup over two cycles, the rest unchanged; table with reasons in `doc/plan.rst` (Ports and budgets) and `runs/quad_budgets.rst` | `make flat-timing` on the routed levels of 73d2188; constraints of 9d0e40b and cb00785 |
 | Plain top channels at most 25 um | 20.24 um vertical and 21.95 um horizontal arm of the cross (`make check-channels`) | `runs/top_route_2.rst`, bec6821 |
-| Outline about 1.3:1, fixed at RTL freeze | 3,088.38 x 2,362.88 um, 7.30 mm2, 1.31:1 (derivation in `doc/plan.rst`) | bec6821 |
-| Clock insertion at most 6.0 ns | 5.500 ns at the latest register (`u_line_in.row_address[6]`) at ss_100C_1v60, routed levels with sign-off's extraction | `make flat-timing`, 73d2188 |
-| Neighbouring quads' ring-register skew at most 0.6 ns | 0.129 ns at ss_100C_1v60, 0.041 ns at ff_n40C_1v95 (same run) | `make flat-timing`, 73d2188 |
-| Flat timing in all four contexts | routed levels: inside each quad +0.092 ns setup and +0.067 ns hold; ring hops +4.514 ns setup and +0.661 ns hold or more; top to quad +0.419 ns setup, quad to top +0.052 ns hold; fails: -1.403 ns setup into `scan_out[1]` and -1.043 ns hold from `scan_in[1]`, both in func (`signoff/pending`) | `make flat-timing`, 73d2188 |
-| Static IR drop of both levels at most 3% | VDD 0.013% + 0.386% = 0.399%, VSS 0.009% + 0.433% = 0.441%; the top fed at the 44 met5 points of `power.sources`, each quad at its own met4 pins | `make check-ir` on both sign-off reports, 50e0dfd |
-| Mutants: 85% of 30, 70% of 20 in control | top 28/30, 20/20; quad 30/30, 18/20; top after the issue-stage change 29/30, 20/20 | `signoff --only mutants`, 6659474; whole runs at dddaacc; `signoff --only lock,design,bench,coverage,mutants,faults`, cd46d98 |
-| Coverage 90% of lines and branches | top 100% and 99.8%; quad 100% and 100%; top after the issue-stage change 100% and 99.8% | `signoff --only coverage`, 6659474; whole runs; cd46d98 |
-| Scan: four chains per quad, eight at the top, `host_clk` on its own | quad 4 chains (2,313 flops); top 8 chains, 2,443 top flops with the 16 quad chains, 4 lockups, chain 7 on `host_clk`; the shift simulation of the routed top's netlist passes on all eight | `make scan-quad`; `make scan-top` on the routed top, 73d2188 |
+| Outline about 1.3:1 | 3,088.38 x 2,362.88 um, 7.30 mm2, 1.31:1; the locked goal of 6,876,000 um2 is missed (pending) | bec6821 |
+| Clock insertion at most 6.0 ns | rebuilt top: 5.196 ns at the latest register after the tree (placement parasitics), quad clock pins within 0.003 ns; last routed levels: 5.500 ns | `make vpu_top-clock`, 3453608; `make flat-timing`, 73d2188 |
+| Neighbouring quads' ring-register skew at most 0.6 ns | 0.129 ns at ss_100C_1v60, 0.041 ns at ff_n40C_1v95 (last routed levels) | `make flat-timing`, 73d2188 |
+| Flat timing in all four contexts | last routed levels with the first constraints: -1.403 ns into `scan_out[1]` and -1.043 ns from `scan_in[1]` in func; with the constraints of 9d0e40b on the same data every context passes (+2.591 ns and +0.567 ns there, top to quad +0.419 ns); not run on the rebuilt levels (pending) | `make flat-timing`, 73d2188 |
+| Static IR drop of both levels at most 3% | VDD 0.399%, VSS 0.441% (last signed-off levels) | `make check-ir`, 50e0dfd |
+| Mutants: 85% of 30, 70% of 20 in control | top 28/30, 20/20; quad 30/30, 19/20 with the quad-level bench (18/20 by the design's bench alone) | `runs/mutant_survivors.rst`, 4b66bc5 |
+| Coverage 90% of lines and branches | top 100% and 99.8%; quad 100% and 100% | same runs |
+| Scan: four chains per quad, eight at the top, `host_clk` on its own | quad 4 chains (2,313 flops); top 8 chains with the quad chains joined in the RTL through lockups, stitching adds only the top's 2,512 flops on the rebuilt top; `make scan-pins` finds every quad `scan_in` with its synthesised source | `make scan-top`, 73d2188; rebuilt top placement, 3453608 |
+| Review of the changed claim timing | 10 cases: 7 hold in the RTL (plan text amended), 3 open with failing runs (DR-29, DR-30, DR-33) | `make bench-review`, ab70f89 |
 
-**Closed:** the specification, the reference model, the RTL of both levels
-(frozen, with the later changes of `runs/rtl_freeze.rst`), the bench with
-mutants, coverage and a fault per review finding, the MIMD run at `RF_DEPTH` = 8 (DR-19), the constraints of both levels and
-both modes, full scan at both levels with shift simulations, the floorplan
-with the plain cross of the specification and the fixed die outline, both
-levels routed to GDS, the whole sign-off run at both levels with its verdict
-recorded, the quad's electrical, drc, lvs, antenna, ir and gatesim checks, the
-top's drc, lvs, routing, ir and gatesim checks, the IR drop of both levels
-added (0.441% at most), flat timing in all four contexts on routed data, and
-the project's own four-state, scan-shift, channel, IR-sum and flat-timing
-scripts.
+**Closed:** the specification with the revised quad budgets, the reference
+model, the RTL of both levels (frozen, with the later changes of
+`runs/rtl_freeze.rst`), the bench with mutants, coverage and a fault per
+review finding, the review of the changed claim timing with a directed run per
+case, the constraints of both levels and both modes, full scan at both levels
+with the quad chains in the top RTL, the floorplan with the plain cross, the
+rebuilt top's placement, clock tree by regions and detailed route, and the
+project's own checks (four-state, scan shift, scan pins, channels, IR sum,
+flat timing, claim check, review runs), each seen to fail on a bad input.
 
-**Open** (each in `signoff/pending` with its figure): the quad's setup miss of
-0.277 ns from the `quad_id` strap; at the top, 1,046 antenna nets, 1,384 slew
-and 10 load misses, setup -2.912 ns and small hold misses, port skew and
-clock slew at two clock-tree leaves, all for an ECO with incremental global
-routing (the project's ECO cleared the slew misses and took setup to -0.828 ns in its own view, but its reroute of
-5,337 nets did not converge, `runs/top_route_4.rst`). Of the 202 setup
-endpoints, the 18 into `u_issue.quad_op_data` start in line-unit state that
-commit 0e9e3da now registers beside the issue stage; the layout has not been
-rebuilt with it, and the next path into that register (-2.60 ns from
-`u_op_input.input_op` on the same database) and the other 184 endpoints are
-open (`runs/rtl_freeze.rst`). Also open are the scan-port misses of
-flat timing in func and two 'tool:' rows: sign-off's equiv and rtl checks
-compare the quads' `scan_in` pins, which scan stitching rewires, and
-`[[inserted]]` takes only the top's own ports, so the rewiring cannot be
-declared (stand-ins: gatesim on the final netlist, the top's shift
-simulation). The top RTL now connects the quad chains and stitching adds only
-the top's flops, so those pins keep their synthesised sources (`make
-scan-pins` on the placed top, in "vpu_top: full scan through the quads",
-section "Quad chains in the RTL"). The routed top has not been rebuilt with
-that RTL.
+**Open** (each in `signoff/pending` with its figure): the rebuilt quad's
+detailed route (254 violations, register files too dense at 0.55), hence no
+rebuilt GDS at either level and no sign-off of the rebuilt levels; the
+rebuilt top's `lout_data` path (-1.493 ns), 156 slews, 59 antenna nets and its
+ECO, which stops on a pin without access point (DRT-1231); the quad's size
+and 50% start and the die goal; three review findings on line lengths that
+are not a multiple of four beats and on zero-beat lines (DR-29, DR-30, DR-33);
+the two 'tool:' rows of sign-off's equiv and rtl checks, which only a new
+sign-off run of the top can close.
 
 The design is **not signed off**. Sign-off is the machine's `signoff`
-command, and only its SIGNOFF PASS counts; it has run whole on both levels
-and reads SIGNOFF OPEN at both (above).
+command, and only its SIGNOFF PASS counts; its last whole runs read SIGNOFF
+OPEN at both levels. No release is tagged: `v1.0` needs a clean `make signoff`
+and `make handoff` run of one commit, and no level of the present flow has a
+finished database.
 
 ## Tools
 
@@ -121,7 +129,7 @@ The project needs, on the machine that builds it:
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command of every landing: `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, the quad's flow through global placement with its own checks, `signoff run --early` on both levels, the four-state simulation, the `RF_DEPTH` = 8 run, the claim check and the IR-sum check, each own check with its failing input |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, the quad's flow through global placement with its own checks, `signoff run --early` on both levels, the four-state simulation, the `RF_DEPTH` = 8 run, the claim check, the review runs' bad inputs and the IR-sum check, each own check with its failing input |
 | `make signoff` | Every level from the committed files to GDS, `signoff run` on both levels, then the own checks (flat timing, four-state, scan shift at both levels, channels, IR sum) |
 | `make quad-final`, `make quad-abstract` | The quad partition to GDS through its ECO (`build/vpu_quad`, `make quad-eco`), and its LEF and one Liberty view per corner, each corner in its own session |
 | `make vpu_top-grt`, `make vpu_top-final` | The top level through global route or to GDS (`build/vpu_top`; the ECO stage `make vpu_top-eco` stands apart), after the quad's views exist; `make vpu_top-finish-only` runs the finish steps alone on a routed database |
@@ -131,6 +139,7 @@ The project needs, on the machine that builds it:
 | `make check-channels`, `make check-ir`, `make flat-timing` | Central cross and SRAM columns of the placed top; IR drop of both levels added; flat timing of the top with its four quads |
 | `make bench-rf8` | The bench's `mimd` and `simd_arith` runs on a copy of the RTL at `RF_DEPTH` = 8 |
 | `make bench-claim` | The issue stage and line units beside their frozen versions (commit 6659474) under random streams, with `lout_ready` high and random |
+| `make bench-review`, `make bench-review-fails` | The directed runs of the claim-timing review (`tb/line_claim_tb.sv`); three fail on open findings. The second applies each bad input of `tests/review/` and requires its run to fail |
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 
 `build/` holds everything that is made; nothing in it is committed. `make ci`
