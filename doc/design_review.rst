@@ -140,7 +140,10 @@ Findings of the first reading
      - A 60 um row strip above each column holds the read registers.
      - Routed top, electrical check on the SRAM pins
      - open: at tt_025C_1v80 one ``dout1`` pin is over its load limit
-       (``u_sram_2_0`` bit 25, 28.97 fF against 27.56; runs/top_route_4.rst)
+       (``u_sram_2_0`` bit 25, 28.97 fF against 27.56; runs/top_route_4.rst).
+       The rebuilt top holds every read register at its ``dout1`` pin
+       through global placement and shows no load miss at the slow corner in
+       its own extraction (runs/top_route_5.rst); it has no sign-off run yet
    * - DR-13
      - minor
      - Gaps of 45 um between SRAMs fill to about 87% at their mouths.
@@ -257,7 +260,9 @@ A second reading of the plan found five more cases.
      - ``vpu_quad`` gets a macro power in the top sign-off configuration, taken
        from the quad's workload power run.
      - Top IR-drop check
-     - in place; not yet run
+     - closed: the top's sign-off ir check passes with the quads' own power,
+       and ``make check-ir`` adds both levels to 0.399% on VDD and 0.441% on
+       VSS (commit 50e0dfd)
 
 Findings on the changed claim timing
 -----------------------------------

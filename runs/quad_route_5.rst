@@ -98,3 +98,17 @@ the strap path, which the constraint set of this rebuild no longer times in
 one cycle). The next run must spread the register files at placement, for
 example with padding on their cells or a lower density in their region, and
 keep the pins, which are placed before global placement, where they are.
+
+Padding instead of density
+--------------------------
+
+One more placement was tried from the same pins (the floorplan and pin
+placement of this rebuild reused), with a site of padding on each side of
+every cell in global placement and legalisation, and met1 at 60% of its
+tracks again. The placer raised its target to a uniform 0.73 (with the
+padding) and the clock tree met +0.063 ns setup and +0.012 ns hold
+(``make quad-timing``), but global routing got worse with every extra
+iteration, from 731 congested tiles after 5 to 1,012 after 25, spread over
+the upper half and the east edge. It was stopped there, and neither change
+was kept. Spreading the cells evenly lengthens every net, so what the
+register files need is relief of their own, not a uniform one.
