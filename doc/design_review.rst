@@ -265,7 +265,7 @@ A second reading of the plan found five more cases.
        VSS (commit 50e0dfd)
 
 Findings on the changed claim timing
------------------------------------
+------------------------------------
 
 Commits 0e9e3da and cd46d98 moved the line units' urgency into issue-stage
 registers and the line counts into the issue stage (runs/rtl_freeze.rst). The

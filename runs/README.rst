@@ -457,6 +457,87 @@ free).
      - 0 (1,046 antenna nets)
      -
      - top_route_4.rst
+   * - vpu_quad rebuilt, revised budgets, port diodes
+     - clock tree
+     - +0.047
+     - 0.000
+     - +0.050
+     -
+     -
+     -
+     - quad_route_5.rst
+   * - vpu_quad, same database, met1 at 65% of its tracks
+     - global route (flow's view)
+     - +0.037
+     -
+     -
+     - 0
+     -
+     - 234,037
+     - quad_route_5.rst
+   * - vpu_quad, same database
+     - detailed route, stopped after 14 passes
+     -
+     -
+     -
+     -
+     - 254
+     -
+     - quad_route_5.rst
+   * - vpu_quad, same pins, one site of padding
+     - global route, stopped
+     - +0.063 (clock tree)
+     -
+     - +0.012 (clock tree)
+     - 1,012 tiles congested
+     -
+     -
+     - quad_route_5.rst
+   * - vpu_top rebuilt (T1), broadcast fence after global placement
+     - global route
+     -
+     -
+     -
+     - 6,330
+     -
+     -
+     - top_route_5.rst
+   * - vpu_top T2, channel repeaters
+     - global route
+     - -0.10 (clock tree)
+     -
+     - +0.06 (clock tree)
+     - 1,418
+     -
+     -
+     - top_route_5.rst
+   * - vpu_top T3, broadcast register held in the south strip
+     - global route (flow's mode)
+     - -0.15
+     - -0.19
+     -
+     - 297
+     -
+     -
+     - top_route_5.rst
+   * - vpu_top, same database
+     - detailed route, own extraction in func
+     - -0.921
+     -
+     - -0.005
+     -
+     - 0 (89 antenna nets)
+     -
+     - top_route_5.rst
+   * - vpu_top T4, fence in place, wires over 700 um cut
+     - detailed route, own extraction in func
+     - -1.493
+     - -33.32
+     - -0.023
+     - 436
+     - 0 (59 antenna nets)
+     -
+     - top_route_5.rst
 
 Run times of the last quad build on 8 threads, in seconds: synthesis 58,
 floorplan 29, tap cells and grid 7, first global placement and scan stitching

@@ -1,5 +1,5 @@
 vpu_top: rebuilt with the claim change, the clock regions and the channel repeaters
-=================================================================================
+===================================================================================
 
 The top was rebuilt from synthesis on the RTL with the issue-stage claim
 registers and the quad chains in the RTL (runs/rtl_freeze.rst), against the
