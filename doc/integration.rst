@@ -16,6 +16,14 @@ Neither level is signed off. Sign-off reads SIGNOFF OPEN at both, and every
 miss that keeps it open is listed under `Open items`_. The figures below are
 as of the runs named beside them and will change with the closure work.
 
+The runs below are of the last signed-off databases. Both levels have since
+been rebuilt on the revised quad budgets, with the claim registered in the
+issue stage, the quad scan chains joined in the top RTL, a clock tree by
+regions and new antenna protection. The rebuilt top routes without a
+violation, but the rebuilt quad did not finish its detailed route, so no
+hand-off set exists for the rebuild. Its quad pin plan differs from the one
+in the tables below (88 pins moved), and its budgets are those of `Budgets`_.
+
 Runs behind the figures
 -----------------------
 
