@@ -21,8 +21,9 @@ been rebuilt on the revised quad budgets, with the claim registered in the
 issue stage, the quad scan chains joined in the top RTL, a clock tree by
 regions and new antenna protection. The rebuilt top routes without a
 violation, but the rebuilt quad did not finish its detailed route, so no
-hand-off set exists for the rebuild. Its quad pin plan differs from the one
-in the tables below (88 pins moved), and its budgets are those of `Budgets`_.
+hand-off set exists for the rebuild. Its quad pins are placed again at its
+own floorplan and must be read from its own views, and its budgets are those
+of `Budgets`_.
 
 Runs behind the figures
 -----------------------
