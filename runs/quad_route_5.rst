@@ -84,10 +84,14 @@ tracks. We read the stall as the register-file crowding that quad_place_3.rst
 found at 0.62, made worse by the met1 tracks that global routing now plans
 for and that pin access needs.
 
-A second route from the same clock-tree database with met1 back at 60% of
-its tracks and the router allowed to leave congestion stopped in the
-incremental route after the flow's repair (GRT-0116, 5 units). It was not
-taken further.
+Two more global routes from the same clock-tree database let the router
+leave congestion, to hand the stall's cause to detailed routing with the
+layer settings of the quad that routed in quad_route_3.rst. With met1 at 60%
+(met3 at 95%) 5 units were left, and with met1 at 60% and met3 at 85%, the
+settings of quad_route_3.rst, 12 units (8 on met3). Both stopped in the
+flow's incremental route that follows (after its repair, and after its power
+recovery with the repair skipped), which does not take the router's
+congestion allowance (GRT-0116). Neither reached detailed routing.
 
 What is open
 ------------
