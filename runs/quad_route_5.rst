@@ -99,9 +99,12 @@ What is open
 No routed quad, no GDS and no sign-off run exist for this rebuild, so the
 quad's sign-off figures are still those of quad_route_4.rst (SIGNOFF OPEN on
 the strap path, which the constraint set of this rebuild no longer times in
-one cycle). The next run must spread the register files at placement, for
-example with padding on their cells or a lower density in their region, and
-keep the pins, which are placed before global placement, where they are.
+one cycle). The dense windows also lie along the north and east edges, where
+ring A and ring B enter with the port diodes and input buffers that are new
+in this rebuild, so a route without the port diodes would tell the two
+causes apart. The fix must keep the pins, which are placed before global
+placement, where they are, for example with padding or a lower density in
+the register files' region alone.
 
 Padding instead of density
 --------------------------
