@@ -143,9 +143,9 @@ The project needs, on the machine that builds it:
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 
 `build/` holds everything that is made; nothing in it is committed. `make ci`
-on a fresh clone of commit 244b57e with an empty `HOME` printed
-`12 passed, 0 failed` in 16 minutes 19 seconds on 15 cores (the later commits
-change only `README.md`, `signoff/pending`, the run records and one comment in the `Makefile`).
+on a fresh clone of commit a823a47 with an empty `HOME` printed
+`14 passed, 0 failed` in 15 minutes 1 second on 15 cores (the later commits
+change only `README.md`, `doc/integration.rst` and the run records).
 
 ## Layout of the repository
 
@@ -154,7 +154,7 @@ change only `README.md`, `signoff/pending`, the run records and one comment in t
 | `rtl/` | SystemVerilog: `vpu_pkg.sv`, `lib/` (clock gate, synchronizers, SRAM wrapper), `quad/`, `top/` |
 | `tb/` | The self-checking top-level testbench, and the quad-level bench that sign-off runs with the quad's coverage and mutants |
 | `model/` | Reference model, RV32I assembler and case generator |
-| `tests/` | `cases/` (generated bench cases and the flow checks' inputs), `faults/` (patches that take out each review fix), `scan/`, `fourstate/`, `ir/`, `rf8/`, `claim/` (own checks and their bad inputs) |
+| `tests/` | `cases/` (generated bench cases and the flow checks' inputs), `faults/` (patches that take out each review fix), `scan/`, `fourstate/`, `ir/`, `rf8/`, `claim/`, `review/` (own checks and their bad inputs) |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | ORFS configuration and Tcl hooks per block |
 | `scripts/` | CI driver, the floorplan target check, the channel and IR-sum checks, flat timing |
