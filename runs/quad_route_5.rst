@@ -99,7 +99,14 @@ What is open
 No routed quad, no GDS and no sign-off run exist for this rebuild, so the
 quad's sign-off figures are still those of quad_route_4.rst (SIGNOFF OPEN on
 the strap path, which the constraint set of this rebuild no longer times in
-one cycle). The dense windows also lie along the north and east edges, where
+one cycle). A last placement from the same pins without the port diodes (the
+``POST_RESIZE_TCL`` hook given the common connect step on the command line,
+on twelve threads) routed globally without overflow, but the flow's
+incremental route after its repair stopped on GRT-0232 (congestion too high,
+with the hint to give met3 its last 5%). It did not reach detailed routing
+either, so the two causes are not yet told apart.
+
+The dense windows also lie along the north and east edges, where
 ring A and ring B enter with the port diodes and input buffers that are new
 in this rebuild, so a route without the port diodes would tell the two
 causes apart. The fix must keep the pins, which are placed before global
