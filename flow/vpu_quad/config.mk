@@ -53,6 +53,13 @@ export IO_PLACER_V = met2
 # 84%, and 21 windows of 35 um stood over 80%. 0.55 leaves 17 such windows and
 # that spot at 75%, and gives 0.06 ns more slack at global route.
 export PLACE_DENSITY = 0.55
+# The placer's routability mode raised its own target density to 1.0 (cells
+# inflated by 82%), so that the register files packed to 76% and 87% in 45 um
+# windows before the clock tree, and the detailed route of the first rebuild
+# stalled there on met1 shorts. Capped at 0.70, the target stopped at 0.73 and
+# the 20 um windows over 90% after the clock tree went from 48 to 12
+# (runs/quad_route_6.rst).
+export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(QUAD_FLOW)/scan.tcl
 export PRE_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
 # Left to itself, buffer_ports picks clkdlybuf4s15_1, a delay cell of 0.5 ns, for every port.
