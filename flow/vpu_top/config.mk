@@ -76,6 +76,9 @@ export PLACE_DENSITY = 0.35
 # which block met1 to met4, and kept 67% of its tiles overflowed. It reverted
 # round after round without converging, so congestion is judged at global route.
 export GPL_ROUTABILITY_DRIVEN = 0
+# Left to itself, buffer_ports picks clkdlybuf4s15_1, a delay cell of 0.5 ns,
+# for each of the 290 ports (as in the quad's flow).
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/lanes.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/crossing.tcl

@@ -59,7 +59,7 @@ foreach inst $broadcast {
 puts [format "Fence broadcast: %d registers at %.1f %.1f" [llength $broadcast] \
   [ord::dbu_to_microns $fence_x] [ord::dbu_to_microns $fence_y]]
 
-foreach flop $::read_registers {
+foreach flop [concat $::read_registers $::line_out_registers] {
   $flop setPlacementStatus PLACED
 }
 

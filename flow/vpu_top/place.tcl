@@ -213,3 +213,42 @@ foreach flop $::broadcast_registers {
   incr index
 }
 puts [format "Broadcast registers held beside the operation link: %d at x %.1f" $index $op_x]
+
+# Line output registers
+# The lout registers drive the east edge, but global placement pulled them to
+# the west logic channel, among the west lanes they read, and the east lanes'
+# data then crossed the die twice on its way in, with the port path crossing
+# it once more on its way out (-1.49 ns into lout_data after routing,
+# runs/top_route_5.rst). They are held FIRM beside their ports through global
+# placement, so that the output mux follows them, and lanes.tcl releases them.
+set ::line_out_registers {}
+set line_out_flops {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_line_out\.(lout_data\[\d+\]|lout_last|lout_valid)\$} $name -> port]} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "place.tcl: no port $port for $name"
+    }
+    set bpin [lindex [$bterm getBPins] 0]
+    lappend line_out_flops [list [ord::dbu_to_microns [[$bpin getBBox] yMin]] $inst]
+  }
+}
+if {[llength $line_out_flops] != 66} {
+  error "place.tcl: [llength $line_out_flops] line output registers, 66 expected"
+}
+set core_urx [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+set columns 6
+set first_row [expr {round((30.0 - $core_lly) / $row_height)}]
+set index 0
+foreach entry [lsort -real -index 0 $line_out_flops] {
+  set flop [lindex $entry 1]
+  set x [expr {floor(($core_urx - 4.0 - ($columns - $index % $columns) * 16.0) / $site_width) * $site_width}]
+  set row [expr {$first_row + 2 * ($index / $columns)}]
+  $flop setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$core_lly + $row * $row_height}]]
+  $flop setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  $flop setPlacementStatus FIRM
+  lappend ::line_out_registers $flop
+  incr index
+}
+puts [format "Line output registers held beside their ports: %d" $index]
