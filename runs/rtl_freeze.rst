@@ -187,3 +187,36 @@ die), 41 from ``u_line_in.pending`` into the lanes' row buffers,
 ``line_write`` and ``lin_ready``, and 90 from line port registers that
 synthesis merged across lanes (``u_lane0.line_write_buffer``,
 ``u_lane2.line_owns``) into the SRAM pins of other lanes.
+
+Head pointer copies in the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Reason.** On the top rebuilt with the claim change and with the lout
+registers held beside their ports (runs/top_route_6.rst, T5), func setup at
+ss_100C_1v60 misses by 1.388 ns on 51 ``u_line_out.lout_data`` endpoints
+(own extraction of the routed database, TNS -32.84 ns over all endpoints).
+The worst path starts at the output unit's head pointer
+``u_line_out.head_buffer[1]`` in the south strip, selects the row buffer of
+lane 3 in the north-west, and returns the selected beat to ``lout_data[8]``
+in the south-east corner: 7.7 mm of wire in one cycle. The head pointer
+selects a row buffer in all four lanes, which stand beside the two SRAM
+columns 2.4 mm apart, so no placement of one register serves them all; the
+previous placement (T4, register in the west logic channel) missed by
+1.493 ns on the same kind of path.
+
+**Change.** ``vpu_line_out`` also gives the next value of its head pointer
+(``head_buffer_next``), and the head register loads that value. Each
+``vpu_line_lane`` registers its own copy from it (reset to 0 by the same
+``core_rst_n``) and selects its row buffer with the copy. The five registers
+load the same value at every edge, so the function is unchanged; the select
+then starts beside each lane and only the chosen beat crosses the die. The
+output unit keeps its ``head_buffer`` port, which the claim check's reference
+instance reads, and the top leaves it open.
+
+**Checks after the change.** ``signoff run signoff/vpu_top.toml --only
+lock,design,bench,coverage,mutants,faults`` passes: bench 16 of 16, coverage,
+mutants, faults 11 of 11 (FIGURE bench_line_beats_per_cycle 0.471, as
+before). ``make bench-claim-fails`` and ``make bench-review-fails`` pass;
+``make bench-review`` fails on the same three runs as before (short_in,
+short_out, empty_line, DR-29, DR-30, DR-33). The layout figures of the change
+are in runs/top_route_6.rst.

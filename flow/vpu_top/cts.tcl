@@ -106,6 +106,17 @@ foreach inst [$block getInsts] {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name clkbuf_read_${label}_[expr {$first / 8}] -net_name clknet_read_${label}_[expr {$first / 8}]
   }
+  # The gate then drove its four group buffers over the whole edge, and their
+  # inputs saw up to 1.23 ns of slew after routing (runs/top_route_6.rst). A
+  # clkbuf_16 at the centre of the group buffers drives them instead.
+  set group_pins [get_pins -of_objects [get_nets $net_name] -filter "direction==input"]
+  set xs [lmap pin $group_pins {lindex [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] 0}]
+  set ys [lmap pin $group_pins {lindex [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $net_name -load_pins $group_pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clkbuf_read_${label}_trunk -net_name clknet_read_${label}_trunk
 }
 detailed_placement
 estimate_parasitics -placement

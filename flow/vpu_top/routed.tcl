@@ -5,6 +5,20 @@ if {[catch {gui::dump_heatmap Routing $::env(OBJECTS_DIR)/congestion.csv} messag
   puts "No congestion map written: $message"
 }
 
+# Slews and loads on global-route parasitics
+# Repair at placement works to 20% under the limits, but the routed top still
+# had 142 pins over the slew limit in func at the slow corner, among them SRAM
+# data inputs and antenna diodes on long channel nets (runs/top_route_6.rst).
+# The stock repair after global routing is off (SKIP_INCREMENTAL_REPAIR); here
+# only slews, loads and fanout are repaired, with the same margins, and the
+# changed nets are routed again with congestion allowed, as the first route was.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
 # Antennas
 # Jumpers first, which move no cell: on the first routed top they cleared 634
 # of 1,135 nets in about a minute. Diodes then take what is left, with the

@@ -24,7 +24,7 @@ module vpu_line_lane #(
   input  logic [8:0]  row_read_address,
   input  logic        row_load,
   input  logic [1:0]  row_load_buffer,
-  input  logic [1:0]  head_buffer,
+  input  logic [1:0]  head_buffer_next,
   output logic [63:0] lane_beat,
 
   // quad memory ports
@@ -131,6 +131,20 @@ module vpu_line_lane #(
       if (row_load && (row_load_buffer == 2'(b))) begin
         out_row[b] <= {sram1_read_data, sram0_read_data};
       end
+    end
+  end
+
+  // Each lane holds its own copy of the line output unit's head pointer. With
+  // one pointer in the south strip, a beat of a north-west lane took 7.7 mm of
+  // wire in one cycle, out to the lane and back to the lout registers in the
+  // south-east corner (-1.39 ns after routing, runs/top_route_6.rst).
+  logic [1:0] head_buffer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_buffer <= '0;
+    end else begin
+      head_buffer <= head_buffer_next;
     end
   end
 

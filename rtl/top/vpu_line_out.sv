@@ -34,6 +34,7 @@ module vpu_line_out (
   output logic        row_load,
   output logic [1:0]  row_load_buffer,
   output logic [1:0]  head_buffer,
+  output logic [1:0]  head_buffer_next,
   input  logic [63:0] lane_beat [4],
 
   // counts
@@ -160,6 +161,11 @@ module vpu_line_out (
   assign load_beat = filled[head_buffer] && (!lout_valid || lout_ready) && !mimd;
   assign row_drained = load_beat && ({1'b0, beat_index} + 3'd1 == row_beats[head_buffer]);
 
+  // The head pointer's next value, which each lane registers into its own
+  // copy (vpu_line_lane): the head register and the four copies load the same
+  // value at every edge, and all reset to 0.
+  assign head_buffer_next = row_drained ? ((head_buffer == 2'd2) ? 2'd0 : head_buffer + 2'd1) : head_buffer;
+
   // urgency of the next cycle
   // A read claims an SRAM cycle when seven beats or fewer are buffered or on
   // their way, because a claimed read reaches the lout register seven cycles
@@ -196,10 +202,8 @@ module vpu_line_out (
         lout_data <= lane_beat[beat_index];
         lout_last <= row_drained && row_last[head_buffer];
         beat_index <= row_drained ? 2'd0 : beat_index + 2'd1;
-        if (row_drained) begin
-          head_buffer <= (head_buffer == 2'd2) ? 2'd0 : head_buffer + 2'd1;
-        end
       end
+      head_buffer <= head_buffer_next;
       lout_valid <= load_beat || (lout_valid && !lout_ready);
     end
   end

@@ -203,7 +203,7 @@ module vpu_top (
   logic [8:0]  row_read_address;
   logic        row_load;
   logic [1:0]  row_load_buffer;
-  logic [1:0]  head_buffer;
+  logic [1:0]  head_buffer_next;
   logic [63:0] lane_beat [4];
 
   vpu_line_in u_line_in (
@@ -254,7 +254,8 @@ module vpu_top (
     .row_read_address   (row_read_address),
     .row_load           (row_load),
     .row_load_buffer    (row_load_buffer),
-    .head_buffer        (head_buffer),
+    .head_buffer        (),
+    .head_buffer_next   (head_buffer_next),
     .lane_beat          (lane_beat),
     .lines_sent         (lines_sent),
     .busy               (line_out_busy)
@@ -546,7 +547,7 @@ module vpu_top (
     .row_read_address    (row_read_address),
     .row_load            (row_load),
     .row_load_buffer     (row_load_buffer),
-    .head_buffer         (head_buffer),
+    .head_buffer_next    (head_buffer_next),
     .lane_beat           (lane_beat[0]),
     .mem0_wen            (mem0_wen[0]),
     .mem0_waddr          (mem0_waddr[0]),
@@ -595,7 +596,7 @@ module vpu_top (
     .row_read_address    (row_read_address),
     .row_load            (row_load),
     .row_load_buffer     (row_load_buffer),
-    .head_buffer         (head_buffer),
+    .head_buffer_next    (head_buffer_next),
     .lane_beat           (lane_beat[1]),
     .mem0_wen            (mem0_wen[1]),
     .mem0_waddr          (mem0_waddr[1]),
@@ -644,7 +645,7 @@ module vpu_top (
     .row_read_address    (row_read_address),
     .row_load            (row_load),
     .row_load_buffer     (row_load_buffer),
-    .head_buffer         (head_buffer),
+    .head_buffer_next    (head_buffer_next),
     .lane_beat           (lane_beat[2]),
     .mem0_wen            (mem0_wen[2]),
     .mem0_waddr          (mem0_waddr[2]),
@@ -693,7 +694,7 @@ module vpu_top (
     .row_read_address    (row_read_address),
     .row_load            (row_load),
     .row_load_buffer     (row_load_buffer),
-    .head_buffer         (head_buffer),
+    .head_buffer_next    (head_buffer_next),
     .lane_beat           (lane_beat[3]),
     .mem0_wen            (mem0_wen[3]),
     .mem0_waddr          (mem0_waddr[3]),

@@ -1,0 +1,71 @@
+vpu_top: line output registers at their ports, head pointer copies in the lanes
+===============================================================================
+
+Continues top_route_5.rst (T4, committed flow of 19f259e). Each try below is
+a full placement and route of the top from the floorplan and pins of T4,
+against the quad's clock-tree views of quad_route_5.rst, on four threads.
+Timing is func at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) with the
+routed database's own extraction (flow/common/eco_extract.tcl, max RC at the
+slow corner, min RC at the fast one) and the top's SDC; the reports were read
+with OpenSTA in a session of their own.
+
+T5: line output registers held beside their ports (cb6f444)
+----------------------------------------------------------
+
+T4's worst paths ended at ``u_line_out.lout_data``, and the registers stood in
+the west logic channel, at x 829 um, while their ports are on the east edge
+at x 3,086 um. Global placement had put them among the west lanes they read.
+T5 holds the 66 lout registers FIRM in a block of six columns beside the
+ports through global placement (flow/vpu_top/place.tcl), and lanes.tcl
+releases them for legalisation. The same commit gives ``buffer_ports`` the
+buf_4 of the quad's flow instead of the clkdlybuf4s15_1 it chose for each of
+the 290 ports.
+
+Global route ended with 389 units of overflow after its ten iterations (T4:
+436), and detailed routing reached 0 violations in 11 passes.
+
+::
+
+  worst slack max -1.388   (T4: -1.493)
+  tns max -32.837          (T4: -33.32)
+  worst slack min 0.031    (T4: -0.023)
+  failing setup endpoints: u_line_out.lout_data 51, u_lane2/in_row 2, g_chain_head 6
+  max slew violations: 142 (T4: 156)
+
+The registers are now where they should be, but the worst path moved rather
+than shrank. It starts at ``u_line_out.head_buffer[1]`` in the south strip
+(x 2,044 um), runs west through a crossing to lane 3's row-buffer
+multiplexer in the north-west, and back east through a second crossing to
+``lout_data[8]`` in the south-east corner: 7.7 mm of wire in one cycle, with
+12.6 ns from clock to D against 15.07 ns required::
+
+  u_line_out.head_buffer[1]$_DFFE_PN0P_/Q     4.772
+  crossing_178_west13897/X (to the west)      7.082
+  u_lane3/_0972_/Y (row buffer select)        8.596
+  crossing_27_east13595/X (back east)        11.977
+  _6953_/Y (lane multiplexer)                13.772
+  u_line_out.lout_data[8]$_DFFE_PN0P_/D      16.457   slack -1.388
+
+The select fans out to all four lanes, which stand beside the two SRAM
+columns 2.4 mm apart, so no single place for the head pointer serves them
+all. The slews over the limit were, by kind: 25 SRAM data inputs, 24
+antenna diodes on long nets, 12 inputs of the read clock buffers
+(``clkbuf_read_*``, up to 1.23 ns, behind a read gate that drives four
+group buffers along a whole SRAM edge), 3 read gate outputs, and the rest on
+repeaters and lane logic.
+
+T6: head pointer copies in the lanes, read clock trunks, slew repair after global route
+---------------------------------------------------------------------------------------
+
+- RTL: each lane registers its own copy of the head pointer from the line
+  output unit's next value (``head_buffer_next``), and selects its row buffer
+  with it. The five registers load the same value at every edge and reset
+  together, so the function is unchanged (runs/rtl_freeze.rst, section Head
+  pointer copies). The select then starts beside each lane, and only the
+  selected beat crosses the die.
+- Clock tree (flow/vpu_top/cts.tcl): each read gate drives one clkbuf_16 at
+  the centre of its four group buffers.
+- After global routing (flow/vpu_top/routed.tcl): ``repair_design`` on
+  global-route parasitics with the placement margins, legalisation, and the
+  changed nets routed again with congestion allowed, before the antenna
+  repair.
