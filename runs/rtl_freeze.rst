@@ -204,16 +204,25 @@ columns 2.4 mm apart, so no placement of one register serves them all; the
 previous placement (T4, register in the west logic channel) missed by
 1.493 ns on the same kind of path.
 
-**Change.** ``vpu_line_out`` also gives the next value of its head pointer
-(``head_buffer_next``), and the head register loads that value. Each
-``vpu_line_lane`` registers its own copy from it (reset to 0 by the same
-``core_rst_n``) and selects its row buffer with the copy. The five registers
-load the same value at every edge, so the function is unchanged; the select
-then starts beside each lane and only the chosen beat crosses the die. The
-output unit keeps its ``head_buffer`` port, which the claim check's reference
-instance reads, and the top leaves it open.
+**Change.** ``vpu_line_out`` gives ``lout_go`` (``!lout_valid ||
+lout_ready``) and ``head_advance``, the head pointer after this cycle's beat
+should the beat leave, which comes from registers only. The unit's head
+register and a copy in each ``vpu_line_lane`` (reset to 0 by the same
+``core_rst_n``) load ``head_advance`` when ``lout_go`` is high, and each lane
+selects its row buffer with its own copy. The five registers load the same
+value at every edge, so the function is unchanged; the select then starts
+beside each lane and only the chosen beat crosses the die. The output unit
+keeps its ``head_buffer`` port, which the claim check's reference instance
+reads, and the top leaves it open.
 
-**Checks after the change.** ``signoff run signoff/vpu_top.toml --only
+A first form of the change (3180234) gave the lanes the head pointer's whole
+next value. On its layout (runs/top_route_6.rst, T6) the worst path then
+started at the ``lout_ready`` port, whose 40% input budget leaves 60% of the
+cycle, and ran through the unit's control logic at x 1,990 um to the lane
+copies in the west (-1.042 ns). In the present form only ``lout_go`` runs from
+the port to the lanes in the cycle.
+
+**Checks after the change** (both forms). ``signoff run signoff/vpu_top.toml --only
 lock,design,bench,coverage,mutants,faults`` passes: bench 16 of 16, coverage,
 mutants, faults 11 of 11 (FIGURE bench_line_beats_per_cycle 0.471, as
 before). ``make bench-claim-fails`` and ``make bench-review-fails`` pass;

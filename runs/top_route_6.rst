@@ -69,3 +69,50 @@ T6: head pointer copies in the lanes, read clock trunks, slew repair after globa
   global-route parasitics with the placement margins, legalisation, and the
   changed nets routed again with congestion allowed, before the antenna
   repair.
+
+T6 result (3180234, four threads): the repair after global routing found 203
+slew and 2 capacitance violations on global-route parasitics and fixed them
+with 93 resized cells and 126 buffers; its incremental route passed with
+congestion allowed (a first try that gave ``-allow_congestion`` only to
+``global_route -end_incremental`` stopped on GRT-0232, so the start call
+takes it too). Detailed routing stalled at 129 violations for four passes,
+all at the lower-left corner of ``u_sram_1_0`` (x 2,377 to 2,400 um, y 771
+to 799 um), where lane 1's input row registers, repair buffers and 19 antenna
+diodes meet the SRAM's data pins, and then reached 0 after 11 passes.
+
+::
+
+  worst slack max -1.042   tns max -14.825   worst slack min -0.016
+  failing setup endpoints: u_line_out.lout_data 22, u_lane3/line_read_address 7,
+                           u_lane0/head_buffer 2, u_lane3/head_buffer 2, g_chain_head 6
+  max slew violations: 38
+
+The worst paths now start at the ``lout_ready`` port (input delay 40% of the
+period, as the specification gives the line bus). The port sits on the east
+edge at x 3,071 um, but the logic that combines it into ``load_beat`` and the
+head pointer's next value had been placed with the rest of the unit's control
+at x 1,990 um, so ``lout_ready`` ran 1.1 mm west and back to the lout
+registers (-0.589 ns) and on to the lanes' head copies in the west
+(-1.042 ns)::
+
+  lout_ready (in)                 9.685
+  _4864_/Y      x 1,991 y 195    11.326   (load_beat logic)
+  _6110_/Y      x 1,955 y 282    12.275   (next head pointer)
+  crossing_264_west14037/X       15.400
+  place9644/X   x 950 y 1,161    16.170   -> u_lane0/head_buffer[1]  slack -1.042
+
+The ``line_read_address`` paths of lane 3 (-0.091 ns) leave ``u_issue.mimd``
+and run east to the east logic channel at mid height and back through the
+south strip to the west, behind a repeater tree that serves the lanes on both
+sides.
+
+T7: only lout_go crosses to the lanes
+-------------------------------------
+
+RTL: the line output unit gives ``lout_go`` (``!lout_valid || lout_ready``,
+the only late term) and ``head_advance`` (the head pointer after this cycle's
+beat, from registers only); each lane's copy and the unit's own head register
+load ``head_advance`` when ``lout_go`` is high. ``lout_go`` is made beside
+the port from the port and the ``lout_valid`` register there, and only that
+one net runs to the lanes in the cycle. The function is unchanged
+(runs/rtl_freeze.rst).

@@ -333,6 +333,28 @@ if {[llength $unguided] > 0} {
   error "eco: [llength $unguided] nets without wires or guides: [lrange $unguided 0 9]"
 }
 
+# ECO_REROUTE_ALL = 1 takes the wires off every net, so that the detailed
+# router routes the whole block again from the guides, as in the flow's own
+# detailed route. At the top, the incremental route stopped twice on a pin
+# without access point (DRT-1231) of a register whose net it had not touched
+# and whose neighbours had not moved (runs/top_route_6.rst); a full route of
+# the top takes about 20 minutes.
+if {[env_var_equals ECO_REROUTE_ALL 1]} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  dict set touched eco_reroute_all 1
+  puts "eco: wires of all $rerouted routed nets taken off for a full route"
+}
+
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET)_eco_placed.odb
 if {[env_var_equals ECO_STOP_BEFORE_ROUTE 1]} {
   exit
@@ -342,7 +364,16 @@ set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
+# Pin access points are found before global routing and kept in the
+# database, and the detailed router takes them from there. New and moved cells
+# have none, and at the top the router stopped on a pin without one
+# (DRT-1231), so they are found again here, as the global-route step does.
+set pin_access_args {}
+append_env_var pin_access_args dbProcessNode -db_process_node 1
+append_env_var pin_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var pin_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 if {[dict size $touched] > 0} {
+  pin_access {*}$pin_access_args
   detailed_route {*}$arguments
 }
 
@@ -369,6 +400,7 @@ while {[check_antennas] && $antenna_rounds < 2} {
     $inst setPlacementStatus PLACED
   }
   global_connect
+  pin_access {*}$pin_access_args
   detailed_route {*}$arguments
   incr antenna_rounds
 }

@@ -24,7 +24,8 @@ module vpu_line_lane #(
   input  logic [8:0]  row_read_address,
   input  logic        row_load,
   input  logic [1:0]  row_load_buffer,
-  input  logic [1:0]  head_buffer_next,
+  input  logic [1:0]  head_advance,
+  input  logic        lout_go,
   output logic [63:0] lane_beat,
 
   // quad memory ports
@@ -137,14 +138,17 @@ module vpu_line_lane #(
   // Each lane holds its own copy of the line output unit's head pointer. With
   // one pointer in the south strip, a beat of a north-west lane took 7.7 mm of
   // wire in one cycle, out to the lane and back to the lout registers in the
-  // south-east corner (-1.39 ns after routing, runs/top_route_6.rst).
+  // south-east corner (-1.39 ns after routing, runs/top_route_6.rst). The copy
+  // loads the unit's head_advance when lout_go is high, as the unit's own head
+  // register does, so that only lout_go, and not the logic behind it, runs
+  // from the lout_ready port to the lane in the same cycle.
   logic [1:0] head_buffer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_buffer <= '0;
-    end else begin
-      head_buffer <= head_buffer_next;
+    end else if (lout_go) begin
+      head_buffer <= head_advance;
     end
   end
 

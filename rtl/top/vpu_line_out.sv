@@ -34,7 +34,8 @@ module vpu_line_out (
   output logic        row_load,
   output logic [1:0]  row_load_buffer,
   output logic [1:0]  head_buffer,
-  output logic [1:0]  head_buffer_next,
+  output logic [1:0]  head_advance,
+  output logic        lout_go,
   input  logic [63:0] lane_beat [4],
 
   // counts
@@ -158,13 +159,22 @@ module vpu_line_out (
     end
   end
 
-  assign load_beat = filled[head_buffer] && (!lout_valid || lout_ready) && !mimd;
+  // lout_go: the lout registers can take a beat. It is the only late term
+  // (lout_ready is a port on the east edge), so it is kept apart from the
+  // terms that come from registers.
+  assign lout_go = !lout_valid || lout_ready;
+  assign load_beat = filled[head_buffer] && lout_go && !mimd;
   assign row_drained = load_beat && ({1'b0, beat_index} + 3'd1 == row_beats[head_buffer]);
 
-  // The head pointer's next value, which each lane registers into its own
-  // copy (vpu_line_lane): the head register and the four copies load the same
-  // value at every edge, and all reset to 0.
-  assign head_buffer_next = row_drained ? ((head_buffer == 2'd2) ? 2'd0 : head_buffer + 2'd1) : head_buffer;
+  // The head pointer after this cycle's beat, should the beat leave. Each lane
+  // keeps its own copy of the head pointer (vpu_line_lane) and loads this
+  // value when lout_go is high, as the head register does here: the five
+  // registers hold the same value at every edge, and all reset to 0.
+  logic [1:0] head_buffer_next;
+
+  assign head_advance = (filled[head_buffer] && !mimd && ({1'b0, beat_index} + 3'd1 == row_beats[head_buffer]))
+                        ? ((head_buffer == 2'd2) ? 2'd0 : head_buffer + 2'd1) : head_buffer;
+  assign head_buffer_next = lout_go ? head_advance : head_buffer;
 
   // urgency of the next cycle
   // A read claims an SRAM cycle when seven beats or fewer are buffered or on

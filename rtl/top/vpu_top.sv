@@ -203,7 +203,8 @@ module vpu_top (
   logic [8:0]  row_read_address;
   logic        row_load;
   logic [1:0]  row_load_buffer;
-  logic [1:0]  head_buffer_next;
+  logic [1:0]  head_advance;
+  logic        lout_go;
   logic [63:0] lane_beat [4];
 
   vpu_line_in u_line_in (
@@ -255,7 +256,8 @@ module vpu_top (
     .row_load           (row_load),
     .row_load_buffer    (row_load_buffer),
     .head_buffer        (),
-    .head_buffer_next   (head_buffer_next),
+    .head_advance       (head_advance),
+    .lout_go            (lout_go),
     .lane_beat          (lane_beat),
     .lines_sent         (lines_sent),
     .busy               (line_out_busy)
@@ -547,7 +549,8 @@ module vpu_top (
     .row_read_address    (row_read_address),
     .row_load            (row_load),
     .row_load_buffer     (row_load_buffer),
-    .head_buffer_next    (head_buffer_next),
+    .head_advance        (head_advance),
+    .lout_go             (lout_go),
     .lane_beat           (lane_beat[0]),
     .mem0_wen            (mem0_wen[0]),
     .mem0_waddr          (mem0_waddr[0]),
@@ -596,7 +599,8 @@ module vpu_top (
     .row_read_address    (row_read_address),
     .row_load            (row_load),
     .row_load_buffer     (row_load_buffer),
-    .head_buffer_next    (head_buffer_next),
+    .head_advance        (head_advance),
+    .lout_go             (lout_go),
     .lane_beat           (lane_beat[1]),
     .mem0_wen            (mem0_wen[1]),
     .mem0_waddr          (mem0_waddr[1]),
@@ -645,7 +649,8 @@ module vpu_top (
     .row_read_address    (row_read_address),
     .row_load            (row_load),
     .row_load_buffer     (row_load_buffer),
-    .head_buffer_next    (head_buffer_next),
+    .head_advance        (head_advance),
+    .lout_go             (lout_go),
     .lane_beat           (lane_beat[2]),
     .mem0_wen            (mem0_wen[2]),
     .mem0_waddr          (mem0_waddr[2]),
@@ -694,7 +699,8 @@ module vpu_top (
     .row_read_address    (row_read_address),
     .row_load            (row_load),
     .row_load_buffer     (row_load_buffer),
-    .head_buffer_next    (head_buffer_next),
+    .head_advance        (head_advance),
+    .lout_go             (lout_go),
     .lane_beat           (lane_beat[3]),
     .mem0_wen            (mem0_wen[3]),
     .mem0_waddr          (mem0_waddr[3]),

@@ -1,0 +1,119 @@
+vpu_quad: register files relieved, detailed route converged
+===========================================================
+
+Continues quad_route_5.rst, whose detailed route stalled at about 250
+violations, all but a few of them met1 shorts and spacing in two spots: PE 1's
+register file (x 255 to 300 um, y 835 to 885 um) and PE 2's (x 435 to 475 um,
+y 880 to 955 um). Both builds below start from the floorplan and pin
+placement of that rebuild (the same ``3_2_place_iop`` database), so the pins
+that the top was built against do not move.
+
+Cause
+-----
+
+A count of cell area in those two windows of the global-route database of
+quad_route_5.rst gave 98% in both. Two causes add up there:
+
+- The clock tree puts three clkbuf_16 on every gated entry clock of a
+  register file (a root buffer and two sink buffers for 16 registers; the
+  tree's log stops splitting at 15 sinks). That is 192 clkbuf_16 in the quad,
+  25 um2 each; the two windows held 18 and 13 of them.
+- The placer's routability mode inflated cells by 82% and raised its own
+  target density from 0.55 to 1.0 to make room (``GPL-0079 New target
+  density: 1.0045623``), so the register files, whose read multiplexers are
+  tightly connected, packed to 76% and 87% in those windows before the tree.
+
+Changes (342fa29)
+-----------------
+
+- flow/vpu_quad/cts.tcl: after the tree, a root buffer of an entry clock
+  becomes a clkbuf_2 (it drives two buffers) and a sink buffer a clkbuf_8
+  (eight registers): 64 and 128 cells. Each keeps its origin, and the smaller
+  cell fits in the larger one's sites.
+- flow/vpu_quad/config.mk: ``GLOBAL_PLACEMENT_ARGS = -routability_max_density
+  0.70``. The placer's target then stopped at 0.73, with 34% inflation.
+
+Judged at the clock tree and at global route (cell area in 20 um windows of
+the whole core, 1,152 windows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Windows over 72% / 80% / 90%, after the tree
+     - The two stall windows, after the tree
+     - Global route
+     - Setup / hold after the tree (flow's view)
+   * - quad_route_5.rst
+     - 199 / 130 / 65
+     - 98% / 98% (after global route)
+     - 0 overflow, met1 59.6%
+     - +0.047 / +0.050 ns
+   * - entry-clock buffers only (build f)
+     - 190 / 109 / 48
+     - 87% / 92%
+     - 0 overflow, 55.2% of all tracks
+     - +0.07 / +0.05 ns
+   * - both changes (build g)
+     - 93 / 38 / 12
+     - 67% / 76%
+     - 0 overflow, 53.5% of all tracks
+     - +0.11 / +0.05 ns
+
+The worst register clock-pin slew at tt_025C_1v80 with placement parasitics
+went from 0.092 to 0.116 ns with the smaller entry-clock buffers (the
+specification's limit is 150 ps).
+
+Detailed route
+--------------
+
+Both builds were routed side by side (eight and six threads). Violations after
+each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - quad_route_5.rst
+     - 27,935
+     - 21,182
+     - 19,517
+     - 6,068
+     - 1,830
+     - 1,014
+     - 843
+     - 469
+     - 458
+   * - build f
+     - 28,339
+     - 20,586
+     - 19,803
+     - 6,161
+     - 2,133
+     - 1,078
+     - 726
+     - 520
+     - 444
+   * - build g
+     - 25,537
+     - 18,209
+     - 16,913
+     - 4,597
+     - 859
+     - 335
+     - 155
+     - 64
+     - 7
+
+Build g reached 0 violations after 17 passes; build f was stopped at pass 8.
+The flow's antenna repair after detailed routing then added diodes and
+rerouted (682, 190, 90 violations in its first passes).
