@@ -69,7 +69,8 @@ quad-eco: quad-route
 	    ECO_SOURCE=5_2_route_pre_eco && \
 	  $(QUAD_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
 	    ECO_SDC=$(PROJECT_DIR)/constraints/vpu_quad.sdc ECO_SOURCE=5_2_route_pre_eco ECO_TARGET=5_2_route \
-	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SETUP_MARGIN=$(QUAD_ECO_SETUP_MARGIN) ECO_TIMING_MOVES="$(QUAD_ECO_TIMING_MOVES)" && \
+	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SETUP_MARGIN=$(QUAD_ECO_SETUP_MARGIN) ECO_TIMING_MOVES="$(QUAD_ECO_TIMING_MOVES)" \
+	    ECO_EDIT_TCL=$(PROJECT_DIR)/flow/vpu_quad/eco_clock.tcl && \
 	  touch $(QUAD_ECO_STAMP); \
 	else echo "quad-eco: done already"; fi
 

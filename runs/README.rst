@@ -538,6 +538,60 @@ free).
      - 0 (59 antenna nets)
      -
      - top_route_5.rst
+   * - vpu_quad, register files relieved (build g)
+     - clock tree
+     - +0.11
+     - 0
+     - +0.05
+     -
+     -
+     -
+     - quad_route_6.rst
+   * - vpu_quad, same database
+     - detailed route, own extraction
+     - -0.237
+     -
+     - +0.053
+     - 0
+     - 0 (17 passes)
+     -
+     - quad_route_6.rst
+   * - vpu_quad, ECO, sign-off
+     - signoff run
+     - -0.117
+     - -0.176
+     - +0.053
+     - 0
+     - 0
+     -
+     - quad_route_6.rst
+   * - vpu_top, T5, lout registers at their ports
+     - detailed route, own extraction in func
+     - -1.388
+     - -32.84
+     - +0.031
+     - 389
+     - 0
+     -
+     - top_route_6.rst
+   * - vpu_top, T6, head copies in the lanes
+     - detailed route, own extraction in func
+     - -1.042
+     - -14.83
+     - -0.016
+     - 361
+     - 0
+     -
+     - top_route_6.rst
+   * - vpu_top, T7, only lout_go to the lanes
+     - detailed route, own extraction in func
+     - -0.385
+     - -0.638
+     - +0.075
+     - 352
+     - 0
+     -
+     - top_route_6.rst
 
 Run times of the last quad build on 8 threads, in seconds: synthesis 58,
 floorplan 29, tap cells and grid 7, first global placement and scan stitching

@@ -117,3 +117,41 @@ each pass:
 Build g reached 0 violations after 17 passes; build f was stopped at pass 8.
 The flow's antenna repair after detailed routing then added diodes and
 rerouted (682, 190, 90 violations in its first passes).
+
+Finish and a first sign-off
+---------------------------
+
+``make quad-final`` (the ECO of flow/common/eco.tcl, then the flow's finish)
+on build g, six threads. The routed database's own extraction read -0.237 ns
+setup at ss_100C_1v60 and +0.053 ns hold at ff_n40C_1v95 before the ECO. The
+ECO repaired 54 slew and 6 load violations (47 cells resized, 5 buffers) and
+took setup to -0.008 ns in its own view (11 cells sized up; the last endpoint,
+``ring_a_out[2]``, did not move), changed 63 cells and rerouted 248 nets to
+0 violations and 0 antenna nets. The finish wrote the GDS, and ``make
+quad-abstract QUAD_ABSTRACT_SOURCE=6_final`` the LEF and three Liberty views;
+the LEF's pins are those of the clock-tree views that the top was built
+against (same checksum of its PIN and RECT lines).
+
+``make signoff-quad SIGNOFF_ARGS=--record`` on that database: **SIGNOFF
+FAIL**, with every check passing but two:
+
+- slack: setup in func at ss_100C_1v60 -0.117 ns, ``ring_a_in[14]`` into
+  ``g_pe[3].u_pe/result4_q[14]``, 3 of 5,379 endpoints (TNS -0.176 ns). The
+  ring's 8.0 ns input budget counts from the mean arrival of the port
+  registers, which sign-off took at 3.621 ns, while the capturing register's
+  clock arrived at 3.212 ns.
+- clocks: port-register skew in func at ss_100C_1v60 0.316 ns against 0.3 ns,
+  14 of 1,799 port registers over, the latest
+  ``g_pe[1].u_pe/u_register_file/g_entry[12].value[3]`` at 3.764 ns against a
+  mean of 3.448 ns.
+
+Both come from the register files' entry clocks, whose subtrees became slower
+with the smaller buffers: gate 0.25 ns, clkbuf_2 0.30 ns and clkbuf_8 0.36 ns
+at the slow corner. Hold (+0.053 ns at ff_n40C_1v95), shift, electrical (no
+slew, load or fanout miss), antenna, routing, DRC, LVS (9 of 9), IR, power,
+gatesim (24 of 24), equiv, rtl, structure and the rest passed.
+
+The ECO therefore gets an edit of its own before its repair
+(flow/vpu_quad/eco_clock.tcl, ``ECO_EDIT_TCL``): the 64 entry-clock root
+buffers are removed and the 64 entry gates taken up to sdlclkp_2, which then
+drive their two sink buffers directly.

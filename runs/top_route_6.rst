@@ -116,3 +116,28 @@ load ``head_advance`` when ``lout_go`` is high. ``lout_go`` is made beside
 the port from the port and the ``lout_valid`` register there, and only that
 one net runs to the lanes in the cycle. The function is unchanged
 (runs/rtl_freeze.rst).
+
+T7 result (338a0b4, four threads, from synthesis): global route 352 units of
+overflow after its ten iterations; the repair after it fixed 203 slew and 4
+load violations (113 cells resized, 108 buffers); the antenna repair then
+took 778 nets to 77 with 410 jumpers and 1,950 diodes. Detailed routing
+reached 0 violations in 28 passes and 24 minutes (a spot of 13 stayed for ten
+passes).
+
+::
+
+  worst slack max -0.385   tns max -0.638   worst slack min +0.075
+  failing setup endpoints: u_lane3/head_buffer 1, u_lane0/head_buffer 1,
+                           u_line_out.lout_data 1 (-0.098 ns)
+  max slew violations: 13
+
+(The scan lockup latches ``g_chain_head`` that the endpoint count lists show
+zero slack: they are latches fed by ``scan_in`` in func, and zero is the time
+they borrow, not a miss.)
+
+The worst path now runs from ``u_line_out.beat_index[1]`` through the logic
+that forms ``head_advance`` (4.5 ns of it, in the south strip near x
+1,950 um), and then along ``head_advance``'s repeater tree, which climbs the
+east logic channel to y 1,100 um and comes back down to the south strip
+before it crosses west to lane 3 (-0.385 ns). The lout path from lane 3 is at
+-0.098 ns. The placed top T7 is the committed flow's.

@@ -86,6 +86,11 @@ foreach net [$block getNets] {
 # database, and new nets get guides below. The level's own hook sets the
 # placement padding for legalisation.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+# ECO_EDIT_TCL, where given, is the level's own edit of the netlist, made
+# before the repair and routed with it.
+if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
+  source $::env(ECO_EDIT_TCL)
+}
 # ECO_REPAIR = 0 leaves slews, loads and timing alone: only the antenna
 # rounds below run.
 if {![env_var_exists_and_non_empty ECO_REPAIR] || $::env(ECO_REPAIR)} {
@@ -395,10 +400,36 @@ while {[check_antennas] && $antenna_rounds < 2} {
   # (DRT-1231, a flop's RESET_B, likely beside a new diode). Padding the
   # diodes by a site crashed the legaliser inside repair_antennas
   # (runs/top_route_4.rst), so this round is not yet usable at the top.
+  set antenna_members [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set antenna_members [$net getName] [eco_members $net]
+    }
+  }
   repair_antennas
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  # A net that gained a diode gets its wires taken off and new guides, as a
+  # repaired net does above: without global routes in this session the diode
+  # pins had no guides, and the router left two of the top's nets open
+  # (DRT-0206, runs/top_route_6.rst).
+  set antenna_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || ![dict exists $antenna_members [$net getName]] ||
+        [dict get $antenna_members [$net getName]] eq [eco_members $net]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    incr antenna_nets [eco_tree_guides $net]
+  }
+  puts "eco: antenna round [expr {$antenna_rounds + 1}], new guides for $antenna_nets nets with diodes"
   global_connect
   pin_access {*}$pin_access_args
   detailed_route {*}$arguments

@@ -80,12 +80,14 @@ TOP_ECO_STAMP = $(TOP_RESULTS)/5_2_route_eco.done
 # setup from -2.901 to -0.828 ns in the ECO's view and inserted 756 buffers,
 # but the reroute of its 5,337 nets started at over 100,000 violations and was
 # stopped; the antenna-only ECO stopped on a pin without access point
-# (DRT-1231). Both are in runs/top_route_4.rst; the top's finish does not take
-# the ECO yet.
+# (DRT-1231). Both are in runs/top_route_4.rst.
 # The ECO times func: in the flow's own mode scan_en is free at the func
 # period, and the repair worked on 1,433 SCE endpoints behind the scan_en port
 # (runs/top_route_5.rst).
-TOP_ECO_REPAIR ?= 0
+# On the top of runs/top_route_6.rst (T7) the ECO with its repair routed to
+# 0 violations; its antenna round gives the nets that gained a diode new
+# guides (DRT-0206 otherwise).
+TOP_ECO_REPAIR ?= 1
 vpu_top-eco: vpu_top-route
 	@if [ ! -f $(TOP_ECO_STAMP) ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_ECO_STAMP) ]; then \
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb && \
@@ -98,9 +100,8 @@ vpu_top-eco: vpu_top-route
 	else echo "vpu_top-eco: done already"; fi
 
 # The final GDS merges the quad's own GDS, so the quad must be finished first.
-# The finish step takes the routed database without the ECO: the antenna ECO
-# stopped on a pin without access point (DRT-1231, runs/top_route_4.rst).
-vpu_top-final: vpu_top-route
+# The finish step takes the ECO's database.
+vpu_top-final: vpu_top-eco
 	@test -f $(TOP_QUAD_VIEWS)/6_final.gds || { echo "vpu_top-final: no quad GDS in $(TOP_QUAD_VIEWS)"; exit 1; }
 	$(TOP_ORFS) finish
 
