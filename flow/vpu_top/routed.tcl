@@ -13,7 +13,7 @@ if {[catch {gui::dump_heatmap Routing $::env(OBJECTS_DIR)/congestion.csv} messag
 # only slews, loads and fanout are repaired, with the same margins, and the
 # changed nets are routed again with congestion allowed, as the first route was.
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 global_route -end_incremental -allow_congestion \
