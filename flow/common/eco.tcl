@@ -388,7 +388,13 @@ if {[dict size $touched] > 0} {
 # legalisation move 1,941 of the top's cells to make room for 3,904 diodes,
 # and its reroute restarted from 36,580 violations (runs/top_route_3.rst).
 set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 2} {
+# ECO_ANTENNA_ROUNDS (default 2) bounds the antenna rounds. The top takes
+# none: its clock trunk nets keep a non-default rule, and after a round the
+# router left two of them open even with new guides (DRT-0206,
+# runs/top_route_6.rst).
+set antenna_round_limit [expr {[env_var_exists_and_non_empty ECO_ANTENNA_ROUNDS] ?
+  $::env(ECO_ANTENNA_ROUNDS) : 2}]
+while {$antenna_rounds < $antenna_round_limit && [check_antennas]} {
   set held {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -409,6 +415,22 @@ while {[check_antennas] && $antenna_rounds < 2} {
   repair_antennas
   foreach inst $held {
     $inst setPlacementStatus PLACED
+  }
+  # Diodes on clock nets are taken out again: the top's clock trunk nets keep
+  # a non-default rule, and the router left the diode pins of two of them
+  # open even with new guides (DRT-0206, runs/top_route_6.rst).
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match "ANTENNA_*" [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL")} {
+        puts "eco: diode [$inst getName] on clock net [$net getName] taken out"
+        odb::dbInst_destroy $inst
+        break
+      }
+    }
   }
   # A net that gained a diode gets its wires taken off and new guides, as a
   # repaired net does above: without global routes in this session the diode
