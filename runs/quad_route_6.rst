@@ -155,3 +155,32 @@ The ECO therefore gets an edit of its own before its repair
 (flow/vpu_quad/eco_clock.tcl, ``ECO_EDIT_TCL``): the 64 entry-clock root
 buffers are removed and the 64 entry gates taken up to sdlclkp_2, which then
 drive their two sink buffers directly.
+
+The quad with the edit
+----------------------
+
+``make quad-final`` with the edit (commit 1d1e728, eight threads): the ECO
+removed the 64 root buffers, took the 64 gates to sdlclkp_2, repaired 54 slew
+and 6 load violations and sized 11 cells for setup, changed 128 cells and
+rerouted 533 nets to 0 violations; its first antenna round left no net over
+the ratio. ``make quad-abstract QUAD_ABSTRACT_SOURCE=6_final`` wrote the
+views again (same pins). ``make signoff-quad SIGNOFF_ARGS=--record``, eight
+threads, about seven minutes: **SIGNOFF OPEN**, 26 checks passed, open:
+slack only.
+
+- setup in func at ss_100C_1v60: -0.065 ns, 1 of 5,379 endpoints, the same
+  ``ring_a_in[14]`` into ``g_pe[3].u_pe/result4_q[14]``. The input delay now
+  counts from 3.547 ns (an entry-clock register at the mean), the capture
+  register's clock arrives at 3.213 ns, and the path through the ring's
+  input logic (``u_ring/_0761_`` to ``_0813_``) and the PE's result
+  multiplexer takes 3.22 ns from the port. The ring's 8.0 ns budget is the
+  specification's and does not move.
+- clocks: pass (port-register skew within 0.3 ns).
+- Hold +0.058 ns (ff_n40C_1v95), shift met, electrical without a miss,
+  antenna, routing, DRC (no marker), LVS (9 of 9), IR, power 15.55 mW,
+  gatesim 24 of 24, equiv, rtl, structure, mutants, coverage: pass.
+- Figures (runs/signoff.csv): 32,889 cells in synthesis, cell area
+  224,850 um2 in a core of 453,247 um2 (49.6%), die 480.6 x 957.3 um.
+
+The routed picture ``doc/images/vpu_quad_routed.png`` is of this database
+(``make quad-image``).
