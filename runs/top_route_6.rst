@@ -141,3 +141,27 @@ that forms ``head_advance`` (4.5 ns of it, in the south strip near x
 east logic channel to y 1,100 um and comes back down to the south strip
 before it crosses west to lane 3 (-0.385 ns). The lout path from lane 3 is at
 -0.098 ns. The placed top T7 is the committed flow's.
+
+The top's ECO and finish
+------------------------
+
+An ECO on a copy of T7 with its repair (``ECO_REPAIR=1``) routed its 55
+changed cells to 0 violations, but its antenna round then left two clock
+trunk nets open (DRT-0206: ``clknet_root15938`` and ``net15941``, both with
+the trunk's non-default rule), first with the diodes' nets left on their old
+guides, then with new guides for them, and again with the diodes on clock
+nets taken out. So the top's ECO repairs and routes only
+(``ECO_ANTENNA_ROUNDS=0``), and the top's antennas are those that the repair
+after global routing leaves. The earlier stop of this ECO on a pin without
+access point (DRT-1231) did not occur on T7; the ECO now finds pin access
+again before each detailed route, so which of the two changes removed it is
+not known.
+
+The ECO on T7 itself (flow of 54642e6, eight threads, the quad's final views):
+its own extraction read -0.385 ns setup and 66 slew violations before it; it
+repaired 94 slews (with the 20% margin; 45 cells resized, 13 buffers) and
+took setup to 0.000 ns in its view (2 cells sized up, the last endpoint a scan
+lockup latch that borrows), changed 60 cells, rerouted 719 nets to 0
+violations, and ``make vpu_top-finish-only`` merged the quad's GDS. The
+picture ``doc/images/vpu_top_routed.png`` is the flow's final report image
+of that database (``make vpu_top-routed-image``).

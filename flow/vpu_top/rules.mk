@@ -170,3 +170,10 @@ ci-top-early: vpu_top-early
 
 vpu_top-clean:
 	rm -rf $(TOP_WORK)
+
+# Routed picture for the README: the flow's final report image, scaled to 900
+# pixels wide and 64 colours (ImageMagick)
+.PHONY: vpu_top-routed-image
+vpu_top-routed-image:
+	mkdir -p $(TOP_PROJECT)/build/flow_top
+	convert $(TOP_WORK)/reports/final_all.webp.png -resize 900x -colors 64 $(TOP_PROJECT)/build/flow_top/vpu_top_routed.png
