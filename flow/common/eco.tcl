@@ -377,6 +377,20 @@ set pin_access_args {}
 append_env_var pin_access_args dbProcessNode -db_process_node 1
 append_env_var pin_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var pin_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+# ECO_CLEAR_NDR = 1 takes the non-default rules off all nets before the
+# detailed route, as the quad's flow does before its first one. At the top the
+# clock trunk keeps its rule through the flow's route, but after the ECO's
+# incremental route sign-off found three trunk nets open (runs/top_route_6.rst).
+if {[env_var_equals ECO_CLEAR_NDR 1]} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "eco: non-default rules taken off $cleared nets"
+}
 if {[dict size $touched] > 0} {
   pin_access {*}$pin_access_args
   detailed_route {*}$arguments

@@ -87,7 +87,9 @@ TOP_ECO_STAMP = $(TOP_RESULTS)/5_2_route_eco.done
 # On the top of runs/top_route_6.rst (T7) the ECO with its repair routed to
 # 0 violations. Its antenna rounds stay off at the top: after a round the
 # router left two clock trunk nets open (DRT-0206), so the antennas are
-# repaired after global routing only (routed.tcl).
+# repaired after global routing only (routed.tcl). The ECO's detailed route
+# also runs without the trunk's non-default rule: with it, sign-off found the
+# three trunk nets that the ECO rerouted open (LVS and routing, runs/top_route_6.rst).
 TOP_ECO_REPAIR ?= 1
 vpu_top-eco: vpu_top-route
 	@if [ ! -f $(TOP_ECO_STAMP) ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_ECO_STAMP) ]; then \
@@ -96,7 +98,7 @@ vpu_top-eco: vpu_top-route
 	    ECO_SOURCE=5_2_route_pre_eco && \
 	  VPU_MODE=func $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
 	    ECO_SDC=$(TOP_PROJECT)/constraints/vpu_top.sdc ECO_SOURCE=5_2_route_pre_eco ECO_TARGET=5_2_route \
-	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_ANTENNA_ROUNDS=0 && \
+	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_ANTENNA_ROUNDS=0 ECO_CLEAR_NDR=1 && \
 	  touch $(TOP_ECO_STAMP); \
 	else echo "vpu_top-eco: done already"; fi
 
