@@ -16,14 +16,20 @@ Neither level is signed off. Sign-off reads SIGNOFF OPEN at both, and every
 miss that keeps it open is listed under `Open items`_. The figures below are
 as of the runs named beside them and will change with the closure work.
 
-The runs below are of the last signed-off databases. Both levels have since
-been rebuilt on the revised quad budgets, with the claim registered in the
-issue stage, the quad scan chains joined in the top RTL, a clock tree by
-regions and new antenna protection. The rebuilt top routes without a
-violation, but the rebuilt quad did not finish its detailed route, so no
-hand-off set exists for the rebuild. Its quad pins are placed again at its
-own floorplan and must be read from its own views, and its budgets are those
-of `Budgets`_.
+The runs below are of the last signed-off databases of the first full pass.
+Both levels have since been rebuilt on the revised quad budgets, with the
+claim registered in the issue stage, the quad scan chains joined in the top
+RTL, a clock tree by regions, new antenna protection, and each line lane's
+own copy of the output head pointer. The rebuilt quad's sign-off reads
+SIGNOFF OPEN with one setup path 0.065 ns short (``make signoff-quad``,
+f118b3c, runs/quad_route_6.rst); its LEF has the same pins as the clock-tree
+views the rebuilt top was placed against. The rebuilt top (T7 of
+runs/top_route_6.rst) is routed and through its ECO, and its sign-off is not
+clean: three clock trunk nets are open after the ECO, besides the slack,
+slew, antenna and clock-slew misses of signoff/pending. Flat timing on the
+rebuilt levels meets every context (signoff/pending, row flat_timing). No
+hand-off set exists for the rebuild yet, and its budgets are those of
+`Budgets`_.
 
 Runs behind the figures
 -----------------------

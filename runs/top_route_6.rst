@@ -165,3 +165,42 @@ lockup latch that borrows), changed 60 cells, rerouted 719 nets to 0
 violations, and ``make vpu_top-finish-only`` merged the quad's GDS. The
 picture ``doc/images/vpu_top_routed.png`` is the flow's final report image
 of that database (``make vpu_top-routed-image``).
+
+Sign-off of T7 through the ECO, and the open clock trunk
+--------------------------------------------------------
+
+``make signoff-top SIGNOFF_ARGS=--record`` on that database (13 threads; the
+run was stopped after 27 checks, before drc and faults, when the opens below
+were clear, so it wrote no record):
+
+- pass: lock, size, design, structure, bench 16/16, **equiv and rtl** (the
+  two 'tool:' rows of the first pass are gone: the quad chains are joined in
+  the RTL and stitching adds only the top's flops), crossings, gatesim 24/24,
+  corners, placement, coverage, grid, constrained, exceptions, sdc, power,
+  macros, mutants, ir.
+- slack: setup -0.277 ns in func at ss_100C_1v60 (``u_line_out.beat_index[1]``
+  to ``u_lane3/head_buffer[1]``, 2 of 7,516 endpoints); hold -0.131 ns at
+  ss_100C_1v60, -0.124 ns at tt, -0.094 ns at ff (``scan_in[2]`` to the lockup
+  latch ``g_chain_head[2]``, 6 to 56 endpoints).
+- electrical: 99 slew misses at ss_100C_1v60 (worst ``place12500/A``,
+  1.874 ns, into ``u_lane0/out_row[1][51]``), 15 at tt, 4 at ff; 4 load misses.
+- antenna: 57 nets over the ratio.
+- clocks: port-register skew passes; clock-pin slew at tt 254 ps on
+  ``u_line_out.lout_data[5]`` (94 of 2,530 pins over 150 ps).
+- routing, lvs and parasitics: three clock trunk nets open
+  (``clknet_root15938``, ``net15940``, ``net15941``, all with the trunk's
+  non-default rule), with Min_Area markers on them; LVS 10 of 11 (3 opens).
+
+The three nets are those that the router left open after the ECO's antenna
+round on the copy. The ECO now takes the non-default rules off before its
+detailed route (``ECO_CLEAR_NDR``, 2b4667c), as the quad's flow does. T7
+through that ECO: the same repair (60 cells changed, 719 nets rerouted), 0
+violations after the detailed route; its sign-off is in the README (Status).
+
+Flat timing on the sign-off outputs of the rebuilt quad and of T7 through
+the first ECO (``make flat-timing``): every context meets setup at
+ss_100C_1v60 and hold at ff_n40C_1v95 (inside each quad +0.068 / +0.094 ns,
+ring hops at least +4.629 / +0.697 ns, quad to top +1.647 / +0.579 ns, top to
+quad +0.511 / +0.402 ns), insertion at most 5.107 ns, ring-register skew
+0.145 ns at the slow and 0.045 ns at the fast corner; the script fails on the
+three trunk nets, whose parasitics cover part of the net only.
