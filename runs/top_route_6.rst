@@ -204,3 +204,30 @@ ring hops at least +4.629 / +0.697 ns, quad to top +1.647 / +0.579 ns, top to
 quad +0.511 / +0.402 ns), insertion at most 5.107 ns, ring-register skew
 0.145 ns at the slow and 0.045 ns at the fast corner; the script fails on the
 three trunk nets, whose parasitics cover part of the net only.
+
+Sign-off without the trunk rule in the ECO, and flat timing
+-----------------------------------------------------------
+
+T7 through the ECO of 2b4667c (``ECO_CLEAR_NDR=1``; same repair, 0
+violations) and ``make signoff-top SIGNOFF_ARGS=--record`` (14 threads): the
+three trunk nets are closed (routing and parasitics fail only on the pending
+rows that the run had read for them, since removed). Setup -0.121 ns
+(``u_line_out.beat_index[1]`` to ``u_lane3/head_buffer[1]``, 1 of 7,516
+endpoints); hold -0.030 ns at ss_100C_1v60, -0.070 ns at tt, -0.063 ns at ff
+(``scan_in[2]`` into the lockup latch ``g_chain_head[2]``); 99 slew and 4
+load misses at the slow corner; 57 antenna nets; clock-pin slew at tt 254 ps
+on ``u_line_out.lout_data[5]`` (94 of 2,530 pins). Port-register skew, equiv,
+rtl, gatesim 24/24, bench 16/16, crossings, power, ir and the rest pass.
+
+``make flat-timing`` on the sign-off outputs of the rebuilt quad (f118b3c)
+and this top: **PASS** at both corners.
+
+::
+
+  inside each quad        setup +0.068 ns   hold +0.094 ns
+  ring hops (8)           setup >= +4.629   hold >= +0.697
+  quad to top             setup +1.604      hold +0.594
+  top to quad             setup +0.627      hold +0.443
+  clock insertion at most 5.565 ns (limit 6.0)
+  ring register skew 0.144 ns slow, 0.045 ns fast (limit 0.6)
+  quad_id* pins carry no timed path
