@@ -93,7 +93,11 @@ flat timing, claim check, review runs), each seen to fail on a bad input.
 **Open** (each in `signoff/pending` with its figure): the top's setup path
 (-0.121 ns), scan-port hold into lockup latches, 99 slew and 4 load misses,
 57 antenna nets and clock-pin slew at tt; the quad's ring-input path
-(-0.065 ns); the quad's size and 50% start and the die goal; three review findings
+(-0.065 ns); the top's drc and faults verdicts and the IR sum of the rebuilt
+levels; a clean `make signoff` and `make handoff` of one commit (the reported
+databases went through the make stages in steps: the top's ECO by hand with
+the quad's final views, then `make vpu_top-finish-only`); the quad's size and
+50% start and the die goal; three review findings
 on line lengths that are not a multiple of four beats and on zero-beat lines
 (DR-29, DR-30, DR-33).
 
