@@ -46,7 +46,7 @@ and each change since is listed with its reason in `runs/rtl_freeze.rst`
 Both levels were rebuilt in this pass on the closure changes. The quad is
 routed and through its ECO, and its sign-off reads **SIGNOFF OPEN** with one
 setup miss of 0.065 ns. The top (T7) is routed and through its ECO, and its
-sign-off (its drc and faults checks were still running when this was written; every other check has read) leaves setup -0.121 ns on one endpoint, hold
+sign-off reads **SIGNOFF FAIL** (23 checks pass, among them drc, lvs and faults; routing and parasitics fail only on two pending rows that the run read and that have since been removed) and leaves setup -0.121 ns on one endpoint, hold
 -0.030 to -0.070 ns on scan-port paths into lockup latches, 99 slew and 4
 load misses, 57 antenna nets and clock-pin slew at tt, each in
 `signoff/pending`.
@@ -56,7 +56,7 @@ load misses, 57 antenna nets and clock-pin slew at tt, each in
 | Throughput at least 16.0 operations per cycle (`FIGURE ops_per_cycle`) | 16.000 | sign-off's bench at both levels, f118b3c; top bench after the head-pointer change, 338a0b4 |
 | Line bus one beat per cycle each way under any operation stream | 1.000 in and 1.000 out in `mem_heavy` and `line_rate`, which keep the line bus busy both ways under a memory-heavy operation stream with lines of a multiple of four beats; sign-off's figure `bench_line_beats_per_cycle` is 0.471, the beats per cycle of the sustained `workload` run, which moves only the lines that its program needs. **Not met** for other line lengths: input lines of 17 to 19 beats stall 15 cycles at 7 line ends, and 5-beat output lines leave 6 idle cycles in 20 beats (DR-29, DR-30, open) | bench `mem_heavy`, `line_rate`, 1621ab2; `workload`, f118b3c; `make bench-review`, 338a0b4 |
 | Quad about 16,000 cells (sign-off's bar 48,000, 1.5 times the locked 32,000) | 32,889 in sign-off's count of the flow's synthesis (16,452 area-mapped); four other recipes tried (`runs/quad_recipes.rst`, pending) | `make signoff-quad`, f118b3c |
-| Top about 11,000 cells (sign-off's bar 33,000, 1.5 times the locked 22,000) | 11,843 in the flow's synthesis with each line lane kept whole | top flow synthesis, 03eaea8 |
+| Top about 11,000 cells (sign-off's bar 33,000, 1.5 times the locked 22,000) | 11,796 in sign-off's count of the flow's synthesis with each line lane kept whole | `make signoff-top`, 2b4667c |
 | Quad utilization starts at 50% | 50% did not route with any recipe; built at 42% (480.6 x 957.3 um), 49.6% cell area in the core after routing (pending) | `runs/quad_recipes.rst`; `make signoff-quad`, f118b3c |
 | Quad detailed route clean | 0 violations after 17 passes, then 0 after the ECO; DRC (no marker), LVS 9/9, antenna and routing pass | `runs/quad_route_6.rst`; `make signoff-quad`, f118b3c |
 | Quad setup and hold, both modes, slow and fast | setup -0.065 ns in func at ss_100C_1v60, `ring_a_in[14]` into `g_pe[3].u_pe/result4_q[14]`, 1 of 5,379 endpoints (pending); hold +0.058 ns; shift met; no slew, load or fanout miss | `make signoff-quad`, f118b3c |
@@ -65,7 +65,7 @@ load misses, 57 antenna nets and clock-pin slew at tt, each in
 | Top global route without overflow | T7: 352 units after ten iterations (continued with congestion allowed; the detailed router cleared them) | `runs/top_route_6.rst`, 338a0b4 |
 | Top detailed route clean | T7: 0 violations after 28 passes; after the ECO 0 again | `runs/top_route_6.rst`, 338a0b4 and 54642e6 |
 | Top setup and hold | setup -0.121 ns in func at ss_100C_1v60, `u_line_out.beat_index[1]` into `u_lane3/head_buffer[1]`, 1 of 7,516 endpoints; hold -0.030 ns (ss), -0.070 ns (tt), -0.063 ns (ff) from `scan_in[2]` into the lockup latch `g_chain_head[2]`; 99 slew misses at ss_100C_1v60 (worst 1.874 ns against 0.75), 4 load misses (pending) | `make signoff-top SIGNOFF_ARGS=--record`, 2b4667c |
-| Top sign-off, whole run | not complete when this was written (drc and faults still running, no record written); lvs 11/11, equiv and rtl (the two 'tool:' rows of the first pass are gone), gatesim 24/24, bench 16/16, structure, crossings, clocks' port skew, power, ir, placement, mutants, coverage pass; routing and parasitics clean (they fail only on two pending rows that the run read and that have since been removed, see `runs/top_route_6.rst`); open: slack, electrical, antenna (57 nets), clock-pin slew at tt (254 ps on the lout registers' leaves) | `make signoff-top SIGNOFF_ARGS=--record`, 2b4667c |
+| Top sign-off, whole run | **SIGNOFF FAIL**, 23 passed: drc (quads and SRAMs black-boxed), faults 11/11, lvs 11/11, equiv and rtl (the two 'tool:' rows of the first pass are gone), gatesim 24/24, bench 16/16, structure, crossings, clocks' port skew, power, ir, placement, mutants, coverage, power 162.2 mW pass; routing and parasitics clean (they fail only on two pending rows that the run read and that have since been removed, see `runs/top_route_6.rst`); open: slack, electrical, antenna (57 nets), clock-pin slew at tt (254 ps on the lout registers' leaves), levels (the quad is OPEN), goals (die area) | `make signoff-top SIGNOFF_ARGS=--record`, 2b4667c |
 | Ring ports 8.0 ns in and out | in the quad constraint set, unchanged | |
 | Quad budgets revised once from flat timing | op 4.0 to 7.5 ns, ctl 4.0 to 5.5 ns, status 4.0 to 6.5 ns, `quad_id` setup over two cycles, the rest unchanged; table with reasons in `doc/plan.rst` (Ports and budgets) and `runs/quad_budgets.rst` | `make flat-timing` on the routed levels of 73d2188; constraints of 9d0e40b and cb00785 |
 | Plain top channels at most 25 um | 20.24 um vertical and 21.95 um horizontal arm of the cross (`make check-channels`) | `runs/top_route_2.rst`, bec6821 |
@@ -73,7 +73,7 @@ load misses, 57 antenna nets and clock-pin slew at tt, each in
 | Clock insertion at most 6.0 ns | 5.565 ns at the latest register (ss_100C_1v60, sign-off's extraction of both rebuilt levels) | `make flat-timing`, 2b4667c |
 | Neighbouring quads' ring-register skew at most 0.6 ns | 0.144 ns at ss_100C_1v60, 0.045 ns at ff_n40C_1v95 | `make flat-timing`, 2b4667c |
 | Flat timing in all four contexts | **pass** at both corners on the rebuilt levels: inside each quad +0.068 ns setup / +0.094 ns hold, ring hops at least +4.629 / +0.697 ns, quad to top +1.604 / +0.594 ns, top to quad +0.627 / +0.443 ns; `quad_id` pins carry no timed path | `make flat-timing` on the sign-off outputs of f118b3c (quad) and 2b4667c (top) |
-| Static IR drop of both levels at most 3% | each level passes its own ir check (limits 1.0% for the quad, 2.0% for the top); the sum is not yet added, since `make check-ir` reads the top's report, which its run writes at its end | `make signoff-quad`, f118b3c; `make signoff-top`, 2b4667c; `make check-ir` |
+| Static IR drop of both levels at most 3% | VDD 0.011% + 0.375% = 0.386%, VSS 0.008% + 0.336% = 0.344%: pass | `make signoff-quad`, f118b3c; `make signoff-top`, 2b4667c; `make check-ir` |
 | Mutants: 85% of 30, 70% of 20 in control | top: pass (sign-off's mutants check after the head-pointer change); quad: 100% and 90% by the design's own bench | `signoff run --only ...mutants`, 338a0b4; `make signoff-quad`, f118b3c |
 | Coverage 90% of lines and branches | pass at both levels | same runs |
 | Scan: four chains per quad, eight at the top, `host_clk` on its own | quad 4 chains (2,313 flops); top 8 chains with the quad chains joined in the RTL through lockups, stitching adds only the top's flops; `make scan-pins` finds every quad `scan_in` with its synthesised source | `make scan-top`, 73d2188; rebuilt top placement, 3453608 |
@@ -93,8 +93,7 @@ flat timing, claim check, review runs), each seen to fail on a bad input.
 **Open** (each in `signoff/pending` with its figure): the top's setup path
 (-0.121 ns), scan-port hold into lockup latches, 99 slew and 4 load misses,
 57 antenna nets and clock-pin slew at tt; the quad's ring-input path
-(-0.065 ns); the top's drc and faults verdicts and the IR sum of the rebuilt
-levels; a clean `make signoff` and `make handoff` of one commit (the reported
+(-0.065 ns); a clean `make signoff` and `make handoff` of one commit (the reported
 databases went through the make stages in steps: the top's ECO by hand with
 the quad's final views, then `make vpu_top-finish-only`); the quad's size and
 50% start and the die goal; three review findings
