@@ -62,17 +62,37 @@ QUAD_ECO_STAMP = $(QUAD_RESULTS)/5_2_route_eco.done
 # its detailed route (runs/quad_route_4.rst).
 QUAD_ECO_SETUP_MARGIN ?= 0.05
 QUAD_ECO_TIMING_MOVES ?=
+# The second round starts from the first round's database (kept as
+# 5_2_route_eco1.odb) with its own extraction. Its view reads the
+# routed parasitics before the SDC, as sign-off does, and found the ring input
+# that sign-off gave -0.065 ns (runs/quad_route_7.rst).
+# The second round sizes and swaps pins only: with the router's incremental
+# mode started, a rebuffering stopped the top's round on a tree it could not
+# build from the global routes (RSZ-0074, runs/top_route_7.rst).
+QUAD_ECO_MOVES2 ?= sizeup,swap
 quad-eco: quad-route
 	@if [ ! -f $(QUAD_ECO_STAMP) ] || [ $(QUAD_RESULTS)/5_2_route.odb -nt $(QUAD_ECO_STAMP) ]; then \
 	  cp $(QUAD_RESULTS)/5_2_route.odb $(QUAD_RESULTS)/5_2_route_pre_eco.odb && \
-	  $(QUAD_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract \
-	    ECO_SOURCE=5_2_route_pre_eco && \
-	  $(QUAD_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
-	    ECO_SDC=$(PROJECT_DIR)/constraints/vpu_quad.sdc ECO_SOURCE=5_2_route_pre_eco ECO_TARGET=5_2_route \
-	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SETUP_MARGIN=$(QUAD_ECO_SETUP_MARGIN) ECO_TIMING_MOVES="$(QUAD_ECO_TIMING_MOVES)" \
-	    ECO_EDIT_TCL=$(PROJECT_DIR)/flow/vpu_quad/eco_clock.tcl && \
+	  $(MAKE) --no-print-directory quad-eco-round QUAD_ECO_SOURCE=5_2_route_pre_eco QUAD_ECO_LOG=5_2_route_eco \
+	    QUAD_ECO_EDIT=$(PROJECT_DIR)/flow/vpu_quad/eco_clock.tcl && \
+	  cp $(QUAD_RESULTS)/5_2_route.odb $(QUAD_RESULTS)/5_2_route_eco1.odb && \
+	  $(MAKE) --no-print-directory quad-eco-round QUAD_ECO_SOURCE=5_2_route_eco1 QUAD_ECO_LOG=5_2_route_eco2 \
+	    QUAD_ECO_TIMING_MOVES="$(QUAD_ECO_MOVES2)" QUAD_ECO_START_INCREMENTAL=1 && \
 	  touch $(QUAD_ECO_STAMP); \
 	else echo "quad-eco: done already"; fi
+
+# One ECO round from QUAD_ECO_SOURCE into 5_2_route; QUAD_ECO_EDIT is the
+# netlist edit of the first round
+QUAD_ECO_EDIT ?=
+QUAD_ECO_START_INCREMENTAL ?= 0
+.PHONY: quad-eco-round
+quad-eco-round:
+	$(QUAD_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=$(QUAD_ECO_LOG)_extract \
+	  ECO_SOURCE=$(QUAD_ECO_SOURCE)
+	$(QUAD_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(QUAD_ECO_LOG) \
+	  ECO_SDC=$(PROJECT_DIR)/constraints/vpu_quad.sdc ECO_SOURCE=$(QUAD_ECO_SOURCE) ECO_TARGET=5_2_route \
+	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SETUP_MARGIN=$(QUAD_ECO_SETUP_MARGIN) ECO_TIMING_MOVES="$(QUAD_ECO_TIMING_MOVES)" \
+	  ECO_EDIT_TCL=$(QUAD_ECO_EDIT) ECO_START_INCREMENTAL=$(QUAD_ECO_START_INCREMENTAL)
 
 # The finish step takes the ECO's database (runs/quad_route_4.rst).
 quad-final: quad-eco

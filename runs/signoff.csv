@@ -1,19 +1,19 @@
 name,figure,value
 vpu_quad,bench_line_beats_per_cycle,0.471
 vpu_quad,bench_ops_per_cycle,16
-vpu_quad,cell_area_um2,224849
+vpu_quad,cell_area_um2,224862
 vpu_quad,core_area_um2,453247
 vpu_quad,die_area_um2,460078
 vpu_quad,excepted_endpoints,984
 vpu_quad,exceptions,6
-vpu_quad,hold_slack_ns,0.05778
+vpu_quad,hold_slack_ns,0.05807
 vpu_quad,multicycles,3
 vpu_quad,period_ns,12.345
-vpu_quad,power_mw,15.5521
-vpu_quad,setup_slack_ns,-0.064595
+vpu_quad,power_mw,15.5529
+vpu_quad,setup_slack_ns,0.046425
 vpu_quad,synth_cells,32889
 vpu_quad,timed_endpoints,11218
-vpu_quad,wire_length_um,1.24898e+06
+vpu_quad,wire_length_um,1.24897e+06
 vpu_top,bench_line_beats_per_cycle,0.471
 vpu_top,bench_ops_per_cycle,16
 vpu_top,cell_area_um2,241608

@@ -2,14 +2,27 @@
 # parasitics, then routing of what changed. The finish step reports the
 # result with a fresh extraction. Run by the flow's 'run' target with
 # ECO_SDC (the level's SDC), ECO_SOURCE and ECO_TARGET (stage names in
-# RESULTS_DIR). Writes ECO_TARGET.odb and reports before and after in
-# REPORTS_DIR/eco_before.rpt.
+# RESULTS_DIR). Writes ECO_TARGET.odb, and the source's timing, slew and
+# load figures in REPORTS_DIR/eco_ECO_SOURCE.rpt. A second round, on the
+# first round's database with its own extraction, shows the first round's
+# result and repairs what its routing changed.
 #
 # The round follows the stock flow's own steps: extract, repair, legalise only
 # the changed cells, reroute the nets whose pins changed, route in detail.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_SOURCE).odb 5_1_grt.sdc
+
+# Parasitics of the routed wires, extracted in a session of their own
+# (flow/common/eco_extract.tcl). They are read before the level's SDC, as
+# sign-off reads them, since the SDC counts its port budgets from the mean
+# clock arrival at the registers. In this order the ECO's view of the top's
+# routed database matched sign-off's on the same database: setup -0.122
+# against -0.121 ns, hold -0.063 ns at the fast corner in both, 99 slew and 4
+# load misses in both (runs/top_route_7.rst).
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SOURCE)_$corner.spef
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -38,12 +51,7 @@ proc eco_report {tag} {
   puts [exec cat $file]
 }
 
-# Parasitics of the routed wires, extracted in a session of their own
-# (flow/common/eco_extract.tcl)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SOURCE)_$corner.spef
-}
-eco_report before
+eco_report $::env(ECO_SOURCE)
 
 set block [ord::get_db_block]
 
@@ -110,8 +118,20 @@ if {![env_var_exists_and_non_empty ECO_REPAIR] || $::env(ECO_REPAIR)} {
   if {[env_var_exists_and_non_empty ECO_TIMING_MOVES]} {
     set eco_moves [list -sequence $::env(ECO_TIMING_MOVES)]
   }
+  # ECO_HOLD_MARGIN, where given, replaces the flow's hold margin: the ECO
+  # times the slow and fast corners only, and sign-off's typical corner had
+  # the top's worst hold (scan_in[2], -0.070 ns against -0.063 ns at the fast one).
+  set eco_hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ?
+    $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+  # ECO_START_INCREMENTAL = 1 starts the global router's incremental mode
+  # before the timing repair. On a database that an earlier round wrote, the
+  # first sizing move of the repair otherwise crashed the session (signal 11
+  # in the global router's dirty-net update, at both levels, runs/top_route_7.rst).
+  if {[env_var_equals ECO_START_INCREMENTAL 1]} {
+    grt::start_incremental
+  }
   repair_timing -verbose -setup_margin $eco_setup_margin \
-    -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -skip_gate_cloning {*}$eco_moves
+    -hold_margin $eco_hold_margin -repair_tns 100 -skip_gate_cloning {*}$eco_moves
 }
 
 # Only new and changed cells move in legalisation
@@ -432,8 +452,9 @@ while {$antenna_rounds < $antenna_round_limit && [check_antennas]} {
   }
   # Diodes on clock nets are taken out again: the top's clock trunk nets keep
   # a non-default rule, and the router left the diode pins of two of them
-  # open even with new guides (DRT-0206, runs/top_route_6.rst).
-  foreach inst [$block getInsts] {
+  # open even with new guides (DRT-0206, runs/top_route_6.rst). Where the
+  # rules were taken off before the route (ECO_CLEAR_NDR), they stay.
+  foreach inst [expr {[env_var_equals ECO_CLEAR_NDR 1] ? {} : [$block getInsts]}] {
     if {[dict exists $before [$inst getName]] || ![string match "ANTENNA_*" [$inst getName]]} {
       continue
     }
