@@ -389,6 +389,64 @@ set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
+# The detailed route, tried again where it stops on a pin without access
+# point (DRT-1231). At the top the router stopped so on register pins beside
+# cells that the round had placed (u_cfg_port.ring_circuit[11] RESET_B in the
+# second round, runs/top_route_7.rst); padding the new cells in legalisation
+# crashed the legaliser (signal 11 in its padding check). So each new or
+# resized cell beside the pin's cell moves four sites away from it, the
+# changed cells are legalised again with every other cell held, and the
+# route runs again, three times at most.
+proc eco_detailed_route {arguments pin_access_args} {
+  global block changed
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    pin_access {*}$pin_access_args
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+      error $message
+    }
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set stuck [$block findInst $inst_name]
+    if {$stuck eq "NULL"} {
+      error "eco: the router stopped on $pin, whose cell is not found"
+    }
+    set box [$stuck getBBox]
+    set site 460
+    set moved {}
+    foreach inst $changed {
+      set other [$inst getBBox]
+      if {[$other yMin] >= [$box yMax] || [$other yMax] <= [$box yMin]} continue
+      if {[$other xMin] > [$box xMax] + 2 * $site || [$other xMax] < [$box xMin] - 2 * $site} continue
+      if {$inst eq $stuck} continue
+      lassign [$inst getLocation] x y
+      set step [expr {[$other xMin] >= [$box xMin] ? 4 * $site : -4 * $site}]
+      $inst setLocation [expr {$x + $step}] $y
+      lappend moved [$inst getName]
+    }
+    if {[llength $moved] == 0} {
+      error "eco: the router stopped on $pin, and no new or resized cell stands beside it"
+    }
+    puts "eco: the router stopped on $pin (attempt $attempt); moved [join $moved {, }]"
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved [$inst getName]] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  error "eco: the router stopped on pins without access point three times"
+}
+
 # Pin access points are found before global routing and kept in the
 # database, and the detailed router takes them from there. New and moved cells
 # have none, and at the top the router stopped on a pin without one
@@ -412,8 +470,7 @@ if {[env_var_equals ECO_CLEAR_NDR 1]} {
   puts "eco: non-default rules taken off $cleared nets"
 }
 if {[dict size $touched] > 0} {
-  pin_access {*}$pin_access_args
-  detailed_route {*}$arguments
+  eco_detailed_route $arguments $pin_access_args
 }
 
 # Antennas: diodes and a reroute, as the stock step does after detailed
@@ -488,8 +545,7 @@ while {$antenna_rounds < $antenna_round_limit && [check_antennas]} {
   }
   puts "eco: antenna round [expr {$antenna_rounds + 1}], new guides for $antenna_nets nets with diodes"
   global_connect
-  pin_access {*}$pin_access_args
-  detailed_route {*}$arguments
+  eco_detailed_route $arguments $pin_access_args
   incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

@@ -90,17 +90,44 @@ TOP_ECO_STAMP = $(TOP_RESULTS)/5_2_route_eco.done
 # repaired after global routing only (routed.tcl). The ECO's detailed route
 # also runs without the trunk's non-default rule: with it, sign-off found the
 # three trunk nets that the ECO rerouted open (LVS and routing, runs/top_route_6.rst).
+# The second round starts from the first round's database (kept as
+# 5_2_route_eco1.odb) with its own extraction: the first round's new buffers
+# and rerouted nets had no routed parasitics in its view, and sign-off found
+# 99 slew and 4 load misses on them (runs/top_route_7.rst).
+# The hold margin covers the typical corner, which the ECO does not load; at
+# 0.1 ns the second round put hold buffers on 77 endpoints, and the router
+# then stopped on a pin without access point beside them (runs/top_route_7.rst).
 TOP_ECO_REPAIR ?= 1
+TOP_ECO_HOLD_MARGIN ?= 0.05
+# The second round sizes and swaps pins only: with the router's incremental
+# mode started, a rebuffering stopped the top's round on a tree it could not
+# build from the global routes (RSZ-0074, runs/top_route_7.rst).
+TOP_ECO_MOVES2 ?= sizeup,swap
 vpu_top-eco: vpu_top-route
 	@if [ ! -f $(TOP_ECO_STAMP) ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_ECO_STAMP) ]; then \
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb && \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract \
-	    ECO_SOURCE=5_2_route_pre_eco && \
-	  VPU_MODE=func $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
-	    ECO_SDC=$(TOP_PROJECT)/constraints/vpu_top.sdc ECO_SOURCE=5_2_route_pre_eco ECO_TARGET=5_2_route \
-	    ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_ANTENNA_ROUNDS=0 ECO_CLEAR_NDR=1 && \
+	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_pre_eco TOP_ECO_LOG=5_2_route_eco \
+	    TOP_ECO_EDIT=$(TOP_PROJECT)/flow/vpu_top/eco_edit.tcl && \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco1.odb && \
+	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco1 TOP_ECO_LOG=5_2_route_eco2 \
+	    TOP_ECO_MOVES="$(TOP_ECO_MOVES2)" TOP_ECO_START_INCREMENTAL=1 && \
 	  touch $(TOP_ECO_STAMP); \
 	else echo "vpu_top-eco: done already"; fi
+
+# One ECO round from TOP_ECO_SOURCE into 5_2_route; the second round starts the
+# global router's incremental mode before its timing repair (flow/common/eco.tcl)
+TOP_ECO_START_INCREMENTAL ?= 0
+TOP_ECO_EDIT ?=
+TOP_ECO_ANTENNA_ROUNDS ?= 0
+.PHONY: vpu_top-eco-round
+vpu_top-eco-round:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=$(TOP_ECO_LOG)_extract \
+	  ECO_SOURCE=$(TOP_ECO_SOURCE)
+	VPU_MODE=func $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(TOP_ECO_LOG) \
+	  ECO_SDC=$(TOP_PROJECT)/constraints/vpu_top.sdc ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_TARGET=5_2_route \
+	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) ECO_CLEAR_NDR=1 \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_TIMING_MOVES="$(TOP_ECO_MOVES)" ECO_START_INCREMENTAL=$(TOP_ECO_START_INCREMENTAL) \
+	  ECO_EDIT_TCL=$(TOP_ECO_EDIT)
 
 # The final GDS merges the quad's own GDS, so the quad must be finished first.
 # The finish step takes the ECO's database.
