@@ -245,6 +245,30 @@ proc eco_guide {net xs ys steps {direction ""}} {
 # follow a minimum spanning tree over its pins: an L of global-route cells for
 # each edge, each leg on the layers of its direction, and every layer over
 # the cells around each pin and at each corner.
+# Macro outlines, which an L of guides should not cross: the router follows
+# its guides, and at the top a net whose L ran over u_sram_2_1 was routed on
+# met1 over the SRAM and kept shorts with it (runs/top_route_7.rst)
+set eco_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend eco_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc eco_leg_clear {x0 y0 x1 y1} {
+  global eco_macros
+  set llx [expr {min($x0, $x1)}]
+  set urx [expr {max($x0, $x1)}]
+  set lly [expr {min($y0, $y1)}]
+  set ury [expr {max($y0, $y1)}]
+  foreach box $eco_macros {
+    lassign $box mx0 my0 mx1 my1
+    if {$urx > $mx0 && $llx < $mx1 && $ury > $my0 && $lly < $my1} {
+      return 0
+    }
+  }
+  return 1
+}
 proc eco_tree_guides {net} {
   set points {}
   foreach iterm [$net getITerms] {
@@ -281,9 +305,18 @@ proc eco_tree_guides {net} {
     eco_guide $net [list $px $px] [list $py $py] 1
     if {$from >= 0} {
       lassign [lindex $points $from] fx fy
-      eco_guide $net [list $fx $px] [list $fy $fy] 0 HORIZONTAL
-      eco_guide $net [list $px $px] [list $fy $fy] 0
-      eco_guide $net [list $px $px] [list $fy $py] 0 VERTICAL
+      # The L turns at (px, fy), or at (fx, py) where that one crosses a
+      # macro and this one does not
+      if {(![eco_leg_clear $fx $fy $px $fy] || ![eco_leg_clear $px $fy $px $py]) &&
+          [eco_leg_clear $fx $fy $fx $py] && [eco_leg_clear $fx $py $px $py]} {
+        eco_guide $net [list $fx $fx] [list $fy $py] 0 VERTICAL
+        eco_guide $net [list $fx $fx] [list $py $py] 0
+        eco_guide $net [list $fx $px] [list $py $py] 0 HORIZONTAL
+      } else {
+        eco_guide $net [list $fx $px] [list $fy $fy] 0 HORIZONTAL
+        eco_guide $net [list $px $px] [list $fy $fy] 0
+        eco_guide $net [list $px $px] [list $fy $py] 0 VERTICAL
+      }
     }
     for {set i 0} {$i < $count} {incr i} {
       if {[lindex $in_tree $i]} {
