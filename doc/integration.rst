@@ -12,24 +12,19 @@ the block. The behaviour behind the ports is in the Owatonna-VPU interface
 specification, and the reasons for the floorplan and the budgets are in the
 Owatonna-VPU design plan.
 
-Neither level is signed off. Sign-off reads SIGNOFF OPEN at both, and every
-miss that keeps it open is listed under `Open items`_. The figures below are
-as of the runs named beside them and will change with the closure work.
+Release 1.0 (tag ``v1.0``, commit 5120951) is not signed off at either level.
+Its databases, views, constraints and flat timing reports come from one
+``make signoff`` and ``make handoff`` run of a clean checkout of that commit
+(run R below, record runs/release_1_0.rst), and the set that ``make
+handoff`` writes is the hand-off. Sign-off of that run reads SIGNOFF FAIL at
+both levels: at the quad, 5 pins over the slew limit and one over its load
+limit after the ECO, and a ring input 0.028 ns short of setup; at the top,
+the items of `Open items`_.
 
-The runs below are of the last signed-off databases of the first full pass.
-Both levels have since been rebuilt on the revised quad budgets, with the
-claim registered in the issue stage, the quad scan chains joined in the top
-RTL, a clock tree by regions, new antenna protection, and each line lane's
-own copy of the output head pointer. The rebuilt quad's sign-off reads
-SIGNOFF OPEN with one setup path 0.065 ns short (``make signoff-quad``,
-f118b3c, runs/quad_route_6.rst); its LEF has the same pins as the clock-tree
-views the rebuilt top was placed against. The rebuilt top (T7 of
-runs/top_route_6.rst) is routed and through its ECO, and its sign-off is not
-clean: three clock trunk nets are open after the ECO, besides the slack,
-slew, antenna and clock-slew misses of signoff/pending. Flat timing on the
-rebuilt levels meets every context (signoff/pending, row flat_timing). No
-hand-off set exists for the rebuild yet, and its budgets are those of
-`Budgets`_.
+Many tables below still come from the runs A to G of the first full pass
+(named beside each table); where they differ from run R, run R holds for the
+release. After the release, a second ECO round signs the quad off on main
+(runs/quad_route_7.rst); it is not in 1.0.
 
 Runs behind the figures
 -----------------------
@@ -70,6 +65,10 @@ Runs behind the figures
      - ``make handoff-timing`` on the set of run F
      - 5aa93b5
      - Timing read back from the hand-off set alone
+   * - R
+     - ``make signoff`` then ``make handoff`` on a clean clone
+     - 5120951 (``v1.0``)
+     - The release: its verdicts, `Open items`_, the hand-off set
 
 Hand-off set
 ------------
@@ -843,7 +842,9 @@ confirmed.
 Open items
 ----------
 
-Each of these rows stands in the project's pending list with its figure.
+At the release (run R). Each stands in the project's pending list at 5120951
+with its figure, except the quad's electrical misses, which no pending row
+holds.
 
 .. list-table::
    :header-rows: 1
@@ -853,42 +854,41 @@ Each of these rows stands in the project's pending list with its figure.
      - Figure
      - Run
    * - Quad setup
-     - -0.277 ns from ``quad_id[0]`` to ``g_pe[2].u_pe/operand_a[6]`` in func
-       at ss_100C_1v60, 2 of 5,379 endpoints
-     - C
-   * - Top setup
-     - -2.912 ns from ``u_line_out.beat_index[1]`` to
-       ``u_issue.quad_op_data[38]`` through the repeaters of the central
-       cross, 202 of 7,354 endpoints
-     - B
+     - -0.028 ns from ``ring_a_in[11]`` to ``g_pe[3].u_pe/result4_q[11]`` in
+       func at ss_100C_1v60, 2 of 5,379 endpoints
+     - R
+   * - Quad slews and loads
+     - 5 pins over the slew limit at ss_100C_1v60 (worst
+       ``g_pe[0].u_pe/u_alu/_1474_/B``, 2.152 ns against 1.5) and one over its
+       load limit (``split/X``, 117.3 fF against 81.49 fF)
+     - R
    * - Top hold
-     - -0.150 ns at tt_025C_1v80, -0.080 ns at ff_n40C_1v95 and -0.049 ns at
-       ss_100C_1v60, from ``u_line_in.row_address[0]`` into
-       ``next_line_row[0]``, 3 endpoints
-     - B
-   * - Top antennas
-     - 1,046 nets over the ratio, 17 of them input ports
-     - B
+     - -0.053 ns at tt_025C_1v80 from ``scan_in[2]`` into the head lockup
+       latch of chain 2, in func and shift (6 endpoints at tt)
+     - R
    * - Top slews and loads
-     - 1,384 pins over the 0.75 ns slew limit at ss_100C_1v60, the worst two
-       at clock-tree leaf inputs with 2.402 ns. Ten pins over their load
-       limit, among them ``u_sram_2_0`` ``dout1[25]`` at 28.97 fF against
-       27.56 fF
-     - B
-   * - Top clocks
-     - Port skew 1.222 ns against 0.5 ns. Clock slew 1,207.4 ps against
-       150 ps at tt_025C_1v80 on 60 of 2,447 clock pins, behind the same
-       leaves
-     - B
-   * - Flat timing
-     - -1.403 ns setup into ``scan_out[1]`` and -1.043 ns hold from
-       ``scan_in[1]``, both in func
-     - A
-   * - Equivalence
-     - Sign-off's equiv and rtl checks compare the 14 quad ``scan_in`` pins
-       that scan stitching rewires and cannot be told so. Gatesim on the
-       final netlist and the shift of run E stand in.
-     - B
+     - 22 pins over the 0.75 ns slew limit at ss_100C_1v60 (worst
+       ``crossing_166_east14082/A``, 1.797 ns) and one over its load limit
+       (``wire16161/X``, 98.38 fF against 81.49 fF)
+     - R
+   * - Top antennas
+     - 62 nets over the ratio
+     - R
+   * - Top clock slew
+     - 278 ps against 150 ps at tt_025C_1v80 on 70 of 2,530 clock pins, worst
+       ``u_line_out.lout_data[5]``
+     - R
+   * - Top levels
+     - The top's sign-off counts the quad's FAIL of the same run
+     - R
+   * - Die area
+     - 7,297,471 um2 (3,088.38 x 2,362.88 um) against the goal of 6,876,000
+       um2; the quad is built at 42% rather than 50%
+     - R
+   * - Line claim timing
+     - three review findings open (DR-29, DR-30, DR-33), with failing
+       directed runs in ``make bench-review``
+     - 
 
 The hand-off set itself has gaps. It holds no abstract LEF of ``vpu_top``, so
 the DEF and the routed database stand in for one. The quad's Liberty views

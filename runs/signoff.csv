@@ -16,16 +16,16 @@ vpu_quad,timed_endpoints,11218
 vpu_quad,wire_length_um,1.24897e+06
 vpu_top,bench_line_beats_per_cycle,0.471
 vpu_top,bench_ops_per_cycle,16
-vpu_top,cell_area_um2,241608
+vpu_top,cell_area_um2,243479
 vpu_top,core_area_um2,7.1844e+06
 vpu_top,die_area_um2,7.29747e+06
-vpu_top,excepted_endpoints,2680
-vpu_top,exceptions,15
-vpu_top,hold_slack_ns,-0.070262
+vpu_top,excepted_endpoints,2688
+vpu_top,exceptions,16
+vpu_top,hold_slack_ns,0.052684
 vpu_top,max_delays_ns,62.345
 vpu_top,period_ns,12.345
-vpu_top,power_mw,162.24
-vpu_top,setup_slack_ns,-0.120506
+vpu_top,power_mw,162.903
+vpu_top,setup_slack_ns,-0.030666
 vpu_top,synth_cells,11796
-vpu_top,timed_endpoints,17156
-vpu_top,wire_length_um,3.09851e+06
+vpu_top,timed_endpoints,17148
+vpu_top,wire_length_um,3.10186e+06

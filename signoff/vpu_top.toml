@@ -97,6 +97,14 @@ from = ["rst_n", "host_rst_n"]
 modes = ["shift"]
 reason = "scan_mode routes both reset pins around their synchronizers to every register they clear; the tester holds them high while shifting"
 
+# Scan data in func
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_chain_head[*].g_lockup.u_lockup.data_out"]
+modes = ["func"]
+reason = "scan data pins, false-pathed in func: with scan_en held low (case analysis, bench assertion) the head lockup latches feed only scan inputs that the first flops do not select; timed in shift, where they are captured"
+
 # The chip connects the top grid at both ends of its met5 straps. Every fourth
 # strap of each net is fed here, about every 109 um up the die.
 [power]

@@ -505,6 +505,10 @@ if {[env_var_equals ECO_CLEAR_NDR 1]} {
 if {[dict size $touched] > 0} {
   eco_detailed_route $arguments $pin_access_args
 }
+# The routed database before any antenna round, to start again from where a
+# round goes wrong (at the top, one round's route began at 54,245 violations,
+# runs/top_route_7.rst)
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET)_routed.odb
 
 # Antennas: diodes and a reroute, as the stock step does after detailed
 # routing, at most two rounds. Every placed cell is locked while the diodes

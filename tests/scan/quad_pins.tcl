@@ -31,7 +31,9 @@ proc net_source {net} {
     if {[string match *dbBTerm $driver]} { return "port [$driver getName]" }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|dlygate|dlymetal)} $master]} {
+    # clkdlybuf4s* are the clock tree's delay cells and the lockups' hold
+    # cells: the release run's check stopped at them (runs/release_1_0.rst)
+    if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|dlygate|dlymetal|dlybuf)} $master]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {^sky130_fd_sc_hd__(clk)?inv_} $master]} {
       return "not([net_source [[$inst findITerm A] getNet]])"

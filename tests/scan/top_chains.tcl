@@ -13,8 +13,12 @@ proc net_driver {net} {
   return NULL
 }
 
+# The clock delay cells (clkdlybuf4s*) that the top's tree puts ahead of its
+# early regions count as buffers: without them the release run's check traced
+# 957 registers behind them to no clock (runs/release_1_0.rst).
 proc is_buffer {master} {
-  return [expr {[string match sky130_fd_sc_hd__*buf_* $master] || [string match sky130_fd_sc_hd__dlygate* $master]}]
+  return [expr {[string match sky130_fd_sc_hd__*buf_* $master] || [string match sky130_fd_sc_hd__dlygate* $master] ||
+    [string match sky130_fd_sc_hd__clkdlybuf* $master]}]
 }
 
 # Port behind a pin, through buffers only
@@ -179,6 +183,12 @@ dict for {chain elements} $chain_elements {
     }
     if {[lsearch -exact $clocks [lindex $clock 0]] < 0} { lappend clocks [lindex $clock 0] }
     if {$kind eq "lockup"} {
+      # A chain may start at a head lockup beside its scan_in port (the
+      # top's chains do since the func-mode decision on the scan ports)
+      if {$previous eq "" && $lockup eq "" && [llength $clocks] == 1 && $element eq [lindex $elements 0]} {
+        set lockup $element
+        continue
+      }
       if {$previous eq "" || $lockup ne ""} {
         fail "chain $chain: lockup [lindex $element 1] follows no element or another lockup"
       } elseif {$clock ne [lindex $previous end]} {

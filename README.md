@@ -11,21 +11,22 @@ sky130 (sky130hd cells) at 81 MHz as two levels: the hardened quad partition
 
 ![Routed quad](doc/images/vpu_quad_routed.png)
 
-The rebuilt quad partition, 480.6 x 957.3 um, routed and through its ECO
-(`runs/quad_route_6.rst`, flow of commit 342fa29 with the ECO of 1d1e728,
-drawn by `make quad-image`): met1 blue, met2 red, met3 green, met4 ochre with
-the vertical power straps; memory, broadcast, control and scan pins on the
-west edge, ring A north, ring B east, the clock at the north-east corner.
+The signed-off quad partition, 480.6 x 957.3 um, routed and through both ECO
+rounds (`runs/quad_route_7.rst`, flow of commit e93870e, drawn by `make
+quad-image`): met1 blue, met2 red, met3 green, met4 ochre with the vertical
+power straps; memory, broadcast, control and scan pins on the west edge, ring
+A north, ring B east, the clock at the north-east corner.
 
 ![Routed top level](doc/images/vpu_top_routed.png)
 
-The rebuilt top level T7, routed and through its ECO (`runs/top_route_6.rst`,
-flow of commit 54642e6, the flow's final report picture scaled by `make
-vpu_top-routed-image`): SRAM columns at the west and east edges, the logic
-channels with their vertical buses beside the four quads, the plain cross with
-the clock trunk, and the south strip with the front end and the line output
-registers in its east corner. The placed top of the same floorplan and its
-global-route congestion are in `doc/images/vpu_top_rebuilt_placed.png` and
+The top level after the trial ECO rounds E3 and E7 (`runs/top_route_7.rst`,
+on T7 of `runs/top_route_6.rst`, flow of a3c5465, the flow's final report
+picture scaled by `make vpu_top-routed-image`): SRAM columns at the west and
+east edges, the logic channels with their vertical buses beside the four
+quads, the plain cross with the clock trunk, and the south strip with the
+front end and the line output registers in its east corner. The placed top
+of the same floorplan and its global-route congestion are in
+`doc/images/vpu_top_rebuilt_placed.png` and
 `doc/images/vpu_top_rebuilt_congestion.png` (T4 of `runs/top_route_5.rst`).
 
 The specification is `doc/plan.rst` (design, floorplan, clocking, die outline)
@@ -33,7 +34,35 @@ with `doc/interface.rst` (ports, operation encoding, register map, resets); the
 review findings and their tests are in `doc/design_review.rst`, and every run
 that decided something is recorded under `runs/`.
 
-## Status
+## Release 1.0
+
+Tag `v1.0` is commit 5120951. From a clean clone of that commit, `make
+signoff` and then `make handoff` ran on this machine (`runs/release_1_0.rst`,
+8 threads for the quad's flow and both sign-offs, 6 for the top's flow;
+`make signoff` took 4 h 4 min). **Neither level is signed off**, so the
+release goes out from the routed databases of that run, not from signed-off
+ones, and `signoff run --release` was not run.
+
+| Level | Verdict of the release run | What keeps it from SIGNOFF PASS |
+|---|---|---|
+| `vpu_quad` | **SIGNOFF FAIL**, 26 checks pass (drc, lvs, antenna, ir, power 15.40 mW among them) | electrical: 5 slew pins at 2.152 ns in PE 0's ALU and one load pin at 117.3 fF, both after the ECO; setup -0.028 ns on a ring input (open) |
+| `vpu_top` | **SIGNOFF FAIL**, 25 checks pass (drc, lvs 11/11, faults 11/11, equiv, rtl, gatesim 24/24, ir, power 161.5 mW among them); setup +0.038 ns | hold -0.053 ns (tt and ff) from `scan_in[2]` into a head lockup latch; 22 slew and 1 load pins; 62 antenna nets; clock-pin slew 278 ps at tt on 70 pins; the die-area goal; levels (the quad fails); and two failures of bookkeeping: the pending setup row no longer fails, and one recorded figure moved (2,682 excepted endpoints against 2,680) |
+
+Own checks of the release run: flat timing pass at both corners (inside each quad +0.025 / +0.099 ns, ring hops at least +4.518 / +0.659 ns, quad to top +1.539 / +0.569 ns, top to quad +1.228 / +0.474 ns, insertion 5.620 ns, ring skew 0.164 ns), four-state, quad scan shift, channels and IR sum (0.382% / 0.341%) pass; `scan-top` (957 registers traced to no clock) and `scan-pins` (6 of 16 quad `scan_in` sources differ) fail, both because the checks did not trace through the clock tree's `clkdlybuf4s` delay cells, which the rebuilt top introduced (fixed on main since; see below). Hand-off set: 31 files in `build/handoff` with `manifest.txt` (size, SHA-256, make target, commit), each level marked not signed off.
+
+Release notes: what is delivered is the RTL, bench, constraints, flow and
+checks of 5120951, and the databases, GDS, netlists, SPEF, quad abstract and
+Liberty views, constraint sets and flat timing reports that `make signoff`
+and `make handoff` build from them. Every item of `signoff/pending` at
+5120951 is open at the release: the quad's ring-input setup, the top's setup,
+hold into the scan lockup latches, slew and load misses, antenna nets and
+clock-pin slew at tt, the die-area goal (7.30 against 6.876 mm2), the quad's
+50% start (built at 42%) and its size (32,889 cells against about 16,000),
+and three review findings of the line-claim timing (DR-29, DR-30, DR-33).
+Their figures at the release run are in the table above and in
+`runs/release_1_0.rst`.
+
+## Status on main since 1.0
 
 Figures come from the runs named beside them, at the commit given. Timing is
 at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) with 5% derates and 0.37 ns
@@ -43,13 +72,15 @@ and each change since is listed with its reason in `runs/rtl_freeze.rst`
 (the latest: each line lane holds its own copy of the output head pointer,
 338a0b4).
 
-Both levels were rebuilt in this pass on the closure changes. The quad is
-routed and through its ECO, and its sign-off reads **SIGNOFF OPEN** with one
-setup miss of 0.065 ns. The top (T7) is routed and through its ECO, and its
-sign-off reads **SIGNOFF FAIL** (23 checks pass, among them drc, lvs and faults; routing and parasitics fail only on two pending rows that the run read and that have since been removed) and leaves setup -0.121 ns on one endpoint, hold
--0.030 to -0.070 ns on scan-port paths into lockup latches, 99 slew and 4
-load misses, 57 antenna nets and clock-pin slew at tt, each in
-`signoff/pending`.
+The ECO now runs a second round from the first round's database with its own
+extraction, and reads the routed parasitics before the SDC as sign-off does
+(`runs/quad_route_7.rst`). On the quad of `runs/quad_route_6.rst` that round
+gives **SIGNOFF PASS** (e93870e). At the top, trial rounds on the database of
+`runs/top_route_6.rst` with a clock-split and lockup edit, `scan_in` false in
+func, and the same second round give: setup -0.031 ns on one endpoint (from -0.121), hold +0.053 ns (from -0.063), clock-pin slew 139 ps at tt (from 254 ps), 77 slew and 1 load pins (from 99 and 4), 59 antenna nets, DRC, LVS 11/11, IR and power 162.9 mW pass, levels pass with the signed-off quad; its first sign-off read SIGNOFF FAIL also on a crossing that the `scan_in` false path made (listed since, with its reason) and on two pending rows that no longer fail (removed since) (`runs/top_route_7.rst`).
+These databases were made by the make targets of each round run by hand on
+the earlier databases; a rebuild through `make signoff` with the new rounds
+has not run yet.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
@@ -58,10 +89,10 @@ load misses, 57 antenna nets and clock-pin slew at tt, each in
 | Quad about 16,000 cells (sign-off's bar 48,000, 1.5 times the locked 32,000) | 32,889 in sign-off's count of the flow's synthesis (16,452 area-mapped); four other recipes tried (`runs/quad_recipes.rst`, pending) | `make signoff-quad`, f118b3c |
 | Top about 11,000 cells (sign-off's bar 33,000, 1.5 times the locked 22,000) | 11,796 in sign-off's count of the flow's synthesis with each line lane kept whole | `make signoff-top`, 2b4667c |
 | Quad utilization starts at 50% | 50% did not route with any recipe; built at 42% (480.6 x 957.3 um), 49.6% cell area in the core after routing (pending) | `runs/quad_recipes.rst`; `make signoff-quad`, f118b3c |
-| Quad detailed route clean | 0 violations after 17 passes, then 0 after the ECO; DRC (no marker), LVS 9/9, antenna and routing pass | `runs/quad_route_6.rst`; `make signoff-quad`, f118b3c |
-| Quad setup and hold, both modes, slow and fast | setup -0.065 ns in func at ss_100C_1v60, `ring_a_in[14]` into `g_pe[3].u_pe/result4_q[14]`, 1 of 5,379 endpoints (pending); hold +0.058 ns; shift met; no slew, load or fanout miss | `make signoff-quad`, f118b3c |
-| Quad sign-off, whole run | **SIGNOFF OPEN**: 26 checks pass (clocks, electrical, antenna, drc, lvs, ir, power 15.55 mW, gatesim 24/24, equiv, rtl, mutants, coverage among them), open: slack | `make signoff-quad SIGNOFF_ARGS=--record`, f118b3c |
-| Quad static IR drop at most 1.0% | pass, VDD 0.011%, VSS 0.008% (sign-off's ir check) | `make signoff-quad`, f118b3c |
+| Quad detailed route clean | 0 violations after 17 passes, then 0 after each ECO round; DRC (no marker), LVS 9/9, antenna and routing pass | `runs/quad_route_6.rst`, `runs/quad_route_7.rst`; `make signoff-quad`, e93870e |
+| Quad setup and hold, both modes, slow and fast | setup +0.046 ns in func at ss_100C_1v60 (`ring_b_in[2]` into `g_pe[3].u_pe/result4_q[2]`), +2.002 ns at tt, +2.751 ns at ff; hold +0.058 ns; shift met; no slew, load or fanout miss. Before the second ECO round: -0.065 ns (f118b3c) | `make signoff-quad`, e93870e |
+| Quad sign-off, whole run | **SIGNOFF PASS**: 27 checks pass (slack, clocks, electrical, antenna, drc, lvs, ir, power 15.55 mW, gatesim 24/24, equiv, rtl, mutants, coverage among them) on the quad through the second ECO round (run by `make quad-eco-round` as `make quad-eco` runs it; a rebuild through `make signoff` with both rounds has not run yet) | `make signoff-quad SIGNOFF_ARGS=--record`, e93870e |
+| Quad static IR drop at most 1.0% | pass, VDD 0.011%, VSS 0.008% (sign-off's ir check) | `make signoff-quad`, e93870e |
 | Top global route without overflow | T7: 352 units after ten iterations (continued with congestion allowed; the detailed router cleared them) | `runs/top_route_6.rst`, 338a0b4 |
 | Top detailed route clean | T7: 0 violations after 28 passes; after the ECO 0 again | `runs/top_route_6.rst`, 338a0b4 and 54642e6 |
 | Top setup and hold | setup -0.121 ns in func at ss_100C_1v60, `u_line_out.beat_index[1]` into `u_lane3/head_buffer[1]`, 1 of 7,516 endpoints; hold -0.030 ns (ss), -0.070 ns (tt), -0.063 ns (ff) from `scan_in[2]` into the lockup latch `g_chain_head[2]`; 99 slew misses at ss_100C_1v60 (worst 1.874 ns against 0.75), 4 load misses (pending) | `make signoff-top SIGNOFF_ARGS=--record`, 2b4667c |
@@ -85,24 +116,22 @@ model, the RTL of both levels (frozen, with the later changes of
 review finding, the review of the changed claim timing with a directed run per
 case, the constraints of both levels and both modes, full scan at both levels
 with the quad chains in the top RTL, the floorplan with the plain cross, the
-rebuilt quad through its ECO and sign-off (one open setup path), the rebuilt
-top's placement, clock tree by regions, detailed route and ECO, and the
+quad's sign-off (SIGNOFF PASS through the second ECO round, e93870e), the
+rebuilt top's placement, clock tree by regions, detailed route and ECO, the
 project's own checks (four-state, scan shift, scan pins, channels, IR sum,
-flat timing, claim check, review runs), each seen to fail on a bad input.
+flat timing, claim check, review runs), each seen to fail on a bad input, and
+release 1.0 from a clean `make signoff` and `make handoff` of one commit.
 
-**Open** (each in `signoff/pending` with its figure): the top's setup path
-(-0.121 ns), scan-port hold into lockup latches, 99 slew and 4 load misses,
-57 antenna nets and clock-pin slew at tt; the quad's ring-input path
-(-0.065 ns); a clean `make signoff` and `make handoff` of one commit (the reported
-databases went through the make stages in steps: the top's ECO by hand with
-the quad's final views, then `make vpu_top-finish-only`); the quad's size and
-50% start and the die goal; three review findings
-on line lengths that are not a multiple of four beats and on zero-beat lines
-(DR-29, DR-30, DR-33).
+**Open** (each in `signoff/pending` with its figure): at the top, setup -0.031 ns on the head-pointer path, 77 slew and 1 load pins and 59 antenna nets (trial rounds of `runs/top_route_7.rst`);
+a rebuild of both levels through `make signoff` with the second ECO rounds
+(the quad's PASS and the top's trial figures come from rounds run by hand on
+the earlier databases); the quad's size and 50% start and the die goal; three
+review findings on line lengths that are not a multiple of four beats and on
+zero-beat lines (DR-29, DR-30, DR-33).
 
-The design is **not signed off**. Sign-off is the machine's `signoff`
-command, and only its SIGNOFF PASS counts. No release is tagged: `v1.0` needs
-a clean `make signoff` and `make handoff` run of one commit.
+Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS
+counts: the quad reads it on main; the top does not, and release 1.0 is not
+signed off at either level.
 
 ## Tools
 
