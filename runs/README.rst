@@ -592,6 +592,42 @@ free).
      - 0
      -
      - top_route_6.rst
+   * - vpu_quad, second ECO round (sign-off: PASS)
+     - sign-off
+     - +0.046
+     - 0
+     - +0.058
+     -
+     - 0
+     - 224,862
+     - quad_route_7.rst
+   * - vpu_top, T7 with trial rounds E3 and E7 (sign-off)
+     - sign-off
+     - -0.031
+     - -0.031
+     - +0.053
+     -
+     - 0
+     - 243,480
+     - top_route_7.rst
+   * - vpu_quad, release 1.0 (``make signoff``, 5120951)
+     - sign-off
+     - -0.028
+     - -0.055
+     - +0.063
+     - 
+     - 0
+     - 224,340
+     - release_1_0.rst
+   * - vpu_top, release 1.0 (``make signoff``, 5120951)
+     - sign-off
+     - +0.038
+     - 0
+     - -0.053
+     -
+     - 0
+     - 242,120
+     - release_1_0.rst
 
 Run times of the last quad build on 8 threads, in seconds: synthesis 58,
 floorplan 29, tap cells and grid 7, first global placement and scan stitching

@@ -145,8 +145,12 @@ clocks; open: antenna, electrical, goals.
   (the quad passes), IR (VDD 0.376%, VSS 0.337%), power 162.9 mW, equiv, rtl,
   gatesim, faults, mutants, coverage: pass. Goals: die area (pending).
 
-The two stale rows were removed and the entry added; a second whole sign-off
-of E7 was started with them (twelve threads).
+The two stale rows were removed and the entry added; the second whole sign-off
+of E7 with them (``make signoff-top SIGNOFF_ARGS=--record``, twelve threads,
+42 minutes) reads **SIGNOFF OPEN**: 27 checks passed (crossings, clocks,
+levels, drc, lvs, faults 11/11 among them); open: slack (setup -0.031 ns),
+electrical (77 slew, 1 load pin), antenna (59 nets), goals (die area), each
+held by its pending row with the figures above.
 
 Own scan checks on E7 (tests/scan after the release run's findings, see
 release_1_0.rst): ``make scan-pins`` PASS, all 16 quad ``scan_in`` pins with

@@ -77,7 +77,7 @@ extraction, and reads the routed parasitics before the SDC as sign-off does
 (`runs/quad_route_7.rst`). On the quad of `runs/quad_route_6.rst` that round
 gives **SIGNOFF PASS** (e93870e). At the top, trial rounds on the database of
 `runs/top_route_6.rst` with a clock-split and lockup edit, `scan_in` false in
-func, and the same second round give: setup -0.031 ns on one endpoint (from -0.121), hold +0.053 ns (from -0.063), clock-pin slew 139 ps at tt (from 254 ps), 77 slew and 1 load pins (from 99 and 4), 59 antenna nets, DRC, LVS 11/11, IR and power 162.9 mW pass, levels pass with the signed-off quad; its first sign-off read SIGNOFF FAIL also on a crossing that the `scan_in` false path made (listed since, with its reason) and on two pending rows that no longer fail (removed since) (`runs/top_route_7.rst`).
+func, and the same second round give: setup -0.031 ns on one endpoint (from -0.121), hold +0.053 ns (from -0.063), clock-pin slew 139 ps at tt (from 254 ps), 77 slew and 1 load pins (from 99 and 4), 59 antenna nets, DRC, LVS 11/11, IR and power 162.9 mW pass, levels pass with the signed-off quad; **SIGNOFF OPEN** with 27 checks passed, open only on those rows and the die goal (its first sign-off had also failed on a crossing that the `scan_in` false path made, now listed with its reason, and on two pending rows that no longer failed, now removed) (`runs/top_route_7.rst`).
 These databases were made by the make targets of each round run by hand on
 the earlier databases; a rebuild through `make signoff` with the new rounds
 has not run yet.
@@ -130,8 +130,10 @@ review findings on line lengths that are not a multiple of four beats and on
 zero-beat lines (DR-29, DR-30, DR-33).
 
 Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS
-counts: the quad reads it on main; the top does not, and release 1.0 is not
-signed off at either level.
+counts: the quad reads it on main; the top reads SIGNOFF OPEN on main, and
+release 1.0 is not signed off at either level. CI: a fresh clone of 663fd04
+with an empty `HOME` printed `14 passed, 0 failed` in 19 minutes 14 seconds
+(the later commit changes only records and this file).
 
 ## Tools
 
@@ -164,10 +166,9 @@ The project needs, on the machine that builds it:
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 
 `build/` holds everything that is made; nothing in it is committed. `make ci`
-on a fresh clone of commit 1d1e728 with an empty `HOME` printed
-`14 passed, 0 failed` in 16 minutes 26 seconds on 15 cores, beside other runs
-(the later commits change only the ECO and top-flow hooks, which CI does not
-run, the run records, `signoff/pending`, the pictures and this file).
+on a fresh clone of commit 663fd04 with an empty `HOME` printed
+`14 passed, 0 failed` in 19 minutes 14 seconds on 15 cores, beside other runs
+(the later commit changes only run records and this file).
 
 ## Layout of the repository
 
