@@ -95,8 +95,8 @@ has not run yet.
 | Quad static IR drop at most 1.0% | pass, VDD 0.011%, VSS 0.008% (sign-off's ir check) | `make signoff-quad`, e93870e |
 | Top global route without overflow | T7: 352 units after ten iterations (continued with congestion allowed; the detailed router cleared them) | `runs/top_route_6.rst`, 338a0b4 |
 | Top detailed route clean | T7: 0 violations after 28 passes; after the ECO 0 again | `runs/top_route_6.rst`, 338a0b4 and 54642e6 |
-| Top setup and hold | trial E7: setup -0.031 ns in func at ss_100C_1v60, `u_line_out.beat_index[1]` into `u_lane3/head_buffer[1]`, 1 of 7,508 endpoints; hold +0.053 ns; 77 slew misses at ss_100C_1v60 (worst 1.571 ns against 0.75), 1 load miss (pending). Release 1.0: setup +0.038 ns, hold -0.053 ns, 22 slew and 1 load misses | `make signoff-top`, 9f9562f (trial E7, `runs/top_route_7.rst`); `make signoff`, 5120951 (`runs/release_1_0.rst`) |
-| Top sign-off, whole run | trial E7: **SIGNOFF OPEN**, 27 passed (drc, lvs 11/11, faults 11/11, equiv, rtl, gatesim 24/24, crossings, clocks with 139 ps clock-pin slew at tt, levels, ir, power 162.9 mW among them); open: slack, electrical, antenna (59 nets), goals (die area). Release 1.0: **SIGNOFF FAIL**, 25 passed | `make signoff-top SIGNOFF_ARGS=--record`, 9f9562f; `make signoff`, 5120951 |
+| Top setup and hold | trial E7: setup -0.031 ns in func at ss_100C_1v60, `u_line_out.beat_index[1]` into `u_lane3/head_buffer[1]`, 1 of 7,508 endpoints; hold +0.053 ns; 77 slew misses at ss_100C_1v60 (worst 1.571 ns against 0.75), 1 load miss (pending). Release 1.0: setup +0.038 ns, hold -0.053 ns, 22 slew and 1 load misses | `make signoff-top`, 663fd04 (trial E7, `runs/top_route_7.rst`); `make signoff`, 5120951 (`runs/release_1_0.rst`) |
+| Top sign-off, whole run | trial E7: **SIGNOFF OPEN**, 27 passed (drc, lvs 11/11, faults 11/11, equiv, rtl, gatesim 24/24, crossings, clocks with 139 ps clock-pin slew at tt, levels, ir, power 162.9 mW among them); open: slack, electrical, antenna (59 nets), goals (die area). Release 1.0: **SIGNOFF FAIL**, 25 passed | `make signoff-top SIGNOFF_ARGS=--record`, 663fd04; `make signoff`, 5120951 |
 | Ring ports 8.0 ns in and out | in the quad constraint set, unchanged | |
 | Quad budgets revised once from flat timing | op 4.0 to 7.5 ns, ctl 4.0 to 5.5 ns, status 4.0 to 6.5 ns, `quad_id` setup over two cycles, the rest unchanged; table with reasons in `doc/plan.rst` (Ports and budgets) and `runs/quad_budgets.rst` | `make flat-timing` on the routed levels of 73d2188; constraints of 9d0e40b and cb00785 |
 | Plain top channels at most 25 um | 20.24 um vertical and 21.95 um horizontal arm of the cross (`make check-channels`) | `runs/top_route_2.rst`, bec6821 |
