@@ -101,6 +101,9 @@ TOP_ECO_START_INCREMENTAL=1``) on the database of this run: its view read
 14 slew misses as sign-off did; the edit put 10 repeaters on 10 of 14
 nets over 0.68 ns (four shorter nets left to the repair), the repair
 resized one cell and added three hold buffers. The detailed route of the
-28 changed nets went from 462 to 50 violations in five passes and stood
-at 50 at the end of the session, so the round gave no routed database and
-no figure.
+28 changed nets went from 462 violations to 50 in five passes, held at 50
+for two, and reached 0 after nine; the antenna check of the round counted
+65 nets (one more than sign-off on the database before it). The round ran
+16:33 to 16:42 UTC (six threads). Its database has not been through the
+finish steps or sign-off, so it has no slew figure yet, and the edit is not
+in ``make``.

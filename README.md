@@ -72,15 +72,24 @@ and each change since is listed with its reason in `runs/rtl_freeze.rst`
 (the latest: each line lane holds its own copy of the output head pointer,
 338a0b4).
 
-The ECO now runs a second round from the first round's database with its own
-extraction, and reads the routed parasitics before the SDC as sign-off does
-(`runs/quad_route_7.rst`). On the quad of `runs/quad_route_6.rst` that round
-gives **SIGNOFF PASS** (e93870e). At the top, trial rounds on the database of
-`runs/top_route_6.rst` with a clock-split and lockup edit, `scan_in` false in
-func, and the same second round give: setup -0.031 ns on one endpoint (from -0.121), hold +0.053 ns (from -0.063), clock-pin slew 139 ps at tt (from 254 ps), 77 slew and 1 load pins (from 99 and 4), 59 antenna nets, DRC, LVS 11/11, IR and power 162.9 mW pass, levels pass with the signed-off quad; **SIGNOFF OPEN** with 27 checks passed, open only on those rows and the die goal (its first sign-off had also failed on a crossing that the `scan_in` false path made, now listed with its reason, and on two pending rows that no longer failed, now removed) (`runs/top_route_7.rst`).
-These databases were made by the make targets of each round run by hand on
-the earlier databases; a rebuild through `make signoff` with the new rounds
-has not run yet.
+**Clean rebuild of 93dbd65** (`runs/make_signoff_2.rst`): `make signoff` on a
+fresh clone with an empty build folder, both levels through every ECO round
+that `make` runs, 1 h 44 min on this machine:
+
+| Level | Verdict | Figures |
+|---|---|---|
+| `vpu_quad` | **SIGNOFF PASS**, 28 checks | setup +0.069 ns (func, ss_100C_1v60), hold +0.063 ns; no slew, load or antenna miss; DRC no marker, LVS 9/9; IR 0.010% / 0.008%; power 15.40 mW |
+| `vpu_top` | **SIGNOFF FAIL**, 28 checks passed; failed: slack and electrical only on two pending rows under which nothing failed any more (removed in 49cbb8c); open: antenna, goals | setup +0.079 ns, hold +0.051 ns; no load miss; 14 slew pins on 7 nets (worst 1.012 ns against 0.75); 64 antenna nets; clock-pin slew 119 ps at tt; DRC no marker, LVS 11/11, faults 11/11, equiv, rtl, gatesim 24/24, levels; IR 0.374% / 0.335%; power 162.26 mW; die 7.30 mm2 against the 6.876 mm2 goal |
+
+Own checks of that run, all pass: flat timing (inside each quad +0.069 /
++0.099 ns, ring hops at least +4.719 / +0.652 ns, quad to top +1.781 /
++0.645 ns, top to quad +2.229 / +0.350 ns, insertion 5.450 ns, ring skew
+0.163 ns), four-state, scan shift of all 4 quad and 8 top chains, scan pins,
+channels, IR sum (0.383% / 0.343%). With the pending rows of 49cbb8c the
+top's verdict on those databases is expected to read SIGNOFF OPEN; the
+sign-off that shows it was still running when this was written.
+
+The figures in the table below come from the earlier runs named in it.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
@@ -122,16 +131,18 @@ project's own checks (four-state, scan shift, scan pins, channels, IR sum,
 flat timing, claim check, review runs), each seen to fail on a bad input, and
 release 1.0 from a clean `make signoff` and `make handoff` of one commit.
 
-**Open** (each in `signoff/pending` with its figure): at the top, setup -0.031 ns on the head-pointer path, 77 slew and 1 load pins and 59 antenna nets (trial rounds of `runs/top_route_7.rst`);
-a rebuild of both levels through `make signoff` with the second ECO rounds
-(the quad's PASS and the top's trial figures come from rounds run by hand on
-the earlier databases); the quad's size and 50% start and the die goal; three
-review findings on line lengths that are not a multiple of four beats and on
-zero-beat lines (DR-29, DR-30, DR-33).
+**Open** (each in `signoff/pending` with its figure, from
+`runs/make_signoff_2.rst`): at the top, 14 slew pins on 7 nets (long routes
+round the south-east SRAM and three SRAM read clocks; a trial ECO edit,
+`flow/vpu_top/eco_slew.tcl`, routed clean as a third round but has not been
+signed off and is not in `make`) and 64 antenna nets; the quad's size and
+50% start and the die goal; three review findings on line lengths that are
+not a multiple of four beats and on zero-beat lines (DR-29, DR-30, DR-33).
 
 Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS
-counts: the quad reads it on main; the top reads SIGNOFF OPEN on main, and
-release 1.0 is not signed off at either level. CI: a fresh clone of 663fd04
+counts: the quad reads it from a clean `make signoff` of 93dbd65; the top
+is not signed off (open rows above), and release 1.0 is not signed off at
+either level. CI: a fresh clone of 663fd04
 with an empty `HOME` printed `14 passed, 0 failed` in 19 minutes 14 seconds
 (the later commit changes only records and this file).
 
