@@ -142,9 +142,10 @@ not a multiple of four beats and on zero-beat lines (DR-29, DR-30, DR-33).
 Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS
 counts: the quad reads it from a clean `make signoff` of 93dbd65; the top
 is not signed off (open rows above), and release 1.0 is not signed off at
-either level. CI: a fresh clone of 663fd04
-with an empty `HOME` printed `14 passed, 0 failed` in 19 minutes 14 seconds
-(the later commit changes only records and this file).
+either level. CI: `bash .ci/run` on a fresh clone of 93dbd65 with an empty
+`HOME` printed `14 passed, 0 failed` in 8 minutes 17 seconds on this
+session's machine (the later commits change the pending list, run records,
+this file and add a trial script outside `make`).
 
 ## Tools
 
