@@ -39,7 +39,10 @@ open: antenna, goals.
 - Both failures are pending rows under which nothing failed any more:
   setup is +0.079 ns in func at ss_100C_1v60 (the row held -0.031 ns) and no
   pin is over its load limit (the row held one). Sign-off asks for such rows
-  to be removed; they are removed in the commit that adds this record.
+  to be removed; they are removed in the commit that adds this record. A
+  second whole ``signoff run`` of the top on the same databases with that
+  pending list (10 threads, 17:08 to about 17:35 UTC) reads **SIGNOFF
+  OPEN**: 29 checks passed; open: antenna, electrical, goals.
 - Hold +0.051 ns; 17,148 timed endpoints; clock-pin slew 119 ps at tt
   (limit 150).
 - Electrical (open): 14 pins on 7 nets over the 0.75 ns slew limit at

@@ -85,9 +85,9 @@ Own checks of that run, all pass: flat timing (inside each quad +0.069 /
 +0.099 ns, ring hops at least +4.719 / +0.652 ns, quad to top +1.781 /
 +0.645 ns, top to quad +2.229 / +0.350 ns, insertion 5.450 ns, ring skew
 0.163 ns), four-state, scan shift of all 4 quad and 8 top chains, scan pins,
-channels, IR sum (0.383% / 0.343%). With the pending rows of 49cbb8c the
-top's verdict on those databases is expected to read SIGNOFF OPEN; the
-sign-off that shows it was still running when this was written.
+channels, IR sum (0.383% / 0.343%). A second whole `signoff run` of the top
+on the same databases with the pending list of 49cbb8c reads **SIGNOFF
+OPEN**: 29 checks passed; open: antenna, electrical (slew), goals.
 
 The figures in the table below come from the earlier runs named in it.
 
