@@ -533,7 +533,8 @@ while {$antenna_rounds < $antenna_round_limit && [check_antennas]} {
   # At the top, the router then stopped on a pin without access point
   # (DRT-1231, a flop's RESET_B, likely beside a new diode). Padding the
   # diodes by a site crashed the legaliser inside repair_antennas
-  # (runs/top_route_4.rst), so this round is not yet usable at the top.
+  # (runs/top_route_4.rst); the new diodes are counted as changed cells
+  # below, so that the route's retry may move them.
   set antenna_members [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -543,6 +544,13 @@ while {$antenna_rounds < $antenna_round_limit && [check_antennas]} {
   repair_antennas
   foreach inst $held {
     $inst setPlacementStatus PLACED
+  }
+  # The new diodes count as changed cells, so that the route's retry on a pin
+  # without access point (eco_detailed_route) may move them away from it
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [lsearch -exact $changed $inst] < 0} {
+      lappend changed $inst
+    }
   }
   # Diodes on clock nets are taken out again: the top's clock trunk nets keep
   # a non-default rule, and the router left the diode pins of two of them

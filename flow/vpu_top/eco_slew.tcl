@@ -3,7 +3,7 @@
 # the slew limit at the slow corner.
 #
 # After the second round, sign-off read 14 pins over the 0.75 ns slew limit
-# at ss_100C_1v60 on seven nets (runs/top_route_8.rst):
+# at ss_100C_1v60 on seven nets (runs/make_signoff_2.rst):
 #
 # - four signal nets whose drivers are already buf_12 or buf_16, routed 1.6 to
 #   1.8 mm for 0.7 mm between their pins (the global route took them round

@@ -103,6 +103,12 @@ TOP_ECO_HOLD_MARGIN ?= 0.05
 # mode started, a rebuffering stopped the top's round on a tree it could not
 # build from the global routes (RSZ-0074, runs/top_route_7.rst).
 TOP_ECO_MOVES2 ?= sizeup,swap
+# The third round puts a repeater half-way along each routed net that still
+# leaves a load over the slew limit (flow/vpu_top/eco_slew.tcl), with the
+# second round's moves. The fourth round repairs antennas only, with diodes,
+# in a session of its own: run in the same session after an ECO route, the
+# antenna round's route began at 54,245 violations (runs/top_route_7.rst).
+TOP_ECO_ANTENNA_ROUNDS4 ?= 2
 vpu_top-eco: vpu_top-route
 	@if [ ! -f $(TOP_ECO_STAMP) ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_ECO_STAMP) ]; then \
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb && \
@@ -111,6 +117,13 @@ vpu_top-eco: vpu_top-route
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco1.odb && \
 	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco1 TOP_ECO_LOG=5_2_route_eco2 \
 	    TOP_ECO_MOVES="$(TOP_ECO_MOVES2)" TOP_ECO_START_INCREMENTAL=1 && \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco2.odb && \
+	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco2 TOP_ECO_LOG=5_2_route_eco3 \
+	    TOP_ECO_EDIT=$(TOP_PROJECT)/flow/vpu_top/eco_slew.tcl \
+	    TOP_ECO_MOVES="$(TOP_ECO_MOVES2)" TOP_ECO_START_INCREMENTAL=1 && \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco3.odb && \
+	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco3 TOP_ECO_LOG=5_2_route_eco4 \
+	    TOP_ECO_REPAIR=0 TOP_ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS4) && \
 	  touch $(TOP_ECO_STAMP); \
 	else echo "vpu_top-eco: done already"; fi
 
