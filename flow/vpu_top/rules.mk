@@ -219,3 +219,15 @@ vpu_top-clean:
 vpu_top-routed-image:
 	mkdir -p $(TOP_PROJECT)/build/flow_top
 	convert $(TOP_WORK)/reports/final_all.webp.png -resize 900x -colors 64 $(TOP_PROJECT)/build/flow_top/vpu_top_routed.png
+
+# Load on each SRAM data output at the typical corner (flow/vpu_top/dout_loads.tcl),
+# on the final database and the flow's final extraction, or on sign-off's
+# (DOUT_SPEF=...)
+DOUT_SPEF ?= $(TOP_RESULTS)/6_final.spef
+.PHONY: vpu_top-dout-loads
+vpu_top-dout-loads:
+	mkdir -p $(TOP_WORK)/reports
+	DOUT_ODB=$(TOP_RESULTS)/6_final.odb DOUT_SPEF=$(DOUT_SPEF) \
+	DOUT_LIBS="$(TOP_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(TOP_VIEWS)/$(TOP_SRAM)_TT_1p8V_25C.lib $(TOP_QUAD_VIEWS)/vpu_quad_typical.lib" \
+	  openroad -exit -no_init -threads $(TOP_CORES) $(TOP_PROJECT)/flow/vpu_top/dout_loads.tcl \
+	  | tee $(TOP_WORK)/reports/dout_loads.rpt
