@@ -225,15 +225,19 @@ foreach layer [$tech getLayers] {
     lappend guide_layers $layer
   }
 }
+# Routing levels that the legs of new guides leave out (eco_tree_guides);
+# the guides around each pin keep every layer
+set eco_leg_skip_levels {}
 proc eco_guide {net xs ys steps {direction ""}} {
-  global grid_x grid_y guide_layers
+  global grid_x grid_y guide_layers eco_leg_skip_levels
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
   set box [odb::Rect]
   $box init [eco_below $grid_x [lindex $xs 0] $steps] [eco_below $grid_y [lindex $ys 0] $steps] \
     [eco_above $grid_x [lindex $xs end] $steps] [eco_above $grid_y [lindex $ys end] $steps]
   foreach layer $guide_layers {
-    if {$direction ne "" && [$layer getDirection] ne $direction} {
+    if {$direction ne "" && ([$layer getDirection] ne $direction ||
+        [lsearch -exact $eco_leg_skip_levels [$layer getRoutingLevel]] >= 0)} {
       continue
     }
     odb::dbGuide_create $net $layer $layer $box 0
@@ -594,6 +598,51 @@ while {$antenna_rounds < $antenna_round_limit && [check_antennas]} {
   incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# ECO_ANTENNA_LIFT = 1: each net still over an antenna ratio is routed again
+# with no met1 on the legs of its new guides, only around its pins. At the top,
+# two diode rounds left nets whose gate sees a long met1 run: a diode on the
+# net does not protect it, since the diode joins the net above met1 (the
+# repair's GRT-0243), and the router laid the same met1 run again after each
+# new diode (sram_read_data[229], met1 side-area ratio 938 against 400).
+# Off in make: on that net the new route still ran met1 into the same gate
+# (969.5 against 400), within the guides that each pin keeps on every layer
+# (runs/make_signoff_3.rst).
+if {[env_var_equals ECO_ANTENNA_LIFT 1]} {
+  set lifted {}
+  set file [open $::env(REPORTS_DIR)/eco_antennas.log]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} {
+      lappend lifted $name
+    }
+  }
+  close $file
+  set eco_leg_skip_levels {1}
+  set lift_count 0
+  foreach name $lifted {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: antenna net $name not found"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    incr lift_count [eco_tree_guides $net]
+  }
+  set eco_leg_skip_levels {}
+  puts "eco: $lift_count antenna nets routed again without met1 on their legs: $lifted"
+  if {$lift_count > 0} {
+    eco_detailed_route $arguments $pin_access_args
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  }
+}
 
 
 # Supply pins of new and resized cells
