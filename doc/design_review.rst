@@ -139,11 +139,14 @@ Findings of the first reading
        the logic channel.
      - A 60 um row strip above each column holds the read registers.
      - Routed top, electrical check on the SRAM pins
-     - open: at tt_025C_1v80 one ``dout1`` pin is over its load limit
-       (``u_sram_2_0`` bit 25, 28.97 fF against 27.56; runs/top_route_4.rst).
-       The rebuilt top holds every read register at its ``dout1`` pin
-       through global placement and shows no load miss at the slow corner in
-       its own extraction (runs/top_route_5.rst); it has no sign-off run yet
+     - closed: the rebuilt top holds every read register at its ``dout1``
+       pin. In the clean ``make signoff`` of 240e866 sign-off's electrical
+       check finds no load miss at any corner, and ``make
+       vpu_top-dout-loads`` gives a worst ``dout1`` load of 13.72 fF
+       (``u_sram_0_0`` bit 7; 3.53 to 4.88 fF at the other seven SRAMs)
+       against 27.56 fF (runs/make_signoff_3.rst). Before, at
+       tt_025C_1v80 one pin was over its limit (``u_sram_2_0`` bit 25,
+       28.97 fF, runs/top_route_4.rst)
    * - DR-13
      - minor
      - Gaps of 45 um between SRAMs fill to about 87% at their mouths.
