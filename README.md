@@ -12,19 +12,18 @@ sky130 (sky130hd cells) at 81 MHz as two levels: the hardened quad partition
 ![Routed quad](doc/images/vpu_quad_routed.png)
 
 The signed-off quad partition, 480.6 x 957.3 um, routed and through both ECO
-rounds (`runs/quad_route_7.rst`, flow of commit e93870e, drawn by `make
-quad-image`): met1 blue, met2 red, met3 green, met4 ochre with the vertical
-power straps; memory, broadcast, control and scan pins on the west edge, ring
-A north, ring B east, the clock at the north-east corner.
+rounds (the clean `make signoff` of 240e866, `runs/make_signoff_3.rst`, drawn
+by `make quad-image`): met1 blue, met2 red, met3 green, met4 ochre with the
+vertical power straps; memory, broadcast, control and scan pins on the west
+edge, ring A north, ring B east, the clock at the north-east corner.
 
 ![Routed top level](doc/images/vpu_top_routed.png)
 
-The top level after the trial ECO rounds E3 and E7 (`runs/top_route_7.rst`,
-on T7 of `runs/top_route_6.rst`, flow of a3c5465, the flow's final report
-picture scaled by `make vpu_top-routed-image`): SRAM columns at the west and
-east edges, the logic channels with their vertical buses beside the four
-quads, the plain cross with the clock trunk, and the south strip with the
-front end and the line output registers in its east corner. The placed top
+The top level after its four ECO rounds (the same run, the flow's final
+report picture scaled by `make vpu_top-routed-image`): SRAM columns at the
+west and east edges, the logic channels with their vertical buses beside the
+four quads, the plain cross with the clock trunk, and the south strip with
+the front end and the line output registers in its east corner. The placed top
 of the same floorplan and its global-route congestion are in
 `doc/images/vpu_top_rebuilt_placed.png` and
 `doc/images/vpu_top_rebuilt_congestion.png` (T4 of `runs/top_route_5.rst`).
@@ -72,22 +71,32 @@ and each change since is listed with its reason in `runs/rtl_freeze.rst`
 (the latest: each line lane holds its own copy of the output head pointer,
 338a0b4).
 
-**Clean rebuild of 93dbd65** (`runs/make_signoff_2.rst`): `make signoff` on a
+**Clean rebuild of 240e866** (`runs/make_signoff_3.rst`): `make signoff` on a
 fresh clone with an empty build folder, both levels through every ECO round
-that `make` runs, 1 h 44 min on this machine:
+that `make` runs (the top's four: clock-split and lockup edit with the full
+repair; sizing and pin swaps; repeaters half-way along long routed nets;
+antenna diodes in a session of their own):
 
 | Level | Verdict | Figures |
 |---|---|---|
-| `vpu_quad` | **SIGNOFF PASS**, 28 checks | setup +0.069 ns (func, ss_100C_1v60), hold +0.063 ns; no slew, load or antenna miss; DRC no marker, LVS 9/9; IR 0.010% / 0.008%; power 15.40 mW |
-| `vpu_top` | **SIGNOFF FAIL**, 28 checks passed; failed: slack and electrical only on two pending rows under which nothing failed any more (removed in 49cbb8c); open: antenna, goals | setup +0.079 ns, hold +0.051 ns; no load miss; 14 slew pins on 7 nets (worst 1.012 ns against 0.75); 64 antenna nets; clock-pin slew 119 ps at tt; DRC no marker, LVS 11/11, faults 11/11, equiv, rtl, gatesim 24/24, levels; IR 0.374% / 0.335%; power 162.26 mW; die 7.30 mm2 against the 6.876 mm2 goal |
+| `vpu_quad` | **SIGNOFF PASS**, 28 checks, every figure as in the rebuild of 93dbd65 (`runs/make_signoff_2.rst`) | setup +0.069 ns (func, ss_100C_1v60), hold +0.063 ns (ff_n40C_1v95), TNS 0 in every mode and corner; no slew, load or antenna miss; DRC no marker, LVS 9/9; IR 0.010%; power 15.40 mW; 32,889 cells in synthesis, 34,703 placed; die 480.6 x 957.3 um |
+| `vpu_top` | **SIGNOFF FAIL**, 28 checks passed; failed: electrical (the slew pending row, under which nothing fails any more; removed in 1d26a6c) and record (excepted endpoints 2,692 against 2,688 in `runs/signoff.csv`); open: antenna (2 nets), goals (die area) | setup +0.040 ns (func, ss_100C_1v60), hold +0.052 ns (ff_n40C_1v95), TNS 0 in every mode and corner; **no slew and no load miss**; clock-pin slew 119 ps at tt; DRC no marker, LVS 11/11, faults 11/11, equiv, rtl, gatesim 24/24, levels; IR 0.374%; power 162.26 mW; 11,796 cells in synthesis, 21,360 placed; die 3,088.38 x 2,362.88 um (7.30 mm2 against the 6.876 mm2 goal) |
 
-Own checks of that run, all pass: flat timing (inside each quad +0.069 /
-+0.099 ns, ring hops at least +4.719 / +0.652 ns, quad to top +1.781 /
-+0.645 ns, top to quad +2.229 / +0.350 ns, insertion 5.450 ns, ring skew
-0.163 ns), four-state, scan shift of all 4 quad and 8 top chains, scan pins,
-channels, IR sum (0.383% / 0.343%). A second whole `signoff run` of the top
-on the same databases with the pending list of 49cbb8c reads **SIGNOFF
-OPEN**: 29 checks passed; open: antenna, electrical (slew), goals.
+A second whole `signoff run` of the top on the same databases, from a
+checkout of 1d26a6c (whose pending list drops the slew row), reads
+**SIGNOFF FAIL**: 29 checks passed; failed: record only; open: antenna,
+goals. The record check needs `runs/signoff.csv` to be written again by a
+`signoff run --record` of the top, which has not run. The own checks of this
+`make signoff` had not finished when these figures were written; the last
+complete set is that of the rebuild of 93dbd65 below.
+
+**Clean rebuild of 93dbd65** (`runs/make_signoff_2.rst`): quad SIGNOFF PASS
+with the same figures; top setup +0.079 ns, hold +0.051 ns, 14 slew pins,
+64 antenna nets. Own checks of that run, all pass: flat timing (inside each
+quad +0.069 / +0.099 ns, ring hops at least +4.719 / +0.652 ns, quad to top
++1.781 / +0.645 ns, top to quad +2.229 / +0.350 ns, insertion 5.450 ns, ring
+skew 0.163 ns), four-state, scan shift of all 4 quad and 8 top chains, scan
+pins, channels, IR sum (0.383% / 0.343%).
 
 The figures in the table below come from the earlier runs named in it.
 
@@ -132,20 +141,24 @@ flat timing, claim check, review runs), each seen to fail on a bad input, and
 release 1.0 from a clean `make signoff` and `make handoff` of one commit.
 
 **Open** (each in `signoff/pending` with its figure, from
-`runs/make_signoff_2.rst`): at the top, 14 slew pins on 7 nets (long routes
-round the south-east SRAM and three SRAM read clocks; a trial ECO edit,
-`flow/vpu_top/eco_slew.tcl`, routed clean as a third round but has not been
-signed off and is not in `make`) and 64 antenna nets; the quad's size and
-50% start and the die goal; three review findings on line lengths that are
-not a multiple of four beats and on zero-beat lines (DR-29, DR-30, DR-33).
+`runs/make_signoff_3.rst`): the top's record figure (excepted endpoints
+2,692 against 2,688 recorded; `runs/signoff.csv` needs a `--record` run);
+at the top, 2 nets over the antenna ratio
+(`sram_read_data[229]` and `ring_circuit[9]`, met1 into a gate, which a
+diode joined above met1 does not protect; two more diode rounds and a
+reroute without met1 on the guides' legs, tried on the same database, left
+one); the quad's size and 50% start and with them the die goal (7.30
+against 6.876 mm2); three review findings on line lengths that are not a
+multiple of four beats and on zero-beat lines (DR-29, DR-30, DR-33). No
+pending row has a reason starting with 'tool:'.
 
 Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS
-counts: the quad reads it from a clean `make signoff` of 93dbd65; the top
+counts: the quad reads it from the clean `make signoff` of 240e866; the top
 is not signed off (open rows above), and release 1.0 is not signed off at
-either level. CI: `bash .ci/run` on a fresh clone of 93dbd65 with an empty
-`HOME` printed `14 passed, 0 failed` in 8 minutes 17 seconds on this
-session's machine (the later commits change the pending list, run records,
-this file and add a trial script outside `make`).
+either level. CI: `bash .ci/run` on a fresh clone of 1d26a6c with an empty
+`HOME` printed `14 passed, 0 failed` in 19 minutes 17 seconds on this
+session's machine, beside a `make signoff` run; the later commits change run
+records, documents, pictures and the wording of a pending row.
 
 ## Tools
 
@@ -170,6 +183,7 @@ The project needs, on the machine that builds it:
 | `make vpu_top-grt`, `make vpu_top-final` | The top level through global route, or to GDS through its ECO (`build/vpu_top`, `make vpu_top-eco`), after the quad's views exist; `make vpu_top-finish-only` runs the finish steps alone on a routed database |
 | `make signoff-quad`, `make signoff-top` | `signoff run` on one level (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make quad-timing`, `make vpu_top-timing` | Timing of a stage at ss_100C_1v60 and ff_n40C_1v95 |
+| `make vpu_top-dout-loads` | Worst and mean load on each SRAM's data outputs at the typical corner, against the SRAM view's limit (a report) |
 | `make scan-quad`, `make scan-top` | Shift simulation through every chain of the placed netlists |
 | `make check-channels`, `make check-ir`, `make flat-timing` | Central cross and SRAM columns of the placed top; IR drop of both levels added; flat timing of the top with its four quads |
 | `make bench-rf8` | The bench's `mimd` and `simd_arith` runs on a copy of the RTL at `RF_DEPTH` = 8 |
@@ -177,7 +191,7 @@ The project needs, on the machine that builds it:
 | `make bench-review`, `make bench-review-fails` | The directed runs of the claim-timing review (`tb/line_claim_tb.sv`); three fail on open findings. The second applies each bad input of `tests/review/` and requires its run to fail |
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 
-`build/` holds everything that is made; nothing in it is committed. `make ci`
+`build/` holds everything that is made; nothing in it is committed. An earlier `make ci`
 on a fresh clone of commit 663fd04 with an empty `HOME` printed
 `14 passed, 0 failed` in 19 minutes 14 seconds on 15 cores, beside other runs
 (the later commit changes only run records and this file).
