@@ -228,6 +228,8 @@ foreach layer [$tech getLayers] {
 # Routing levels that the legs of new guides leave out (eco_tree_guides);
 # the guides around each pin keep every layer
 set eco_leg_skip_levels {}
+# Global-route cells on each side of a pin that its guides cover on every layer
+set eco_pin_steps 1
 proc eco_guide {net xs ys steps {direction ""}} {
   global grid_x grid_y guide_layers eco_leg_skip_levels
   set xs [lsort -integer $xs]
@@ -274,6 +276,7 @@ proc eco_leg_clear {x0 y0 x1 y1} {
   return 1
 }
 proc eco_tree_guides {net} {
+  global eco_pin_steps
   set points {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
@@ -306,7 +309,7 @@ proc eco_tree_guides {net} {
     # each leg of the L on the layers of its own direction only, as global
     # routing would give it (with legs on every layer the router ran wires
     # the wrong way and started the top's reroute at over 100,000 violations)
-    eco_guide $net [list $px $px] [list $py $py] 1
+    eco_guide $net [list $px $px] [list $py $py] $eco_pin_steps
     if {$from >= 0} {
       lassign [lindex $points $from] fx fy
       # The L turns at (px, fy), or at (fx, py) where that one crosses a
@@ -605,9 +608,12 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 # net does not protect it, since the diode joins the net above met1 (the
 # repair's GRT-0243), and the router laid the same met1 run again after each
 # new diode (sram_read_data[229], met1 side-area ratio 938 against 400).
-# Off in make: on that net the new route still ran met1 into the same gate
-# (969.5 against 400), within the guides that each pin keeps on every layer
-# (runs/make_signoff_3.rst).
+# The first version skipped routing level 1, which is li1 here, so met1 stayed
+# on the legs and the new route ran met1 into the same gate again (969.5
+# against 400, runs/make_signoff_3.rst). With met1 left out of the legs and
+# ECO_ANTENNA_LIFT_PIN_STEPS = 0 (guides of one global-route cell round each
+# pin, in place of three), the top's fifth ECO round routed both nets left
+# by the fourth on met3 with no antenna violation (runs/make_signoff_4.rst).
 if {[env_var_equals ECO_ANTENNA_LIFT 1]} {
   set lifted {}
   set file [open $::env(REPORTS_DIR)/eco_antennas.log]
@@ -617,7 +623,11 @@ if {[env_var_equals ECO_ANTENNA_LIFT 1]} {
     }
   }
   close $file
-  set eco_leg_skip_levels {1}
+  # met1 by name: li1 is routing level 1 in this stack, so level 1 (what the
+  # first version of this step skipped) left met1 on the legs
+  set eco_leg_skip_levels [list [[$tech findLayer met1] getRoutingLevel]]
+  set eco_pin_steps [expr {[env_var_exists_and_non_empty ECO_ANTENNA_LIFT_PIN_STEPS] ?
+    $::env(ECO_ANTENNA_LIFT_PIN_STEPS) : 1}]
   set lift_count 0
   foreach name $lifted {
     set net [$block findNet $name]
@@ -637,6 +647,7 @@ if {[env_var_equals ECO_ANTENNA_LIFT 1]} {
     incr lift_count [eco_tree_guides $net]
   }
   set eco_leg_skip_levels {}
+  set eco_pin_steps 1
   puts "eco: $lift_count antenna nets routed again without met1 on their legs: $lifted"
   if {$lift_count > 0} {
     eco_detailed_route $arguments $pin_access_args

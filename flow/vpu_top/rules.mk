@@ -109,6 +109,12 @@ TOP_ECO_MOVES2 ?= sizeup,swap
 # in a session of its own: run in the same session after an ECO route, the
 # antenna round's route began at 54,245 violations (runs/top_route_7.rst).
 TOP_ECO_ANTENNA_ROUNDS4 ?= 2
+# The fifth round, in a session of its own, routes again each net still over
+# an antenna ratio with met3 in place of met1 on the legs of its new guides
+# and guides of one global-route cell round each pin (ECO_ANTENNA_LIFT in
+# flow/common/eco.tcl). After the fourth round two nets were left, each a
+# met1 run of 100 to 210 um that reaches its gate on met1 and its driver
+# through met2, so that no diode on the net protects it (runs/make_signoff_4.rst).
 vpu_top-eco: vpu_top-route
 	@if [ ! -f $(TOP_ECO_STAMP) ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_ECO_STAMP) ]; then \
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb && \
@@ -124,6 +130,9 @@ vpu_top-eco: vpu_top-route
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco3.odb && \
 	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco3 TOP_ECO_LOG=5_2_route_eco4 \
 	    TOP_ECO_REPAIR=0 TOP_ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS4) && \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco4.odb && \
+	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco4 TOP_ECO_LOG=5_2_route_eco5 \
+	    TOP_ECO_REPAIR=0 TOP_ECO_ANTENNA_ROUNDS=0 TOP_ECO_ANTENNA_LIFT=1 TOP_ECO_ANTENNA_LIFT_PIN_STEPS=0 && \
 	  touch $(TOP_ECO_STAMP); \
 	else echo "vpu_top-eco: done already"; fi
 
@@ -132,6 +141,8 @@ vpu_top-eco: vpu_top-route
 TOP_ECO_START_INCREMENTAL ?= 0
 TOP_ECO_EDIT ?=
 TOP_ECO_ANTENNA_ROUNDS ?= 0
+TOP_ECO_ANTENNA_LIFT ?= 0
+TOP_ECO_ANTENNA_LIFT_PIN_STEPS ?= 1
 .PHONY: vpu_top-eco-round
 vpu_top-eco-round:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=$(TOP_ECO_LOG)_extract \
@@ -139,6 +150,7 @@ vpu_top-eco-round:
 	VPU_MODE=func $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(TOP_ECO_LOG) \
 	  ECO_SDC=$(TOP_PROJECT)/constraints/vpu_top.sdc ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_TARGET=5_2_route \
 	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) ECO_CLEAR_NDR=1 \
+	  ECO_ANTENNA_LIFT=$(TOP_ECO_ANTENNA_LIFT) ECO_ANTENNA_LIFT_PIN_STEPS=$(TOP_ECO_ANTENNA_LIFT_PIN_STEPS) \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_TIMING_MOVES="$(TOP_ECO_MOVES)" ECO_START_INCREMENTAL=$(TOP_ECO_START_INCREMENTAL) \
 	  ECO_EDIT_TCL=$(TOP_ECO_EDIT)
 
