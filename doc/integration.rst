@@ -26,15 +26,15 @@ Many tables below still come from the runs A to G of the first full pass
 release. After the release, a second ECO round signs the quad off on main
 (runs/quad_route_7.rst); it is not in 1.0.
 
-On main since 1.0, the latest clean ``make signoff`` (commit 240e866, record
-runs/make_signoff_3.rst) differs from run R as follows; the tables below are
+On main since 1.0, the latest clean ``make signoff`` (commit ea59500, record
+runs/make_signoff_4.rst) differs from run R as follows; the tables below are
 not yet redrawn from it. The quad reads SIGNOFF PASS (setup +0.069 ns, hold
 +0.063 ns, no slew, load or antenna miss) and has the same outline and pins.
-The top has the same outline, pins and SRAM places; its ECO now runs four
-rounds, and its sign-off finds no setup, hold, slew or load miss, no
-clock-pin slew over the limit, 2 nets over the antenna ratio and the die
-above its goal (see runs/make_signoff_3.rst for the figures, and the
-project's pending list for what is open).
+The top has the same outline, pins and SRAM places; its ECO now runs five
+rounds, and its sign-off reads SIGNOFF OPEN: no setup, hold, slew, load or
+antenna miss, no clock-pin slew over the limit, and only the die above its
+goal (see runs/make_signoff_4.rst for the figures, and the project's
+pending list for what is open).
 
 Runs behind the figures
 -----------------------
