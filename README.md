@@ -19,8 +19,9 @@ edge, ring A north, ring B east, the clock at the north-east corner.
 
 ![Routed top level](doc/images/vpu_top_routed.png)
 
-The top level after its four ECO rounds (the same run, the flow's final
-report picture scaled by `make vpu_top-routed-image`): SRAM columns at the
+The top level after its five ECO rounds (the clean `make signoff` of ea59500,
+`runs/make_signoff_4.rst`, the flow's final report picture scaled by `make
+vpu_top-routed-image`): SRAM columns at the
 west and east edges, the logic channels with their vertical buses beside the
 four quads, the plain cross with the clock trunk, and the south strip with
 the front end and the line output registers in its east corner. The placed top
@@ -71,24 +72,31 @@ and each change since is listed with its reason in `runs/rtl_freeze.rst`
 (the latest: each line lane holds its own copy of the output head pointer,
 338a0b4).
 
-**Clean rebuild of 240e866** (`runs/make_signoff_3.rst`): `make signoff` on a
-fresh clone with an empty build folder, both levels through every ECO round
-that `make` runs (the top's four: clock-split and lockup edit with the full
-repair; sizing and pin swaps; repeaters half-way along long routed nets;
-antenna diodes in a session of their own):
+**Clean rebuild of ea59500** (`runs/make_signoff_4.rst`): `make signoff
+SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder, brought
+to 956be9f (the pending list only) before its sign-offs ran; both levels
+through every ECO round that `make` runs (the top's five: clock-split and
+lockup edit with the full repair; sizing and pin swaps; repeaters half-way
+along long routed nets; antenna diodes in a session of their own; a reroute
+of the nets still over an antenna ratio with met3 in place of met1). Its
+record is `runs/signoff.csv` of a24314e.
 
 | Level | Verdict | Figures |
 |---|---|---|
-| `vpu_quad` | **SIGNOFF PASS**, 28 checks, every figure as in the rebuild of 93dbd65 (`runs/make_signoff_2.rst`) | setup +0.069 ns (func, ss_100C_1v60), hold +0.063 ns (ff_n40C_1v95), TNS 0 in every mode and corner; no slew, load or antenna miss; DRC no marker, LVS 9/9; IR 0.010%; power 15.40 mW; 32,889 cells in synthesis, 34,703 placed; die 480.6 x 957.3 um |
-| `vpu_top` | **SIGNOFF FAIL**, 28 checks passed; failed: electrical (the slew pending row, under which nothing fails any more; removed in 1d26a6c) and record (excepted endpoints 2,692 against 2,688 in `runs/signoff.csv`); open: antenna (2 nets), goals (die area) | setup +0.040 ns (func, ss_100C_1v60), hold +0.052 ns (ff_n40C_1v95), TNS 0 in every mode and corner; **no slew and no load miss**; clock-pin slew 119 ps at tt; DRC no marker, LVS 11/11, faults 11/11, equiv, rtl, gatesim 24/24, levels; IR 0.374%; power 162.26 mW; 11,796 cells in synthesis, 21,360 placed; die 3,088.38 x 2,362.88 um (7.30 mm2 against the 6.876 mm2 goal) |
+| `vpu_quad` | **SIGNOFF PASS**, 27 checks passed (record not compared in a recording run), every figure as in the rebuilds of 93dbd65 and 240e866 | setup +0.069 ns (func, ss_100C_1v60), hold +0.063 ns (ff_n40C_1v95), TNS 0 in every mode and corner; no slew, load or antenna miss; DRC no marker, LVS 9/9, gatesim 24/24; IR 0.010%; power 15.40 mW; 32,889 cells in synthesis, 34,703 placed; utilisation 51.2%; die 480.6 x 957.3 um |
+| `vpu_top` | **SIGNOFF OPEN**, 30 checks passed; open: goals (die area, on the pending list) | setup +0.041 ns (func, ss_100C_1v60), hold +0.052 ns (ff_n40C_1v95), TNS 0 in every mode and corner; **no slew, load or antenna miss**; clock-pin slew 119 ps at tt, port-register skew 0.402 ns; DRC no marker, LVS 11/11, faults 11/11, equiv, rtl, gatesim 24/24, bench 16/16, levels; IR 0.374%; power 162.26 mW; 11,796 cells in synthesis, 21,360 placed; die 3,088.38 x 2,362.88 um (7.30 mm2 against the 6.876 mm2 goal) |
 
-A second whole `signoff run` of the top on the same databases, from a
-checkout of 1d26a6c (whose pending list drops the slew row), reads
-**SIGNOFF FAIL**: 29 checks passed; failed: record only; open: antenna,
-goals. The record check needs `runs/signoff.csv` to be written again by a
-`signoff run --record` of the top, which has not run. The own checks of this
-`make signoff` had not finished when these figures were written; the last
-complete set is that of the rebuild of 93dbd65 below.
+Own checks of that run, all pass (`make signoff: every step passed`): flat
+timing at ss_100C_1v60 / ff_n40C_1v95 (inside each quad +0.069 / +0.099 ns,
+ring hops at least +4.719 / +0.652 ns, quad to top +1.770 / +0.645 ns, top
+to quad +2.230 / +0.348 ns, clock insertion 5.594 ns, ring-register skew
+0.163 ns), four-state, scan shift of all 4 quad and 8 top chains, scan pins,
+channels, IR sum (0.383% / 0.343%). `make handoff` marks the quad signed off
+and the top not signed off.
+
+**Clean rebuild of 240e866** (`runs/make_signoff_3.rst`): the same quad;
+the top through four ECO rounds with the same slacks, no slew or load miss
+and 2 antenna nets, which the fifth round of ea59500 closes.
 
 **Clean rebuild of 93dbd65** (`runs/make_signoff_2.rst`): quad SIGNOFF PASS
 with the same figures; top setup +0.079 ns, hold +0.051 ns, 14 slew pins,
@@ -98,7 +106,7 @@ quad +0.069 / +0.099 ns, ring hops at least +4.719 / +0.652 ns, quad to top
 skew 0.163 ns), four-state, scan shift of all 4 quad and 8 top chains, scan
 pins, channels, IR sum (0.383% / 0.343%).
 
-The figures in the table below come from the earlier runs named in it.
+The figures in the table below come from the runs named in it.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
@@ -106,23 +114,23 @@ The figures in the table below come from the earlier runs named in it.
 | Line bus one beat per cycle each way under any operation stream | 1.000 in and 1.000 out in `mem_heavy` and `line_rate`, which keep the line bus busy both ways under a memory-heavy operation stream with lines of a multiple of four beats; sign-off's figure `bench_line_beats_per_cycle` is 0.471, the beats per cycle of the sustained `workload` run, which moves only the lines that its program needs. **Not met** for other line lengths: input lines of 17 to 19 beats stall 15 cycles at 7 line ends, and 5-beat output lines leave 6 idle cycles in 20 beats (DR-29, DR-30, open) | bench `mem_heavy`, `line_rate`, 1621ab2; `workload`, f118b3c; `make bench-review`, 338a0b4 |
 | Quad about 16,000 cells (sign-off's bar 48,000, 1.5 times the locked 32,000) | 32,889 in sign-off's count of the flow's synthesis (16,452 area-mapped); four other recipes tried (`runs/quad_recipes.rst`, pending) | `make signoff-quad`, f118b3c |
 | Top about 11,000 cells (sign-off's bar 33,000, 1.5 times the locked 22,000) | 11,796 in sign-off's count of the flow's synthesis with each line lane kept whole | `make signoff-top`, 2b4667c |
-| Quad utilization starts at 50% | 50% did not route with any recipe; built at 42% (480.6 x 957.3 um), 49.6% cell area in the core after routing (pending) | `runs/quad_recipes.rst`; `make signoff-quad`, f118b3c |
+| Quad utilization starts at 50% | 50% did not route with any recipe; built at 42% (480.6 x 957.3 um), 51.2% cell area in the core after routing (pending) | `runs/quad_recipes.rst`; `make signoff`, ea59500 (`runs/make_signoff_4.rst`) |
 | Quad detailed route clean | 0 violations after 17 passes, then 0 after each ECO round; DRC (no marker), LVS 9/9, antenna and routing pass | `runs/quad_route_6.rst`, `runs/quad_route_7.rst`; `make signoff-quad`, e93870e |
-| Quad setup and hold, both modes, slow and fast | setup +0.046 ns in func at ss_100C_1v60 (`ring_b_in[2]` into `g_pe[3].u_pe/result4_q[2]`), +2.002 ns at tt, +2.751 ns at ff; hold +0.058 ns; shift met; no slew, load or fanout miss. Before the second ECO round: -0.065 ns (f118b3c) | `make signoff-quad`, e93870e |
-| Quad sign-off, whole run | **SIGNOFF PASS**: 27 checks pass (slack, clocks, electrical, antenna, drc, lvs, ir, power 15.55 mW, gatesim 24/24, equiv, rtl, mutants, coverage among them) on the quad through the second ECO round (run by `make quad-eco-round` as `make quad-eco` runs it; a rebuild through `make signoff` with both rounds has not run yet) | `make signoff-quad SIGNOFF_ARGS=--record`, e93870e |
-| Quad static IR drop at most 1.0% | pass, VDD 0.011%, VSS 0.008% (sign-off's ir check) | `make signoff-quad`, e93870e |
+| Quad setup and hold, both modes, slow and fast | setup +0.069 ns in func at ss_100C_1v60, +2.055 ns at tt, +2.782 ns at ff; hold +0.063 ns at ff, +0.141 ns at tt; shift met (+26.973 ns at ss); TNS 0; no slew, load or fanout miss | `make signoff`, ea59500 (`runs/make_signoff_4.rst`) |
+| Quad sign-off, whole run | **SIGNOFF PASS**: 27 checks pass (slack, clocks, electrical, antenna, drc, lvs 9/9, ir, power 15.40 mW, gatesim 24/24, equiv, rtl, mutants, coverage among them); the same figures in the clean rebuilds of 93dbd65 and 240e866 | `make signoff`, ea59500 (`runs/make_signoff_4.rst`); its record is `runs/signoff.csv` of a24314e |
+| Quad static IR drop at most 1.0% | pass, VDD 0.010%, VSS 0.008% (sign-off's ir check) | `make signoff`, ea59500 (`runs/make_signoff_4.rst`) |
 | Top global route without overflow | T7: 352 units after ten iterations (continued with congestion allowed; the detailed router cleared them) | `runs/top_route_6.rst`, 338a0b4 |
 | Top detailed route clean | T7: 0 violations after 28 passes; after the ECO 0 again | `runs/top_route_6.rst`, 338a0b4 and 54642e6 |
-| Top setup and hold | trial E7: setup -0.031 ns in func at ss_100C_1v60, `u_line_out.beat_index[1]` into `u_lane3/head_buffer[1]`, 1 of 7,508 endpoints; hold +0.053 ns; 77 slew misses at ss_100C_1v60 (worst 1.571 ns against 0.75), 1 load miss (pending). Release 1.0: setup +0.038 ns, hold -0.053 ns, 22 slew and 1 load misses | `make signoff-top`, 663fd04 (trial E7, `runs/top_route_7.rst`); `make signoff`, 5120951 (`runs/release_1_0.rst`) |
-| Top sign-off, whole run | trial E7: **SIGNOFF OPEN**, 27 passed (drc, lvs 11/11, faults 11/11, equiv, rtl, gatesim 24/24, crossings, clocks with 139 ps clock-pin slew at tt, levels, ir, power 162.9 mW among them); open: slack, electrical, antenna (59 nets), goals (die area). Release 1.0: **SIGNOFF FAIL**, 25 passed | `make signoff-top SIGNOFF_ARGS=--record`, 663fd04; `make signoff`, 5120951 |
+| Top setup and hold | setup +0.041 ns in func at ss_100C_1v60, +3.552 ns at tt, +4.648 ns at ff; hold +0.052 ns at ff, +0.134 ns at tt; shift +3.061 ns at ss; TNS 0; 17,150 timed endpoints; no slew, load or antenna miss. Release 1.0: setup +0.038 ns, hold -0.053 ns, 22 slew and 1 load misses | `make signoff`, ea59500 (`runs/make_signoff_4.rst`); `make signoff`, 5120951 (`runs/release_1_0.rst`) |
+| Top sign-off, whole run | **SIGNOFF OPEN**, 30 passed (drc, lvs 11/11, faults 11/11, equiv, rtl, gatesim 24/24, bench 16/16, crossings, clocks with 119 ps clock-pin slew at tt, electrical, antenna, levels, ir, power 162.26 mW among them); open: goals (die area). Release 1.0: **SIGNOFF FAIL**, 25 passed | `make signoff`, ea59500 (`runs/make_signoff_4.rst`); `make signoff`, 5120951 |
 | Ring ports 8.0 ns in and out | in the quad constraint set, unchanged | |
 | Quad budgets revised once from flat timing | op 4.0 to 7.5 ns, ctl 4.0 to 5.5 ns, status 4.0 to 6.5 ns, `quad_id` setup over two cycles, the rest unchanged; table with reasons in `doc/plan.rst` (Ports and budgets) and `runs/quad_budgets.rst` | `make flat-timing` on the routed levels of 73d2188; constraints of 9d0e40b and cb00785 |
 | Plain top channels at most 25 um | 20.24 um vertical and 21.95 um horizontal arm of the cross (`make check-channels`) | `runs/top_route_2.rst`, bec6821 |
 | Outline about 1.3:1 | 3,088.38 x 2,362.88 um, 7.30 mm2, 1.31:1; the locked goal of 6,876,000 um2 is missed (pending) | bec6821 |
-| Clock insertion at most 6.0 ns | 5.565 ns at the latest register (ss_100C_1v60, sign-off's extraction of both rebuilt levels) | `make flat-timing`, 2b4667c |
-| Neighbouring quads' ring-register skew at most 0.6 ns | 0.144 ns at ss_100C_1v60, 0.045 ns at ff_n40C_1v95 | `make flat-timing`, 2b4667c |
-| Flat timing in all four contexts | **pass** at both corners on the rebuilt levels: inside each quad +0.068 ns setup / +0.094 ns hold, ring hops at least +4.629 / +0.697 ns, quad to top +1.604 / +0.594 ns, top to quad +0.627 / +0.443 ns; `quad_id` pins carry no timed path | `make flat-timing` on the sign-off outputs of f118b3c (quad) and 2b4667c (top) |
-| Static IR drop of both levels at most 3% | VDD 0.011% + 0.375% = 0.386%, VSS 0.008% + 0.336% = 0.344%: pass | `make signoff-quad`, f118b3c; `make signoff-top`, 2b4667c; `make check-ir` |
+| Clock insertion at most 6.0 ns | 5.594 ns at the latest register (ss_100C_1v60, sign-off's extraction of both levels) | `make flat-timing` in `make signoff`, ea59500 (`runs/make_signoff_4.rst`) |
+| Neighbouring quads' ring-register skew at most 0.6 ns | 0.163 ns at ss_100C_1v60, 0.052 ns at ff_n40C_1v95 | `make flat-timing` in `make signoff`, ea59500 (`runs/make_signoff_4.rst`) |
+| Flat timing in all four contexts | **pass** at both corners: inside each quad +0.069 ns setup / +0.099 ns hold, ring hops at least +4.719 / +0.652 ns, quad to top +1.770 / +0.645 ns, top to quad +2.230 / +0.348 ns; `quad_id` pins carry no timed path | `make flat-timing` in `make signoff`, ea59500 (`runs/make_signoff_4.rst`) |
+| Static IR drop of both levels at most 3% | VDD 0.010% + 0.374% = 0.383%, VSS 0.008% + 0.335% = 0.343%: pass | `make check-ir` in `make signoff`, ea59500 (`runs/make_signoff_4.rst`) |
 | Mutants: 85% of 30, 70% of 20 in control | top: pass (sign-off's mutants check after the head-pointer change); quad: 100% and 90% by the design's own bench | `signoff run --only ...mutants`, 338a0b4; `make signoff-quad`, f118b3c |
 | Coverage 90% of lines and branches | pass at both levels | same runs |
 | Scan: four chains per quad, eight at the top, `host_clk` on its own | quad 4 chains (2,313 flops); top 8 chains with the quad chains joined in the RTL through lockups, stitching adds only the top's flops; `make scan-pins` finds every quad `scan_in` with its synthesised source | `make scan-top`, 73d2188; rebuilt top placement, 3453608 |
@@ -134,31 +142,30 @@ model, the RTL of both levels (frozen, with the later changes of
 review finding, the review of the changed claim timing with a directed run per
 case, the constraints of both levels and both modes, full scan at both levels
 with the quad chains in the top RTL, the floorplan with the plain cross, the
-quad's sign-off (SIGNOFF PASS through the second ECO round, e93870e), the
-rebuilt top's placement, clock tree by regions, detailed route and ECO, the
+quad's sign-off (SIGNOFF PASS from a clean `make signoff` of ea59500), the
+top's placement, clock tree by regions, detailed route and five ECO rounds,
+which leave no setup, hold, slew, load or antenna miss at the top, the
 project's own checks (four-state, scan shift, scan pins, channels, IR sum,
-flat timing, claim check, review runs), each seen to fail on a bad input, and
-release 1.0 from a clean `make signoff` and `make handoff` of one commit.
+flat timing, claim check, review runs), each seen to fail on a bad input,
+the record of both levels' figures (`runs/signoff.csv`), and release 1.0 from
+a clean `make signoff` and `make handoff` of one commit.
 
-**Open** (each in `signoff/pending` with its figure, from
-`runs/make_signoff_3.rst`): the top's record figure (excepted endpoints
-2,692 against 2,688 recorded; `runs/signoff.csv` needs a `--record` run);
-at the top, 2 nets over the antenna ratio
-(`sram_read_data[229]` and `ring_circuit[9]`, met1 into a gate, which a
-diode joined above met1 does not protect; two more diode rounds and a
-reroute without met1 on the guides' legs, tried on the same database, left
-one); the quad's size and 50% start and with them the die goal (7.30
-against 6.876 mm2); three review findings on line lengths that are not a
-multiple of four beats and on zero-beat lines (DR-29, DR-30, DR-33). No
-pending row has a reason starting with 'tool:'.
+**Open** (each in `signoff/pending` with its figure): the quad's size
+(32,889 cells against about 16,000) and 50% start (built at 42%), and with
+them the top's die goal (7.30 against 6.876 mm2), the one item that keeps
+the top at SIGNOFF OPEN in `runs/make_signoff_4.rst`; three review findings
+on line lengths that are not a multiple of four beats and on zero-beat
+lines (DR-29, DR-30, DR-33), whose failing runs stay in `make bench-review`.
+No pending row has a reason starting with 'tool:'.
 
 Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS
-counts: the quad reads it from the clean `make signoff` of 240e866; the top
-is not signed off (open rows above), and release 1.0 is not signed off at
-either level. CI: `bash .ci/run` on a fresh clone of 1d26a6c with an empty
-`HOME` printed `14 passed, 0 failed` in 19 minutes 17 seconds on this
-session's machine, beside a `make signoff` run; the later commits change run
-records, documents, pictures and the wording of a pending row.
+counts: the quad reads it from the clean `make signoff` of ea59500; the top
+reads SIGNOFF OPEN there (the die goal), so it is not signed off, and
+release 1.0 is not signed off at either level. Figures in this section
+come from that run unless the table names another. CI: `bash .ci/run` on a fresh clone of a24314e
+with `CI=true` and an empty `HOME` printed `14 passed, 0 failed` in 525
+seconds on this session's machine, beside a sign-off run; the later commits
+change run records, documents and a picture.
 
 ## Tools
 
@@ -191,10 +198,10 @@ The project needs, on the machine that builds it:
 | `make bench-review`, `make bench-review-fails` | The directed runs of the claim-timing review (`tb/line_claim_tb.sv`); three fail on open findings. The second applies each bad input of `tests/review/` and requires its run to fail |
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 
-`build/` holds everything that is made; nothing in it is committed. An earlier `make ci`
-on a fresh clone of commit 663fd04 with an empty `HOME` printed
-`14 passed, 0 failed` in 19 minutes 14 seconds on 15 cores, beside other runs
-(the later commit changes only run records and this file).
+`build/` holds everything that is made; nothing in it is committed. `make ci` (through
+`bash .ci/run`) on a fresh clone of commit a24314e with an empty `HOME`
+printed `14 passed, 0 failed` in 525 seconds on 15 cores, beside a sign-off
+run.
 
 ## Layout of the repository
 
