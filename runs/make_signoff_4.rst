@@ -24,6 +24,11 @@ Run
   built both levels, but sign-off refused to record there ("CI and releases
   compare figures with the record"), so neither sign-off ran; that attempt
   is not counted here.
+- A second whole ``signoff run`` of each level on this run's databases,
+  from the clone brought to a24314e (the committed record) and with its
+  output in folders of its own, 08:25 to 08:50 UTC: ``vpu_quad`` **SIGNOFF
+  PASS**, 28 checks passed, record included; ``vpu_top`` **SIGNOFF OPEN**,
+  31 checks passed, record included; open: goals.
 
 Verdicts
 --------

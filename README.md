@@ -79,7 +79,10 @@ through every ECO round that `make` runs (the top's five: clock-split and
 lockup edit with the full repair; sizing and pin swaps; repeaters half-way
 along long routed nets; antenna diodes in a session of their own; a reroute
 of the nets still over an antenna ratio with met3 in place of met1). Its
-record is `runs/signoff.csv` of a24314e.
+record is `runs/signoff.csv` of a24314e. A second whole `signoff run` of
+each level on the same databases from a checkout of a24314e, which compares
+the record: quad **SIGNOFF PASS**, 28 passed; top **SIGNOFF OPEN**, 31
+passed, open: goals.
 
 | Level | Verdict | Figures |
 |---|---|---|
