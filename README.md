@@ -167,7 +167,7 @@ reads SIGNOFF OPEN there (the die goal), so it is not signed off, and
 release 1.0 is not signed off at either level. Figures in this section
 come from that run unless the table names another. CI: `bash .ci/run` on a fresh clone of a24314e
 with `CI=true` and an empty `HOME` printed `14 passed, 0 failed` in 525
-seconds on this session's machine, beside a sign-off run; the later commits
+seconds on the build machine, beside a sign-off run; the later commits
 change run records, documents and a picture.
 
 ## Tools
