@@ -157,7 +157,7 @@ bench-claim-fails: bench-claim
 # own BENCH PASS line. Runs that show an open finding are expected to fail.
 REVIEW_WORK = $(BENCH_PROJECT)/build/review
 REVIEW_TESTS = $(BENCH_PROJECT)/tests/review
-REVIEW_CASES = op_hold out_claim in_claim both_urgent short_in short_out idle_row start_grant empty_line read_path
+REVIEW_CASES = op_hold out_claim in_claim both_urgent short_in short_out idle_row start_grant empty_line read_path lengths
 REVIEW_BAD = op_input_without_skid:op_hold out_urgency_without_grant:out_claim in_urgency_after_grant:in_claim \
 	one_access_per_edge:both_urgent grant_only_urgent_rows:idle_row grants_in_mimd:start_grant \
 	read_registers_added:read_path

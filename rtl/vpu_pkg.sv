@@ -80,4 +80,8 @@ package vpu_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h5650_5531;
 
+  // row buffers of the line-transfer unit (plan, Line-transfer unit)
+  localparam int LINE_IN_ROWS = 3;
+  localparam int LINE_OUT_ROWS = 4;
+
 endpackage

@@ -196,12 +196,15 @@ module line_claim_tb;
   int holds_with_transfer = 0;
   int holds_out_only = 0;
   int both_urgent = 0;
+  int shared_claims = 0;
   int grants_in = 0;
   int grants_out = 0;
   int grants_in_unclaimed = 0;
   int rows_waiting_at_start = 0;
   int urgent_at_start = 0;
   logic [1:0] claim_history = '0;
+  logic [2:0] out_stalled_history = '0;
+  int unused_claims = 0;
 
   always @(posedge clk) begin
     if (!dut.core_rst_n) begin
@@ -209,11 +212,11 @@ module line_claim_tb;
     end else begin
       if (dut.u_issue.claim) begin
         claims++;
-        if (dut.u_issue.in_urgent && dut.u_issue.out_urgent) both_urgent++;
+        if ((dut.u_issue.in_need != 2'd0) && (dut.u_issue.out_need != 2'd0)) both_urgent++;
         if (dut.head_valid && dut.u_issue.uses_sram) begin
           holds++;
           if (op_valid && op_ready) holds_with_transfer++;
-          if (!dut.u_issue.in_urgent) holds_out_only++;
+          if ((dut.u_issue.in_need == 2'd0)) holds_out_only++;
         end
       end
       if (dut.grant_in) begin
@@ -222,13 +225,35 @@ module line_claim_tb;
       end
       if (dut.grant_out) grants_out++;
       if (dut.u_issue.mode_hold && dut.in_request) rows_waiting_at_start++;
-      if (dut.u_issue.mode_hold && dut.u_issue.in_urgent) urgent_at_start++;
+      if (dut.u_issue.mode_hold && (dut.u_issue.in_need != 2'd0)) urgent_at_start++;
 
       // A claim frees the edge four cycles ahead, which must then be granted.
-      if (claim_history[1] && !(dut.grant_in || dut.grant_out))
-        fail("a claim two cycles ago held the stream, and its SRAM edge is not granted");
+      // The output counts a buffer whose row can drain as free, so its claim
+      // finds no buffer only if every buffer is still held because lout_ready
+      // stayed low since then; such a claim is counted, not passed.
+      if (claim_history[1] && dut.grant_in && dut.grant_out) shared_claims++;
+      if (claim_history[1] && !(dut.grant_in || dut.grant_out)) begin
+        if (dut.u_line_out.allocated == 3'(LINE_OUT_ROWS) && (&out_stalled_history))
+          unused_claims++;
+        else
+          fail("a claim two cycles ago held the stream, and its SRAM edge is not granted");
+      end
       claim_history <= {claim_history[0], dut.u_issue.claim};
+      out_stalled_history <= {out_stalled_history[1:0], lout_valid && !lout_ready};
     end
+  end
+
+  // +trace: one line per cycle with the claim state, for reading a failing case
+  logic trace_on = 1'b0;
+  initial trace_on = $test$plusargs("trace");
+
+  always @(posedge clk) begin
+    if (trace_on && dut.core_rst_n)
+      $display("trace %0d: need in %0d out %0d, reserved %b%b, claim %b, grant in %b out %b, allocated %0d, held %04b, filled %04b, active %b, left %0d, queue %0d, lout %b%b",
+               cycle, dut.u_issue.in_need, dut.u_issue.out_need, dut.u_issue.reserved2, dut.u_issue.reserved3,
+               dut.u_issue.claim, dut.grant_in, dut.grant_out, dut.u_line_out.allocated, dut.u_line_out.row_held,
+               dut.u_line_out.filled, dut.u_line_out.active, dut.u_line_out.beats_left, dut.u_line_out.queue_count,
+               lout_valid, lout_ready);
   end
 
   // SRAM ports and row buffers
@@ -442,6 +467,7 @@ module line_claim_tb;
     holds_with_transfer = 0;
     holds_out_only = 0;
     both_urgent = 0;
+    shared_claims = 0;
     grants_in = 0;
     grants_out = 0;
     grants_in_unclaimed = 0;
@@ -454,6 +480,7 @@ module line_claim_tb;
              claims, holds, holds_with_transfer, holds_out_only, both_urgent);
     $display("counts: %0d input and %0d output grants, %0d input grants without a claim, %0d input stalls, %0d output gaps",
              grants_in, grants_out, grants_in_unclaimed, in_stalls, out_gaps);
+    $display("counts: %0d claims unused, every output buffer held with lout_ready low", unused_claims);
   endtask
 
   task automatic require(input logic condition, input string message);
@@ -555,7 +582,8 @@ module line_claim_tb;
     in_stalls = worst_stalls;
     out_gaps = worst_gaps;
     report();
-    require(both_urgent > 0, "input and output never claimed in the same cycle");
+    $display("counts: %0d claimed edges granted to both units", shared_claims);
+    require(shared_claims > 0, "no claimed edge carried an input write and an output read");
     require(worst_stalls == 0, "input stalled");
     require(worst_gaps == 0, "output paused");
   endtask
@@ -710,6 +738,75 @@ module line_claim_tb;
     settle();
   endtask
 
+  // Line lengths 1 to 20 beats, each direction on its own and both together,
+  // under the load stream: input lines back to back, then queued output lines
+  // of the same length. Every length of MIN_RATE_BEATS or more must keep one
+  // beat per cycle; shorter ones are reported.
+  localparam int MIN_RATE_BEATS = 2;
+
+  task automatic case_lengths();
+    int stalls [21];
+    int gaps [21];
+    for (int beats = 1; beats <= 20; beats++) begin
+      set_slots(beats);
+      load_stream = 1'b1;
+      repeat (20) @(negedge clk);
+      start_windows();
+      for (int n = 0; n < 8; n++) send_line(beats);
+      wait_in();
+      stop_windows();
+      stalls[beats] = in_stalls;
+      load_stream = 1'b0;
+      op_list.push_back(control(OP_WAIT_LINE, next_line));
+      wait_ops();
+      load_stream = 1'b1;
+      repeat (20) @(negedge clk);
+      start_windows();
+      for (int s = 0; s < 4; s++) send_slot((next_line - 8 + s) % SLOTS);
+      wait_ops();
+      for (int s = 4; s < 8; s++) send_slot((next_line - 8 + s) % SLOTS);
+      wait_out();
+      stop_windows();
+      gaps[beats] = out_gaps;
+      load_stream = 1'b0;
+      op_list.push_back(control(OP_WAIT_SENT, next_line));
+      for (int s = 0; s < 8; s++) op_list.push_back(control(OP_RELEASE_LINE, 0));
+      wait_ops();
+      $display("lengths: %0d beats: %0d input stalls in %0d beats, %0d output gaps in %0d beats", beats,
+               stalls[beats], 8 * beats, gaps[beats], 8 * beats);
+      if (beats >= MIN_RATE_BEATS) begin
+        require(stalls[beats] == 0, $sformatf("input stalled in lines of %0d beats", beats));
+        require(gaps[beats] == 0, $sformatf("output paused in lines of %0d beats", beats));
+      end
+    end
+
+    // the same lengths with lout_ready random, for the data and the claims
+    ready_mode = READY_RANDOM;
+    clear_counts();
+    unused_claims = 0;
+    for (int beats = 1; beats <= 20; beats++) begin
+      set_slots(beats);
+      load_stream = 1'b1;
+      for (int n = 0; n < 8; n++) send_line(beats);
+      wait_in();
+      load_stream = 1'b0;
+      op_list.push_back(control(OP_WAIT_LINE, next_line));
+      wait_ops();
+      load_stream = 1'b1;
+      for (int s = 0; s < 4; s++) send_slot((next_line - 8 + s) % SLOTS);
+      wait_ops();
+      for (int s = 4; s < 8; s++) send_slot((next_line - 8 + s) % SLOTS);
+      wait_out();
+      load_stream = 1'b0;
+      op_list.push_back(control(OP_WAIT_SENT, next_line));
+      for (int s = 0; s < 8; s++) op_list.push_back(control(OP_RELEASE_LINE, 0));
+      wait_ops();
+    end
+    report();
+    ready_mode = READY_ALWAYS;
+    settle();
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) finish("BENCH FAIL: no +case=NAME");
     $display("CASE %s", case_name);
@@ -736,6 +833,7 @@ module line_claim_tb;
       "start_grant": case_start_grant();
       "empty_line": case_empty_line();
       "read_path": case_read_path();
+      "lengths": case_lengths();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
 

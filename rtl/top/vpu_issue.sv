@@ -37,10 +37,9 @@ module vpu_issue
   input  logic        send_pop,
   output logic        release_line,
   input  logic        in_request,
-  input  logic        in_urgent_next,
+  input  logic [1:0]  in_need_next,
   input  logic        out_request,
-  input  logic        out_urgent_next,
-  input  logic        out_urgent_granted,
+  input  logic [1:0]  out_need_next,
   output logic        grant_in,
   output logic        grant_out,
 
@@ -137,8 +136,9 @@ module vpu_issue
   logic claimed3;
   logic start_in_e1;
   logic mode_hold;
-  logic in_urgent;
-  logic out_urgent;
+  logic [1:0] in_need;
+  logic [1:0] out_need;
+  logic [1:0] free_edges;
   logic claim;
   logic [5:1] pipe;
   logic [2:0] sends_queued;
@@ -147,11 +147,16 @@ module vpu_issue
   // nothing issues and the line unit takes no SRAM cycle from START onwards
   assign mode_hold = mimd || start_in_e1;
 
-  // An urgent row claims the edge four cycles ahead when the two before it are
-  // reserved, and the head is held if it would reserve that edge. The urgency
-  // comes from registers here, because the line units sit up to half the die
-  // away and their state cannot reach the broadcast register in one cycle.
-  assign claim = (in_urgent || out_urgent) && reserved2 && reserved3 && !mode_hold;
+  // Each line unit counts the rows that must claim an SRAM cycle now. A row
+  // claims the edge four cycles ahead when the unreserved edges two and three
+  // cycles ahead (each granted to the unit, and each claimed edge among them)
+  // are fewer than the unit's count, and the head is held if it would reserve
+  // that edge. Claims may follow in consecutive cycles while the count stays
+  // ahead. The counts come from registers here, because the line units sit up
+  // to half the die away and their state cannot reach the broadcast register
+  // in one cycle.
+  assign free_edges = {1'b0, !reserved2} + {1'b0, !reserved3};
+  assign claim = ((in_need > free_edges) || (out_need > free_edges)) && !mode_hold;
   assign grant_in = in_request && !reserved2 && !mode_hold;
   assign grant_out = out_request && !reserved2 && !mode_hold;
 
@@ -223,14 +228,15 @@ module vpu_issue
       reserved2 <= 1'b0;
       reserved3 <= 1'b0;
       claimed3 <= 1'b0;
-      in_urgent <= 1'b0;
-      out_urgent <= 1'b0;
+      in_need <= '0;
+      out_need <= '0;
     end else begin
       reserved2 <= reserved3;
       reserved3 <= head_issue && uses_sram;
       claimed3 <= claim;
-      in_urgent <= in_urgent_next && !grant_in;
-      out_urgent <= grant_out ? out_urgent_granted : out_urgent_next;
+      // a grant in this cycle takes the first row of the unit's count
+      in_need <= (grant_in && (in_need_next != 2'd0)) ? in_need_next - 2'd1 : in_need_next;
+      out_need <= (grant_out && (out_need_next != 2'd0)) ? out_need_next - 2'd1 : out_need_next;
     end
   end
 

@@ -1,10 +1,12 @@
 // Line input control: beat placement, row buffers, slot arithmetic and the released-line count.
 // Beats are registered at the pins, with one skid register behind, and the oldest beat is
-// written into the row buffer beside the quad it belongs to. A complete row (or the short
-// last row of a line) asks the issue stage for an SRAM cycle and is written to every SRAM
-// whose beat arrived. After a core reset the beats up to and including the next lin_last
-// are dropped.
-module vpu_line_in (
+// written into one of three row buffers beside the quad it belongs to. A complete row (or the
+// short last row of a line) asks the issue stage for an SRAM cycle and is written to every
+// SRAM whose beat arrived. After a core reset the beats up to and including the next
+// lin_last are dropped.
+module vpu_line_in
+  import vpu_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -23,17 +25,17 @@ module vpu_line_in (
 
   // SRAM cycles
   output logic        in_request,
-  output logic        in_urgent_next,
+  output logic [1:0]  in_need_next,
   input  logic        grant_in,
 
   // row buffers beside the quads
   output logic [63:0] beat_data,
   output logic        beat_write,
   output logic [1:0]  beat_quad,
-  output logic        beat_buffer,
+  output logic [1:0]  beat_buffer,
   output logic [3:0]  row_write_quads,
   output logic [8:0]  row_write_address,
-  output logic        row_write_buffer,
+  output logic [1:0]  row_write_buffer,
 
   // counts
   output logic        line_written,
@@ -103,21 +105,23 @@ module vpu_line_in (
   end
 
   // line and row state
+  localparam int ROWS = LINE_IN_ROWS;
+
   logic        discard;
   logic        in_line;
   logic [1:0]  beat_index;
   logic [3:0]  fill_quads;
-  logic        fill_buffer;
+  logic [1:0]  fill_buffer;
   logic [8:0]  row_address;
   logic [3:0]  slot_index;
   logic [8:0]  next_line_row;
 
-  // rows waiting for an SRAM cycle
-  logic [1:0]  pending;
-  logic [3:0]  pending_quads [2];
-  logic [8:0]  pending_row [2];
-  logic [1:0]  pending_last;
-  logic        drain_buffer;
+  // rows waiting for an SRAM cycle, oldest at drain_buffer
+  logic [ROWS-1:0] pending;
+  logic [3:0]  pending_quads [ROWS];
+  logic [8:0]  pending_row [ROWS];
+  logic [ROWS-1:0] pending_last;
+  logic [1:0]  drain_buffer;
 
   logic        accept;
   logic        complete;
@@ -129,7 +133,11 @@ module vpu_line_in (
   logic [8:0]  slot_offset;
   logic        serve_pending;
   logic        serve_complete;
-  logic [1:0]  pending_next;
+  logic [ROWS-1:0] pending_next;
+
+  function automatic logic [1:0] next_buffer(input logic [1:0] buffer);
+    return (buffer == 2'(ROWS - 1)) ? 2'd0 : buffer + 2'd1;
+  endfunction
 
   // The first beat of a row waits while its buffer still holds a row that has
   // not been written. Dropped beats never wait.
@@ -147,14 +155,36 @@ module vpu_line_in (
   assign beat_quad = beat_index;
   assign beat_buffer = fill_buffer;
 
-  // A waiting row claims an SRAM cycle once the row behind it holds a beat. A
-  // claim frees the buffer three cycles later, just before the first beat of
-  // the row after next can be placed at full rate. The issue stage registers
-  // the urgency, so it is given for the next cycle, with a beat placed now
-  // counted as held. A grant in this cycle leaves the next one never urgent,
-  // and the issue stage then drops the bit.
+  // Urgency: the number of waiting rows that must claim an SRAM cycle. Any
+  // beat may end a line, so a row may be one beat long, and the buffer of the
+  // oldest waiting row can be needed as soon as the buffers after it have
+  // taken one beat each. With three buffers every waiting row that has a beat
+  // behind it (in a later buffer, or the bus already held at a waiting
+  // buffer) is therefore urgent, and the youngest one without a beat behind
+  // it is not: the last row of a line before a pause waits for a free edge.
+  // The issue stage registers the count, so it is given for the next cycle,
+  // with a beat placed now counted as held. A grant in this cycle writes the
+  // oldest row, and the issue stage then takes one off the count.
+  logic [1:0]  fill_buffer_after;
+  logic [1:0]  beat_index_after;
+  logic [ROWS-1:0] pending_after;
+  logic [1:0]  waiting_after;
+  logic        beat_behind;
+
+  assign fill_buffer_after = complete ? next_buffer(fill_buffer) : fill_buffer;
+  assign beat_index_after = accept ? (complete ? 2'd0 : beat_index + 2'd1) : beat_index;
+  assign pending_after = pending | (complete ? ROWS'(1) << fill_buffer : '0);
+  assign beat_behind = (beat_index_after != 2'd0) || pending_after[fill_buffer_after];
+
+  always_comb begin
+    waiting_after = '0;
+    for (int b = 0; b < ROWS; b++) begin
+      waiting_after = waiting_after + {1'b0, pending_after[b]};
+    end
+  end
+
   assign in_request = pending[drain_buffer] || complete;
-  assign in_urgent_next = pending[drain_buffer] && ((fill_buffer == drain_buffer) || (beat_index != 2'd0) || accept);
+  assign in_need_next = (waiting_after == 2'd0) ? 2'd0 : (beat_behind ? waiting_after : waiting_after - 2'd1);
   assign serve_pending = grant_in && pending[drain_buffer];
   assign serve_complete = grant_in && !pending[drain_buffer];
 
@@ -185,17 +215,17 @@ module vpu_line_in (
       in_line <= 1'b0;
       beat_index <= '0;
       fill_quads <= '0;
-      fill_buffer <= 1'b0;
+      fill_buffer <= '0;
       row_address <= '0;
       slot_index <= '0;
       next_line_row <= '0;
       pending <= '0;
-      pending_quads[0] <= '0;
-      pending_quads[1] <= '0;
-      pending_row[0] <= '0;
-      pending_row[1] <= '0;
+      for (int b = 0; b < ROWS; b++) begin
+        pending_quads[b] <= '0;
+        pending_row[b] <= '0;
+      end
       pending_last <= '0;
-      drain_buffer <= 1'b0;
+      drain_buffer <= '0;
     end else begin
       if (place && discard && head_last) begin
         discard <= 1'b0;
@@ -204,13 +234,13 @@ module vpu_line_in (
       // beat placement
       if (accept) begin
         fill_quads <= complete ? 4'd0 : quads_now;
-        beat_index <= complete ? 2'd0 : beat_index + 2'd1;
+        beat_index <= beat_index_after;
         in_line <= !head_last;
         if (!in_line) begin
           row_address <= next_line_row;
         end
         if (complete) begin
-          fill_buffer <= !fill_buffer;
+          fill_buffer <= fill_buffer_after;
           row_address <= row_now + 9'd1;
           pending_quads[fill_buffer] <= quads_now;
           pending_row[fill_buffer] <= row_now;
@@ -227,7 +257,7 @@ module vpu_line_in (
       // rows waiting for the SRAMs
       pending <= pending_next;
       if (grant_in) begin
-        drain_buffer <= !drain_buffer;
+        drain_buffer <= next_buffer(drain_buffer);
       end
     end
   end

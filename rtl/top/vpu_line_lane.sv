@@ -3,7 +3,9 @@
 // lanes, and flattened they were merged into one copy that drove all eight
 // SRAMs' port multiplexers from one place.
 (* keep_hierarchy *)
-module vpu_line_lane #(
+module vpu_line_lane
+  import vpu_pkg::*;
+#(
   parameter int QUAD = 0
 ) (
   input  logic        clk,
@@ -13,11 +15,11 @@ module vpu_line_lane #(
   input  logic [63:0] beat_data,
   input  logic        beat_write,
   input  logic [1:0]  beat_quad,
-  input  logic        beat_buffer,
+  input  logic [1:0]  beat_buffer,
   input  logic        grant_in,
   input  logic [3:0]  row_write_quads,
   input  logic [8:0]  row_write_address,
-  input  logic        row_write_buffer,
+  input  logic [1:0]  row_write_buffer,
 
   // row reads and output beats
   input  logic        grant_out,
@@ -62,11 +64,11 @@ module vpu_line_lane #(
 );
 
   // input row buffers
-  logic [63:0] in_row [2];
+  logic [63:0] in_row [LINE_IN_ROWS];
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (beat_write && (beat_quad == 2'(QUAD)) && (beat_buffer == 1'(b))) begin
+    for (int b = 0; b < LINE_IN_ROWS; b++) begin
+      if (beat_write && (beat_quad == 2'(QUAD)) && (beat_buffer == 2'(b))) begin
         in_row[b] <= beat_data;
       end
     end
@@ -76,7 +78,7 @@ module vpu_line_lane #(
   logic       line_owns;
   logic       line_write;
   logic [8:0] line_write_address;
-  logic       line_write_buffer;
+  logic [1:0] line_write_buffer;
   logic       line_read;
   logic [8:0] line_read_address;
 
@@ -85,7 +87,7 @@ module vpu_line_lane #(
       line_owns <= 1'b0;
       line_write <= 1'b0;
       line_write_address <= '0;
-      line_write_buffer <= 1'b0;
+      line_write_buffer <= '0;
       line_read <= 1'b0;
       line_read_address <= '0;
     end else begin
@@ -125,10 +127,10 @@ module vpu_line_lane #(
   assign mem1_rdata = sram1_read_data;
 
   // output row buffers
-  logic [63:0] out_row [3];
+  logic [63:0] out_row [LINE_OUT_ROWS];
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 3; b++) begin
+    for (int b = 0; b < LINE_OUT_ROWS; b++) begin
       if (row_load && (row_load_buffer == 2'(b))) begin
         out_row[b] <= {sram1_read_data, sram0_read_data};
       end

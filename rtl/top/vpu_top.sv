@@ -107,10 +107,9 @@ module vpu_top (
   logic        send_pop;
   logic        release_line;
   logic        in_request;
-  logic        in_urgent_next;
+  logic [1:0]  in_need_next;
   logic        out_request;
-  logic        out_urgent_next;
-  logic        out_urgent_granted;
+  logic [1:0]  out_need_next;
   logic        grant_in;
   logic        grant_out;
 
@@ -137,10 +136,9 @@ module vpu_top (
     .send_pop           (send_pop),
     .release_line       (release_line),
     .in_request         (in_request),
-    .in_urgent_next     (in_urgent_next),
+    .in_need_next       (in_need_next),
     .out_request        (out_request),
-    .out_urgent_next    (out_urgent_next),
-    .out_urgent_granted (out_urgent_granted),
+    .out_need_next      (out_need_next),
     .grant_in           (grant_in),
     .grant_out          (grant_out),
     .stat_busy          (stat_busy),
@@ -196,10 +194,10 @@ module vpu_top (
   logic [63:0] beat_data;
   logic        beat_write;
   logic [1:0]  beat_quad;
-  logic        beat_buffer;
+  logic [1:0]  beat_buffer;
   logic [3:0]  row_write_quads;
   logic [8:0]  row_write_address;
-  logic        row_write_buffer;
+  logic [1:0]  row_write_buffer;
   logic [8:0]  row_read_address;
   logic        row_load;
   logic [1:0]  row_load_buffer;
@@ -220,7 +218,7 @@ module vpu_top (
     .lin_stride        (lin_stride),
     .release_line      (release_line),
     .in_request        (in_request),
-    .in_urgent_next    (in_urgent_next),
+    .in_need_next      (in_need_next),
     .grant_in          (grant_in),
     .beat_data         (beat_data),
     .beat_write        (beat_write),
@@ -249,8 +247,7 @@ module vpu_top (
     .send_slot          (send_slot),
     .send_pop           (send_pop),
     .out_request        (out_request),
-    .out_urgent_next    (out_urgent_next),
-    .out_urgent_granted (out_urgent_granted),
+    .out_need_next      (out_need_next),
     .grant_out          (grant_out),
     .row_read_address   (row_read_address),
     .row_load           (row_load),
