@@ -244,7 +244,7 @@ signoff:
 # Project checks beside sign-off: four-state, scan shift, flat timing
 -include $(PROJECT_DIR)/flow/checks.mk
 
-# Bench runs beside sign-off: the MIMD run at RF_DEPTH = 8, claims against the frozen RTL
+# Bench runs beside sign-off: the MIMD run at RF_DEPTH = 8, the directed and random claim runs
 -include $(PROJECT_DIR)/flow/bench.mk
 
 # Hand-off set for the chip team: views, parasitics, constraints, manifest

@@ -467,8 +467,8 @@ which starts at row ``LOUT_BASE`` + ``imm[3:0]`` × ``LOUT_STRIDE``. The
 program chooses the slot, so there is no output slot count.
 The unit reads the slot's rows only after every earlier ``STORE`` has passed
 E4, and sends ``LOUT_BEATS`` beats, four per row, with ``lout_last`` on the
-last. With ``LOUT_BEATS`` = 0 the line is counted as sent at once, with no
-beat. ``lout_valid`` stays high with the same data until ``lout_ready`` is
+last. With ``LOUT_BEATS`` = 0 the line is counted as sent, with no beat, once
+every beat of the lines queued before it has been transferred. ``lout_valid`` stays high with the same data until ``lout_ready`` is
 high. The output line count (``LOUT_COUNT``) increases by one when the last
 beat has been transferred. ``WAIT_SENT`` holds the stream until a count is
 reached, so software can reuse a slot or enter MIMD mode only after its line
@@ -478,21 +478,22 @@ has left.
 has reserved neither port of the SRAMs for the array, so a line access and an
 array access never meet on one word. Their order on one row is free, and
 software orders them with ``WAIT_LINE``, ``RELEASE_LINE``, ``SEND_LINE`` and
-``WAIT_SENT``. Input has two row buffers and output three. A row claims an SRAM cycle when
-waiting longer would stall the line bus: an input row once the next row has
-received a beat, an output read once seven or fewer beats are buffered or in
-flight. A claim takes the first cycle that is not yet reserved, at most four
-cycles ahead, and the issue stage then holds a ``LOAD``, ``STORE``,
-``IMEM_WRITE`` or ``START`` that would use it. So the line bus keeps one beat
-per cycle in each direction under any operation stream.
+``WAIT_SENT``. Input has three row buffers and output four. Rows claim SRAM
+cycles when waiting longer could stall the line bus: an input row once a beat
+follows it, an output read once seven or fewer beats are buffered, in flight
+or in the rows before it. A claim takes the cycle four cycles ahead, and the
+issue stage then holds a ``LOAD``, ``STORE``, ``IMEM_WRITE`` or ``START`` that
+would use it; rows that need more than one cycle claim in consecutive cycles.
+So the line bus keeps one beat per cycle in each direction under any
+operation stream for lines of two beats or more. Lines of one beat run below
+that rate.
 
 The issue stage decides a claim from registers of its own, which the unit
-loads one cycle ahead with the state it will have in the claiming cycle. For
-this look-ahead a beat that can leave the output counts as gone, whether
-``lout_ready`` is high or not. With ``lout_ready`` high the claims are
-therefore exactly those of the rule above, cycle for cycle. While
-``lout_ready`` is low an output read can claim as if its oldest waiting beat
-had already left. An input row claims exactly by the rule.
+loads one cycle ahead with the number of rows that will be urgent in the
+claiming cycle. For this look-ahead a beat that can leave the output counts as
+gone, and a buffer whose last beat can leave counts as free, whether
+``lout_ready`` is high or not. While ``lout_ready`` is low an output read can
+therefore claim a cycle that it cannot use, which costs one held operation.
 
 The unit runs only in SIMD mode. In MIMD mode ``lin_ready`` is low and
 ``lout_valid`` stays low after any beat that is in flight has been accepted.

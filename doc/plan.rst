@@ -217,52 +217,75 @@ four pixels and belongs to the four PEs of one quad, beat *j* of a row goes to
 quad *j*, and four beats make one row at one address across all eight SRAMs.
 Input beats are collected in a beat register beside each quad's SRAM pair and
 a full row is written in one cycle. Output reads a row in one cycle and streams
-it in four beats. Input has two row buffers and output three.
+it in four beats. Input has three row buffers and output four.
 
 The unit uses an SRAM cycle only where the issue stage has reserved neither
 port of the SRAMs, so a line access and an array access never meet on one
-word. At full rate each direction needs one SRAM cycle in every four. A row
-that would otherwise stall the line bus claims the next unreserved cycle: an
-input row once the row behind it has received a beat, an output read once
-seven or fewer beats are buffered or in flight. The issue stage then holds a
-``LOAD``, ``STORE``, ``IMEM_WRITE`` or ``START`` that would have used it. With
-two input and three output row buffers this keeps the line bus at one beat
-per cycle in each direction whatever the operation stream does.
+word. At full rate each direction needs one SRAM cycle in every four beats
+for long lines, and more for short ones: a line of *n* beats is
+ceil(*n* / 4) rows, the last one short, so a line of five beats needs two
+cycles in five. Rows that would otherwise stall the line bus claim the next
+unreserved cycles, and the issue stage then holds a ``LOAD``, ``STORE``,
+``IMEM_WRITE`` or ``START`` that would have used them. Claims may follow in
+consecutive cycles, so the unit can take every SRAM cycle if the lines are
+short enough to need it. With three input and four output row buffers this
+keeps the line bus at one beat per cycle in each direction for lines of two
+beats or more, whatever the operation stream does. Lines of one beat (four
+pixels) need a row in every cycle and a row buffer for every cycle of the read
+path, and run below one beat per cycle; software that sends them gets the
+rate that ``make bench-review`` reports for them.
 
-The claim is timed as follows. Each line unit works out in cycle *t* - 1
-whether it will be urgent in cycle *t*, and the issue stage registers the
-answer (``in_urgent``, ``out_urgent``). In cycle *t* an urgent unit claims
-when the SRAM edges at *t* + 2 and *t* + 3 are both reserved and the array is
-in SIMD mode with no ``START`` in the issue register. The issue stage then
-holds an operation at the head in cycle *t* that would reserve the edge at
-*t* + 4. That edge is then free, and it is granted in cycle *t* + 2 like any
-free edge (below). A held operation reserves nothing, so in cycle *t* + 1 the
-edge at *t* + 4 is seen as unreserved and the claim is not made a second
-time before its grant. The input unit counts a beat that it places in cycle
-*t* - 1 in its answer, and the issue stage clears ``in_urgent`` after a
-grant, because the unit's answer for the next cycle is formed before it sees
-the grant. The output unit gives two answers, for a grant in cycle *t* - 1
-and for none, and the issue stage keeps the one that applies. An input claim
-thus falls in exactly the cycle that the rule gives, and so does an output
-claim while ``lout_ready`` is high, because the look-ahead counts a beat that
-can leave as gone. While ``lout_ready`` is low an output read can claim a
-cycle that the rule would have left to the array.
+The claim is timed as follows. Each line unit works out in cycle *t* - 1 how
+many of its rows must claim in cycle *t*, as if no row were granted in cycle
+*t* - 1, and the issue stage registers the count (``in_need``, ``out_need``,
+0 to 3), taking one off if a row of that unit was granted in cycle *t* - 1. In
+cycle *t* the issue stage counts the unreserved SRAM edges at *t* + 2 and
+*t* + 3 (each is granted to any unit that asks, and each edge claimed in the
+two cycles before is among them), and a unit claims when its count is larger.
+The array must be in SIMD mode with no ``START`` in the issue register. The
+issue stage then holds an operation at the head in cycle *t* that would
+reserve the edge at *t* + 4. That edge is then free, and it is granted in
+cycle *t* + 2 like any free edge (below). A held operation reserves nothing,
+so in cycle *t* + 1 the edge at *t* + 4 is counted as unreserved and the same
+row does not claim again; a second row claims in cycle *t* + 1 only if the
+count is still larger.
+
+The input counts its waiting rows (complete rows, and the short last row of a
+line, that have no SRAM cycle yet), counting a beat placed in cycle *t* - 1 as
+placed. Any beat may end a line, so a row may be a single beat, and with three
+buffers the buffer of the oldest waiting row can be needed as soon as each
+buffer after it has taken one beat. Every waiting row that has a beat behind
+it is therefore urgent. The youngest waiting row is not urgent while no beat
+follows it, so the last row of a line before a pause on the line bus waits for
+a free edge rather than holding the stream.
+
+The output counts its rows in order: the rows of the line being read and of
+the next queued line, each with its own number of beats. A row is urgent when
+seven beats or fewer are in the buffers, in flight from granted reads or in
+the rows before it, and only as many rows are counted as there are free
+buffers. A beat that can leave in cycle *t* - 1 is counted as gone whatever
+``lout_ready`` is, and so is a buffer whose last beat can leave then; that
+can only bring a claim forward, and it keeps the pin out of the path. When
+``lout_ready`` stays low from then until the grant, every buffer may still be
+held at the claimed edge, and the edge goes unused: such a claim costs one
+held operation and nothing else. Otherwise every claimed edge is used. The
+output takes the next queued line in the cycle in which the last row of the
+line before is granted, so its first row can be granted in the next cycle.
 
 Every free edge is granted, urgent or not. In each cycle *g* in which the
 edge at *g* + 2 is unreserved, the array is in SIMD mode and no ``START`` is
 in the issue register, the issue stage grants that edge to each unit that
 asks for it, and nothing is held for it. The input asks while a complete row
 (or the short last row of a line) is waiting or completes in cycle *g*. The
-output asks while a line is being read and one of its three row buffers is
-free, counting rows that have been granted and not yet drained, and its
-urgency needs a free buffer too, so a row is never read into a full one. A
-grant loads the line port registers beside each SRAM pair at edge *g* + 1,
-and the SRAMs take the access at edge *g* + 2. For example, the last row of a
-line before a pause on the line bus never becomes urgent. It is written at
-the first free edge, at the latest while a ``WAIT_LINE`` for that line holds
-the stream. A grant is always used, so a claim costs one held operation and
-is never wasted. Under a stream with a ``LOAD`` in every cycle, six 64-beat
-input lines at full rate (96 rows) held the stream 95 times.
+output asks while a line is being read and one of its four row buffers is
+free, counting rows that have been granted and not yet drained, so a row is
+never read into a full one. A grant loads the line port registers beside each
+SRAM pair at edge *g* + 1, and the SRAMs take the access at edge *g* + 2.
+For example, the last row of a line before a pause on the line bus is written
+at the first free edge, at the latest while a ``WAIT_LINE`` for that line
+holds the stream. Under a stream with a ``LOAD`` in every cycle, eight lines
+of each length from 2 to 20 beats kept one beat per cycle in each direction
+(``make bench-review``, run ``lengths``).
 
 One SRAM edge can carry an input row write on port 0 and an output row read
 on port 1. When both units ask in the same cycle, both are granted the same
@@ -272,6 +295,11 @@ line, and releases it only after ``WAIT_SENT``. Because no grant is made from
 the cycle in which ``START`` is in the issue register, the last line access
 before a ``START`` falls before the array enters MIMD mode. A row still
 waiting stays in its buffer through the MIMD run and is written afterwards.
+
+A line of no beats (``LOUT_BEATS`` = 0) leaves the queue only when every beat
+of the lines before it has left the ``lout`` registers, and is counted in
+``LOUT_COUNT`` then, so ``WAIT_SENT`` never passes a line that is still
+leaving.
 
 A claim does not stop an operation that is already on its way. ``op_ready``
 for cycle *t* is loaded at edge *t*, before the issue stage sees the claim,
@@ -315,8 +343,8 @@ edges are as follows.
      -
 
 The threshold of seven counts the beats in the row buffers after the beat
-that moves to ``lout_data`` in the claim cycle, so the beat on ``lout_data``
-and the moving one are not in it. With ``lout_ready`` high the claimed row
+that moves to ``lout_data`` in the cycle before the claim, so the beat on
+``lout_data`` and the moving one are not in it. With ``lout_ready`` high the claimed row
 reaches its buffer at *t* + 6 and its first beat is needed on ``lout_data``
 only at *t* + 8, which leaves one cycle in hand. Under a ``LOAD`` in every
 cycle the output kept one beat per cycle with one more register in this path,

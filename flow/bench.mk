@@ -3,7 +3,7 @@
 BENCH_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PDK_ROOT ?= /opt/pdk
 
-.PHONY: bench-rf8 bench-rf8-fails bench-rf8-cases bench-claim bench-claim-fails
+.PHONY: bench-rf8 bench-rf8-fails bench-rf8-cases
 
 # Bench runs mimd and simd_arith at RF_DEPTH = 8
 RF8_WORK = $(BENCH_PROJECT)/build/rf8
@@ -89,78 +89,18 @@ bench-rf8-fails: bench-rf8
 		echo "bench-rf8-fails: mimd without the DR-19 fix did not fail as expected, see $(RF8_WORK)/dr19/mimd.log"; exit 1; \
 	fi
 
-# Claims against the frozen RTL
-# The issue stage and line units run beside their versions at the RTL freeze,
-# under random operation streams and line traffic. With lout_ready high every
-# output of the two must agree in every cycle. With lout_ready random, the
-# current version may claim where the frozen one does not (a divergence, after
-# which both are reset), and must agree up to that cycle.
-CLAIM_WORK = $(BENCH_PROJECT)/build/claim
-CLAIM_TESTS = $(BENCH_PROJECT)/tests/claim
-CLAIM_REFERENCE = 6659474
-CLAIM_MODULES = vpu_issue vpu_line_in vpu_line_out
-CLAIM_SEEDS = 1 2 3 4
-CLAIM_CYCLES = 1000000
-
-$(CLAIM_WORK)/frozen/%.sv:
-	@mkdir -p $(@D)
-	git -C $(BENCH_PROJECT) show $(CLAIM_REFERENCE):rtl/top/$*.sv | sed 's/^module \(vpu_[a-z_]*\)/module \1_frozen/' > $@
-	@grep -q '^module $*_frozen' $@ || { echo "bench-claim: no $* at commit $(CLAIM_REFERENCE)"; rm -f $@; exit 1; }
-
-# $(call claim_build,RUN NAME,RTL FOLDER)
-define claim_build
-	rm -rf $(CLAIM_WORK)/$(1)
-	mkdir -p $(CLAIM_WORK)/$(1)
-	verilator --binary -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module claim_check_tb \
-		--Mdir $(CLAIM_WORK)/$(1)/obj -o check $(2)/vpu_pkg.sv \
-		$(foreach module,$(CLAIM_MODULES),$(2)/top/$(module).sv $(CLAIM_WORK)/frozen/$(module).sv) \
-		$(CLAIM_TESTS)/claim_check_tb.sv > $(CLAIM_WORK)/$(1)/build.log 2>&1 \
-		|| { tail -20 $(CLAIM_WORK)/$(1)/build.log; exit 1; }
-endef
-
-bench-claim: $(foreach module,$(CLAIM_MODULES),$(CLAIM_WORK)/frozen/$(module).sv)
-	$(call claim_build,good,$(BENCH_PROJECT)/rtl)
-	@failed=""; \
-	for seed in $(CLAIM_SEEDS); do \
-		for mode in exact free_ready; do \
-			log=$(CLAIM_WORK)/good/$$mode.$$seed.log; \
-			$(CLAIM_WORK)/good/obj/check +seed=$$seed +cycles=$(CLAIM_CYCLES) +$$mode > $$log 2>&1; \
-			grep '^claim-check: [0-9]' $$log | sed "s/^claim-check:/bench-claim: $$mode, seed $$seed:/"; \
-			if ! grep -q '^claim-check: PASS$$' $$log || grep -q 'MISMATCH' $$log; then \
-				echo "bench-claim: $$mode, seed $$seed FAIL, see $$log"; failed="$$failed $$mode.$$seed"; \
-			fi; \
-		done; \
-	done; \
-	if [ -n "$$failed" ]; then echo "bench-claim: FAIL:$$failed"; exit 1; fi; \
-	echo "bench-claim: PASS, seeds $(CLAIM_SEEDS) with lout_ready high and random"
-
-# The input urgency without the beat placed in the current cycle must be seen
-# as a mismatch, and the run must reach its end.
-bench-claim-fails: bench-claim
-	rm -rf $(CLAIM_WORK)/bad_rtl
-	cp -r $(BENCH_PROJECT)/rtl $(CLAIM_WORK)/bad_rtl
-	patch -s -p2 -d $(CLAIM_WORK)/bad_rtl < $(CLAIM_TESTS)/urgency_without_accept.patch
-	$(call claim_build,bad,$(CLAIM_WORK)/bad_rtl)
-	-$(CLAIM_WORK)/bad/obj/check +seed=1 +cycles=$(CLAIM_CYCLES) > $(CLAIM_WORK)/bad/exact.log 2>&1
-	@grep -m 2 'MISMATCH' $(CLAIM_WORK)/bad/exact.log || true
-	@if grep -q '^claim-check: FAIL' $(CLAIM_WORK)/bad/exact.log && grep -q 'MISMATCH' $(CLAIM_WORK)/bad/exact.log \
-		&& grep -q '^claim-check: [0-9]* cycles' $(CLAIM_WORK)/bad/exact.log; then \
-		echo "bench-claim-fails: the late input urgency is caught, as expected"; \
-	else \
-		echo "bench-claim-fails: the late input urgency was not caught, see $(CLAIM_WORK)/bad/exact.log"; exit 1; \
-	fi
-
 # Directed claim cases
 # tb/line_claim_tb.sv drives vpu_top through the cases of the claim-timing
-# review (doc/design_review.rst, DR-25 to DR-34) and checks the issue order,
-# the SRAM ports, the row buffers and the line rates. A run passes only on its
-# own BENCH PASS line. Runs that show an open finding are expected to fail.
+# review (doc/design_review.rst, DR-25 to DR-34), a sweep of line lengths and
+# random phases, and checks the issue order, the SRAM ports, the row buffers
+# and the line rates. A run passes only on its own BENCH PASS line.
 REVIEW_WORK = $(BENCH_PROJECT)/build/review
 REVIEW_TESTS = $(BENCH_PROJECT)/tests/review
-REVIEW_CASES = op_hold out_claim in_claim both_urgent short_in short_out idle_row start_grant empty_line read_path lengths
+REVIEW_CASES = op_hold out_claim in_claim both_urgent short_in short_out idle_row start_grant empty_line read_path lengths random
 REVIEW_BAD = op_input_without_skid:op_hold out_urgency_without_grant:out_claim in_urgency_after_grant:in_claim \
 	one_access_per_edge:both_urgent grant_only_urgent_rows:idle_row grants_in_mimd:start_grant \
-	read_registers_added:read_path
+	read_registers_added:read_path two_input_rows:short_in no_drain_credit:short_out empty_line_at_once:empty_line \
+	three_output_rows:lengths output_request_without_buffer:random
 
 $(REVIEW_WORK)/sram_model.v: $(RF8_SRAM)
 	@mkdir -p $(@D)

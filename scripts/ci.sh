@@ -38,14 +38,13 @@ flow_checks() {
 }
 
 # Four-state reset simulation of the top RTL, the bench at RF_DEPTH = 8, the
-# claims against the frozen RTL, the claim-review runs and the IR sum of both
-# levels, each with its bad input. bench-review itself is not here: three of
-# its runs fail on open review findings.
+# directed and random claim runs and the IR sum of both levels, each with its
+# bad input.
 own_checks() {
   step fourstate make --no-print-directory fourstate
   step fourstate_fails make --no-print-directory fourstate-fails
   step bench_rf8_fails make --no-print-directory bench-rf8-fails
-  step bench_claim_fails make --no-print-directory bench-claim-fails
+  step bench_review make --no-print-directory bench-review
   step bench_review_fails make --no-print-directory bench-review-fails
   step check_ir_fails make --no-print-directory check-ir-fails
 }

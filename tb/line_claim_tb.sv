@@ -5,7 +5,7 @@ module line_claim_tb;
 
   import vpu_pkg::*;
 
-  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int WATCHDOG_CYCLES = 400000;
   localparam int MAX_ERRORS = 20;
 
   // Input and output slots share rows 0 to 127, so a slot is sent out as it
@@ -148,6 +148,7 @@ module line_claim_tb;
   logic [63:0] op_list [$];
   logic [63:0] accepted [$];
   logic load_stream = 1'b0;
+  int memory_share = 100;
   logic listed_waiting = 1'b0;
   int stream_number = 0;
   longint ops_taken = 0;
@@ -162,10 +163,14 @@ module line_claim_tb;
         op_valid <= 1'b1;
         op_data <= op_list.pop_front();
         listed_waiting <= 1'b1;
-      end else if (load_stream) begin
+      end else if (load_stream && (memory_share >= 100 || $urandom_range(99) < memory_share)) begin
         op_valid <= 1'b1;
         op_data <= stream_load(stream_number);
         stream_number++;
+        listed_waiting <= 1'b0;
+      end else if (load_stream) begin
+        op_valid <= 1'b1;
+        op_data <= control(OP_NOP, 0);
         listed_waiting <= 1'b0;
       end else begin
         op_valid <= 1'b0;
@@ -807,6 +812,66 @@ module line_claim_tb;
     settle();
   endtask
 
+  // Random phases: line lengths of 1 to 64 beats, one to six lines, an
+  // operation stream with a LOAD in 50, 90 or every 100 cycles (NOP otherwise),
+  // gaps on the input bus and lout_ready high or random. Every
+  // check of the bench runs on every edge, and each beat is compared. With
+  // lengths of MIN_RATE_BEATS or more the input must not stall, and with
+  // lout_ready high the output must not pause.
+  localparam int RANDOM_PHASES = 60;
+
+  task automatic case_random();
+    int beats;
+    int lines;
+    int full_rate_phases;
+    full_rate_phases = 0;
+    for (int phase = 0; phase < RANDOM_PHASES; phase++) begin
+      beats = 1 + $urandom_range(63);
+      if ($urandom_range(3) == 0) beats = 1 + $urandom_range(7);
+      lines = 1 + $urandom_range(5);
+      ready_mode = $urandom_range(1) ? READY_RANDOM : READY_ALWAYS;
+      lin_gaps = ($urandom_range(3) == 0);
+      case ($urandom_range(2))
+        0: memory_share = 50;
+        1: memory_share = 90;
+        default: memory_share = 100;
+      endcase
+      set_slots(beats);
+      load_stream = 1'b1;
+      repeat (1 + $urandom_range(20)) @(negedge clk);
+      start_windows();
+      for (int n = 0; n < lines; n++) send_line(beats);
+      wait_in();
+      stop_windows();
+      if (beats >= MIN_RATE_BEATS) require(in_stalls == 0, $sformatf("input stalled in phase %0d (%0d beats)", phase, beats));
+      load_stream = 1'b0;
+      op_list.push_back(control(OP_WAIT_LINE, next_line));
+      wait_ops();
+      load_stream = 1'b1;
+      start_windows();
+      for (int s = 0; s < lines; s++) send_slot((next_line - lines + s) % SLOTS);
+      wait_ops();
+      wait_out();
+      stop_windows();
+      if (beats >= MIN_RATE_BEATS && ready_mode == READY_ALWAYS) begin
+        require(out_gaps == 0, $sformatf("output paused in phase %0d (%0d beats)", phase, beats));
+        full_rate_phases++;
+      end
+      load_stream = 1'b0;
+      lin_gaps = 1'b0;
+      op_list.push_back(control(OP_WAIT_SENT, next_line));
+      for (int s = 0; s < lines; s++) op_list.push_back(control(OP_RELEASE_LINE, 0));
+      wait_ops();
+      $display("random: phase %0d, %0d lines of %0d beats, lout_ready mode %0d, LOAD share %0d%%, %0d input stalls, %0d output gaps",
+               phase, lines, beats, ready_mode, memory_share, in_stalls, out_gaps);
+    end
+    memory_share = 100;
+    ready_mode = READY_ALWAYS;
+    report();
+    require(full_rate_phases > 0, "no phase with lout_ready high");
+    settle();
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) finish("BENCH FAIL: no +case=NAME");
     $display("CASE %s", case_name);
@@ -834,6 +899,7 @@ module line_claim_tb;
       "empty_line": case_empty_line();
       "read_path": case_read_path();
       "lengths": case_lengths();
+      "random": case_random();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
 
