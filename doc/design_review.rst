@@ -281,7 +281,8 @@ issue order, the SRAM ports, the row buffers, the data of every line and the
 line rates. Where the RTL already does what the case needs, the plan now says
 how (section Line-transfer unit), and ``make bench-review-fails`` shows that
 the run fails on a copy of the RTL with the patch from ``tests/review``
-named in the row. The RTL is frozen, so faults stay open. The run record is
+named in the row. The three faults were fixed by one RTL change (runs/rtl_freeze.rst,
+section Claims by count), whose own review follows this table. The run record is
 runs/claim_review.rst.
 
 .. list-table::
@@ -346,24 +347,24 @@ runs/claim_review.rst.
        every cycle. The short last row takes the second row buffer, and the
        next line's first beat finds none free, because the row before it
        claimed only when the short row arrived.
-     - None in the frozen RTL. ``lin_ready`` falls, so no beat is lost, but
-       the line bus pauses at each line end. The fix proposed in the review,
-       a third input row buffer with urgency counted per waiting row, has
-       not been tried.
-     - ``bench-review`` run ``short_in`` (15 stall cycles at 7 line ends)
-     - open; ``short_in`` fails
+     - Three input row buffers, and the urgency is a count of waiting rows
+       that claim in consecutive cycles where needed (the review's proposal).
+     - ``bench-review`` runs ``short_in`` and ``lengths`` (0 stalls for
+       every length from 2 to 20 beats)
+     - fixed; fails with ``two_input_rows``
    * - DR-30
      - serious
      - Queued output lines of five beats under a ``LOAD`` in every cycle. Each
        line needs two rows for five beats, and the claims do not keep up.
        With ``lout_ready`` low a row could also be read into a full buffer.
-     - None in the frozen RTL. A row is never read into a full buffer (the
-       output asks only with a free one, also with ``lout_ready`` random),
-       but the bus pauses. More row buffers alone cannot fix it: under a
-       ``LOAD`` in every cycle a claim frees at most one edge in three
-       cycles, and a five-beat line needs two rows in five cycles.
-     - ``bench-review`` run ``short_out`` (6 idle cycles in 20 beats)
-     - open; ``short_out`` fails
+     - Claims may follow in consecutive cycles, counted by rows, with each
+       row's own beats. Four output row buffers, a buffer counted free when
+       its last beat can leave, and the next queued line taken when the last
+       row of the line before is granted. A row is still never read into a
+       full buffer (the output asks only with a free one).
+     - ``bench-review`` runs ``short_out`` and ``lengths`` (0 gaps for every
+       length from 2 to 20 beats), ``random``
+     - fixed; fails with ``no_drain_credit`` and ``three_output_rows``
    * - DR-31
      - serious
      - The last row of a line before a pause on the line bus never becomes
@@ -388,15 +389,11 @@ runs/claim_review.rst.
      - ``LOUT_BEATS`` is set to 0 while line 0 is leaving, and ``SEND_LINE``
        1, ``WAIT_SENT`` 1 and stores to slot 0 follow. The zero-beat line is
        counted before line 0 has left, and ``WAIT_SENT`` 1 passes.
-     - None in the frozen RTL. The zero-beat line is counted when it leaves
-       the queue, right after the grant of line 0's last row, while up to
-       three rows of line 0 are still buffered. Those rows have all been
-       read, so the stores do not change them, but ``LOUT_COUNT`` runs ahead.
-       Counting the zero-beat line after the earlier line's last beat would
-       fix it.
-     - ``bench-review`` run ``empty_line`` (``WAIT_SENT`` 1 issued 50 cycles
-       before line 0's last beat, with ``lout_ready`` low for 40 of them)
-     - open; ``empty_line`` fails
+     - A zero-beat line leaves the queue, and is counted, only once every
+       beat of the lines before it has left the ``lout`` registers.
+     - ``bench-review`` run ``empty_line`` (``WAIT_SENT`` 1 issues after line
+       0's last beat)
+     - fixed; fails with ``empty_line_at_once``
    * - DR-34
      - minor
      - The output threshold of seven holds only if a row read at SRAM edge

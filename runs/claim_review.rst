@@ -63,15 +63,17 @@ Results
      - no fault, plan amended
    * - DR-29
      - ``short_in``
-     - **fails**: 15 stall cycles at the 7 line ends of 17, 18 and 19 beats
-     -
-     - fault, open
+     - failed at first (15 stall cycles at the 7 line ends of 17, 18 and 19
+       beats); passes since the claims by count, 0 stalls
+     - ``two_input_rows``: input stalled between lines
+     - fault, fixed
    * - DR-30
      - ``short_out``
-     - **fails**: 6 idle cycles in 20 beats of four queued 5-beat lines; no
-       overflow with ``lout_ready`` random
-     -
-     - fault, open
+     - failed at first (6 idle cycles in 20 beats of four queued 5-beat
+       lines); passes since the claims by count, 0 gaps, and no row into a
+       full buffer with ``lout_ready`` random
+     - ``no_drain_credit``: output paused between queued lines
+     - fault, fixed
    * - DR-31
      - ``idle_row``
      - passes: ``WAIT_LINE`` 1 issued 4 cycles after reaching the head,
@@ -87,10 +89,11 @@ Results
      - no fault, plan amended
    * - DR-33
      - ``empty_line``
-     - **fails**: ``WAIT_SENT`` 1 issued at cycle 362, line 0's last beat at
-       cycle 412; line 0's data intact
-     -
-     - fault, open
+     - failed at first (``WAIT_SENT`` 1 issued at cycle 362, line 0's last
+       beat at cycle 412); passes since the claims by count, ``WAIT_SENT`` 1
+       after line 0's last beat
+     - ``empty_line_at_once``: ``WAIT_SENT`` 1 passed before line 0 had left
+     - fault, fixed
    * - DR-34
      - ``read_path``
      - passes: 256 beats of four queued lines, no gap
@@ -98,8 +101,8 @@ Results
        nine; one more register still passes
      - no fault, plan amended
 
-``make bench-review`` therefore ends in failure, as it should while DR-29,
-DR-30 and DR-33 are open::
+Before the fix, ``make bench-review`` ended in failure on the three open
+faults::
 
   bench-review: short_in FAIL, see .../good/short_in.log
   BENCH ERROR at cycle 345: input stalled between lines under the load stream
@@ -109,8 +112,8 @@ DR-30 and DR-33 are open::
   BENCH ERROR at cycle 475: WAIT_SENT 1 passed before line 0 had left
   bench-review: FAIL: short_in short_out empty_line
 
-Causes of the open faults
--------------------------
+Causes of the three faults
+--------------------------
 
 **DR-29.** A 17-beat line ends in a row of one beat, which fills the second
 input row buffer at once. The full row before it becomes urgent only then,
@@ -134,15 +137,53 @@ cannot change them, but ``LOUT_COUNT`` reaches 1 while line 0 still has
 beats in the row buffers. From the RTL, a ``START`` behind ``WAIT_SENT``
 would then enter MIMD mode with those beats held until the run ends.
 
+After the claims by count
+------------------------
+
+The three faults were fixed by the RTL change of runs/rtl_freeze.rst, section
+Claims by count. ``make bench-review`` now runs twelve cases, the ten above
+and two more, and every one passes; ``make bench-review-fails`` catches each
+of its twelve bad inputs (the seven above and ``two_input_rows``,
+``no_drain_credit``, ``empty_line_at_once``, ``three_output_rows`` and
+``output_request_without_buffer``, one for each new or fixed run). The
+``both_urgent`` run now requires a claimed edge that carries an input write
+and an output read, since with the counts the input's claims serve most
+output rows on the same edges and the two counts are rarely above the free
+edges in one cycle (98 such edges in the run).
+
+``lengths`` sends eight lines of each length from 1 to 20 beats in each
+direction under a ``LOAD`` in every cycle, and then the same lengths with
+``lout_ready`` random:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line length
+     - Input stalls
+     - Output gaps
+   * - 1 beat (8 beats)
+     - 2
+     - 1
+   * - 2 to 20 beats
+     - 0
+     - 0
+
+With ``lout_ready`` random the run made 750 claims, and every claimed edge
+was used. ``random`` runs 60 phases of one to six lines of 1 to 64 beats,
+with a ``LOAD`` in half, nine tenths or every cycle (``NOP`` otherwise), gaps
+on the input bus in a quarter of the phases and ``lout_ready`` high or random.
+Every check of the bench runs on every edge. Over 23,039 cycles it made 1,747
+claims, all used, with no input stall and no output gap in any phase whose
+lines are two beats or longer.
+
 What was not checked
 --------------------
 
-* Every run is at RTL level. The directed runs were not run on the netlist,
-  and sign-off's bench, mutants and faults were not rerun.
-* ``make bench-claim`` was not rerun. Nothing in ``rtl/`` changed.
-* Line lengths other than 17, 18 and 19 input beats and 5 output beats were
-  not run for DR-29 and DR-30, and the fixes the review proposes for them
-  were not tried.
+* Every run is at RTL level. The directed runs were not run on the netlist.
+  Sign-off's bench, coverage, mutants and faults were rerun on the changed
+  RTL (runs/rtl_freeze.rst).
+* ``random`` runs one seed. Lines of one beat are below one beat per cycle by
+  design and are only reported.
 * DR-34 shows that the read path has one cycle in hand at RTL level. The
   path from the row buffers of the west lanes to ``lout_data`` crosses the
   die in one cycle, and on the routed database of the frozen RTL 53 of its

@@ -229,3 +229,42 @@ before). ``make bench-claim-fails`` and ``make bench-review-fails`` pass;
 ``make bench-review`` fails on the same three runs as before (short_in,
 short_out, empty_line, DR-29, DR-30, DR-33). The layout figures of the change
 are in runs/top_route_6.rst.
+
+Claims by count
+~~~~~~~~~~~~~~~
+
+**Reason.** Three runs of ``make bench-review`` failed on open findings of the
+claim-timing review (doc/design_review.rst): ``short_in`` (DR-29, 15 input
+stall cycles at 7 ends of lines of 17 to 19 beats), ``short_out`` (DR-30, 6
+idle output cycles in 20 beats of five-beat lines) and ``empty_line`` (DR-33,
+``WAIT_SENT`` 1 passed 50 cycles before line 0's last beat). Under a
+``LOAD`` in every cycle a claim freed at most one SRAM edge in three cycles,
+because a unit claimed only while the edges two and three cycles ahead were
+both reserved. A line of five beats needs two rows in five cycles, and a
+short last row took the second of two input buffers at once.
+
+**Change.** The line units give the issue stage a count of urgent rows
+(``in_need_next``, ``out_need_next``, 0 to 3) instead of one bit, and a unit
+claims while its registered count is larger than the number of unreserved
+edges two and three cycles ahead, so claims can follow in consecutive cycles.
+The input has three row buffers and counts every waiting row with a beat
+behind it. The output has four row buffers, counts its rows from each row's
+own number of beats (also for granted rows still in flight), looks one queued
+line ahead, and takes the next queued line in the cycle in which the last row
+of the line before is granted. A buffer whose last beat can leave counts as
+free, which brings a claim forward by a cycle; with ``lout_ready`` low for the
+next three cycles such a claimed edge can go unused. A zero-beat line leaves
+the queue only when the output is idle. The buffer counts are
+``LINE_IN_ROWS`` and ``LINE_OUT_ROWS`` in ``vpu_pkg``. The plan's section
+Line-transfer unit gives the rules, and their review is in the design review
+(Findings on the claim counts).
+
+The comparison of the issue stage and line units with their frozen versions
+(``make bench-claim``, which checked the move of the urgency into issue-stage
+registers cycle for cycle) no longer applies, since the claims now differ from
+the frozen ones by design, and it was removed with ``tests/claim``. Its place
+is taken by two runs of ``make bench-review``: ``lengths`` (eight lines of
+each length from 1 to 20 beats in each direction under a ``LOAD`` in every
+cycle, then the same with ``lout_ready`` random) and ``random`` (60 phases of
+random lengths, streams, gaps and ``lout_ready``), each with every check of
+the bench on every edge.

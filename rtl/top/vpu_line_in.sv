@@ -1,9 +1,9 @@
 // Line input control: beat placement, row buffers, slot arithmetic and the released-line count.
-// Beats are registered at the pins, with one skid register behind, and the oldest beat is
-// written into one of three row buffers beside the quad it belongs to. A complete row (or the
-// short last row of a line) asks the issue stage for an SRAM cycle and is written to every
-// SRAM whose beat arrived. After a core reset the beats up to and including the next
-// lin_last are dropped.
+// Beats are registered at the pins, with one skid register behind, and the oldest beat moves
+// into a beat register, from which it is written into one of three row buffers beside the quad
+// it belongs to. A complete row (or the short last row of a line) asks the issue stage for an
+// SRAM cycle and is written to every SRAM whose beat arrived. After a core reset the beats up
+// to and including the next lin_last are dropped.
 module vpu_line_in
   import vpu_pkg::*;
 (
@@ -52,15 +52,14 @@ module vpu_line_in
   logic [63:0] skid_data;
   logic        head_valid;
   logic        head_last;
-  logic        place;
+  logic        move;
   logic        pin_stays;
   logic        pin_valid_next;
   logic        skid_valid_next;
 
   assign head_valid = skid_valid || pin_valid;
   assign head_last = skid_valid ? skid_last : pin_last;
-  assign beat_data = skid_valid ? skid_data : pin_data;
-  assign pin_stays = skid_valid && !place;
+  assign pin_stays = skid_valid && !move;
 
   always_comb begin
     if (lin_ready) begin
@@ -75,7 +74,7 @@ module vpu_line_in
   always_comb begin
     if (pin_stays) begin
       skid_valid_next = skid_valid;
-    end else if (skid_valid || !place) begin
+    end else if (skid_valid || !move) begin
       skid_valid_next = pin_valid;
     end else begin
       skid_valid_next = 1'b0;
@@ -97,9 +96,36 @@ module vpu_line_in
         pin_data <= lin_data;
       end
       skid_valid <= skid_valid_next;
-      if (!pin_stays && (skid_valid || !place)) begin
+      if (!pin_stays && (skid_valid || !move)) begin
         skid_last <= pin_last;
         skid_data <= pin_data;
+      end
+    end
+  end
+
+  // beat register
+  // The row buffers of all four lanes load from this register. Selected
+  // straight from the pin and skid registers, the beat missed setup by up to
+  // 1.26 ns in the far lanes, because the skid select was buffered out to 64
+  // multiplexers spread along the way.
+  logic        beat_valid;
+  logic        beat_last;
+  logic        place;
+
+  assign move = head_valid && (!beat_valid || place);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_last <= 1'b0;
+      beat_data <= '0;
+    end else begin
+      if (move || place) begin
+        beat_valid <= move;
+      end
+      if (move) begin
+        beat_last <= head_last;
+        beat_data <= skid_valid ? skid_data : pin_data;
       end
     end
   end
@@ -141,10 +167,10 @@ module vpu_line_in
 
   // The first beat of a row waits while its buffer still holds a row that has
   // not been written. Dropped beats never wait.
-  assign place = head_valid && (discard || (beat_index != 2'd0) || !pending[fill_buffer]);
+  assign place = beat_valid && (discard || (beat_index != 2'd0) || !pending[fill_buffer]);
   assign accept = place && !discard;
-  assign complete = accept && (head_last || (beat_index == 2'd3));
-  assign line_end = accept && head_last;
+  assign complete = accept && (beat_last || (beat_index == 2'd3));
+  assign line_end = accept && beat_last;
   assign row_now = in_line ? row_address : next_line_row;
   assign quads_now = ((beat_index == 2'd0) ? 4'd0 : fill_quads) | (4'd1 << beat_index);
   assign slot_next = ((slot_index + 4'd1) >= lin_slots) ? 4'd0 : slot_index + 4'd1;
@@ -227,7 +253,7 @@ module vpu_line_in
       pending_last <= '0;
       drain_buffer <= '0;
     end else begin
-      if (place && discard && head_last) begin
+      if (place && discard && beat_last) begin
         discard <= 1'b0;
       end
 
@@ -235,7 +261,7 @@ module vpu_line_in
       if (accept) begin
         fill_quads <= complete ? 4'd0 : quads_now;
         beat_index <= beat_index_after;
-        in_line <= !head_last;
+        in_line <= !beat_last;
         if (!in_line) begin
           row_address <= next_line_row;
         end
@@ -244,7 +270,7 @@ module vpu_line_in
           row_address <= row_now + 9'd1;
           pending_quads[fill_buffer] <= quads_now;
           pending_row[fill_buffer] <= row_now;
-          pending_last[fill_buffer] <= head_last;
+          pending_last[fill_buffer] <= beat_last;
         end
       end
 
@@ -266,7 +292,7 @@ module vpu_line_in
   logic grant_last;
   logic last_written;
 
-  assign grant_last = pending[drain_buffer] ? pending_last[drain_buffer] : head_last;
+  assign grant_last = pending[drain_buffer] ? pending_last[drain_buffer] : beat_last;
 
   // LIN_COUNT itself is kept by the issue stage for WAIT_LINE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -331,6 +357,6 @@ module vpu_line_in
     end
   end
 
-  assign busy = in_line || (|pending) || head_valid || last_written;
+  assign busy = in_line || (|pending) || head_valid || beat_valid || last_written;
 
 endmodule
