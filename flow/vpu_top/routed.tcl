@@ -15,6 +15,15 @@ if {[catch {gui::dump_heatmap Routing $::env(OBJECTS_DIR)/congestion.csv} messag
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Legalisation in two passes
+# With the tie-cell padding set, detailed placement of these repair buffers
+# crashed in its padding check (signal 11 in PlacementDRC::checkPadding, on the
+# top of 246ef2c, twice). The first pass places them with the padding off, the
+# second moves what the padding needs from there.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+detailed_placement
+source $::env(TOP_FLOW)/padding.tcl
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt

@@ -197,8 +197,7 @@ The project needs, on the machine that builds it:
 | `make scan-quad`, `make scan-top` | Shift simulation through every chain of the placed netlists |
 | `make check-channels`, `make check-ir`, `make flat-timing` | Central cross and SRAM columns of the placed top; IR drop of both levels added; flat timing of the top with its four quads |
 | `make bench-rf8` | The bench's `mimd` and `simd_arith` runs on a copy of the RTL at `RF_DEPTH` = 8 |
-| `make bench-claim` | The issue stage and line units beside their frozen versions (commit 6659474) under random streams, with `lout_ready` high and random |
-| `make bench-review`, `make bench-review-fails` | The directed runs of the claim-timing review (`tb/line_claim_tb.sv`); three fail on open findings. The second applies each bad input of `tests/review/` and requires its run to fail |
+| `make bench-review`, `make bench-review-fails` | The directed runs of the claim-timing review, a sweep of line lengths from 1 to 20 beats and 60 random phases (`tb/line_claim_tb.sv`). The second applies each bad input of `tests/review/` and requires its run to fail |
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 
 `build/` holds everything that is made; nothing in it is committed. `make ci` (through
