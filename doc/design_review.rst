@@ -408,6 +408,103 @@ runs/claim_review.rst.
      - no fault; passes, fails with ``read_registers_added`` (two more
        registers); one more still passes
 
+Findings on the claim counts
+----------------------------
+
+The claims by count (runs/rtl_freeze.rst, section Claims by count) change the
+issue rules, so the changed plan section was reviewed again by a reviewer who
+had no part in the change, given the requirements, the plan and the interface
+specification but not the RTL. The reviewer worked the cases by hand and gave
+nine findings. Each was read against the RTL; the documents were amended where
+the RTL already does what the case needs. No run was added for these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 17 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-35
+     - serious
+     - Lines of 2 or 5 beats, ``lout_ready`` low for a long stall while the
+       head row's next beat is its last. The look-ahead keeps counting that
+       buffer as free, so the output claims every third cycle and each claimed
+       edge goes unused, which takes a third of the operation rate.
+     - Proposed: drop the buffer credit from the cycle after ``lout_ready``
+       was seen low with a beat waiting. Not made.
+     - A trial run of a 90-cycle stall in lines of 2 and 5 beats did not
+       reach the case, with or without the fix
+     - open
+   * - DR-36
+     - serious
+     - Lines of 2 and 5 beats have no cycle in hand, since the four buffers
+       decide when a row can claim. A line of 4\ *k* + 1 beats followed by
+       lines of 2 beats loses one cycle.
+     - None made. The plan states the limit. A fifth buffer would restore the
+       margin and adds to the read path of the lanes, the top's tightest.
+     - ``lengths`` (every single length from 2 to 20 beats passes)
+     - open, limit stated
+   * - DR-37
+     - serious
+     - A zero-beat line queued between two lines of beats blocks the take of
+       the line behind it.
+     - None needed. A queued line takes ``LOUT_BEATS`` when it is taken, so
+       lines behind a zero-beat line are taken after it is counted, and no
+       row is counted for them while ``LOUT_BEATS`` is zero. The interface
+       now says when a line is taken.
+     - ``empty_line``
+     - no fault, documents amended
+   * - DR-38
+     - serious
+     - Consecutive claims hold an accepted ``LOAD`` for two or three cycles,
+       past seven cycles from accept to register.
+     - None. The limit is read as the latency of the pipeline, which a
+       ``LOAD`` meets when no issue rule holds it, as for a ``LOAD`` behind a
+       ``WAIT_LINE``. The plan states the reading.
+     - 
+     - no fault, reading stated
+   * - DR-39
+     - minor
+     - The count minus one for a grant of a row that was not urgent goes
+       below zero and wraps.
+     - None needed. The issue stage stops at zero. The plan says so.
+     - 
+     - no fault, plan amended
+   * - DR-40
+     - minor
+     - A row that completes in the grant cycle is written with a stale beat.
+     - None needed. The port registers hold the address and buffer number,
+       and the data comes from the buffer in the cycle before the SRAM edge.
+       The plan says so.
+     - every run compares each beat (``random``, ``lengths``)
+     - no fault, plan amended
+   * - DR-41
+     - minor
+     - The interface leaves out ``lin_ready`` low with all input buffers
+       waiting, and the last row of a line waiting for an unused cycle.
+     - Interface amended.
+     - ``lengths`` (1-beat lines), ``idle_row``
+     - no fault, interface amended
+   * - DR-42
+     - minor
+     - The interface's issue rules say ``op_ready`` is low while held, but
+       the skid register takes one more operation, and the claim rule omits
+       ``START``.
+     - Interface amended.
+     - ``op_hold``
+     - no fault, interface amended
+   * - DR-43
+     - minor
+     - The documents do not say when a queued output line leaves the queue
+       or takes ``LOUT_BEATS``.
+     - Interface and plan amended: when it is taken.
+     - ``lengths``, ``empty_line``
+     - no fault, documents amended
+
 Status notes
 ------------
 

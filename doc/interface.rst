@@ -426,16 +426,17 @@ to register.
 Issue rules
 ~~~~~~~~~~~
 
-The issue stage holds the operation in the input register, with ``op_ready``
-low, while any of these is true:
+The issue stage holds the operation at the head, and ``op_ready`` falls one
+cycle later, while any of these is true (a skid register behind the input
+register takes the one operation that is transferred in that cycle):
 
 * it depends on a result that is not yet ready (table above);
 * it is ``WAIT_LINE`` or ``WAIT_SENT`` and the count has not been reached;
 * it is ``SEND_LINE`` and the output queue (four slots) is full;
 * it is ``START`` and an earlier operation is still in the pipeline (E1 to E6);
 * the array is in MIMD mode;
-* it is a ``LOAD``, ``STORE`` or ``IMEM_WRITE`` whose SRAM cycle has been
-  claimed by the line-transfer unit (see `Line-transfer unit`_).
+* it is a ``LOAD``, ``STORE``, ``IMEM_WRITE`` or ``START`` whose SRAM cycle
+  has been claimed by the line-transfer unit (see `Line-transfer unit`_).
 
 Otherwise it issues in the cycle after it was accepted, so a stream free of
 these conditions is accepted at one operation per cycle.
@@ -486,7 +487,10 @@ issue stage then holds a ``LOAD``, ``STORE``, ``IMEM_WRITE`` or ``START`` that
 would use it; rows that need more than one cycle claim in consecutive cycles.
 So the line bus keeps one beat per cycle in each direction under any
 operation stream for lines of two beats or more. Lines of one beat run below
-that rate.
+that rate, and ``lin_ready`` is then also low while all three input row
+buffers wait for the SRAMs. The last row of a line with no beat behind it
+waits for an SRAM cycle that no operation uses; a ``WAIT_LINE`` for that line
+gives it one.
 
 The issue stage decides a claim from registers of its own, which the unit
 loads one cycle ahead with the number of rows that will be urgent in the
@@ -688,7 +692,10 @@ and ignores writes. Unused bits read zero.
 
 The set-up registers, ``HALT`` and ``RING_CIRCUIT`` are in the ``clk``
 domain and are cleared by the core reset. A write to a set-up register while
-the unit is moving a line takes effect at the next line.
+the unit is moving a line takes effect at the next line taken. An output line
+is taken from the queue when the last row of the line before it has been read
+(a zero-beat line once every earlier beat has left), and it uses the output
+set-up registers of that moment.
 
 Resets
 ------

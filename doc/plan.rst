@@ -118,7 +118,9 @@ it.
      - Quad
 
 A SIMD load thus reaches the register file six cycles after the accepting edge,
-on the seventh edge counting E0. This meets the limit of seven cycles from
+on the seventh edge counting E0, when the issue rules do not hold it (a load
+held behind a ``WAIT_LINE`` or by a line-unit claim is later by the cycles it
+is held, and the limit is read as the latency of the pipeline). This meets the limit of seven cycles from
 accept to PE register with one cycle in hand, which we keep for a repeater
 stage on the broadcast if the placed wires need it. All operations that write
 ``rd`` do so at E6, so the single write port of the register file is not
@@ -238,7 +240,8 @@ rate that ``make bench-review`` reports for them.
 The claim is timed as follows. Each line unit works out in cycle *t* - 1 how
 many of its rows must claim in cycle *t*, as if no row were granted in cycle
 *t* - 1, and the issue stage registers the count (``in_need``, ``out_need``,
-0 to 3), taking one off if a row of that unit was granted in cycle *t* - 1. In
+0 to 3), taking one off, down to zero, if a row of that unit was granted in
+cycle *t* - 1. In
 cycle *t* the issue stage counts the unreserved SRAM edges at *t* + 2 and
 *t* + 3 (each is granted to any unit that asks, and each edge claimed in the
 two cycles before is among them), and a unit claims when its count is larger.
@@ -280,7 +283,14 @@ asks for it, and nothing is held for it. The input asks while a complete row
 output asks while a line is being read and one of its four row buffers is
 free, counting rows that have been granted and not yet drained, so a row is
 never read into a full one. A grant loads the line port registers beside each
-SRAM pair at edge *g* + 1, and the SRAMs take the access at edge *g* + 2.
+SRAM pair at edge *g* + 1, and the SRAMs take the access at edge *g* + 2. The
+port registers hold only the row address and the buffer number. The write data
+comes from the row buffer in the cycle before edge *g* + 2, so a row that
+completes in cycle *g* is written with its last beat. A queued line leaves the
+queue when it is taken, and it takes ``LOUT_BASE``, ``LOUT_STRIDE`` and
+``LOUT_BEATS`` then, so a line queued behind a zero-beat line is taken only
+after that one has been counted. Rows of the next queued line are counted
+only while ``LOUT_BEATS`` is not zero.
 For example, the last row of a line before a pause on the line bus is written
 at the first free edge, at the latest while a ``WAIT_LINE`` for that line
 holds the stream. Under a stream with a ``LOAD`` in every cycle, eight lines
@@ -347,8 +357,11 @@ that moves to ``lout_data`` in the cycle before the claim, so the beat on
 ``lout_data`` and the moving one are not in it. With ``lout_ready`` high the claimed row
 reaches its buffer at *t* + 6 and its first beat is needed on ``lout_data``
 only at *t* + 8, which leaves one cycle in hand. Under a ``LOAD`` in every
-cycle the output kept one beat per cycle with one more register in this path,
-and with two more it was idle one cycle in nine. The path from the row
+cycle, lines of 64 beats kept one beat per cycle with one more register in this
+path, and with two more the output was idle one cycle in nine. For lines of 2
+and 5 beats the four buffers, not the threshold, decide when a row can claim,
+and they leave no cycle in hand: a line of 4\ *k* + 1 beats followed by lines
+of 2 beats (a change of ``LOUT_BEATS`` between queued lines) loses one cycle. The path from the row
 buffers of the west lanes to ``lout_data`` is one cycle across the die, and
 its timing is part of the top's closure.
 
