@@ -268,3 +268,24 @@ each length from 1 to 20 beats in each direction under a ``LOAD`` in every
 cycle, then the same with ``lout_ready`` random) and ``random`` (60 phases of
 random lengths, streams, gaps and ``lout_ready``), each with every check of
 the bench on every edge.
+
+**Beat register.** The first layout of the claims by count (587558d, flow
+stopped after its first ECO round) missed setup by up to 1.261 ns before the
+ECO, on 99 endpoints from ``u_line_in.skid_valid`` into the input row buffers
+of lanes 1 and 2 (own extraction of the routed database). The skid select
+drove 64 beat multiplexers that placement had spread towards the lanes, and
+nine buffers in series carried it there. With three input buffers each beat
+bit now loads twelve registers across the die. 246ef2c moves the oldest beat
+from the pin or skid register into a beat register beside them, and the row
+buffers load from that register, so only register outputs cross the die. The
+beats reach the buffers one cycle later, which changes no rate or claim. Global
+route of the rebuilt top then reported -0.08 ns worst slack against -0.81 ns.
+
+**Checks after the change.** On 246ef2c ``signoff run signoff/vpu_top.toml
+--only lock,design,bench,coverage,mutants,faults`` passes: bench 16 of 16,
+coverage, mutants (survivors 21 and 27 of the general draw, the same two
+changes as survivors 21 and 26 before), faults 11 of 11 with the DR-7 and DR-8
+patches rewritten for the new lines (``bench_line_beats_per_cycle`` 0.471, as
+before). ``make bench-review`` passes all twelve runs and
+``make bench-review-fails`` catches all twelve bad inputs. ``make fourstate``,
+``make fourstate-fails`` and ``make bench-rf8-fails`` pass.

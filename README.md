@@ -114,7 +114,7 @@ The figures in the table below come from the runs named in it.
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
 | Throughput at least 16.0 operations per cycle (`FIGURE ops_per_cycle`) | 16.000 | sign-off's bench at both levels, f118b3c; top bench after the head-pointer change, 338a0b4 |
-| Line bus one beat per cycle each way under any operation stream | 1.000 in and 1.000 out in `mem_heavy` and `line_rate`, which keep the line bus busy both ways under a memory-heavy operation stream with lines of a multiple of four beats; sign-off's figure `bench_line_beats_per_cycle` is 0.471, the beats per cycle of the sustained `workload` run, which moves only the lines that its program needs. **Not met** for other line lengths: input lines of 17 to 19 beats stall 15 cycles at 7 line ends, and 5-beat output lines leave 6 idle cycles in 20 beats (DR-29, DR-30, open) | bench `mem_heavy`, `line_rate`, 1621ab2; `workload`, f118b3c; `make bench-review`, 338a0b4 |
+| Line bus one beat per cycle each way under any operation stream | 1.000 in and 1.000 out in `mem_heavy` and `line_rate` (lines of a multiple of four beats under a memory-heavy stream); sign-off's figure `bench_line_beats_per_cycle` is 0.471, the beats per cycle of the sustained `workload` run, which moves only the lines that its program needs. Under a `LOAD` in every cycle, eight lines of every length from 2 to 20 beats keep one beat per cycle in each direction, and 60 random phases of 1 to 64 beats show no stall or gap for lines of 2 beats or more (`lengths`, `random`). Lines of one beat run below that rate (2 stalls in 8 beats in, 1 gap out), and a line of 4k+1 beats followed by lines of 2 beats loses a cycle (DR-36, open) | bench `mem_heavy`, `line_rate`, 1621ab2; `workload`, f118b3c; `make bench-review`, 246ef2c |
 | Quad about 16,000 cells (sign-off's bar 48,000, 1.5 times the locked 32,000) | 32,889 in sign-off's count of the flow's synthesis (16,452 area-mapped); four other recipes tried (`runs/quad_recipes.rst`, pending) | `make signoff-quad`, f118b3c |
 | Top about 11,000 cells (sign-off's bar 33,000, 1.5 times the locked 22,000) | 11,796 in sign-off's count of the flow's synthesis with each line lane kept whole | `make signoff-top`, 2b4667c |
 | Quad utilization starts at 50% | 50% did not route with any recipe; built at 42% (480.6 x 957.3 um), 51.2% cell area in the core after routing (pending) | `runs/quad_recipes.rst`; `make signoff`, ea59500 (`runs/make_signoff_4.rst`) |
@@ -137,7 +137,7 @@ The figures in the table below come from the runs named in it.
 | Mutants: 85% of 30, 70% of 20 in control | top: pass (sign-off's mutants check after the head-pointer change); quad: 100% and 90% by the design's own bench | `signoff run --only ...mutants`, 338a0b4; `make signoff-quad`, f118b3c |
 | Coverage 90% of lines and branches | pass at both levels | same runs |
 | Scan: four chains per quad, eight at the top, `host_clk` on its own | quad 4 chains (2,313 flops); top 8 chains with the quad chains joined in the RTL through lockups, stitching adds only the top's flops; `make scan-pins` finds every quad `scan_in` with its synthesised source | `make scan-top`, 73d2188; rebuilt top placement, 3453608 |
-| Review of the changed claim timing | 10 cases: 7 hold in the RTL (plan text amended), 3 open with failing runs (DR-29, DR-30, DR-33) | `make bench-review`, ab70f89 and 338a0b4 |
+| Review of the changed claim timing | 10 cases (DR-25 to DR-34): all hold, DR-29, DR-30 and DR-33 after the claims by count; the claims by count reviewed again: 9 findings, 7 with no fault in the RTL (documents amended), DR-35 (unused claims in a long output stall with short lines, not reproduced) and DR-36 (no cycle in hand for 2- and 5-beat lines) open | `make bench-review`, 246ef2c; `doc/design_review.rst` |
 
 **Closed:** the specification with the revised quad budgets, the reference
 model, the RTL of both levels (frozen, with the later changes of
@@ -149,7 +149,7 @@ quad's sign-off (SIGNOFF PASS from a clean `make signoff` of ea59500), the
 top's placement, clock tree by regions, detailed route and five ECO rounds,
 which leave no setup, hold, slew, load or antenna miss at the top, the
 project's own checks (four-state, scan shift, scan pins, channels, IR sum,
-flat timing, claim check, review runs), each seen to fail on a bad input,
+flat timing, the claim runs of `make bench-review`), each seen to fail on a bad input,
 the record of both levels' figures (`runs/signoff.csv`), and release 1.0 from
 a clean `make signoff` and `make handoff` of one commit.
 
@@ -187,7 +187,7 @@ The project needs, on the machine that builds it:
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command of every landing: `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, the quad's flow through global placement with its own checks, `signoff run --early` on both levels, the four-state simulation, the `RF_DEPTH` = 8 run, the claim check, the review runs' bad inputs and the IR-sum check, each own check with its failing input |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, the quad's flow through global placement with its own checks, `signoff run --early` on both levels, the four-state simulation, the `RF_DEPTH` = 8 run, the claim runs of `make bench-review` and their bad inputs and the IR-sum check, each own check with its failing input |
 | `make signoff` | Every level from the committed files to GDS, `signoff run` on both levels, then the own checks (flat timing, four-state, scan shift at both levels, channels, IR sum) |
 | `make quad-final`, `make quad-abstract` | The quad partition to GDS through its ECO (`build/vpu_quad`, `make quad-eco`), and its LEF and one Liberty view per corner, each corner in its own session |
 | `make vpu_top-grt`, `make vpu_top-final` | The top level through global route, or to GDS through its ECO (`build/vpu_top`, `make vpu_top-eco`), after the quad's views exist; `make vpu_top-finish-only` runs the finish steps alone on a routed database |
