@@ -285,7 +285,8 @@ route of the rebuilt top then reported -0.08 ns worst slack against -0.81 ns.
 --only lock,design,bench,coverage,mutants,faults`` passes: bench 16 of 16,
 coverage, mutants (survivors 21 and 27 of the general draw, the same two
 changes as survivors 21 and 26 before), faults 11 of 11 with the DR-7 and DR-8
-patches rewritten for the new lines (``bench_line_beats_per_cycle`` 0.471, as
-before). ``make bench-review`` passes all twelve runs and
+patches rewritten for the new lines. ``bench_line_beats_per_cycle`` reads
+0.47 (0.471 before the beat register, which delays each line's count by a
+cycle). ``make bench-review`` passes all twelve runs and
 ``make bench-review-fails`` catches all twelve bad inputs. ``make fourstate``,
 ``make fourstate-fails`` and ``make bench-rf8-fails`` pass.
