@@ -69,12 +69,25 @@ at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) with 5% derates and 0.37 ns
 setup uncertainty. Figures that involve the SRAM's arcs rest on its
 typical-only view and are estimates. The RTL was frozen at commit 6659474,
 and each change since is listed with its reason in `runs/rtl_freeze.rst`
-(the latest: each line lane holds its own copy of the output head pointer,
-338a0b4).
+(the latest: the line claims by count, with three input and four output row
+buffers, 587558d, and the input beat register, 246ef2c, which fix review
+findings DR-29, DR-30 and DR-33).
+
+**The layout figures below are of the RTL before the claims by count.** The
+clean `make signoff` of the present RTL (a fresh clone of 246ef2c, brought
+to 3c2363e before the top's flow, whose global-route legalisation now runs in
+two passes after a crash of the detailed placer) had built the quad and was
+in the top's last ECO round when this README was written. The top's own ECO
+reports of that run read setup +0.050, +0.022 and -0.037 ns at ss_100C_1v60
+after rounds one to three, with 18 slew pins left after round three; sign-off
+had not run on it. So neither level has a sign-off verdict on the present
+RTL. The quad's RTL and flow did not change, and its rebuild in that run is
+the one signed off below.
 
 **Clean rebuild of ea59500** (`runs/make_signoff_4.rst`): `make signoff
 SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder, brought
-to 956be9f (the pending list only) before its sign-offs ran; both levels
+to 956be9f (the pending list only) before its sign-offs ran, on the RTL
+before the claims by count; both levels
 through every ECO round that `make` runs (the top's five: clock-split and
 lockup edit with the full repair; sizing and pin swaps; repeaters half-way
 along long routed nets; antenna diodes in a session of their own; a reroute
@@ -156,19 +169,24 @@ a clean `make signoff` and `make handoff` of one commit.
 **Open** (each in `signoff/pending` with its figure): the quad's size
 (32,889 cells against about 16,000) and 50% start (built at 42%), and with
 them the top's die goal (7.30 against 6.876 mm2), the one item that keeps
-the top at SIGNOFF OPEN in `runs/make_signoff_4.rst`; three review findings
-on line lengths that are not a multiple of four beats and on zero-beat
-lines (DR-29, DR-30, DR-33), whose failing runs stay in `make bench-review`.
+the top at SIGNOFF OPEN in `runs/make_signoff_4.rst`; the sign-off of the
+top rebuilt on the claims by count, which has not run (above); two findings
+of the review of the claims by count, DR-35 (claimed edges that may go
+unused through a long output stall with lines of 2 or 5 beats, not
+reproduced by a run) and DR-36 (no cycle in hand for lines of 2 and 5 beats,
+and one lost cycle when a line of 4k+1 beats is followed by lines of 2
+beats).
 No pending row has a reason starting with 'tool:'.
 
 Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS
 counts: the quad reads it from the clean `make signoff` of ea59500; the top
 reads SIGNOFF OPEN there (the die goal), so it is not signed off, and
 release 1.0 is not signed off at either level. Figures in this section
-come from that run unless the table names another. CI: `bash .ci/run` on a fresh clone of a24314e
-with `CI=true` and an empty `HOME` printed `14 passed, 0 failed` in 525
-seconds on the build machine, beside a sign-off run; the later commits
-change run records, documents and a picture.
+come from that run unless the table names another. Both verdicts are of the
+RTL before the claims by count. CI: `bash .ci/run` on a fresh clone of
+ec937f4 with `CI=true` and an empty `HOME` printed `14 passed, 0 failed` in
+717 seconds on the build machine, beside the clean `make signoff` above; the
+later commits change run records and documents.
 
 ## Tools
 
