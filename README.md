@@ -73,16 +73,19 @@ and each change since is listed with its reason in `runs/rtl_freeze.rst`
 buffers, 587558d, and the input beat register, 246ef2c, which fix review
 findings DR-29, DR-30 and DR-33).
 
-**The layout figures below are of the RTL before the claims by count.** The
-clean `make signoff` of the present RTL (a fresh clone of 246ef2c, brought
-to 3c2363e before the top's flow, whose global-route legalisation now runs in
-two passes after a crash of the detailed placer) had built the quad and was
-in the top's last ECO round when this README was written. The top's own ECO
-reports of that run read setup +0.050, +0.022 and -0.037 ns at ss_100C_1v60
-after rounds one to three, with 18 slew pins left after round three; sign-off
-had not run on it. So neither level has a sign-off verdict on the present
-RTL. The quad's RTL and flow did not change, and its rebuild in that run is
-the one signed off below.
+**Clean rebuild of the present RTL** (`runs/make_signoff_5.rst`): a fresh
+clone of 246ef2c, brought to 3c2363e after the top's global-route stage had
+crashed in the detailed placer (legalisation now in two passes), `make
+signoff SIGNOFF_ARGS=--record`. The quad reads **SIGNOFF PASS** (27
+passed, the figures below). The top reads **SIGNOFF FAIL**, 26 passed:
+setup +0.047 ns and hold +0.054 ns are met, as are DRC, antenna, IR, faults
+11/11, gatesim 24/24 and bench 16/16. It fails on one met2 short between a
+net of the ECO's clock split and `u_sram_0_0` (routing and LVS), 18 slew pins
+in lane 0 (worst 1.134 ns against 0.75) and a clock-pin slew of 186.5 ps
+at tt on 2 pins; goals are open. It has 12,796 cells in synthesis and draws
+166.38 mW. Its own checks had not finished when this README was written.
+`runs/signoff.csv` is this run's record. The figures below, from ea59500,
+are of the RTL before the claims by count.
 
 **Clean rebuild of ea59500** (`runs/make_signoff_4.rst`): `make signoff
 SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder, brought
@@ -169,8 +172,10 @@ a clean `make signoff` and `make handoff` of one commit.
 **Open** (each in `signoff/pending` with its figure): the quad's size
 (32,889 cells against about 16,000) and 50% start (built at 42%), and with
 them the top's die goal (7.30 against 6.876 mm2), the one item that keeps
-the top at SIGNOFF OPEN in `runs/make_signoff_4.rst`; the sign-off of the
-top rebuilt on the claims by count, which has not run (above); two findings
+the top at SIGNOFF OPEN in `runs/make_signoff_4.rst`; on the claims by
+count, the top's met2 short at `u_sram_0_0`, 18 slew pins and 2 clock pins
+over the tt slew limit (`runs/make_signoff_5.rst`), not in `signoff/pending`
+because they are to be fixed; two findings
 of the review of the claims by count, DR-35 (claimed edges that may go
 unused through a long output stall with lines of 2 or 5 beats, not
 reproduced by a run) and DR-36 (no cycle in hand for lines of 2 and 5 beats,
@@ -182,8 +187,8 @@ Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS
 counts: the quad reads it from the clean `make signoff` of ea59500; the top
 reads SIGNOFF OPEN there (the die goal), so it is not signed off, and
 release 1.0 is not signed off at either level. Figures in this section
-come from that run unless the table names another. Both verdicts are of the
-RTL before the claims by count. CI: `bash .ci/run` on a fresh clone of
+come from that run unless the table names another. On the present RTL the
+quad reads SIGNOFF PASS and the top SIGNOFF FAIL (`runs/make_signoff_5.rst`). CI: `bash .ci/run` on a fresh clone of
 ec937f4 with `CI=true` and an empty `HOME` printed `14 passed, 0 failed` in
 717 seconds on the build machine, beside the clean `make signoff` above; the
 later commits change run records and documents.
