@@ -82,5 +82,11 @@ Causes and what is open
   row buffers (256 more registers per lane than before).
 - None of these was fixed in this session. A further scripted ECO round for
   the short and the slews is the next step.
-- The project's own checks (flat timing and the others) were still running
-  when this record was written, and their results are not given here.
+- ``make signoff`` ended with ``failed: signoff-top``. Every own check
+  passed:
+  - flat timing at ss / ff: inside each quad +0.069 ns setup, ring hops at
+    least +4.719 / +0.653 ns, quad to top +1.324 / +0.643 ns, top to quad
+    +2.029 / +0.329 ns, clock insertion 5.426 ns, ring-register skew at most
+    0.052 ns at ff;
+  - four-state, scan shift of 4 quad and 8 top chains, scan pins, channels;
+  - IR sum 0.390% VDD and 0.350% VSS.

@@ -83,7 +83,8 @@ setup +0.047 ns and hold +0.054 ns are met, as are DRC, antenna, IR, faults
 net of the ECO's clock split and `u_sram_0_0` (routing and LVS), 18 slew pins
 in lane 0 (worst 1.134 ns against 0.75) and a clock-pin slew of 186.5 ps
 at tt on 2 pins; goals are open. It has 12,796 cells in synthesis and draws
-166.38 mW. Its own checks had not finished when this README was written.
+166.38 mW. Its own checks all pass (flat timing with quad to top +1.324 ns
+and top to quad +2.029 ns setup, insertion 5.426 ns, IR sum 0.390%).
 `runs/signoff.csv` is this run's record. The figures below, from ea59500,
 are of the RTL before the claims by count.
 
