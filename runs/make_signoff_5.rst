@@ -84,6 +84,7 @@ Causes and what is open
   the short and the slews is the next step.
 - ``make signoff`` ended with ``failed: signoff-top``. Every own check
   passed:
+
   - flat timing at ss / ff: inside each quad +0.069 ns setup, ring hops at
     least +4.719 / +0.653 ns, quad to top +1.324 / +0.643 ns, top to quad
     +2.029 / +0.329 ns, clock insertion 5.426 ns, ring-register skew at most
