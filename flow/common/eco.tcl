@@ -339,10 +339,37 @@ proc eco_tree_guides {net} {
   }
   return 1
 }
+# The level's edit may leave, in eco_route_guides, the guides that a net is
+# to get in place of the tree's: a list of {layer via_layer xMin yMin xMax
+# yMax} by net name, as the routed net that it was split from had them. Each
+# of its pins also gets guides on every layer over the global-route cells
+# within two cells of it, which join a moved or new cell to the route.
+if {![info exists eco_route_guides]} {
+  set eco_route_guides [dict create]
+}
+set kept_route 0
 set reguided 0
 set patched 0
 dict for {name net} $touched {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[dict exists $eco_route_guides $name]} {
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set tech_db [ord::get_db_tech]
+    foreach entry [dict get $eco_route_guides $name] {
+      lassign $entry layer via_layer x0 y0 x1 y1
+      set box [odb::Rect]
+      $box init $x0 $y0 $x1 $y1
+      odb::dbGuide_create $net [$tech_db findLayer $layer] [$tech_db findLayer $via_layer] $box 0
+    }
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      eco_guide $net [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]] 2
+    }
+    incr kept_route
     continue
   }
   if {![dict exists $members_before $name] ||
@@ -366,6 +393,7 @@ dict for {name net} $touched {
   }
 }
 puts "eco: new guides for $reguided nets that are new or gained or lost pins, guides around $patched changed pins"
+puts "eco: guides of the routed net that they were split from for $kept_route nets"
 
 # Every net that has lost its wires, or never had any, needs guides
 set unguided {}

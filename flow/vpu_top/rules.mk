@@ -105,7 +105,12 @@ TOP_ECO_HOLD_MARGIN ?= 0.05
 TOP_ECO_MOVES2 ?= sizeup,swap
 # The third round puts a repeater half-way along each routed net that still
 # leaves a load over the slew limit (flow/vpu_top/eco_slew.tcl), with the
-# second round's moves. The fourth round repairs antennas only, with diodes,
+# second round's moves, and the same edit runs again on the third round's
+# database with its own extraction (round 3b): the third round's new
+# repeaters and rerouted nets have no routed parasitics in its own view, and
+# after it sign-off read two pins over the slew limit that were under
+# 0.68 ns at the round's start (u_quad0/mem1_wmask[0] at 0.85 ns and u_sram_1_0's din0[19] at
+# 0.77 ns, runs/make_signoff_5.rst). The fourth round repairs antennas only, with diodes,
 # in a session of its own: run in the same session after an ECO route, the
 # antenna round's route began at 54,245 violations (runs/top_route_7.rst).
 TOP_ECO_ANTENNA_ROUNDS4 ?= 2
@@ -128,7 +133,11 @@ vpu_top-eco: vpu_top-route
 	    TOP_ECO_EDIT=$(TOP_PROJECT)/flow/vpu_top/eco_slew.tcl \
 	    TOP_ECO_MOVES="$(TOP_ECO_MOVES2)" TOP_ECO_START_INCREMENTAL=1 && \
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco3.odb && \
-	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco3 TOP_ECO_LOG=5_2_route_eco4 \
+	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco3 TOP_ECO_LOG=5_2_route_eco3b \
+	    TOP_ECO_EDIT=$(TOP_PROJECT)/flow/vpu_top/eco_slew.tcl \
+	    TOP_ECO_MOVES="$(TOP_ECO_MOVES2)" TOP_ECO_START_INCREMENTAL=1 && \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco3b.odb && \
+	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco3b TOP_ECO_LOG=5_2_route_eco4 \
 	    TOP_ECO_REPAIR=0 TOP_ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS4) && \
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco4.odb && \
 	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco4 TOP_ECO_LOG=5_2_route_eco5 \
