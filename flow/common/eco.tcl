@@ -365,9 +365,35 @@ dict for {name net} $touched {
       $box init $x0 $y0 $x1 $y1
       odb::dbGuide_create $net [$tech_db findLayer $layer] [$tech_db findLayer $via_layer] $box 0
     }
+    # Legalisation may have moved a new cell off the route: an L of guides
+    # joins each pin to the nearest point of the route's guides, with every
+    # layer at its turn and its end (in a trial a repeater placed beside the
+    # route was moved 27 um off it, and the detailed router stopped on the
+    # unconnected guides, DRT-0218)
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
       eco_guide $net [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]] 2
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+      set nearest {}
+      set nearest_distance 0
+      foreach entry [dict get $eco_route_guides $name] {
+        lassign $entry layer via_layer x0 y0 x1 y1
+        set nx [expr {min(max($px, $x0), $x1)}]
+        set ny [expr {min(max($py, $y0), $y1)}]
+        set distance [expr {abs($nx - $px) + abs($ny - $py)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest [list $nx $ny]
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest ne "" && $nearest_distance > 0} {
+        lassign $nearest nx ny
+        eco_guide $net [list $px $nx] [list $py $py] 0 HORIZONTAL
+        eco_guide $net [list $nx $nx] [list $py $py] 0
+        eco_guide $net [list $nx $nx] [list $py $ny] 0 VERTICAL
+        eco_guide $net [list $nx $nx] [list $ny $ny] 0
+      }
     }
     incr kept_route
     continue
