@@ -248,7 +248,7 @@ foreach entry $eco_slew_nets {
         $name $worst $reach $driver_cell]
       continue
     }
-    # a clock net only by its type: the repair's own repeaters are often clkbuf_1
+    # a clock net by its type only, as for the repeaters below
     set clock [expr {[$net getSigType] eq "CLOCK"}]
     set cell [expr {$clock ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__buf_8"}]
     puts [format "eco slew: %s, worst %.3f ns at %s, %.0f um from its driver %s; %s beside the driver for %d loads" \
@@ -305,8 +305,10 @@ foreach entry $eco_slew_nets {
     if {$iterm eq $worst_pin ||
         abs($lx - $x1) + abs($ly - $y1) < abs($lx - $x0) + abs($ly - $y0)} { lappend pins $pin }
   }
-  set clock [expr {[$net getSigType] eq "CLOCK" ||
-                   [string match "*clk*" [[[$driver getInst] getMaster] getName]]}]
+  # A clock net by its type only: the repair's own buffers are often
+  # clkbuf_1 on signal nets, and a clock type would take such a net into the
+  # clock's checks
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
   set cell [expr {$clock ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__buf_8"}]
   puts [format "eco slew: %s, worst %.3f ns at %s, %.0f um from its driver %s; %s at (%.1f, %.1f) for %d loads" \
     $name $worst [[$worst_pin getInst] getName]/[[$worst_pin getMTerm] getName] $reach \
