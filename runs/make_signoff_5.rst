@@ -74,9 +74,13 @@ worst path before the ECO ran from ``u_lane3/head_buffer`` into
 Causes and what is open
 -----------------------
 
-- ``clknet_slew18644`` is a net of the first ECO round's clock split. Its
-  met2 runs into the edge of ``u_sram_0_0``. Neither the router's check nor
-  the ECO's own routing report saw the short.
+- ``clknet_slew18644`` is a net of the third ECO round's repeaters
+  (``flow/vpu_top/eco_slew.tcl``), not of the first round's clock split as
+  this record first said. Its met2 runs 444 um straight through
+  ``u_sram_0_0``, from the repeater below the SRAM to the read-clock trunk
+  buffer above it. The detailed router of rounds four and five did report it:
+  each ended with 1 violation. The analysis and the fix are in
+  runs/make_signoff_6.rst.
 - The 18 slew pins are in lane 0's logic beside its SRAMs. The third round's
   repeaters did not reach them. The lane now has three input and four output
   row buffers (256 more registers per lane than before).
