@@ -26,15 +26,22 @@ Many tables below still come from the runs A to G of the first full pass
 release. After the release, a second ECO round signs the quad off on main
 (runs/quad_route_7.rst); it is not in 1.0.
 
-On main since 1.0, the latest clean ``make signoff`` (commit ea59500, record
-runs/make_signoff_4.rst) differs from run R as follows; the tables below are
-not yet redrawn from it. The quad reads SIGNOFF PASS (setup +0.069 ns, hold
-+0.063 ns, no slew, load or antenna miss) and has the same outline and pins.
-The top has the same outline, pins and SRAM places; its ECO now runs five
-rounds, and its sign-off reads SIGNOFF OPEN: no setup, hold, slew, load or
-antenna miss, no clock-pin slew over the limit, and only the die above its
-goal (see runs/make_signoff_4.rst for the figures, and the project's
-pending list for what is open).
+On main since 1.0, the latest clean ``make signoff`` (the top's ECO at
+a4150d9, record runs/make_signoff_6.rst) differs from run R as follows. The
+tables below are not yet redrawn from it.
+
+- The RTL has the line claims by count and the input beat register
+  (runs/rtl_freeze.rst).
+- The quad reads SIGNOFF PASS: setup +0.069 ns, hold +0.063 ns, and no
+  slew, load or antenna miss. It has the same outline and pins.
+- The top has the same outline, pins and SRAM places. Its ECO now runs six
+  rounds.
+- The top's sign-off reads SIGNOFF OPEN, with only the die above its goal.
+  It has no setup, hold, slew, load, antenna, routing or LVS miss:
+  setup +0.017 ns, hold +0.049 ns, and clock-pin slew 146.88 ps at tt.
+
+See runs/make_signoff_6.rst for the figures, and the project's pending list
+for what is open.
 
 Runs behind the figures
 -----------------------

@@ -5,8 +5,10 @@ The clean rebuild of runs/make_signoff_5.rst left the top with one met2 short
 through ``u_sram_0_0``, 18 slew pins and 2 clock pins over their limits.
 All of them came from the third ECO round (``flow/vpu_top/eco_slew.tcl``) or
 were left by it. This record gives their causes, the changes to the round
-(d70384b, 8c158f0, a4150d9), a trial of the changed round on the routed
-database of that rebuild, and the clean rebuild that followed.
+(d70384b, 8c158f0, a4150d9), trials of the changed round on the routed
+database of that rebuild, and the clean rebuild that followed. In it the
+quad reads SIGNOFF PASS, and the top reads SIGNOFF OPEN with only the die
+goal open.
 
 Causes
 ------
@@ -158,4 +160,105 @@ and 8 for sign-off.
 Clean rebuild
 -------------
 
-A clean rebuild of a4150d9 is running; its result is added here when it ends.
+Set-up:
+
+- A fresh clone of 50712e9 in a folder of its own under ``/var/cache``, with
+  ``build/`` empty, CI's environment and an empty ``HOME``.
+- ``make quad-final`` and ``make quad-abstract QUAD_ABSTRACT_SOURCE=6_final``
+  built the quad from 15:14 to 16:23 UTC on 2026-12-23.
+- The clone was pulled to d70384b, and ``make signoff
+  SIGNOFF_ARGS=--record`` was started at 16:28. Make found the quad's
+  stages done and did not repeat them.
+- Before the top's first ECO round the clone was pulled again, to 8c158f0
+  and then a4150d9. These two commits change only ``flow/common/eco.tcl``
+  and ``flow/vpu_top/eco_slew.tcl``, which each ECO round reads when it
+  starts, so every round of the top ran on a4150d9.
+- The quad's inputs are the same at 50712e9 and a4150d9 except
+  ``flow/common/eco.tcl``. What was added there acts only on nets that a
+  level's edit lists in ``eco_route_guides``, and the quad's edit lists
+  none.
+- ``make signoff`` ended at 18:15 with ``make signoff: every step passed``.
+  The flow ran at 8 threads for the quad and 6 for the top, and both
+  sign-offs at 8.
+
+The top's rounds 1 and 2 gave the same ECO reports as runs/make_signoff_5.rst
+(setup +0.050 and +0.022 ns). Rounds 3, 3b and 4 gave the same ECO
+reports as the third trial above.
+
+**vpu_quad: SIGNOFF PASS**, 27 passed. The figures are those of
+runs/make_signoff_4.rst and runs/make_signoff_5.rst:
+
+- setup +0.069 ns (func, ss_100C_1v60) and hold +0.063 ns (ff_n40C_1v95);
+- 15.40 mW;
+- 32,889 cells in synthesis and 34,703 placed, at 51.2% utilisation;
+- die 480.6 x 957.3 um.
+
+**vpu_top: SIGNOFF OPEN**, 30 passed. Open: goals, the die area
+(7,297,471 um2 against at most 6,876,000), as in ``signoff/pending``.
+``record`` did not apply, since this was a recording run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - This run (a4150d9)
+     - runs/make_signoff_5.rst (3c2363e)
+   * - Setup, func, ss_100C_1v60
+     - +0.017 ns (``u_lane3/head_buffer[0]`` to ``u_line_out.lout_data[47]``)
+     - +0.047 ns
+   * - Hold, ff_n40C_1v95
+     - +0.049 ns (``u_lane3/in_row[1][48]`` to ``in_row[2][46]`` SCD)
+     - +0.054 ns
+   * - Shift setup, ss_100C_1v60
+     - +3.154 ns
+     -
+   * - TNS, every mode and corner
+     - 0
+     - 0
+   * - Slew and load pins over the limit
+     - 0 and 0 (worst slew ``u_sram_1_1`` ``addr0[1]``, 0.620 ns)
+     - 18 and 0
+   * - Clock-pin slew at tt_025C_1v80
+     - 146.88 ps, 0 of 3,141 pins over 150
+     - 186.5 ps, 2 pins over
+   * - Routing
+     - 0 violations, 0 of 20,655 nets open
+     - 1 met2 short
+   * - LVS
+     - 11/11, 0 faults at either macro's edge
+     - 463 faults at ``u_sram_0_0``'s edge
+   * - DRC, antenna
+     - pass (0 markers, 0 antenna nets)
+     - pass
+   * - IR drop
+     - VDD 0.380%, VSS 0.342%
+     - the same
+   * - Power (workload, tt)
+     - 166.40 mW
+     - 166.38 mW
+   * - Cells
+     - 12,796 in synthesis, 23,189 placed
+     - 12,796 in synthesis, 23,152 placed
+   * - Die
+     - 3,088.38 x 2,362.88 um, 61.9% of the core with the macros
+     - the same
+
+Own checks of the same run, all pass:
+
+- flat timing at ss_100C_1v60 / ff_n40C_1v95:
+  - inside each quad +0.069 / +0.099 ns;
+  - ring hops at least +4.719 / +0.653 ns;
+  - quad to top +1.322 / +0.650 ns;
+  - top to quad +2.032 / +0.333 ns;
+  - clock insertion at most 5.497 ns at ss;
+  - ring-register skew 0.162 ns at ss, 0.052 ns at ff;
+- four-state;
+- scan shift of the 4 quad chains and the 8 top chains;
+- scan pins and channels;
+- IR sum VDD 0.390% and VSS 0.350%.
+
+``runs/signoff.csv`` is this run's ``--record``. ``doc/images/vpu_top_routed.png``
+is this run's final picture, from ``make vpu_top-routed-image``.
+
+CI, ``bash .ci/run`` on a fresh clone of a4150d9 with ``CI=true`` and an
+empty ``HOME``: 14 passed, 0 failed, in 899 s, beside this run.

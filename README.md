@@ -19,8 +19,8 @@ edge, ring A north, ring B east, the clock at the north-east corner.
 
 ![Routed top level](doc/images/vpu_top_routed.png)
 
-The top level after its five ECO rounds (the clean `make signoff` of ea59500,
-`runs/make_signoff_4.rst`, the flow's final report picture scaled by `make
+The top level after its six ECO rounds (the clean `make signoff` of a4150d9,
+`runs/make_signoff_6.rst`, the flow's final report picture scaled by `make
 vpu_top-routed-image`): SRAM columns at the
 west and east edges, the logic channels with their vertical buses beside the
 four quads, the plain cross with the clock trunk, and the south strip with
@@ -73,20 +73,46 @@ and each change since is listed with its reason in `runs/rtl_freeze.rst`
 buffers, 587558d, and the input beat register, 246ef2c, which fix review
 findings DR-29, DR-30 and DR-33).
 
-**Clean rebuild of the present RTL** (`runs/make_signoff_5.rst`): a fresh
-clone of 246ef2c, brought to 3c2363e after the top's global-route stage had
-crashed in the detailed placer (legalisation now in two passes), `make
-signoff SIGNOFF_ARGS=--record`. The quad reads **SIGNOFF PASS** (27
-passed, the figures below). The top reads **SIGNOFF FAIL**, 26 passed:
-setup +0.047 ns and hold +0.054 ns are met, as are DRC, antenna, IR, faults
-11/11, gatesim 24/24 and bench 16/16. It fails on one met2 short between a
-net of the ECO's clock split and `u_sram_0_0` (routing and LVS), 18 slew pins
-in lane 0 (worst 1.134 ns against 0.75) and a clock-pin slew of 186.5 ps
-at tt on 2 pins; goals are open. It has 12,796 cells in synthesis and draws
-166.38 mW. Its own checks all pass (flat timing with quad to top +1.324 ns
-and top to quad +2.029 ns setup, insertion 5.426 ns, IR sum 0.390%).
-`runs/signoff.csv` is this run's record. The figures below, from ea59500,
-are of the RTL before the claims by count.
+**Clean rebuild of the present RTL and flow** (`runs/make_signoff_6.rst`):
+`make signoff SIGNOFF_ARGS=--record` on a fresh clone with an empty build
+folder, CI's environment and an empty `HOME`. The quad was built at 50712e9,
+and make did not repeat it after the pull. The top was built from synthesis
+at d70384b, and every one of its ECO rounds ran at a4150d9; the commits
+between change only the top's ECO scripts.
+
+- The quad reads **SIGNOFF PASS**, 27 passed, with the figures below.
+- The top reads **SIGNOFF OPEN**, 30 passed. Only goals, the die area in
+  `signoff/pending`, is open.
+- Top setup is +0.017 ns (func, ss_100C_1v60), hold +0.049 ns
+  (ff_n40C_1v95) and shift setup +3.154 ns, with TNS 0 in every mode and
+  corner.
+- No slew, load or antenna pin of the top is over its limit, and its
+  clock-pin slew is 146.88 ps at tt.
+- Routing has 0 violations and LVS passes 11/11, with no fault at either
+  macro's edge. DRC, IR (0.380% / 0.342%), faults 11/11, gatesim 24/24 and
+  bench 16/16 pass.
+- The top has 12,796 cells in synthesis and 23,189 placed, draws 166.40 mW,
+  and its die is 3,088.38 x 2,362.88 um.
+- `make signoff` printed `every step passed`:
+  - flat timing: inside each quad +0.069 / +0.099 ns, ring hops at least
+    +4.719 / +0.653 ns, quad to top +1.322 / +0.650 ns, top to quad +2.032 /
+    +0.333 ns, insertion 5.497 ns, ring skew 0.162 ns;
+  - four-state, scan shift of 4 quad and 8 top chains, scan pins, channels;
+  - IR sum 0.390% / 0.350%.
+- `runs/signoff.csv` is this run's record.
+
+The top's third ECO round was reworked for this run:
+
+- The previous clean rebuild of the present RTL (`runs/make_signoff_5.rst`,
+  3c2363e) left three misses after that round: one met2 short through
+  `u_sram_0_0`, from a repeater whose new net's guides crossed the SRAM;
+  18 slew pins on nets the round had left to the repair; and 2 clock pins
+  over the limit at tt.
+- The round now puts each repeater half-way along the routed net's guides,
+  and keeps those guides for both nets of a split.
+- It puts a buf_8 beside weak drivers of short nets over the limit, macro
+  outputs included, and a clkbuf_8 at register clock pins over 0.24 ns at ss.
+- It runs twice (rounds 3 and 3b).
 
 **Clean rebuild of ea59500** (`runs/make_signoff_4.rst`): `make signoff
 SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder, brought
@@ -137,20 +163,20 @@ The figures in the table below come from the runs named in it.
 | Quad utilization starts at 50% | 50% did not route with any recipe; built at 42% (480.6 x 957.3 um), 51.2% cell area in the core after routing (pending) | `runs/quad_recipes.rst`; `make signoff`, ea59500 (`runs/make_signoff_4.rst`) |
 | Quad detailed route clean | 0 violations after 17 passes, then 0 after each ECO round; DRC (no marker), LVS 9/9, antenna and routing pass | `runs/quad_route_6.rst`, `runs/quad_route_7.rst`; `make signoff-quad`, e93870e |
 | Quad setup and hold, both modes, slow and fast | setup +0.069 ns in func at ss_100C_1v60, +2.055 ns at tt, +2.782 ns at ff; hold +0.063 ns at ff, +0.141 ns at tt; shift met (+26.973 ns at ss); TNS 0; no slew, load or fanout miss | `make signoff`, ea59500 (`runs/make_signoff_4.rst`) |
-| Quad sign-off, whole run | **SIGNOFF PASS**: 27 checks pass (slack, clocks, electrical, antenna, drc, lvs 9/9, ir, power 15.40 mW, gatesim 24/24, equiv, rtl, mutants, coverage among them); the same figures in the clean rebuilds of 93dbd65 and 240e866 | `make signoff`, ea59500 (`runs/make_signoff_4.rst`); its record is `runs/signoff.csv` of a24314e |
+| Quad sign-off, whole run | **SIGNOFF PASS**: 27 checks pass (slack, clocks, electrical, antenna, drc, lvs 9/9, ir, power 15.40 mW, gatesim 24/24, equiv, rtl, mutants, coverage among them); the same figures in the clean rebuilds of 93dbd65, 240e866, 246ef2c and 50712e9 | `make signoff`, ea59500 (`runs/make_signoff_4.rst`); `make signoff` with the quad of 50712e9 (`runs/make_signoff_6.rst`), whose record is `runs/signoff.csv` |
 | Quad static IR drop at most 1.0% | pass, VDD 0.010%, VSS 0.008% (sign-off's ir check) | `make signoff`, ea59500 (`runs/make_signoff_4.rst`) |
 | Top global route without overflow | T7: 352 units after ten iterations (continued with congestion allowed; the detailed router cleared them) | `runs/top_route_6.rst`, 338a0b4 |
 | Top detailed route clean | T7: 0 violations after 28 passes; after the ECO 0 again | `runs/top_route_6.rst`, 338a0b4 and 54642e6 |
-| Top setup and hold | setup +0.041 ns in func at ss_100C_1v60, +3.552 ns at tt, +4.648 ns at ff; hold +0.052 ns at ff, +0.134 ns at tt; shift +3.061 ns at ss; TNS 0; 17,150 timed endpoints; no slew, load or antenna miss. Release 1.0: setup +0.038 ns, hold -0.053 ns, 22 slew and 1 load misses | `make signoff`, ea59500 (`runs/make_signoff_4.rst`); `make signoff`, 5120951 (`runs/release_1_0.rst`) |
-| Top sign-off, whole run | **SIGNOFF OPEN**, 30 passed (drc, lvs 11/11, faults 11/11, equiv, rtl, gatesim 24/24, bench 16/16, crossings, clocks with 119 ps clock-pin slew at tt, electrical, antenna, levels, ir, power 162.26 mW among them); open: goals (die area). Release 1.0: **SIGNOFF FAIL**, 25 passed | `make signoff`, ea59500 (`runs/make_signoff_4.rst`); `make signoff`, 5120951 |
+| Top setup and hold | setup +0.017 ns in func at ss_100C_1v60, +3.646 ns at tt, +4.443 ns at ff; hold +0.049 ns at ff, +0.132 ns at tt; shift +3.154 ns at ss; TNS 0; 20,816 timed endpoints; no slew, load or antenna miss. Release 1.0: setup +0.038 ns, hold -0.053 ns, 22 slew and 1 load misses | `make signoff`, a4150d9 (`runs/make_signoff_6.rst`); `make signoff`, 5120951 (`runs/release_1_0.rst`) |
+| Top sign-off, whole run | **SIGNOFF OPEN**, 30 passed (drc, lvs 11/11, routing, faults 11/11, equiv, rtl, gatesim 24/24, bench 16/16, crossings, clocks with 146.88 ps clock-pin slew at tt, electrical, antenna, levels, ir, power 166.40 mW among them); open: goals (die area). Release 1.0: **SIGNOFF FAIL**, 25 passed | `make signoff`, a4150d9 (`runs/make_signoff_6.rst`); `make signoff`, 5120951 |
 | Ring ports 8.0 ns in and out | in the quad constraint set, unchanged | |
 | Quad budgets revised once from flat timing | op 4.0 to 7.5 ns, ctl 4.0 to 5.5 ns, status 4.0 to 6.5 ns, `quad_id` setup over two cycles, the rest unchanged; table with reasons in `doc/plan.rst` (Ports and budgets) and `runs/quad_budgets.rst` | `make flat-timing` on the routed levels of 73d2188; constraints of 9d0e40b and cb00785 |
 | Plain top channels at most 25 um | 20.24 um vertical and 21.95 um horizontal arm of the cross (`make check-channels`) | `runs/top_route_2.rst`, bec6821 |
 | Outline about 1.3:1 | 3,088.38 x 2,362.88 um, 7.30 mm2, 1.31:1; the locked goal of 6,876,000 um2 is missed (pending) | bec6821 |
-| Clock insertion at most 6.0 ns | 5.594 ns at the latest register (ss_100C_1v60, sign-off's extraction of both levels) | `make flat-timing` in `make signoff`, ea59500 (`runs/make_signoff_4.rst`) |
-| Neighbouring quads' ring-register skew at most 0.6 ns | 0.163 ns at ss_100C_1v60, 0.052 ns at ff_n40C_1v95 | `make flat-timing` in `make signoff`, ea59500 (`runs/make_signoff_4.rst`) |
-| Flat timing in all four contexts | **pass** at both corners: inside each quad +0.069 ns setup / +0.099 ns hold, ring hops at least +4.719 / +0.652 ns, quad to top +1.770 / +0.645 ns, top to quad +2.230 / +0.348 ns; `quad_id` pins carry no timed path | `make flat-timing` in `make signoff`, ea59500 (`runs/make_signoff_4.rst`) |
-| Static IR drop of both levels at most 3% | VDD 0.010% + 0.374% = 0.383%, VSS 0.008% + 0.335% = 0.343%: pass | `make check-ir` in `make signoff`, ea59500 (`runs/make_signoff_4.rst`) |
+| Clock insertion at most 6.0 ns | 5.497 ns at the latest register (ss_100C_1v60, sign-off's extraction of both levels) | `make flat-timing` in `make signoff`, a4150d9 (`runs/make_signoff_6.rst`) |
+| Neighbouring quads' ring-register skew at most 0.6 ns | 0.162 ns at ss_100C_1v60, 0.052 ns at ff_n40C_1v95 | `make flat-timing` in `make signoff`, a4150d9 (`runs/make_signoff_6.rst`) |
+| Flat timing in all four contexts | **pass** at both corners: inside each quad +0.069 ns setup / +0.099 ns hold, ring hops at least +4.719 / +0.653 ns, quad to top +1.322 / +0.650 ns, top to quad +2.032 / +0.333 ns; `quad_id` pins carry no timed path | `make flat-timing` in `make signoff`, a4150d9 (`runs/make_signoff_6.rst`) |
+| Static IR drop of both levels at most 3% | VDD 0.010% + 0.380% = 0.390%, VSS 0.008% + 0.342% = 0.350%: pass | `make check-ir` in `make signoff`, a4150d9 (`runs/make_signoff_6.rst`) |
 | Mutants: 85% of 30, 70% of 20 in control | top: pass (sign-off's mutants check after the head-pointer change); quad: 100% and 90% by the design's own bench | `signoff run --only ...mutants`, 338a0b4; `make signoff-quad`, f118b3c |
 | Coverage 90% of lines and branches | pass at both levels | same runs |
 | Scan: four chains per quad, eight at the top, `host_clk` on its own | quad 4 chains (2,313 flops); top 8 chains with the quad chains joined in the RTL through lockups, stitching adds only the top's flops; `make scan-pins` finds every quad `scan_in` with its synthesised source | `make scan-top`, 73d2188; rebuilt top placement, 3453608 |
@@ -163,8 +189,9 @@ review finding, the review of the changed claim timing with a directed run per
 case, the constraints of both levels and both modes, full scan at both levels
 with the quad chains in the top RTL, the floorplan with the plain cross, the
 quad's sign-off (SIGNOFF PASS from a clean `make signoff` of ea59500), the
-top's placement, clock tree by regions, detailed route and five ECO rounds,
-which leave no setup, hold, slew, load or antenna miss at the top, the
+top's placement, clock tree by regions, detailed route and six ECO rounds,
+which leave no setup, hold, slew, load, antenna, routing or LVS miss at the
+top on the present RTL (`runs/make_signoff_6.rst`), the
 project's own checks (four-state, scan shift, scan pins, channels, IR sum,
 flat timing, the claim runs of `make bench-review`), each seen to fail on a bad input,
 the record of both levels' figures (`runs/signoff.csv`), and release 1.0 from
@@ -173,10 +200,7 @@ a clean `make signoff` and `make handoff` of one commit.
 **Open** (each in `signoff/pending` with its figure): the quad's size
 (32,889 cells against about 16,000) and 50% start (built at 42%), and with
 them the top's die goal (7.30 against 6.876 mm2), the one item that keeps
-the top at SIGNOFF OPEN in `runs/make_signoff_4.rst`; on the claims by
-count, the top's met2 short at `u_sram_0_0`, 18 slew pins and 2 clock pins
-over the tt slew limit (`runs/make_signoff_5.rst`), not in `signoff/pending`
-because they are to be fixed; two findings
+the top at SIGNOFF OPEN in `runs/make_signoff_6.rst`; two findings
 of the review of the claims by count, DR-35 (claimed edges that may go
 unused through a long output stall with lines of 2 or 5 beats, not
 reproduced by a run) and DR-36 (no cycle in hand for lines of 2 and 5 beats,
@@ -185,14 +209,14 @@ beats).
 No pending row has a reason starting with 'tool:'.
 
 Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS
-counts: the quad reads it from the clean `make signoff` of ea59500; the top
-reads SIGNOFF OPEN there (the die goal), so it is not signed off, and
-release 1.0 is not signed off at either level. Figures in this section
-come from that run unless the table names another. On the present RTL the
-quad reads SIGNOFF PASS and the top SIGNOFF FAIL (`runs/make_signoff_5.rst`). CI: `bash .ci/run` on a fresh clone of
-ec937f4 with `CI=true` and an empty `HOME` printed `14 passed, 0 failed` in
-717 seconds on the build machine, beside the clean `make signoff` above; the
-later commits change run records and documents.
+counts: the quad reads it from the clean `make signoff` runs of ea59500 and
+of the present commit's flow (`runs/make_signoff_6.rst`); the top reads
+SIGNOFF OPEN in both (the die goal), so it is not signed off, and release
+1.0 is not signed off at either level. Figures in this section come from the
+run that the table names beside them. CI: `bash .ci/run` on a fresh clone of
+a4150d9 with `CI=true` and an empty `HOME` printed `14 passed, 0 failed` in
+899 seconds on the build machine, beside the clean `make signoff` above; the
+later commits change run records, documents and the routed picture.
 
 ## Tools
 
