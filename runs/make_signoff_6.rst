@@ -257,6 +257,11 @@ Own checks of the same run, all pass:
 - scan pins and channels;
 - IR sum VDD 0.390% and VSS 0.350%.
 
+``make vpu_top-dout-loads`` on this run's final top and sign-off's typical
+extraction: worst SRAM data-output load 6.38 fF (``u_sram_2_1``
+``dout1[31]``) against the view's 27.56 fF. The report finds no load on
+any SRAM's ``dout0`` pins in this netlist.
+
 ``runs/signoff.csv`` is this run's ``--record``. ``doc/images/vpu_top_routed.png``
 is this run's final picture, from ``make vpu_top-routed-image``.
 
