@@ -265,5 +265,10 @@ any SRAM's ``dout0`` pins in this netlist.
 ``runs/signoff.csv`` is this run's ``--record``. ``doc/images/vpu_top_routed.png``
 is this run's final picture, from ``make vpu_top-routed-image``.
 
-CI, ``bash .ci/run`` on a fresh clone of a4150d9 with ``CI=true`` and an
-empty ``HOME``: 14 passed, 0 failed, in 899 s, beside this run.
+A second whole ``signoff run signoff/vpu_top.toml`` on the same top, from the
+clone brought to 7947022, compared the committed record: **SIGNOFF OPEN**, 31
+passed, record 17/17; open: goals.
+
+CI, ``bash .ci/run`` on fresh clones with ``CI=true`` and an empty ``HOME``:
+14 passed, 0 failed, in 899 s on a4150d9, beside this run, and in 896 s on
+7947022, beside the second sign-off.

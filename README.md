@@ -99,7 +99,9 @@ between change only the top's ECO scripts.
     +0.333 ns, insertion 5.497 ns, ring skew 0.162 ns;
   - four-state, scan shift of 4 quad and 8 top chains, scan pins, channels;
   - IR sum 0.390% / 0.350%.
-- `runs/signoff.csv` is this run's record.
+- `runs/signoff.csv` is this run's record. A second whole `signoff run` of
+  the top on the same databases, from a checkout of 7947022, compared it:
+  **SIGNOFF OPEN**, 31 passed, record 17/17, open: goals.
 
 The top's third ECO round was reworked for this run:
 
@@ -214,9 +216,9 @@ of the present commit's flow (`runs/make_signoff_6.rst`); the top reads
 SIGNOFF OPEN in both (the die goal), so it is not signed off, and release
 1.0 is not signed off at either level. Figures in this section come from the
 run that the table names beside them. CI: `bash .ci/run` on a fresh clone of
-a4150d9 with `CI=true` and an empty `HOME` printed `14 passed, 0 failed` in
-899 seconds on the build machine, beside the clean `make signoff` above; the
-later commits change run records, documents and the routed picture.
+7947022 with `CI=true` and an empty `HOME` printed `14 passed, 0 failed` in
+896 seconds on the build machine, beside a sign-off run (899 seconds on
+a4150d9); the later commits change run records and documents.
 
 ## Tools
 
