@@ -111,6 +111,17 @@ quad-image:
 	QUAD_IMAGE_GDS=$(QUAD_RESULTS)/6_final.gds QUAD_IMAGE=$(BUILD_DIR)/flow_quad/vpu_quad_routed.png \
 	  klayout -zz -r $(PROJECT_DIR)/flow/vpu_quad/image.py
 
+# Placement with each PE's register file marked, and the tiles that a global
+# route report lists over capacity (runs/quad_recipes.rst)
+QUAD_MAP_STAGE ?= 4_cts
+QUAD_MAP_REPORT ?= $(QUAD_WORK)/reports/congestion.rpt
+QUAD_MAP ?= $(BUILD_DIR)/flow_quad/vpu_quad_register_files.png
+.PHONY: quad-rf-map
+quad-rf-map:
+	mkdir -p $(dir $(QUAD_MAP))
+	openroad -python -exit $(PROJECT_DIR)/flow/vpu_quad/rf_map.py $(QUAD_RESULTS)/$(QUAD_MAP_STAGE).odb \
+	  $(QUAD_MAP_REPORT) $(QUAD_MAP)
+
 # Abstract views for the top: LEF and one Liberty view per corner, each corner
 # in a session of its own
 QUAD_ABSTRACT_SOURCE ?= 4_cts

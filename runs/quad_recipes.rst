@@ -113,3 +113,111 @@ top's die area goal stand in ``signoff/pending`` with these figures. rD at
 17,538 cells is the recipe to return to once the register files are drawn
 with less wiring (for example as latch arrays with one read multiplexer a
 word), which is an RTL change.
+
+Register files at 50%
+---------------------
+
+The record above was read on the flow of ed2e921. Since then the quad's
+flow caps the placer's routability density at 0.70 (342fa29) and keeps more
+of met1 and met3 in global route (3b3ad36, bb4951f). We ran rD again on the
+present flow (2026-12-23, 4 threads for synthesis to placement, 3 for the
+attempts), with ``flow/vpu_quad/pins.tcl`` taking four tracks a memory pin
+where six would run past the south edge, as it did for rA, rD and rE. The
+work folders are ``build/quad_rD``, ``quad_A1`` and ``quad_A2``, and the
+pictures come from ``make quad-rf-map`` on each folder's ``4_cts`` database
+and the global route's congestion report. Grey is every other cell, and
+orange, green, purple and blue are the register files of PEs 0 to 3. Red and
+blue outlines are tiles over capacity, horizontal and vertical.
+
+The bar for each attempt is the one above: 17,538 cells (rD's recipe),
+placed WNS at ss_100C_1v60 within 0.617 ns, and a global route with no
+overflow, which here includes the incremental routes after the flow's own
+repair at global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 14 20 20
+
+   * - Run
+     - Register files
+     - Placed WNS / TNS (ns)
+     - Global route
+     - Repair at global route
+   * - rD
+     - where the placer puts them
+     - -0.116 / -0.602
+     - 0 overflow after 4 extra iterations
+     - WNS -0.175 ns, then the incremental route stopped with 26 tiles and
+       55 units over, all vertical (GRT-0116)
+   * - A1
+     - a region each, 110 x 200 um, PEs 0 and 2 in the south-west corner,
+       1 and 3 in the north-west
+     - -0.143 / -0.357
+     - 0 overflow after extra iterations
+     - WNS -0.141 ns, every incremental route ends with 0 overflow
+   * - A2
+     - a region each, 110 x 203 um, all four stacked on the west edge
+       (PEs 0, 2, 3, 1 from the south)
+     - -0.277 / -1.565
+     - 0 overflow, but only after 25 or more extra iterations (61 s against
+       13 s)
+     - WNS -1.434 ns on 371 endpoints, then the router crashed in its
+       incremental route (GRT-0183, heap underflow on ``clknet_0_clk_regs``)
+
+rD
+~~
+
+.. image:: images/quad_rD_50.png
+   :width: 200
+
+Each register file packs into a strip about 45 um wide and 240 um high
+against the west edge (10th to 90th percentile of its cells: x 12 to 57 um,
+y 37 to 282 um for PE 0), close to full density, two files to a corner. The
+first route has no overflow on the present flow, but after the repair at
+global route (265 cells sized, 39 buffers) the incremental route gave up on
+vertical overflow inside the files of PEs 0 and 1. The nets in those tiles
+are the entries' outputs into the read multiplexers and the entry clocks'
+trees::
+
+  violation type: Vertical congestion
+        comment: capacity:14 usage:17 overflow:3
+        bbox = (41.4000, 110.4000) - (48.3000, 117.3000) on Layer -
+
+So the cause is the files' own density. Their multiplexer trees and the
+sixteen entry-clock trees of each file run along a strip a quarter as wide
+as the file's wiring needs.
+
+A1
+~~
+
+.. image:: images/quad_A1_50.png
+   :width: 200
+
+``flow/vpu_quad/register_files.tcl`` puts each file in a placement region of
+110 x 200 um before the first global placement, which holds its 11,000
+um\ :sup:`2` of cells at about half density. The regions keep the corners
+that the placer chose in rD. Every global route of the stage ended with no
+overflow. The picture's outlines are the report written during the incremental
+route after the timing repair, before the router finished. That route dropped
+the clock non-default rule on 12 entry-clock nets of PE 0 to fit (GRT-0273),
+which the detailed route does on every net anyway (5c4b7b7). met2 use fell
+from 78% to 69% and met4 from 56% to 42%, and the wire length from
+1,332,859 um to 1,231,643 um.
+
+A2
+~~
+
+.. image:: images/quad_A2_50.png
+   :width: 200
+
+Stacking the four files on the west edge took PE 2's and PE 3's files away
+from the rest of their PEs, and the operand paths of PE 2 missed by 1.4 ns
+at global route. The first route needed over 25 extra iterations, with
+overflow beside the files in the middle of the west edge.
+
+Decision
+~~~~~~~~
+
+A1 meets the bar, so the quad takes rD's recipe with A1's regions and
+``CORE_UTILIZATION = 50`` (``flow/vpu_quad/config.mk``), and the floorplan
+check holds 50 to 55%. No third attempt was made.

@@ -28,15 +28,17 @@ export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.
 
 # Synthesis
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_ARGS = -noabc
-export ABC_AREA = 1
+# ABC's delay script with Brent-Kung carries maps the quad to about 17,500
+# cells. Any value here drops the platform's Kogge-Stone map, so naming the
+# top again leaves the stock carry map (runs/quad_recipes.rst).
+export SYNTH_ARGS =
+export SYNTH_OPERATIONS_ARGS = -top vpu_quad
+export ABC_AREA = 0
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 12345
 
 # Floorplan
-# At 50% the placer's congestion stayed at 1.37 and global route overflowed on
-# met1 to met4 at any layer adjustment, so the core has 19% more area.
-export CORE_UTILIZATION = 42
+export CORE_UTILIZATION = 50
 export CORE_ASPECT_RATIO = 2
 export CORE_MARGIN = 2
 export POST_FLOORPLAN_TCL = $(QUAD_FLOW)/floorplan.tcl
@@ -60,6 +62,13 @@ export PLACE_DENSITY = 0.55
 # the 20 um windows over 90% after the clock tree went from 48 to 12
 # (runs/quad_route_6.rst).
 export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.70
+# Each register file in a region of its own at about half density, in the
+# corners that the placer chose for them in the 50% core (411.5 x 819.0 um).
+# Unbounded, each file packed into a 45 um strip on the west edge and the
+# route overflowed there after the timing repair (runs/quad_recipes.rst).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(QUAD_FLOW)/register_files.tcl
+export QUAD_RF_REGIONS = 0 2.3 2.72 112.3 202.72  2 112.3 2.72 222.3 202.72 \
+                         1 2.3 616 112.3 816      3 112.3 616 222.3 816
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(QUAD_FLOW)/scan.tcl
 export PRE_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
 # Left to itself, buffer_ports picks clkdlybuf4s15_1, a delay cell of 0.5 ns, for every port.

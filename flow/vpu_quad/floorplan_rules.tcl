@@ -1,10 +1,9 @@
 # vpu_quad floorplan and scan targets, for scripts/check_floorplan.tcl
 
 # Outline and utilization
-# The core is sized at 42% from synthesis, because at 50% the block did not
-# route on met1 to met4. Scan, taps and port buffers then add a few points,
-# and repair at placement a few more.
-set core_utilization_setting {40 55}
+# The core is sized at the specification's 50% from synthesis. Scan, taps and
+# port buffers then add a few points, and repair at placement a few more.
+set core_utilization_setting {50 55}
 set aspect_ratio {1.8 2.2}
 set utilization_pct {45 65}
 

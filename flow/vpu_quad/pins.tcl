@@ -22,7 +22,12 @@ set sram_pitch 538.2
 set row_gap 21.95
 set split [expr {$die_top + $row_gap / 2.0 - $sram_pitch}]
 set track 0.68
-set pin_pitch [expr {6 * $track}]
+# Six tracks a pin at the 42% quad's height, four where six would run past the south edge
+set pin_tracks 6
+if {$split - 48.0 - 87 * 6 * $track < 2.0} {
+  set pin_tracks 4
+}
+set pin_pitch [expr {$pin_tracks * $track}]
 set keep_clear 48.0
 
 proc memory_pins {port} {
