@@ -7,6 +7,8 @@ BUILD_DIR = $(PROJECT_DIR)/build
 
 # A fixed thread count keeps placement and repair repeatable.
 NUM_CORES = 8
+# The quad's 50% floorplan was judged at global route on 3 threads.
+QUAD_CORES = 3
 
 export TMPDIR ?= /tmp
 
@@ -31,7 +33,7 @@ QUAD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LOG_DIR=$(QUAD_WORK)/logs \
 	REPORTS_DIR=$(QUAD_WORK)/reports \
 	OBJECTS_DIR=$(QUAD_WORK)/objects \
-	NUM_CORES=$(NUM_CORES)
+	NUM_CORES=$(QUAD_CORES)
 
 .PHONY: quad-synth quad-floorplan quad-place quad-cts quad-route quad-eco quad-final quad-step quad-clean
 quad-synth:

@@ -109,30 +109,30 @@ reason = "scan data pins, false-pathed in func: with scan_en held low (case anal
 # strap of each net is fed here, about every 109 um up the die.
 [power]
 sources.VDD = [
-  ["met5", 12.0, 38.08], ["met5", 3076.3, 38.08], ["met5", 12.0, 146.88], ["met5", 3076.3, 146.88],
-  ["met5", 12.0, 255.68], ["met5", 3076.3, 255.68], ["met5", 12.0, 364.48], ["met5", 3076.3, 364.48],
-  ["met5", 12.0, 473.28], ["met5", 3076.3, 473.28], ["met5", 12.0, 582.08], ["met5", 3076.3, 582.08],
-  ["met5", 12.0, 690.88], ["met5", 3076.3, 690.88], ["met5", 12.0, 799.68], ["met5", 3076.3, 799.68],
-  ["met5", 12.0, 908.48], ["met5", 3076.3, 908.48], ["met5", 12.0, 1017.28], ["met5", 3076.3, 1017.28],
-  ["met5", 12.0, 1126.08], ["met5", 3076.3, 1126.08], ["met5", 12.0, 1234.88], ["met5", 3076.3, 1234.88],
-  ["met5", 12.0, 1343.68], ["met5", 3076.3, 1343.68], ["met5", 12.0, 1452.48], ["met5", 3076.3, 1452.48],
-  ["met5", 12.0, 1561.28], ["met5", 3076.3, 1561.28], ["met5", 12.0, 1670.08], ["met5", 3076.3, 1670.08],
-  ["met5", 12.0, 1778.88], ["met5", 3076.3, 1778.88], ["met5", 12.0, 1887.68], ["met5", 3076.3, 1887.68],
-  ["met5", 12.0, 1996.48], ["met5", 3076.3, 1996.48], ["met5", 12.0, 2105.28], ["met5", 3076.3, 2105.28],
-  ["met5", 12.0, 2214.08], ["met5", 3076.3, 2214.08], ["met5", 12.0, 2322.88], ["met5", 3076.3, 2322.88],
+  ["met5", 12.0, 38.08], ["met5", 2938.01, 38.08], ["met5", 12.0, 146.88], ["met5", 2938.01, 146.88],
+  ["met5", 12.0, 255.68], ["met5", 2938.01, 255.68], ["met5", 12.0, 364.48], ["met5", 2938.01, 364.48],
+  ["met5", 12.0, 473.28], ["met5", 2938.01, 473.28], ["met5", 12.0, 582.08], ["met5", 2938.01, 582.08],
+  ["met5", 12.0, 690.88], ["met5", 2938.01, 690.88], ["met5", 12.0, 799.68], ["met5", 2938.01, 799.68],
+  ["met5", 12.0, 908.48], ["met5", 2938.01, 908.48], ["met5", 12.0, 1017.28], ["met5", 2938.01, 1017.28],
+  ["met5", 12.0, 1126.08], ["met5", 2938.01, 1126.08], ["met5", 12.0, 1234.88], ["met5", 2938.01, 1234.88],
+  ["met5", 12.0, 1343.68], ["met5", 2938.01, 1343.68], ["met5", 12.0, 1452.48], ["met5", 2938.01, 1452.48],
+  ["met5", 12.0, 1561.28], ["met5", 2938.01, 1561.28], ["met5", 12.0, 1670.08], ["met5", 2938.01, 1670.08],
+  ["met5", 12.0, 1778.88], ["met5", 2938.01, 1778.88], ["met5", 12.0, 1887.68], ["met5", 2938.01, 1887.68],
+  ["met5", 12.0, 1996.48], ["met5", 2938.01, 1996.48], ["met5", 12.0, 2105.28], ["met5", 2938.01, 2105.28],
+  ["met5", 12.0, 2214.08], ["met5", 2938.01, 2214.08],
 ]
 sources.VSS = [
-  ["met5", 12.0, 24.48], ["met5", 3076.3, 24.48], ["met5", 12.0, 133.28], ["met5", 3076.3, 133.28],
-  ["met5", 12.0, 242.08], ["met5", 3076.3, 242.08], ["met5", 12.0, 350.88], ["met5", 3076.3, 350.88],
-  ["met5", 12.0, 459.68], ["met5", 3076.3, 459.68], ["met5", 12.0, 568.48], ["met5", 3076.3, 568.48],
-  ["met5", 12.0, 677.28], ["met5", 3076.3, 677.28], ["met5", 12.0, 786.08], ["met5", 3076.3, 786.08],
-  ["met5", 12.0, 894.88], ["met5", 3076.3, 894.88], ["met5", 12.0, 1003.68], ["met5", 3076.3, 1003.68],
-  ["met5", 12.0, 1112.48], ["met5", 3076.3, 1112.48], ["met5", 12.0, 1221.28], ["met5", 3076.3, 1221.28],
-  ["met5", 12.0, 1330.08], ["met5", 3076.3, 1330.08], ["met5", 12.0, 1438.88], ["met5", 3076.3, 1438.88],
-  ["met5", 12.0, 1547.68], ["met5", 3076.3, 1547.68], ["met5", 12.0, 1656.48], ["met5", 3076.3, 1656.48],
-  ["met5", 12.0, 1765.28], ["met5", 3076.3, 1765.28], ["met5", 12.0, 1874.08], ["met5", 3076.3, 1874.08],
-  ["met5", 12.0, 1982.88], ["met5", 3076.3, 1982.88], ["met5", 12.0, 2091.68], ["met5", 3076.3, 2091.68],
-  ["met5", 12.0, 2200.48], ["met5", 3076.3, 2200.48], ["met5", 12.0, 2309.28], ["met5", 3076.3, 2309.28],
+  ["met5", 12.0, 24.48], ["met5", 2938.01, 24.48], ["met5", 12.0, 133.28], ["met5", 2938.01, 133.28],
+  ["met5", 12.0, 242.08], ["met5", 2938.01, 242.08], ["met5", 12.0, 350.88], ["met5", 2938.01, 350.88],
+  ["met5", 12.0, 459.68], ["met5", 2938.01, 459.68], ["met5", 12.0, 568.48], ["met5", 2938.01, 568.48],
+  ["met5", 12.0, 677.28], ["met5", 2938.01, 677.28], ["met5", 12.0, 786.08], ["met5", 2938.01, 786.08],
+  ["met5", 12.0, 894.88], ["met5", 2938.01, 894.88], ["met5", 12.0, 1003.68], ["met5", 2938.01, 1003.68],
+  ["met5", 12.0, 1112.48], ["met5", 2938.01, 1112.48], ["met5", 12.0, 1221.28], ["met5", 2938.01, 1221.28],
+  ["met5", 12.0, 1330.08], ["met5", 2938.01, 1330.08], ["met5", 12.0, 1438.88], ["met5", 2938.01, 1438.88],
+  ["met5", 12.0, 1547.68], ["met5", 2938.01, 1547.68], ["met5", 12.0, 1656.48], ["met5", 2938.01, 1656.48],
+  ["met5", 12.0, 1765.28], ["met5", 2938.01, 1765.28], ["met5", 12.0, 1874.08], ["met5", 2938.01, 1874.08],
+  ["met5", 12.0, 1982.88], ["met5", 2938.01, 1982.88], ["met5", 12.0, 2091.68], ["met5", 2938.01, 2091.68],
+  ["met5", 12.0, 2200.48], ["met5", 2938.01, 2200.48],
 ]
 
 # Register port write data that no register holds
