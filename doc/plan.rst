@@ -791,13 +791,56 @@ the quad's size.
      - 7.30
      -
 
-At 50% the quad did not route (runs/quad_route_1.rst), so the outline that is
-fixed as the target is the built one, 3,088.38 x 2,362.88 um (7.30
-mm\ :sup:`2`, 1.31:1), with the quad at 42% (480.6 x 957.3 um). The rows
-snap to the placement grid, so the built height is 1.9 um under the sum. With
-the larger quad the SRAM column (four SRAMs at a pitch of 538.2 um, centred on
-the group) overhangs the group by only 47 um at each end, so the quads set the
-height.
+At 50% the quad first did not route (runs/quad_route_1.rst), so release 1.0
+was built on the 42% quad and the 7.30 mm\ :sup:`2` outline.
+
+Die outline with the quad at 50%
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The quad now starts at 50% with ABC's delay mapping (17,538 cells, 166,934
+um\ :sup:`2`) and each register file in a placement region of its own
+(runs record "vpu_quad: synthesis recipes at 50%", section Register files at
+50%). The block is 411.48 x 818.96 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - 2 SRAM columns of 683.1 um, 2 logic channels of 360 um, 2 quads, the
+       20.24 um cross and 2 x 10.12 um margins
+     - 2,950.09
+     -
+   * - 10.88 um margin, 300 um south strip, 2 quads with about 21.5 um
+       between the rows
+     -
+     - 1,970.3
+   * - SRAM column (3 x 538.2 + 416.54 um) centred on the group, so 185.6 um
+       above it, then 60 um of rows and a 10.08 um margin
+     -
+     - 256.6
+   * - Die
+     - 2,950.09
+     - 2,226.88
+   * - Area and aspect ratio
+     - 6.57 mm\ :sup:`2`
+     - 1.32:1
+
+The height snaps to whole rows. With the smaller quad the SRAM columns, and
+not the quads, set the height. Their lower ends reach 185.6 um into the south
+strip beside the logic channels, which leaves the crossing below the group as
+it was.
+
+The logic channels and the south strip keep the widths that global routing
+set for them (runs/top_route_2.rst). The top's standard cells take about
+0.29 mm\ :sup:`2` (the trial's placed design area less the macros), under a
+fifth of the 1.59 mm\ :sup:`2` of the two channels, so it is their wiring and
+not their cells that sizes them. At
+global route the 50% outline reported 615 overflow units (flow's first route,
+before repair) against 427 for the 7.30 mm\ :sup:`2` outline, so there is no
+wiring margin to give back. We did not try narrower channels.
 
 Quad group
 ~~~~~~~~~~

@@ -2,6 +2,7 @@
 #
 #   openroad -python -exit flow/vpu_quad/rf_map.py ODB CONGESTION_REPORT PNG
 #
+# A report of "-" draws the placement alone.
 # Draws every standard cell (grey), each PE's register file in its own colour
 # and the global router's overflowed tiles (red outline, horizontal; blue,
 # vertical), and prints the register-file cells that lie in overflowed tiles.
@@ -24,7 +25,7 @@ height_um = die.yMax() / dbu
 
 # Tiles over capacity
 tiles = []
-text = open(report_path).read()
+text = open(report_path).read() if report_path != "-" else ""
 for match in re.finditer(
         r"violation type: (\w+) congestion.*?capacity:(\d+) usage:(\d+) overflow:(\d+).*?"
         r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text, re.S):
