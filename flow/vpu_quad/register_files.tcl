@@ -9,21 +9,10 @@ source $::env(COMMON_FLOW)/padding.tcl
 set regions [expr {[info exists ::env(QUAD_RF_REGIONS)] ? $::env(QUAD_RF_REGIONS) : ""}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set site [expr {round(0.46 * $dbu)}]
-set row [expr {round(2.72 * $dbu)}]
-
-# Boxes on whole rows and sites, since the legaliser left cells across an
-# unaligned boundary between two regions
-proc snap_to {value pitch origin} {
-  return [expr {$origin + round(($value - $origin) / double($pitch)) * $pitch}]
-}
-
 foreach {pe x0 y0 x1 y1} $regions {
   set region [odb::dbRegion_create $block rf_pe$pe]
-  odb::dbBox_create $region \
-      [snap_to [expr {round($x0 * $dbu)}] $site [$core xMin]] [snap_to [expr {round($y0 * $dbu)}] $row [$core yMin]] \
-      [snap_to [expr {round($x1 * $dbu)}] $site [$core xMin]] [snap_to [expr {round($y1 * $dbu)}] $row [$core yMin]]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   set group [odb::dbGroup_create $region rf_pe$pe]
   set prefix "g_pe\\\[$pe\\\].u_pe/u_register_file/"
   set count 0
