@@ -7,8 +7,10 @@ BUILD_DIR = $(PROJECT_DIR)/build
 
 # A fixed thread count keeps placement and repair repeatable.
 NUM_CORES = 8
-# The quad's 50% floorplan was judged at global route on 3 threads.
-QUAD_CORES = 3
+# The quad's 50% floorplan was judged at global route on 3 threads, so the
+# stages up to global route keep that count and the rest take NUM_CORES.
+QUAD_PLACE_CORES = 3
+QUAD_CORES = $(NUM_CORES)
 
 export TMPDIR ?= /tmp
 
@@ -25,30 +27,32 @@ help:
 # Quad partition
 QUAD_WORK ?= $(BUILD_DIR)/vpu_quad
 QUAD_RESULTS = $(QUAD_WORK)/results
-QUAD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+QUAD_ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/vpu_quad/config.mk \
 	WORK_HOME=$(QUAD_WORK) \
 	RESULTS_DIR=$(QUAD_RESULTS) \
 	LOG_DIR=$(QUAD_WORK)/logs \
 	REPORTS_DIR=$(QUAD_WORK)/reports \
-	OBJECTS_DIR=$(QUAD_WORK)/objects \
-	NUM_CORES=$(QUAD_CORES)
+	OBJECTS_DIR=$(QUAD_WORK)/objects
+QUAD_ORFS = $(QUAD_ORFS_BASE) NUM_CORES=$(QUAD_CORES)
+QUAD_ORFS_PLACE = $(QUAD_ORFS_BASE) NUM_CORES=$(QUAD_PLACE_CORES)
 
 .PHONY: quad-synth quad-floorplan quad-place quad-cts quad-route quad-eco quad-final quad-step quad-clean
 quad-synth:
-	$(QUAD_ORFS) synth
+	$(QUAD_ORFS_PLACE) synth
 
 quad-floorplan:
-	$(QUAD_ORFS) floorplan
+	$(QUAD_ORFS_PLACE) floorplan
 
 quad-place:
-	$(QUAD_ORFS) place
+	$(QUAD_ORFS_PLACE) place
 
 quad-cts:
-	$(QUAD_ORFS) cts
+	$(QUAD_ORFS_PLACE) cts
 
 quad-route:
+	$(QUAD_ORFS_PLACE) grt
 	$(QUAD_ORFS) route
 
 # ECO on the routed database (flow/common/eco.tcl): slew, load and timing
@@ -155,7 +159,7 @@ ci-flow: ci-quad-tests check-floorplan-tests
 
 # The quad through global placement, then its constraints, macros and supplies
 ci-quad:
-	$(QUAD_ORFS) 3_3_place_gp
+	$(QUAD_ORFS_PLACE) 3_3_place_gp
 	CHECK_ODB=$(QUAD_RESULTS)/3_3_place_gp.odb CHECK_LIBS=$(SLOW_LIB) CHECK_GRID_OPTIONS=-floorplanning \
 	CHECK_SDC=$(PROJECT_DIR)/constraints/vpu_quad.sdc \
 	$(OPENROAD_CHECK) $(PROJECT_DIR)/flow/common/check_flow.tcl

@@ -218,6 +218,20 @@ overflow beside the files in the middle of the west edge.
 Decision
 ~~~~~~~~
 
+A2's first placement stopped in the legaliser's region check (DPL-0008, 35
+cells across the unaligned boundaries between its stacked regions), so its
+boxes were snapped to rows and sites. A1's boxes are not snapped. A clean run
+of 7cb181a, whose hook snapped A1's boxes too, placed the quad differently:
+-0.781 ns at global route on ``u_ring/u_up/credits_q[1]`` against A1's
+-0.141 ns, and the router crashed in the incremental route of the timing
+repair, as in A2::
+
+  [ERROR GRT-0183] Net clknet_0_clk_regs: heap underflow during 3D maze routing.
+
+The hook was put back to A1's boxes (5df897f). The crash is in the flow's
+router, and the quad's flow has no guard against it other than a placement
+that does not reach it.
+
 A1 meets the bar, so the quad takes rD's recipe with A1's regions and
 ``CORE_UTILIZATION = 50`` (``flow/vpu_quad/config.mk``), and the floorplan
 check holds 50 to 55%. No third attempt was made.
