@@ -837,10 +837,12 @@ The logic channels and the south strip keep the widths that global routing
 set for them (runs/top_route_2.rst). The top's standard cells take about
 0.29 mm\ :sup:`2` (the trial's placed design area less the macros), under a
 fifth of the 1.59 mm\ :sup:`2` of the two channels, so it is their wiring and
-not their cells that sizes them. At
-global route the 50% outline reported 615 overflow units (flow's first route,
-before repair) against 427 for the 7.30 mm\ :sup:`2` outline, so there is no
-wiring margin to give back. We did not try narrower channels.
+not their cells that sizes them. A
+trial of this outline to global route, on quad views taken after the quad's
+clock tree (``build/top_A1``, 4 threads), reported 615 overflow units in the
+flow's first route against 427 for the 7.30 mm\ :sup:`2` outline, and setup
++0.321 ns and hold +0.019 ns at the end of the stage. So there is no wiring
+margin to give back. We did not try narrower channels.
 
 Quad group
 ~~~~~~~~~~

@@ -182,5 +182,5 @@ slack only.
 - Figures (runs/signoff.csv): 32,889 cells in synthesis, cell area
   224,850 um2 in a core of 453,247 um2 (49.6%), die 480.6 x 957.3 um.
 
-The routed picture ``doc/images/vpu_quad_routed.png`` is of this database
-(``make quad-image``).
+The routed picture drawn from this database by ``make quad-image`` was
+taken out of ``doc/images`` later, since met4 hid the placement.
