@@ -118,11 +118,54 @@ detailed route at 8 threads then converged slowly:
      - 38
      - 11
 
-At 23:30 UTC it was at iteration 11 with 479 violations, and iterations were
-taking 10 to 16 minutes. With the ECO rounds, the top's flow (about 1 h
+At 00:27 UTC on 2026-12-24 it had finished iteration 14 with 253
+violations (479 after iteration 11, 323 after 12, 283 after 13), and
+iterations were taking 10 to 16 minutes. With the ECO rounds, the top's flow (about 1 h
 45 min) and the sign-offs still to come, it could not end within this pass.
 So release 1.1 is the run of 928b22d, and main's 50% design has no routed
 result yet.
+
+Top trial around the 50% quad
+-----------------------------
+
+To learn whether the 6.57 mm\ :sup:`2` top closes, the top's flow was taken
+past global route in ``build/top_A1`` (4 threads), on quad views that
+``make quad-abstract QUAD_ABSTRACT_SOURCE=4_cts`` wrote from attempt A1 after
+its clock tree. These are not the views of a routed quad, so the figures only
+show the direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, ss (ns)
+     - Hold, ff (ns)
+     - Slew pins
+     - Route violations
+   * - Global route (flow's report)
+     - +0.321
+     - +0.019
+     -
+     -
+   * - Detailed route (ECO pre-round report)
+     - -0.223
+     - -0.044
+     - 188
+     - 0
+   * - ECO round 1
+     - -0.005
+     - +0.055
+     - 125
+     - 0
+
+The 42% top of the release run started its ECO at -1.258 ns. The second ECO
+round stopped before routing::
+
+  [ERROR DRT-0218] Guide is not connected to design for net u_lane1/_0879_
+  [ERROR DRT-0218] Guide is not connected to design for net u_lane1/_0880_
+
+Both are nets that the round's slew repair gave new guides. The cause was
+not read in this pass, and the rounds after it did not run.
 
 Two clean runs before it were stopped. One, of 7cb181a, crashed in the
 quad's global route (runs/quad_recipes.rst, section Register files at 50%).

@@ -26,10 +26,11 @@ that design's quad starts at 42%.
 
 Main has moved on. Since 71121dc the quad starts at the specification's 50%
 with 17,538 cells, and the top's die is 2,950.09 x 2,226.88 um (6.57 mm2).
-That design has been judged at global route only. A clean run of it
-(ae97517) was still in the quad's detailed route when this README was
-written, so **main's design is not signed off** and none of the figures
-below belong to it unless the row says so.
+That design has been judged at global route, and a trial of its top reached
+-0.005 ns after one ECO round. A clean run of it (ae97517) was still in the
+quad's detailed route when this README was written, so **main's design is
+not signed off** and none of the figures below belong to it unless the row
+says so.
 
 ## Targets and figures
 
@@ -77,6 +78,7 @@ Open:
 | Logic channels and south strip | kept at 360 and 300 um, not derived again from the top's own area and wiring |
 | Clock-pin slew margin | 3.1 ps at tt, from an ECO clkbuf_8, not from the tree |
 | Global-route crash | the router crashed (GRT-0183) on two placements of the 50% quad; the flow has no guard |
+| Top ECO on the 50% trial | round 2 stopped on unconnected guides of two new nets (DRT-0218), [make_signoff_7](runs/make_signoff_7.rst) |
 | DR-35 | claimed edges may go unused through a long output stall with lines of 2 or 5 beats, not reproduced by a run |
 | DR-36 | no cycle in hand for lines of 2 and 5 beats, one lost after a 4k+1-beat line |
 
