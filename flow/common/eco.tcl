@@ -339,6 +339,45 @@ proc eco_tree_guides {net} {
   }
   return 1
 }
+# An L of guides from a pin to the nearest point of a net's routed guides
+# (boxes {xMin yMin xMax yMax}), each leg on the layers of its direction and
+# every layer at its turn and its end, where that point lies outside the
+# pin's own guides (the global-route cells within steps cells of it); returns
+# 1 where it added one
+proc eco_join_pin {net iterm boxes steps} {
+  global grid_x grid_y
+  set box [$iterm getBBox]
+  set bx0 [eco_below $grid_x [$box xMin] $steps]
+  set by0 [eco_below $grid_y [$box yMin] $steps]
+  set bx1 [eco_above $grid_x [$box xMax] $steps]
+  set by1 [eco_above $grid_y [$box yMax] $steps]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest {}
+  set nearest_distance 0
+  foreach entry $boxes {
+    lassign $entry x0 y0 x1 y1
+    set nx [expr {min(max($px, $x0), $x1)}]
+    set ny [expr {min(max($py, $y0), $y1)}]
+    set distance [expr {abs($nx - $px) + abs($ny - $py)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest [list $nx $ny]
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    return 0
+  }
+  lassign $nearest nx ny
+  if {$nx >= $bx0 && $nx <= $bx1 && $ny >= $by0 && $ny <= $by1} {
+    return 0
+  }
+  eco_guide $net [list $px $nx] [list $py $py] 0 HORIZONTAL
+  eco_guide $net [list $nx $nx] [list $py $py] 0
+  eco_guide $net [list $nx $nx] [list $py $ny] 0 VERTICAL
+  eco_guide $net [list $nx $nx] [list $ny $ny] 0
+  return 1
+}
 # The level's edit may leave, in eco_route_guides, the guides that a net is
 # to get in place of the tree's: a list of {layer via_layer xMin yMin xMax
 # yMax} by net name, as the routed net that it was split from had them. Each
@@ -350,6 +389,7 @@ if {![info exists eco_route_guides]} {
 set kept_route 0
 set reguided 0
 set patched 0
+set joined 0
 dict for {name net} $touched {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} {
     continue
@@ -370,30 +410,14 @@ dict for {name net} $touched {
     # layer at its turn and its end (in a trial a repeater placed beside the
     # route was moved 27 um off it, and the detailed router stopped on the
     # unconnected guides, DRT-0218)
+    set route_boxes {}
+    foreach entry [dict get $eco_route_guides $name] {
+      lappend route_boxes [lrange $entry 2 5]
+    }
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
       eco_guide $net [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]] 2
-      set px [expr {([$box xMin] + [$box xMax]) / 2}]
-      set py [expr {([$box yMin] + [$box yMax]) / 2}]
-      set nearest {}
-      set nearest_distance 0
-      foreach entry [dict get $eco_route_guides $name] {
-        lassign $entry layer via_layer x0 y0 x1 y1
-        set nx [expr {min(max($px, $x0), $x1)}]
-        set ny [expr {min(max($py, $y0), $y1)}]
-        set distance [expr {abs($nx - $px) + abs($ny - $py)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-          set nearest [list $nx $ny]
-          set nearest_distance $distance
-        }
-      }
-      if {$nearest ne "" && $nearest_distance > 0} {
-        lassign $nearest nx ny
-        eco_guide $net [list $px $nx] [list $py $py] 0 HORIZONTAL
-        eco_guide $net [list $nx $nx] [list $py $py] 0
-        eco_guide $net [list $nx $nx] [list $py $ny] 0 VERTICAL
-        eco_guide $net [list $nx $nx] [list $ny $ny] 0
-      }
+      eco_join_pin $net $iterm $route_boxes 2
     }
     incr kept_route
     continue
@@ -407,6 +431,12 @@ dict for {name net} $touched {
     incr reguided [eco_tree_guides $net]
     continue
   }
+  # The routed guides as they were, before the pins' own are added
+  set route_boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend route_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   foreach iterm [$net getITerms] {
     set inst_name [[$iterm getInst] getName]
     if {[dict exists $before $inst_name] &&
@@ -415,10 +445,15 @@ dict for {name net} $touched {
     }
     set box [$iterm getBBox]
     eco_guide $net [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]] 3
+    # Legalisation can move a cell further than those three cells: at the
+    # top it moved a resized o21ai_4 76 um off its nets' guides, and the
+    # detailed router stopped on the unconnected guides (DRT-0218, two
+    # lane-1 nets in the second ECO round, runs/make_signoff_7.rst)
+    incr joined [eco_join_pin $net $iterm $route_boxes 3]
     incr patched
   }
 }
-puts "eco: new guides for $reguided nets that are new or gained or lost pins, guides around $patched changed pins"
+puts "eco: new guides for $reguided nets that are new or gained or lost pins, guides around $patched changed pins ($joined joined to their nets' guides by an L)"
 puts "eco: guides of the routed net that they were split from for $kept_route nets"
 
 # Every net that has lost its wires, or never had any, needs guides

@@ -62,13 +62,19 @@ export PLACE_DENSITY = 0.55
 # the 20 um windows over 90% after the clock tree went from 48 to 12
 # (runs/quad_route_6.rst).
 export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.70
-# Each register file in a region of its own at about half density, in the
-# corners that the placer chose for them in the 50% core (411.5 x 819.0 um).
-# Unbounded, each file packed into a 45 um strip on the west edge and the
-# route overflowed there after the timing repair (runs/quad_recipes.rst).
+# Each register file in a region of its own at about half density
+# (runs/quad_recipes.rst, attempt A3). Unbounded, each file packed into a
+# 45 um strip on the west edge and the route overflowed there after the
+# timing repair. With the south files side by side (A1), the registers
+# between each file and its datapath and the MIMD core met in one band above
+# them, where global route filled 95% of the met1 and met3 tracks and the
+# detailed route took over 15 iterations. The south files are stacked, each
+# in line with its own PE's datapath (PE 2's below PE 0's); the north keeps
+# A1's columns. Boxes lie on rows and sites: the legaliser left cells across
+# an unaligned edge (DPL-0008).
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(QUAD_FLOW)/register_files.tcl
-export QUAD_RF_REGIONS = 0 2.3 2.72 112.3 202.72  2 112.3 2.72 222.3 202.72 \
-                         1 2.3 616 112.3 816      3 112.3 616 222.3 816
+export QUAD_RF_REGIONS = 2 2.3 2.72 222.18 103.36    0 2.3 103.36 222.18 204.0 \
+                         1 2.3 614.72 112.24 816.0   3 112.24 614.72 222.18 816.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(QUAD_FLOW)/scan.tcl
 export PRE_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
 # Left to itself, buffer_ports picks clkdlybuf4s15_1, a delay cell of 0.5 ns, for every port.
