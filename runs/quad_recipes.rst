@@ -163,6 +163,12 @@ repair at global route.
        13 s)
      - WNS -1.434 ns on 371 endpoints, then the router crashed in its
        incremental route (GRT-0183, heap underflow on ``clknet_0_clk_regs``)
+   * - A3
+     - a region each on rows and sites: PEs 2 and 0 stacked in the south,
+       220 x 101 and 220 x 101 um, PE 2's below; 1 and 3 as in A1
+     - -0.089 / -0.113
+     - 0 overflow
+     - WNS -0.157 ns, every incremental route ends with 0 overflow
 
 rD
 ~~
@@ -215,6 +221,61 @@ from the rest of their PEs, and the operand paths of PE 2 missed by 1.4 ns
 at global route. The first route needed over 25 extra iterations, with
 overflow beside the files in the middle of the west edge.
 
+A3
+~~
+
+.. image:: images/quad_A3_50.png
+   :width: 200
+
+A1 met the bar at global route, but its detailed route converged slowly. A
+clean run of ae97517 (runs/make_signoff_7.rst) took 14 iterations and about
+2.5 hours to reach 253 violations, the later iterations 10 to 24 minutes
+each on one stalled worker. In the routing report of iteration 10, 360 of the
+559 violations lay between x 50 and 250 um and y 200 and 350 um, the band just
+above the two south files, and 377 of them were met1 shorts and spacing. The
+nets were spread over many owners (no one net had more than 24), mostly
+the MIMD core's and the registers of PEs 0 and 2 that stand between each
+file and its datapath. The route guides tell the same: across the line x =
+150 um between y 200 and 350 um, 271 nets had met1 guides and 198 had met3
+guides. That is about 95% of the 287 met1 and 209 met3 tracks that global
+route may use there. Only met1 and met3 run horizontally in the quad.
+
+The placement shows why. PE 0's file sat in the south-west corner, and its
+datapath (ALU at y 311 um, multiplier at y 254 um, centres of their cells)
+sat north-east of it. PE 2's file sat beside it, with its datapath east at
+y 80 um. So PE 0's operands crossed over PE 2's file into the band, where the
+MIMD core also sits.
+
+Three changes that leave the files where A1 put them were tried first, from
+A1's clock-tree database in the clean run's folder. None of them acts on that
+cause:
+
+- met1 at 45% adjustment in global route instead of 35%. This moved demand
+  to met3, and the stage stopped when the antenna repair's reroute overflowed
+  met3 (GRT-0232).
+- met1 at 50% adjustment over the band only
+  (``set_global_routing_region_adjustment``). The first route ended with 3
+  units over on met3 (GRT-0116).
+- One site of padding on each side of the MIMD core's cells. The global
+  placer ignored per-instance padding: its database was byte-identical to
+  A1's. The legaliser crashed on it (signal 11 in
+  ``PlacementDRC::checkPadding``). A partial placement blockage over the band
+  (``create_blockage -max_density``) was counted against PE 0's region by the
+  global placer, which then stopped with 182% utilization there (GPL-0301).
+
+A3 therefore stacks the two south files, each a 220 um wide band in line with
+its own PE's datapath: PE 2's file from y 2.72 to 103.36 um, PE 0's from
+103.36 to 204.0 um. The north keeps A1's columns, because the north had few
+violations. Every edge lies on the core's rows and sites. A first try with
+A1's unaligned edges stopped in the legaliser's region check (DPL-0008,
+cells of PE 3 across x = 222.3 um), and the hook now refuses an edge that is
+off the grid. The placed WNS is -0.089 ns. Global route has no overflow in
+any route of the stage, and the stage ends at -0.157 ns. Across the same line,
+195 nets have met1 guides and 176 have met3 guides. The detailed route at 4
+threads then had 20,933, 13,144, 12,689 and 4,531 violations after
+iterations 0 to 3, against A1's 21,261, 15,007, 14,135 and 6,122 at 8
+threads. The rest of its route is in runs/make_signoff_8.rst.
+
 Decision
 ~~~~~~~~
 
@@ -232,6 +293,8 @@ The hook was put back to A1's boxes (5df897f). The crash is in the flow's
 router, and the quad's flow has no guard against it other than a placement
 that does not reach it.
 
-A1 meets the bar, so the quad takes rD's recipe with A1's regions and
-``CORE_UTILIZATION = 50`` (``flow/vpu_quad/config.mk``), and the floorplan
-check holds 50 to 55%. No third attempt was made.
+A1 met the bar, so the quad first took rD's recipe with A1's regions and
+``CORE_UTILIZATION = 50`` (``flow/vpu_quad/config.mk``, 71121dc), and the
+floorplan check holds 50 to 55%. Its detailed route then converged too
+slowly for a clean run to finish, and A3, the third attempt, replaced A1's
+regions (68228f3). A3 meets the bar as well, with better placed timing.

@@ -665,11 +665,18 @@ while {$antenna_rounds < $antenna_round_limit && [check_antennas]} {
       }
     }
   }
-  # A net that gained a diode gets its wires taken off and new guides, as a
-  # repaired net does above: without global routes in this session the diode
-  # pins had no guides, and the router left two of the top's nets open
-  # (DRT-0206, runs/top_route_6.rst).
+  # A net that gained a diode gets its wires taken off, keeps the guides it
+  # was routed in, and gets guides around each new diode pin, joined to
+  # those by an L where they do not meet: without global routes in this
+  # session the diode pins had no guides, and the router left two of the
+  # top's nets open (DRT-0206, runs/top_route_6.rst). A net without guides
+  # gets a tree of new ones. Each net once took a new tree in place of its
+  # guides, and at the top around the 50% quad the tree of one net ran across
+  # an SRAM, where the router laid met1 and met2 over the macro and left 30
+  # shorts with it after 64 iterations (runs/make_signoff_8.rst).
   set antenna_nets 0
+  set antenna_trees 0
+  set antenna_joined 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || ![dict exists $antenna_members [$net getName]] ||
         [dict get $antenna_members [$net getName]] eq [eco_members $net]} {
@@ -679,12 +686,28 @@ while {$antenna_rounds < $antenna_round_limit && [check_antennas]} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    set route_boxes {}
     foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
+      set box [$guide getBox]
+      lappend route_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    incr antenna_nets [eco_tree_guides $net]
+    if {[llength $route_boxes] == 0} {
+      incr antenna_trees [eco_tree_guides $net]
+      continue
+    }
+    set old_members [dict get $antenna_members [$net getName]]
+    foreach iterm [$net getITerms] {
+      set member "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[lsearch -exact $old_members $member] >= 0} {
+        continue
+      }
+      set box [$iterm getBBox]
+      eco_guide $net [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]] 3
+      incr antenna_joined [eco_join_pin $net $iterm $route_boxes 3]
+    }
+    incr antenna_nets
   }
-  puts "eco: antenna round [expr {$antenna_rounds + 1}], new guides for $antenna_nets nets with diodes"
+  puts "eco: antenna round [expr {$antenna_rounds + 1}], guides around the diode pins of $antenna_nets nets ($antenna_joined joined by an L), new trees for $antenna_trees nets"
   global_connect
   eco_detailed_route $arguments $pin_access_args
   incr antenna_rounds

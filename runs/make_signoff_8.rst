@@ -1,0 +1,51 @@
+Eighth ``make signoff``: the 50% quad with attempt A3, and the top around it
+============================================================================
+
+This pass, run on 2026-12-24, did three things. It found why the 50% quad's
+detailed route converged slowly. It made attempt A3 on the register files
+(runs/quad_recipes.rst, section Register files at 50%). It also fixed two
+ways in which the ECO rounds gave the detailed router broken or unroutable
+guides. Work folders are under ``build/`` and ``/var/cache/vpu-release``.
+
+ECO guides
+----------
+
+Moved pins (68228f3)
+~~~~~~~~~~~~~~~~~~~~
+
+In the top trial around the 50% quad (runs/make_signoff_7.rst, section Top
+trial around the 50% quad), ECO round 2 stopped before routing::
+
+  [ERROR DRT-0218] Guide is not connected to design for net u_lane1/_0879_
+  [ERROR DRT-0218] Guide is not connected to design for net u_lane1/_0880_
+
+The round's legalisation had moved the resized ``u_lane1/_1041_``
+(o21ai_4) by 76.3 um (``max displacement 76.3 u``), from about x = 2,250 um
+to x = 2,175 um. Both nets kept their routed guides at x 2,221 to 2,277 um. The
+guides that ``flow/common/eco.tcl`` adds around a changed pin reach three
+global-route cells (20.7 um) and ended at x = 2,201 um, so they did not meet.
+A changed pin whose own guides miss the net's guides is now joined to the
+nearest point of them by an L (``eco_join_pin``), as the split-net guides
+already were. Rounds 2, 3 and 3b of the trial then ran through. Round 2 joined
+6 pins and started its route at 20 violations. After round 3b the
+top read -0.123 ns setup at ss, +0.054 ns hold at ff, and 9 slew pins. That
+was on quad views taken after the clock tree, not the views of a routed quad.
+
+Antenna nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Round 4 of the same trial (two antenna rounds) found 123 nets over an
+antenna ratio and inserted 533 diodes. The 42% top of release 1.1 had 81
+and 212. Each net that gained a diode took a new tree of guides in place of
+its own. The route of the first antenna round went from 2,004 violations to
+19 at its 64th iteration. The second round's route (11 nets) stood at 30
+after 60 iterations when it was stopped. The report of the first
+round (``eco_route_drc.rpt``) lists only shorts between ``net17830`` and
+``u_sram_1_1``, on met1 and met2 over the macro: the net's tree ran an L
+across the SRAM on both of its turns, and the router followed it.
+
+A net that gains a diode now keeps the guides it was routed in. It gets
+guides around each new diode pin, joined to those by an L where they do
+not meet. Only a net with no guides takes a tree. From the same database
+(round 3b's), the first antenna round's route went 1,189, 99, 81, 0
+violations in four iterations.
