@@ -49,3 +49,24 @@ guides around each new diode pin, joined to those by an L where they do
 not meet. Only a net with no guides takes a tree. From the same database
 (round 3b's), the first antenna round's route went 1,189, 99, 81, 0
 violations in four iterations.
+
+The rest of the trial
+~~~~~~~~~~~~~~~~~~~~~
+
+With both changes, round 4 of the trial ended with its routes at 0
+violations. Round 5 (the lift) found 6 nets over a ratio and routed them
+again, to 0 route violations, but 4 nets were still over afterwards:
+
+- Three nets into quad inputs (``u_quad1/op_data[10]``,
+  ``u_quad2/op_data[3]`` and ``[49]``), over on met4 against the gate area
+  of the trial's quad views. Those views were written after the quad's clock
+  tree, before its port diodes, so these three say nothing about a routed
+  quad. The release top, on the views of a finished quad, had no such net.
+- ``net14027`` into ``u_lane0/out_row[0][37]`` (sedfxbp_1, D), over on met2
+  at 758 against a side-area ratio of 400 after the lift. Before the lift it
+  was over on met3, and the lift, which leaves met1 off the legs, gave it a
+  met2 run instead. A version of the lift that also left off each layer the
+  net was over on was tried on the same database. It made no difference
+  here, because met3 is then the only horizontal layer left, and it was not
+  kept. This is a weakness of the lift: a net can end a fifth round still
+  over a ratio, and only the sign-off's antenna check would show it.
