@@ -70,3 +70,33 @@ again, to 0 route violations, but 4 nets were still over afterwards:
   here, because met3 is then the only horizontal layer left, and it was not
   kept. This is a weakness of the lift: a net can end a fifth round still
   over a ratio, and only the sign-off's antenna check would show it.
+
+Quad detailed route with A3
+---------------------------
+
+In clean run r13 (a fresh clone of 68228f3, see below), the quad's flow up to
+global route gave a database byte-identical to the A3 attempt's. The
+detailed route then followed the same course as the attempt's, at 8 threads
+as at 4. Its first route went 20,933, 13,144, 12,689, 4,531, 1,920, 900, 671,
+480, 377, 195, 109 and 86 violations, reached 9 at iteration 16, and reached
+0 at iteration 30. The flow's two antenna repairs after it inserted diodes
+and routed again (2,578 to 0 in 11 iterations, then 508 to 0 in 7). The whole
+step took 1 h 12 min (02:17 to 03:30 UTC). A1's route in the clean run of
+ae97517 had 253 violations after 14 iterations and 2.5 hours.
+
+From iteration 16 to 29 the last 9 violations were all of one kind:
+
+  violation type: Metal Spacing
+        srcs: net:VDD net:ring_b_in[8]
+        bbox = (410.1900, 658.4050) - (410.4000, 658.4300) on Layer met3
+
+At 50% the quad is 411.48 um wide, and the last VDD stripe of the met4 grid
+(pitch 27.14 um from x = 28.64 um) falls at x 408.6 to 410.2 um. That is
+1.28 um from the east edge, where the ring's B-side pins are on met3 at x
+410.68 um. The stripe's via stack has a met3 pad at each VDD rail, every
+5.44 um, and every fourth pin (1.36 um pitch) lies 0.025 um from a pad. A
+route leaving such a pin westwards on met3 passes too close to the pad, and
+the router took 14 iterations to find another way out for all 9. The route
+did end clean, so nothing was changed in this pass. A grid offset that keeps
+the stripes away from the pin edges would remove the cause. That is listed
+as open.
