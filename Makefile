@@ -83,7 +83,10 @@ quad-eco: quad-route
 	    QUAD_ECO_EDIT=$(PROJECT_DIR)/flow/vpu_quad/eco_clock.tcl && \
 	  cp $(QUAD_RESULTS)/5_2_route.odb $(QUAD_RESULTS)/5_2_route_eco1.odb && \
 	  $(MAKE) --no-print-directory quad-eco-round QUAD_ECO_SOURCE=5_2_route_eco1 QUAD_ECO_LOG=5_2_route_eco2 \
-	    QUAD_ECO_TIMING_MOVES="$(QUAD_ECO_MOVES2)" QUAD_ECO_START_INCREMENTAL=1 && \
+	    QUAD_ECO_TIMING_MOVES="$(QUAD_ECO_MOVES2)" QUAD_ECO_START_INCREMENTAL=1 QUAD_ECO_ANTENNA_ROUNDS=0 && \
+	  cp $(QUAD_RESULTS)/5_2_route.odb $(QUAD_RESULTS)/5_2_route_eco2.odb && \
+	  $(MAKE) --no-print-directory quad-eco-round QUAD_ECO_SOURCE=5_2_route_eco2 QUAD_ECO_LOG=5_2_route_eco3 \
+	    QUAD_ECO_REPAIR=0 && \
 	  touch $(QUAD_ECO_STAMP); \
 	else echo "quad-eco: done already"; fi
 
@@ -91,6 +94,13 @@ quad-eco: quad-route
 # netlist edit of the first round
 QUAD_ECO_EDIT ?=
 QUAD_ECO_START_INCREMENTAL ?= 0
+# The second round takes no antenna round: with the router's incremental mode
+# started, its antenna round on the 50% quad put one diode on one net and
+# then began its route at 68,257 violations (runs/make_signoff_8.rst). A
+# third round, without the incremental mode and without repair, takes the
+# antenna rounds, as the top's fourth round does.
+QUAD_ECO_ANTENNA_ROUNDS ?= 2
+QUAD_ECO_REPAIR ?= 1
 .PHONY: quad-eco-round
 quad-eco-round:
 	$(QUAD_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=$(QUAD_ECO_LOG)_extract \
@@ -98,7 +108,8 @@ quad-eco-round:
 	$(QUAD_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(QUAD_ECO_LOG) \
 	  ECO_SDC=$(PROJECT_DIR)/constraints/vpu_quad.sdc ECO_SOURCE=$(QUAD_ECO_SOURCE) ECO_TARGET=5_2_route \
 	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SETUP_MARGIN=$(QUAD_ECO_SETUP_MARGIN) ECO_TIMING_MOVES="$(QUAD_ECO_TIMING_MOVES)" \
-	  ECO_EDIT_TCL=$(QUAD_ECO_EDIT) ECO_START_INCREMENTAL=$(QUAD_ECO_START_INCREMENTAL)
+	  ECO_EDIT_TCL=$(QUAD_ECO_EDIT) ECO_START_INCREMENTAL=$(QUAD_ECO_START_INCREMENTAL) \
+	  ECO_ANTENNA_ROUNDS=$(QUAD_ECO_ANTENNA_ROUNDS) ECO_REPAIR=$(QUAD_ECO_REPAIR)
 
 # The finish step takes the ECO's database (runs/quad_route_4.rst).
 quad-final: quad-eco

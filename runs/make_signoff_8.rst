@@ -100,3 +100,43 @@ the router took 14 iterations to find another way out for all 9. The route
 did end clean, so nothing was changed in this pass. A grid offset that keeps
 the stripes away from the pin edges would remove the cause. That is listed
 as open.
+
+Clean runs of the 50% design
+----------------------------
+
+Two fresh clones were built with ``make signoff SIGNOFF_ARGS=--record``,
+``CI`` unset and a ``HOME`` of their own, under ``/var/cache/vpu-release``.
+The quad's flow ran at 3 threads to global route and 8 after that, and the
+top's at 6.
+
+- r13, commit 68228f3 (A3 and the moved-pin fix), started 02:08 UTC.
+- r14, commit 5d860c3 (also the antenna-net guides), started 02:23 UTC, when
+  the top trial had shown the antenna rounds stalling across an SRAM.
+
+Both quads were identical up to the end of the detailed route (the same
+violation counts in every iteration). The route is described above.
+
+The quad's first ECO round (r13, 03:30 to 04:11 UTC) read -1.084 ns setup at
+ss, +0.048 ns hold at ff, 81 slew and 20 load pins on the routed database.
+It took the 64 entry-clock buffers of the register files out
+(``flow/vpu_quad/eco_clock.tcl``), resized 86 cells and added 4 buffers for
+slew and load, then repaired setup to +0.015 ns in its own view (54 cells
+sized up, 4 buffers, 23 pin swaps). Its route reached 0 violations at
+iteration 16, and two antenna rounds (7 nets, then 2) left no net over a
+ratio. The second round's extraction read -1.034 ns
+(``u_control/mem1_wdata[17]``, 143 endpoints, TNS -65.2 ns), so the first
+round's view had been far from the routed wires. Sizing and pin swaps
+brought it to +0.047 ns in the round's view (24 cells, 16 swaps). The route
+was clean after 5 iterations (1,553 to 0).
+
+The second round then found 1 net over an antenna ratio (3 in r14). Its
+antenna round, the first ever run with the router's incremental mode
+started, put the diodes in and began its route at 68,257 violations in r13
+and about 50,000 in r14. That is nearly the whole quad routed again, after
+the timing repair. r13 was stopped there at 04:45 UTC. A route of that size
+cannot end, with the top's flow and both sign-offs after it, inside this
+session.
+
+So the quad's second ECO round now takes no antenna round, and a third round,
+with no repair and without the incremental mode, takes them, as the top's
+fourth round does (``Makefile``, ``quad-eco``).
