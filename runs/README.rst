@@ -655,6 +655,33 @@ free).
      - 0
      - 281,146
      - make_signoff_7.rst
+   * - vpu_quad, A3 at 50% (south register files stacked)
+     - global route
+     - -0.157
+     -
+     -
+     - 0
+     -
+     - 166,934 (synthesis)
+     - quad_recipes.rst
+   * - vpu_quad, A3 in clean run r13 (68228f3)
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - make_signoff_8.rst
+   * - vpu_quad, r13's quad with the ECO rounds of 74b0d80 (not a clean run)
+     - sign-off
+     - -0.1005
+     - -0.627
+     - +0.097
+     -
+     - 0
+     - 201,640
+     - make_signoff_8.rst
 
 Run times of the last quad build on 8 threads, in seconds: synthesis 58,
 floorplan 29, tap cells and grid 7, first global placement and scan stitching

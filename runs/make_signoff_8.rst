@@ -140,3 +140,52 @@ session.
 So the quad's second ECO round now takes no antenna round, and a third round,
 with no repair and without the incremental mode, takes them, as the top's
 fourth round does (``Makefile``, ``quad-eco``).
+
+The quad of r13 taken to sign-off
+---------------------------------
+
+To learn what the 50% quad still misses, r13's quad folder was copied to
+``build/s15/Q13`` after its first ECO round. The second and third rounds of
+74b0d80 ran on it at 6 threads: the second with sizing and swaps and no
+antenna round, the third with antenna rounds and no repair. The finish step
+followed. This is not a clean run. Its flow is 68228f3's up to the first
+round and 74b0d80's after it.
+
+- Round 2 went as in r13: -1.034 ns to +0.047 ns in its own view, route 1,553
+  to 0 violations (04:46 to 05:02 UTC).
+- Round 3's extraction read -0.100 ns setup at ss, +0.097 ns hold at ff, 2
+  slew and 1 load pin. Its one antenna net took a diode, and the route stayed
+  at 0 violations from its first iteration (05:02 to 05:07). The finish step
+  ended at 05:09.
+
+``signoff run signoff/vpu_quad.toml -j 12`` on that database, in a clone of
+74b0d80 whose ``build/vpu_quad`` points at the folder (05:11 to 05:16 UTC),
+printed:
+
+  SIGNOFF FAIL vpu_quad (not signed off): 24 passed; failed: slack, clocks, electrical, record
+
+- Passed: drc, lvs, antenna, routing, ir, power, equiv, gatesim, parasitics,
+  corners and the rest. Die 336,990 um2, core 331,090 um2, cells 201,640
+  um2 after the flow (60.9% of the core), 17,538 cells after synthesis,
+  wire 925,300 um, power 14.035 mW.
+- slack: setup -0.1005 ns at ss in func,
+  ``u_control/alu_subtract`` to ``u_control/mem1_wdata[13]``, 17 of 5,377
+  endpoints, TNS -0.627 ns. Hold +0.097 ns.
+- clocks: port-register skew 0.470 ns against 0.3 ns (157 of 1,800 port
+  registers over, the latest in PE 1's register file). Clock-pin slew at tt
+  204.7 ps against 150 ps, on 22 pins in PE 2's register file.
+- electrical: 2 slew pins (1.523 ns) and 1 load pin (31.1 fF) on one net
+  of PE 2's register file.
+- record: every figure that the 50% design changes (cells, areas, wire,
+  power) differs from ``runs/signoff.csv``, which holds release 1.1's 42%
+  quad. A clean run with ``--record`` writes the new one.
+
+The clock misses follow from A3's shape. In PE 2's band of 220 x 101 um, the
+16 bits of one entry spread across the band (entry 9: x 55 to 204 um). The
+entry-clock subtree, cut to a clock gate and two clkbuf_8 sink buffers
+(``flow/vpu_quad/cts.tcl``) and then to the gate alone driving them
+(``flow/vpu_quad/eco_clock.tcl``), now drives nets twice as long as in A1's
+110 um columns. The next step is the entry-clock subtree of the wide bands
+(more sink buffers, or each entry's bits kept together), from the clock tree
+on. A fourth timing round would then close the 0.10 ns. Neither was run in
+this session.

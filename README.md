@@ -24,13 +24,18 @@ clean rebuild of both levels on this machine
 signed off. The top reads SIGNOFF OPEN with only the die goal open, because
 that design's quad starts at 42%.
 
-Main has moved on. Since 71121dc the quad starts at the specification's 50%
-with 17,538 cells, and the top's die is 2,950.09 x 2,226.88 um (6.57 mm2).
-That design has been judged at global route, and a trial of its top reached
--0.005 ns after one ECO round. A clean run of it (ae97517) was still in the
-quad's detailed route when this README was written, so **main's design is
-not signed off** and none of the figures below belong to it unless the row
-says so.
+Main has moved on. The quad starts at the specification's 50% with 17,538
+cells, with each PE's register file in a placement region of its own (attempt
+A3, 68228f3), and the top's die is 2,950.09 x 2,226.88 um (6.57 mm2). In clean
+run r13 of 68228f3 the quad's detailed route ended with 0 violations
+([make_signoff_8](runs/make_signoff_8.rst)). That run was stopped in the
+quad's second ECO round, whose antenna round began a reroute of nearly the
+whole block; the ECO rounds were changed for it (74b0d80). Taken through the
+changed rounds outside a clean run, r13's quad passes DRC, LVS, antenna, IR
+and routing at sign-off but misses setup by 0.10 ns and the entry-clock slew
+and skew of its register files (SIGNOFF FAIL, 24 passed). No clean run of
+main has reached sign-off, so **main's design is not signed off** and none of
+the figures below belong to it unless the row says so.
 
 ## Targets and figures
 
@@ -41,15 +46,15 @@ typical-only view and are estimates.
 
 | Target | Release 1.1 (928b22d) | Main (50% quad) |
 |---|---|---|
-| Top setup and hold, both modes | setup +0.017 ns, hold +0.049 ns, shift +3.154 ns, TNS 0 | +0.321 / +0.019 ns at global route (trial, [plan](doc/plan.rst), Die outline with the quad at 50%) |
-| Quad setup and hold, both modes | setup +0.069 ns, hold +0.063 ns, shift +26.973 ns, TNS 0 | -0.141 ns at global route, before the routed ECO ([quad_recipes](runs/quad_recipes.rst), A1) |
-| No slew, load or antenna miss | none at either level | not yet routed |
+| Top setup and hold, both modes | setup +0.017 ns, hold +0.049 ns, shift +3.154 ns, TNS 0 | trial on views of the quad after its clock tree: -0.123 ns setup, +0.054 ns hold after the third ECO round ([make_signoff_8](runs/make_signoff_8.rst)) |
+| Quad setup and hold, both modes | setup +0.069 ns, hold +0.063 ns, shift +26.973 ns, TNS 0 | not a clean run: r13's quad with the later ECO rounds read -0.1005 ns setup (17 endpoints), +0.097 ns hold, port-register skew 0.470 ns ([make_signoff_8](runs/make_signoff_8.rst)) |
+| No slew, load or antenna miss | none at either level | same quad: antenna passes; 2 slew pins and 1 load pin in PE 2's register file |
 | Clock-pin slew at most 150 ps at tt | 146.88 ps (`u_sram_3_0.read_taken`) | |
-| DRC, LVS and routing clean | top 0 markers, LVS 11/11; quad no marker, LVS 9/9 | |
+| DRC, LVS and routing clean | top 0 markers, LVS 11/11; quad no marker, LVS 9/9 | same quad: DRC, LVS and routing pass; clock-pin slew 204.7 ps at tt in PE 2's register file |
 | Static IR drop, 1.0% in the quad, 3% summed | quad 0.010% / 0.008%, sum 0.390% VDD, 0.350% VSS | |
 | Power (workload, tt) | quad 15.40 mW, top 166.40 mW | |
 | Die at most 6,876,000 um2, about 1.3:1 | 3,088.38 x 2,362.88 um, 7,297,471 um2 (open) | 2,950.09 x 2,226.88 um, 6,569,556 um2, 1.32:1 |
-| Quad about 16,000 cells (bar 48,000) | 32,889 | 17,538 |
+| Quad about 16,000 cells (bar 48,000) | 32,889 | 17,538 after synthesis |
 | Top about 11,000 cells (bar 33,000) | 12,796 | |
 | Quad utilization starts at 50% | 42% (480.6 x 957.3 um) | 50% (411.48 x 818.96 um) |
 | Clock insertion at most 6.0 ns | 5.497 ns | |
@@ -69,23 +74,29 @@ scan, the floorplan with the plain cross, the quad's sign-off, the top's
 placement, clock tree, route and ECO rounds with no setup, hold, slew, load,
 antenna, routing or LVS miss, the own checks, and the sign-off record.
 
+Closed on main since: the quad at 50% routes clean (A3); the ECO's guides
+reach pins that legalisation moved far (DRT-0218) and keep the routed guides
+of nets that gain a diode.
+
 Open:
 
 | Item | State |
 |---|---|
 | Top die goal of release 1.1 | 7,297,471 um2 against at most 6,876,000 (quad at 42%) |
-| Main's design at 50% | quad and top not yet routed to sign-off; its clean run did not finish |
+| Main's design at 50% | no clean run has reached sign-off: r13 and r14 were stopped in the quad's second ECO round; the top was not built around a routed 50% quad |
+| Quad at 50% sign-off misses | setup -0.10 ns, entry-clock slew 204.7 ps at tt and port-register skew 0.470 ns in the wide south register-file bands of A3, 2 slew and 1 load pin (r13's quad with later rounds, SIGNOFF FAIL, 24 passed) |
+| Quad ECO rounds as changed in 74b0d80 | the second round without antenna round and the third with them ran only on r13's quad, not in a clean run |
+| VDD stripe beside the quad's east pins | the last met4 stripe is 1.28 um from the east edge, and 9 ring pins sat beside its via pads until iteration 30 of the route |
+| Antenna lift | in the top trial one net stayed over the met2 side-area ratio after the fifth round |
 | Logic channels and south strip | kept at 360 and 300 um, not derived again from the top's own area and wiring |
 | Clock-pin slew margin | 3.1 ps at tt, from an ECO clkbuf_8, not from the tree |
 | Global-route crash | the router crashed (GRT-0183) on two placements of the 50% quad; the flow has no guard |
-| Top ECO on the 50% trial | round 2 stopped on unconnected guides of two new nets (DRT-0218), [make_signoff_7](runs/make_signoff_7.rst) |
 | DR-35 | claimed edges may go unused through a long output stall with lines of 2 or 5 beats, not reproduced by a run |
 | DR-36 | no cycle in hand for lines of 2 and 5 beats, one lost after a 4k+1-beat line |
 
 `signoff/pending` is empty on main, because its design has no sign-off run
 yet. In 928b22d it held the die goal, the quad's start utilization and its
-size. CI on a fresh clone of ae97517 with `CI=true` and an empty `HOME`
-printed `14 passed, 0 failed`.
+size. CI_LINE
 
 ## Tools
 
