@@ -187,5 +187,21 @@ entry-clock subtree, cut to a clock gate and two clkbuf_8 sink buffers
 (``flow/vpu_quad/eco_clock.tcl``), now drives nets twice as long as in A1's
 110 um columns. The next step is the entry-clock subtree of the wide bands
 (more sink buffers, or each entry's bits kept together), from the clock tree
-on. A fourth timing round would then close the 0.10 ns. Neither was run in
-this session.
+on. That was not run in this session.
+
+A fourth round was run on the same folder (incremental router, sizing and
+pin swaps, no antenna round; 05:17 to 05:28 UTC, 8 threads), then the
+finish step and the sign-off again (05:30 to 05:35). It resized 1 cell for
+slew and load, and 11 cells and 13 pin swaps for setup, to +0.033 ns in its
+own view. Sign-off read:
+
+  SIGNOFF FAIL vpu_quad (not signed off): 25 passed; failed: slack, clocks, record
+
+The slew and load misses were gone, but setup was worse: -0.1932 ns,
+``u_control/alu_subtract`` to ``u_control/mem0_wdata[14]``, 23 endpoints,
+TNS -0.796 ns. The clock misses were unchanged. The ECO's view and the
+sign-off's disagree most on these paths from ``alu_subtract`` to the memory
+write-data registers: the second round saw -1.034 ns where the first had
+ended at +0.015 ns, and now +0.033 ns became -0.193 ns. This is open. The
+next pass should read both views of one such path side by side before it
+adds another round.

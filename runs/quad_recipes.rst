@@ -165,7 +165,7 @@ repair at global route.
        incremental route (GRT-0183, heap underflow on ``clknet_0_clk_regs``)
    * - A3
      - a region each on rows and sites: PEs 2 and 0 stacked in the south,
-       220 x 101 and 220 x 101 um, PE 2's below; 1 and 3 as in A1
+       each 220 x 101 um, PE 2's below; 1 and 3 as in A1
      - -0.089 / -0.113
      - 0 overflow
      - WNS -0.157 ns, every incremental route ends with 0 overflow

@@ -32,7 +32,8 @@ run r13 of 68228f3 the quad's detailed route ended with 0 violations
 quad's second ECO round, whose antenna round began a reroute of nearly the
 whole block; the ECO rounds were changed for it (74b0d80). Taken through the
 changed rounds outside a clean run, r13's quad passes DRC, LVS, antenna, IR
-and routing at sign-off but misses setup by 0.10 ns and the entry-clock slew
+and routing at sign-off but misses setup by 0.10 ns (0.19 ns after a fourth
+round) and the entry-clock slew
 and skew of its register files (SIGNOFF FAIL, 24 passed). No clean run of
 main has reached sign-off, so **main's design is not signed off** and none of
 the figures below belong to it unless the row says so.
@@ -47,8 +48,8 @@ typical-only view and are estimates.
 | Target | Release 1.1 (928b22d) | Main (50% quad) |
 |---|---|---|
 | Top setup and hold, both modes | setup +0.017 ns, hold +0.049 ns, shift +3.154 ns, TNS 0 | trial on views of the quad after its clock tree: -0.123 ns setup, +0.054 ns hold after the third ECO round ([make_signoff_8](runs/make_signoff_8.rst)) |
-| Quad setup and hold, both modes | setup +0.069 ns, hold +0.063 ns, shift +26.973 ns, TNS 0 | not a clean run: r13's quad with the later ECO rounds read -0.1005 ns setup (17 endpoints), +0.097 ns hold, port-register skew 0.470 ns ([make_signoff_8](runs/make_signoff_8.rst)) |
-| No slew, load or antenna miss | none at either level | same quad: antenna passes; 2 slew pins and 1 load pin in PE 2's register file |
+| Quad setup and hold, both modes | setup +0.069 ns, hold +0.063 ns, shift +26.973 ns, TNS 0 | not a clean run: r13's quad with the later ECO rounds read -0.1005 ns setup (17 endpoints), +0.097 ns hold, port-register skew 0.470 ns; a fourth round gave -0.1932 ns ([make_signoff_8](runs/make_signoff_8.rst)) |
+| No slew, load or antenna miss | none at either level | same quad: antenna passes; 2 slew pins and 1 load pin in PE 2's register file, none after a fourth round |
 | Clock-pin slew at most 150 ps at tt | 146.88 ps (`u_sram_3_0.read_taken`) | |
 | DRC, LVS and routing clean | top 0 markers, LVS 11/11; quad no marker, LVS 9/9 | same quad: DRC, LVS and routing pass; clock-pin slew 204.7 ps at tt in PE 2's register file |
 | Static IR drop, 1.0% in the quad, 3% summed | quad 0.010% / 0.008%, sum 0.390% VDD, 0.350% VSS | |
@@ -84,7 +85,7 @@ Open:
 |---|---|
 | Top die goal of release 1.1 | 7,297,471 um2 against at most 6,876,000 (quad at 42%) |
 | Main's design at 50% | no clean run has reached sign-off: r13 and r14 were stopped in the quad's second ECO round; the top was not built around a routed 50% quad |
-| Quad at 50% sign-off misses | setup -0.10 ns, entry-clock slew 204.7 ps at tt and port-register skew 0.470 ns in the wide south register-file bands of A3, 2 slew and 1 load pin (r13's quad with later rounds, SIGNOFF FAIL, 24 passed) |
+| Quad at 50% sign-off misses | setup -0.10 ns, entry-clock slew 204.7 ps at tt and port-register skew 0.470 ns in the wide south register-file bands of A3, 2 slew and 1 load pin (r13's quad with later rounds, SIGNOFF FAIL, 24 passed); a fourth round cleared slew and load but left setup at -0.19 ns, where the ECO's view read +0.033 ns |
 | Quad ECO rounds as changed in 74b0d80 | the second round without antenna round and the third with them ran only on r13's quad, not in a clean run |
 | VDD stripe beside the quad's east pins | the last met4 stripe is 1.28 um from the east edge, and 9 ring pins sat beside its via pads until iteration 30 of the route |
 | Antenna lift | in the top trial one net stayed over the met2 side-area ratio after the fifth round |
@@ -96,7 +97,8 @@ Open:
 
 `signoff/pending` is empty on main, because its design has no sign-off run
 yet. In 928b22d it held the die goal, the quad's start utilization and its
-size. CI_LINE
+size. CI on a fresh clone of 953717e with `CI=true` and an empty `HOME`
+printed `14 passed, 0 failed`.
 
 ## Tools
 
