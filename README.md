@@ -24,19 +24,13 @@ clean rebuild of both levels on this machine
 signed off. The top reads SIGNOFF OPEN with only the die goal open, because
 that design's quad starts at 42%.
 
-Main has moved on. The quad starts at the specification's 50% with 17,538
-cells, with each PE's register file in a placement region of its own (attempt
-A3, 68228f3), and the top's die is 2,950.09 x 2,226.88 um (6.57 mm2). In clean
-run r13 of 68228f3 the quad's detailed route ended with 0 violations
-([make_signoff_8](runs/make_signoff_8.rst)). That run was stopped in the
-quad's second ECO round, whose antenna round began a reroute of nearly the
-whole block; the ECO rounds were changed for it (74b0d80). Taken through the
-changed rounds outside a clean run, r13's quad passes DRC, LVS, antenna, IR
-and routing at sign-off but misses setup by 0.10 ns (0.19 ns after a fourth
-round) and the entry-clock slew
-and skew of its register files (SIGNOFF FAIL, 24 passed). No clean run of
-main has reached sign-off, so **main's design is not signed off** and none of
-the figures below belong to it unless the row says so.
+Main has moved on: the quad starts at the specification's 50% (17,538 cells,
+register-file regions of attempt A3) and the die is 2,950.09 x 2,226.88 um
+(6.57 mm2). The quad routes clean in a clean run (r13 of 68228f3), but no
+clean run of main reached sign-off, and r13's quad taken on outside a clean
+run reads SIGNOFF FAIL on setup and its register files' entry clocks
+([make_signoff_8](runs/make_signoff_8.rst)). **Main's design is not signed
+off**; figures below belong to release 1.1 unless the row says so.
 
 ## Targets and figures
 
@@ -47,11 +41,11 @@ typical-only view and are estimates.
 
 | Target | Release 1.1 (928b22d) | Main (50% quad) |
 |---|---|---|
-| Top setup and hold, both modes | setup +0.017 ns, hold +0.049 ns, shift +3.154 ns, TNS 0 | trial on views of the quad after its clock tree: -0.123 ns setup, +0.054 ns hold after the third ECO round ([make_signoff_8](runs/make_signoff_8.rst)) |
-| Quad setup and hold, both modes | setup +0.069 ns, hold +0.063 ns, shift +26.973 ns, TNS 0 | not a clean run: r13's quad with the later ECO rounds read -0.1005 ns setup (17 endpoints), +0.097 ns hold, port-register skew 0.470 ns; a fourth round gave -0.1932 ns ([make_signoff_8](runs/make_signoff_8.rst)) |
-| No slew, load or antenna miss | none at either level | same quad: antenna passes; 2 slew pins and 1 load pin in PE 2's register file, none after a fourth round |
-| Clock-pin slew at most 150 ps at tt | 146.88 ps (`u_sram_3_0.read_taken`) | |
-| DRC, LVS and routing clean | top 0 markers, LVS 11/11; quad no marker, LVS 9/9 | same quad: DRC, LVS and routing pass; clock-pin slew 204.7 ps at tt in PE 2's register file |
+| Top setup and hold, both modes | setup +0.017 ns, hold +0.049 ns, shift +3.154 ns, TNS 0 | trial on pre-route quad views: -0.123 / +0.054 ns after ECO round 3 |
+| Quad setup and hold, both modes | setup +0.069 ns, hold +0.063 ns, shift +26.973 ns, TNS 0 | r13's quad, later rounds outside a clean run: -0.1005 / +0.097 ns, -0.1932 ns after a fourth round |
+| No slew, load or antenna miss | none at either level | same quad: antenna passes; 2 slew and 1 load pin, none after a fourth round |
+| Clock-pin slew at most 150 ps at tt | 146.88 ps (`u_sram_3_0.read_taken`) | same quad: 204.7 ps in a register file |
+| DRC, LVS and routing clean | top 0 markers, LVS 11/11; quad no marker, LVS 9/9 | same quad: DRC, LVS and routing pass |
 | Static IR drop, 1.0% in the quad, 3% summed | quad 0.010% / 0.008%, sum 0.390% VDD, 0.350% VSS | |
 | Power (workload, tt) | quad 15.40 mW, top 166.40 mW | |
 | Die at most 6,876,000 um2, about 1.3:1 | 3,088.38 x 2,362.88 um, 7,297,471 um2 (open) | 2,950.09 x 2,226.88 um, 6,569,556 um2, 1.32:1 |
@@ -60,6 +54,7 @@ typical-only view and are estimates.
 | Quad utilization starts at 50% | 42% (480.6 x 957.3 um) | 50% (411.48 x 818.96 um) |
 | Clock insertion at most 6.0 ns | 5.497 ns | |
 | Ring-register skew at most 0.6 ns | 0.162 ns (ss), 0.052 ns (ff) | |
+| Quad port-register skew at most 0.3 ns | passes | same quad: 0.470 ns |
 | Flat timing in all four contexts (setup / hold) | quad +0.069 / +0.099, ring +4.719 / +0.653, quad to top +1.322 / +0.650, top to quad +2.032 / +0.333 ns | |
 | Plain top channels at most 25 um | 20.24 and 21.95 um | 20.24 and about 21.5 um |
 | Throughput at least 16.0 operations per cycle | 16.000 (sign-off's bench) | same RTL |
@@ -133,20 +128,15 @@ which is never committed.
 
 ## Release 1.1
 
-Tag `v1.1` is commit 928b22d. From a fresh clone of it, `make signoff`
-rebuilt both levels on 2026-12-23 (19:34 to 21:46 UTC, the quad's flow at 8
-threads and the top's at 6). Its sign-off steps had stopped because `CI`
-was set, so they and the own checks ran again in the same folder without it
-(22:30 to 23:03 UTC, 8 threads), followed by the release commands and
-`make handoff` ([make_signoff_7](runs/make_signoff_7.rst)).
+Tag `v1.1` is commit 928b22d, rebuilt from a fresh clone by `make signoff` on
+2026-12-23 (quad flow at 8 threads, top at 6); the sign-off steps and own
+checks ran again in the same folder without `CI`, then the release commands
+and `make handoff` ([make_signoff_7](runs/make_signoff_7.rst)).
 
 | Level | `make signoff` | `signoff run --release` |
 |---|---|---|
 | `vpu_quad` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed, record 17/17 |
 | `vpu_top` | SIGNOFF OPEN, 30 passed, open: goals | SIGNOFF FAIL, 31 passed, failed: goals |
 
-The own checks all passed, and `make handoff` wrote 31 files, with the quad
-marked signed off and the top not. The one miss is the die goal (7,297,471
-um2 against at most 6,876,000). DR-35, DR-36 and the thin clock-pin slew
-margin are also open. The quad at 50% that removes the die miss is on main,
-not in this release.
+The own checks passed and `make handoff` wrote 31 files. The one miss is the
+die goal (7,297,471 um2 against at most 6,876,000).
