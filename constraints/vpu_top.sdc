@@ -48,12 +48,13 @@ set_timing_derate -net_delay -late 1.05
 
 # SRAM derate
 # The SRAM has a typical view only. Its delay and setup arcs are scaled by the
-# typical-to-corner ratio of standard-cell paths measured in the kit's Liberty
-# (dfxtp_1 clock to output through buf_2, nand2_1 and buf_4: 2.02 at ss_100C_1v60,
-# 0.64 at ff_n40C_1v95), with 10% on top. The result is an estimate, not a
-# characterised view. The flow loads both corners in one session and takes the
-# slow factor late and the fast one early.
-set sram_scale_slow 2.0
+# typical-to-slow ratio of dfxtp_1 clock to Q at the middle entry of the kit's
+# Liberty tables (0.8064 / 0.3697 = 2.18 at ss_100C_1v60), with 10% on top, so
+# clock to dout at ss is 0.53 x 2.18 x 1.1 = 1.27 ns. Early arcs take 0.64,
+# below the same flop's 0.66 at ff_n40C_1v95, which errs towards hold. The
+# result is an estimate, not a characterised view. The flow loads both corners
+# in one session and takes the slow factor late and the fast one early.
+set sram_scale_slow 2.18
 set sram_scale_fast 0.64
 if {[info exists ::env(SIGNOFF_ROLE)]} {
   set corner_role $::env(SIGNOFF_ROLE)
