@@ -300,9 +300,9 @@ runs/claim_review.rst.
      - A claim holds the head in cycle *t*, but ``op_ready`` for cycle *t*
        was loaded before the claim was known, so the next operation is
        transferred at *t* + 1 and overwrites the held one.
-     - None needed. The operation input has a skid register: the held head
-       moves into it and ``op_ready`` falls until it is free. The plan now
-       describes it.
+     - None needed. The operation input has a skid register. The held head
+       moves into it, and the input register takes at most one more
+       operation. The plan now describes it.
      - ``bench-review`` run ``op_hold`` (63 holds, each with an operation
        transferred)
      - no fault; passes, fails with ``op_input_without_skid``

@@ -320,8 +320,8 @@ a port skew of 1.222 ns, where ``u_issue.stat_halted[1]`` is clocked at
 5.224 ns against the mean of 4.002 ns (3 of 219 port registers, limit
 0.5 ns, open).
 
-``cfg_wdata[31:16]`` is not read, because no register of the map is wider than
-16 bits. The resets assert asynchronously. In func mode they reach only their
+``cfg_wdata[31:16]`` is not read, because no writable register of the map is
+wider than 16 bits. The resets assert asynchronously. In func mode they reach only their
 synchronizers, in shift every register they clear, and the assertion is
 bounded by one core period from the pins. Their release is timed from the
 synchronizers' outputs, so the pins carry no hold requirement.

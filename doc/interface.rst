@@ -401,10 +401,11 @@ arriving at the quad during E5 to E6. The last column of the table above is
 what this gives: an operation accepted *k* cycles after its producer sees the
 producer's result when *k* is at least 1 (ALU), 2 (ring shift) or 3
 (multiply, load). The issue stage holds a dependent operation until that
-distance is reached; a dependence is a read of ``rs1``, of operand B's
+distance is reached. A dependence is a read of ``rs1``, of operand B's
 ``rs2`` when ``bsel`` = 0, of ``rs2`` by a ``STORE`` or of ``rs3`` by a ring
-shift. The flag is written at E4 and forwarded in the same way as an ALU
-result, and a core reset clears it. A masked-off PE keeps the older value, so
+shift. ``rs1`` is read by ``ADD`` to ``CMPLTU``, the multiplies and the ring
+shifts, and the mask does not change the hold. The flag is written at E4 and
+forwarded in the same way as an ALU result, and a core reset clears it. A masked-off PE keeps the older value, so
 the issue stage holds an operation for every earlier writer of its registers
 that is still in flight, not only the latest.
 
@@ -426,20 +427,30 @@ to register.
 Issue rules
 ~~~~~~~~~~~
 
-The issue stage holds the operation at the head, and ``op_ready`` falls one
-cycle later, while any of these is true (a skid register behind the input
-register takes the one operation that is transferred in that cycle):
+The issue stage holds the operation at the head while any of these is true:
 
-* it depends on a result that is not yet ready (table above);
-* it is ``WAIT_LINE`` or ``WAIT_SENT`` and the count has not been reached;
-* it is ``SEND_LINE`` and the output queue (four slots) is full;
-* it is ``START`` and an earlier operation is still in the pipeline (E1 to E6);
-* the array is in MIMD mode;
-* it is a ``LOAD``, ``STORE``, ``IMEM_WRITE`` or ``START`` whose SRAM cycle
+* It depends on a result that is not yet ready (table above).
+* It is ``WAIT_LINE`` or ``WAIT_SENT`` and the count has not been reached.
+* It is ``SEND_LINE`` and the output queue (four slots) is full.
+* It is ``START`` and an earlier operation is still in the pipeline.
+  ``START`` issues at the earliest seven cycles after the last earlier
+  operation other than ``WAIT_LINE``, ``SEND_LINE``, ``RELEASE_LINE`` and
+  ``WAIT_SENT``.
+* The array is in MIMD mode.
+* It is a ``LOAD``, ``STORE``, ``IMEM_WRITE`` or ``START`` whose SRAM cycle
   has been claimed by the line-transfer unit (see `Line-transfer unit`_).
 
 Otherwise it issues in the cycle after it was accepted, so a stream free of
 these conditions is accepted at one operation per cycle.
+
+A held operation moves into a skid register behind the input register.
+``op_ready`` is loaded high whenever it was low and the input register will
+be empty. The input register therefore takes at most one more operation
+behind the held one, and ``op_ready`` then stays low until the head issues.
+While a held operation waits with nothing behind it, ``op_ready`` is high in
+every other cycle. For example, after reset a ``WAIT_LINE 1`` with no line and
+no further operation gives ``op_ready`` 1, 0, 1, 0 in successive cycles, and
+a ``SEND_LINE`` held on a full queue does the same.
 
 Line-transfer unit
 ------------------
@@ -461,19 +472,20 @@ has been written to the SRAMs. ``lin_ready`` is low while the line being
 received would land in a slot that has not been released: line *n* may enter
 only while *n* < released + ``LIN_SLOTS``, where released counts
 ``RELEASE_LINE`` operations. ``RELEASE_LINE`` takes effect after every earlier
-``LOAD`` has passed E4. With ``LIN_SLOTS`` = 0 the input is never ready.
+``LOAD`` has passed E4. With ``LIN_SLOTS`` = 0 the input is never ready,
+except while it drops the rest of a line after a core reset.
 
 **Output.** ``SEND_LINE`` queues output slot ``imm[3:0]`` (up to four queued),
 which starts at row ``LOUT_BASE`` + ``imm[3:0]`` × ``LOUT_STRIDE``. The
 program chooses the slot, so there is no output slot count.
 The unit reads the slot's rows only after every earlier ``STORE`` has passed
 E4, and sends ``LOUT_BEATS`` beats, four per row, with ``lout_last`` on the
-last. With ``LOUT_BEATS`` = 0 the line is counted as sent, with no beat, once
-every beat of the lines queued before it has been transferred. ``lout_valid`` stays high with the same data until ``lout_ready`` is
-high. The output line count (``LOUT_COUNT``) increases by one when the last
-beat has been transferred. ``WAIT_SENT`` holds the stream until a count is
-reached, so software can reuse a slot or enter MIMD mode only after its line
-has left.
+last. A line taken with ``LOUT_BEATS`` = 0 has no beat and is counted as
+sent when it is taken (see `Register port`_). ``lout_valid`` stays high with
+the same data until ``lout_ready`` is high. The output line count
+(``LOUT_COUNT``) increases by one when the last beat has been transferred.
+``WAIT_SENT`` holds the stream until a count is reached, so software can
+reuse a slot or enter MIMD mode only after its line has left.
 
 **Sharing the SRAMs.** The unit uses an SRAM cycle only where the issue stage
 has reserved neither port of the SRAMs for the array, so a line access and an
@@ -485,10 +497,11 @@ follows it, an output read once seven or fewer beats are buffered, in flight
 or in the rows before it. A claim takes the cycle four cycles ahead, and the
 issue stage then holds a ``LOAD``, ``STORE``, ``IMEM_WRITE`` or ``START`` that
 would use it; rows that need more than one cycle claim in consecutive cycles.
-So the line bus keeps one beat per cycle in each direction under any
-operation stream for lines of two beats or more. Lines of one beat run below
-that rate, and ``lin_ready`` is then also low while all three input row
-buffers wait for the SRAMs. The last row of a line with no beat behind it
+The line bus therefore keeps one beat per cycle in each direction under any
+operation stream for lines of two beats or more, except that the output loses
+one cycle after a line of 4\ *k* + 1 beats followed by lines of 2 beats.
+Lines of one beat run below that rate, and ``lin_ready`` is then also low
+while all three input row buffers wait for the SRAMs. The last row of a line with no beat behind it
 waits for an SRAM cycle that no operation uses; a ``WAIT_LINE`` for that line
 gives it one.
 
@@ -498,6 +511,8 @@ claiming cycle. For this look-ahead a beat that can leave the output counts as
 gone, and a buffer whose last beat can leave counts as free, whether
 ``lout_ready`` is high or not. While ``lout_ready`` is low an output read can
 therefore claim a cycle that it cannot use, which costs one held operation.
+Lines of 2 or 5 beats through a long stall are the exception. The output then
+claims every third cycle, and each claim holds an operation.
 
 The unit runs only in SIMD mode. In MIMD mode ``lin_ready`` is low and
 ``lout_valid`` stays low after any beat that is in flight has been accepted.
@@ -511,8 +526,9 @@ ring circuits are loaded from ``RING_CIRCUIT``. Every receive buffer, link
 register and pass-through register is cleared and every credit counter is
 set full. ``stat_mimd`` is high from the cycle after ``START`` issues until the
 array returns to SIMD mode, which happens in the cycle after all four cores
-have halted. Writing 1 to ``HALT`` halts every core at its next instruction
-boundary. ``op_ready`` stays low throughout.
+have halted. ``stat_trap`` falls two cycles after ``stat_mimd`` rises.
+Writing 1 to ``HALT`` halts every core at its next instruction boundary.
+``op_ready`` stays low throughout.
 
 Core
 ~~~~
@@ -522,8 +538,8 @@ choices. ``ECALL`` and ``EBREAK`` halt the core. An illegal instruction halts
 it and sets its trap flag (shown on ``stat_trap``). ``FENCE`` and
 ``FENCE.I`` are no-ops. CSR instructions are illegal. Misaligned loads and
 stores use the address with its low bits cleared (word or halfword), and a
-misaligned jump target is taken with bit 1 cleared. A halted core stays
-halted until the array leaves MIMD mode. With ``RF_DEPTH`` = 8 the core runs
+misaligned target of a jump or a taken branch is taken with bit 1 cleared. A
+halted core stays halted until the array leaves MIMD mode. With ``RF_DEPTH`` = 8 the core runs
 RV32E, and register numbers 16 to 31 are illegal.
 
 Registers: ``x``\ *n* is held in PEs 0 and 1 (local) when bit 4 of *n* is 0,
@@ -532,7 +548,8 @@ in the even PE and bits 31:16 in the odd PE. With ``RF_DEPTH`` = 8, bit 3
 selects the PE pair and bits 2:0 the entry, and any depth below 16 runs RV32E.
 Writes to ``x0`` are dropped, so its entry keeps whatever SIMD left there. ``x0`` reads as zero whatever the
 entry holds. The register files keep their contents across mode switches,
-so SIMD operations can pass values to the cores and read their results.
+so SIMD operations can pass values to the cores and read their results. The
+PE flags keep their values across a MIMD run.
 ``START`` uses ``imm[10:2]`` as the first word address. The trap flag stays
 set until the next ``START``.
 
@@ -553,10 +570,10 @@ use this map:
      - Data memory, SRAM *q*.1 (word address bits 10:2); byte and halfword accesses use byte masks
    * - 0x1000
      - write
-     - ``SEND_DOWN``: sends bits 15:0 toward the next quad (quad *q* + 1 mod 4); waits for a credit
+     - ``SEND_DOWN``: sends bits 15:0 toward the next quad (quad *q* + 1 mod 4); waits while the send register is full
    * - 0x1004
      - write
-     - ``SEND_UP``: sends bits 15:0 toward quad *q* - 1 mod 4; waits for a credit
+     - ``SEND_UP``: sends bits 15:0 toward quad *q* - 1 mod 4; waits while the send register is full
    * - 0x1008
      - read
      - ``RECV_UP``: the oldest word received from quad *q* - 1, zero-extended; waits while empty
@@ -571,7 +588,8 @@ The ring registers are decoded on address bits 31:2. A load of any width from
 a receive register takes one word from its buffer and returns it through the
 usual byte or halfword extraction, and a store of any width to a send register
 sends bits 15:0 of the stored register. Other addresses from 0x0800 upwards
-read zero and ignore writes. A data
+read zero and ignore writes. A store to a read-only ring register or
+``CORE_ID`` is ignored, and a load of a send register reads zero. A data
 access to 0x0000 to 0x07FF in the same instruction slot as a fetch never
 meets it, because the two use different SRAMs.
 
@@ -581,8 +599,11 @@ Ring in MIMD mode
 Each direction of each link carries one 16-bit word per cycle under credit
 flow control. The receiver has a four-entry buffer; the sender starts with
 four credits, spends one per word and gets one back for each word that leaves
-the receiver's buffer. ``RING_CIRCUIT`` bits 4\ *q* + 1 and 4\ *q* set quad
-*q*'s circuits: with bit 0 set, words from quad *q* - 1 pass through toward
+the receiver's buffer. A send completes once its word is in the link's send
+register, and one word waits there for a credit. A send therefore waits only
+while that register still holds an earlier word. For example, with four
+credits and a receiver that never reads, a fifth send completes and a sixth
+waits. ``RING_CIRCUIT`` bits 4\ *q* + 1 and 4\ *q* set quad *q*'s circuits: with bit 0 set, words from quad *q* - 1 pass through toward
 quad *q* + 1 instead of being delivered; with bit 1 set, words from quad
 *q* + 1 pass through toward quad *q* - 1. A passed word is registered twice
 in each quad it crosses (the link's input and output registers), so each
@@ -601,9 +622,10 @@ A four-phase handshake on ``host_clk``. The host sets ``cfg_we``,
 ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``; it keeps them stable
 until ``cfg_ack`` rises. The port raises ``cfg_ack`` once the access has been
 done in the ``clk`` domain (with ``cfg_rdata`` valid for a read), the host
-lowers ``cfg_req``, and the port lowers ``cfg_ack``. An access takes about
-three ``host_clk`` cycles and four ``clk`` cycles each way. Addresses are
-byte addresses of 32-bit registers; an address that is not listed reads zero
+lowers ``cfg_req``, and the port lowers ``cfg_ack``. ``cfg_ack`` rises at
+the third ``host_clk`` edge after the edge that takes ``cfg_req``, and falls
+at the first edge that sees ``cfg_req`` low. Addresses are byte addresses of
+32-bit registers; an address that is not listed reads zero
 and ignores writes. Unused bits read zero.
 
 .. list-table::
@@ -628,7 +650,10 @@ and ignores writes. Unused bits read zero.
      - ``HALT``
      - R/W
      - 0
-     - Bit 0: write 1 to halt every core; cleared when the array returns to SIMD mode (the clear wins over a write in the same cycle)
+     - Bit 0: write 1 to halt every core. Cleared when the array returns to
+       SIMD mode, and the clear wins over a write in the same cycle. A 1
+       written in SIMD mode stays set and halts the cores of the next
+       ``START`` before their first instruction. Write 0 to clear it.
    * - 0x0010
      - ``LIN_BASE``
      - R/W
@@ -683,19 +708,25 @@ and ignores writes. Unused bits read zero.
      - ``OPS_ACCEPTED``
      - R
      - 0
-     - Operations accepted on the operation link
+     - Bits 31:0: operations accepted on the operation link
    * - 0x0054
      - ``STALL_CYCLES``
      - R
      - 0
-     - Cycles in which ``op_valid`` was high and ``op_ready`` low
+     - Bits 31:0: cycles in which ``op_valid`` was high and ``op_ready``
+       low. The cycle between the second and third edges after ``rst_n``
+       rises counts, and no cycle before it.
 
 The set-up registers, ``HALT`` and ``RING_CIRCUIT`` are in the ``clk``
 domain and are cleared by the core reset. A write to a set-up register while
-the unit is moving a line takes effect at the next line taken. An output line
-is taken from the queue when the last row of the line before it has been read
-(a zero-beat line once every earlier beat has left), and it uses the output
-set-up registers of that moment.
+the unit is moving a line takes effect at the next line taken. An input line
+is taken at its first beat. An output line leaves the queue when it is taken
+and uses the output set-up registers of that moment. Whether a queued line
+has beats is decided by ``LOUT_BEATS`` when it is taken. With ``LOUT_BEATS``
+not zero the line is taken when the read of the last row of the line before
+it is granted, two cycles before that read's SRAM edge, or at once when no
+line is being read. With ``LOUT_BEATS`` = 0 it is taken once every earlier
+beat has left.
 
 Resets
 ------

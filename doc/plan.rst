@@ -232,9 +232,10 @@ unreserved cycles, and the issue stage then holds a ``LOAD``, ``STORE``,
 consecutive cycles, so the unit can take every SRAM cycle if the lines are
 short enough to need it. With three input and four output row buffers this
 keeps the line bus at one beat per cycle in each direction for lines of two
-beats or more, whatever the operation stream does. Lines of one beat (four
-pixels) need a row in every cycle and a row buffer for every cycle of the read
-path, and run below one beat per cycle; software that sends them gets the
+beats or more, whatever the operation stream does, apart from one lost output
+cycle in a mix of lengths given with the read path below. Lines of one beat
+(four pixels) need a row in every cycle and a row buffer for every cycle of the
+read path, and run below one beat per cycle; software that sends them gets the
 rate that ``make bench-review`` reports for them.
 
 The claim is timed as follows. Each line unit works out in cycle *t* - 1 how
@@ -270,10 +271,13 @@ buffers. A beat that can leave in cycle *t* - 1 is counted as gone whatever
 ``lout_ready`` is, and so is a buffer whose last beat can leave then; that
 can only bring a claim forward, and it keeps the pin out of the path. When
 ``lout_ready`` stays low from then until the grant, every buffer may still be
-held at the claimed edge, and the edge goes unused: such a claim costs one
-held operation and nothing else. Otherwise every claimed edge is used. The
-output takes the next queued line in the cycle in which the last row of the
-line before is granted, so its first row can be granted in the next cycle.
+held at the claimed edge, and the edge goes unused. Such a claim costs one
+held operation and nothing else, except in lines of 2 or 5 beats through a
+long stall, where the output claims every third cycle and each claim holds an
+operation (Owatonna-VPU design review, DR-35). Otherwise every claimed edge is
+used. The output takes the next queued line in the cycle in which the last row
+of the line before is granted, so its first row can be granted in the next
+cycle.
 
 Every free edge is granted, urgent or not. In each cycle *g* in which the
 edge at *g* + 2 is unreserved, the array is in SIMD mode and no ``START`` is
@@ -315,11 +319,12 @@ A claim does not stop an operation that is already on its way. ``op_ready``
 for cycle *t* is loaded at edge *t*, before the issue stage sees the claim,
 so an operation can be transferred at edge *t* + 1 while the head is held.
 The operation input therefore has a skid register behind the input register.
-The held head moves into the skid register and stays the head, the new
-operation waits in the input register, and ``op_ready`` is low until the
-skid register is free again. ``op_ready`` is loaded high only when the
-register that would take the next operation will be free, so an accepted
-operation is never overwritten.
+The held head moves into the skid register and stays the head, and a new
+operation waits in the input register. ``op_ready`` is loaded high whenever
+it was low and the input register will be empty, so an accepted operation is
+never overwritten and at most one operation enters behind a held one. While a
+held operation waits with nothing behind it, ``op_ready`` is therefore high in
+every other cycle (interface specification, section Issue rules).
 
 An output row passes three registers between the SRAM and the pins (the read
 register, the output row buffer and ``lout_data``), so its first beat can be
@@ -394,9 +399,9 @@ The host uses a four-phase ``cfg_req``/``cfg_ack`` handshake on ``host_clk``.
 The request crosses into ``clk`` through a synchronizer wrapper, the access is
 done there, and the acknowledge crosses back. The address, data and write
 enable are held stable by the handshake, so they cross without synchronizers
-and need no reset. An access takes about three ``host_clk`` cycles and four
-``clk`` cycles each way, which is of no concern for a port used only for set-up
-and status. The register map is in the interface specification, section
+and need no reset. ``cfg_ack`` rises three ``host_clk`` edges after the
+request is taken, which is of no concern for a port used only for set-up and
+status. The register map is in the interface specification, section
 Register port.
 
 Memories
