@@ -273,8 +273,8 @@ can only bring a claim forward, and it keeps the pin out of the path. When
 ``lout_ready`` stays low from then until the grant, every buffer may still be
 held at the claimed edge, and the edge goes unused. Such a claim costs one
 held operation and nothing else, except in lines of 2 or 5 beats through a
-long stall, where the output claims every third cycle and each claim holds an
-operation (Owatonna-VPU design review, DR-35). Otherwise every claimed edge is
+long stall, where the output can claim every third cycle and each claim holds
+an operation (Owatonna-VPU design review, DR-35). Otherwise every claimed edge is
 used. The output takes the next queued line in the cycle in which the last row
 of the line before is granted, so its first row can be granted in the next
 cycle.
