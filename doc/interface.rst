@@ -601,8 +601,9 @@ A four-phase handshake on ``host_clk``. The host sets ``cfg_we``,
 ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``; it keeps them stable
 until ``cfg_ack`` rises. The port raises ``cfg_ack`` once the access has been
 done in the ``clk`` domain (with ``cfg_rdata`` valid for a read), the host
-lowers ``cfg_req``, and the port lowers ``cfg_ack``. An access takes about
-three ``host_clk`` cycles and four ``clk`` cycles each way. Addresses are
+lowers ``cfg_req``, and the port lowers ``cfg_ack``. From ``cfg_req`` to
+``cfg_ack`` an access takes three to five ``host_clk`` cycles, of which five to
+eight ``clk`` cycles pass before the ``clk`` side acknowledges. Addresses are
 byte addresses of 32-bit registers; an address that is not listed reads zero
 and ignores writes. Unused bits read zero.
 
@@ -718,7 +719,8 @@ one waits until the core has left reset and is then done.
 ``clk`` side of the handshake (request synchronizer, acknowledge and read-data
 registers) is reset from ``host_rst_n`` through its own ``clk`` synchronizer.
 The held address, data and write enable have no reset and load only when a
-request is taken. An access that the ``clk`` side has started is completed
+request is taken, and the request clears at the first ``host_clk`` edge of the
+reset. An access that the ``clk`` side has started is completed
 there and its acknowledge is discarded. The host side leaves reset at the
 second rising edge of ``host_clk`` after ``host_rst_n`` rises; a ``cfg_req``
 that is high at the third edge is taken. Nothing on ``clk`` other than the

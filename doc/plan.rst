@@ -50,10 +50,10 @@ at the fast corner (ff, 1.95 V, -40 C, minimum RC). The reset behaviour of each
 clock domain is specified in the interface specification, section Resets. In
 the design it comes down to two synchronizers at the top. The core reset is
 released through a two-stage synchronizer in the south strip, and the quads
-receive the synchronized copy on their ``rst_n`` pin. The clk-side registers of
-the register-port handshake take their reset from ``host_rst_n`` through a
-separate synchronizer, so a core reset cannot lose an access that the host
-is still waiting for.
+receive the synchronized copy on their ``rst_n`` pin. The request synchronizer
+and the acknowledge registers of the register port take their reset from
+``host_rst_n`` through a separate synchronizer, so a core reset cannot lose an
+access that the host is still waiting for.
 
 Units and pipeline
 ------------------
@@ -394,10 +394,20 @@ The host uses a four-phase ``cfg_req``/``cfg_ack`` handshake on ``host_clk``.
 The request crosses into ``clk`` through a synchronizer wrapper, the access is
 done there, and the acknowledge crosses back. The address, data and write
 enable are held stable by the handshake, so they cross without synchronizers
-and need no reset. An access takes about three ``host_clk`` cycles and four
-``clk`` cycles each way, which is of no concern for a port used only for set-up
-and status. The register map is in the interface specification, section
-Register port.
+and need no reset. An access takes three to five ``host_clk`` cycles, which is
+of no concern for a port used only for set-up and status. The register map is
+in the interface specification, section Register port.
+
+On ``clk`` the port sits between two reset domains, the register file on the
+core reset and the acknowledge registers on the host reset. The access is run
+by registers without reset (``access``, ``done``, ``served`` and
+``read_sample``), so neither reset can change a D input or load enable of the
+other domain between ``clk`` edges. A reset that lands on their edge leaves an
+access whole or not done, and ``done`` samples the core reset one edge after
+the read value is taken, so a value taken during a core reset is never
+acknowledged. The host-side request clears at the first ``host_clk`` edge of a
+host reset, which keeps the held registers from reloading before a cut access
+has written them.
 
 Memories
 --------

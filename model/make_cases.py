@@ -1653,11 +1653,12 @@ def case_reset_core():
         case.op(alu(ADD, 5 + index % 8, 5 + (index + 3) % 8, imm=index), gap=index % 3)
     case.launch()
 
-    # the ID read is on its way across when the core reset comes
+    # The core reset comes while the acknowledge of the ID read crosses back to the host. The
+    # offset is timed to the port's latency, and a clk side cleared by the core reset reads 0.
     long_line = case.lines[4][0]
     case.command(CMD_WAIT_LIN_BEATS, long_line + 4)
     case.command(CMD_CFG_REQUEST, REG_ID, 0, 0)
-    case.reset_assert(long_line + 10)
+    case.reset_assert(long_line + 13)
     case.label()
     fill_registers(case, [0x1111 * (i % 15) for i in range(16)])
     case.reset_release(3)

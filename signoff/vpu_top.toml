@@ -77,7 +77,7 @@ reason = "acknowledge level of the four-phase handshake, clk to host_clk (u_ack_
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_port.held_we", "u_cfg_port.held_addr", "u_cfg_port.held_wdata"]
-reason = "held on host_clk from the request until the acknowledge returns; used on clk only while the synchronized request is high"
+reason = "held on host_clk from the request until the acknowledge returns, and for the first host_clk cycle of a host reset; used on clk only by an access, which starts while the synchronized request is high and ends one clk cycle later"
 
 [[crossing]]
 scheme = "qualified"

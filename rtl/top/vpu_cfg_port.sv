@@ -1,9 +1,9 @@
 // Register port: four-phase handshake from host_clk into the clk-domain register file.
 // The host side takes a request, holds address, data and direction, and raises a request
-// level that crosses to clk. The clk side does the access once the core is out of reset and
-// raises an acknowledge level that crosses back to the cfg_ack and cfg_rdata registers.
-// The clk side of the handshake is reset only by the host reset, so a core reset never
-// loses or repeats an access.
+// level that crosses to clk. There an access register starts the access, a second register
+// confirms one edge later that no core reset cut it short, and only then does the acknowledge
+// rise and cross back with the read data. Every register between the two reset domains on clk
+// has no reset and changes only at clk edges, so neither reset can disturb the other domain.
 module vpu_cfg_port
   import vpu_pkg::*;
 (
@@ -74,17 +74,24 @@ module vpu_cfg_port
     end
   end
 
-  always_ff @(posedge host_clk or negedge host_rst_n) begin
+  // The request clears at the first host_clk edge of a host reset instead of at once. Were it
+  // cleared at once, take would rise between edges and the held registers could reload while
+  // the clk side still completes the access that it had started.
+  always_ff @(posedge host_clk) begin
     if (!host_rst_n) begin
       host_request <= 1'b0;
+    end else if (take) begin
+      host_request <= 1'b1;
+    end else if (host_request && host_ack_seen) begin
+      host_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
     end else begin
-      if (take) begin
-        host_request <= 1'b1;
-      end else if (host_request && host_ack_seen) begin
-        host_request <= 1'b0;
-      end
       if (host_request && host_ack_seen) begin
         cfg_ack <= 1'b1;
         cfg_rdata <= clk_rdata;
@@ -96,9 +103,13 @@ module vpu_cfg_port
 
   // clk side of the handshake
   logic        clk_request;
+  logic        start;
   logic        access;
+  logic        done;
+  logic        served;
   logic        write;
   logic [31:0] read_value;
+  logic [31:0] read_sample;
 
   vpu_sync u_request_sync (
     .clk      (clk),
@@ -107,19 +118,33 @@ module vpu_cfg_port
     .data_out (clk_request)
   );
 
-  // rst_n here is the synchronized core reset, used as a level so that a
-  // pending access waits for the register file to leave reset
-  assign access = clk_request && !clk_ack && rst_n;
+  // access cycle
+  // No reset on these registers, which sit between the two reset domains. A reset that cuts
+  // the access cycle can leave access either way, which is a whole access or none, and done
+  // samples rst_n one edge after the read sample so that a sample taken during a core reset is
+  // never acknowledged.
+  assign start = clk_request && !access && !done && !served;
+
+  always_ff @(posedge clk) begin
+    access <= start;
+    done <= access && rst_n;
+    served <= clk_request && (served || done);
+    if (start) begin
+      read_sample <= read_value;
+    end
+  end
+
   assign write = access && held_we;
 
+  // acknowledge
   always_ff @(posedge clk or negedge clk_host_rst_n) begin
     if (!clk_host_rst_n) begin
       clk_ack <= 1'b0;
       clk_rdata <= '0;
     end else begin
-      if (access) begin
+      if (done) begin
         clk_ack <= 1'b1;
-        clk_rdata <= read_value;
+        clk_rdata <= read_sample;
       end else if (!clk_request) begin
         clk_ack <= 1'b0;
       end
