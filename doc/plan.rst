@@ -1306,6 +1306,11 @@ scripts cover what the sign-off command does not.
      - A pattern through all chains of both levels in ``shift`` mode
    * - Four-state simulation
      - No control output is unknown after reset (Icarus)
+   * - Reset crossings
+     - Either reset asserting just before and just after every ``clk`` edge of
+       an access, in two copies of the register port, leaves the other reset
+       domain the same and never moves the register file's write enable
+       between edges (Icarus)
    * - Flat timing
      - The four placed quad contexts with extracted parasitics, ring hop and
        skew between neighbouring quads

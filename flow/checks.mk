@@ -5,7 +5,7 @@ CHECKS_WORK = $(CHECKS_PROJECT)/build/ownchecks
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: fourstate fourstate-fails scan-quad scan-quad-fails flat-timing flat-timing-fails
+.PHONY: fourstate fourstate-fails reset-crossings reset-crossings-fails scan-quad scan-quad-fails flat-timing flat-timing-fails
 
 # Four-state reset simulation of the top RTL
 FOURSTATE_TESTS = $(CHECKS_PROJECT)/tests/fourstate
@@ -48,6 +48,43 @@ fourstate-fails: $(FOURSTATE_WORK)/sram_model.v
 		echo "fourstate-fails: op_ready without reset fails as expected"; \
 	else \
 		echo "fourstate-fails: the bench missed op_ready without reset, see $(FOURSTATE_WORK)/bad.log"; exit 1; \
+	fi
+
+# Reset crossings of the register port: each reset asserts just before a clk edge in
+# one copy of the port and just after it in another, at every edge of an access
+RDC_TESTS = $(CHECKS_PROJECT)/tests/rdc
+RDC_WORK = $(CHECKS_WORK)/rdc
+
+# $(call rdc_sim,RTL DIRECTORY,RUN NAME)
+define rdc_sim
+	@mkdir -p $(RDC_WORK)
+	iverilog -g2012 -s vpu_cfg_port_rdc_tb -o $(RDC_WORK)/$(2).vvp \
+		$(1)/vpu_pkg.sv $(1)/lib/vpu_sync.sv $(1)/top/vpu_cfg_port.sv $(RDC_TESTS)/vpu_cfg_port_rdc_tb.sv \
+		> $(RDC_WORK)/$(2).compile.log 2>&1 || { cat $(RDC_WORK)/$(2).compile.log; exit 1; }
+	vvp -n $(RDC_WORK)/$(2).vvp > $(RDC_WORK)/$(2).log 2>&1; echo $$? > $(RDC_WORK)/$(2).status
+	@grep '^rdc:' $(RDC_WORK)/$(2).log | grep -v ', edge ' || true
+endef
+
+reset-crossings:
+	$(call rdc_sim,$(CHECKS_PROJECT)/rtl,good)
+	@test "$$(cat $(RDC_WORK)/good.status)" = 0 && grep -q '^rdc: PASS' $(RDC_WORK)/good.log
+
+# The same bench on a copy of the RTL from before the mend, which must fail in all three
+# ways: a host reset in the access cycle, a host reset that reaches clk_ack first, and a
+# core reset at the edge that would acknowledge a read.
+reset-crossings-fails:
+	@mkdir -p $(RDC_WORK)
+	rm -rf $(RDC_WORK)/bad_rtl
+	cp -r $(CHECKS_PROJECT)/rtl $(RDC_WORK)/bad_rtl
+	patch -s -p2 -d $(RDC_WORK)/bad_rtl < $(CHECKS_PROJECT)/tests/faults/cfg_reset_crossings.patch
+	$(call rdc_sim,$(RDC_WORK)/bad_rtl,bad)
+	@if [ "$$(cat $(RDC_WORK)/bad.status)" != 0 ] && grep -q '^rdc: FAIL' $(RDC_WORK)/bad.log \
+		&& grep -q '^rdc: host reset, LIN_BASE write, edge .*: \(lin_base\|copy .: write enable\)' $(RDC_WORK)/bad.log \
+		&& grep -q '^rdc: host reset, HALT write, edge .*: copy .: write enable changed between clk edges' $(RDC_WORK)/bad.log \
+		&& grep -q '^rdc: core reset, LIN_COUNT read, edge .*: clk_\(ack\|rdata\) ' $(RDC_WORK)/bad.log; then \
+		echo "reset-crossings-fails: the port from before the mend fails in all three cases, as expected"; \
+	else \
+		echo "reset-crossings-fails: the old port was not caught in all three cases, see $(RDC_WORK)/bad.log"; exit 1; \
 	fi
 
 # Scan shift of the quad netlist, written from its latest placed or later database
