@@ -290,3 +290,28 @@ patches rewritten for the new lines. ``bench_line_beats_per_cycle`` reads
 cycle). ``make bench-review`` passes all twelve runs and
 ``make bench-review-fails`` catches all twelve bad inputs. ``make fourstate``,
 ``make fourstate-fails`` and ``make bench-rf8-fails`` pass.
+
+Register port reset crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Reason.** Either reset asserting near a ``clk`` edge during a register-port
+access could change the register file's write enable, or the D inputs of
+``clk_ack`` and ``clk_rdata``, inside their setup window. A cut write could
+leave a set-up register with a value nobody wrote, a second ``HALT`` write
+could follow a finished one, and a cut read could be acknowledged with mixed
+bits.
+
+**Change.** On ``clk`` the access is run by four registers without reset
+(``access``, ``read_sample``, ``done``, ``served``), and ``host_request``
+clears at the first ``host_clk`` edge of a host reset. The acknowledge comes
+two ``clk`` cycles later. The core reset of the ``reset_core`` ID read moves
+three input beats later to match, and ``dr6_access_in_core_reset`` is
+rewritten for the new lines. The run record "Register port reset crossings"
+gives the cause, the new own check ``make reset-crossings`` and its results.
+
+**Checks after the change.** Design, bench (16 items), coverage, mutants
+(survivor 27 of the general draw, as before) and faults (11 of 11) pass.
+``make reset-crossings``, ``reset-crossings-fails``, ``fourstate``,
+``fourstate-fails``, ``bench-review``, ``bench-review-fails`` and
+``bench-rf8-fails`` pass. The
+layout has not been rebuilt on this RTL.
