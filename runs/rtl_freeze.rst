@@ -313,5 +313,4 @@ gives the cause, the new own check ``make reset-crossings`` and its results.
 (survivor 27 of the general draw, as before) and faults (11 of 11) pass.
 ``make reset-crossings``, ``reset-crossings-fails``, ``fourstate``,
 ``fourstate-fails``, ``bench-review``, ``bench-review-fails`` and
-``bench-rf8-fails`` pass. The
-layout has not been rebuilt on this RTL.
+``bench-rf8-fails`` pass. The layout has not been rebuilt on this RTL.
