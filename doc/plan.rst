@@ -1311,6 +1311,10 @@ scripts cover what the sign-off command does not.
        an access, in two copies of the register port, leaves the other reset
        domain the same and never moves the register file's write enable
        between edges (Icarus)
+   * - Reset-domain listing
+     - No register of the top RTL cleared by one reset takes a D input or load
+       enable from the other reset or from registers it clears, other than
+       through a register without reset (Yosys)
    * - Flat timing
      - The four placed quad contexts with extracted parasitics, ring hop and
        skew between neighbouring quads

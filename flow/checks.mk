@@ -5,7 +5,7 @@ CHECKS_WORK = $(CHECKS_PROJECT)/build/ownchecks
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: fourstate fourstate-fails reset-crossings reset-crossings-fails scan-quad scan-quad-fails flat-timing flat-timing-fails
+.PHONY: fourstate fourstate-fails reset-crossings reset-crossings-fails reset-domains reset-domains-fails scan-quad scan-quad-fails flat-timing flat-timing-fails
 
 # Four-state reset simulation of the top RTL
 FOURSTATE_TESTS = $(CHECKS_PROJECT)/tests/fourstate
@@ -85,6 +85,45 @@ reset-crossings-fails:
 		echo "reset-crossings-fails: the port from before the mend fails in all three cases, as expected"; \
 	else \
 		echo "reset-crossings-fails: the old port was not caught in all three cases, see $(RDC_WORK)/bad.log"; exit 1; \
+	fi
+
+# Reset-domain listing of the top RTL: no register cleared by one reset may take a D
+# input or load enable from the other reset or the registers it clears, other than
+# through a register without reset
+RDC_LIST_WORK = $(CHECKS_WORK)/rdc_list
+
+# $(call rdc_list,RTL DIRECTORY,RUN NAME)
+define rdc_list
+	@mkdir -p $(RDC_LIST_WORK)
+	yosys -m slang -q -l $(RDC_LIST_WORK)/$(2).yosys.log -p "read_verilog -sv -lib $(RDC_TESTS)/boxes.v; \
+		read_slang --top vpu_top -j 1 --single-unit --ignore-timing --ignore-assertions \
+		$(1)/vpu_pkg.sv $$(ls $(1)/lib/*.sv $(1)/quad/*.sv $(1)/top/*.sv | tr '\n' ' '); \
+		proc; flatten; opt_clean; write_json $(RDC_LIST_WORK)/$(2).json" > /dev/null \
+		|| { grep -i error $(RDC_LIST_WORK)/$(2).yosys.log | head -5; exit 1; }
+	python3 $(CHECKS_PROJECT)/scripts/rdc_list.py $(RDC_LIST_WORK)/$(2).json vpu_top > $(RDC_LIST_WORK)/$(2).log 2>&1; \
+		echo $$? > $(RDC_LIST_WORK)/$(2).status
+	@grep '^rdc_list:' $(RDC_LIST_WORK)/$(2).log
+endef
+
+reset-domains:
+	$(call rdc_list,$(CHECKS_PROJECT)/rtl,good)
+	@test "$$(cat $(RDC_LIST_WORK)/good.status)" = 0 && grep -q '^rdc_list: PASS' $(RDC_LIST_WORK)/good.log
+
+# The port from before the mend must show both groups: the eight set-up and HALT
+# registers behind clk_request and clk_ack, and clk_ack and clk_rdata behind the core reset.
+reset-domains-fails:
+	@mkdir -p $(RDC_LIST_WORK)
+	rm -rf $(RDC_LIST_WORK)/bad_rtl
+	cp -r $(CHECKS_PROJECT)/rtl $(RDC_LIST_WORK)/bad_rtl
+	patch -s -p2 -d $(RDC_LIST_WORK)/bad_rtl < $(CHECKS_PROJECT)/tests/faults/cfg_reset_crossings.patch
+	$(call rdc_list,$(RDC_LIST_WORK)/bad_rtl,bad)
+	@if [ "$$(cat $(RDC_LIST_WORK)/bad.status)" != 0 ] \
+		&& grep -q '^rdc_list: 8 registers of the core reset take a D input or enable from the host reset' $(RDC_LIST_WORK)/bad.log \
+		&& grep -q '^rdc_list: 2 registers of the host reset take a D input or enable from the core reset' $(RDC_LIST_WORK)/bad.log \
+		&& grep -q '^rdc_list:   u_cfg_port.clk_ack from u_core_reset.stage2' $(RDC_LIST_WORK)/bad.log; then \
+		echo "reset-domains-fails: the port from before the mend shows both groups, as expected"; \
+	else \
+		echo "reset-domains-fails: the old port's crossings were not listed as expected, see $(RDC_LIST_WORK)/bad.log"; exit 1; \
 	fi
 
 # Scan shift of the quad netlist, written from its latest placed or later database

@@ -99,6 +99,29 @@ reset-crossings-fails`` runs the same bench on the port from before the mend
      - 22
      - 0
 
+``make reset-domains`` lists the same crossings from the structure of the
+whole top. Yosys reads the RTL, flattens it and writes JSON, and
+``scripts/rdc_list.py`` gives each register the reset domain of the
+synchronizer behind its asynchronous reset. It then follows every D input and
+load enable back through logic to registers and fails where a register of
+one domain reaches the other reset or its registers. A register without reset
+ends the search, because it changes only at its clock edge. On the port from
+before the mend (``make reset-domains-fails``) it lists both groups of the
+fault:
+
+.. code-block:: text
+
+   rdc_list: 8 registers of the core reset take a D input or enable from the host reset
+   rdc_list:   lin_base from u_cfg_port.clk_ack, u_cfg_port.clk_request
+   rdc_list: 2 registers of the host reset take a D input or enable from the core reset
+   rdc_list:   u_cfg_port.clk_ack from u_core_reset.stage2
+   rdc_list:   u_cfg_port.clk_rdata from halt, lin_base, lin_count, lin_released and more
+   rdc_list: FAIL, 970 register cells, 10 crossing
+
+On the mended RTL it reads ``registers by reset: core 364, host 8, no 602``
+and ``PASS, 974 register cells, 0 crossing``, so no other path of this kind
+is left in the top.
+
 Sign-off of the function, on the mended RTL and the regenerated
 ``reset_core`` case:
 
@@ -129,7 +152,7 @@ The change of ``host_request`` is not shown by a failing trial. With ideal
 clocks the reload of the held registers comes one ``host_clk`` period after
 the take, and the write lands at most four ``clk`` periods (49.4 ns) after
 it. The margin of 0.6 ns is lost when the request synchronizer settles a
-cycle late, which a two-state simulation does not model. The crossing and
+cycle late, which a two-state simulation does not model. The listing does not
+judge the held registers either, since they have no reset. The crossing and
 gate-level checks of sign-off need a synthesised netlist and were not run
-here. A structural listing of reset-domain crossings from the RTL was not
-written.
+here.

@@ -307,10 +307,12 @@ clears at the first ``host_clk`` edge of a host reset. The acknowledge comes
 two ``clk`` cycles later. The core reset of the ``reset_core`` ID read moves
 three input beats later to match, and ``dr6_access_in_core_reset`` is
 rewritten for the new lines. The run record "Register port reset crossings"
-gives the cause, the new own check ``make reset-crossings`` and its results.
+gives the cause, the new own checks ``make reset-crossings`` and ``make
+reset-domains`` and their results.
 
 **Checks after the change.** Design, bench (16 items), coverage, mutants
 (survivor 27 of the general draw, as before) and faults (11 of 11) pass.
-``make reset-crossings``, ``reset-crossings-fails``, ``fourstate``,
-``fourstate-fails``, ``bench-review``, ``bench-review-fails`` and
-``bench-rf8-fails`` pass. The layout has not been rebuilt on this RTL.
+``make reset-crossings``, ``reset-crossings-fails``, ``reset-domains``,
+``reset-domains-fails``, ``fourstate``, ``fourstate-fails``,
+``bench-review``, ``bench-review-fails`` and ``bench-rf8-fails`` pass. The
+layout has not been rebuilt on this RTL.

@@ -38,13 +38,15 @@ flow_checks() {
 }
 
 # Four-state reset simulation of the top RTL, the register port's reset
-# crossings, the bench at RF_DEPTH = 8, the directed and random claim runs and
+# crossings in simulation and as a listing of the top, the bench at RF_DEPTH = 8, the directed and random claim runs and
 # the IR sum of both levels, each with its bad input.
 own_checks() {
   step fourstate make --no-print-directory fourstate
   step fourstate_fails make --no-print-directory fourstate-fails
   step reset_crossings make --no-print-directory reset-crossings
   step reset_crossings_fails make --no-print-directory reset-crossings-fails
+  step reset_domains make --no-print-directory reset-domains
+  step reset_domains_fails make --no-print-directory reset-domains-fails
   step bench_rf8_fails make --no-print-directory bench-rf8-fails
   step bench_review make --no-print-directory bench-review
   step bench_review_fails make --no-print-directory bench-review-fails
