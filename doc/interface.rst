@@ -624,9 +624,10 @@ A four-phase handshake on ``host_clk``. The host sets ``cfg_we``,
 until ``cfg_ack`` rises. The port raises ``cfg_ack`` once the access has been
 done in the ``clk`` domain (with ``cfg_rdata`` valid for a read), the host
 lowers ``cfg_req``, and the port lowers ``cfg_ack``. ``cfg_ack`` rises at
-the third ``host_clk`` edge after the edge that takes ``cfg_req``, and falls
-at the first edge that sees ``cfg_req`` low. Addresses are byte addresses of
-32-bit registers; an address that is not listed reads zero
+the fourth ``host_clk`` edge after the edge that takes ``cfg_req`` (the third
+when the first ``clk`` edge after it follows within about 0.6 ns), and falls at the
+first edge that sees ``cfg_req`` low. Addresses are byte addresses of 32-bit
+registers; an address that is not listed reads zero
 and ignores writes. Unused bits read zero.
 
 .. list-table::
@@ -750,7 +751,8 @@ one waits until the core has left reset and is then done.
 ``clk`` side of the handshake (request synchronizer, acknowledge and read-data
 registers) is reset from ``host_rst_n`` through its own ``clk`` synchronizer.
 The held address, data and write enable have no reset and load only when a
-request is taken. An access that the ``clk`` side has started is completed
+request is taken, and the request clears at the first ``host_clk`` edge of the
+reset. An access that the ``clk`` side has started is completed
 there and its acknowledge is discarded. The host side leaves reset at the
 second rising edge of ``host_clk`` after ``host_rst_n`` rises; a ``cfg_req``
 that is high at the third edge is taken. Nothing on ``clk`` other than the

@@ -50,10 +50,10 @@ at the fast corner (ff, 1.95 V, -40 C, minimum RC). The reset behaviour of each
 clock domain is specified in the interface specification, section Resets. In
 the design it comes down to two synchronizers at the top. The core reset is
 released through a two-stage synchronizer in the south strip, and the quads
-receive the synchronized copy on their ``rst_n`` pin. The clk-side registers of
-the register-port handshake take their reset from ``host_rst_n`` through a
-separate synchronizer, so a core reset cannot lose an access that the host
-is still waiting for.
+receive the synchronized copy on their ``rst_n`` pin. The request synchronizer
+and the acknowledge registers of the register port take their reset from
+``host_rst_n`` through a separate synchronizer, so a core reset cannot lose an
+access that the host is still waiting for.
 
 Units and pipeline
 ------------------
@@ -399,10 +399,20 @@ The host uses a four-phase ``cfg_req``/``cfg_ack`` handshake on ``host_clk``.
 The request crosses into ``clk`` through a synchronizer wrapper, the access is
 done there, and the acknowledge crosses back. The address, data and write
 enable are held stable by the handshake, so they cross without synchronizers
-and need no reset. ``cfg_ack`` rises three ``host_clk`` edges after the
-request is taken, which is of no concern for a port used only for set-up and
-status. The register map is in the interface specification, section
-Register port.
+and need no reset. ``cfg_ack`` rises four ``host_clk`` edges after the
+request is taken (three in a narrow phase of ``clk``), which is of no concern for a port used only for set-up and status. The register map is
+in the interface specification, section Register port.
+
+On ``clk`` the port sits between two reset domains, the register file on the
+core reset and the acknowledge registers on the host reset. The access is run
+by registers without reset (``access``, ``done``, ``served`` and
+``read_sample``), so neither reset can change a D input or load enable of the
+other domain between ``clk`` edges. A reset that lands on their edge leaves an
+access whole or not done, and ``done`` samples the core reset one edge after
+the read value is taken, so a value taken during a core reset is never
+acknowledged. The host-side request clears at the first ``host_clk`` edge of a
+host reset, which keeps the held registers from reloading before a cut access
+has written them.
 
 Memories
 --------
@@ -1301,6 +1311,15 @@ scripts cover what the sign-off command does not.
      - A pattern through all chains of both levels in ``shift`` mode
    * - Four-state simulation
      - No control output is unknown after reset (Icarus)
+   * - Reset crossings
+     - Either reset asserting just before and just after every ``clk`` edge of
+       an access, in two copies of the register port, leaves the other reset
+       domain the same and never moves the register file's write enable
+       between edges (Icarus)
+   * - Reset-domain listing
+     - No register of the top RTL cleared by one reset takes a D input or load
+       enable from the other reset or from registers it clears, other than
+       through a register without reset (Yosys)
    * - Flat timing
      - The four placed quad contexts with extracted parasitics, ring hop and
        skew between neighbouring quads
