@@ -1246,8 +1246,10 @@ subject, selected by ``+test=NAME``.
      - Line transfer during loads and stores at the same row slots, and a line
        width that is not a multiple of 16
    * - ``line_flow``
-     - Input held by unreleased slots, output held by a full queue, and slot
-       reuse after ``WAIT_SENT``
+     - Input held by unreleased slots, output held by a full queue, slot
+       reuse after ``WAIT_SENT``, the input slot of each line across changes
+       of ``LIN_SLOTS`` through every count from 1 to 15, and input held while
+       ``LIN_SLOTS`` is 0
    * - ``mem_heavy``
      - An operation stream that uses the SRAMs in most cycles while lines move
        at full rate, with the line beats per cycle measured

@@ -159,3 +159,58 @@ bench-review-fails: $(REVIEW_WORK)/sram_model.v
 	done; \
 	if [ -n "$$failed" ]; then echo "bench-review-fails: FAIL:$$failed"; exit 1; fi; \
 	echo "bench-review-fails: PASS, every bad input caught"
+
+# Input slot of every line past the 16-bit wrap of the line count
+# tb/line_slot_tb.sv drives vpu_line_in alone through 70,000 lines of one beat
+# with LIN_SLOTS changed between lines and held at 3 across line 65,536, and
+# checks the row of every line. A run passes only on its own BENCH PASS line.
+SLOT_WORK = $(BENCH_PROJECT)/build/line_slot
+# bad inputs, each with the first line at which its run must fail
+SLOT_BAD = $(BENCH_PROJECT)/tests/faults/line_slot_of_the_moment.patch:0 \
+	$(BENCH_PROJECT)/tests/line_slot/count16_modulo.patch:65536
+
+# $(call slot_build,RUN FOLDER,RTL FOLDER), one shell command
+slot_build = mkdir -p $(1) && verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	--Mdir $(1)/obj --top-module line_slot_tb -o bench \
+	$(2)/vpu_pkg.sv $(2)/top/vpu_line_in.sv $(BENCH_PROJECT)/tb/line_slot_tb.sv > $(1)/build.log 2>&1 \
+	|| { tail -20 $(1)/build.log; exit 1; }
+
+.PHONY: bench-line-slot bench-line-slot-fails
+
+bench-line-slot:
+	rm -rf $(SLOT_WORK)/good
+	$(call slot_build,$(SLOT_WORK)/good,$(BENCH_PROJECT)/rtl)
+	@$(SLOT_WORK)/good/obj/bench > $(SLOT_WORK)/good/run.log 2>&1; \
+	grep -m 3 '^BENCH\|lines written' $(SLOT_WORK)/good/run.log; \
+	if grep -q '^BENCH PASS$$' $(SLOT_WORK)/good/run.log && ! grep -q '^BENCH ERROR' $(SLOT_WORK)/good/run.log; then \
+		echo "bench-line-slot: PASS"; \
+	else \
+		echo "bench-line-slot: FAIL, see $(SLOT_WORK)/good/run.log"; exit 1; \
+	fi
+
+# Each bad input on a copy of the RTL. Its run must end in BENCH FAIL, its
+# first error must be a line in the wrong row at or after the given line, and
+# the watchdog must not fire.
+bench-line-slot-fails:
+	@failed=""; \
+	for pair in $(SLOT_BAD); do \
+		patch=$${pair%%:*}; from=$${pair##*:}; \
+		name=$$(basename $$patch .patch); work=$(SLOT_WORK)/bad_$$name; \
+		rm -rf $$work; mkdir -p $$work; \
+		cp -r $(BENCH_PROJECT)/rtl $$work/rtl; \
+		patch -s -p2 -d $$work/rtl < $$patch || exit 1; \
+		$(call slot_build,$$work,$$work/rtl); \
+		$$work/obj/bench > $$work/run.log 2>&1; \
+		first=$$(grep -m 1 '^BENCH ERROR' $$work/run.log); \
+		line=$$(echo "$$first" | sed -n 's/.*: line \([0-9]*\) with .*/\1/p'); \
+		if grep -q '^BENCH FAIL' $$work/run.log && [ -n "$$line" ] && [ "$$line" -ge "$$from" ] \
+			&& ! grep -q 'watchdog' $$work/run.log; then \
+			echo "bench-line-slot-fails: $$name fails from line $$line, as expected"; \
+			echo "$$first"; \
+		else \
+			echo "bench-line-slot-fails: $$name did not fail as expected, see $$work/run.log"; \
+			failed="$$failed $$name"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-line-slot-fails: FAIL:$$failed"; exit 1; fi; \
+	echo "bench-line-slot-fails: PASS, every bad input caught"

@@ -1862,8 +1862,55 @@ def case_line_flow():
     case.settle()
     case.read(REG_LOUT_COUNT)
     case.command(CMD_CHECK_COUNTERS)
+    slot_changes(case)
     case.end()
     return case
+
+
+# Line n lands in slot n mod LIN_SLOTS while the line count runs on across
+# changes of LIN_SLOTS. Each line is one row and each slot one row, and every
+# row that a slot can take is sent out after each change, so a line in the
+# wrong slot or outside the slots shows in the output.
+
+SLOT_ROWS = 128
+SLOT_COUNTS = [1, 3, 2, 5, 4, 7, 6, 9, 8, 11, 10, 13, 12, 15, 14, 3, 2]
+
+
+def slot_changes(case):
+    case.label()
+    case.command(CMD_LOUT_READY, READY_ALWAYS)
+    case.op(mov(12, 0x5A5A))
+    for row in range(16):
+        case.op(store(12, SLOT_ROWS + row))
+    set_input(case, SLOT_ROWS, 0, 1)
+    set_output(case, SLOT_ROWS, 0, 64)
+    case.settle()
+
+    for slots in SLOT_COUNTS:
+        case.write(REG_LIN_SLOTS, slots)
+        for _ in range(slots):
+            case.random_line(16, 0)
+        case.op(control(WAIT_LINE, case.model.lin_count))
+        for _ in range(slots):
+            case.op(control(RELEASE_LINE))
+        case.op(control(SEND_LINE, 0))
+        case.op(control(WAIT_SENT, case.model.sends))
+        case.settle()
+
+    # with no slots a line waits on the bus and enters once LIN_SLOTS is written
+    case.label()
+    case.write(REG_LIN_SLOTS, 0)
+    case.random_line(16, 0)
+    case.launch()
+    case.command(CMD_WAIT_CYCLES, 100)
+    case.read(REG_LIN_COUNT)
+    case.write(REG_LIN_SLOTS, 7)
+    case.op(control(WAIT_LINE, case.model.lin_count))
+    case.op(control(RELEASE_LINE))
+    case.op(control(SEND_LINE, 0))
+    case.op(control(WAIT_SENT, case.model.sends))
+    case.settle()
+    case.read(REG_LIN_COUNT)
 
 
 # Loads and stores every cycle while both line directions run at full rate

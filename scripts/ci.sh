@@ -38,14 +38,16 @@ flow_checks() {
 }
 
 # Four-state reset simulation of the top RTL, the bench at RF_DEPTH = 8, the
-# directed and random claim runs and the IR sum of both levels, each with its
-# bad input.
+# directed and random claim runs, the input slots past the line count's wrap
+# and the IR sum of both levels, each with its bad input.
 own_checks() {
   step fourstate make --no-print-directory fourstate
   step fourstate_fails make --no-print-directory fourstate-fails
   step bench_rf8_fails make --no-print-directory bench-rf8-fails
   step bench_review make --no-print-directory bench-review
   step bench_review_fails make --no-print-directory bench-review-fails
+  step bench_line_slot make --no-print-directory bench-line-slot
+  step bench_line_slot_fails make --no-print-directory bench-line-slot-fails
   step check_ir_fails make --no-print-directory check-ir-fails
 }
 

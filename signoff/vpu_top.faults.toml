@@ -54,3 +54,10 @@ fails = "bench:run/test=reset_core"
 name = "dr9_start_keeps_ring_state"
 patch = "tests/faults/dr9_start_keeps_ring_state.patch"
 fails = "bench:run/test=mode_switch"
+
+# Line input, each mend taken out again
+
+[[fault]]
+name = "line_slot_of_the_moment"
+patch = "tests/faults/line_slot_of_the_moment.patch"
+fails = "bench:run/test=line_flow"

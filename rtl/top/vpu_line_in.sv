@@ -139,7 +139,6 @@ module vpu_line_in
   logic [3:0]  fill_quads;
   logic [1:0]  fill_buffer;
   logic [8:0]  row_address;
-  logic [3:0]  slot_index;
   logic [8:0]  next_line_row;
 
   // rows waiting for an SRAM cycle, oldest at drain_buffer
@@ -154,6 +153,7 @@ module vpu_line_in
   logic        line_end;
   logic [8:0]  row_now;
   logic [3:0]  quads_now;
+  logic [3:0]  slot_now;
   logic [3:0]  slot_next;
   logic [3:0]  slot_after;
   logic [8:0]  slot_offset;
@@ -173,9 +173,40 @@ module vpu_line_in
   assign line_end = accept && beat_last;
   assign row_now = in_line ? row_address : next_line_row;
   assign quads_now = ((beat_index == 2'd0) ? 4'd0 : fill_quads) | (4'd1 << beat_index);
-  assign slot_next = ((slot_index + 4'd1) >= lin_slots) ? 4'd0 : slot_index + 4'd1;
-  assign slot_after = line_end ? slot_next : slot_index;
+  assign slot_after = line_end ? slot_next : slot_now;
   assign slot_offset = 9'(slot_after) * lin_stride;
+
+  // Slot of the next line
+  // Line n goes to slot n mod LIN_SLOTS whatever LIN_SLOTS was for the lines
+  // before it. We keep n mod k for every slot count k and select the current
+  // one, which also stays exact where the 16-bit LIN_COUNT wraps.
+  logic [15:0][3:0] residue_now;
+  logic [15:0][3:0] residue_next;
+
+  assign residue_now[1:0] = '0;
+  assign residue_next[1:0] = '0;
+
+  for (genvar k = 2; k < 16; k++) begin : g_residue
+    localparam int WIDTH = $clog2(k);
+
+    logic [WIDTH-1:0] count;
+    logic [WIDTH-1:0] stepped;
+
+    assign stepped = (count == WIDTH'(k - 1)) ? '0 : count + 1'b1;
+    assign residue_now[k] = 4'(count);
+    assign residue_next[k] = 4'(stepped);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (line_end) begin
+        count <= stepped;
+      end
+    end
+  end
+
+  assign slot_now = residue_now[lin_slots];
+  assign slot_next = residue_next[lin_slots];
 
   assign beat_write = accept;
   assign beat_quad = beat_index;
@@ -243,7 +274,6 @@ module vpu_line_in
       fill_quads <= '0;
       fill_buffer <= '0;
       row_address <= '0;
-      slot_index <= '0;
       next_line_row <= '0;
       pending <= '0;
       for (int b = 0; b < ROWS; b++) begin
@@ -274,10 +304,7 @@ module vpu_line_in
         end
       end
 
-      // slot of the next line
-      if (line_end) begin
-        slot_index <= slot_next;
-      end
+      // first row of the next line
       next_line_row <= lin_base + slot_offset;
 
       // rows waiting for the SRAMs
