@@ -481,7 +481,7 @@ array access never meet on one word. Their order on one row is free, and
 software orders them with ``WAIT_LINE``, ``RELEASE_LINE``, ``SEND_LINE`` and
 ``WAIT_SENT``. Input has three row buffers and output four. Rows claim SRAM
 cycles when waiting longer could stall the line bus: an input row once a beat
-follows it, an output read once seven or fewer beats are buffered, in flight
+behind it has been taken from the line bus, an output read once seven or fewer beats are buffered, in flight
 or in the rows before it. A claim takes the cycle four cycles ahead, and the
 issue stage then holds a ``LOAD``, ``STORE``, ``IMEM_WRITE`` or ``START`` that
 would use it; rows that need more than one cycle claim in consecutive cycles.

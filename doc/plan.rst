@@ -255,12 +255,25 @@ count is still larger.
 
 The input counts its waiting rows (complete rows, and the short last row of a
 line, that have no SRAM cycle yet), counting a beat placed in cycle *t* - 1 as
-placed. Any beat may end a line, so a row may be a single beat, and with three
-buffers the buffer of the oldest waiting row can be needed as soon as each
-buffer after it has taken one beat. Every waiting row that has a beat behind
-it is therefore urgent. The youngest waiting row is not urgent while no beat
-follows it, so the last row of a line before a pause on the line bus waits for
-a free edge rather than holding the stream.
+placed. A waiting row is urgent once a beat behind it has been taken from the
+line bus, whether that beat is still in the pin, skid or beat register or has
+been placed. The youngest waiting row is not urgent while no beat follows it,
+so the last row of a line before a pause on the line bus waits for a free edge
+rather than holding the stream.
+
+The three input buffers are just enough for this. Claims free at most one
+edge per cycle, and at most one row becomes urgent per cycle, so a row counted
+in cycle *t* - 1 has its edge granted by cycle *t* + 2 whatever the operation
+stream does, and its buffer can take a beat again in cycle *t* + 3. The
+first beat behind the row is placed in cycle *t* at the earliest, and the
+buffer is needed again when the two rows after it are full. With lines of two
+beats or more those two rows hold at least three beats, because a row of one
+beat ends a line of 4\ *k* + 1 beats and so follows a full row, and the next
+line starts with at least two. The buffer is therefore needed in cycle
+*t* + 3 at the earliest, with no cycle in hand. For example, a line of 9 beats
+followed by a line of 2 ends in rows of 4, 1 and 2 beats, and the first beat
+of the next line needs the buffer of the row of four exactly in the cycle in
+which it comes free.
 
 The output counts its rows in order: the rows of the line being read and of
 the next queued line, each with its own number of beats. A row is urgent when
@@ -295,7 +308,8 @@ For example, the last row of a line before a pause on the line bus is written
 at the first free edge, at the latest while a ``WAIT_LINE`` for that line
 holds the stream. Under a stream with a ``LOAD`` in every cycle, eight lines
 of each length from 2 to 20 beats kept one beat per cycle in each direction
-(``make bench-review``, run ``lengths``).
+(``make bench-review``, run ``lengths``), and so did lines of 5, 9 and 13 beats
+each followed by lines of 2 and 3 beats (bench run ``line_rate``).
 
 One SRAM edge can carry an input row write on port 0 and an output row read
 on port 1. When both units ask in the same cycle, both are granted the same
@@ -1253,6 +1267,11 @@ subject, selected by ``+test=NAME``.
    * - ``mem_heavy``
      - An operation stream that uses the SRAMs in most cycles while lines move
        at full rate, with the line beats per cycle measured
+   * - ``line_rate``
+     - Lines with short last rows at full rate in both directions under loads
+       and stores, and input lines of 5, 9 and 13 beats each followed by lines
+       of 2 and 3 beats under a ``LOAD`` in every cycle, with ``lin_ready``
+       high throughout
    * - ``mimd``
      - A program with message exchange between cores at full message rate,
        using the core number

@@ -43,6 +43,7 @@ CMD_LABEL = 0x19
 CMD_CHECK_PENDING = 0x1A
 CMD_KEEP_HALTS = 0x1B
 CMD_CHECK_HALTS = 0x1C
+CMD_WATCH_LIN = 0x1D
 
 READY_ALWAYS = 0
 READY_MOSTLY = 1
@@ -1977,8 +1978,45 @@ def case_line_rate():
     case.settle()
     case.read(REG_LIN_COUNT)
     case.read(REG_LOUT_COUNT)
+    short_rows(case)
     case.end()
     return case
+
+
+# Input lines of 5, 9 or 13 beats, each followed by lines of 2 and 3 beats, back
+# to back under a LOAD in every cycle. The short rows of the mix leave no
+# buffer to spare, and lin_ready must stay high throughout.
+
+MIX_BEATS = [9, 2, 3, 5, 2, 3, 13, 2, 3, 9, 2, 3, 5, 2, 3]
+
+
+def short_rows(case):
+    case.label()
+    set_input(case, 0, len(MIX_BEATS), 16)
+    case.op(mov(12, 0x3C3C))
+    for slot in range(len(MIX_BEATS)):
+        for row in range(4):
+            case.op(store(12, 16 * slot + row))
+    case.settle()
+
+    case.command(CMD_WATCH_LIN, 1)
+    for beats in MIX_BEATS:
+        case.random_line(4 * beats, 0)
+    for index in range(160):
+        case.op(load(1 + index % 8, 500 + index % 12))
+    case.launch()
+    case.command(CMD_WAIT_LIN)
+    case.command(CMD_WATCH_LIN, 0, 0)
+
+    case.op(control(WAIT_LINE, case.model.lin_count))
+    set_output(case, 0, 16, 16)
+    for slot in range(len(MIX_BEATS)):
+        case.op(control(SEND_LINE, slot))
+    case.op(control(WAIT_SENT, case.model.sends))
+    for _ in MIX_BEATS:
+        case.op(control(RELEASE_LINE))
+    case.settle()
+    case.read(REG_LIN_COUNT)
 
 
 # Sustained 3x3 filter with the line unit running both ways (DR-4): the throughput figure

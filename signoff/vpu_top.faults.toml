@@ -61,3 +61,8 @@ fails = "bench:run/test=mode_switch"
 name = "line_slot_of_the_moment"
 patch = "tests/faults/line_slot_of_the_moment.patch"
 fails = "bench:run/test=line_flow"
+
+[[fault]]
+name = "line_urgent_once_placed"
+patch = "tests/faults/line_urgent_once_placed.patch"
+fails = "bench:run/test=line_rate"

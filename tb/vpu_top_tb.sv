@@ -39,6 +39,7 @@ module vpu_top_tb;
   localparam logic [31:0] CMD_CHECK_PENDING = 32'h1A;
   localparam logic [31:0] CMD_KEEP_HALTS = 32'h1B;
   localparam logic [31:0] CMD_CHECK_HALTS = 32'h1C;
+  localparam logic [31:0] CMD_WATCH_LIN = 32'h1D;
 
   // lout_ready patterns
   localparam int READY_ALWAYS = 0;
@@ -283,6 +284,14 @@ module vpu_top_tb;
       lin_last <= 1'b0;
       if (lin_index < lin_target) lin_gap--;
     end
+  end
+
+  // cycles in which an offered input beat was not taken, while watched
+  logic lin_watched = 1'b0;
+  int lin_waits = 0;
+
+  always @(posedge clk) begin
+    if (lin_watched && rst_n && lin_valid && !lin_ready) lin_waits++;
   end
 
   // line output checker
@@ -572,6 +581,19 @@ module vpu_top_tb;
               fail($sformatf("core %0d halted %0d cycles into run %0d, expected %0d (core %0d of run %0d, plus %0d)",
                              q, kept_halts[a[2:0]][q], a[2:0], kept_halts[c[2:0]][c[9:8]] + int'(c[23:16]),
                              c[9:8], c[2:0], c[23:16]));
+
+        // With a = 1 the count of input waits starts; with a = 0 it stops,
+        // and more than b waits fail.
+        CMD_WATCH_LIN:
+          if (a[0]) begin
+            lin_waits = 0;
+            lin_watched = 1'b1;
+          end else begin
+            lin_watched = 1'b0;
+            $display("lin_ready low in %0d cycles with a beat offered", lin_waits);
+            if (lin_waits > int'(b)) fail($sformatf("lin_ready low in %0d cycles with a beat offered, %0d allowed",
+                                                    lin_waits, b));
+          end
 
         CMD_OPS: op_target += a;
         CMD_WAIT_OPS: while (op_index < op_target || op_valid) @(negedge clk);

@@ -212,26 +212,28 @@ module vpu_line_in
   assign beat_quad = beat_index;
   assign beat_buffer = fill_buffer;
 
-  // Urgency: the number of waiting rows that must claim an SRAM cycle. Any
-  // beat may end a line, so a row may be one beat long, and the buffer of the
-  // oldest waiting row can be needed as soon as the buffers after it have
-  // taken one beat each. With three buffers every waiting row that has a beat
-  // behind it (in a later buffer, or the bus already held at a waiting
-  // buffer) is therefore urgent, and the youngest one without a beat behind
-  // it is not: the last row of a line before a pause waits for a free edge.
-  // The issue stage registers the count, so it is given for the next cycle,
-  // with a beat placed now counted as held. A grant in this cycle writes the
-  // oldest row, and the issue stage then takes one off the count.
+  // Urgency: the number of waiting rows that must claim an SRAM cycle. A
+  // waiting row is urgent once a beat behind it has been taken from the bus,
+  // in the pin, skid or beat register or already placed. Counting the beat
+  // only once placed is a cycle late, because with lines of two beats or more
+  // the two rows after a row can hold just three beats (4, then 1 and 2). The
+  // youngest row with no beat behind it is not urgent: the last row of a line
+  // before a pause waits for a free edge. A full set of buffers counts as a
+  // beat behind. The issue stage registers the count, so it is given for the
+  // next cycle, with a beat placed now counted as held. A grant in this cycle
+  // writes the oldest row, and the issue stage then takes one off the count.
   logic [1:0]  fill_buffer_after;
   logic [1:0]  beat_index_after;
   logic [ROWS-1:0] pending_after;
   logic [1:0]  waiting_after;
+  logic        beat_taken;
   logic        beat_behind;
 
   assign fill_buffer_after = complete ? next_buffer(fill_buffer) : fill_buffer;
   assign beat_index_after = accept ? (complete ? 2'd0 : beat_index + 2'd1) : beat_index;
   assign pending_after = pending | (complete ? ROWS'(1) << fill_buffer : '0);
-  assign beat_behind = (beat_index_after != 2'd0) || pending_after[fill_buffer_after];
+  assign beat_taken = head_valid || (beat_valid && !place);
+  assign beat_behind = (beat_index_after != 2'd0) || pending_after[fill_buffer_after] || beat_taken;
 
   always_comb begin
     waiting_after = '0;
