@@ -180,11 +180,9 @@ module vpu_line_in
   // Line n goes to slot n mod LIN_SLOTS whatever LIN_SLOTS was for the lines
   // before it. We keep n mod k for every slot count k and select the current
   // one, which also stays exact where the 16-bit LIN_COUNT wraps.
-  logic [15:0][3:0] residue_now;
-  logic [15:0][3:0] residue_next;
+  logic [15:0][3:0] residue;
 
-  assign residue_now[1:0] = '0;
-  assign residue_next[1:0] = '0;
+  assign residue[1:0] = '0;
 
   for (genvar k = 2; k < 16; k++) begin : g_residue
     localparam int WIDTH = $clog2(k);
@@ -193,8 +191,7 @@ module vpu_line_in
     logic [WIDTH-1:0] stepped;
 
     assign stepped = (count == WIDTH'(k - 1)) ? '0 : count + 1'b1;
-    assign residue_now[k] = 4'(count);
-    assign residue_next[k] = 4'(stepped);
+    assign residue[k] = 4'(count);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -205,8 +202,8 @@ module vpu_line_in
     end
   end
 
-  assign slot_now = residue_now[lin_slots];
-  assign slot_next = residue_next[lin_slots];
+  assign slot_now = residue[lin_slots];
+  assign slot_next = ((slot_now + 4'd1) >= lin_slots) ? 4'd0 : slot_now + 4'd1;
 
   assign beat_write = accept;
   assign beat_quad = beat_index;
