@@ -43,6 +43,7 @@ CMD_LABEL = 0x19
 CMD_CHECK_PENDING = 0x1A
 CMD_KEEP_HALTS = 0x1B
 CMD_CHECK_HALTS = 0x1C
+CMD_WATCH_LIN = 0x1D
 
 READY_ALWAYS = 0
 READY_MOSTLY = 1
@@ -1863,8 +1864,55 @@ def case_line_flow():
     case.settle()
     case.read(REG_LOUT_COUNT)
     case.command(CMD_CHECK_COUNTERS)
+    slot_changes(case)
     case.end()
     return case
+
+
+# Line n lands in slot n mod LIN_SLOTS while the line count runs on across
+# changes of LIN_SLOTS. Each line is one row and each slot one row, and every
+# row that a slot can take is sent out after each change, so a line in the
+# wrong slot or outside the slots shows in the output.
+
+SLOT_ROWS = 128
+SLOT_COUNTS = [1, 3, 2, 5, 4, 7, 6, 9, 8, 11, 10, 13, 12, 15, 14, 3, 2]
+
+
+def slot_changes(case):
+    case.label()
+    case.command(CMD_LOUT_READY, READY_ALWAYS)
+    case.op(mov(12, 0x5A5A))
+    for row in range(16):
+        case.op(store(12, SLOT_ROWS + row))
+    set_input(case, SLOT_ROWS, 0, 1)
+    set_output(case, SLOT_ROWS, 0, 64)
+    case.settle()
+
+    for slots in SLOT_COUNTS:
+        case.write(REG_LIN_SLOTS, slots)
+        for _ in range(slots):
+            case.random_line(16, 0)
+        case.op(control(WAIT_LINE, case.model.lin_count))
+        for _ in range(slots):
+            case.op(control(RELEASE_LINE))
+        case.op(control(SEND_LINE, 0))
+        case.op(control(WAIT_SENT, case.model.sends))
+        case.settle()
+
+    # with no slots a line waits on the bus and enters once LIN_SLOTS is written
+    case.label()
+    case.write(REG_LIN_SLOTS, 0)
+    case.random_line(16, 0)
+    case.launch()
+    case.command(CMD_WAIT_CYCLES, 100)
+    case.read(REG_LIN_COUNT)
+    case.write(REG_LIN_SLOTS, 7)
+    case.op(control(WAIT_LINE, case.model.lin_count))
+    case.op(control(RELEASE_LINE))
+    case.op(control(SEND_LINE, 0))
+    case.op(control(WAIT_SENT, case.model.sends))
+    case.settle()
+    case.read(REG_LIN_COUNT)
 
 
 # Loads and stores every cycle while both line directions run at full rate
@@ -1931,8 +1979,45 @@ def case_line_rate():
     case.settle()
     case.read(REG_LIN_COUNT)
     case.read(REG_LOUT_COUNT)
+    short_rows(case)
     case.end()
     return case
+
+
+# Input lines of 5, 9 or 13 beats, each followed by lines of 2 and 3 beats, back
+# to back under a LOAD in every cycle. The short rows of the mix leave no
+# buffer to spare, and lin_ready must stay high throughout.
+
+MIX_BEATS = [9, 2, 3, 5, 2, 3, 13, 2, 3, 9, 2, 3, 5, 2, 3]
+
+
+def short_rows(case):
+    case.label()
+    set_input(case, 0, len(MIX_BEATS), 16)
+    case.op(mov(12, 0x3C3C))
+    for slot in range(len(MIX_BEATS)):
+        for row in range(4):
+            case.op(store(12, 16 * slot + row))
+    case.settle()
+
+    case.command(CMD_WATCH_LIN, 1)
+    for beats in MIX_BEATS:
+        case.random_line(4 * beats, 0)
+    for index in range(160):
+        case.op(load(1 + index % 8, 500 + index % 12))
+    case.launch()
+    case.command(CMD_WAIT_LIN)
+    case.command(CMD_WATCH_LIN, 0, 0)
+
+    case.op(control(WAIT_LINE, case.model.lin_count))
+    set_output(case, 0, 16, 16)
+    for slot in range(len(MIX_BEATS)):
+        case.op(control(SEND_LINE, slot))
+    case.op(control(WAIT_SENT, case.model.sends))
+    for _ in MIX_BEATS:
+        case.op(control(RELEASE_LINE))
+    case.settle()
+    case.read(REG_LIN_COUNT)
 
 
 # Sustained 3x3 filter with the line unit running both ways (DR-4): the throughput figure

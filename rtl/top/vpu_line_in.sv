@@ -139,7 +139,6 @@ module vpu_line_in
   logic [3:0]  fill_quads;
   logic [1:0]  fill_buffer;
   logic [8:0]  row_address;
-  logic [3:0]  slot_index;
   logic [8:0]  next_line_row;
 
   // rows waiting for an SRAM cycle, oldest at drain_buffer
@@ -154,6 +153,7 @@ module vpu_line_in
   logic        line_end;
   logic [8:0]  row_now;
   logic [3:0]  quads_now;
+  logic [3:0]  slot_now;
   logic [3:0]  slot_next;
   logic [3:0]  slot_after;
   logic [8:0]  slot_offset;
@@ -173,34 +173,64 @@ module vpu_line_in
   assign line_end = accept && beat_last;
   assign row_now = in_line ? row_address : next_line_row;
   assign quads_now = ((beat_index == 2'd0) ? 4'd0 : fill_quads) | (4'd1 << beat_index);
-  assign slot_next = ((slot_index + 4'd1) >= lin_slots) ? 4'd0 : slot_index + 4'd1;
-  assign slot_after = line_end ? slot_next : slot_index;
+  assign slot_after = line_end ? slot_next : slot_now;
   assign slot_offset = 9'(slot_after) * lin_stride;
+
+  // Slot of the next line
+  // Line n goes to slot n mod LIN_SLOTS whatever LIN_SLOTS was for the lines
+  // before it. We keep n mod k for every slot count k and select the current
+  // one, which also stays exact where the 16-bit LIN_COUNT wraps.
+  logic [15:0][3:0] residue;
+
+  assign residue[1:0] = '0;
+
+  for (genvar k = 2; k < 16; k++) begin : g_residue
+    localparam int WIDTH = $clog2(k);
+
+    logic [WIDTH-1:0] count;
+    logic [WIDTH-1:0] stepped;
+
+    assign stepped = (count == WIDTH'(k - 1)) ? '0 : count + 1'b1;
+    assign residue[k] = 4'(count);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (line_end) begin
+        count <= stepped;
+      end
+    end
+  end
+
+  assign slot_now = residue[lin_slots];
+  assign slot_next = ((slot_now + 4'd1) >= lin_slots) ? 4'd0 : slot_now + 4'd1;
 
   assign beat_write = accept;
   assign beat_quad = beat_index;
   assign beat_buffer = fill_buffer;
 
-  // Urgency: the number of waiting rows that must claim an SRAM cycle. Any
-  // beat may end a line, so a row may be one beat long, and the buffer of the
-  // oldest waiting row can be needed as soon as the buffers after it have
-  // taken one beat each. With three buffers every waiting row that has a beat
-  // behind it (in a later buffer, or the bus already held at a waiting
-  // buffer) is therefore urgent, and the youngest one without a beat behind
-  // it is not: the last row of a line before a pause waits for a free edge.
-  // The issue stage registers the count, so it is given for the next cycle,
-  // with a beat placed now counted as held. A grant in this cycle writes the
-  // oldest row, and the issue stage then takes one off the count.
+  // Urgency: the number of waiting rows that must claim an SRAM cycle. A
+  // waiting row is urgent once a beat behind it has been taken from the bus,
+  // in the pin, skid or beat register or already placed. Counting the beat
+  // only once placed is a cycle late, because with lines of two beats or more
+  // the two rows after a row can hold just three beats (4, then 1 and 2). The
+  // youngest row with no beat behind it is not urgent: the last row of a line
+  // before a pause waits for a free edge. A full set of buffers counts as a
+  // beat behind. The issue stage registers the count, so it is given for the
+  // next cycle, with a beat placed now counted as held. A grant in this cycle
+  // writes the oldest row, and the issue stage then takes one off the count.
   logic [1:0]  fill_buffer_after;
   logic [1:0]  beat_index_after;
   logic [ROWS-1:0] pending_after;
   logic [1:0]  waiting_after;
+  logic        beat_taken;
   logic        beat_behind;
 
   assign fill_buffer_after = complete ? next_buffer(fill_buffer) : fill_buffer;
   assign beat_index_after = accept ? (complete ? 2'd0 : beat_index + 2'd1) : beat_index;
   assign pending_after = pending | (complete ? ROWS'(1) << fill_buffer : '0);
-  assign beat_behind = (beat_index_after != 2'd0) || pending_after[fill_buffer_after];
+  assign beat_taken = head_valid || (beat_valid && !place);
+  assign beat_behind = (beat_index_after != 2'd0) || pending_after[fill_buffer_after] || beat_taken;
 
   always_comb begin
     waiting_after = '0;
@@ -243,7 +273,6 @@ module vpu_line_in
       fill_quads <= '0;
       fill_buffer <= '0;
       row_address <= '0;
-      slot_index <= '0;
       next_line_row <= '0;
       pending <= '0;
       for (int b = 0; b < ROWS; b++) begin
@@ -274,10 +303,7 @@ module vpu_line_in
         end
       end
 
-      // slot of the next line
-      if (line_end) begin
-        slot_index <= slot_next;
-      end
+      // first row of the next line
       next_line_row <= lin_base + slot_offset;
 
       // rows waiting for the SRAMs
