@@ -682,6 +682,33 @@ free).
      - 0
      - 201,640
      - make_signoff_8.rst
+   * - vpu_quad, entry clocks clustered, three ECO rounds (aa29e03, not a clean run)
+     - sign-off
+     - -0.1413
+     -
+     - +0.0997
+     -
+     - 0
+     - 201,620
+     - make_signoff_9.rst
+   * - vpu_quad, repeater at ``alu_subtract`` in a fourth round (0f94557 and later, not a clean run)
+     - sign-off
+     - -0.1184
+     -
+     - +0.0994
+     -
+     - 0
+     - 201,760
+     - make_signoff_9.rst
+   * - vpu_top, repaired RTL around the 50% quad (not a clean run)
+     - detailed route, ECO's extraction
+     - -0.739
+     -
+     - -0.040
+     -
+     - 0
+     -
+     - make_signoff_9.rst
 
 Run times of the last quad build on 8 threads, in seconds: synthesis 58,
 floorplan 29, tap cells and grid 7, first global placement and scan stitching

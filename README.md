@@ -24,41 +24,46 @@ clean rebuild of both levels on this machine
 signed off. The top reads SIGNOFF OPEN with only the die goal open, because
 that design's quad starts at 42%.
 
-Main has moved on: the quad starts at the specification's 50% (17,538 cells,
-register-file regions of attempt A3) and the die is 2,950.09 x 2,226.88 um
-(6.57 mm2). The quad routes clean in a clean run (r13 of 68228f3), but no
-clean run of main reached sign-off, and r13's quad taken on outside a clean
-run reads SIGNOFF FAIL on setup and its register files' entry clocks
-([make_signoff_8](runs/make_signoff_8.rst)). **Main's design is not signed
-off**; figures below belong to release 1.1 unless the row says so.
+Main has moved on. The quad starts at the specification's 50% (17,538 cells,
+register-file regions of attempt A3), and the die is 2,950.09 x 2,226.88 um
+(6.57 mm2). Since release 1.1 the line input and the register port have been
+repaired (input slot after a change of `LIN_SLOTS`, input stall on short
+rows, reset-domain crossings in the register port) and the SRAM's slow-corner
+scale is the planned 2.18. **Main's design is not signed off.** Its quad,
+laid out again in the working folder of
+[make_signoff_9](runs/make_signoff_9.rst) (not a clean rebuild), misses setup by 0.118 ns on paths from the ALU
+subtract register, and its record still holds release 1.1. The top
+around it was routed clean, but its second ECO round stopped on a clock
+trunk net, so the top has no sign-off run. Figures below belong to release
+1.1 unless the column says otherwise.
 
 ## Targets and figures
 
-Figures are from the release run of 928b22d unless a row names another run.
+Figures are from the release run of 928b22d unless a column names another run.
 Setup is read at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% derates and
 0.37 ns setup uncertainty. Figures that involve the SRAM's arcs rest on its
 typical-only view and are estimates.
 
-| Target | Release 1.1 (928b22d) | Main (50% quad) |
+| Target | Release 1.1 (928b22d) | Main (make_signoff_9, not a clean run) |
 |---|---|---|
-| Top setup and hold, both modes | setup +0.017 ns, hold +0.049 ns, shift +3.154 ns, TNS 0 | trial on pre-route quad views: -0.123 / +0.054 ns after ECO round 3 |
-| Quad setup and hold, both modes | setup +0.069 ns, hold +0.063 ns, shift +26.973 ns, TNS 0 | r13's quad, later rounds outside a clean run: -0.1005 / +0.097 ns, -0.1932 ns after a fourth round |
-| No slew, load or antenna miss | none at either level | same quad: antenna passes; 2 slew and 1 load pin, none after a fourth round |
-| Clock-pin slew at most 150 ps at tt | 146.88 ps (`u_sram_3_0.read_taken`) | same quad: 204.7 ps in a register file |
-| DRC, LVS and routing clean | top 0 markers, LVS 11/11; quad no marker, LVS 9/9 | same quad: DRC, LVS and routing pass |
-| Static IR drop, 1.0% in the quad, 3% summed | quad 0.010% / 0.008%, sum 0.390% VDD, 0.350% VSS | |
-| Power (workload, tt) | quad 15.40 mW, top 166.40 mW | |
+| Top setup and hold, both modes | setup +0.017 ns, hold +0.049 ns, shift +3.154 ns, TNS 0 | routed top before its ECO: -0.739 / -0.040 ns (`u_line_in.lin_ready`); no sign-off |
+| Quad setup and hold, both modes | setup +0.069 ns, hold +0.063 ns, shift +26.973 ns, TNS 0 | setup -0.118 ns (SIGNOFF FAIL on slack and record, 26 passed), hold +0.099 ns |
+| No slew, load or antenna miss | none at either level | quad: none |
+| Clock-pin slew at most 150 ps at tt | 146.88 ps (`u_sram_3_0.read_taken`) | quad: 100.3 ps |
+| DRC, LVS and routing clean | top 0 markers, LVS 11/11; quad no marker, LVS 9/9 | quad: DRC, LVS and routing pass |
+| Static IR drop, 1.0% in the quad, 3% summed | quad 0.010% / 0.008%, sum 0.390% VDD, 0.350% VSS | quad: IR passes |
+| Power (workload, tt) | quad 15.40 mW, top 166.40 mW | quad 13.865 mW |
 | Die at most 6,876,000 um2, about 1.3:1 | 3,088.38 x 2,362.88 um, 7,297,471 um2 (open) | 2,950.09 x 2,226.88 um, 6,569,556 um2, 1.32:1 |
 | Quad about 16,000 cells (bar 48,000) | 32,889 | 17,538 after synthesis |
 | Top about 11,000 cells (bar 33,000) | 12,796 | |
 | Quad utilization starts at 50% | 42% (480.6 x 957.3 um) | 50% (411.48 x 818.96 um) |
-| Clock insertion at most 6.0 ns | 5.497 ns | |
+| Clock insertion at most 6.0 ns | 5.497 ns | quad 3.23 ns |
 | Ring-register skew at most 0.6 ns | 0.162 ns (ss), 0.052 ns (ff) | |
-| Quad port-register skew at most 0.3 ns | passes | same quad: 0.470 ns |
-| Flat timing in all four contexts (setup / hold) | quad +0.069 / +0.099, ring +4.719 / +0.653, quad to top +1.322 / +0.650, top to quad +2.032 / +0.333 ns | |
+| Quad port-register skew at most 0.3 ns | passes | quad 0.182 ns |
+| Flat timing in all four contexts (setup / hold) | quad +0.069 / +0.099, ring +4.719 / +0.653, quad to top +1.322 / +0.650, top to quad +2.032 / +0.333 ns | not run |
 | Plain top channels at most 25 um | 20.24 and 21.95 um | 20.24 and about 21.5 um |
-| Throughput at least 16.0 operations per cycle | 16.000 (sign-off's bench) | same RTL |
-| Line bus one beat per cycle each way | 1.000 in and out for lines of 2 to 20 beats; 1-beat lines run below it | same RTL |
+| Throughput at least 16.0 operations per cycle | 16.000 (sign-off's bench) | 16.000 (sign-off's bench) |
+| Line bus one beat per cycle each way | 1.000 in and out for lines of 2 to 20 beats; 1-beat lines run below it | input: `lin_ready` held under mixed short lines with a `LOAD` each cycle (bench `line_rate`) |
 | Scan: four chains per quad, eight at the top | shift passes on all chains | |
 
 ## Closed and open
@@ -70,30 +75,46 @@ scan, the floorplan with the plain cross, the quad's sign-off, the top's
 placement, clock tree, route and ECO rounds with no setup, hold, slew, load,
 antenna, routing or LVS miss, the own checks, and the sign-off record.
 
-Closed on main since: the quad at 50% routes clean (A3); the ECO's guides
-reach pins that legalisation moved far (DRT-0218) and keep the routed guides
-of nets that gain a diode.
+Closed on main since:
+
+- The quad at 50% routes clean (A3), and its register-file entry clocks meet
+  the clock-pin slew and port-register skew limits (clustered leaves inside
+  the file's region, [make_signoff_9](runs/make_signoff_9.rst)).
+- Input line *n* lands in slot *n* mod `LIN_SLOTS` across changes of
+  `LIN_SLOTS` and past the wrap of `LIN_COUNT` (bench `line_flow`, own check
+  `make bench-line-slot`, [line_input_repairs](runs/line_input_repairs.rst)).
+- `lin_ready` stays high under mixed short lines and a busy operation stream
+  (bench `line_rate`).
+- Each reset reaches the other reset domain's flops in the register port only
+  through signals that change at `clk` edges (own checks `make
+  reset-crossings` and `make reset-domains`,
+  [reset_crossings](runs/reset_crossings.rst)).
+- The top constraints scale the SRAM's slow-corner arcs by 2.18 with 10% on
+  top, as planned.
+- The interface specification states the issue, ring-send, line-rate and
+  register-port behaviour that the design shows.
 
 Open:
 
 | Item | State |
 |---|---|
 | Top die goal of release 1.1 | 7,297,471 um2 against at most 6,876,000 (quad at 42%) |
-| Main's design at 50% | no clean run has reached sign-off: r13 and r14 were stopped in the quad's second ECO round; the top was not built around a routed 50% quad |
-| Quad at 50% sign-off misses | setup -0.10 ns, entry-clock slew 204.7 ps at tt and port-register skew 0.470 ns in the wide south register-file bands of A3, 2 slew and 1 load pin (r13's quad with later rounds, SIGNOFF FAIL, 24 passed); a fourth round cleared slew and load but left setup at -0.19 ns, where the ECO's view read +0.033 ns |
-| Quad ECO rounds as changed in 74b0d80 | the second round without antenna round and the third with them ran only on r13's quad, not in a clean run |
-| VDD stripe beside the quad's east pins | the last met4 stripe is 1.28 um from the east edge, and 9 ring pins sat beside its via pads until iteration 30 of the route |
-| Antenna lift | in the top trial one net stayed over the met2 side-area ratio after the fifth round |
+| Main's design at 50% | no clean run of main has reached sign-off, and `runs/signoff.csv` still holds release 1.1 |
+| Quad setup | -0.118 ns on paths from `u_control/alu_subtract`, a sedfxbp_2 broadcast to the ALUs of all four PEs; sizing, an earlier clock and a repeater did not close it (make_signoff_9). The register's delay is the cause, so the next step is in synthesis or RTL |
+| Top ECO | round 2 stops on the clock trunk net `net18945` (DRT-0206), also without the router's incremental mode |
+| Top `lin_ready` path | -0.762 ns before the ECO in the repair's view, the worst of the routed top; the row-urgency term of the line-input repair reaches it |
+| Quad ECO views | a repair round reads its own new nets without routed parasitics: round 1 claimed -0.005 ns and the next extraction read -0.785 ns |
+| VDD stripe beside the quad's east pins | the last met4 stripe is 1.28 um from the east edge |
+| Antenna lift | in the earlier top trial one net stayed over the met2 side-area ratio after the fifth round |
 | Logic channels and south strip | kept at 360 and 300 um, not derived again from the top's own area and wiring |
-| Clock-pin slew margin | 3.1 ps at tt, from an ECO clkbuf_8, not from the tree |
 | Global-route crash | the router crashed (GRT-0183) on two placements of the 50% quad; the flow has no guard |
-| DR-35 | claimed edges may go unused through a long output stall with lines of 2 or 5 beats, not reproduced by a run |
+| Host request clear | the register port's host request now clears at the first `host_clk` edge of a host reset; no test fails without that change |
+| DR-35 | claimed edges may go unused through a long output stall with lines of 2 or 5 beats |
 | DR-36 | no cycle in hand for lines of 2 and 5 beats, one lost after a 4k+1-beat line |
 
-`signoff/pending` is empty on main, because its design has no sign-off run
-yet. In 928b22d it held the die goal, the quad's start utilization and its
-size. CI on a fresh clone of 953717e with `CI=true` and an empty `HOME`
-printed `14 passed, 0 failed`.
+`signoff/pending` lists the quad's setup and record misses and the top's
+missing sign-off. CI on a fresh clone of CI_COMMIT with `CI=true` and an empty
+`HOME` printed CI_RESULT.
 
 ## Tools
 
