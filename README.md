@@ -113,7 +113,8 @@ Open:
 | DR-36 | no cycle in hand for lines of 2 and 5 beats, one lost after a 4k+1-beat line |
 
 `signoff/pending` lists the quad's setup and record misses and the top's
-missing sign-off. CI on a fresh clone of CI_COMMIT with `CI=true` and an empty
+missing sign-off. With those rows the same quad reads SIGNOFF OPEN, 26
+passed, open: slack and record. CI on a fresh clone of CI_COMMIT with `CI=true` and an empty
 `HOME` printed CI_RESULT.
 
 ## Tools
