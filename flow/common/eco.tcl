@@ -588,15 +588,24 @@ append_env_var pin_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # detailed route, as the quad's flow does before its first one. At the top the
 # clock trunk keeps its rule through the flow's route, but after the ECO's
 # incremental route sign-off found three trunk nets open (runs/top_route_6.rst).
+# A net whose rule is taken off also loses its wires and is routed again
+# without the rule. Kept, its wide wires passed the first round's route, and
+# the second round's route then left pieces of one trunk net unconnected at
+# its north pins (DRT-0206 on net18945, runs/make_signoff_9.rst).
 if {[env_var_equals ECO_CLEAR_NDR 1]} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set touched [$net getName] $net
       incr cleared
     }
   }
-  puts "eco: non-default rules taken off $cleared nets"
+  puts "eco: non-default rules and wires taken off $cleared nets"
 }
 if {[dict size $touched] > 0} {
   eco_detailed_route $arguments $pin_access_args
