@@ -116,6 +116,28 @@ extraction and a 0.1 ns setup margin, each followed by an antenna round:
      - +0.103 ns
      - -0.117 ns, sign-off -0.118 ns
 
+The fifth round then repaired antennas, and sign-off of the finished quad
+(736a5db's flow, with the repeater edit) read::
+
+  SIGNOFF FAIL vpu_quad (not signed off): 26 passed; failed: slack, record
+
+- slack: setup -0.1184 ns at ss in func, ``u_control/alu_subtract`` to
+  ``g_pe[2].u_pe/operand_a[7]``, 5 endpoints. Hold +0.099 ns.
+- clocks: pass. Clock-pin slew 100.3 ps at tt, port-register skew
+  0.182 ns, insertion 3.23 ns.
+- DRC, LVS, antenna, routing, IR, electrical, equivalence and gate
+  simulation pass. Cells 201,760 um2, wire 903,400 um, power 13.865 mW.
+- record: ``runs/signoff.csv`` holds release 1.1's 42% quad.
+
+With both misses in ``signoff/pending`` the same database reads SIGNOFF
+OPEN, 26 passed, open: slack and record.
+
+The repeater took the register's load from 35 to 10 fF, but its clock to Q
+fell only from 1.31 to 1.12 ns, and the buf_8 added 0.31 ns. The kit has no
+faster enable flop with scan (sedfxtp_2 and sedfxtp_4 are no quicker at this
+load), so the remedy lies in synthesis or the RTL, for instance a register
+without enable, or one copy per PE.
+
 Top
 ---
 
@@ -143,24 +165,36 @@ the top's netlist does not depend on them.
   its cells changed in round 2, and the pieces left unconnected lie at the
   north pins. The same stop came without the router's incremental mode.
 
-The fifth round then repaired antennas, and sign-off of the finished quad
-(0f94557's flow with the repeater edit) read::
+Round 1 takes the non-default rule off the 23 trunk nets (``ECO_CLEAR_NDR``)
+but kept their wide wires, which passed its own route. The ECO now takes the
+wires off every net whose rule it takes off, so that round 1 routes them again
+without the rule. Rounds 1 and 2 were run again from the routed database
+(next extraction of each round's result):
 
-  SIGNOFF FAIL vpu_quad (not signed off): 26 passed; failed: slack, record
+.. list-table::
+   :header-rows: 1
 
-- slack: setup -0.1184 ns at ss in func, ``u_control/alu_subtract`` to
-  ``g_pe[2].u_pe/operand_a[7]``, 5 endpoints. Hold +0.099 ns.
-- clocks: pass. Clock-pin slew 100.3 ps at tt, port-register skew
-  0.182 ns, insertion 3.23 ns.
-- DRC, LVS, antenna, routing, IR, electrical, equivalence and gate
-  simulation pass. Cells 201,760 um2, wire 903,400 um, power 13.865 mW.
-- record: ``runs/signoff.csv`` holds release 1.1's 42% quad.
+   * - Round
+     - Setup at ss
+     - Hold at ff
+     - Slew and load pins
+   * - before the ECO
+     - -0.739 ns
+     - -0.040 ns
+     - 239 and 4
+   * - 1, trunk wires taken off
+     - -0.941 ns
+     - +0.035 ns
+     -
+   * - 2, sizing and pin swaps
+     - +0.144 ns
+     - +0.053 ns
+     - 39 and 0
 
-The repeater took the register's load from 35 to 10 fF, but its clock to Q
-fell only from 1.31 to 1.12 ns, and the buf_8 added 0.31 ns. The kit has no
-faster enable flop with scan (sedfxtp_2 and sedfxtp_4 are no quicker at this
-load), so the remedy lies in synthesis or the RTL, for instance a register
-without enable, or one copy per PE.
+Round 2 routed to 0 violations in four iterations. Round 3 (the slew edit)
+also routed to 0, and its result read setup +0.093 ns at ss, hold +0.053 ns
+at ff, 4 slew pins and 1 load pin. Round 3b then read
++0.093 ns and +0.053 ns with no slew or load pin. Round 4 (antennas) left 5
+pins over a ratio for round 5 (the lift).
 
-No sign-off of the top was run. Open: the top's round 2 on the trunk net,
-and the ``lin_ready`` path of the line input.
+No sign-off of the top was run, and no flat timing.

@@ -33,8 +33,10 @@ scale is the planned 2.18. **Main's design is not signed off.** Its quad,
 laid out again in the working folder of
 [make_signoff_9](runs/make_signoff_9.rst) (not a clean rebuild), misses setup by 0.118 ns on paths from the ALU
 subtract register, and its record still holds release 1.1. The top
-around it was routed clean, but its second ECO round stopped on a clock
-trunk net, so the top has no sign-off run. Figures below belong to release
+around it was routed clean and, with its trunk nets routed again once their
+rule is taken off, its ECO rounds read +0.093 ns setup and +0.053 ns hold
+with no slew or load pin after round 3b. The top has no sign-off result yet: its antenna rounds, finish and sign-off
+were not complete at this commit. Figures below belong to release
 1.1 unless the column says otherwise.
 
 ## Targets and figures
@@ -46,7 +48,7 @@ typical-only view and are estimates.
 
 | Target | Release 1.1 (928b22d) | Main (make_signoff_9, not a clean run) |
 |---|---|---|
-| Top setup and hold, both modes | setup +0.017 ns, hold +0.049 ns, shift +3.154 ns, TNS 0 | routed top before its ECO: -0.739 / -0.040 ns (`u_line_in.lin_ready`); no sign-off |
+| Top setup and hold, both modes | setup +0.017 ns, hold +0.049 ns, shift +3.154 ns, TNS 0 | after ECO round 3b (ECO extraction): setup +0.093 ns, hold +0.053 ns, no slew or load pin; before the ECO -0.739 / -0.040 ns; no sign-off |
 | Quad setup and hold, both modes | setup +0.069 ns, hold +0.063 ns, shift +26.973 ns, TNS 0 | setup -0.118 ns (SIGNOFF FAIL on slack and record, 26 passed), hold +0.099 ns |
 | No slew, load or antenna miss | none at either level | quad: none |
 | Clock-pin slew at most 150 ps at tt | 146.88 ps (`u_sram_3_0.read_taken`) | quad: 100.3 ps |
@@ -91,6 +93,8 @@ Closed on main since:
   [reset_crossings](runs/reset_crossings.rst)).
 - The top constraints scale the SRAM's slow-corner arcs by 2.18 with 10% on
   top, as planned.
+- The ECO routes a net again once it takes the net's non-default rule off,
+  which ended the top's DRT-0206 stop on a clock trunk net in round 2.
 - The interface specification states the issue, ring-send, line-rate and
   register-port behaviour that the design shows.
 
@@ -101,8 +105,8 @@ Open:
 | Top die goal of release 1.1 | 7,297,471 um2 against at most 6,876,000 (quad at 42%) |
 | Main's design at 50% | no clean run of main has reached sign-off, and `runs/signoff.csv` still holds release 1.1 |
 | Quad setup | -0.118 ns on paths from `u_control/alu_subtract`, a sedfxbp_2 broadcast to the ALUs of all four PEs; sizing, an earlier clock and a repeater did not close it (make_signoff_9). The register's delay is the cause, so the next step is in synthesis or RTL |
-| Top ECO | round 2 stops on the clock trunk net `net18945` (DRT-0206), also without the router's incremental mode |
-| Top `lin_ready` path | -0.762 ns before the ECO in the repair's view, the worst of the routed top; the row-urgency term of the line-input repair reaches it |
+| Top sign-off | no sign-off run of main's top has completed; its ECO rounds through 3b read +0.093 / +0.053 ns, and its antenna rounds and finish follow (make_signoff_9) |
+| Top `lin_ready` path | -0.762 ns before the ECO in the repair's view, the worst of the routed top (the row-urgency term of the line-input repair reaches it); the ECO rounds closed it |
 | Quad ECO views | a repair round reads its own new nets without routed parasitics: round 1 claimed -0.005 ns and the next extraction read -0.785 ns |
 | VDD stripe beside the quad's east pins | the last met4 stripe is 1.28 um from the east edge |
 | Antenna lift | in the earlier top trial one net stayed over the met2 side-area ratio after the fifth round |
@@ -114,8 +118,8 @@ Open:
 
 `signoff/pending` lists the quad's setup and record misses and the top's
 missing sign-off. With those rows the same quad reads SIGNOFF OPEN, 26
-passed, open: slack and record. CI on a fresh clone of CI_COMMIT with `CI=true` and an empty
-`HOME` printed CI_RESULT.
+passed, open: slack and record. CI on a fresh clone of cbce41d with `CI=true` and an empty
+`HOME` printed `20 passed, 0 failed`.
 
 ## Tools
 
