@@ -197,4 +197,24 @@ at ff, 4 slew pins and 1 load pin. Round 3b then read
 +0.093 ns and +0.053 ns with no slew or load pin. Round 4 (antennas) left 5
 pins over a ratio for round 5 (the lift).
 
-No sign-off of the top was run, and no flat timing.
+The project's own checks of ``make signoff`` ran on these databases:
+``fourstate``, ``scan-quad``, ``scan-top``, ``scan-pins`` and
+``check-channels`` pass. ``flat-timing`` fails at the slow corner only inside
+each quad, on the quad's own miss (-0.118 ns from ``alu_subtract``); the ring
+reads +4.683 ns, quad to top +1.531 ns and top to quad +1.526 ns setup, with
+hold at least +0.127 ns inside the quads and +0.649 ns on the ring, and the
+fast corner passes. ``check-ir`` sums 0.432% VDD and 0.409% VSS.
+
+After round 5 and the finish steps, ``signoff run signoff/vpu_top.toml -j 12``
+(22:55 to 23:16 UTC) read::
+
+  SIGNOFF FAIL vpu_top (not signed off): 29 passed; failed: antenna, record; open: levels
+
+- slack: setup +0.0877 ns, hold +0.0472 ns, both modes.
+- clocks, electrical, DRC, LVS (11 of 11), IR, crossings, equivalence and
+  gate simulation pass. Clock-pin slew 123.0 ps at tt.
+- antenna: ``net16490`` on met4 at ``u_quad3/op_data[46]``, ratio 10,858
+  against 9,581, a quad input whose gate area the run-time LEF copy declares.
+- Die 6,569,556 um2, 13,169 cells after synthesis, 160.43 mW.
+- record: ``runs/signoff.csv`` holds release 1.1. levels is open on the
+  quad's pending rows.

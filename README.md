@@ -35,8 +35,8 @@ laid out again in the working folder of
 subtract register, and its record still holds release 1.1. The top
 around it was routed clean and, with its trunk nets routed again once their
 rule is taken off, its ECO rounds read +0.093 ns setup and +0.053 ns hold
-with no slew or load pin after round 3b. The top has no sign-off result yet: its antenna rounds, finish and sign-off
-were not complete at this commit. Figures below belong to release
+with no slew or load pin after round 3b. Its sign-off reads SIGNOFF FAIL, 29 passed, failed: antenna (one
+net) and record, with setup +0.088 ns, hold +0.047 ns and the die goal met. Figures below belong to release
 1.1 unless the column says otherwise.
 
 ## Targets and figures
@@ -48,21 +48,21 @@ typical-only view and are estimates.
 
 | Target | Release 1.1 (928b22d) | Main (make_signoff_9, not a clean run) |
 |---|---|---|
-| Top setup and hold, both modes | setup +0.017 ns, hold +0.049 ns, shift +3.154 ns, TNS 0 | after ECO round 3b (ECO extraction): setup +0.093 ns, hold +0.053 ns, no slew or load pin; before the ECO -0.739 / -0.040 ns; no sign-off |
+| Top setup and hold, both modes | setup +0.017 ns, hold +0.049 ns, shift +3.154 ns, TNS 0 | sign-off: setup +0.088 ns, hold +0.047 ns (SIGNOFF FAIL on antenna and record, 29 passed) |
 | Quad setup and hold, both modes | setup +0.069 ns, hold +0.063 ns, shift +26.973 ns, TNS 0 | setup -0.118 ns (SIGNOFF FAIL on slack and record, 26 passed), hold +0.099 ns |
-| No slew, load or antenna miss | none at either level | quad: none |
+| No slew, load or antenna miss | none at either level | quad none; top one antenna net |
 | Clock-pin slew at most 150 ps at tt | 146.88 ps (`u_sram_3_0.read_taken`) | quad: 100.3 ps |
 | DRC, LVS and routing clean | top 0 markers, LVS 11/11; quad no marker, LVS 9/9 | quad: DRC, LVS and routing pass |
-| Static IR drop, 1.0% in the quad, 3% summed | quad 0.010% / 0.008%, sum 0.390% VDD, 0.350% VSS | quad: IR passes |
-| Power (workload, tt) | quad 15.40 mW, top 166.40 mW | quad 13.865 mW |
+| Static IR drop, 1.0% in the quad, 3% summed | quad 0.010% / 0.008%, sum 0.390% VDD, 0.350% VSS | sum 0.432% VDD, 0.409% VSS |
+| Power (workload, tt) | quad 15.40 mW, top 166.40 mW | quad 13.865 mW, top 160.43 mW |
 | Die at most 6,876,000 um2, about 1.3:1 | 3,088.38 x 2,362.88 um, 7,297,471 um2 (open) | 2,950.09 x 2,226.88 um, 6,569,556 um2, 1.32:1 |
 | Quad about 16,000 cells (bar 48,000) | 32,889 | 17,538 after synthesis |
-| Top about 11,000 cells (bar 33,000) | 12,796 | |
+| Top about 11,000 cells (bar 33,000) | 12,796 | 13,169 |
 | Quad utilization starts at 50% | 42% (480.6 x 957.3 um) | 50% (411.48 x 818.96 um) |
 | Clock insertion at most 6.0 ns | 5.497 ns | quad 3.23 ns |
 | Ring-register skew at most 0.6 ns | 0.162 ns (ss), 0.052 ns (ff) | |
 | Quad port-register skew at most 0.3 ns | passes | quad 0.182 ns |
-| Flat timing in all four contexts (setup / hold) | quad +0.069 / +0.099, ring +4.719 / +0.653, quad to top +1.322 / +0.650, top to quad +2.032 / +0.333 ns | not run |
+| Flat timing in all four contexts (setup / hold) | quad +0.069 / +0.099, ring +4.719 / +0.653, quad to top +1.322 / +0.650, top to quad +2.032 / +0.333 ns | setup: quad -0.118, ring +4.683, quad to top +1.531, top to quad +1.526 ns; the fast corner passes |
 | Plain top channels at most 25 um | 20.24 and 21.95 um | 20.24 and about 21.5 um |
 | Throughput at least 16.0 operations per cycle | 16.000 (sign-off's bench) | 16.000 (sign-off's bench) |
 | Line bus one beat per cycle each way | 1.000 in and out for lines of 2 to 20 beats; 1-beat lines run below it | input: `lin_ready` held under mixed short lines with a `LOAD` each cycle (bench `line_rate`) |
@@ -105,7 +105,7 @@ Open:
 | Top die goal of release 1.1 | 7,297,471 um2 against at most 6,876,000 (quad at 42%) |
 | Main's design at 50% | no clean run of main has reached sign-off, and `runs/signoff.csv` still holds release 1.1 |
 | Quad setup | -0.118 ns on paths from `u_control/alu_subtract`, a sedfxbp_2 broadcast to the ALUs of all four PEs; sizing, an earlier clock and a repeater did not close it (make_signoff_9). The register's delay is the cause, so the next step is in synthesis or RTL |
-| Top sign-off | no sign-off run of main's top has completed; its ECO rounds through 3b read +0.093 / +0.053 ns, and its antenna rounds and finish follow (make_signoff_9) |
+| Top sign-off | SIGNOFF FAIL, 29 passed: one net over an antenna ratio (net16490 at `u_quad3/op_data[46]` on met4, 10,858 against 9,581) and the record; slack, clocks, electrical, DRC, LVS, IR and crossings pass (make_signoff_9) |
 | Top `lin_ready` path | -0.762 ns before the ECO in the repair's view, the worst of the routed top (the row-urgency term of the line-input repair reaches it); the ECO rounds closed it |
 | Quad ECO views | a repair round reads its own new nets without routed parasitics: round 1 claimed -0.005 ns and the next extraction read -0.785 ns |
 | VDD stripe beside the quad's east pins | the last met4 stripe is 1.28 um from the east edge |
@@ -116,8 +116,7 @@ Open:
 | DR-35 | claimed edges may go unused through a long output stall with lines of 2 or 5 beats |
 | DR-36 | no cycle in hand for lines of 2 and 5 beats, one lost after a 4k+1-beat line |
 
-`signoff/pending` lists the quad's setup and record misses and the top's
-missing sign-off. With those rows the same quad reads SIGNOFF OPEN, 26
+`signoff/pending` lists the quad's setup and record misses, the top's antenna and record misses and flat timing. With its rows the same quad reads SIGNOFF OPEN, 26
 passed, open: slack and record. CI on a fresh clone of cbce41d with `CI=true` and an empty
 `HOME` printed `20 passed, 0 failed`.
 
