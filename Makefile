@@ -76,13 +76,12 @@ QUAD_ECO_TIMING_MOVES ?=
 # mode started, a rebuffering stopped the top's round on a tree it could not
 # build from the global routes (RSZ-0074, runs/top_route_7.rst).
 QUAD_ECO_MOVES2 ?= sizeup,swap
-# The fourth round puts a repeater at the ALU subtract register
-# (flow/vpu_quad/eco_subtract.tcl), sizes and swaps again on the third
-# round's database, with its own extraction, to a margin of 0.1 ns, and a
-# fifth round repairs the antennas of what it rerouted. The second round's view read +0.003 ns after
-# its repair, where the next extraction and sign-off read -0.14 ns, on five
-# paths from u_control/alu_subtract (runs/make_signoff_9.rst); a round with a
-# fresh extraction changes few cells and reroutes few nets.
+# The fourth round sizes and swaps again on the third round's database, with
+# its own extraction, to a margin of 0.1 ns, and a fifth round repairs the
+# antennas of what it rerouted. The second round's view read +0.003 ns after
+# its repair, where the next extraction and sign-off read -0.14 ns
+# (runs/make_signoff_9.rst); a round with a fresh extraction changes few
+# cells and reroutes few nets.
 QUAD_ECO_SETUP_MARGIN4 ?= 0.1
 quad-eco: quad-route
 	@if [ ! -f $(QUAD_ECO_STAMP) ] || [ $(QUAD_RESULTS)/5_2_route.odb -nt $(QUAD_ECO_STAMP) ]; then \
@@ -98,7 +97,7 @@ quad-eco: quad-route
 	  cp $(QUAD_RESULTS)/5_2_route.odb $(QUAD_RESULTS)/5_2_route_eco3.odb && \
 	  $(MAKE) --no-print-directory quad-eco-round QUAD_ECO_SOURCE=5_2_route_eco3 QUAD_ECO_LOG=5_2_route_eco4 \
 	    QUAD_ECO_TIMING_MOVES="$(QUAD_ECO_MOVES2)" QUAD_ECO_START_INCREMENTAL=1 QUAD_ECO_ANTENNA_ROUNDS=0 \
-	    QUAD_ECO_SETUP_MARGIN=$(QUAD_ECO_SETUP_MARGIN4) QUAD_ECO_EDIT=$(PROJECT_DIR)/flow/vpu_quad/eco_subtract.tcl && \
+	    QUAD_ECO_SETUP_MARGIN=$(QUAD_ECO_SETUP_MARGIN4) && \
 	  cp $(QUAD_RESULTS)/5_2_route.odb $(QUAD_RESULTS)/5_2_route_eco4.odb && \
 	  $(MAKE) --no-print-directory quad-eco-round QUAD_ECO_SOURCE=5_2_route_eco4 QUAD_ECO_LOG=5_2_route_eco5 \
 	    QUAD_ECO_REPAIR=0 && \

@@ -616,14 +616,15 @@ if {[dict size $touched] > 0} {
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET)_routed.odb
 
 # Antennas: diodes and a reroute, as the stock step does after detailed
-# routing, at most two rounds. Every placed cell is locked while the diodes
+# routing, in rounds. Every placed cell is locked while the diodes
 # are legalised, so that only the diodes move: the stock round let
 # legalisation move 1,941 of the top's cells to make room for 3,904 diodes,
 # and its reroute restarted from 36,580 violations (runs/top_route_3.rst).
 set antenna_rounds 0
 # ECO_ANTENNA_ROUNDS (default 2) bounds the antenna rounds. The top takes
-# none: its clock trunk nets keep a non-default rule, and after a round the
-# router left two of them open even with new guides (DRT-0206,
+# them only in a round of their own, after its timing rounds have taken the
+# non-default rule off the clock trunk nets (ECO_CLEAR_NDR): with the rule,
+# the router left two trunk nets open after a round (DRT-0206,
 # runs/top_route_6.rst).
 set antenna_round_limit [expr {[env_var_exists_and_non_empty ECO_ANTENNA_ROUNDS] ?
   $::env(ECO_ANTENNA_ROUNDS) : 2}]

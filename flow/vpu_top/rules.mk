@@ -113,7 +113,10 @@ TOP_ECO_MOVES2 ?= sizeup,swap
 # 0.77 ns, runs/make_signoff_5.rst). The fourth round repairs antennas only, with diodes,
 # in a session of its own: run in the same session after an ECO route, the
 # antenna round's route began at 54,245 violations (runs/top_route_7.rst).
-TOP_ECO_ANTENNA_ROUNDS4 ?= 2
+# It takes three diode rounds: on the top of make_signoff_9.rst the first
+# left 24 of 142 nets and the second 5, and the fifth round's lift left one
+# of those 5 over its ratio (a met4 run into a quad input).
+TOP_ECO_ANTENNA_ROUNDS4 ?= 3
 # The fifth round, in a session of its own, routes again each net still over
 # an antenna ratio with met3 in place of met1 on the legs of its new guides
 # and guides of one global-route cell round each pin (ECO_ANTENNA_LIFT in

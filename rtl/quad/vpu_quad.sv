@@ -71,7 +71,7 @@ module vpu_quad #(
   logic [2:0]       pe_forward1;
   logic [1:0]       pe_operand_b_select;
   logic [15:0]      pe_immediate;
-  logic             alu_subtract;
+  logic [3:0]       alu_subtract;
   logic             alu_select_sum;
   logic             alu_select_and;
   logic             alu_select_or;
@@ -305,7 +305,7 @@ module vpu_quad #(
       .read_data1       (read_data1[i]),
       .store_data       (store_data[i]),
       .active           (active[i]),
-      .alu_subtract     (alu_subtract),
+      .alu_subtract     (alu_subtract[i]),
       .alu_select_sum   (alu_select_sum),
       .alu_select_and   (alu_select_and),
       .alu_select_or    (alu_select_or),

@@ -45,7 +45,7 @@ module vpu_quad_control
   input  logic [3:0]       pe_active,
 
   // PE execute and write stages
-  output logic             alu_subtract,
+  output logic [3:0]       alu_subtract,
   output logic             alu_select_sum,
   output logic             alu_select_and,
   output logic             alu_select_or,
@@ -200,11 +200,25 @@ module vpu_quad_control
 
   assign execute_opcode = core_mode ? core_alu_opcode : opcode;
 
+  // One subtract register per PE, placed by its own loads: it inverts the 16 bits
+  // of operand b and picks the adder's sum, so its load is the heaviest of
+  // the selects and it is needed first. keep stops synthesis from merging the
+  // four copies into one register, whose net would cross the quad.
+  logic execute_subtract;
+
+  assign execute_subtract = execute_opcode == OP_SUB || execute_opcode == OP_MIN
+                         || execute_opcode == OP_MAX || execute_opcode == OP_CMPLT
+                         || execute_opcode == OP_CMPLTU;
+
+  for (genvar p = 0; p < 4; p++) begin : g_subtract
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!core_mode || core_issue) alu_subtract[p] <= execute_subtract;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_mode || core_issue) begin
-      alu_subtract <= execute_opcode == OP_SUB || execute_opcode == OP_MIN
-                   || execute_opcode == OP_MAX || execute_opcode == OP_CMPLT
-                   || execute_opcode == OP_CMPLTU;
       alu_select_sum <= execute_opcode == OP_ADD || execute_opcode == OP_SUB;
       alu_select_and <= execute_opcode == OP_AND;
       alu_select_or <= execute_opcode == OP_OR;
