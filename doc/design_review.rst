@@ -186,7 +186,7 @@ Findings of the first reading
    * - DR-18
      - minor
      - A 32-bit store to the send register of a 16-bit link was undefined, and
-       two buffer entries cannot cover a three-cycle credit loop.
+       two buffer entries cannot cover the credit loop.
      - Message words of 16 bits with one credit each, and four-entry receive
        buffers.
      - Bench run ``mimd``, at full message rate
@@ -436,8 +436,11 @@ the RTL already does what the case needs. No run was added for these findings.
        edge goes unused, which takes a third of the operation rate.
      - Proposed: drop the buffer credit from the cycle after ``lout_ready``
        was seen low with a beat waiting. Not made.
-     - A trial run of a 90-cycle stall in lines of 2 and 5 beats did not
-       reach the case, with or without the fix
+     - ``bench-review`` run ``lengths`` reaches it with lines of 5 beats and
+       ``lout_ready`` random. A stall of six cycles leaves two claimed edges
+       unused, three cycles apart, which the run counts without failing. No
+       run holds a long stall in lines of 2 or 5 beats, and the bench runs
+       ``line_rate`` and ``line_flow`` leave no claimed edge unused
      - open
    * - DR-36
      - serious

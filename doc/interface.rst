@@ -525,9 +525,11 @@ MIMD mode
 become one RV32I core, which begins at byte address ``imm[10:0]``, and the
 ring circuits are loaded from ``RING_CIRCUIT``. Every receive buffer, link
 register and pass-through register is cleared and every credit counter is
-set full. ``stat_mimd`` is high from the cycle after ``START`` issues until the
-array returns to SIMD mode, which happens in the cycle after all four cores
-have halted. ``stat_trap`` falls two cycles after ``stat_mimd`` rises.
+set full. ``stat_mimd`` rises at the ``clk`` edge after the one that loads
+``START`` into the issue register, which is ``START``'s E2. It falls, and the
+array is back in SIMD mode, at the second ``clk`` edge after the last of the
+four quads raises ``st_halted``, which is the edge after ``stat_halted``
+first reads all ones. ``stat_trap`` falls two cycles after ``stat_mimd`` rises.
 Writing 1 to ``HALT`` halts every core at its next instruction boundary.
 ``op_ready`` stays low throughout.
 
@@ -626,7 +628,12 @@ done in the ``clk`` domain (with ``cfg_rdata`` valid for a read), the host
 lowers ``cfg_req``, and the port lowers ``cfg_ack``. ``cfg_ack`` rises at
 the fourth ``host_clk`` edge after the edge that takes ``cfg_req`` (the third
 when the first ``clk`` edge after it follows within about 0.6 ns), and falls at the
-first edge that sees ``cfg_req`` low. Addresses are byte addresses of 32-bit
+first edge that sees ``cfg_req`` low. A new ``cfg_req`` is taken no earlier
+than the third ``host_clk`` edge after ``cfg_ack`` rises, because the port
+first waits for the ``clk`` side to see the old request drop. A host that
+lowers ``cfg_req`` at once, so that ``cfg_ack`` falls at the next edge, has
+its next request taken at the second edge after ``cfg_ack`` falls at the
+earliest. Addresses are byte addresses of 32-bit
 registers; an address that is not listed reads zero
 and ignores writes. Unused bits read zero.
 

@@ -204,10 +204,15 @@ links is downstream (link B when ``quad_id[0]`` is 0, link A when it is 1).
 
 In MIMD mode each direction of a link carries one 16-bit message word per cycle
 under credit flow control. The receiver has a four-entry buffer, and the sender
-starts with four credits. The credit loop is three cycles (the word hop, the
-registered credit pulse, and the update of the sender's counter), so four
-entries keep a link at one word per cycle. A quad that passes a word through
-registers it once, and a passed word has priority over the core's own send.
+starts with four credits. The credit loop is four cycles. A word loaded into
+the sender's output register at edge *t* is caught by the receiver at
+*t* + 1, the receiver's credit pulse is registered at *t* + 2 and the sender's
+counter is updated at *t* + 3, so the credit spent at *t* loads another word
+at *t* + 4. Four entries keep a link at one word per cycle because the
+receiver takes a word straight from its input register while the buffer is
+empty. A quad that passes a word through registers it twice, in the link's
+input register and again in its output register, and a passed word has
+priority over the core's own send.
 The core reaches the ring through memory-mapped send and receive registers.
 Circuits are written to ``RING_CIRCUIT`` and loaded into the switches at START.
 
