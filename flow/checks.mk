@@ -5,7 +5,7 @@ CHECKS_WORK = $(CHECKS_PROJECT)/build/ownchecks
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: fourstate fourstate-fails reset-crossings reset-crossings-fails reset-domains reset-domains-fails scan-quad scan-quad-fails flat-timing flat-timing-fails
+.PHONY: fourstate fourstate-fails reset-crossings reset-crossings-fails reset-crossings-request-fails reset-domains reset-domains-fails scan-quad scan-quad-fails flat-timing flat-timing-fails
 
 # Four-state reset simulation of the top RTL
 FOURSTATE_TESTS = $(CHECKS_PROJECT)/tests/fourstate
@@ -51,7 +51,8 @@ fourstate-fails: $(FOURSTATE_WORK)/sram_model.v
 	fi
 
 # Reset crossings of the register port: each reset asserts just before a clk edge in
-# one copy of the port and just after it in another, at every edge of an access
+# one copy of the port and just after it in another, at every edge of an access. A last
+# group puts a host reset into a write that a core reset held back.
 RDC_TESTS = $(CHECKS_PROJECT)/tests/rdc
 RDC_WORK = $(CHECKS_WORK)/rdc
 
@@ -85,6 +86,25 @@ reset-crossings-fails:
 		echo "reset-crossings-fails: the port from before the mend fails in all three cases, as expected"; \
 	else \
 		echo "reset-crossings-fails: the old port was not caught in all three cases, see $(RDC_WORK)/bad.log"; exit 1; \
+	fi
+
+# The port with its host request cleared at once by the host reset must fail in the held
+# write group and in no other.
+RDC_HELD_GROUP = host reset, LIN_BASE write held by a core reset
+
+reset-crossings-request-fails:
+	@mkdir -p $(RDC_WORK)
+	rm -rf $(RDC_WORK)/request_rtl
+	cp -r $(CHECKS_PROJECT)/rtl $(RDC_WORK)/request_rtl
+	patch -s -p2 -d $(RDC_WORK)/request_rtl < $(CHECKS_PROJECT)/tests/faults/cfg_host_request_async.patch
+	$(call rdc_sim,$(RDC_WORK)/request_rtl,request)
+	@grep -m 1 '^rdc: $(RDC_HELD_GROUP), edge ' $(RDC_WORK)/request.log || true
+	@if [ "$$(cat $(RDC_WORK)/request.status)" != 0 ] && grep -q '^rdc: FAIL' $(RDC_WORK)/request.log \
+		&& grep -q '^rdc: $(RDC_HELD_GROUP), edge .*: copy .: \(held request changed during an access\|lin_base .* after the write of 0FF\)' $(RDC_WORK)/request.log \
+		&& ! grep '^rdc: .*: [1-9][0-9]* of [0-9]* trials failed' $(RDC_WORK)/request.log | grep -v -q '^rdc: $(RDC_HELD_GROUP):'; then \
+		echo "reset-crossings-request-fails: the request cleared at once fails in the held write group alone, as expected"; \
+	else \
+		echo "reset-crossings-request-fails: the request cleared at once was not caught in the held write group alone, see $(RDC_WORK)/request.log"; exit 1; \
 	fi
 
 # Reset-domain listing of the top RTL: no register cleared by one reset may take a D

@@ -65,7 +65,9 @@ edge, and checks the outcome (``LIN_BASE`` old or new, ``HALT`` set once, a
 (``LIN_BASE`` write, ``HALT`` write, ``LIN_COUNT`` read) for each reset, at 32
 edges from the request and 20 phases of ``host_clk``. ``make
 reset-crossings-fails`` runs the same bench on the port from before the mend
-(``tests/faults/cfg_reset_crossings.patch``).
+(``tests/faults/cfg_reset_crossings.patch``). A seventh group of 960 trials
+(see Open) brings both runs to 4800 trials, and the old port now reads
+``FAIL, 1590 of 4800``.
 
 .. code-block:: text
 
@@ -148,11 +150,15 @@ outputs, none X or Z), and so do ``make bench-review bench-review-fails`` and
 Open
 ----
 
-The change of ``host_request`` is not shown by a failing trial. With ideal
-clocks the reload of the held registers comes one ``host_clk`` period after
-the take, and the write lands at most four ``clk`` periods (49.4 ns) after
-it. The margin of 0.6 ns is lost when the request synchronizer settles a
-cycle late, which a two-state simulation does not model. The listing does not
-judge the held registers either, since they have no reset. The crossing and
-gate-level checks of sign-off need a synthesised netlist and were not run
-here.
+The change of ``host_request`` is shown only by the seventh group, in which a
+core reset holds a ``LIN_BASE`` write back so that its completing access can
+fall anywhere in a ``host_clk`` cycle, and a host reset with a new request cuts
+that access. A port whose request clears at once fails 180 of those 960 trials
+and no others (``make reset-crossings-request-fails``), but a direct access
+still shows nothing. With ideal clocks the reload of the held registers comes
+one ``host_clk`` period after the take, and the write lands at most four
+``clk`` periods (49.4 ns) after it. The margin of 0.6 ns is lost when the
+request synchronizer settles a cycle late, which a two-state simulation does
+not model. The listing does not judge the held registers either, since they
+have no reset. The crossing and gate-level checks of sign-off need a
+synthesised netlist and were not run here.

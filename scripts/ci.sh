@@ -46,6 +46,7 @@ own_checks() {
   step fourstate_fails make --no-print-directory fourstate-fails
   step reset_crossings make --no-print-directory reset-crossings
   step reset_crossings_fails make --no-print-directory reset-crossings-fails
+  step reset_crossings_request_fails make --no-print-directory reset-crossings-request-fails
   step reset_domains make --no-print-directory reset-domains
   step reset_domains_fails make --no-print-directory reset-domains-fails
   step bench_rf8_fails make --no-print-directory bench-rf8-fails

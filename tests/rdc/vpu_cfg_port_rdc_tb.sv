@@ -24,6 +24,16 @@ module vpu_cfg_port_rdc_tb;
   localparam int WRITE_HALT = 1;
   localparam int READ_LIN_COUNT = 2;
 
+  // A write held back by a core reset repeats its access every two clk cycles, 0.31 ns short of
+  // half a host_clk cycle. Released 8 to 55 clk edges after the request, it is written at
+  // every phase of host_clk.
+  localparam int FIRST_RELEASE = 8;
+  localparam int RELEASES = 48;
+
+  // new request of a host that resets
+  localparam logic [15:0] NEW_ADDRESS = REG_LIN_STRIDE;
+  localparam logic [31:0] NEW_DATA = 32'h0AA;
+
   logic clk = 1'b0;
   logic host_clk = 1'b0;
   realtime last_clk_edge = 0;
@@ -42,6 +52,7 @@ module vpu_cfg_port_rdc_tb;
   logic        cfg_we = 1'b0;
   logic [15:0] cfg_addr = '0;
   logic [31:0] cfg_wdata = '0;
+  logic        new_request [2] = '{1'b0, 1'b0};
 
   // per copy
   logic        host_rst_n [2];
@@ -84,8 +95,8 @@ module vpu_cfg_port_rdc_tb;
       .rst_n          (rst_n[copy]),
       .cfg_req        (cfg_req),
       .cfg_we         (cfg_we),
-      .cfg_addr       (cfg_addr),
-      .cfg_wdata      (cfg_wdata),
+      .cfg_addr       (new_request[copy] ? NEW_ADDRESS : cfg_addr),
+      .cfg_wdata      (new_request[copy] ? NEW_DATA : cfg_wdata),
       .cfg_ack        (cfg_ack[copy]),
       .cfg_rdata      (cfg_rdata[copy]),
       .lin_base       (lin_base[copy]),
@@ -136,6 +147,11 @@ module vpu_cfg_port_rdc_tb;
       if ($realtime != last_clk_edge)
         report($sformatf("copy %0d: write enable changed between clk edges at %0.3f ns", copy, $realtime));
 
+    // The held request may not reload while the clk side runs an access from it.
+    always @(dut.held_we, dut.held_addr, dut.held_wdata)
+      if (dut.access === 1'b1 && $realtime != last_clk_edge)
+        report($sformatf("copy %0d: held request changed during an access at %0.3f ns", copy, $realtime));
+
     // Every acknowledged LIN_COUNT read returns a value that the counter held.
     logic last_ack = 1'b0;
 
@@ -153,6 +169,7 @@ module vpu_cfg_port_rdc_tb;
       host_rst_n[copy] = 1'b0;
       clk_host_rst_n[copy] = 1'b0;
       rst_n[copy] = 1'b0;
+      new_request[copy] = 1'b0;
     end
     cfg_req = 1'b0;
     repeat (3) @(negedge host_clk);
@@ -270,6 +287,57 @@ module vpu_cfg_port_rdc_tb;
     end
   endtask
 
+  // A write held back by a core reset completes at any phase of host_clk, so a host reset in
+  // its access cycle can meet a host_clk edge before the write edge. The host reset asserts
+  // NEAR after the access starts in copy 0 and half a clk cycle after it in copy 1.
+  task automatic held_write_trial(input int edge_number, input int phase);
+    trial_name = $sformatf("edge %0d, phase %0d", edge_number, phase);
+    trial_failed = 1'b0;
+    trials++;
+    repeat (phase) @(negedge host_clk);
+    power_up();
+
+    // the write waits in a core reset
+    for (int copy = 0; copy < 2; copy++) rst_n[copy] = 1'b0;
+    post(REG_LIN_BASE, 1'b1, 32'h0FF);
+    repeat (edge_number - 1) @(posedge clk);
+    release_core();
+
+    // host reset in the access that completes the write
+    #(NEAR);
+    if (g_copy[0].dut.access !== 1'b1) begin
+      @(posedge clk);
+      #(NEAR);
+    end
+    if (g_copy[0].dut.access !== 1'b1) report("no access after the core reset");
+    renew(0);
+    #(CLK_PERIOD / 2.0 - NEAR);
+    renew(1);
+
+    repeat (3) @(negedge host_clk);
+    cfg_req = 1'b0;
+    release_host();
+    repeat (40) @(negedge clk);
+
+    // the started write completes with the data it was given
+    for (int copy = 0; copy < 2; copy++)
+      if (lin_base[copy] != 9'h0FF || lin_stride[copy] != 9'h000)
+        report($sformatf("copy %0d: lin_base %03h, lin_stride %03h after the write of 0FF to LIN_BASE",
+                         copy, lin_base[copy], lin_stride[copy]));
+    group_trials++;
+    if (trial_failed) begin
+      failed_trials++;
+      group_failed++;
+    end
+  endtask
+
+  // The host's logic resets with the port and raises a new request to another register.
+  task automatic renew(input int copy);
+    host_rst_n[copy] = 1'b0;
+    clk_host_rst_n[copy] = 1'b0;
+    new_request[copy] = 1'b1;
+  endtask
+
   // Releases come from the reset synchronizers, at their own clock edges.
   task automatic release_host();
     @(posedge host_clk);
@@ -299,6 +367,15 @@ module vpu_cfg_port_rdc_tb;
             trial(scenario, host[0], edge_number, phase);
         $display("rdc: %s: %0d of %0d trials failed", group_name, group_failed, group_trials);
       end
+
+    group_name = "host reset, LIN_BASE write held by a core reset";
+    group_trials = 0;
+    group_failed = 0;
+    for (int edge_number = FIRST_RELEASE; edge_number < FIRST_RELEASE + RELEASES; edge_number++)
+      for (int phase = 0; phase < PHASES; phase++)
+        held_write_trial(edge_number, phase);
+    $display("rdc: %s: %0d of %0d trials failed", group_name, group_failed, group_trials);
+
     if (failed_trials == 0) begin
       $display("rdc: PASS, %0d trials", trials);
       $finish;
