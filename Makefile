@@ -82,6 +82,11 @@ QUAD_ECO_MOVES2 ?= sizeup,swap
 # its repair, where the next extraction and sign-off read -0.14 ns
 # (runs/make_signoff_9.rst); a round with a fresh extraction changes few
 # cells and reroutes few nets.
+# A sixth round, with a seventh for its antennas, does the same after it
+# makes the weak buffers on the worst paths buf_8 (flow/vpu_quad/eco_upsize.tcl):
+# the fourth round's own view read +0.062 ns, and its next extraction and
+# sign-off -0.0085 ns on a path through two buf_4 on 150 to 190 fF
+# (runs/make_signoff_10.rst).
 QUAD_ECO_SETUP_MARGIN4 ?= 0.1
 quad-eco: quad-route
 	@if [ ! -f $(QUAD_ECO_STAMP) ] || [ $(QUAD_RESULTS)/5_2_route.odb -nt $(QUAD_ECO_STAMP) ]; then \
@@ -100,6 +105,13 @@ quad-eco: quad-route
 	    QUAD_ECO_SETUP_MARGIN=$(QUAD_ECO_SETUP_MARGIN4) && \
 	  cp $(QUAD_RESULTS)/5_2_route.odb $(QUAD_RESULTS)/5_2_route_eco4.odb && \
 	  $(MAKE) --no-print-directory quad-eco-round QUAD_ECO_SOURCE=5_2_route_eco4 QUAD_ECO_LOG=5_2_route_eco5 \
+	    QUAD_ECO_REPAIR=0 && \
+	  cp $(QUAD_RESULTS)/5_2_route.odb $(QUAD_RESULTS)/5_2_route_eco5.odb && \
+	  $(MAKE) --no-print-directory quad-eco-round QUAD_ECO_SOURCE=5_2_route_eco5 QUAD_ECO_LOG=5_2_route_eco6 \
+	    QUAD_ECO_TIMING_MOVES="$(QUAD_ECO_MOVES2)" QUAD_ECO_START_INCREMENTAL=1 QUAD_ECO_ANTENNA_ROUNDS=0 \
+	    QUAD_ECO_SETUP_MARGIN=$(QUAD_ECO_SETUP_MARGIN4) QUAD_ECO_EDIT=$(PROJECT_DIR)/flow/vpu_quad/eco_upsize.tcl && \
+	  cp $(QUAD_RESULTS)/5_2_route.odb $(QUAD_RESULTS)/5_2_route_eco6.odb && \
+	  $(MAKE) --no-print-directory quad-eco-round QUAD_ECO_SOURCE=5_2_route_eco6 QUAD_ECO_LOG=5_2_route_eco7 \
 	    QUAD_ECO_REPAIR=0 && \
 	  touch $(QUAD_ECO_STAMP); \
 	else echo "quad-eco: done already"; fi
