@@ -117,6 +117,11 @@ TOP_ECO_MOVES2 ?= sizeup,swap
 # left 24 of 142 nets and the second 5, and the fifth round's lift left one
 # of those 5 over its ratio (a met4 run into a quad input).
 TOP_ECO_ANTENNA_ROUNDS4 ?= 3
+# Round 3c sizes and swaps again with its own extraction to a margin of
+# 0.3 ns. Round 3b's view read +0.056 ns on u_line_out.lout_data[13] after
+# its repair, and the next extraction -0.147 ns on the same path, a run
+# from lane 0 across the die whose rerouted nets changed (runs/make_signoff_10.rst).
+TOP_ECO_SETUP_MARGIN3C ?= 0.3
 # The fifth round, in a session of its own, routes again each net still over
 # an antenna ratio with met3 in place of met1 on the legs of its new guides
 # and guides of one global-route cell round each pin (ECO_ANTENNA_LIFT in
@@ -140,7 +145,10 @@ vpu_top-eco: vpu_top-route
 	    TOP_ECO_EDIT=$(TOP_PROJECT)/flow/vpu_top/eco_slew.tcl \
 	    TOP_ECO_MOVES="$(TOP_ECO_MOVES2)" TOP_ECO_START_INCREMENTAL=1 && \
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco3b.odb && \
-	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco3b TOP_ECO_LOG=5_2_route_eco4 \
+	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco3b TOP_ECO_LOG=5_2_route_eco3c \
+	    TOP_ECO_MOVES="$(TOP_ECO_MOVES2)" TOP_ECO_START_INCREMENTAL=1 TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN3C) && \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco3c.odb && \
+	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco3c TOP_ECO_LOG=5_2_route_eco4 \
 	    TOP_ECO_REPAIR=0 TOP_ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS4) && \
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco4.odb && \
 	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco4 TOP_ECO_LOG=5_2_route_eco5 \
@@ -155,6 +163,7 @@ TOP_ECO_EDIT ?=
 TOP_ECO_ANTENNA_ROUNDS ?= 0
 TOP_ECO_ANTENNA_LIFT ?= 0
 TOP_ECO_ANTENNA_LIFT_PIN_STEPS ?= 1
+TOP_ECO_SETUP_MARGIN ?=
 .PHONY: vpu_top-eco-round
 vpu_top-eco-round:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=$(TOP_ECO_LOG)_extract \
@@ -163,7 +172,8 @@ vpu_top-eco-round:
 	  ECO_SDC=$(TOP_PROJECT)/constraints/vpu_top.sdc ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_TARGET=5_2_route \
 	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) ECO_CLEAR_NDR=1 \
 	  ECO_ANTENNA_LIFT=$(TOP_ECO_ANTENNA_LIFT) ECO_ANTENNA_LIFT_PIN_STEPS=$(TOP_ECO_ANTENNA_LIFT_PIN_STEPS) \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_TIMING_MOVES="$(TOP_ECO_MOVES)" ECO_START_INCREMENTAL=$(TOP_ECO_START_INCREMENTAL) \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_TIMING_MOVES="$(TOP_ECO_MOVES)" ECO_START_INCREMENTAL=$(TOP_ECO_START_INCREMENTAL) \
 	  ECO_EDIT_TCL=$(TOP_ECO_EDIT)
 
 # The final GDS merges the quad's own GDS, so the quad must be finished first.
