@@ -709,6 +709,42 @@ free).
      - 0
      -
      - make_signoff_9.rst
+   * - vpu_quad, one subtract register per PE, clean run of 20c3274
+     - sign-off
+     - -0.0085
+     -
+     - +0.0664
+     -
+     - 0
+     - 199,845
+     - make_signoff_10.rst
+   * - vpu_quad, the same with ECO rounds 6 and 7 (f56f628, not a clean run)
+     - sign-off
+     - +0.0679
+     -
+     - +0.0663
+     -
+     - 0
+     - 199,890
+     - make_signoff_10.rst
+   * - vpu_top, clean run of 20c3274
+     - sign-off
+     - -0.180
+     -
+     - +0.074
+     -
+     - 0
+     -
+     - make_signoff_10.rst
+   * - vpu_top, the same with ECO round 3c (2861093, not a clean run)
+     - sign-off
+     - +0.211
+     -
+     - +0.074
+     -
+     - 0
+     -
+     - make_signoff_10.rst
 
 Run times of the last quad build on 8 threads, in seconds: synthesis 58,
 floorplan 29, tap cells and grid 7, first global placement and scan stitching
