@@ -110,6 +110,9 @@ Closed on main since:
   all four contexts.
 - The register port's host request clear at a host reset has a test that
   fails without it (`make reset-crossings-request-fails`).
+- The fourth quad round's repeater edit at the single subtract register is
+  no longer needed. It stays in `flow/retired`, outside the build and CI,
+  and ran at 736a5db.
 
 Open:
 
@@ -128,8 +131,9 @@ Open:
 | DR-35 | claimed edges may go unused through a long output stall with lines of 2 or 5 beats |
 | DR-36 | no cycle in hand for lines of 2 and 5 beats, one lost after a 4k+1-beat line |
 
-`signoff/pending` lists the top's antenna, electrical and record misses. CI
-on a fresh clone of f56f628 with `CI=true` and an empty `HOME` printed
+`signoff/pending` lists the top's antenna, electrical and record misses;
+sign-off of those three checks alone on this top reads them open. CI
+on a fresh clone of 21722a5 with `CI=true` and an empty `HOME` printed
 `21 passed, 0 failed`.
 
 ## Tools
