@@ -511,9 +511,9 @@ claiming cycle. For this look-ahead a beat that can leave the output counts as
 gone, and a buffer whose last beat can leave counts as free, whether
 ``lout_ready`` is high or not. While ``lout_ready`` is low an output read can
 therefore claim a cycle that it cannot use, which costs one held operation.
-Lines of 2 or 5 beats are the exception. If a long stall begins while the
-next beat of the head row is the last of that row, the output can claim every
-third cycle for as long as the stall lasts, and each claim holds an operation.
+Lines of 2 or 5 beats are the exception: through a long stall the output can
+claim every third cycle for as long as the stall lasts, and each claim holds an
+operation.
 
 The unit runs only in SIMD mode. In MIMD mode ``lin_ready`` is low and
 ``lout_valid`` stays low after any beat that is in flight has been accepted.
