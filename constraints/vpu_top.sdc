@@ -156,6 +156,13 @@ if {$vpu_mode eq "func"} {
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n host_rst_n}] $core_period
 # Release is timed from the synchronizers' outputs, so the pins carry no hold requirement.
 set_false_path -hold -from [get_ports {rst_n host_rst_n}]
+# The clk copy of the host reset takes the host side's synchronized reset. It asserts
+# asynchronously and is released through its own two stages on clk, so the crossing gets
+# the pins' bound and no removal requirement.
+set host_reset_out [get_cells {u_host_reset.stage2*}]
+set host_reset_clk [get_cells {u_host_reset_clk.stage1* u_host_reset_clk.stage2*}]
+set_max_delay -ignore_clock_latency -from $host_reset_out -to $host_reset_clk $core_period
+set_false_path -hold -from $host_reset_out -to $host_reset_clk
 
 # Register port crossings
 # Each bound is one core period, well inside the two cycles of the capturing

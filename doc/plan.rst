@@ -53,7 +53,9 @@ released through a two-stage synchronizer in the south strip, and the quads
 receive the synchronized copy on their ``rst_n`` pin. The request synchronizer
 and the acknowledge registers of the register port take their reset from
 ``host_rst_n`` through a separate synchronizer, so a core reset cannot lose an
-access that the host is still waiting for.
+access that the host is still waiting for. That synchronizer takes the host
+side's synchronized reset, not the pin, so the ``clk`` side leaves a host reset
+only after the host side has.
 
 Units and pipeline
 ------------------
@@ -431,7 +433,10 @@ access whole or not done, and ``done`` samples the core reset one edge after
 the read value is taken, so a value taken during a core reset is never
 acknowledged. The host-side request clears at the first ``host_clk`` edge of a
 host reset, which keeps the held registers from reloading before a cut access
-has written them.
+has written them. The ``clk`` side is released from the host side's
+synchronized reset, two ``clk`` edges after the host side leaves reset, so by
+then the request has cleared and an access that the ``clk`` side completed is
+not taken again, however short the pulse on ``host_rst_n``.
 
 Memories
 --------

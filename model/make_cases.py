@@ -44,6 +44,7 @@ CMD_CHECK_PENDING = 0x1A
 CMD_KEEP_HALTS = 0x1B
 CMD_CHECK_HALTS = 0x1C
 CMD_WATCH_LIN = 0x1D
+CMD_HOST_PULSE = 0x1E
 
 READY_ALWAYS = 0
 READY_MOSTLY = 1
@@ -1748,6 +1749,35 @@ def case_reset_core():
     return case
 
 
+# A host reset shorter than a host_clk cycle, after the clk side has done a HALT write and
+# before cfg_ack rises: the write is done once, so HALT, cleared by the return to SIMD mode,
+# reads 0. Each pulse falls 0.2 to 3 ns after the second or third host_clk edge after the
+# take and lasts 2 or 20 ns.
+
+HOST_PULSE_PROGRAM = """
+    addi x4, x0, 1
+spin:
+    j    spin
+"""
+
+
+def host_pulses(case, origin_word):
+    load_program(case, rv32.assemble(HOST_PULSE_PROGRAM, origin=origin_word * 4), origin_word)
+    for after_edge in (2, 3):
+        for delay_ps in (200, 1500, 3000):
+            for width_ps in (2000, 20000):
+                case.label()
+                start(case, origin_word * 4)
+                case.launch()
+                case.command(CMD_WAIT_STATUS, STATUS_MIMD, STATUS_MIMD)
+                case.command(CMD_CFG_REQUEST, REG_HALT, 1, 1)
+                case.command(CMD_HOST_PULSE, after_edge, delay_ps, width_ps)
+                case.model.cfg_write(REG_HALT, 1)
+                case.command(CMD_WAIT_STATUS, 0, STATUS_MIMD)
+                case.command(CMD_CFG_READ, REG_HALT, 0, MASK32)
+                case.command(CMD_CFG_READ, REG_STATUS, 0, STATUS_MIMD | STATUS_TRAP)
+
+
 # Host reset alone in mid-access (DR-6), with the array busy throughout
 
 def case_reset_host():
@@ -1798,6 +1828,7 @@ def case_reset_host():
     case.read(REG_LIN_COUNT)
     case.read(REG_LOUT_COUNT)
     case.command(CMD_CHECK_COUNTERS)
+    host_pulses(case, 0)
     case.end()
     return case
 

@@ -66,3 +66,10 @@ fails = "bench:run/test=line_flow"
 name = "line_urgent_once_placed"
 patch = "tests/faults/line_urgent_once_placed.patch"
 fails = "bench:run/test=line_rate"
+
+# Register port, the mend taken out again
+
+[[fault]]
+name = "cfg_host_reset_from_pin"
+patch = "tests/faults/cfg_host_reset_from_pin.patch"
+fails = "bench:run/test=reset_host"

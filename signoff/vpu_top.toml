@@ -89,7 +89,13 @@ reason = "loaded on clk with the acknowledge and held until the request falls; t
 scheme = "reset"
 from = ["rst_n", "host_rst_n"]
 modes = ["func"]
-reason = "outside pins, asserted asynchronously and released through two-stage synchronizers (u_core_reset, u_host_reset, u_host_reset_clk)"
+reason = "outside pins, asserted asynchronously and released through two-stage synchronizers (u_core_reset, u_host_reset)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_host_reset.stage2"]
+modes = ["func"]
+reason = "the host side's synchronized reset, host_clk to clk: asserts the clk side of the register port asynchronously and is released there through u_host_reset_clk"
 
 [[crossing]]
 scheme = "other"

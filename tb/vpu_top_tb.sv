@@ -40,6 +40,7 @@ module vpu_top_tb;
   localparam logic [31:0] CMD_KEEP_HALTS = 32'h1B;
   localparam logic [31:0] CMD_CHECK_HALTS = 32'h1C;
   localparam logic [31:0] CMD_WATCH_LIN = 32'h1D;
+  localparam logic [31:0] CMD_HOST_PULSE = 32'h1E;
 
   // lout_ready patterns
   localparam int READY_ALWAYS = 0;
@@ -471,6 +472,40 @@ module vpu_top_tb;
     end
   endtask
 
+  // A host reset pulse between two host_clk edges: it falls delay_ps after the given host_clk
+  // edge, counted from the edge at which the port takes the posted request (edge 0), and lasts
+  // width_ps. The host's own logic resets with it and abandons the request. cfg_ack rises at
+  // edge 4, or at edge 3 in a narrow phase of clk, so a pulse after edge 2 must find it low;
+  // one after edge 3 may find it high. A pulse that spans a host_clk edge fails the command.
+  int host_edges = 0;
+
+  always @(posedge host_clk) host_edges++;
+
+  task automatic host_pulse(input int after_edge, input int delay_ps, input int width_ps);
+    int first_edge;
+    logic acknowledged;
+    while (!cfg_req) @(negedge host_clk);
+    @(posedge host_clk);
+    repeat (after_edge) @(posedge host_clk);
+    #(delay_ps / 1000.0);
+    if (cfg_ack && after_edge < 3)
+      fail($sformatf("cfg_ack high before the host reset pulse %0d ps after edge %0d", delay_ps, after_edge));
+    acknowledged = cfg_ack;
+    first_edge = host_edges;
+    host_rst_n = 1'b0;
+    cfg_req = 1'b0;
+    host_state = 0;
+    host_acked = host_request;
+    host_served = host_request;
+    #(width_ps / 1000.0);
+    host_rst_n = 1'b1;
+    if (host_edges != first_edge) fail($sformatf("host reset pulse of %0d ps spans a host_clk edge", width_ps));
+    $display("host reset pulse %0d ps after edge %0d, %0d ps wide, at %0t, cfg_ack %s", delay_ps, after_edge, width_ps,
+             $time, acknowledged ? "high" : "low");
+    repeat (3) @(posedge host_clk);
+    @(negedge host_clk);
+  endtask
+
   task automatic host_reset(input int held_edges);
     @(negedge host_clk);
     host_rst_n = 1'b0;
@@ -491,7 +526,7 @@ module vpu_top_tb;
   //   mimd         DR-5, DR-18
   //   mode_switch  DR-9, DR-15
   //   reset_core   DR-6, DR-8
-  //   reset_host   DR-6
+  //   reset_host   DR-6, and host resets shorter than a host_clk cycle after a write
   //   workload     DR-4
 
   // command interpreter
@@ -630,6 +665,7 @@ module vpu_top_tb;
 
         CMD_RESET_RELEASE: release_core_reset(a);
         CMD_HOST_RESET: host_reset(a);
+        CMD_HOST_PULSE: host_pulse(a, b, c);
 
         CMD_CHECK_COUNTERS: begin
           count = ops_accepted;

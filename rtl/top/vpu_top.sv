@@ -60,9 +60,13 @@ module vpu_top (
     .reset_out_n (host_side_rst_n)
   );
 
+  // The clk copy of the host reset is taken from the host side's synchronized reset, so it
+  // asserts at once with it and releases only after the host side has left reset, which is
+  // after the host request has cleared at the first host_clk edge of the reset, however short
+  // the pulse on host_rst_n.
   vpu_reset_sync u_host_reset_clk (
     .clk         (clk),
-    .reset_in_n  (host_rst_n),
+    .reset_in_n  (host_side_rst_n),
     .scan_mode   (scan_mode),
     .reset_out_n (clk_host_rst_n)
   );
