@@ -852,23 +852,24 @@ um\ :sup:`2`) and each register file in a placement region of its own
        20.24 um cross and 2 x 10.12 um margins
      - 2,950.09
      -
-   * - 10.88 um margin, 300 um south strip, 2 quads with about 21.5 um
-       between the rows
+   * - 10.88 um margin, 300 um south strip, 2 quads with 21.13 um between
+       the rows
      -
-     - 1,970.3
-   * - SRAM column (3 x 538.2 + 416.54 um) centred on the group, so 185.6 um
-       above it, then 60 um of rows and a 10.08 um margin
+     - 1,972.24
+   * - SRAM column (3 x 538.2 + 416.54 um) centred on the group, so 188.26 um
+       above it, then 61.74 um of rows (the row strip, at least 60 um) and a
+       10.08 um margin
      -
-     - 256.6
+     - 260.08
    * - Die
      - 2,950.09
-     - 2,226.88
+     - 2,232.32
    * - Area and aspect ratio
-     - 6.57 mm\ :sup:`2`
+     - 6.59 mm\ :sup:`2`
      - 1.32:1
 
 The height snaps to whole rows. With the smaller quad the SRAM columns, and
-not the quads, set the height. Their lower ends reach 185.6 um into the south
+not the quads, set the height. Their lower ends reach 180.72 um into the south
 strip beside the logic channels, which leaves the crossing below the group as
 it was.
 

@@ -49,9 +49,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 12345
 # 1.32:1, with logic channels of 360 um beside quads of 411.48 x 818.96 um, a
 # plain channel of about 21.5 um between the quad rows and a south strip of
 # 300 um. The SRAM columns now overhang the quad group by 186 um at each end,
-# so the height is set by the columns and the 60 um of rows above them.
-export DIE_AREA = 0 0 2950.09 2226.88
-export CORE_AREA = 10.12 10.88 2939.97 2216.80
+# so the height is set by the columns and the rows above them: 61.74 um, over
+# the 60 um row strip that the plan asks for.
+export DIE_AREA = 0 0 2950.09 2232.32
+export CORE_AREA = 10.12 10.88 2939.97 2222.24
 # The stock floorplan step runs repair_timing on the unbuffered netlist, where the
 # core reset's fanout of 800 alone kept it busy for hundreds of iterations.
 # Buffering is left to repair_design in placement.

@@ -47,6 +47,30 @@
 # drives a split buffer 600 um away, and sign-off read 186.5 ps at the two
 # pins at the typical corner (0.290 ns at the slow one).
 
+# ECO_SPLIT_ANTENNA_REPORT, where given, is an antenna report (check_antennas)
+# of the source database. Each net that it lists gets a repeater half-way
+# along its guides from its driver to the first pin that the report names,
+# whatever its slew: that halves the wire that the pin's gate sees. On the
+# top of 20c3274 with its five ECO rounds one net was left over its ratio, a
+# buf_12 driving 667 um of met4 into u_quad2/op_data[6] (side-area ratio
+# 16,212 against 9,581 with 33 diodes on the net), where the diodes' benefit
+# is capped and no lift takes the wire off met4 (runs/make_signoff_10.rst).
+set eco_split_nets [dict create]
+if {[env_var_exists_and_non_empty ECO_SPLIT_ANTENNA_REPORT]} {
+  set file [open $::env(ECO_SPLIT_ANTENNA_REPORT)]
+  set report_net ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> report_net]} continue
+    if {$report_net ne "" && [regexp {^\s*Pin:\s+(\S+)} $line -> pin_name]} {
+      if {![dict exists $eco_split_nets $report_net]} {
+        dict set eco_split_nets $report_net $pin_name
+      }
+    }
+  }
+  close $file
+  puts "eco split: [dict size $eco_split_nets] nets over an antenna ratio in $::env(ECO_SPLIT_ANTENNA_REPORT)"
+}
+
 set eco_long_slew [expr {[env_var_exists_and_non_empty ECO_LONG_SLEW] ? $::env(ECO_LONG_SLEW) : 0.68}]
 # Nets whose worst load is nearer its driver than ECO_LONG_REACH (um) are left
 # to the repair's sizing: a repeater does not shorten their wire much
@@ -206,8 +230,36 @@ foreach net [$block getNets] {
       set worst_pin $iterm
     }
   }
+  set split_pin ""
+  foreach name [list [$net getName] [string map {\\ ""} [$net getName]]] {
+    if {[dict exists $eco_split_nets $name]} { set split_pin [dict get $eco_split_nets $name] }
+  }
+  if {$split_pin ne ""} {
+    set split_iterm ""
+    foreach load $loads {
+      lassign $load pin iterm
+      if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" eq $split_pin} {
+        set split_iterm $iterm
+        set worst [get_property $pin slew_max]
+      }
+    }
+    if {$split_iterm eq ""} {
+      error "eco split: pin $split_pin of antenna net [$net getName] is not among its loads"
+    }
+    lappend eco_slew_nets [list $net $driver $split_iterm $worst $loads antenna]
+    continue
+  }
   if {$worst <= $eco_long_slew} continue
-  lappend eco_slew_nets [list $net $driver $worst_pin $worst $loads]
+  lappend eco_slew_nets [list $net $driver $worst_pin $worst $loads slew]
+}
+foreach name [dict keys $eco_split_nets] {
+  set found 0
+  foreach entry $eco_slew_nets {
+    if {[lindex $entry 5] eq "antenna" && [string map {\\ ""} [[lindex $entry 0] getName]] eq [string map {\\ ""} $name]} { set found 1 }
+  }
+  if {!$found} {
+    error "eco split: antenna net $name not found with a driver"
+  }
 }
 
 # Register clock pins over ECO_CLOCK_PIN_SLEW, by net, read before any edit
@@ -236,12 +288,12 @@ foreach net [$block getNets] {
 
 set eco_slew_buffers 0
 foreach entry $eco_slew_nets {
-  lassign $entry net driver worst_pin worst loads
+  lassign $entry net driver worst_pin worst loads reason
   set name [$net getName]
   lassign [eco_slew_center $driver] x0 y0
   lassign [eco_slew_center $worst_pin] x1 y1
   set reach [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  if {$reach < $eco_long_reach} {
+  if {$reason eq "slew" && $reach < $eco_long_reach} {
     set driver_cell [[[$driver getInst] getMaster] getName]
     if {$driver_cell in $eco_strong_drivers} {
       puts [format "eco slew: %s (%.3f ns) left to the repair: its worst load is %.0f um from its driver %s" \
@@ -361,4 +413,4 @@ foreach net [$block getNets] {
   if {[string match "clknet_slew*" [$net getName]] || [string match "clknet_drv*" [$net getName]] ||
       [string match "clknet_pin*" [$net getName]]} { $net setSigType CLOCK }
 }
-puts "eco slew: [llength $eco_slew_nets] nets over $eco_long_slew ns, $eco_slew_buffers repeaters added"
+puts "eco slew: [llength $eco_slew_nets] nets over $eco_long_slew ns or an antenna ratio, $eco_slew_buffers repeaters added"

@@ -3,6 +3,7 @@
 TOP_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_WORK ?= $(TOP_PROJECT)/build/vpu_top
 TOP_RESULTS = $(TOP_WORK)/results
+TOP_REPORTS = $(TOP_WORK)/reports
 TOP_VIEWS = $(TOP_WORK)/views
 TOP_QUAD_VIEWS ?= $(TOP_PROJECT)/build/vpu_quad/results
 TOP_CORES ?= 6
@@ -128,6 +129,15 @@ TOP_ECO_SETUP_MARGIN3C ?= 0.3
 # flow/common/eco.tcl). After the fourth round two nets were left, each a
 # met1 run of 100 to 210 um that reaches its gate on met1 and its driver
 # through met2, so that no diode on the net protects it (runs/make_signoff_4.rst).
+# The sixth round puts a repeater half-way along each net that the fifth
+# round's antenna report still lists and each routed net with a load over
+# 0.68 ns at the slow corner (flow/vpu_top/eco_slew.tcl, ECO_SPLIT_ANTENNA_REPORT),
+# without repair, and the seventh and eighth repair the antennas of what the
+# sixth changed as the fourth and fifth do. After the fifth round on the clean
+# run of 20c3274 one net was over its antenna ratio, 667 um of met4 into
+# u_quad2/op_data[6], and sign-off read u_sram_1_0's addr0[7] at 0.771 ns,
+# a buf_4 driving 450 um of wire and the 23 diodes of the antenna rounds
+# (runs/make_signoff_10.rst).
 vpu_top-eco: vpu_top-route
 	@if [ ! -f $(TOP_ECO_STAMP) ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_ECO_STAMP) ]; then \
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb && \
@@ -153,6 +163,17 @@ vpu_top-eco: vpu_top-route
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco4.odb && \
 	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco4 TOP_ECO_LOG=5_2_route_eco5 \
 	    TOP_ECO_REPAIR=0 TOP_ECO_ANTENNA_ROUNDS=0 TOP_ECO_ANTENNA_LIFT=1 TOP_ECO_ANTENNA_LIFT_PIN_STEPS=0 && \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco5.odb && \
+	  cp $(TOP_REPORTS)/eco_antennas.log $(TOP_REPORTS)/eco5_antennas.log && \
+	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco5 TOP_ECO_LOG=5_2_route_eco6 \
+	    TOP_ECO_REPAIR=0 TOP_ECO_EDIT=$(TOP_PROJECT)/flow/vpu_top/eco_slew.tcl \
+	    TOP_ECO_SPLIT_ANTENNA_REPORT=$(TOP_REPORTS)/eco5_antennas.log && \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco6.odb && \
+	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco6 TOP_ECO_LOG=5_2_route_eco7 \
+	    TOP_ECO_REPAIR=0 TOP_ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS4) && \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco7.odb && \
+	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco7 TOP_ECO_LOG=5_2_route_eco8 \
+	    TOP_ECO_REPAIR=0 TOP_ECO_ANTENNA_ROUNDS=0 TOP_ECO_ANTENNA_LIFT=1 TOP_ECO_ANTENNA_LIFT_PIN_STEPS=0 && \
 	  touch $(TOP_ECO_STAMP); \
 	else echo "vpu_top-eco: done already"; fi
 
@@ -164,6 +185,7 @@ TOP_ECO_ANTENNA_ROUNDS ?= 0
 TOP_ECO_ANTENNA_LIFT ?= 0
 TOP_ECO_ANTENNA_LIFT_PIN_STEPS ?= 1
 TOP_ECO_SETUP_MARGIN ?=
+TOP_ECO_SPLIT_ANTENNA_REPORT ?=
 .PHONY: vpu_top-eco-round
 vpu_top-eco-round:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=$(TOP_ECO_LOG)_extract \
@@ -174,7 +196,7 @@ vpu_top-eco-round:
 	  ECO_ANTENNA_LIFT=$(TOP_ECO_ANTENNA_LIFT) ECO_ANTENNA_LIFT_PIN_STEPS=$(TOP_ECO_ANTENNA_LIFT_PIN_STEPS) \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  ECO_TIMING_MOVES="$(TOP_ECO_MOVES)" ECO_START_INCREMENTAL=$(TOP_ECO_START_INCREMENTAL) \
-	  ECO_EDIT_TCL=$(TOP_ECO_EDIT)
+	  ECO_EDIT_TCL=$(TOP_ECO_EDIT) ECO_SPLIT_ANTENNA_REPORT=$(TOP_ECO_SPLIT_ANTENNA_REPORT)
 
 # The final GDS merges the quad's own GDS, so the quad must be finished first.
 # The finish step takes the ECO's database.
