@@ -852,15 +852,15 @@ um\ :sup:`2`) and each register file in a placement region of its own
        20.24 um cross and 2 x 10.12 um margins
      - 2,950.09
      -
-   * - 10.88 um margin, 300 um south strip, 2 quads with 21.13 um between
+   * - 10.88 um margin, 300 um south strip, 2 quads with 21.12 um between
        the rows
      -
-     - 1,972.24
-   * - SRAM column (3 x 538.2 + 416.54 um) centred on the group, so 188.26 um
+     - 1,975.36
+   * - SRAM column (3 x 538.2 + 416.54 um) centred on the group, so 185.14 um
        above it, then 61.74 um of rows (the row strip, at least 60 um) and a
        10.08 um margin
      -
-     - 260.08
+     - 256.96
    * - Die
      - 2,950.09
      - 2,232.32

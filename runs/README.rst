@@ -745,6 +745,24 @@ free).
      - 0
      -
      - make_signoff_10.rst
+   * - vpu_quad, clean run of 2006c29 (quad built at fbfb66e, same inputs)
+     - sign-off
+     - +0.0679
+     -
+     - +0.0663
+     -
+     - 0
+     - 199,890
+     - make_signoff_11.rst
+   * - vpu_top, clean run of 2006c29, ECO rounds 1 to 8
+     - sign-off
+     - +0.255
+     -
+     - +0.052
+     -
+     - 0
+     -
+     - make_signoff_11.rst
 
 Run times of the last quad build on 8 threads, in seconds: synthesis 58,
 floorplan 29, tap cells and grid 7, first global placement and scan stitching

@@ -25,24 +25,22 @@ signed off. The top reads SIGNOFF OPEN with only the die goal open, because
 that design's quad starts at 42%.
 
 Main has moved on. The quad starts at the specification's 50% (17,642 cells,
-register-file regions of attempt A3), and the die is 2,950.09 x 2,226.88 um
-(6.57 mm2). Since release 1.1 the line input and the register port have been
-repaired (input slot after a change of `LIN_SLOTS`, input stall on short
-rows, reset-domain crossings in the register port), the SRAM's slow-corner
-scale is the planned 2.18, and the quad control keeps one ALU subtract
-register per PE.
+register-file regions of attempt A3), and the die is 2,950.09 x 2,232.32 um
+(6.59 mm2), with a 61.74 um row strip above the SRAM columns. Since release
+1.1 the line input and the register port have been repaired (input slot
+after a change of `LIN_SLOTS`, input stall on short rows, reset-domain
+crossings in the register port, an access done twice after a host reset
+shorter than a `host_clk` cycle), the SRAM's slow-corner scale is the planned
+2.18, and the quad control keeps one ALU subtract register per PE.
 
-Main's figures come from [make_signoff_10](runs/make_signoff_10.rst): a
-clean `make signoff SIGNOFF_ARGS=--record` of 20c3274, whose figures are in
-`runs/signoff.csv`, and then ECO rounds added at both levels (f56f628 and
-2861093), run on that clean run's routed databases in the working folder.
-No clean run of f56f628 or later has been made. **The quad signs off**
-(SIGNOFF PASS, 28 passed, setup +0.068 ns, hold +0.066 ns).
-The top signs off its timing (setup +0.211 ns, hold +0.074 ns) and reads
-SIGNOFF FAIL, 29 passed, failed: electrical (one SRAM address pin at
-0.771 ns of slew against 0.75 ns), open: antenna (one net) and record.
-Flat timing passes in all four contexts. The own check of the channels fails
-on the row strip above the SRAM columns (56.30 um against 60 um).
+Main's figures come from [make_signoff_11](runs/make_signoff_11.rst): a
+clean `make signoff SIGNOFF_ARGS=--record` of 2006c29 in a fresh clone,
+whose quad was built there at fbfb66e from the same quad inputs, and whose
+figures are in `runs/signoff.csv`. **Both levels sign off**: the quad
+reads SIGNOFF PASS, 27 passed (setup +0.068 ns, hold +0.066 ns), and the top
+SIGNOFF PASS, 31 passed (setup +0.255 ns, hold +0.052 ns). Flat timing
+passes in all four contexts, and every own check passes, the channels'
+60 um row strip included.
 
 ## Targets and figures
 
@@ -51,23 +49,23 @@ Setup is read at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% derates and
 0.37 ns setup uncertainty. Figures that involve the SRAM's arcs rest on its
 typical-only view and are estimates.
 
-| Target | Release 1.1 (928b22d) | Main (make_signoff_10: clean run of 20c3274 and ECO rounds of f56f628 and 2861093) |
+| Target | Release 1.1 (928b22d) | Main (make_signoff_11: clean run of 2006c29) |
 |---|---|---|
-| Top setup and hold, both modes | setup +0.017 ns, hold +0.049 ns, shift +3.154 ns, TNS 0 | setup +0.211 ns, hold +0.074 ns (SIGNOFF FAIL on electrical, open antenna and record, 29 passed) |
-| Quad setup and hold, both modes | setup +0.069 ns, hold +0.063 ns, shift +26.973 ns, TNS 0 | setup +0.068 ns, hold +0.066 ns, shift +26.602 ns (SIGNOFF PASS, 28 passed) |
-| No slew, load or antenna miss | none at either level | quad none; top one antenna net and one SRAM address pin at 0.771 ns |
-| Clock-pin slew at most 150 ps at tt | 146.88 ps (`u_sram_3_0.read_taken`) | quad 102.98 ps; top passes |
+| Top setup and hold, both modes | setup +0.017 ns, hold +0.049 ns, shift +3.154 ns, TNS 0 | setup +0.255 ns, hold +0.052 ns, shift +3.146 ns (SIGNOFF PASS) |
+| Quad setup and hold, both modes | setup +0.069 ns, hold +0.063 ns, shift +26.973 ns, TNS 0 | setup +0.068 ns, hold +0.066 ns, shift +26.602 ns (SIGNOFF PASS) |
+| No slew, load or antenna miss | none at either level | none at either level |
+| Clock-pin slew at most 150 ps at tt | 146.88 ps (`u_sram_3_0.read_taken`) | quad 102.98 ps; top 119.81 ps |
 | DRC, LVS and routing clean | top 0 markers, LVS 11/11; quad no marker, LVS 9/9 | top DRC pass, LVS 11/11; quad DRC pass, LVS 9/9 |
-| Static IR drop, 1.0% in the quad, 3% summed | quad 0.010% / 0.008%, sum 0.390% VDD, 0.350% VSS | quad 0.008% / 0.007%, sum 0.418% VDD, 0.392% VSS |
-| Power (workload, tt) | quad 15.40 mW, top 166.40 mW | quad 13.82 mW, top 159.72 mW |
-| Die at most 6,876,000 um2, about 1.3:1 | 3,088.38 x 2,362.88 um, 7,297,471 um2 (open) | 2,950.09 x 2,226.88 um, 6,569,556 um2, 1.32:1 |
+| Static IR drop, 1.0% in the quad, 3% summed | quad 0.010% / 0.008%, sum 0.390% VDD, 0.350% VSS | quad 0.008% / 0.007%, sum 0.419% VDD, 0.393% VSS |
+| Power (workload, tt) | quad 15.40 mW, top 166.40 mW | quad 13.82 mW, top 160.02 mW |
+| Die at most 6,876,000 um2, about 1.3:1 | 3,088.38 x 2,362.88 um, 7,297,471 um2 (open) | 2,950.09 x 2,232.32 um, 6,585,545 um2, 1.32:1 |
 | Quad about 16,000 cells (bar 48,000) | 32,889 | 17,642 after synthesis |
 | Top about 11,000 cells (bar 33,000) | 12,796 | 13,169 |
 | Quad utilization starts at 50% | 42% (480.6 x 957.3 um) | 50% (411.48 x 818.96 um) |
 | Quad port-register skew at most 0.3 ns | passes | 0.173 ns |
 | Ring-register skew at most 0.6 ns | 0.162 ns (ss), 0.052 ns (ff) | 0.031 ns (ff) |
-| Flat timing in all four contexts (setup / hold) | quad +0.069 / +0.099, ring +4.719 / +0.653, quad to top +1.322 / +0.650, top to quad +2.032 / +0.333 ns | passes at both corners; setup quad +0.068, ring +3.097, quad to top +0.449, top to quad +2.307 ns; hold at least +0.099 ns |
-| Plain top channels at most 25 um | 20.24 and 21.95 um | 20.24 and 21.12 um; the row strip above the SRAM columns is 56.30 um against 60 um |
+| Flat timing in all four contexts (setup / hold) | quad +0.069 / +0.099, ring +4.719 / +0.653, quad to top +1.322 / +0.650, top to quad +2.032 / +0.333 ns | passes at both corners; setup quad +0.068, ring +4.450, quad to top +1.910, top to quad +2.268 ns; hold quad +0.099, ring +0.682, quad to top +0.907, top to quad +0.030 ns |
+| Plain top channels at most 25 um | 20.24 and 21.95 um | 20.24 and 21.12 um; row strip 61.74 um above both SRAM columns (at least 60) |
 | Throughput at least 16.0 operations per cycle | 16.000 (sign-off's bench) | 16.000 (sign-off's bench) |
 | Line bus one beat per cycle each way | 1.000 in and out for lines of 2 to 20 beats; 1-beat lines run below it | input: `lin_ready` held under mixed short lines with a `LOAD` each cycle (bench `line_rate`) |
 | Scan: four chains per quad, eight at the top | shift passes on all chains | shift passes on all chains (`scan-quad`, `scan-top`, `scan-pins`) |
@@ -103,13 +101,21 @@ Closed on main since:
   register-port behaviour that the design shows, and the plan the ring's
   four-cycle credit loop and the two registers of a pass-through quad.
 - The quad control keeps one ALU subtract register per PE, and the quad
-  signs off (SIGNOFF PASS, 28 passed) after ECO rounds 6 and 7, which make
-  the weak buffers on its worst paths buf_8
-  ([make_signoff_10](runs/make_signoff_10.rst)).
-- The top meets setup and hold after ECO round 3c, and flat timing passes in
-  all four contexts.
+  signs off after ECO rounds 6 and 7, which make the weak buffers on its
+  worst paths buf_8 ([make_signoff_10](runs/make_signoff_10.rst)).
+- The register port does an access once after a host reset of any width: the
+  `clk` copy of the host reset takes the host side's synchronized reset (bench
+  `reset_host`, twelve pulses shorter than a `host_clk` cycle after a `HALT`
+  write; fault `cfg_host_reset_from_pin`).
 - The register port's host request clear at a host reset has a test that
   fails without it (`make reset-crossings-request-fails`).
+- The row strip above the SRAM columns is 61.74 um (`make check-channels`).
+- The top's last antenna net and SRAM address slew pin: ECO round 6 puts a
+  repeater half-way along each net still over an antenna ratio and each
+  net with a load over 0.68 ns, and rounds 7 and 8 repair their antennas.
+- The top meets setup and hold after ECO round 3c, and both levels sign off
+  in one clean run of the whole flow
+  ([make_signoff_11](runs/make_signoff_11.rst)).
 - The fourth quad round's repeater edit at the single subtract register is
   no longer needed. It stays in `flow/retired`, outside the build and CI,
   and ran at 736a5db.
@@ -118,12 +124,10 @@ Open:
 
 | Item | State |
 |---|---|
-| Top die goal of release 1.1 | 7,297,471 um2 against at most 6,876,000 (quad at 42%) |
-| Main's record | `runs/signoff.csv` holds the clean run of 20c3274; the signed-off quad and the top add ECO rounds run on its databases in the working folder, and no clean run of f56f628 or later has been made. The top's record item is open on its setup (+0.211 ns against the clean run's -0.180 ns) |
-| Top antenna | `net16157` on met4 at `u_quad2/op_data[6]`, 16,248 against 9,581; a met4 run into a quad input that three diode rounds and the lift did not bring under (make_signoff_10) |
-| Top SRAM address slew | `u_sram_1_0.u_macro/addr0[7]` at 0.771 ns against 0.75 ns at ss after the antenna rounds' diodes; an ECO round with slew repair stopped in its route (make_signoff_10) |
-| Row strip above the SRAM columns | 56.30 um against the plan's 60 um (`make check-channels` fails, in the clean run too); make_signoff_9 reported a pass on the same floorplan, which is not reproduced |
-| Quad and top ECO views | a repair round's own view and the next extraction differ on rerouted nets by up to 0.2 ns at the top (round 3b: +0.056 against -0.147 ns), so the rounds carry margins of 0.1 and 0.3 ns |
+| Top die goal of release 1.1 | 7,297,471 um2 against at most 6,876,000 (quad at 42%); main meets it |
+| Legaliser crash | with the tie-cell padding on, the legaliser crashed (signal 11 in its padding check) on this top after global routing; the top's global-route step now runs it with the padding off and clears the tie cells itself, while the ECO rounds' legalisation keeps the padding and did not crash here |
+| Top global route | ends with an overflow of 1,271 (one track over on the SRAM top-edge rows and at the east gap mouths), which the flow allows; the detailed route ends at 0 violations |
+| Quad and top ECO views | a repair round's own view and the next extraction differ on rerouted nets by up to 0.2 ns at the top (round 3b of make_signoff_10: +0.056 against -0.147 ns), so the rounds carry margins of 0.1 and 0.3 ns |
 | VDD stripe beside the quad's east pins | the last met4 stripe is 1.28 um from the east edge |
 | Logic channels and south strip | kept at 360 and 300 um, not derived again from the top's own area and wiring |
 | Global-route crash | the router crashed (GRT-0183) on two placements of the 50% quad; the flow has no guard |
@@ -131,10 +135,8 @@ Open:
 | DR-35 | claimed edges may go unused through a long output stall with lines of 2 or 5 beats |
 | DR-36 | no cycle in hand for lines of 2 and 5 beats, one lost after a 4k+1-beat line |
 
-`signoff/pending` lists the top's antenna, electrical and record misses;
-sign-off of those three checks alone on this top reads them open. CI
-on a fresh clone of 21722a5 with `CI=true` and an empty `HOME` printed
-`21 passed, 0 failed`.
+`signoff/pending` is empty. CI on a fresh clone of fa472f1 with `CI=true`
+and an empty `HOME` printed `21 passed, 0 failed`.
 
 ## Tools
 
