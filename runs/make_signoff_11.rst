@@ -179,3 +179,18 @@ checks 36 min.
 
 CI (``.ci/run`` on a fresh clone of fa472f1 with ``CI=true`` and an empty
 ``HOME``) printed ``21 passed, 0 failed``.
+
+Release 1.2
+-----------
+
+The clone was brought to d0d54d2 (the records, documents and routed picture
+on top of 2006c29) and ran, in its own build folder and without ``CI``:
+
+- ``signoff run signoff/vpu_quad.toml --release``: SIGNOFF PASS, 28 passed,
+  record 17 of 17;
+- ``signoff run signoff/vpu_top.toml --release``: SIGNOFF PASS, 32 passed,
+  record 17 of 17, goals 2 of 2;
+- ``make handoff``: 31 files, both levels marked signed off.
+
+d0d54d2 is tag ``v1.2``. CI on a fresh clone of d0d54d2 with ``CI=true`` and
+an empty ``HOME`` printed ``21 passed, 0 failed``.

@@ -18,11 +18,13 @@ The specification is the [design plan](doc/plan.rst) with the
 
 ## Status
 
-Release 1.1 is tag `v1.1` at commit 928b22d. Its figures come from one
-clean rebuild of both levels on this machine
-([make_signoff_7](runs/make_signoff_7.rst), release run). The quad is
-signed off. The top reads SIGNOFF OPEN with only the die goal open, because
-that design's quad starts at 42%.
+Release 1.2 is tag `v1.2` at commit d0d54d2, and both levels are signed off:
+`signoff run --release` reads SIGNOFF PASS for the quad (28 passed) and the
+top (32 passed) on the clean run of [make_signoff_11](runs/make_signoff_11.rst),
+and `make handoff` wrote the hand-off set from it (31 files, both levels
+marked signed off). Release 1.1 (tag `v1.1`, commit 928b22d,
+[make_signoff_7](runs/make_signoff_7.rst)) signed off the quad at 42%, and
+its top read SIGNOFF OPEN on the die goal alone.
 
 Main has moved on. The quad starts at the specification's 50% (17,642 cells,
 register-file regions of attempt A3), and the die is 2,950.09 x 2,232.32 um
@@ -135,7 +137,7 @@ Open:
 | DR-35 | claimed edges may go unused through a long output stall with lines of 2 or 5 beats |
 | DR-36 | no cycle in hand for lines of 2 and 5 beats, one lost after a 4k+1-beat line |
 
-`signoff/pending` is empty. CI on a fresh clone of fa472f1 with `CI=true`
+`signoff/pending` is empty. CI on a fresh clone of d0d54d2 with `CI=true`
 and an empty `HOME` printed `21 passed, 0 failed`.
 
 ## Tools
@@ -168,6 +170,23 @@ which is never committed.
 | `make quad-rf-map` | The quad's placement with the register files and the global route's overflow marked |
 | `make bench-review` | Directed runs of the claim-timing review |
 | `python3 model/make_cases.py` | Regenerates `tests/cases/` from the reference model |
+
+## Release 1.2
+
+Tag `v1.2` is commit d0d54d2. A fresh clone built the quad at fbfb66e, whose
+quad inputs are the same, and `make signoff SIGNOFF_ARGS=--record` built the
+top and ran the sign-off of both levels and the own checks on 2026-12-25
+(quad flow at 3 threads to global route and 8 after it, top at 6,
+[make_signoff_11](runs/make_signoff_11.rst)). The clone was then brought to
+d0d54d2, which adds only the records, documents and routed picture, and
+the release commands and `make handoff` ran there.
+
+| Level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `vpu_quad` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed, record 17/17 |
+| `vpu_top` | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 32 passed, record 17/17, goals 2/2 |
+
+The own checks passed and `make handoff` wrote 31 files.
 
 ## Release 1.1
 
