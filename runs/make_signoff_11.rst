@@ -88,7 +88,7 @@ from the files of 2006c29.
 The quad's ECO reports matched those of the working folder's quad (the clean
 quad of 20c3274 with ECO rounds 6 and 7, make_signoff_10) at every round, and
 the top's ECO reports, its antenna report and its final DEF matched those of
-this session's run of the same flow in the working folder (same checksum).
+a run of the same flow in the working folder (same checksum).
 
 Quad: the same figures as the quad of make_signoff_10 with rounds 6 and 7.
 

@@ -26,10 +26,10 @@ marked signed off). Release 1.1 (tag `v1.1`, commit 928b22d,
 [make_signoff_7](runs/make_signoff_7.rst)) signed off the quad at 42%, and
 its top read SIGNOFF OPEN on the die goal alone.
 
-Main has moved on. The quad starts at the specification's 50% (17,642 cells,
+Since release 1.1 the quad starts at the specification's 50% (17,642 cells,
 register-file regions of attempt A3), and the die is 2,950.09 x 2,232.32 um
-(6.59 mm2), with a 61.74 um row strip above the SRAM columns. Since release
-1.1 the line input and the register port have been repaired (input slot
+(6.59 mm2), with a 61.74 um row strip above the SRAM columns. The line
+input and the register port have been repaired (input slot
 after a change of `LIN_SLOTS`, input stall on short rows, reset-domain
 crossings in the register port, an access done twice after a host reset
 shorter than a `host_clk` cycle), the SRAM's slow-corner scale is the planned
