@@ -347,8 +347,10 @@ Resets
    * - ``host_rst_n`` alone
      - The ``host_clk`` side of the register port clears and ``cfg_ack``
        falls. The ``clk`` side of the handshake is reset through its own
-       ``clk`` synchronizer, and an access that it has started is completed
-       and its acknowledge discarded. The host side leaves reset at the
+       ``clk`` synchronizer, which takes the host side's synchronized reset
+       and so releases two ``clk`` edges after the host side, and an access
+       that it has started is completed once and its acknowledge discarded,
+       however short the pulse on ``host_rst_n``. The host side leaves reset at the
        second rising ``host_clk`` edge after release, and a ``cfg_req`` that
        is high at the third is taken. Nothing else on ``clk`` is disturbed.
    * - ``scan_mode`` high
