@@ -424,3 +424,63 @@ check-ir-fails:
 	else \
 		echo "check-ir-fails: an excerpt was judged wrongly, see $(OWN_WORK)/ir"; exit 1; \
 	fi
+
+# Process antennas on the finished GDS of each level, the metal and gates
+# inside the macros included (scripts/antenna_gds.py). check_antennas, in the
+# flow and in sign-off, reads a macro's LEF only, so a net that crosses a
+# macro's edge is judged there without the macro's own part. Each level's
+# check takes its merged GDS, names each failing gate's pin and net from the
+# databases (scripts/antenna_names.py), and fails on any failing conductor.
+.PHONY: check-antenna-quad check-antenna-top check-antenna-fails
+ANTENNA_WORK = $(OWN_WORK)/antenna
+ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+ANTENNA_TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+ANTENNA_JOBS ?= 6
+ANTENNA_QUAD_RESULTS ?= $(CHECKS_PROJECT)/build/vpu_quad/results
+ANTENNA_TOP_RESULTS ?= $(CHECKS_PROJECT)/build/vpu_top/results
+ANTENNA_TESTS = $(CHECKS_PROJECT)/tests/antenna
+
+# $(call antenna_check,GDS,TOP ODB,QUAD ODB or -,RUN NAME)
+define antenna_check
+	@mkdir -p $(ANTENNA_WORK)
+	$(ANTENNA_PYTHON) $(CHECKS_PROJECT)/scripts/antenna_gds.py $(1) $(ANTENNA_TECH_LEF) \
+		$(ANTENNA_WORK)/$(4).tsv --jobs $(ANTENNA_JOBS); echo $$? > $(ANTENNA_WORK)/$(4).status
+	@test "$$(cat $(ANTENNA_WORK)/$(4).status)" -le 1 || { echo "$(4): the GDS check did not run"; exit 1; }
+	openroad -python -exit $(CHECKS_PROJECT)/scripts/antenna_names.py $(2) $(3) \
+		$(ANTENNA_WORK)/$(4).tsv $(ANTENNA_WORK)/$(4)_named.tsv $(ANTENNA_WORK)/$(4)_macro_pins.tsv \
+		> $(ANTENNA_WORK)/$(4)_names.log 2>&1 || { tail -5 $(ANTENNA_WORK)/$(4)_names.log; exit 1; }
+	@grep '^antenna_names:' $(ANTENNA_WORK)/$(4)_names.log
+	@cut -f1-8 $(ANTENNA_WORK)/$(4)_named.tsv | head -30
+endef
+
+check-antenna-quad:
+	$(call antenna_check,$(ANTENNA_QUAD_RESULTS)/6_final.gds,$(ANTENNA_QUAD_RESULTS)/6_final.odb,-,quad)
+	@test "$$(cat $(ANTENNA_WORK)/quad.status)" = 0
+
+ANTENNA_TOP_RUN ?= top
+check-antenna-top:
+	$(call antenna_check,$(ANTENNA_TOP_RESULTS)/6_final.gds,$(ANTENNA_TOP_RESULTS)/6_final.odb,$(ANTENNA_QUAD_RESULTS)/6_final.odb,$(ANTENNA_TOP_RUN))
+	@test "$$(cat $(ANTENNA_WORK)/$(ANTENNA_TOP_RUN).status)" = 0
+
+# Three small cases drawn from the kit's cells (tests/antenna/make_cases.py):
+# a 200 um met3 wire on a buffer's input must fail, the same wire with a
+# diode joined by met1 must pass, and with the diode joined only by met4 it
+# must fail on met3.
+check-antenna-fails:
+	@mkdir -p $(ANTENNA_WORK)/cases
+	$(ANTENNA_PYTHON) $(ANTENNA_TESTS)/make_cases.py $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+		$(ANTENNA_WORK)/cases
+	@for c in long_wire diode_low diode_high; do \
+		$(ANTENNA_PYTHON) $(CHECKS_PROJECT)/scripts/antenna_gds.py $(ANTENNA_WORK)/cases/$$c.gds $(ANTENNA_TECH_LEF) \
+			$(ANTENNA_WORK)/cases/$$c.tsv > $(ANTENNA_WORK)/cases/$$c.log 2>&1; echo $$? > $(ANTENNA_WORK)/cases/$$c.status; \
+		cut -f1-6 $(ANTENNA_WORK)/cases/$$c.tsv | sed "s/^/$$c: /"; \
+	done
+	@if [ "$$(cat $(ANTENNA_WORK)/cases/long_wire.status)" = 1 ] \
+		&& grep -q '^met3	1631\.[0-9]	400\.0	0\.1965	0\.0000' $(ANTENNA_WORK)/cases/long_wire.tsv \
+		&& [ "$$(cat $(ANTENNA_WORK)/cases/diode_low.status)" = 0 ] \
+		&& [ "$$(cat $(ANTENNA_WORK)/cases/diode_high.status)" = 1 ] \
+		&& grep -q '^met3	1632\.[0-9]	400\.0	0\.1965	0\.0000' $(ANTENNA_WORK)/cases/diode_high.tsv; then \
+		echo "check-antenna-fails: the bare wire and the diode joined only above it fail, the diode joined below passes, as expected"; \
+	else \
+		echo "check-antenna-fails: a case was judged wrongly, see $(ANTENNA_WORK)/cases"; exit 1; \
+	fi

@@ -40,7 +40,8 @@ flow_checks() {
 # Four-state reset simulation of the top RTL, the register port's reset
 # crossings in simulation and as a listing of the top, the bench at
 # RF_DEPTH = 8, the directed and random claim runs, the input slots past the
-# line count's wrap and the IR sum of both levels, each with its bad input.
+# line count's wrap, the IR sum of both levels and the GDS antenna check,
+# each with its bad input.
 own_checks() {
   step fourstate make --no-print-directory fourstate
   step fourstate_fails make --no-print-directory fourstate-fails
@@ -55,6 +56,7 @@ own_checks() {
   step bench_line_slot make --no-print-directory bench-line-slot
   step bench_line_slot_fails make --no-print-directory bench-line-slot-fails
   step check_ir_fails make --no-print-directory check-ir-fails
+  step check_antenna_fails make --no-print-directory check-antenna-fails
 }
 
 own_checks

@@ -1,0 +1,147 @@
+# Names for the GDS antenna check's findings (scripts/antenna_gds.py)
+#
+# openroad -python -exit scripts/antenna_names.py TOP_ODB QUAD_ODB IN_TSV OUT_TSV MACRO_PINS
+#
+# Each failing conductor of IN_TSV lists its gates by centre. Each centre is
+# placed in the cell of TOP_ODB under it, or, inside a hardened quad, in the
+# cell of QUAD_ODB under it (through the instance's transform); the gate's pin
+# is the cell's input pin nearest to the centre, and its net that pin's net.
+# OUT_TSV repeats IN_TSV with the pins, their top-level nets and the macro
+# pins on those nets. MACRO_PINS lists, one a line, each top-level net of a
+# failing conductor with a macro pin on it: net, macro pin, direction. Gates
+# inside an SRAM are named by the SRAM instance only.
+# QUAD_ODB may be '-' when the top holds no quad (a check of the quad alone).
+
+import sys
+
+import odb
+
+top_odb, quad_odb, in_tsv, out_tsv, macro_pins = sys.argv[1:6]
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db.getChip().getBlock()
+
+
+STEP = 20000
+
+
+def index(block):
+    buckets = {}
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        for ix in range(box.xMin() // STEP, box.xMax() // STEP + 1):
+            for iy in range(box.yMin() // STEP, box.yMax() // STEP + 1):
+                buckets.setdefault((ix, iy), []).append(inst)
+    return buckets
+
+
+def find(buckets, x, y):
+    best = None
+    for inst in buckets.get((x // STEP, y // STEP), []):
+        box = inst.getBBox()
+        if box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax():
+            # a cell over a macro's area cannot be: prefer the smallest box
+            if best is None or box.area() < best.getBBox().area():
+                best = inst
+    return best
+
+
+def nearest_input(inst, x, y):
+    best, dist = None, None
+    for iterm in inst.getITerms():
+        if not iterm.isInputSignal() or iterm.getNet() is None:
+            continue
+        box = iterm.getBBox()
+        dx = max(box.xMin() - x, 0, x - box.xMax())
+        dy = max(box.yMin() - y, 0, y - box.yMax())
+        d = dx + dy
+        if dist is None or d < dist:
+            best, dist = iterm, d
+    return best
+
+
+top = load(top_odb)
+top_index = index(top)
+quad = load(quad_odb) if quad_odb != "-" else None
+quad_index = index(quad) if quad else None
+
+
+def top_nets_of_quad_net(quad_inst, net):
+    out = []
+    for bterm in net.getBTerms():
+        iterm = quad_inst.findITerm(bterm.getName())
+        if iterm is not None and iterm.getNet() is not None:
+            out.append(iterm.getNet())
+    return out
+
+
+rows_out = []
+macro_lines = set()
+unnamed = 0
+with open(in_tsv) as f:
+    header = f.readline().rstrip("\n").split("\t")
+    for line in f:
+        cols = line.rstrip("\n").split("\t")
+        row = dict(zip(header, cols))
+        pins, top_nets = [], []
+        for centre in row["gates"].split(","):
+            x, y = (int(round(float(v) * 1000)) for v in centre.split(":"))
+            inst = find(top_index, x, y)
+            if inst is None:
+                pins.append("?@%s" % centre)
+                unnamed += 1
+                continue
+            master = inst.getMaster()
+            if master.isBlock() and master.getName() == "vpu_quad" and quad is not None:
+                t = inst.getTransform()
+                t.invert()
+                p = odb.Point(x, y)
+                t.apply(p)
+                qinst = find(quad_index, p.x(), p.y())
+                iterm = nearest_input(qinst, p.x(), p.y()) if qinst else None
+                if iterm is None:
+                    pins.append("%s/?@%s" % (inst.getName(), centre))
+                    unnamed += 1
+                    continue
+                pins.append("%s/%s/%s (%s)" % (inst.getName(), qinst.getName(), iterm.getMTerm().getName(),
+                                               iterm.getNet().getName()))
+                top_nets += top_nets_of_quad_net(inst, iterm.getNet())
+            elif master.isBlock():
+                pins.append("%s (inside)" % inst.getName())
+            else:
+                iterm = nearest_input(inst, x, y)
+                if iterm is None:
+                    pins.append("%s/?@%s" % (inst.getName(), centre))
+                    unnamed += 1
+                    continue
+                pins.append("%s/%s (%s)" % (inst.getName(), iterm.getMTerm().getName(), iterm.getNet().getName()))
+                top_nets.append(iterm.getNet())
+        names = []
+        for net in top_nets:
+            if net.getName() in names:
+                continue
+            names.append(net.getName())
+            for iterm in net.getITerms():
+                if iterm.getInst().getMaster().isBlock():
+                    direction = "output" if iterm.isOutputSignal() else "input"
+                    macro_lines.add("%s\t%s/%s\t%s" % (net.getName(), iterm.getInst().getName(),
+                                                        iterm.getMTerm().getName(), direction))
+        row["pins"] = " ".join(sorted(set(pins)))
+        row["nets"] = " ".join(names)
+        rows_out.append(row)
+
+with open(out_tsv, "w") as f:
+    cols = ["layer", "ratio", "limit", "gate_um2", "diff_um2", "side_um2", "pins", "nets", "box"]
+    f.write("\t".join(cols) + "\n")
+    for row in rows_out:
+        f.write("\t".join(row.get(c, "") for c in cols) + "\n")
+with open(macro_pins, "w") as f:
+    for line in sorted(macro_lines):
+        f.write(line + "\n")
+print("antenna_names: %d conductors named, %d gates without a cell, %d macro pins on their nets"
+      % (len(rows_out), unnamed, len(macro_lines)))
+if unnamed:
+    sys.exit(1)
