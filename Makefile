@@ -278,13 +278,14 @@ signoff-top:
 # Every level from the committed files to GDS, then sign-off of both levels and
 # the project's own checks. Each step runs even when an earlier check fails, and
 # the target fails if any of them did.
-SIGNOFF_CHECKS = signoff-quad signoff-top flat-timing fourstate scan-quad scan-top scan-pins check-channels check-ir
+SIGNOFF_CHECKS = signoff-quad signoff-top flat-timing fourstate scan-quad scan-top scan-pins check-channels check-ir \
+	check-antenna-quad check-antenna-top
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory quad-final
 	$(MAKE) --no-print-directory quad-abstract QUAD_ABSTRACT_SOURCE=6_final
-	$(MAKE) --no-print-directory vpu_top-final
+	$(MAKE) --no-print-directory vpu_top-antenna
 	@failed=""; \
 	for step in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

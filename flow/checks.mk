@@ -440,14 +440,14 @@ ANTENNA_QUAD_RESULTS ?= $(CHECKS_PROJECT)/build/vpu_quad/results
 ANTENNA_TOP_RESULTS ?= $(CHECKS_PROJECT)/build/vpu_top/results
 ANTENNA_TESTS = $(CHECKS_PROJECT)/tests/antenna
 
-# $(call antenna_check,GDS,TOP ODB,QUAD ODB or -,RUN NAME)
+# $(call antenna_check,GDS,TOP ODB,QUAD ODB or -,RUN NAME[,MASTER=PINS_TSV ...])
 define antenna_check
 	@mkdir -p $(ANTENNA_WORK)
 	$(ANTENNA_PYTHON) $(CHECKS_PROJECT)/scripts/antenna_gds.py $(1) $(ANTENNA_TECH_LEF) \
 		$(ANTENNA_WORK)/$(4).tsv --jobs $(ANTENNA_JOBS); echo $$? > $(ANTENNA_WORK)/$(4).status
 	@test "$$(cat $(ANTENNA_WORK)/$(4).status)" -le 1 || { echo "$(4): the GDS check did not run"; exit 1; }
 	openroad -python -exit $(CHECKS_PROJECT)/scripts/antenna_names.py $(2) $(3) \
-		$(ANTENNA_WORK)/$(4).tsv $(ANTENNA_WORK)/$(4)_named.tsv $(ANTENNA_WORK)/$(4)_macro_pins.tsv \
+		$(ANTENNA_WORK)/$(4).tsv $(ANTENNA_WORK)/$(4)_named.tsv $(ANTENNA_WORK)/$(4)_macro_pins.tsv $(5) \
 		> $(ANTENNA_WORK)/$(4)_names.log 2>&1 || { tail -5 $(ANTENNA_WORK)/$(4)_names.log; exit 1; }
 	@grep '^antenna_names:' $(ANTENNA_WORK)/$(4)_names.log
 	@cut -f1-8 $(ANTENNA_WORK)/$(4)_named.tsv | head -30
@@ -458,8 +458,11 @@ check-antenna-quad:
 	@test "$$(cat $(ANTENNA_WORK)/quad.status)" = 0
 
 ANTENNA_TOP_RUN ?= top
+ANTENNA_TOP_VIEWS ?= $(CHECKS_PROJECT)/build/vpu_top/views
+ANTENNA_TOP_TABLES = vpu_quad=$(ANTENNA_TOP_VIEWS)/vpu_quad_pins.tsv \
+	sky130_sram_2kbyte_1rw1r_32x512_8=$(ANTENNA_TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_pins.tsv
 check-antenna-top:
-	$(call antenna_check,$(ANTENNA_TOP_RESULTS)/6_final.gds,$(ANTENNA_TOP_RESULTS)/6_final.odb,$(ANTENNA_QUAD_RESULTS)/6_final.odb,$(ANTENNA_TOP_RUN))
+	$(call antenna_check,$(ANTENNA_TOP_RESULTS)/6_final.gds,$(ANTENNA_TOP_RESULTS)/6_final.odb,$(ANTENNA_QUAD_RESULTS)/6_final.odb,$(ANTENNA_TOP_RUN),$(ANTENNA_TOP_TABLES))
 	@test "$$(cat $(ANTENNA_WORK)/$(ANTENNA_TOP_RUN).status)" = 0
 
 # Three small cases drawn from the kit's cells (tests/antenna/make_cases.py):

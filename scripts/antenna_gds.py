@@ -15,16 +15,22 @@ applies the technology LEF's side-area rule to each metal layer in turn:
             drain diffusion on the same conductor
   and the conductor fails when ratio > limit.
 
+A conductor that holds a well tap (tap under a contact) is a supply net, whose
+gates are ties, and is not judged, as check_antennas judges no supply net.
+
 So a driver or a diode protects a gate on layer L only if metal up to L joins
 them. Gates are poly over diff; source and drain diffusion is diff outside poly.
-Via (cut) area ratios are not checked.
+A metal is its drawing and its pin shapes together (a hardened block's pin may
+stand on the pin purpose alone). Via (cut) area ratios are not checked.
 
-Usage: antenna_gds.py GDS TECH_LEF OUT_TSV [--layers li1,met1,...] [--jobs N]
+Usage: antenna_gds.py GDS TECH_LEF OUT_TSV [--layers li1,met1,...] [--jobs N] [--list-above F]
 
 OUT_TSV gets one row per failing conductor and layer: layer, ratio, limit,
 gate and diffusion area (um2), side area (um2), the gates' centres (x:y,...)
-and the bounding box of the conductor's L shapes, all in um. The script exits
-1 when any conductor fails, 0 when none does, and 2 when it cannot run.
+and the bounding box of the conductor's L shapes, all in um. With
+--list-above F (default 1) it also lists conductors over F times their limit,
+for a view of the margins. The script exits 1 when any conductor fails, 0 when
+none does, and 2 when it cannot run.
 """
 
 import argparse
@@ -38,7 +44,7 @@ import klayout.db as db
 
 # sky130 GDS layer numbers (drawing purpose)
 GDS = {
-    "diff": (65, 20), "poly": (66, 20), "licon": (66, 44), "li1": (67, 20), "mcon": (67, 44),
+    "diff": (65, 20), "tap": (65, 44), "poly": (66, 20), "licon": (66, 44), "li1": (67, 20), "mcon": (67, 44),
     "met1": (68, 20), "via": (68, 44), "met2": (69, 20), "via2": (69, 44), "met3": (70, 20),
     "via3": (70, 44), "met4": (71, 20), "via4": (71, 44), "met5": (72, 20),
 }
@@ -86,19 +92,17 @@ def pwl_expr(pts):
     return "(d <= %r ? %r : %s)" % (pts[0][0], pts[0][1], expr)
 
 
-def check_layer(args):
-    gds, name, thickness, pwl = args
-    t0 = time.time()
-    ly = db.Layout()
-    ly.read(gds)
-    tops = ly.top_cells()
-    if len(tops) != 1:
-        raise RuntimeError("%d top cells in %s" % (len(tops), gds))
-    top = tops[0]
+def build(ly, top, upto):
+    """Connectivity of the layers up to metal 'upto', as the check uses it.
+
+    Returns the LayoutToNetlist (extracted), the gate, source-drain and tap
+    regions, and the metal regions by name. A metal is its drawing and its pin
+    shapes together: a block's pins may stand on the pin purpose alone.
+    """
     l2n = db.LayoutToNetlist(db.RecursiveShapeIterator(ly, top, []))
     l2n.threads = 1
     layers = {}
-    for key in ["diff", "poly", "licon"]:
+    for key in ["diff", "tap", "poly", "licon"]:
         layers[key] = l2n.make_layer(ly.layer(*GDS[key]), key)
     gate = layers["poly"] & layers["diff"]
     sd = layers["diff"] - layers["poly"]
@@ -109,27 +113,46 @@ def check_layer(args):
     l2n.connect(gate, layers["poly"])
     l2n.connect(layers["poly"], layers["licon"])
     l2n.connect(sd, layers["licon"])
+    l2n.connect(layers["tap"], layers["licon"])
     below = layers["licon"]
-    metal = None
+    metals = {}
     for metal_name, cut_name in STACK:
         if metal_name != "li1":
             cut = l2n.make_layer(ly.layer(*GDS[cut_name]), cut_name)
             l2n.connect(below, cut)
             below = cut
-        metal = l2n.make_layer(ly.layer(*GDS[metal_name]), metal_name)
+        number, _ = GDS[metal_name]
+        metal = (l2n.make_layer(ly.layer(number, 20), metal_name + "_drawing")
+                 + l2n.make_layer(ly.layer(number, 16), metal_name + "_pin"))
+        l2n.register(metal, metal_name)
+        metals[metal_name] = metal
         l2n.connect(metal)
         l2n.connect(below, metal)
         below = metal
-        if metal_name == name:
+        if metal_name == upto:
             break
     l2n.extract_netlist()
+    return l2n, gate, sd, layers["tap"], metals
+
+
+def check_layer(args):
+    gds, name, thickness, pwl, above = args
+    t0 = time.time()
+    ly = db.Layout()
+    ly.read(gds)
+    tops = ly.top_cells()
+    if len(tops) != 1:
+        raise RuntimeError("%d top cells in %s" % (len(tops), gds))
+    top = tops[0]
+    l2n, gate, sd, tap, metals = build(ly, top, name)
+    metal = metals[name]
     expr = ("var g = area; var d = area(sd); var s = perimeter(m) * %r; "
             "var r = g > 0 ? s / g : 0; var lim = %s; "
             "put('ratio', r); put('limit', lim); put('gate', g); put('diff', d); put('side', s); "
-            "put('id', net.cluster_id); skip(r <= lim)") % (thickness, pwl_expr(pwl))
-    gates = l2n.evaluate_nets(gate, {"m": metal, "sd": sd}, expr)
-    wires = l2n.evaluate_nets(gate, {"m": metal, "sd": sd},
-                              expr.replace("skip(r <= lim)", "copy(layer=m); skip(r <= lim)"))
+            "put('id', net.cluster_id); skip(r <= lim * %r || area(tap) > 0)") % (thickness, pwl_expr(pwl), above)
+    gates = l2n.evaluate_nets(gate, {"m": metal, "sd": sd, "tap": tap}, expr)
+    wires = l2n.evaluate_nets(gate, {"m": metal, "sd": sd, "tap": tap},
+                              expr.replace("skip(r <=", "copy(layer=m); skip(r <="))
     found = {}
     for poly in gates.each():
         p = poly.properties()
@@ -147,7 +170,8 @@ def check_layer(args):
         b = row["box"]
         box = "%.3f:%.3f:%.3f:%.3f" % (b.left * dbu, b.bottom * dbu, b.right * dbu, b.top * dbu) if not b.empty() else "-"
         rows.append((name, p["ratio"], p["limit"], p["gate"], p["diff"], p["side"], centres, box))
-    print("antenna_gds: %s: %d failing conductors (%.0f s)" % (name, len(rows), time.time() - t0), file=sys.stderr)
+    print("antenna_gds: %s: %d failing conductors (%.0f s)" % (name, sum(1 for r in rows if r[1] > r[2]),
+                                                              time.time() - t0), file=sys.stderr)
     return rows
 
 
@@ -158,6 +182,7 @@ def main():
     ap.add_argument("out")
     ap.add_argument("--layers", default=",".join(n for n, _ in STACK))
     ap.add_argument("--jobs", type=int, default=1)
+    ap.add_argument("--list-above", type=float, default=1.0)
     a = ap.parse_args()
     if not os.path.isfile(a.gds):
         fail("no GDS " + a.gds)
@@ -166,7 +191,7 @@ def main():
     for n in names:
         if n not in dict(STACK):
             fail("unknown layer " + n)
-    jobs = [(a.gds, n, rules[n]["thickness"], rules[n]["pwl"]) for n in names]
+    jobs = [(a.gds, n, rules[n]["thickness"], rules[n]["pwl"], a.list_above) for n in names]
     try:
         if a.jobs > 1:
             with multiprocessing.Pool(min(a.jobs, len(jobs))) as pool:
@@ -181,8 +206,9 @@ def main():
         f.write("layer\tratio\tlimit\tgate_um2\tdiff_um2\tside_um2\tgates\tbox\n")
         for r in rows:
             f.write("%s\t%.1f\t%.1f\t%.4f\t%.4f\t%.2f\t%s\t%s\n" % r)
-    print("antenna_gds: %d failing conductors on %s, checked layers %s" % (len(rows), a.gds, ",".join(names)))
-    sys.exit(1 if rows else 0)
+    failing = sum(1 for r in rows if r[1] > r[2])
+    print("antenna_gds: %d failing conductors on %s, checked layers %s" % (failing, a.gds, ",".join(names)))
+    sys.exit(1 if failing else 0)
 
 
 if __name__ == "__main__":

@@ -1,15 +1,21 @@
 # Names for the GDS antenna check's findings (scripts/antenna_gds.py)
 #
-# openroad -python -exit scripts/antenna_names.py TOP_ODB QUAD_ODB IN_TSV OUT_TSV MACRO_PINS
+# openroad -python -exit scripts/antenna_names.py TOP_ODB QUAD_ODB IN_TSV OUT_TSV MACRO_PINS [MASTER=PINS_TSV ...]
 #
 # Each failing conductor of IN_TSV lists its gates by centre. Each centre is
 # placed in the cell of TOP_ODB under it, or, inside a hardened quad, in the
 # cell of QUAD_ODB under it (through the instance's transform); the gate's pin
 # is the cell's input pin nearest to the centre, and its net that pin's net.
 # OUT_TSV repeats IN_TSV with the pins, their top-level nets and the macro
-# pins on those nets. MACRO_PINS lists, one a line, each top-level net of a
-# failing conductor with a macro pin on it: net, macro pin, direction. Gates
-# inside an SRAM are named by the SRAM instance only.
+# pins on those nets. MACRO_PINS lists, one a line, what an ECO can take on
+# each top-level net of a failing conductor: net, macro pin, direction for
+# each macro pin on it that brings the conductor metal of its own, and net,
+# cell pin, 'gate' for each failing gate of a top-level cell on a net with no
+# such macro pin. A macro pin brings its own metal to a conductor on layer L
+# when L is at or above the pin's layer and the macro's pins table
+# (scripts/antenna_pins.py, MASTER=PINS_TSV) gives the pin over 10 um2 of side
+# area on L; a macro without a table counts every pin. Gates inside an SRAM
+# are named by the SRAM instance only.
 # QUAD_ODB may be '-' when the top holds no quad (a check of the quad alone).
 
 import sys
@@ -17,6 +23,26 @@ import sys
 import odb
 
 top_odb, quad_odb, in_tsv, out_tsv, macro_pins = sys.argv[1:6]
+# side area that each macro pin brings on each layer, by master
+own_metal = {}
+for arg in sys.argv[6:]:
+    master, path = arg.split("=", 1)
+    table = own_metal.setdefault(master, {})
+    with open(path) as f:
+        header = f.readline().rstrip("\n").split("\t")
+        for line in f:
+            row = dict(zip(header, line.rstrip("\n").split("\t")))
+            table[(row["pin"], row["layer"])] = float(row["side_um2"])
+    if not table:
+        sys.exit("antenna_names: no rows in " + path)
+
+
+def brings_metal(iterm, layer):
+    table = own_metal.get(iterm.getInst().getMaster().getName())
+    if table is None:
+        return True
+    return table.get((iterm.getMTerm().getName(), layer), 0.0) > 10.0
+
 
 
 def load(path):
@@ -86,7 +112,7 @@ with open(in_tsv) as f:
     for line in f:
         cols = line.rstrip("\n").split("\t")
         row = dict(zip(header, cols))
-        pins, top_nets = [], []
+        pins, top_nets, gate_pins = [], [], []
         for centre in row["gates"].split(","):
             x, y = (int(round(float(v) * 1000)) for v in centre.split(":"))
             inst = find(top_index, x, y)
@@ -119,16 +145,23 @@ with open(in_tsv) as f:
                     continue
                 pins.append("%s/%s (%s)" % (inst.getName(), iterm.getMTerm().getName(), iterm.getNet().getName()))
                 top_nets.append(iterm.getNet())
+                gate_pins.append(iterm)
         names = []
         for net in top_nets:
             if net.getName() in names:
                 continue
             names.append(net.getName())
-            for iterm in net.getITerms():
-                if iterm.getInst().getMaster().isBlock():
-                    direction = "output" if iterm.isOutputSignal() else "input"
-                    macro_lines.add("%s\t%s/%s\t%s" % (net.getName(), iterm.getInst().getName(),
-                                                        iterm.getMTerm().getName(), direction))
+            macro = [it for it in net.getITerms()
+                     if it.getInst().getMaster().isBlock() and brings_metal(it, row["layer"])]
+            for iterm in macro:
+                direction = "output" if iterm.isOutputSignal() else "input"
+                macro_lines.add("%s\t%s/%s\t%s" % (net.getName(), iterm.getInst().getName(),
+                                                    iterm.getMTerm().getName(), direction))
+            if not macro:
+                for iterm in gate_pins:
+                    if iterm.getNet().getName() == net.getName():
+                        macro_lines.add("%s\t%s/%s\tgate" % (net.getName(), iterm.getInst().getName(),
+                                                            iterm.getMTerm().getName()))
         row["pins"] = " ".join(sorted(set(pins)))
         row["nets"] = " ".join(names)
         rows_out.append(row)
@@ -141,7 +174,7 @@ with open(out_tsv, "w") as f:
 with open(macro_pins, "w") as f:
     for line in sorted(macro_lines):
         f.write(line + "\n")
-print("antenna_names: %d conductors named, %d gates without a cell, %d macro pins on their nets"
+print("antenna_names: %d conductors named, %d gates without a cell, %d macro and gate pins to take"
       % (len(rows_out), unnamed, len(macro_lines)))
 if unnamed:
     sys.exit(1)

@@ -19,7 +19,7 @@ import sys
 import klayout.db as db
 
 sys.path.insert(0, __import__("os").path.dirname(__file__))
-from antenna_gds import GDS, STACK, read_rules, fail  # noqa: E402
+from antenna_gds import STACK, build, read_rules, fail  # noqa: E402
 
 gds_path, lef_path, tech_lef, out_path = sys.argv[1:5]
 rules = read_rules(tech_lef)
@@ -64,31 +64,7 @@ for name in order:
     if not any(r[0] == name for p in pins for r in p["rects"]) and order.index(name) < min(
             order.index(r[0]) for p in pins for r in p["rects"]):
         continue
-    l2n = db.LayoutToNetlist(db.RecursiveShapeIterator(ly, top, []))
-    lay = {k: l2n.make_layer(ly.layer(*GDS[k]), k) for k in ["diff", "poly", "licon"]}
-    gate = lay["poly"] & lay["diff"]
-    sd = lay["diff"] - lay["poly"]
-    l2n.register(gate, "gate")
-    l2n.register(sd, "sd")
-    l2n.connect(lay["poly"])
-    l2n.connect(sd)
-    l2n.connect(gate, lay["poly"])
-    l2n.connect(lay["poly"], lay["licon"])
-    l2n.connect(sd, lay["licon"])
-    below = lay["licon"]
-    metals = {}
-    for metal_name, cut_name in STACK:
-        if metal_name != "li1":
-            cut = l2n.make_layer(ly.layer(*GDS[cut_name]), cut_name)
-            l2n.connect(below, cut)
-            below = cut
-        metals[metal_name] = l2n.make_layer(ly.layer(*GDS[metal_name]), metal_name)
-        l2n.connect(metals[metal_name])
-        l2n.connect(below, metals[metal_name])
-        below = metals[metal_name]
-        if metal_name == name:
-            break
-    l2n.extract_netlist()
+    l2n, gate, sd, tap, metals = build(ly, top, name)
     for p in pins:
         rect = [r for r in p["rects"] if r[0] in metals]
         if not rect:

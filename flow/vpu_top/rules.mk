@@ -10,6 +10,9 @@ TOP_CORES ?= 6
 TOP_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 TOP_SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 TOP_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+TOP_TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+# Python with the klayout module
+TOP_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 TOP_TIMING_STAGE ?= 3_place
 TOP_SLOW_LIBS = $(TOP_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_VIEWS)/$(TOP_SRAM)_TT_1p8V_25C.lib \
   $(TOP_QUAD_VIEWS)/vpu_quad_slow.lib
@@ -44,14 +47,31 @@ $(TOP_VIEWS)/$(TOP_SRAM)_TT_1p8V_25C.lib: $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_TT_1p8
 	mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
-# Every quad input but clk has a diode_2 at its pin inside the quad
-# (flow/vpu_quad/port_diodes.tcl), whose diffusion area the copy declares.
-$(TOP_VIEWS)/vpu_quad.lef: $(TOP_QUAD_VIEWS)/vpu_quad.lef
+# Every quad input but clk has a diode_2 near its pin inside the quad
+# (flow/vpu_quad/port_diodes.tcl), but the quad's router may join it to the
+# pin only through a metal above the pin's own. The copy (scripts/antenna_lef.py)
+# declares for each input the diffusion that the quad's GDS joins to the pin
+# on the pin's layer (scripts/antenna_pins.py), and none where only a higher
+# metal joins it: a top wire onto the pin on that layer then has no diode in
+# reach, and the top's own repair must protect it. Without the quad's GDS (an
+# abstract from before routing) no input declares a diffusion.
+TOP_QUAD_GDS = $(wildcard $(TOP_QUAD_VIEWS)/6_final.gds)
+$(TOP_VIEWS)/vpu_quad_pins.tsv: $(TOP_QUAD_VIEWS)/vpu_quad.lef $(TOP_QUAD_GDS)
 	mkdir -p $(@D)
-	awk '/^ *PIN / { pin = $$2 } { print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;"; \
-	  if (pin != "clk") print "      ANTENNADIFFAREA 0.4347 ;" }' $< > $@
+	$(if $(TOP_QUAD_GDS),$(TOP_PYTHON) $(TOP_PROJECT)/scripts/antenna_pins.py $(TOP_QUAD_GDS) $< $(TOP_TECH_LEF) $@,\
+	  printf 'pin\tdirection\tlayer\tside_um2\tgate_um2\tdiff_um2\n' > $@)
 
-vpu_top-views: $(TOP_VIEWS)/$(TOP_SRAM).lef $(TOP_VIEWS)/$(TOP_SRAM)_TT_1p8V_25C.lib $(TOP_VIEWS)/vpu_quad.lef
+$(TOP_VIEWS)/vpu_quad.lef: $(TOP_QUAD_VIEWS)/vpu_quad.lef $(TOP_VIEWS)/vpu_quad_pins.tsv
+	mkdir -p $(@D)
+	python3 $(TOP_PROJECT)/scripts/antenna_lef.py $< $@ $(if $(TOP_QUAD_GDS),$(TOP_VIEWS)/vpu_quad_pins.tsv)
+
+# The SRAM's own metal, gates and diffusion at each pin, for the antenna closure
+$(TOP_VIEWS)/$(TOP_SRAM)_pins.tsv: $(TOP_SRAM_DIR)/gds/$(TOP_SRAM).gds $(TOP_SRAM_DIR)/lef/$(TOP_SRAM).lef
+	mkdir -p $(@D)
+	$(TOP_PYTHON) $(TOP_PROJECT)/scripts/antenna_pins.py $^ $(TOP_TECH_LEF) $@
+
+vpu_top-views: $(TOP_VIEWS)/$(TOP_SRAM).lef $(TOP_VIEWS)/$(TOP_SRAM)_TT_1p8V_25C.lib $(TOP_VIEWS)/vpu_quad.lef \
+  $(TOP_VIEWS)/$(TOP_SRAM)_pins.tsv
 
 # Flow stages
 vpu_top-synth: vpu_top-views
@@ -186,6 +206,7 @@ TOP_ECO_ANTENNA_LIFT ?= 0
 TOP_ECO_ANTENNA_LIFT_PIN_STEPS ?= 1
 TOP_ECO_SETUP_MARGIN ?=
 TOP_ECO_SPLIT_ANTENNA_REPORT ?=
+TOP_ECO_MACRO_PINS ?=
 .PHONY: vpu_top-eco-round
 vpu_top-eco-round:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=$(TOP_ECO_LOG)_extract \
@@ -196,13 +217,56 @@ vpu_top-eco-round:
 	  ECO_ANTENNA_LIFT=$(TOP_ECO_ANTENNA_LIFT) ECO_ANTENNA_LIFT_PIN_STEPS=$(TOP_ECO_ANTENNA_LIFT_PIN_STEPS) \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  ECO_TIMING_MOVES="$(TOP_ECO_MOVES)" ECO_START_INCREMENTAL=$(TOP_ECO_START_INCREMENTAL) \
-	  ECO_EDIT_TCL=$(TOP_ECO_EDIT) ECO_SPLIT_ANTENNA_REPORT=$(TOP_ECO_SPLIT_ANTENNA_REPORT)
+	  ECO_EDIT_TCL=$(TOP_ECO_EDIT) ECO_SPLIT_ANTENNA_REPORT=$(TOP_ECO_SPLIT_ANTENNA_REPORT) \
+	  ECO_MACRO_PINS=$(TOP_ECO_MACRO_PINS)
 
 # The final GDS merges the quad's own GDS, so the quad must be finished first.
 # The finish step takes the ECO's database.
 vpu_top-final: vpu_top-eco
 	@test -f $(TOP_QUAD_VIEWS)/6_final.gds || { echo "vpu_top-final: no quad GDS in $(TOP_QUAD_VIEWS)"; exit 1; }
 	$(TOP_ORFS) finish
+
+# Antenna closure on the GDS. check_antennas judges a net that crosses a
+# macro's edge without the macro's own metal and gates (a LEF shows neither),
+# and counts a driver on every layer where the GDS check counts it only from
+# the metal that joins it. So the finished GDS is checked as one (make
+# check-antenna-top, scripts/antenna_gds.py). Where a failing conductor's
+# top-level net has a macro pin that brings metal of its own, ECO round 9
+# puts a buffer beside that pin (eco_macro_pins.tcl), which leaves the top's
+# wire a short stub there; a failing gate on a net without one gets a diode
+# beside its cell. Round 9 takes the timing moves of round 3b; rounds 10 and
+# 11 repair the antennas of what it changed, as rounds 4 and 5 do; then the
+# finish steps run again. A second pass does the same on what the first left.
+# The closure runs on every call: on a GDS that passes it changes nothing.
+.PHONY: vpu_top-antenna vpu_top-antenna-pass
+vpu_top-antenna: vpu_top-final
+	$(MAKE) --no-print-directory vpu_top-antenna-pass TOP_ANTENNA_PASS=1
+	$(MAKE) --no-print-directory vpu_top-antenna-pass TOP_ANTENNA_PASS=2
+
+TOP_ANTENNA_PASS ?= 1
+vpu_top-antenna-pass:
+	$(MAKE) --no-print-directory check-antenna-top ANTENNA_TOP_RUN=closure$(TOP_ANTENNA_PASS) || true
+	@run=$(ANTENNA_WORK)/closure$(TOP_ANTENNA_PASS); p=p$(TOP_ANTENNA_PASS); status=$$(cat $$run.status); \
+	if [ "$$status" = 0 ]; then \
+	  echo "vpu_top-antenna: pass $(TOP_ANTENNA_PASS): the GDS passes, nothing to close"; \
+	elif [ "$$status" = 1 ] && [ -s $${run}_macro_pins.tsv ]; then \
+	  cp $${run}_named.tsv $(TOP_REPORTS)/antenna_gds_$$p.tsv && \
+	  cp $${run}_macro_pins.tsv $(TOP_REPORTS)/antenna_pins_$$p.tsv && \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_$${p}_start.odb && \
+	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_$${p}_start TOP_ECO_LOG=5_2_route_eco9_$$p \
+	    TOP_ECO_EDIT=$(TOP_PROJECT)/flow/vpu_top/eco_macro_pins.tcl TOP_ECO_MACRO_PINS=$(TOP_REPORTS)/antenna_pins_$$p.tsv \
+	    TOP_ECO_MOVES="$(TOP_ECO_MOVES2)" TOP_ECO_START_INCREMENTAL=1 && \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco9_$$p.odb && \
+	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco9_$$p TOP_ECO_LOG=5_2_route_eco10_$$p \
+	    TOP_ECO_REPAIR=0 TOP_ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS4) && \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco10_$$p.odb && \
+	  $(MAKE) --no-print-directory vpu_top-eco-round TOP_ECO_SOURCE=5_2_route_eco10_$$p TOP_ECO_LOG=5_2_route_eco11_$$p \
+	    TOP_ECO_REPAIR=0 TOP_ECO_ANTENNA_ROUNDS=0 TOP_ECO_ANTENNA_LIFT=1 TOP_ECO_ANTENNA_LIFT_PIN_STEPS=0 && \
+	  touch $(TOP_ECO_STAMP) && \
+	  $(MAKE) --no-print-directory vpu_top-finish-only; \
+	else \
+	  echo "vpu_top-antenna: pass $(TOP_ANTENNA_PASS): the GDS check failed with nothing to take, or did not run (see $(ANTENNA_WORK))"; \
+	fi
 
 # The finish steps alone, on the routed database as it stands. The flow's own
 # targets rebuild from synthesis whenever the quad's views are newer than the
