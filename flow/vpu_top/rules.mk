@@ -47,23 +47,30 @@ $(TOP_VIEWS)/$(TOP_SRAM)_TT_1p8V_25C.lib: $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_TT_1p8
 	mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
-# Every quad input but clk has a diode_2 near its pin inside the quad
-# (flow/vpu_quad/port_diodes.tcl), but the quad's router may join it to the
-# pin only through a metal above the pin's own. The copy (scripts/antenna_lef.py)
-# declares for each input the diffusion that the quad's GDS joins to the pin
-# on the pin's layer (scripts/antenna_pins.py), and none where only a higher
-# metal joins it: a top wire onto the pin on that layer then has no diode in
-# reach, and the top's own repair must protect it. Without the quad's GDS (an
-# abstract from before routing) no input declares a diffusion.
+# Every quad input but clk has a diode_2 at its pin inside the quad
+# (flow/vpu_quad/port_diodes.tcl), whose diffusion area the copy declares.
+# The quad's router joins that diode to the pin on the pin's own layer at 165
+# of the 180 inputs; at the other 15 only a higher metal joins it (met3 at one
+# met2 pin, met4 at 14 met3 pins; the quad's pins table below), so there
+# check_antennas credits the diode on the pin's own layer, where it does not
+# protect a top wire onto the pin. The GDS antenna check and closure
+# (vpu_top-antenna) judge those nets with the quad's own metal. A copy that
+# declares only the joined diffusion changes the top's routing from global
+# route on; with it the first ECO round stopped on a pin without access point
+# (u_line_in.beat_data[50] RESET_B), so the flow keeps this copy.
+$(TOP_VIEWS)/vpu_quad.lef: $(TOP_QUAD_VIEWS)/vpu_quad.lef
+	mkdir -p $(@D)
+	awk '/^ *PIN / { pin = $$2 } { print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;"; \
+	  if (pin != "clk") print "      ANTENNADIFFAREA 0.4347 ;" }' $< > $@
+
+# The quad's own metal, gates and diffusion at each pin, for the antenna
+# closure; without the quad's GDS (an abstract from before routing) the table
+# is empty.
 TOP_QUAD_GDS = $(wildcard $(TOP_QUAD_VIEWS)/6_final.gds)
 $(TOP_VIEWS)/vpu_quad_pins.tsv: $(TOP_QUAD_VIEWS)/vpu_quad.lef $(TOP_QUAD_GDS)
 	mkdir -p $(@D)
 	$(if $(TOP_QUAD_GDS),$(TOP_PYTHON) $(TOP_PROJECT)/scripts/antenna_pins.py $(TOP_QUAD_GDS) $< $(TOP_TECH_LEF) $@,\
 	  printf 'pin\tdirection\tlayer\tside_um2\tgate_um2\tdiff_um2\n' > $@)
-
-$(TOP_VIEWS)/vpu_quad.lef: $(TOP_QUAD_VIEWS)/vpu_quad.lef $(TOP_VIEWS)/vpu_quad_pins.tsv
-	mkdir -p $(@D)
-	python3 $(TOP_PROJECT)/scripts/antenna_lef.py $< $@ $(if $(TOP_QUAD_GDS),$(TOP_VIEWS)/vpu_quad_pins.tsv)
 
 # The SRAM's own metal, gates and diffusion at each pin, for the antenna closure
 $(TOP_VIEWS)/$(TOP_SRAM)_pins.tsv: $(TOP_SRAM_DIR)/gds/$(TOP_SRAM).gds $(TOP_SRAM_DIR)/lef/$(TOP_SRAM).lef
@@ -71,7 +78,7 @@ $(TOP_VIEWS)/$(TOP_SRAM)_pins.tsv: $(TOP_SRAM_DIR)/gds/$(TOP_SRAM).gds $(TOP_SRA
 	$(TOP_PYTHON) $(TOP_PROJECT)/scripts/antenna_pins.py $^ $(TOP_TECH_LEF) $@
 
 vpu_top-views: $(TOP_VIEWS)/$(TOP_SRAM).lef $(TOP_VIEWS)/$(TOP_SRAM)_TT_1p8V_25C.lib $(TOP_VIEWS)/vpu_quad.lef \
-  $(TOP_VIEWS)/$(TOP_SRAM)_pins.tsv
+  $(TOP_VIEWS)/vpu_quad_pins.tsv $(TOP_VIEWS)/$(TOP_SRAM)_pins.tsv
 
 # Flow stages
 vpu_top-synth: vpu_top-views
