@@ -436,6 +436,9 @@ ANTENNA_WORK = $(OWN_WORK)/antenna
 ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 ANTENNA_TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 ANTENNA_JOBS ?= 6
+# Conductors over this share of their limit are listed (and named); only those
+# over the limit fail the check
+ANTENNA_LIST_ABOVE ?= 1.0
 ANTENNA_QUAD_RESULTS ?= $(CHECKS_PROJECT)/build/vpu_quad/results
 ANTENNA_TOP_RESULTS ?= $(CHECKS_PROJECT)/build/vpu_top/results
 ANTENNA_TESTS = $(CHECKS_PROJECT)/tests/antenna
@@ -444,7 +447,7 @@ ANTENNA_TESTS = $(CHECKS_PROJECT)/tests/antenna
 define antenna_check
 	@mkdir -p $(ANTENNA_WORK)
 	$(ANTENNA_PYTHON) $(CHECKS_PROJECT)/scripts/antenna_gds.py $(1) $(ANTENNA_TECH_LEF) \
-		$(ANTENNA_WORK)/$(4).tsv --jobs $(ANTENNA_JOBS); echo $$? > $(ANTENNA_WORK)/$(4).status
+		$(ANTENNA_WORK)/$(4).tsv --jobs $(ANTENNA_JOBS) --list-above $(ANTENNA_LIST_ABOVE); echo $$? > $(ANTENNA_WORK)/$(4).status
 	@test "$$(cat $(ANTENNA_WORK)/$(4).status)" -le 1 || { echo "$(4): the GDS check did not run"; exit 1; }
 	openroad -python -exit $(CHECKS_PROJECT)/scripts/antenna_names.py $(2) $(3) \
 		$(ANTENNA_WORK)/$(4).tsv $(ANTENNA_WORK)/$(4)_named.tsv $(ANTENNA_WORK)/$(4)_macro_pins.tsv $(5) \

@@ -244,7 +244,11 @@ vpu_top-final: vpu_top-eco
 # beside its cell. Round 9 takes the timing moves of round 3b; rounds 10 and
 # 11 repair the antennas of what it changed, as rounds 4 and 5 do; then the
 # finish steps run again. A second pass does the same on what the first left.
-# The closure runs on every call: on a GDS that passes it changes nothing.
+# The closure takes every conductor over 90% of its limit: on the top of
+# 1833ec9 the check read 1 to 2% under the ratios that an independent
+# measurement of the same GDS gave for the same 11 nets (runs/antenna_gds.rst).
+# The closure runs on every call: on a GDS with nothing over 90% it changes
+# nothing.
 .PHONY: vpu_top-antenna vpu_top-antenna-pass
 vpu_top-antenna: vpu_top-final
 	$(MAKE) --no-print-directory vpu_top-antenna-pass TOP_ANTENNA_PASS=1
@@ -252,11 +256,11 @@ vpu_top-antenna: vpu_top-final
 
 TOP_ANTENNA_PASS ?= 1
 vpu_top-antenna-pass:
-	$(MAKE) --no-print-directory check-antenna-top ANTENNA_TOP_RUN=closure$(TOP_ANTENNA_PASS) || true
+	$(MAKE) --no-print-directory check-antenna-top ANTENNA_TOP_RUN=closure$(TOP_ANTENNA_PASS) ANTENNA_LIST_ABOVE=0.9 || true
 	@run=$(ANTENNA_WORK)/closure$(TOP_ANTENNA_PASS); p=p$(TOP_ANTENNA_PASS); status=$$(cat $$run.status); \
-	if [ "$$status" = 0 ]; then \
-	  echo "vpu_top-antenna: pass $(TOP_ANTENNA_PASS): the GDS passes, nothing to close"; \
-	elif [ "$$status" = 1 ] && [ -s $${run}_macro_pins.tsv ]; then \
+	if [ "$$status" -le 1 ] && [ ! -s $${run}_macro_pins.tsv ] && [ "$$(wc -l < $${run}.tsv)" = 1 ]; then \
+	  echo "vpu_top-antenna: pass $(TOP_ANTENNA_PASS): no conductor over 90% of its limit, nothing to close"; \
+	elif [ "$$status" -le 1 ] && [ -s $${run}_macro_pins.tsv ]; then \
 	  cp $${run}_named.tsv $(TOP_REPORTS)/antenna_gds_$$p.tsv && \
 	  cp $${run}_macro_pins.tsv $(TOP_REPORTS)/antenna_pins_$$p.tsv && \
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_$${p}_start.odb && \
