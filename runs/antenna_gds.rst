@@ -1,0 +1,118 @@
+Antennas across the macros' edges: the GDS check and the top's closure
+======================================================================
+
+Why check_antennas passed
+-------------------------
+
+``check_antennas``, in the flow and in sign-off, reads the routed database,
+where a quad or an SRAM is only its LEF. It does not see the metal inside the
+macro that joins a pin to the macro's gates, drivers and diodes, nor on which
+layer that metal joins them, and it counts a driver's diffusion on every
+layer of the net. A top wire onto a quad pin forms one conductor with the
+quad's own wire behind the pin, and it is that conductor that the etch
+charges.
+
+The GDS check
+-------------
+
+``scripts/antenna_gds.py`` reads the merged GDS of a level with KLayout and,
+for each metal layer L from li1 to met5, forms the conductors of every layer
+up to L (gates, poly, diffusion, contacts, li1, the metals and vias up to L;
+no via or metal above L). For each conductor that holds a gate it divides
+the side area of its L shapes (perimeter times the technology LEF's
+``THICKNESS``) by its gate area, and judges the quotient against L's
+``ANTENNADIFFSIDEAREARATIO`` PWL at the source and drain diffusion on the
+same conductor. A driver or a diode therefore counts on L only where metal up
+to L joins it. Conductors that hold a well tap (supply nets) are not judged;
+via area ratios are not checked. ``scripts/antenna_names.py`` names each
+failing gate's cell, pin and net from the databases, inside a quad through
+the quad's own database.
+
+``make check-antenna-fails`` draws three cases from the kit's cells: a buf_1
+with 200 um of met3 on its input fails (1,631 against 400), the same with a
+diode joined by met1 passes, and with the diode joined only through met4 it
+fails on met3 (1,632 against 400). CI runs it.
+
+``scripts/antenna_pins.py`` gives, for each pin of a macro and each layer at
+or above the pin's, the side area, gate area and diffusion that the macro's
+own metal joins to the pin. The quad's table (from its GDS of this build)
+shows up to 526 um2 of met3 side area behind an output (``scan_out[3]``) and
+406 um2 behind an input (``mem1_rdata[0]``), and 15 inputs whose port diode
+only a higher metal joins (met3 at ``ring_a_in[9]``, a met2 pin; met4 at 14
+met3 pins, among them ``mem1_rdata[18]``, ``[19]``, ``[22]`` to ``[25]`` and
+``[29]``). The SRAM's own metal at a ``dout1`` pin is met4 only, with its
+driver joined there.
+
+On the top of 1833ec9
+---------------------
+
+The quad and top of 1833ec9 were built again on this machine (quad in the
+working folder, top in a fresh clone of 1833ec9 on the same quad; the quad's
+sign-off read the same figures as the clean run of make_signoff_11: SIGNOFF
+PASS, 28 passed, setup +0.0679 ns, hold +0.0663 ns). On the quad's GDS
+alone the check finds no failing conductor (the highest, 390.8 against 400
+on met3). On the top's GDS (1 min 45 s on 6 processes) it finds 12 failing
+conductors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (net)
+     - Layer
+     - Ratio / limit
+     - Macro pin behind it
+   * - ``u_lane2/out_row[2][56]`` D (net14256)
+     - met3
+     - 3,530.6 / 400
+     - ``u_quad2/mem1_rdata[24]``, diode joined on met4 only
+   * - ``u_lane0/out_row[2][54]``, ``[3][54]`` D (net18553)
+     - met3
+     - 1,924.7 / 400
+     - ``u_quad0/mem1_rdata[22]``
+   * - ``u_lane0/out_row[0][63]`` D (net14433)
+     - met3
+     - 4,950.5 / 2,773.9
+     - ``u_quad0/mem1_rdata[31]``
+   * - ``u_lane2/out_row[0][50]`` D (net18579)
+     - met3
+     - 3,702.1 / 2,773.9
+     - ``u_quad2/mem1_rdata[18]``
+   * - ``u_lane0/out_row[3][52]`` D (net14453)
+     - met3
+     - 3,560.1 / 2,773.9
+     - ``u_quad0/mem1_rdata[20]``
+   * - ``u_lane1/_1637_`` B (mem1_wdata[71])
+     - met3
+     - 616.0 / 400
+     - ``u_quad1/mem1_wdata[7]``, driver joined on met4 only
+   * - ``u_lane1/_1497_`` B (mem1_wdata[87])
+     - met3
+     - 426.1 / 400
+     - ``u_quad1/mem1_wdata[23]``
+   * - ``u_lane1/place15117`` A (mem0_wdata[66])
+     - met4
+     - 3,697.9 / 2,956.4
+     - ``u_quad1/mem0_wdata[2]``
+   * - ``scan_lockup_2_0`` D (net298)
+     - met3
+     - 3,479.1 / 2,956.4
+     - ``u_quad3/scan_out[3]``
+   * - ``scan_lockup_4_0`` D (net299)
+     - met3
+     - 3,419.8 / 2,956.4
+     - ``u_quad2/scan_out[3]``
+   * - ``u_west_lockup`` latch D (quad_scan_out[15])
+     - met3
+     - 3,404.6 / 2,956.4
+     - ``u_quad0/scan_out[3]``
+   * - ``u_east_lockup`` latch D (quad_scan_out[11])
+     - met3
+     - 3,387.0 / 2,956.4
+     - ``u_quad1/scan_out[3]``
+
+The first eleven are the nets, layers and limits that a separate
+measurement of the layout of the same commit listed; its ratios were 1.2 to
+2.3% above these
+(for instance 3,582 against 3,530.6 on net14256). The twelfth, at 6.5% over
+its limit, it did not list. The closure therefore takes every conductor over
+90% of its limit.
