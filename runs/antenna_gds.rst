@@ -116,3 +116,49 @@ measurement of the layout of the same commit listed; its ratios were 1.2 to
 (for instance 3,582 against 3,530.6 on net14256). The twelfth, at 6.5% over
 its limit, it did not list. The closure therefore takes every conductor over
 90% of its limit.
+
+The closure
+-----------
+
+``make vpu_top-antenna`` (in ``make signoff``, after the finish step) runs
+the check with every conductor over 90% of its limit listed, and
+``antenna_names.py`` gives, for each such conductor's top-level net, each
+macro pin on it whose own metal on the conductor's layer exceeds 10 um2 (by
+the macro's pins table), or else the failing gates of top-level cells. ECO
+round 9 (``flow/vpu_top/eco_macro_pins.tcl``) puts a buf_4 beside each such
+quad input, driving it alone; a buf_8 beside each such quad output, driving
+all its loads, with a diode_2 on the stub between pin and buffer; and a
+diode_2 beside each listed gate's cell. Rounds 10 and 11 repair the antennas
+of what round 9 changed with check_antennas (diodes, then the lift), and the
+finish steps run again. A second pass repeats this on what the first left.
+
+On the top of 1833ec9, with the closure of e192b8e (working folder, 6
+threads):
+
+- Pass 1 took 49 conductors over 90% (12 failing; the rest mostly inside
+  the quads, whose nets the top cannot reach): 6 quad inputs
+  (``mem1_rdata``/``mem0_rdata``) got a buf_4, 10 quad outputs
+  (``mem1_wdata``, ``mem0_wdata[2]``, the four ``scan_out[3]``) a buf_8 and a
+  diode, and 25 gates a diode (16 buffers, 35 diodes). Its repair left the
+  setup slack at +0.264 ns and hold at +0.050 ns in the ECO's own view.
+  Round 10's check_antennas found 10 and then 2 nets over their ratio, and 0
+  after its diodes. Pass 1 with its finish took about 20 minutes.
+- Pass 2 found no failing conductor and 4 top-level gates over 90%, and gave
+  each a diode (about 9 minutes).
+
+After the closure the check finds no failing conductor on the top (2 min on
+6 processes). The highest conductors are inside the quad: 390.8 against 400
+on met3 (``u_core/_1532_`` into ``u_core/_3492_`` A2, 97.7%), 387.4 on met2
+and 386.7 on met3, each a net whose driver only a higher metal joins. The
+highest on a top-level net is 3,045.7 against 3,121.6 on met1 (97.6%, into
+``place12457`` A). Sign-off of this top (``make signoff-top
+SIGNOFF_ARGS=--record``): SIGNOFF PASS, 31 passed, setup +0.260 ns, hold
++0.054 ns, shift +3.147 ns, clock-pin slew 119.81 ps, IR 0.411%, 160.03 mW,
+antenna (check_antennas) pass, DRC pass, LVS 11/11.
+
+The own checks on this top all pass: flat timing at both corners (setup
+quad +0.068, ring +4.450, quad to top +1.645, top to quad +2.267 ns; hold
+quad +0.099, ring +0.681, quad to top +0.982, top to quad +0.029 ns; the
+quad-to-top path now ends at ``scan_lockup_2_0`` behind the new buffer),
+summed IR drop 0.419% VDD and 0.393% VSS, channels, four-state, scan on
+both levels and the scan pins.

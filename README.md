@@ -35,14 +35,17 @@ crossings in the register port, an access done twice after a host reset
 shorter than a `host_clk` cycle), the SRAM's slow-corner scale is the planned
 2.18, and the quad control keeps one ALU subtract register per PE.
 
-Main's figures come from [make_signoff_11](runs/make_signoff_11.rst): a
-clean `make signoff SIGNOFF_ARGS=--record` of 2006c29 in a fresh clone,
-whose quad was built there at fbfb66e from the same quad inputs, and whose
-figures are in `runs/signoff.csv`. **Both levels sign off**: the quad
-reads SIGNOFF PASS, 27 passed (setup +0.068 ns, hold +0.066 ns), and the top
-SIGNOFF PASS, 31 passed (setup +0.255 ns, hold +0.052 ns). Flat timing
-passes in all four contexts, and every own check passes, the channels'
-60 um row strip included.
+Main's figures come from the run of [antenna_gds](runs/antenna_gds.rst):
+the quad and the top of 1833ec9 built again on this machine (the top in a
+fresh clone of 1833ec9), then the top's antenna closure and the sign-off
+steps with the flow of e192b8e in the working folder; `runs/signoff.csv`
+holds the top's figures of this run and the quad's of
+[make_signoff_11](runs/make_signoff_11.rst), which the rebuilt quad read
+again. **Both levels sign off**: the quad reads SIGNOFF PASS, 28 passed
+(setup +0.068 ns, hold +0.066 ns), and the top SIGNOFF PASS, 31 passed
+(setup +0.260 ns, hold +0.054 ns). The project's GDS antenna check, which
+judges nets across the macros' edges with the macros' own metal and gates,
+finds no failing conductor on either level.
 
 ## Targets and figures
 
@@ -51,22 +54,22 @@ Setup is read at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% derates and
 0.37 ns setup uncertainty. Figures that involve the SRAM's arcs rest on its
 typical-only view and are estimates.
 
-| Target | Release 1.1 (928b22d) | Main (make_signoff_11: clean run of 2006c29) |
+| Target | Release 1.1 (928b22d) | Main (antenna_gds: top of 1833ec9 with the closure of e192b8e) |
 |---|---|---|
-| Top setup and hold, both modes | setup +0.017 ns, hold +0.049 ns, shift +3.154 ns, TNS 0 | setup +0.255 ns, hold +0.052 ns, shift +3.146 ns (SIGNOFF PASS) |
+| Top setup and hold, both modes | setup +0.017 ns, hold +0.049 ns, shift +3.154 ns, TNS 0 | setup +0.260 ns, hold +0.054 ns, shift +3.147 ns (SIGNOFF PASS) |
 | Quad setup and hold, both modes | setup +0.069 ns, hold +0.063 ns, shift +26.973 ns, TNS 0 | setup +0.068 ns, hold +0.066 ns, shift +26.602 ns (SIGNOFF PASS) |
-| No slew, load or antenna miss | none at either level | none at either level |
+| No slew, load or antenna miss | none at either level | none at either level; the GDS antenna check finds no failing conductor (highest 97.7% of its limit, inside the quad) |
 | Clock-pin slew at most 150 ps at tt | 146.88 ps (`u_sram_3_0.read_taken`) | quad 102.98 ps; top 119.81 ps |
 | DRC, LVS and routing clean | top 0 markers, LVS 11/11; quad no marker, LVS 9/9 | top DRC pass, LVS 11/11; quad DRC pass, LVS 9/9 |
 | Static IR drop, 1.0% in the quad, 3% summed | quad 0.010% / 0.008%, sum 0.390% VDD, 0.350% VSS | quad 0.008% / 0.007%, sum 0.419% VDD, 0.393% VSS |
-| Power (workload, tt) | quad 15.40 mW, top 166.40 mW | quad 13.82 mW, top 160.02 mW |
+| Power (workload, tt) | quad 15.40 mW, top 166.40 mW | quad 13.82 mW, top 160.03 mW |
 | Die at most 6,876,000 um2, about 1.3:1 | 3,088.38 x 2,362.88 um, 7,297,471 um2 (open) | 2,950.09 x 2,232.32 um, 6,585,545 um2, 1.32:1 |
 | Quad about 16,000 cells (bar 48,000) | 32,889 | 17,642 after synthesis |
 | Top about 11,000 cells (bar 33,000) | 12,796 | 13,169 |
 | Quad utilization starts at 50% | 42% (480.6 x 957.3 um) | 50% (411.48 x 818.96 um) |
 | Quad port-register skew at most 0.3 ns | passes | 0.173 ns |
 | Ring-register skew at most 0.6 ns | 0.162 ns (ss), 0.052 ns (ff) | 0.031 ns (ff) |
-| Flat timing in all four contexts (setup / hold) | quad +0.069 / +0.099, ring +4.719 / +0.653, quad to top +1.322 / +0.650, top to quad +2.032 / +0.333 ns | passes at both corners; setup quad +0.068, ring +4.450, quad to top +1.910, top to quad +2.268 ns; hold quad +0.099, ring +0.682, quad to top +0.907, top to quad +0.030 ns |
+| Flat timing in all four contexts (setup / hold) | quad +0.069 / +0.099, ring +4.719 / +0.653, quad to top +1.322 / +0.650, top to quad +2.032 / +0.333 ns | passes at both corners; setup quad +0.068, ring +4.450, quad to top +1.645, top to quad +2.267 ns; hold quad +0.099, ring +0.681, quad to top +0.982, top to quad +0.029 ns |
 | Plain top channels at most 25 um | 20.24 and 21.95 um | 20.24 and 21.12 um; row strip 61.74 um above both SRAM columns (at least 60) |
 | Throughput at least 16.0 operations per cycle | 16.000 (sign-off's bench) | 16.000 (sign-off's bench) |
 | Line bus one beat per cycle each way | 1.000 in and out for lines of 2 to 20 beats; 1-beat lines run below it | input: `lin_ready` held under mixed short lines with a `LOAD` each cycle (bench `line_rate`) |
@@ -118,6 +121,19 @@ Closed on main since:
 - The top meets setup and hold after ECO round 3c, and both levels sign off
   in one clean run of the whole flow
   ([make_signoff_11](runs/make_signoff_11.rst)).
+- Antennas across the macros' edges: `make check-antenna-quad` and `make
+  check-antenna-top` check each level's merged GDS per metal layer with the
+  macros' own metal, gates and diodes, a driver or diode counting only where
+  metal up to that layer joins it (`scripts/antenna_gds.py`; `make
+  check-antenna-fails` shows it failing on drawn bad cases). On the top of
+  1833ec9 it found 12 failing conductors, each a top wire onto a quad pin
+  behind which the quad has up to 526 um2 of its own met3, or whose port
+  diode only met4 joins (worst 4,950.5 against 2,773.9 on met3 at
+  `u_lane0/out_row[0][63]`). The top's closure (`make vpu_top-antenna`, in
+  `make signoff`) puts a buffer beside each such quad pin, a diode beside
+  each other gate over 90% of its limit, and routes again: after it the
+  check finds no failing conductor, and sign-off still passes
+  ([antenna_gds](runs/antenna_gds.rst)).
 - The fourth quad round's repeater edit at the single subtract register is
   no longer needed. It stays in `flow/retired`, outside the build and CI,
   and ran at 736a5db.
@@ -126,6 +142,10 @@ Open:
 
 | Item | State |
 |---|---|
+| Sign-off's antenna check at macro edges | `signoff`'s antenna check (check_antennas) reads a macro only as its LEF, so it cannot judge a net across a quad's or an SRAM's edge with the macro's own metal (tool: it found nothing on the top where the GDS held 12 failing conductors). The project's GDS check stands in (`make check-antenna-top`, in `make signoff`); it does not check via (cut) area ratios |
+| Quad LEF copy at 15 inputs | the top's copy of the quad LEF declares the port diode's diffusion at every input but `clk`; at 15 inputs the quad joins that diode to the pin only through a higher metal, so check_antennas credits it where it does not protect. A copy without those 15 changes the top's routing, and with it the first ECO round stopped on a pin without access point (`u_line_in.beat_data[50]` RESET_B); the GDS check covers those nets |
+| Antenna margins | the GDS check read 1.2 to 2.3% lower ratios than a separate measurement of the same commit's layout, so the closure takes conductors from 90% of their limit; inside the quad, which the top cannot change, three conductors stand at 96.7 to 97.7% (390.8 against 400 on met3), whose driver only a higher metal joins |
+| Antenna naming | each failing gate's pin is the cell's input nearest its centre, which can name the wrong input of a multi-input cell; a wrong name gives the closure a diode on a neighbouring net, and the next pass's check shows what is left |
 | Top die goal of release 1.1 | 7,297,471 um2 against at most 6,876,000 (quad at 42%); main meets it |
 | Legaliser crash | with the tie-cell padding on, the legaliser crashed (signal 11 in its padding check) on this top after global routing; the top's global-route step now runs it with the padding off and clears the tie cells itself, while the ECO rounds' legalisation keeps the padding and did not crash here |
 | Top global route | ends with an overflow of 1,271 (one track over on the SRAM top-edge rows and at the east gap mouths), which the flow allows; the detailed route ends at 0 violations |
@@ -149,7 +169,8 @@ and an empty `HOME` printed `21 passed, 0 failed`.
   Verilator 5, Icarus Verilog and KLayout.
 - The sky130A PDK in `$PDK_ROOT` with `sky130_fd_sc_hd` and
   `sky130_sram_macros`.
-- Python 3.11 (standard library only) for the reference model.
+- Python 3.11 (standard library only) for the reference model, and a Python
+  with the `klayout` module (`$PYTHON_EXE`) for the GDS antenna check.
 
 ## Running
 
@@ -165,8 +186,10 @@ which is never committed.
 | `make handoff` | The hand-off set in `build/handoff` with `manifest.txt`, each level marked signed off or not |
 | `make signoff-quad`, `make signoff-top` | `signoff run` on one level (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, and is refused while `CI` is set) |
 | `make quad-final`, `make quad-abstract` | The quad to GDS through its ECO, then its LEF and Liberty views |
-| `make vpu_top-final` | The top to GDS through its ECO, after the quad's views |
+| `make vpu_top-final` | The top to GDS through its ECO rounds 1 to 8, after the quad's views |
 | `make flat-timing`, `make check-ir`, `make check-channels` | Flat timing of the top with its quads, summed IR drop, channels |
+| `make check-antenna-quad`, `make check-antenna-top` | The GDS antenna check of each level, the macros' own metal included (`build/ownchk/antenna`) |
+| `make vpu_top-antenna` | The top's antenna closure after `vpu_top-final`: check, ECO rounds 9 to 11 at the macro pins it names, finish again; two passes |
 | `make quad-rf-map` | The quad's placement with the register files and the global route's overflow marked |
 | `make bench-review` | Directed runs of the claim-timing review |
 | `python3 model/make_cases.py` | Regenerates `tests/cases/` from the reference model |
