@@ -763,6 +763,15 @@ free).
      - 0
      -
      - make_signoff_11.rst
+   * - vpu_top of 1833ec9 with the antenna closure of e192b8e (ECO rounds 9 to 11, two passes)
+     - sign-off
+     - +0.260
+     -
+     - +0.054
+     -
+     - 0
+     -
+     - antenna_gds.rst
 
 Run times of the last quad build on 8 threads, in seconds: synthesis 58,
 floorplan 29, tap cells and grid 7, first global placement and scan stitching
