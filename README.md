@@ -157,8 +157,9 @@ Open:
 | DR-35 | claimed edges may go unused through a long output stall with lines of 2 or 5 beats |
 | DR-36 | no cycle in hand for lines of 2 and 5 beats, one lost after a 4k+1-beat line |
 
-`signoff/pending` is empty. CI on a fresh clone of d0d54d2 with `CI=true`
-and an empty `HOME` printed `21 passed, 0 failed`.
+`signoff/pending` is empty. CI on a fresh clone of 4b0f1c4 with `CI=true`
+and an empty `HOME` printed `22 passed, 0 failed`; the commits after it
+change documents only.
 
 ## Tools
 
