@@ -162,3 +162,6 @@ quad +0.099, ring +0.681, quad to top +0.982, top to quad +0.029 ns; the
 quad-to-top path now ends at ``scan_lockup_2_0`` behind the new buffer),
 summed IR drop 0.419% VDD and 0.393% VSS, channels, four-state, scan on
 both levels and the scan pins.
+
+``signoff run signoff/vpu_top.toml --release`` on the same top then read
+SIGNOFF PASS, 32 passed, record 17 of 17.

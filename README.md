@@ -45,7 +45,8 @@ again. **Both levels sign off**: the quad reads SIGNOFF PASS, 28 passed
 (setup +0.068 ns, hold +0.066 ns), and the top SIGNOFF PASS, 31 passed
 (setup +0.260 ns, hold +0.054 ns). The project's GDS antenna check, which
 judges nets across the macros' edges with the macros' own metal and gates,
-finds no failing conductor on either level.
+finds no failing conductor on either level, and `signoff run --release`
+on this top reads SIGNOFF PASS, 32 passed (record 17 of 17).
 
 ## Targets and figures
 
