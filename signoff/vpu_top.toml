@@ -19,8 +19,8 @@ odb = "build/vpu_top/results/6_final.odb"
 gds = "build/vpu_top/results/6_final.gds"
 
 # The layout is built with these run-time LEF copies, which add an antenna gate
-# area to every input pin, and to a quad input the diffusion that the quad's
-# GDS joins to it on the pin's own layer (flow/vpu_top/rules.mk).
+# area to every input pin, and the port diode's diffusion to every quad input
+# except clk (flow/vpu_top/rules.mk).
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/vpu_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"

@@ -22,9 +22,12 @@ Release 1.2 is tag `v1.2` at commit d0d54d2, and both levels are signed off:
 `signoff run --release` reads SIGNOFF PASS for the quad (28 passed) and the
 top (32 passed) on the clean run of [make_signoff_11](runs/make_signoff_11.rst),
 and `make handoff` wrote the hand-off set from it (31 files, both levels
-marked signed off). Release 1.1 (tag `v1.1`, commit 928b22d,
-[make_signoff_7](runs/make_signoff_7.rst)) signed off the quad at 42%, and
-its top read SIGNOFF OPEN on the die goal alone.
+marked signed off). Release 1.2's top was built before the project's GDS
+antenna check, and its flow builds a top that fails that check at 12
+conductors (section Release 1.2). Release 1.1 (tag
+`v1.1`, commit 928b22d, [make_signoff_7](runs/make_signoff_7.rst)) signed
+off the quad at 42%, and its top read SIGNOFF OPEN on the die goal alone;
+its top was not checked on the GDS either.
 
 Since release 1.1 the quad starts at the specification's 50% (17,642 cells,
 register-file regions of attempt A3), and the die is 2,950.09 x 2,232.32 um
@@ -59,7 +62,7 @@ typical-only view and are estimates.
 |---|---|---|
 | Top setup and hold, both modes | setup +0.017 ns, hold +0.049 ns, shift +3.154 ns, TNS 0 | setup +0.260 ns, hold +0.054 ns, shift +3.147 ns (SIGNOFF PASS) |
 | Quad setup and hold, both modes | setup +0.069 ns, hold +0.063 ns, shift +26.973 ns, TNS 0 | setup +0.068 ns, hold +0.066 ns, shift +26.602 ns (SIGNOFF PASS) |
-| No slew, load or antenna miss | none at either level | none at either level; the GDS antenna check finds no failing conductor (highest 97.7% of its limit, inside the quad) |
+| No slew, load or antenna miss | none at either level from check_antennas, which sees the macros only as their LEFs; the top was not checked on the GDS | none at either level; the GDS antenna check finds no failing conductor (highest 97.7% of its limit, inside the quad) |
 | Clock-pin slew at most 150 ps at tt | 146.88 ps (`u_sram_3_0.read_taken`) | quad 102.98 ps; top 119.81 ps |
 | DRC, LVS and routing clean | top 0 markers, LVS 11/11; quad no marker, LVS 9/9 | top DRC pass, LVS 11/11; quad DRC pass, LVS 9/9 |
 | Static IR drop, 1.0% in the quad, 3% summed | quad 0.010% / 0.008%, sum 0.390% VDD, 0.350% VSS | quad 0.008% / 0.007%, sum 0.419% VDD, 0.393% VSS |
@@ -211,7 +214,11 @@ the release commands and `make handoff` ran there.
 | `vpu_quad` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed, record 17/17 |
 | `vpu_top` | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 32 passed, record 17/17, goals 2/2 |
 
-The own checks passed and `make handoff` wrote 31 files.
+The own checks passed and `make handoff` wrote 31 files. The top was built
+before the project's GDS antenna check, which sign-off does not run; the
+same flow, rebuilt at 1833ec9 (no flow input differs from d0d54d2), gives a
+top that fails that check at 12 conductors at quad pins
+([antenna_gds](runs/antenna_gds.rst)).
 
 ## Release 1.1
 
