@@ -468,15 +468,16 @@ check-antenna-top:
 	$(call antenna_check,$(ANTENNA_TOP_RESULTS)/6_final.gds,$(ANTENNA_TOP_RESULTS)/6_final.odb,$(ANTENNA_QUAD_RESULTS)/6_final.odb,$(ANTENNA_TOP_RUN),$(ANTENNA_TOP_TABLES))
 	@test "$$(cat $(ANTENNA_WORK)/$(ANTENNA_TOP_RUN).status)" = 0
 
-# Three small cases drawn from the kit's cells (tests/antenna/make_cases.py):
+# Five small cases drawn from the kit's cells (tests/antenna/make_cases.py):
 # a 200 um met3 wire on a buffer's input must fail, the same wire with a
 # diode joined by met1 must pass, and with the diode joined only by met4 it
-# must fail on met3.
+# must fail on met3; 60 via2 cuts on a buffer's input must fail on the via2
+# area ratio, and with a diode joined by met1 they must pass.
 check-antenna-fails:
 	@mkdir -p $(ANTENNA_WORK)/cases
 	$(ANTENNA_PYTHON) $(ANTENNA_TESTS)/make_cases.py $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 		$(ANTENNA_WORK)/cases
-	@for c in long_wire diode_low diode_high; do \
+	@for c in long_wire diode_low diode_high via_array via_array_diode; do \
 		$(ANTENNA_PYTHON) $(CHECKS_PROJECT)/scripts/antenna_gds.py $(ANTENNA_WORK)/cases/$$c.gds $(ANTENNA_TECH_LEF) \
 			$(ANTENNA_WORK)/cases/$$c.tsv > $(ANTENNA_WORK)/cases/$$c.log 2>&1; echo $$? > $(ANTENNA_WORK)/cases/$$c.status; \
 		cut -f1-6 $(ANTENNA_WORK)/cases/$$c.tsv | sed "s/^/$$c: /"; \
@@ -485,8 +486,11 @@ check-antenna-fails:
 		&& grep -q '^met3	1631\.[0-9]	400\.0	0\.1965	0\.0000' $(ANTENNA_WORK)/cases/long_wire.tsv \
 		&& [ "$$(cat $(ANTENNA_WORK)/cases/diode_low.status)" = 0 ] \
 		&& [ "$$(cat $(ANTENNA_WORK)/cases/diode_high.status)" = 1 ] \
-		&& grep -q '^met3	1632\.[0-9]	400\.0	0\.1965	0\.0000' $(ANTENNA_WORK)/cases/diode_high.tsv; then \
-		echo "check-antenna-fails: the bare wire and the diode joined only above it fail, the diode joined below passes, as expected"; \
+		&& grep -q '^met3	1632\.[0-9]	400\.0	0\.1965	0\.0000' $(ANTENNA_WORK)/cases/diode_high.tsv \
+		&& [ "$$(cat $(ANTENNA_WORK)/cases/via_array.status)" = 1 ] \
+		&& grep -q '^via2	12\.2	6\.0	0\.1965	0\.0000	2\.40' $(ANTENNA_WORK)/cases/via_array.tsv \
+		&& [ "$$(cat $(ANTENNA_WORK)/cases/via_array_diode.status)" = 0 ]; then \
+		echo "check-antenna-fails: the bare wire, the diode joined only above it and the bare via array fail, the diode joined below passes with the wire and with the vias, as expected"; \
 	else \
 		echo "check-antenna-fails: a case was judged wrongly, see $(ANTENNA_WORK)/cases"; exit 1; \
 	fi

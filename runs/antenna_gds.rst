@@ -23,15 +23,20 @@ the side area of its L shapes (perimeter times the technology LEF's
 ``THICKNESS``) by its gate area, and judges the quotient against L's
 ``ANTENNADIFFSIDEAREARATIO`` PWL at the source and drain diffusion on the
 same conductor. A driver or a diode therefore counts on L only where metal up
-to L joins it. Conductors that hold a well tap (supply nets) are not judged;
-via area ratios are not checked. ``scripts/antenna_names.py`` names each
+to L joins it. For each contact and via layer V (mcon to via4) it forms the
+conductors of every layer up to the metal below V and V itself, and judges
+the area of V's shapes over the gate area against V's
+``ANTENNADIFFAREARATIO`` PWL (see Via area ratios below). Conductors that
+hold a well tap (supply nets) are not judged. ``scripts/antenna_names.py`` names each
 failing gate's cell, pin and net from the databases, inside a quad through
 the quad's own database.
 
-``make check-antenna-fails`` draws three cases from the kit's cells: a buf_1
+``make check-antenna-fails`` draws five cases from the kit's cells: a buf_1
 with 200 um of met3 on its input fails (1,631 against 400), the same with a
 diode joined by met1 passes, and with the diode joined only through met4 it
-fails on met3 (1,632 against 400). CI runs it.
+fails on met3 (1,632 against 400); a buf_1 whose input reaches a met2 plate
+under 60 via2 cuts (2.4 um2) fails on via2 (12.2 against 6), and the same
+with a diode joined by met1 passes (limit 21.6). CI runs it.
 
 ``scripts/antenna_pins.py`` gives, for each pin of a macro and each layer at
 or above the pin's, the side area, gate area and diffusion that the macro's
@@ -165,3 +170,22 @@ both levels and the scan pins.
 
 ``signoff run signoff/vpu_top.toml --release`` on the same top then read
 SIGNOFF PASS, 32 passed, record 17 of 17.
+
+Via area ratios
+---------------
+
+The check judged metal side area only until the via check was added (the
+commit that adds this section); the closure above ran without it. The script
+with the via check, run on the same GDS files of the working folder
+(6 processes), finds no failing conductor on any layer of either level:
+
+- Quad: 0 failing; no contact or via conductor over 50% of its limit (30 s).
+- Top: 0 failing; no contact or via conductor over 30% of its limit, and
+  the highest, listed above 10%, are 1.0 against 6 on via2, 0.8 against 6 on
+  via3, 0.7 against 6 on via and 0.5 against 3 on mcon (17% of the limit;
+  2 min 39 s for all eleven layers).
+- The metal layers' figures are unchanged, and ``antenna_pins.py`` gives
+  byte-identical pin tables for the quad and the SRAM.
+
+With the script before the via check, the via2 case of ``make
+check-antenna-fails`` passes (exit 0), so that target fails on it.

@@ -5,7 +5,8 @@ check_antennas in OpenROAD reads the routed database, where a hardened block or
 an SRAM is only its LEF abstract: the metal and the gates inside it, and which
 metal joins its drivers and diodes to a pin, are not seen. This check reads the
 merged GDS instead, every cell and macro flattened into one connectivity, and
-applies the technology LEF's side-area rule to each metal layer in turn:
+applies the technology LEF's side-area rule to each metal layer and its
+area rule to each contact and via layer in turn:
 
   For metal layer L, the conductors are the gates, poly, diffusion and every
   layer from li1 up to L with the contacts and vias between them (not the via
@@ -15,19 +16,26 @@ applies the technology LEF's side-area rule to each metal layer in turn:
             drain diffusion on the same conductor
   and the conductor fails when ratio > limit.
 
+  For a cut layer V (mcon, via, via2, via3, via4), the conductors are the
+  layers up to the metal below V and V itself (not the metal above V):
+    ratio = (area of its V shapes) / (area of its gates)
+    limit = V's ANTENNADIFFAREARATIO PWL at the source and drain diffusion
+            on the same conductor
+
 A conductor that holds a well tap (tap under a contact) is a supply net, whose
 gates are ties, and is not judged, as check_antennas judges no supply net.
 
 So a driver or a diode protects a gate on layer L only if metal up to L joins
 them. Gates are poly over diff; source and drain diffusion is diff outside poly.
 A metal is its drawing and its pin shapes together (a hardened block's pin may
-stand on the pin purpose alone). Via (cut) area ratios are not checked.
+stand on the pin purpose alone. A cut's area is its merged shapes' area.
 
 Usage: antenna_gds.py GDS TECH_LEF OUT_TSV [--layers li1,met1,...] [--jobs N] [--list-above F]
 
 OUT_TSV gets one row per failing conductor and layer: layer, ratio, limit,
-gate and diffusion area (um2), side area (um2), the gates' centres (x:y,...)
-and the bounding box of the conductor's L shapes, all in um. With
+gate and diffusion area (um2), side area (um2; on a cut layer the cut's
+area), the gates' centres (x:y,...) and the bounding box of the conductor's
+L shapes, all in um. With
 --list-above F (default 1) it also lists conductors over F times their limit,
 for a view of the margins. The script exits 1 when any conductor fails, 0 when
 none does, and 2 when it cannot run.
@@ -51,6 +59,10 @@ GDS = {
 # Metal layers bottom-up, each with the cut that joins it to the one below
 STACK = [("li1", "licon"), ("met1", "mcon"), ("met2", "via"), ("met3", "via2"),
          ("met4", "via3"), ("met5", "via4")]
+# Cut layers with an area rule, each with the metal below it
+CUTS = [("mcon", "li1"), ("via", "met1"), ("via2", "met2"), ("via3", "met3"), ("via4", "met4")]
+# The order in which layers are checked and reported
+ORDER = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
 
 
 def fail(msg):
@@ -59,7 +71,7 @@ def fail(msg):
 
 
 def read_rules(tech_lef):
-    """THICKNESS and ANTENNADIFFSIDEAREARATIO PWL of each routing layer."""
+    """THICKNESS and side-area PWL of each metal, area PWL of each cut."""
     rules = {}
     layer = None
     with open(tech_lef) as f:
@@ -76,10 +88,18 @@ def read_rules(tech_lef):
             elif layer and t[0] == "ANTENNADIFFSIDEAREARATIO" and "PWL" in t:
                 pts = [(float(a), float(b)) for a, b in re.findall(r"\(\s*([-\d.eE+]+)\s+([-\d.eE+]+)\s*\)", line)]
                 rules.setdefault(layer, {})["pwl"] = pts
+            elif layer and t[0] == "ANTENNADIFFAREARATIO" and "PWL" in t:
+                pts = [(float(a), float(b)) for a, b in re.findall(r"\(\s*([-\d.eE+]+)\s+([-\d.eE+]+)\s*\)", line)]
+                rules.setdefault(layer, {})["pwl"] = pts
+                rules[layer]["cut"] = True
     for name, _ in STACK:
         r = rules.get(name, {})
         if "thickness" not in r or len(r.get("pwl", [])) < 2:
             fail("no THICKNESS or ANTENNADIFFSIDEAREARATIO PWL for %s in %s" % (name, tech_lef))
+    for name, _ in CUTS:
+        r = rules.get(name, {})
+        if not r.get("cut") or len(r.get("pwl", [])) < 2:
+            fail("no ANTENNADIFFAREARATIO PWL for %s in %s" % (name, tech_lef))
     return rules
 
 
@@ -92,8 +112,11 @@ def pwl_expr(pts):
     return "(d <= %r ? %r : %s)" % (pts[0][0], pts[0][1], expr)
 
 
-def build(ly, top, upto):
+def build(ly, top, upto, cut_above=None):
     """Connectivity of the layers up to metal 'upto', as the check uses it.
+
+    With cut_above, the cut layer above 'upto' is joined to it as well and
+    returned among the regions under its own name.
 
     Returns the LayoutToNetlist (extracted), the gate, source-drain and tap
     regions, and the metal regions by name. A metal is its drawing and its pin
@@ -131,12 +154,17 @@ def build(ly, top, upto):
         below = metal
         if metal_name == upto:
             break
+    if cut_above:
+        cut = l2n.make_layer(ly.layer(*GDS[cut_above]), cut_above + "_drawing")
+        l2n.connect(below, cut)
+        metals[cut_above] = cut
     l2n.extract_netlist()
     return l2n, gate, sd, layers["tap"], metals
 
 
 def check_layer(args):
     gds, name, thickness, pwl, above = args
+    cut = dict(CUTS).get(name)
     t0 = time.time()
     ly = db.Layout()
     ly.read(gds)
@@ -144,12 +172,18 @@ def check_layer(args):
     if len(tops) != 1:
         raise RuntimeError("%d top cells in %s" % (len(tops), gds))
     top = tops[0]
-    l2n, gate, sd, tap, metals = build(ly, top, name)
+    if cut:
+        l2n, gate, sd, tap, metals = build(ly, top, cut, name)
+        charge = "area(m)"
+    else:
+        l2n, gate, sd, tap, metals = build(ly, top, name)
+        charge = "perimeter(m) * %r" % thickness
     metal = metals[name]
-    expr = ("var g = area; var d = area(sd); var s = perimeter(m) * %r; "
+    # 'side' is the metal's side area, or the cut's area on a cut layer
+    expr = ("var g = area; var d = area(sd); var s = %s; "
             "var r = g > 0 ? s / g : 0; var lim = %s; "
             "put('ratio', r); put('limit', lim); put('gate', g); put('diff', d); put('side', s); "
-            "put('id', net.cluster_id); skip(r <= lim * %r || area(tap) > 0)") % (thickness, pwl_expr(pwl), above)
+            "put('id', net.cluster_id); skip(r <= lim * %r || area(tap) > 0)") % (charge, pwl_expr(pwl), above)
     gates = l2n.evaluate_nets(gate, {"m": metal, "sd": sd, "tap": tap}, expr)
     wires = l2n.evaluate_nets(gate, {"m": metal, "sd": sd, "tap": tap},
                               expr.replace("skip(r <=", "copy(layer=m); skip(r <="))
@@ -180,7 +214,7 @@ def main():
     ap.add_argument("gds")
     ap.add_argument("tech_lef")
     ap.add_argument("out")
-    ap.add_argument("--layers", default=",".join(n for n, _ in STACK))
+    ap.add_argument("--layers", default=",".join(ORDER))
     ap.add_argument("--jobs", type=int, default=1)
     ap.add_argument("--list-above", type=float, default=1.0)
     a = ap.parse_args()
@@ -189,9 +223,9 @@ def main():
     rules = read_rules(a.tech_lef)
     names = a.layers.split(",")
     for n in names:
-        if n not in dict(STACK):
+        if n not in ORDER:
             fail("unknown layer " + n)
-    jobs = [(a.gds, n, rules[n]["thickness"], rules[n]["pwl"], a.list_above) for n in names]
+    jobs = [(a.gds, n, rules[n].get("thickness", 0.0), rules[n]["pwl"], a.list_above) for n in names]
     try:
         if a.jobs > 1:
             with multiprocessing.Pool(min(a.jobs, len(jobs))) as pool:

@@ -9,6 +9,13 @@ contact and via stack on its li1 pin. Usage: make_cases.py KIT_GDS OUT_DIR
                         within the diode's limit (must pass)
   diode_high.gds        the same diode joined only through met4, above
                         the met3 wire: on met3 it does not count (must fail)
+
+Two more cases join input A, by the same stack up to met2, to a 30 um met2
+plate under 60 via2 cuts of 0.2 x 0.2 um (2.4 um2 of cut, no met3):
+
+  via_array.gds         no diode: the via2 area ratio is over 6 (must fail)
+  via_array_diode.gds   a diode_2 joined to input A by met1: via2 is within
+                        the diode's limit (must pass)
 """
 import os
 import sys
@@ -64,6 +71,34 @@ def case(name, diode):
     out.write(os.path.join(out_dir, name + ".gds"))
 
 
+def via_case(name, diode):
+    ly = db.Layout()
+    ly.read(kit_gds)
+    layers = {k: ly.layer(*v) for k, v in L.items()}
+    top = ly.create_cell("antenna_case")
+    buf = ly.cell("sky130_fd_sc_hd__buf_1")
+    top.insert(db.DCellInstArray(buf.cell_index(), db.DTrans(0, 0)))
+    stack(top, layers, 0.275, 1.17, "met2")
+    top.shapes(layers["met2"]).insert(db.DBox(0.125, 1.02, 30.0, 1.32))
+    for i in range(60):
+        x = 2.0 + 0.4 * i
+        top.shapes(layers["via2"]).insert(db.DBox(x, 1.07, x + 0.2, 1.27))
+    if diode:
+        dcell = ly.cell("sky130_fd_sc_hd__diode_2")
+        top.insert(db.DCellInstArray(dcell.cell_index(), db.DTrans(20.0, 0)))
+        stack(top, layers, 20.46, 1.17, "met1")
+        top.shapes(layers["met1"]).insert(db.DBox(0.1, 1.02, 20.6, 1.32))
+    ly.write(os.path.join(out_dir, name + ".gds"), db.SaveLayoutOptions())
+    out = db.Layout()
+    out.read(os.path.join(out_dir, name + ".gds"))
+    for c in list(out.top_cells()):
+        if c.name != "antenna_case":
+            c.prune_cell()
+    out.write(os.path.join(out_dir, name + ".gds"))
+
+
 case("long_wire", None)
 case("diode_low", "low")
 case("diode_high", "high")
+via_case("via_array", None)
+via_case("via_array_diode", "low")

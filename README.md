@@ -126,9 +126,9 @@ Closed on main since:
   in one clean run of the whole flow
   ([make_signoff_11](runs/make_signoff_11.rst)).
 - Antennas across the macros' edges: `make check-antenna-quad` and `make
-  check-antenna-top` check each level's merged GDS per metal layer with the
-  macros' own metal, gates and diodes, a driver or diode counting only where
-  metal up to that layer joins it (`scripts/antenna_gds.py`; `make
+  check-antenna-top` check each level's merged GDS per metal, contact and
+  via layer with the macros' own metal, gates and diodes, a driver or diode
+  counting only where metal up to that layer joins it (`scripts/antenna_gds.py`; `make
   check-antenna-fails` shows it failing on drawn bad cases). On the top of
   1833ec9 it found 12 failing conductors, each a top wire onto a quad pin
   behind which the quad has up to 526 um2 of its own met3, or whose port
@@ -146,7 +146,7 @@ Open:
 
 | Item | State |
 |---|---|
-| Sign-off's antenna check at macro edges | `signoff`'s antenna check (check_antennas) reads a macro only as its LEF, so it cannot judge a net across a quad's or an SRAM's edge with the macro's own metal (tool: it found nothing on the top where the GDS held 12 failing conductors). The project's GDS check stands in (`make check-antenna-top`, in `make signoff`); it does not check via (cut) area ratios |
+| Sign-off's antenna check at macro edges | `signoff`'s antenna check (check_antennas) reads a macro only as its LEF, so it cannot judge a net across a quad's or an SRAM's edge with the macro's own metal (tool: it found nothing on the top where the GDS held 12 failing conductors). The project's GDS check stands in (`make check-antenna-top`, in `make signoff`); it judges metal side-area and contact and via area ratios |
 | Quad LEF copy at 15 inputs | the top's copy of the quad LEF declares the port diode's diffusion at every input but `clk`; at 15 inputs the quad joins that diode to the pin only through a higher metal, so check_antennas credits it where it does not protect. A copy without those 15 changes the top's routing, and with it the first ECO round stopped on a pin without access point (`u_line_in.beat_data[50]` RESET_B); the GDS check covers those nets |
 | Antenna margins | the GDS check read 1.2 to 2.3% lower ratios than a separate measurement of the same commit's layout, so the closure takes conductors from 90% of their limit; inside the quad, which the top cannot change, three conductors stand at 96.7 to 97.7% (390.8 against 400 on met3), whose driver only a higher metal joins |
 | Antenna naming | each failing gate's pin is the cell's input nearest its centre, which can name the wrong input of a multi-input cell; a wrong name gives the closure a diode on a neighbouring net, and the next pass's check shows what is left |
