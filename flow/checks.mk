@@ -442,15 +442,22 @@ ANTENNA_LIST_ABOVE ?= 1.0
 ANTENNA_QUAD_RESULTS ?= $(CHECKS_PROJECT)/build/vpu_quad/results
 ANTENNA_TOP_RESULTS ?= $(CHECKS_PROJECT)/build/vpu_top/results
 ANTENNA_TESTS = $(CHECKS_PROJECT)/tests/antenna
+ANTENNA_CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+# Each library cell's gates by centre with their pins, for naming the gates
+# that the check lists (scripts/antenna_gate_pins.py; made again at each
+# check, in about a second)
+ANTENNA_GATE_PINS = $(ANTENNA_WORK)/gate_pins.tsv
 
 # $(call antenna_check,GDS,TOP ODB,QUAD ODB or -,RUN NAME[,MASTER=PINS_TSV ...])
 define antenna_check
 	@mkdir -p $(ANTENNA_WORK)
+	$(ANTENNA_PYTHON) $(CHECKS_PROJECT)/scripts/antenna_gate_pins.py $(ANTENNA_CELL_GDS) $(ANTENNA_GATE_PINS)
 	$(ANTENNA_PYTHON) $(CHECKS_PROJECT)/scripts/antenna_gds.py $(1) $(ANTENNA_TECH_LEF) \
 		$(ANTENNA_WORK)/$(4).tsv --jobs $(ANTENNA_JOBS) --list-above $(ANTENNA_LIST_ABOVE); echo $$? > $(ANTENNA_WORK)/$(4).status
 	@test "$$(cat $(ANTENNA_WORK)/$(4).status)" -le 1 || { echo "$(4): the GDS check did not run"; exit 1; }
 	openroad -python -exit $(CHECKS_PROJECT)/scripts/antenna_names.py $(2) $(3) \
-		$(ANTENNA_WORK)/$(4).tsv $(ANTENNA_WORK)/$(4)_named.tsv $(ANTENNA_WORK)/$(4)_macro_pins.tsv $(5) \
+		$(ANTENNA_WORK)/$(4).tsv $(ANTENNA_WORK)/$(4)_named.tsv $(ANTENNA_WORK)/$(4)_macro_pins.tsv \
+		--gate-pins=$(ANTENNA_GATE_PINS) $(5) \
 		> $(ANTENNA_WORK)/$(4)_names.log 2>&1 || { tail -5 $(ANTENNA_WORK)/$(4)_names.log; exit 1; }
 	@grep '^antenna_names:' $(ANTENNA_WORK)/$(4)_names.log
 	@cut -f1-8 $(ANTENNA_WORK)/$(4)_named.tsv | head -30
@@ -472,7 +479,10 @@ check-antenna-top:
 # a 200 um met3 wire on a buffer's input must fail, the same wire with a
 # diode joined by met1 must pass, and with the diode joined only by met4 it
 # must fail on met3; 60 via2 cuts on a buffer's input must fail on the via2
-# area ratio, and with a diode joined by met1 they must pass.
+# area ratio, and with a diode joined by met1 they must pass. The gate-pin
+# table must give the gates of three cells to their pins, the two of
+# sdfrbp_1's RESET_B that only met1 joins among them, and must stop on a
+# missing GDS.
 check-antenna-fails:
 	@mkdir -p $(ANTENNA_WORK)/cases
 	$(ANTENNA_PYTHON) $(ANTENNA_TESTS)/make_cases.py $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
@@ -493,4 +503,19 @@ check-antenna-fails:
 		echo "check-antenna-fails: the bare wire, the diode joined only above it and the bare via array fail, the diode joined below passes with the wire and with the vias, as expected"; \
 	else \
 		echo "check-antenna-fails: a case was judged wrongly, see $(ANTENNA_WORK)/cases"; exit 1; \
+	fi
+	@$(ANTENNA_PYTHON) $(CHECKS_PROJECT)/scripts/antenna_gate_pins.py $(ANTENNA_WORK)/cases/no_such.gds \
+		$(ANTENNA_WORK)/cases/no_such_pins.tsv > $(ANTENNA_WORK)/cases/no_such_pins.log 2>&1; \
+		echo $$? > $(ANTENNA_WORK)/cases/no_such_pins.status
+	$(ANTENNA_PYTHON) $(CHECKS_PROJECT)/scripts/antenna_gate_pins.py $(ANTENNA_CELL_GDS) $(ANTENNA_WORK)/cases/gate_pins.tsv
+	@t=$(ANTENNA_WORK)/cases/gate_pins.tsv; \
+	count() { awk -F'\t' -v c=sky130_fd_sc_hd__$$1 -v p=$$2 '$$1==c && $$4==p' $$t | wc -l; }; \
+	echo "gate pins: mux2_1 S $$(count mux2_1 S) A0 $$(count mux2_1 A0) A1 $$(count mux2_1 A1); sdfrbp_1 RESET_B $$(count sdfrbp_1 RESET_B); a21oi_1 B1 $$(count a21oi_1 B1)"; \
+	if [ "$$(cat $(ANTENNA_WORK)/cases/no_such_pins.status)" = 2 ] \
+		&& [ "$$(count mux2_1 S)" = 4 ] && [ "$$(count mux2_1 A0)" = 2 ] && [ "$$(count mux2_1 A1)" = 2 ] \
+		&& [ "$$(count sdfrbp_1 RESET_B)" = 4 ] && [ "$$(count a21oi_1 B1)" = 2 ] \
+		&& grep -q '^sky130_fd_sc_hd__sdfrbp_1	6750	445	RESET_B$$' $$t; then \
+		echo "check-antenna-fails: the gate-pin table names the cells' gates as expected (RESET_B's met1-joined gates included), and a missing GDS stops it"; \
+	else \
+		echo "check-antenna-fails: the gate-pin table is wrong, see $$t"; exit 1; \
 	fi

@@ -153,7 +153,8 @@ threads):
 
 After the closure the check finds no failing conductor on the top (2 min on
 6 processes). The highest conductors are inside the quad: 390.8 against 400
-on met3 (``u_core/_1532_`` into ``u_core/_3492_`` A2, 97.7%), 387.4 on met2
+on met3 (``u_core/_1533_`` into ``u_core/_3492_`` B1, 97.7%; named by the
+gate-pin table, see Gate naming below), 387.4 on met2
 and 386.7 on met3, each a net whose driver only a higher metal joins. The
 highest on a top-level net is 3,045.7 against 3,121.6 on met1 (97.6%, into
 ``place12457`` A). Sign-off of this top (``make signoff-top
@@ -189,3 +190,28 @@ with the via check, run on the same GDS files of the working folder
 
 With the script before the via check, the via2 case of ``make
 check-antenna-fails`` passes (exit 0), so that target fails on it.
+
+Gate naming
+-----------
+
+``antenna_names.py`` named each listed gate's pin as the cell's input pin
+nearest to the gate's centre. That can pick a neighbouring input of a
+multi-input cell: on the working folder's final top, with every conductor
+over 30% of its limit listed (2,934 conductors, 15,992 gates), 469
+conductors were named with two different nets inside one cell scope, which
+one conductor cannot hold; the quad's highest conductor above was named
+``u_core/_1532_`` into ``_3492_`` A2.
+
+``scripts/antenna_gate_pins.py`` now reads the cell library's GDS and, for
+each cell alone, joins poly, contacts, li1 and met1 into nets named by the
+cells' pin labels, and lists each gate's centre with its pin (4,807 gates on
+pins in 431 cells). ``antenna_names.py`` maps a gate's centre into the cell's
+own coordinates through the instance's transform and takes the table's pin
+within 10 database units, and falls back to the nearest input only where the
+table holds none, counting such gates. On the same list every gate was named
+by the table (0 by the nearest input), no conductor holds two nets in one
+scope, and the closure's list of macro pins and gates to take changes from
+2,454 to 2,258 lines. A first table from li1 alone missed the two gates of
+``sdfrbp_1``'s ``RESET_B`` that only met1 joins (24 gates fell back);
+``make check-antenna-fails`` checks the table's gates of ``mux2_1``,
+``sdfrbp_1`` and ``a21oi_1`` and fails on the li1-only table.

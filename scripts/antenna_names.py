@@ -1,11 +1,16 @@
 # Names for the GDS antenna check's findings (scripts/antenna_gds.py)
 #
-# openroad -python -exit scripts/antenna_names.py TOP_ODB QUAD_ODB IN_TSV OUT_TSV MACRO_PINS [MASTER=PINS_TSV ...]
+# openroad -python -exit scripts/antenna_names.py TOP_ODB QUAD_ODB IN_TSV OUT_TSV MACRO_PINS [--gate-pins=TSV] [MASTER=PINS_TSV ...]
 #
 # Each failing conductor of IN_TSV lists its gates by centre. Each centre is
 # placed in the cell of TOP_ODB under it, or, inside a hardened quad, in the
-# cell of QUAD_ODB under it (through the instance's transform); the gate's pin
-# is the cell's input pin nearest to the centre, and its net that pin's net.
+# cell of QUAD_ODB under it (through the instance's transform). The gate's pin
+# is the one that the gate-pin table (scripts/antenna_gate_pins.py, from the
+# cell library's GDS) gives for a gate at that centre in the cell's own
+# coordinates, within 10 database units; where the table holds no such gate
+# on a connected input pin, or no table is given, it is the cell's input pin
+# nearest to the centre, and such gates are counted. The gate's net is its
+# pin's net.
 # OUT_TSV repeats IN_TSV with the pins, their top-level nets and the macro
 # pins on those nets. MACRO_PINS lists, one a line, what an ECO can take on
 # each top-level net of a failing conductor: net, macro pin, direction for
@@ -25,7 +30,20 @@ import odb
 top_odb, quad_odb, in_tsv, out_tsv, macro_pins = sys.argv[1:6]
 # side area that each macro pin brings on each layer, by master
 own_metal = {}
+# gate centres of each library cell with their pins: master -> [(x, y, pin)]
+gate_table = {}
 for arg in sys.argv[6:]:
+    if arg.startswith("--gate-pins="):
+        with open(arg.split("=", 1)[1]) as f:
+            header = f.readline().rstrip("\n").split("\t")
+            if header != ["cell", "x", "y", "pin"]:
+                sys.exit("antenna_names: not a gate-pin table: " + arg)
+            for line in f:
+                cell, x, y, pin = line.rstrip("\n").split("\t")
+                gate_table.setdefault(cell, []).append((int(x), int(y), pin))
+        if not gate_table:
+            sys.exit("antenna_names: no rows in " + arg)
+        continue
     master, path = arg.split("=", 1)
     table = own_metal.setdefault(master, {})
     with open(path) as f:
@@ -73,6 +91,37 @@ def find(buckets, x, y):
             if best is None or box.area() < best.getBBox().area():
                 best = inst
     return best
+
+
+by_table = 0
+by_nearest = 0
+nearest_masters = {}
+
+
+def gate_pin(inst, x, y):
+    """The pin of the gate at (x, y) of inst: by the gate-pin table, else nearest."""
+    global by_table, by_nearest
+    gates = gate_table.get(inst.getMaster().getName())
+    if gates:
+        t = inst.getTransform()
+        t.invert()
+        p = odb.Point(x, y)
+        t.apply(p)
+        best = None
+        for gx, gy, pin in gates:
+            d = abs(gx - p.x()) + abs(gy - p.y())
+            if d <= 10 and (best is None or d < best[0]):
+                best = (d, pin)
+        if best is not None:
+            iterm = inst.findITerm(best[1])
+            if iterm is not None and iterm.isInputSignal() and iterm.getNet() is not None:
+                by_table += 1
+                return iterm
+    iterm = nearest_input(inst, x, y)
+    if iterm is not None:
+        by_nearest += 1
+        nearest_masters[inst.getMaster().getName()] = nearest_masters.get(inst.getMaster().getName(), 0) + 1
+    return iterm
 
 
 def nearest_input(inst, x, y):
@@ -127,7 +176,7 @@ with open(in_tsv) as f:
                 p = odb.Point(x, y)
                 t.apply(p)
                 qinst = find(quad_index, p.x(), p.y())
-                iterm = nearest_input(qinst, p.x(), p.y()) if qinst else None
+                iterm = gate_pin(qinst, p.x(), p.y()) if qinst else None
                 if iterm is None:
                     pins.append("%s/?@%s" % (inst.getName(), centre))
                     unnamed += 1
@@ -138,7 +187,7 @@ with open(in_tsv) as f:
             elif master.isBlock():
                 pins.append("%s (inside)" % inst.getName())
             else:
-                iterm = nearest_input(inst, x, y)
+                iterm = gate_pin(inst, x, y)
                 if iterm is None:
                     pins.append("%s/?@%s" % (inst.getName(), centre))
                     unnamed += 1
@@ -174,7 +223,11 @@ with open(out_tsv, "w") as f:
 with open(macro_pins, "w") as f:
     for line in sorted(macro_lines):
         f.write(line + "\n")
-print("antenna_names: %d conductors named, %d gates without a cell, %d macro and gate pins to take"
-      % (len(rows_out), unnamed, len(macro_lines)))
+print("antenna_names: %d conductors named, %d gates without a cell, %d macro and gate pins to take; "
+      "%d gates named by the gate-pin table, %d by the nearest input"
+      % (len(rows_out), unnamed, len(macro_lines), by_table, by_nearest))
+if nearest_masters:
+    print("antenna_names: named by the nearest input, by cell: " +
+          " ".join("%s %d" % kv for kv in sorted(nearest_masters.items())))
 if unnamed:
     sys.exit(1)

@@ -138,6 +138,11 @@ Closed on main since:
   each other gate over 90% of its limit, and routes again: after it the
   check finds no failing conductor, and sign-off still passes
   ([antenna_gds](runs/antenna_gds.rst)).
+- Antenna gate naming: each gate that the GDS antenna check lists is named
+  by the pin that the library GDS joins to it (`scripts/antenna_gate_pins.py`),
+  not by the nearest input pin, which had named 469 of 2,934 listed
+  conductors with two nets in one cell ([antenna_gds](runs/antenna_gds.rst),
+  section Gate naming).
 - The fourth quad round's repeater edit at the single subtract register is
   no longer needed. It stays in `flow/retired`, outside the build and CI,
   and ran at 736a5db.
@@ -149,7 +154,6 @@ Open:
 | Sign-off's antenna check at macro edges | `signoff`'s antenna check (check_antennas) reads a macro only as its LEF, so it cannot judge a net across a quad's or an SRAM's edge with the macro's own metal (tool: it found nothing on the top where the GDS held 12 failing conductors). The project's GDS check stands in (`make check-antenna-top`, in `make signoff`); it judges metal side-area and contact and via area ratios |
 | Quad LEF copy at 15 inputs | the top's copy of the quad LEF declares the port diode's diffusion at every input but `clk`; at 15 inputs the quad joins that diode to the pin only through a higher metal, so check_antennas credits it where it does not protect. A copy without those 15 changes the top's routing, and with it the first ECO round stopped on a pin without access point (`u_line_in.beat_data[50]` RESET_B); the GDS check covers those nets |
 | Antenna margins | the GDS check read 1.2 to 2.3% lower ratios than a separate measurement of the same commit's layout, so the closure takes conductors from 90% of their limit; inside the quad, which the top cannot change, three conductors stand at 96.7 to 97.7% (390.8 against 400 on met3), whose driver only a higher metal joins |
-| Antenna naming | each failing gate's pin is the cell's input nearest its centre, which can name the wrong input of a multi-input cell; a wrong name gives the closure a diode on a neighbouring net, and the next pass's check shows what is left |
 | Top die goal of release 1.1 | 7,297,471 um2 against at most 6,876,000 (quad at 42%); main meets it |
 | Legaliser crash | with the tie-cell padding on, the legaliser crashed (signal 11 in its padding check) on this top after global routing; the top's global-route step now runs it with the padding off and clears the tie cells itself, while the ECO rounds' legalisation keeps the padding and did not crash here |
 | Top global route | ends with an overflow of 1,271 (one track over on the SRAM top-edge rows and at the east gap mouths), which the flow allows; the detailed route ends at 0 violations |
