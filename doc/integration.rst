@@ -608,7 +608,7 @@ because neither macro view carries antenna data.
 Nets that cross a quad's or an SRAM's edge inside the block are judged on
 the merged GDS, with the macros' own metal, gates and diodes, by the
 project's GDS antenna check (``make check-antenna-top``); on main's top it
-finds no failing conductor (record runs/antenna_gds.rst). The check reads
+finds no failing conductor (records runs/antenna_gds.rst and runs/make_signoff_12.rst). The check reads
 ``vpu_top`` alone: a chip wire onto a top port is not in it.
 
 SRAM views

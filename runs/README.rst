@@ -772,6 +772,24 @@ free).
      - 0
      -
      - antenna_gds.rst
+   * - vpu_quad, clean run of f234657
+     - sign-off
+     - +0.0679
+     -
+     - +0.0663
+     -
+     - 0
+     - 199,894
+     - make_signoff_12.rst
+   * - vpu_top, clean run of f234657, ECO rounds 1 to 8 and the antenna closure (rounds 9 to 11, two passes)
+     - sign-off
+     - +0.238
+     -
+     - +0.052
+     -
+     - 0
+     -
+     - make_signoff_12.rst
 
 Run times of the last quad build on 8 threads, in seconds: synthesis 58,
 floorplan 29, tap cells and grid 7, first global placement and scan stitching

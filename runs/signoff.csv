@@ -16,16 +16,16 @@ vpu_quad,timed_endpoints,11234
 vpu_quad,wire_length_um,890065
 vpu_top,bench_line_beats_per_cycle,0.47
 vpu_top,bench_ops_per_cycle,16
-vpu_top,cell_area_um2,285524
+vpu_top,cell_area_um2,285513
 vpu_top,core_area_um2,6.47871e+06
 vpu_top,die_area_um2,6.58554e+06
 vpu_top,excepted_endpoints,2776
 vpu_top,exceptions,18
-vpu_top,hold_slack_ns,0.053532
+vpu_top,hold_slack_ns,0.052258
 vpu_top,max_delays_ns,62.345
 vpu_top,period_ns,12.345
-vpu_top,power_mw,160.025
-vpu_top,setup_slack_ns,0.259634
+vpu_top,power_mw,160.023
+vpu_top,setup_slack_ns,0.238336
 vpu_top,synth_cells,13169
 vpu_top,timed_endpoints,21266
-vpu_top,wire_length_um,3.09675e+06
+vpu_top,wire_length_um,3.09685e+06

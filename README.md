@@ -10,6 +10,8 @@ It is built in sky130 with `sky130_fd_sc_hd` cells at 81 MHz.
 
 <img src="doc/images/vpu_top_routed.png" width="400" alt="Routed vpu_top">
 
+The routed top of [make_signoff_12](runs/make_signoff_12.rst) (`make vpu_top-routed-image`).
+
 The specification is the [design plan](doc/plan.rst) with the
 [interface](doc/interface.rst). See also the
 [design review](doc/design_review.rst), the
@@ -17,6 +19,10 @@ The specification is the [design plan](doc/plan.rst) with the
 1.0, the [run history](runs/README.rst).
 
 ## Status
+
+Release 1.3 (tag `v1.3`, on the commit that records it) is the clean run
+of f234657, whose two levels are signed off, the top's antenna closure on
+the GDS included (section Release 1.3 and below).
 
 Release 1.2 is tag `v1.2` at commit d0d54d2, and both levels are signed off:
 `signoff run --release` reads SIGNOFF PASS for the quad (28 passed) and the
@@ -38,18 +44,17 @@ crossings in the register port, an access done twice after a host reset
 shorter than a `host_clk` cycle), the SRAM's slow-corner scale is the planned
 2.18, and the quad control keeps one ALU subtract register per PE.
 
-Main's figures come from the run of [antenna_gds](runs/antenna_gds.rst):
-the quad and the top of 1833ec9 built again on this machine (the top in a
-fresh clone of 1833ec9), then the top's antenna closure and the sign-off
-steps with the flow of e192b8e in the working folder; `runs/signoff.csv`
-holds the top's figures of this run and the quad's of
-[make_signoff_11](runs/make_signoff_11.rst), which the rebuilt quad read
-again. **Both levels sign off**: the quad reads SIGNOFF PASS, 28 passed
-(setup +0.068 ns, hold +0.066 ns), and the top SIGNOFF PASS, 31 passed
-(setup +0.260 ns, hold +0.054 ns). The project's GDS antenna check, which
-judges nets across the macros' edges with the macros' own metal and gates,
-finds no failing conductor on either level, and `signoff run --release`
-on this top reads SIGNOFF PASS, 32 passed (record 17 of 17).
+Main's figures come from [make_signoff_12](runs/make_signoff_12.rst): a
+fresh clone of f234657 ran `make signoff SIGNOFF_ARGS=--record` on
+2026-12-26, the whole flow of both levels with the top's antenna closure,
+the sign-off of both levels and every own check (`make signoff: every step
+passed`); the commits after f234657 change records and documents only.
+**Both levels sign off**: the quad reads SIGNOFF PASS, 27 passed (setup
++0.068 ns, hold +0.066 ns), and the top SIGNOFF PASS, 31 passed (setup
++0.238 ns, hold +0.052 ns). The project's GDS antenna check, which judges
+nets across the macros' edges with the macros' own metal and gates, on
+every metal, contact and via layer, finds no failing conductor on either
+level. This run is release 1.3 (section Release 1.3).
 
 ## Targets and figures
 
@@ -58,22 +63,22 @@ Setup is read at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% derates and
 0.37 ns setup uncertainty. Figures that involve the SRAM's arcs rest on its
 typical-only view and are estimates.
 
-| Target | Release 1.1 (928b22d) | Main (antenna_gds: top of 1833ec9 with the closure of e192b8e) |
+| Target | Release 1.1 (928b22d) | Main (make_signoff_12: clean run of f234657) |
 |---|---|---|
-| Top setup and hold, both modes | setup +0.017 ns, hold +0.049 ns, shift +3.154 ns, TNS 0 | setup +0.260 ns, hold +0.054 ns, shift +3.147 ns (SIGNOFF PASS) |
+| Top setup and hold, both modes | setup +0.017 ns, hold +0.049 ns, shift +3.154 ns, TNS 0 | setup +0.238 ns, hold +0.052 ns, shift +3.148 ns (SIGNOFF PASS) |
 | Quad setup and hold, both modes | setup +0.069 ns, hold +0.063 ns, shift +26.973 ns, TNS 0 | setup +0.068 ns, hold +0.066 ns, shift +26.602 ns (SIGNOFF PASS) |
-| No slew, load or antenna miss | none at either level from check_antennas, which sees the macros only as their LEFs; the top was not checked on the GDS | none at either level; the GDS antenna check finds no failing conductor (highest 97.7% of its limit, inside the quad) |
+| No slew, load or antenna miss | none at either level from check_antennas, which sees the macros only as their LEFs; the top was not checked on the GDS | none at either level; the GDS antenna check finds no failing conductor on any metal, contact or via layer (highest 97.7% of its limit, inside the quad) |
 | Clock-pin slew at most 150 ps at tt | 146.88 ps (`u_sram_3_0.read_taken`) | quad 102.98 ps; top 119.81 ps |
 | DRC, LVS and routing clean | top 0 markers, LVS 11/11; quad no marker, LVS 9/9 | top DRC pass, LVS 11/11; quad DRC pass, LVS 9/9 |
 | Static IR drop, 1.0% in the quad, 3% summed | quad 0.010% / 0.008%, sum 0.390% VDD, 0.350% VSS | quad 0.008% / 0.007%, sum 0.419% VDD, 0.393% VSS |
-| Power (workload, tt) | quad 15.40 mW, top 166.40 mW | quad 13.82 mW, top 160.03 mW |
+| Power (workload, tt) | quad 15.40 mW, top 166.40 mW | quad 13.82 mW, top 160.02 mW |
 | Die at most 6,876,000 um2, about 1.3:1 | 3,088.38 x 2,362.88 um, 7,297,471 um2 (open) | 2,950.09 x 2,232.32 um, 6,585,545 um2, 1.32:1 |
 | Quad about 16,000 cells (bar 48,000) | 32,889 | 17,642 after synthesis |
 | Top about 11,000 cells (bar 33,000) | 12,796 | 13,169 |
 | Quad utilization starts at 50% | 42% (480.6 x 957.3 um) | 50% (411.48 x 818.96 um) |
 | Quad port-register skew at most 0.3 ns | passes | 0.173 ns |
-| Ring-register skew at most 0.6 ns | 0.162 ns (ss), 0.052 ns (ff) | 0.031 ns (ff) |
-| Flat timing in all four contexts (setup / hold) | quad +0.069 / +0.099, ring +4.719 / +0.653, quad to top +1.322 / +0.650, top to quad +2.032 / +0.333 ns | passes at both corners; setup quad +0.068, ring +4.450, quad to top +1.645, top to quad +2.267 ns; hold quad +0.099, ring +0.681, quad to top +0.982, top to quad +0.029 ns |
+| Ring-register skew at most 0.6 ns | 0.162 ns (ss), 0.052 ns (ff) | 0.115 ns (ss), 0.031 ns (ff) |
+| Flat timing in all four contexts (setup / hold) | quad +0.069 / +0.099, ring +4.719 / +0.653, quad to top +1.322 / +0.650, top to quad +2.032 / +0.333 ns | passes at both corners; setup quad +0.068, ring +4.450, quad to top +1.644, top to quad +2.265 ns; hold quad +0.099, ring +0.682, quad to top +0.982, top to quad +0.029 ns |
 | Plain top channels at most 25 um | 20.24 and 21.95 um | 20.24 and 21.12 um; row strip 61.74 um above both SRAM columns (at least 60) |
 | Throughput at least 16.0 operations per cycle | 16.000 (sign-off's bench) | 16.000 (sign-off's bench) |
 | Line bus one beat per cycle each way | 1.000 in and out for lines of 2 to 20 beats; 1-beat lines run below it | input: `lin_ready` held under mixed short lines with a `LOAD` each cycle (bench `line_rate`) |
@@ -137,7 +142,9 @@ Closed on main since:
   `make signoff`) puts a buffer beside each such quad pin, a diode beside
   each other gate over 90% of its limit, and routes again: after it the
   check finds no failing conductor, and sign-off still passes
-  ([antenna_gds](runs/antenna_gds.rst)).
+  ([antenna_gds](runs/antenna_gds.rst)). A clean `make signoff` of f234657
+  ran the whole flow with the closure in it and signed off both levels
+  ([make_signoff_12](runs/make_signoff_12.rst)).
 - Antenna gate naming: each gate that the GDS antenna check lists is named
   by the pin that the library GDS joins to it (`scripts/antenna_gate_pins.py`),
   not by the nearest input pin, which had named 469 of 2,934 listed
@@ -165,9 +172,9 @@ Open:
 | DR-35 | claimed edges may go unused through a long output stall with lines of 2 or 5 beats |
 | DR-36 | no cycle in hand for lines of 2 and 5 beats, one lost after a 4k+1-beat line |
 
-`signoff/pending` is empty. CI on a fresh clone of 4b0f1c4 with `CI=true`
+`signoff/pending` is empty. CI on a fresh clone of f234657 with `CI=true`
 and an empty `HOME` printed `22 passed, 0 failed`; the commits after it
-change documents only.
+change records and documents only.
 
 ## Tools
 
@@ -202,6 +209,24 @@ which is never committed.
 | `make quad-rf-map` | The quad's placement with the register files and the global route's overflow marked |
 | `make bench-review` | Directed runs of the claim-timing review |
 | `python3 model/make_cases.py` | Regenerates `tests/cases/` from the reference model |
+
+## Release 1.3
+
+Release 1.3 is the clean run of [make_signoff_12](runs/make_signoff_12.rst):
+a fresh clone of f234657 ran `make signoff SIGNOFF_ARGS=--record` on
+2026-12-26 (quad flow at 3 threads to global route and 8 after it, top at
+6), the antenna closure included; the release commands and `make handoff`
+then ran in the same folder. The commit that records it adds only records
+and documents to f234657.
+
+| Level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `vpu_quad` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed, record 17/17 |
+| `vpu_top` | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 32 passed, record 17/17, goals 2/2 |
+
+The own checks passed, the GDS antenna check among them (no failing
+conductor on either level, on any metal, contact or via layer), and `make
+handoff` wrote 31 files, both levels marked signed off.
 
 ## Release 1.2
 
